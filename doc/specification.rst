@@ -1,0 +1,368 @@
+Stroke generator specification
+==============================
+
+The stroke generator (``stroke_gen``) draws a display list of vectors, arcs
+and font characters as deflection steps for a head-up display, one step per
+clk_core cycle at 115 MHz. It is one flat hard macro on IHP SG13G2 with six
+RM_IHPSG13_1P_512x32_c2_bm_bist SRAMs: four hold two list banks, two hold the
+font. Ports, registers and the host handshake are in the interface
+specification (doc/interface.rst). This document gives the function, the
+number formats, the pipeline and the timing of the step stream, which the
+reference model in model/ follows bit for bit.
+
+Overview
+--------
+
+The host fills one list bank, the staging coefficient set and the staging
+gain table through the register port, then commits. The next frame start
+(rising edge of frame_sync) swaps the banks, copies the staging set into the
+live set and starts drawing the new active list. The block finishes the list
+early in the frame and then waits, with its clocks gated, for the next frame
+start.
+
+The data flow is:
+
+- list_fetch reads one 64-bit entry per cycle from the active bank.
+- transform turns entries into segments (pre-warp straight lines with an
+  intensity): vectors and moves directly, arcs cut into chords, characters
+  from font strokes under the font matrix.
+- chord_setup divides each segment into chords of at most 256 steps,
+  evaluates the warp exactly at four points of each chord, and forms the
+  forward differences.
+- intensity scales the chord intensity by the speed gain table and forms the
+  dwell intensity.
+- step_engine adds the forward differences once a cycle.
+- dac_output rounds, saturates and registers X, Y, intensity and valid.
+
+A cycle is a clk_core cycle unless another clock is named.
+
+Parameters
+----------
+
+``SETUP_MULTIPLIERS`` (SM) sets the number of multipliers in chord_setup,
+1 to 4, planned 2. It sets the setup interval ``I``, the least number of
+cycles that every chord occupies in the step stream:
+
+====  =====
+SM    I
+====  =====
+1     80
+2     40
+3     27
+4     20
+====  =====
+
+Number formats
+--------------
+
+All values are two's complement unless marked unsigned.
+
+=====================  ======  =========  ===========================================
+Quantity               Bits    Fraction   Notes
+=====================  ======  =========  ===========================================
+Pre-warp coordinate    16      0          screen units, one output LSB
+Warp coefficient       24      7          screen units, range +-65536
+Segment increment h    33      24         screen units per step
+Evaluation point       41      24         screen units; read as u = x / 2^15
+Warp value f           53      32         screen units
+Difference registers   48      24         position P and differences D1, D2, D3
+Output X, Y            16      0          rounded half up, saturated
+Intensity              12      0          unsigned
+=====================  ======  =========  ===========================================
+
+The requirements name 40-bit positions with 24 fractional bits. We carry
+eight guard integer bits above them (48 bits), so that a chord that starts
+off screen is drawn exactly where it is on screen. Nothing is clamped before
+dac_output. The bounds below show that the 48-bit registers never overflow.
+
+The warp
+--------
+
+Each axis has ten coefficients a_ij (i + j <= 3), held in flops::
+
+    W(x, y) = sum a_ij * u^i * v^j,   u = x / 2^15,  v = y / 2^15
+
+The register order of the ten coefficients of one axis is a00, a10, a01,
+a20, a11, a02, a30, a21, a12, a03 (register offsets 0 to 9). The identity
+warp is a10 = 2^22 (X) and a01 = 2^22 (Y), all others zero. The error bound
+of the error analysis holds for warps whose slope is at most 2 in each axis
+over the field, sum_ij i * |a_ij| <= 2^16 and sum_ij j * |a_ij| <= 2^16.
+Any coefficient code is legal; outside that range the drawing stays exact to
+the model but the bound against real arithmetic is not promised.
+
+List format
+-----------
+
+A bank holds 512 entries of 64 bits. The low word (bits 31:0) lies in the
+bank's low SRAM (L0 in bank A, L2 in bank B), the high word in the high SRAM
+(L1, L3). Bits 63:60 hold the opcode.
+
+======  ========  ===========================================================
+Code    Entry     Fields
+======  ========  ===========================================================
+0       END       ends the list
+1       MOVE      x = bits 31:16, y = bits 15:0; blanked segment to (x, y)
+2       DRAW      x = bits 31:16, y = bits 15:0; segment to (x, y) at the
+                  current intensity
+3       ATTR      intensity = bits 11:0
+4       MATRIX    m00 = 47:36, m01 = 35:24, m10 = 23:12, m11 = 11:0, signed,
+                  8 fractional bits
+5       CHAR      code = bits 6:0; bit 7 must be 0
+6       ARC       radius = 47:32 (unsigned), start angle = 25:16 (unsigned,
+                  1/1024 turn), sweep = 11:0 (signed, 1/1024 turn)
+7-15    illegal   ends the list and sets the list-error bit
+======  ========  ===========================================================
+
+Unused bits are ignored. At the start of a list the current point is (0, 0),
+the current intensity 0 and the font matrix the identity (m00 = m11 = 256,
+m01 = m10 = 0). Coordinates are absolute.
+
+A list ends at END, at an illegal entry (list-error set), at a CHAR with
+code bit 7 set (list-error set), at an ARC whose sweep lies outside -1024 to
++1024 (list-error set), or after entry 511 if that entry is not END
+(list-error set; entry 511 itself is executed).
+
+Arcs
+~~~~
+
+The arc starts at the current point P. Its centre is
+C = P - (rc(r, a0), rs(r, a0)), where::
+
+    rc(r, a) = (r * cos_t(a) + 2^14) >> 15      (arithmetic shift)
+    rs(r, a) = (r * sin_t(a) + 2^14) >> 15
+
+and cos_t and sin_t come from the table ``sin_t(a) = round(2^15 *
+sin(2 pi a / 1024))`` (rtl/sine_table.svh, generated by
+model/make_sine_table.py and shared with the model), cos_t(a) =
+sin_t(a + 256). The arc is cut into J = ceil(|sweep| / 8) chords. Chord j
+(1 to J) ends at C + (rc(r, aj), rs(r, aj)) with aj = a0 + sign(sweep) *
+min(8 j, |sweep|), modulo 1024, each coordinate saturated to 16 bits. A sweep
+of +1024 or -1024 is a full circle (128 chords); a sweep of 0 gives no
+segment. The arc is drawn at the current intensity, and its last end point
+becomes the current point.
+
+Characters
+~~~~~~~~~~
+
+The font memory has 1024 words: F0 holds words 0 to 511 and F1 words 512
+to 1023. Word c (0 to 127) is the directory entry of character c: the first
+stroke word address in bits 9:0 and the stroke count K (0 to 63) in bits
+15:10. A stroke word holds gx in bits 7:0 and gy in bits 15:8 (signed glyph
+units) and the pen bit in bit 16 (1 draws, 0 moves). Stroke addresses wrap
+at 1024.
+
+With G the current point at the CHAR entry, stroke k goes from the current
+point to::
+
+    px = sat16(G.x + ((m00 * gx + m01 * gy + 2^7) >> 8))
+    py = sat16(G.y + ((m10 * gx + m11 * gy + 2^7) >> 8))
+
+at the current intensity if the pen bit is set, blanked otherwise. The end
+of the last stroke becomes the current point.
+
+Segments and null entries
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A segment is a straight pre-warp line from (x0, y0) to (x1, y1) with an
+intensity (0 for moves and pen-up strokes). A segment with x1 = x0 and
+y1 = y0 is dropped. Each of the following costs blank cycles in the step
+stream, charged before the next chord:
+
+- one cycle for each ATTR, MATRIX, dropped segment (MOVE, DRAW or stroke),
+  and ARC with zero sweep;
+- eight cycles for every CHAR entry, charged before its first stroke.
+
+Blank cycles before the first chord of a list, and after its last, are not
+drawn (valid is low then). The blank count is carried with the next segment
+and saturates at 65535.
+
+Chord setup
+-----------
+
+For a segment with dx = x1 - x0 and dy = y1 - y0 (17-bit) and the live step
+shift S (0 to 7)::
+
+    N  = (max(|dx|, |dy|) + 2^S - 1) >> S          steps, 1 to 65535
+    hx = trunc((dx * 2^24) / N)                    toward zero
+    hy = trunc((dy * 2^24) / N)
+
+The segment gives M = ceil(N / 256) chords. Chord m (0 to M-1) has
+n = min(256, N - 256 m) steps and its origin at::
+
+    X0 = x0 * 2^24 + 256 m * hx,   Y0 = y0 * 2^24 + 256 m * hy
+
+Its four evaluation points are Xk = X0 + k hx, Yk = Y0 + k hy (k = 0 to 3),
+read as u = Xk / 2^39 and v = Yk / 2^39.
+
+Evaluation
+~~~~~~~~~~
+
+Every value f_k = W(uk, vk) is evaluated for each axis with nine
+multiply-adds, ``madd(c, a, b) = c + floor(a * b / 2^39)``, where a is a
+warp value (32 fractional bits) or a coefficient widened to 32 fractional
+bits (shifted left by 25), b is an evaluation point (41 bits) and c a
+warp value or a widened coefficient. In this order::
+
+    1  A2   = madd(a20, a21, v)
+    2  B1   = madd(a11, a12, v)
+    3  B0   = madd(a02, a03, v)
+    4  T2   = madd(A2,  a30, u)
+    5  A1   = madd(a10, B1,  v)
+    6  C0   = madd(a01, B0,  v)
+    7  T1   = madd(A1,  T2,  u)
+    8  A0   = madd(a00, C0,  v)
+    9  f    = madd(A0,  T1,  u)
+
+All intermediate values are 53-bit with 32 fractional bits; no result can
+exceed that range (see the bounds). The schedule runs 8 independent
+evaluations (4 points, 2 axes): multiplier s takes the evaluations
+e = 0..7 with e mod SM = s, evaluation e being point e mod 4 of axis
+e / 4 (X first), and issues step 1 of each of them, then step 2, and so on.
+
+Differences
+~~~~~~~~~~~
+
+With ``r(v) = (v + 2^7) >> 8`` (half up, 32 to 24 fractional bits)::
+
+    P0 = r(f0)
+    D1 = r(f1 - f0)
+    D2 = r(f2 - 2 f1 + f0)
+    D3 = r(f3 - 3 f2 + 3 f1 - f0)
+
+for each axis. These and the chord intensities go to the result registers,
+then to the shadow set.
+
+Intensity
+---------
+
+For a chord with rounded first differences D1x and D1y (24 fractional bits),
+segment intensity i (12 bits) and the live gain table g[0..15] (12 bits,
+gain = g / 1024), live step shift S and live dwell term d (8 bits)::
+
+    L   = max(|D1x|, |D1y|) + (min(|D1x|, |D1y|) >> 1)
+    idx = min(15, L >> (S + 21))
+    ci  = min(4095, (i * g[idx]) >> 10)        chord intensity
+    di  = (ci * d) >> 8                        dwell intensity
+
+idx measures the warped step length in eighths of the nominal step 2^S.
+
+Step engine and the step stream
+-------------------------------
+
+The step engine holds P, D1, D2 and D3 for X and Y (eight 48-bit registers)
+and a shadow set of the same eight values with ci, di, n and the blank count
+of the next chord. In a step cycle::
+
+    P  <- P + D1,  D1 <- D1 + D2,  D2 <- D2 + D3
+
+and the new P is the output. The first step of a chord takes its operands
+from the shadow set (P0 + D1, D1 + D2, D2 + D3, D3), so chord step k
+outputs P0 + k D1 + ... exactly as the forward differences give it; step n
+is the chord's own end point.
+
+The stream of a list is, for each chord in order:
+
+1. its blank count b in blank cycles (position held, intensity 0); for the
+   first chord of a list b is not drawn;
+2. n step cycles at intensity ci;
+3. max(0, I - n) dwell cycles at intensity di (position held).
+
+So a chord takes b + max(n, I) cycles. dac_valid is high from the first
+step of a list to the last cycle of its last chord, and low otherwise.
+While valid is low, dac_x, dac_y and dac_intensity are zero. The model
+predicts this stream exactly; the time from frame start to the first step is
+not part of it.
+
+If a chord is not ready when its turn comes (an underrun, which the design
+is built never to have), the engine holds the position blanked until it is,
+and sets the sticky underrun bit. The testbench checks that it stays clear.
+
+Output
+------
+
+dac_output rounds each position half up to 16 bits and saturates::
+
+    X = sat16((P + 2^23) >> 24)
+
+and registers X, Y, intensity and valid in one flop stage, so that the
+values of one step leave in the same cycle.
+
+Frames and commits
+------------------
+
+A frame start is a rising edge of frame_sync, sampled in clk_core. At a
+frame start:
+
+1. If a list is being drawn, it is aborted (overrun bit set). dac_valid
+   falls within 8 cycles. Nothing else happens at this frame start.
+2. Otherwise, if a commit is pending, the banks swap, the staging set is
+   copied into the live set, commit-pending clears and list-valid is set.
+3. Then, if list-valid is set, the active list is drawn.
+
+A commit written in the cycle of a frame start is taken at the next one.
+The staging and live sets hold the 20 coefficients, the gain table, the step
+shift and the dwell term. Register behaviour is in the interface
+specification.
+
+Error analysis
+--------------
+
+The reference is the warp evaluated in real arithmetic at the points
+x0 + k (x1 - x0) / N of the segment. Over one chord of n <= 256 steps, with
+warp slope at most 2:
+
+- Increment truncation: |hx - dx/N| < 2^-24, so a point drifts at most
+  N * 2^-24 <= 2^-8 screen units from the ideal line, 2^-7 LSB after the
+  warp.
+- Evaluation: each of the nine truncations is below 2^-32 and is not
+  amplified by |u| < 1.02, so each f_k is within 2^-28.8 of W. D3 combines
+  four values with weights 1, 3, 3, 1, so its error is below 2^-25.8.
+- Rounding the four values to 24 fractional bits adds at most 2^-25 each.
+- The engine accumulates D3 errors with weight n^3/6, D2 errors with n^2/2
+  and D1 errors with n. At n = 256: (2^-25 + 2^-25.8) * 2.80e6
+  + 2^-25 * 32768 + 2^-25 * 256 + 2^-25 = 0.140 LSB.
+
+So the accumulated error stays below 0.15 LSB, under half an output LSB,
+before the output rounding. The model checks this bound in real arithmetic
+on its random runs.
+
+Bounds: with |u|, |v| < 1.02 and |a_ij| <= 2^16, every Horner value is below
+10 * 2^16 * 1.07 < 2^20, inside the 53-bit format. With h below 2^7 screen
+units (2^-8 in u) the differences are below 2^13 (D1), 2^6 (D2) and 2^-2
+(D3), and every position during a chord is a warp value near the segment,
+below 2^20, so the 48-bit registers keep 3 spare bits and never wrap.
+
+Memories
+--------
+
+The six SRAMs sit behind the ``sram_512x32`` wrapper. A_DLY is tied to 1,
+the BIST inputs are tied off, the byte mask is all ones, and A_MEN is forced
+low while scan_en is high. The wrapper registers every request beside the SRAM, and captures read data
+in a register at the SRAM with no logic before it; bank and word selection
+come after that register. A read presented at the wrapper in cycle t is
+available from the capture register from cycle t + 3 until the next read.
+
+The transform has priority on the font SRAMs. A host access to the font
+waits for a cycle in which the transform does not use that SRAM. List banks
+never collide: the fetcher reads only the active bank and the host reaches
+only the fill bank.
+
+Clock gating
+------------
+
+Each unit has a clock gate near the clk_core root (list_fetch, transform,
+chord_setup, the step group of step_engine, intensity and dac_output), open
+while the unit has work and until its outputs are back at their idle values.
+Register banks that load rarely have their own gates: staging and live
+coefficients, gain tables, the shadow set, and the holding registers of the
+bridge. Every gate is forced open by scan_en, and, except for the gates of
+the holding registers, while its domain is in reset. The holding registers
+load only on a transfer, never during their own domain's reset.
+
+Scan
+----
+
+Full scan in eight chains: chain 0 holds the clk_cfg flops and chains 1 to
+7 the clk_core flops, balanced. scan_en drives every clock gate's test
+enable. Shift mode runs both clocks at 25 MHz. The scan ports stand in the
+RTL (scan_out tied low) and are stitched after placement.
