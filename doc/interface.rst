@@ -4,8 +4,7 @@ Stroke generator interface
 This is what the host, the display timing block and the deflection DAC
 formatter see of ``stroke_gen``: its ports, the register port handshake, the
 register map, the resets, and the outcome wherever two requests meet on one
-address or resource. The function behind it is in the specification
-(doc/specification.rst).
+address or resource. The function behind it is in the stroke generator specification.
 
 Ports
 -----

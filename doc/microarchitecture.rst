@@ -3,8 +3,8 @@ Stroke generator microarchitecture
 
 These notes fix the units, their ports and handshakes, so that the units
 can be built and tested apart. Function and formats are in the
-specification (doc/specification.rst); the ports of the block are in the
-interface specification (doc/interface.rst).
+stroke generator specification, and the ports of the block in the stroke
+generator interface.
 
 Conventions
 -----------

@@ -5,8 +5,8 @@ The stroke generator (``stroke_gen``) draws a display list of vectors, arcs
 and font characters as deflection steps for a head-up display, one step per
 clk_core cycle at 115 MHz. It is one flat hard macro on IHP SG13G2 with six
 RM_IHPSG13_1P_512x32_c2_bm_bist SRAMs: four hold two list banks, two hold the
-font. Ports, registers and the host handshake are in the interface
-specification (doc/interface.rst). This document gives the function, the
+font. Ports, registers and the host handshake are in the stroke
+generator interface. This document gives the function, the
 number formats, the pipeline and the timing of the step stream, which the
 reference model in model/ follows bit for bit.
 

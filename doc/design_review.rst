@@ -1,0 +1,179 @@
+Design review
+=============
+
+The plan was reviewed before design work by readers who had only the
+requirements and the plan, in two rounds. Each finding gives the failing
+case, its severity, the fix now in the specification, and the testbench run
+or flow run that covers it. Runs are named as the testbench's plusargs
+(``test=...``) or as flow stages.
+
+First round
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - No.
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - serious
+     - A vector followed by a move: if the last step loads the next chord's
+       origin, the vector is drawn one step short and its end gets the next
+       chord's intensity.
+     - A chord of n steps emits n positions ending on its own end point; the
+       first step of the next chord takes its operands from the shadow set.
+     - test=review (back-to-back vectors, moves and arcs), test=random,
+       every step against the model; SETUP_MULTIPLIERS 2 in the bench and 4
+       in the project's own simulation run.
+   * - R2
+     - serious
+     - The host commits, then writes the fill bank or the staging set before
+       the frame start, so the committed list or warp is corrupted or
+       mixed.
+     - Commit-pending bit; such writes are dropped, acknowledged and
+       flagged. Step shift and dwell term are in the staging set. A commit
+       in the frame start cycle waits a frame.
+     - test=regport (writes and commits before, at and after frame_sync).
+   * - R3
+     - serious
+     - A vector running off the field wraps the 40-bit position and the lit
+       beam jumps across the screen.
+     - Eight guard integer bits (48-bit registers), bounds showing no
+       wrap, saturation only at the output (see S1).
+     - test=random (off-field vectors), test=review.
+   * - R4
+     - serious
+     - A host font write in the cycle in which the transform reads the same
+       SRAM is lost or gives a stale glyph.
+     - The transform has priority; the host access waits for a free cycle.
+     - test=regport (font writes while characters are drawn).
+   * - R5
+     - serious
+     - A reset of one domain during a transfer changes the request fields or
+       the read data under the other domain, or returns cleared read data
+       with reg_ack.
+     - Holding registers without reset; each phase of a transfer has a
+       stated outcome; the port waits for the acknowledge level low for two
+       cycles after its reset.
+     - test=reset_core, test=reset_cfg, test=reset_both (minimum length,
+       every cycle of a transfer, an access right after each reset).
+   * - R6
+     - serious
+     - The first frame start after power-up or a core reset draws a random
+       bank with zeroed coefficients.
+     - List-valid bit set by the frame start that takes a commit; the live
+       set resets to the identity warp and zero gain; sticky core-reset
+       bit.
+     - test=review (frame_sync before any commit and after a core reset).
+   * - R7
+     - serious
+     - A list without END or with an illegal opcode never ends, and every
+       later frame start is an overrun.
+     - Entry 511 and illegal entries end the list with list-error; glyphs
+       are bounded to 63 strokes; a frame start during a list aborts it.
+     - test=errors.
+   * - R8
+     - serious
+     - Standard-cell area 15% below the estimate gives a 52% core narrower
+       than the SRAM row.
+     - The outline floor is derived in the floorplan notes and checked at
+       first synthesis; aspect may run from 1.45:1 to 1.6:1; no added
+       logic; otherwise a listed miss.
+     - First-synthesis record in runs/; floorplan check in CI.
+   * - R9
+     - serious
+     - The font column covers the pins of the first list SRAM.
+     - A 40 um channel between the row and the column; capture flops of
+       that SRAM east of the column.
+     - Floorplan check in CI; SRAM read-path slack in sign-off.
+   * - R10
+     - serious
+     - Setup latency beyond the interval makes 40-step chords dwell.
+     - Setup overlaps consecutive chords; I = ceil(80 / SM) holds for
+       every SM because 72 multiply-adds are spread over SM multipliers.
+     - test=workload: steps_per_kcycle of 1000, every step against the
+       model.
+   * - R11
+     - minor
+     - SRAM input hold is 0.9 to 1.1 ns at the slow corner with real clock
+       slew.
+     - Hold margin and delay cells budgeted; request registers beside each
+       SRAM.
+     - Hold slack into SRAM pins at both corners in sign-off.
+   * - R12
+     - minor
+     - One chord-switch flag copy driving 48 flops breaks the fanout limit
+       of 8.
+     - Eight flag copies, one buffer level under each.
+     - Sign-off electrical check; placed timing of the switch loop.
+   * - R13
+     - minor
+     - The unit clock gate closes after the last step with dac_valid still
+       high.
+     - The gate stays open until the outputs are idle.
+     - test=workload (dac_valid low in the idle window).
+   * - R14
+     - minor
+     - A zero-length chord wraps to 256 steps; full circle and zero sweep
+       are ambiguous.
+     - Zero-length segments are dropped and cost one blank cycle; a sweep of
+       plus or minus 1024 is a full circle, 0 gives no chord.
+     - test=review.
+   * - R15
+     - minor
+     - The throughput figure could not be measured as defined.
+     - The figure counts valid steps of a list that the model draws without
+       dwell, every step checked.
+     - test=workload.
+
+Second round
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - No.
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - S1
+     - serious
+     - With 16 integer bits and the origin clamped to the 40-bit range, a
+       chord entering from off screen (exact origin 32,868, falling one LSB
+       a step) is drawn 100 LSB out where it is visible.
+     - No clamp anywhere before dac_output; positions carry eight guard
+       integer bits, and the bounds in the specification show that no
+       position can wrap.
+     - test=review (chord entering from off screen), test=random.
+   * - S2
+     - serious
+     - Gates forced open by reset let the holding registers reload during a
+       transfer, so the other domain samples a changing word.
+     - Gates of holding registers are not opened by reset; their load
+       enables are low during their own domain's reset; scan_en still
+       opens them.
+     - test=reset_core, test=reset_cfg (reset in every phase of a read and
+       a write).
+   * - S3
+     - serious
+     - After a core reset alone, the host finishes loading and commits, and
+       the next frame draws an old list with a partly reset warp.
+     - A commit is refused and flagged while the sticky core-reset bit is
+       set; the host clears it, reloads and commits.
+     - test=review, test=reset_core.
+   * - S4
+     - serious
+     - Chord time is not max(n, I) when the next chord is ready early, and a
+       run of entries that give no chord leaves the beam lit on one point
+       for hundreds of cycles.
+     - Every chord takes exactly b + max(n, I) cycles; entries that give no
+       chord cost stated blank cycles, drawn at zero intensity; the model
+       follows the same rule.
+     - test=review (short chord after a long one; 300 ATTR entries),
+       test=random.
