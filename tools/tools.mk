@@ -1,0 +1,34 @@
+# SYNTHESIS
+# The script pins its own thread count to 4.
+SYNTH = gatesyn
+SYNTH_SCRIPT = tools/synth.tcl
+
+$(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.stamp
+	rm -rf $(SYNTH_DIR)/stages
+	RTL_LIST=$(RTL_LIST) SETUP_MULTIPLIERS=$(SETUP_MULTIPLIERS) SYNTH_DIR=$(SYNTH_DIR) \
+	SLOW_LIBS="$(SLOW_LIBS)" TECH_LEF=$(TECH_LEF) \
+	SDC_FUNC=$(SDC_FUNC) SDC_HELPER_DIR=$(SDC_HELPER_DIR) \
+	$(SYNTH) $(SYNTH_SCRIPT) > $(SYNTH_DIR)/synth.log 2>&1 \
+	  || { tail -n 30 $(SYNTH_DIR)/synth.log; exit 1; }
+	grep -E '^(cells|registers|area|worst slack)' $(SYNTH_DIR)/results.txt
+
+# PLACE AND ROUTE
+# PNR runs a script of OpenROAD commands; PNR_EXE is the bare program for a
+# flow that wants one.
+PNR_EXE = laypnr
+PNR = $(PNR_EXE) -threads 4 -no_init -no_splash -exit
+
+# SIMULATION
+# $(call sim_run,FILE_LIST,TOP,TIMESCALE,SEED,PLUSARGS)
+SIM = poppy sim --threads 4
+sim_run = $(SIM) --timescale $(3) -f $(1) --top $(2) --seed $(4) $(5)
+
+# EQUIVALENCE
+# $(call equiv_run,NETLIST,FOLDER) proves the netlist against the RTL.
+EQUIV = eqcheck
+EQUIV_SCRIPT = tools/equiv.sh
+equiv_run = SYNTH="$(SYNTH)" EQUIV="$(EQUIV)" RTL_LIST=$(RTL_LIST) \
+	SETUP_MULTIPLIERS=$(SETUP_MULTIPLIERS) SLOW_LIBS="$(SLOW_LIBS)" \
+	SYNTH_DIR=$(SYNTH_DIR) $(EQUIV_SCRIPT) $(1) $(2)
+
+TOOL_FILES = tools/tools.mk $(SYNTH_SCRIPT) $(EQUIV_SCRIPT)
