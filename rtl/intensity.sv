@@ -1,0 +1,122 @@
+// Chord and dwell intensities from the speed gain table and the dwell term.
+module intensity (
+  input  logic               clk,
+  input  logic               rst,
+  input  logic               abort,
+
+  // CHORDS FROM SETUP
+  input  logic               chord_valid,
+  output logic               chord_ready,
+  input  logic signed [47:0] chord_p0_x,
+  input  logic signed [47:0] chord_d1_x,
+  input  logic signed [47:0] chord_d2_x,
+  input  logic signed [47:0] chord_d3_x,
+  input  logic signed [47:0] chord_p0_y,
+  input  logic signed [47:0] chord_d1_y,
+  input  logic signed [47:0] chord_d2_y,
+  input  logic signed [47:0] chord_d3_y,
+  input  logic [8:0]         chord_steps,
+  input  logic [15:0]        chord_blank,
+  input  logic [11:0]        chord_intensity,
+  input  logic               chord_end,
+
+  // LIVE SET
+  input  logic [15:0][11:0]  live_gain,
+  input  logic [2:0]         live_step_shift,
+  input  logic [7:0]         live_dwell,
+
+  // CHORDS TO THE STEP ENGINE
+  output logic               lit_valid,
+  input  logic               lit_ready,
+  output logic signed [47:0] lit_p0_x,
+  output logic signed [47:0] lit_d1_x,
+  output logic signed [47:0] lit_d2_x,
+  output logic signed [47:0] lit_d3_x,
+  output logic signed [47:0] lit_p0_y,
+  output logic signed [47:0] lit_d1_y,
+  output logic signed [47:0] lit_d2_y,
+  output logic signed [47:0] lit_d3_y,
+  output logic [8:0]         lit_steps,
+  output logic [15:0]        lit_blank,
+  output logic [11:0]        chord_lit,
+  output logic [11:0]        chord_dwell,
+  output logic               lit_end
+);
+
+  // HOLDING REGISTER
+  logic        held;
+  logic [2:0]  pending;                       // cycles until lit and dwell are ready
+  logic [11:0] segment_intensity;
+  logic        accept;
+
+  assign lit_valid = held && pending == 3'd0;
+  assign chord_ready = !held || (lit_valid && lit_ready);
+  assign accept = chord_valid && chord_ready;
+
+  always_ff @(posedge clk) begin
+    if (rst || abort) begin
+      held <= 1'b0;
+      pending <= 3'd0;
+    end else if (chord_ready) begin
+      held <= chord_valid;
+      pending <= 3'd4;
+    end else if (pending != 3'd0) begin
+      pending <= pending - 3'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (accept) begin
+      lit_p0_x <= chord_p0_x;
+      lit_d1_x <= chord_d1_x;
+      lit_d2_x <= chord_d2_x;
+      lit_d3_x <= chord_d3_x;
+      lit_p0_y <= chord_p0_y;
+      lit_d1_y <= chord_d1_y;
+      lit_d2_y <= chord_d2_y;
+      lit_d3_y <= chord_d3_y;
+      lit_steps <= chord_steps;
+      lit_blank <= chord_blank;
+      segment_intensity <= chord_intensity;
+      lit_end <= chord_end;
+    end
+  end
+
+  // STEP LENGTH
+  logic [47:0] magnitude_x;
+  logic [47:0] magnitude_y;
+  logic [47:0] longer;
+  logic [46:0] shorter_half;
+  logic [48:0] length;
+  logic [48:0] length_scaled;
+  logic [3:0]  gain_index;
+
+  always_ff @(posedge clk) begin
+    magnitude_x <= lit_d1_x[47] ? 48'(-lit_d1_x) : 48'(lit_d1_x);
+    magnitude_y <= lit_d1_y[47] ? 48'(-lit_d1_y) : 48'(lit_d1_y);
+  end
+
+  assign longer = magnitude_x > magnitude_y ? magnitude_x : magnitude_y;
+  assign shorter_half = 47'((magnitude_x > magnitude_y ? magnitude_y : magnitude_x) >> 1);
+  assign length = {1'b0, longer} + {2'b0, shorter_half};
+  assign length_scaled = (length >> 21) >> live_step_shift;
+
+  always_ff @(posedge clk) begin
+    gain_index <= length_scaled > 49'd15 ? 4'd15 : length_scaled[3:0];
+  end
+
+  // LIT AND DWELL
+  logic [23:0] lit_product;
+  logic [13:0] lit_scaled;
+  logic [19:0] dwell_product;
+
+  assign lit_product = segment_intensity * live_gain[gain_index];
+  assign lit_scaled = 14'(lit_product >> 10);
+  assign dwell_product = chord_lit * live_dwell;
+
+  always_ff @(posedge clk) begin
+    chord_lit <= lit_scaled > 14'd4095 ? 12'd4095 : lit_scaled[11:0];
+    chord_dwell <= 12'(dwell_product >> 8);
+  end
+
+endmodule
