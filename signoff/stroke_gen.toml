@@ -15,6 +15,59 @@ sdc = ["constraints/stroke_gen_func.sdc"]
 name = "shift"
 sdc = ["constraints/stroke_gen_shift.sdc"]
 
+# PORTS
+# The specification's port budgets hold in functional mode. These entries
+# cover the ports that it leaves out there (clocks, resets and scan) and
+# every port in shift mode, with the drivers, loads and budgets that the
+# constraints give.
+[[timing.port]]
+name = "clk_*"
+modes = ["func", "shift"]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "rst_*"
+modes = ["func", "shift"]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 3.9]
+output_ns = [0.0, 3.5]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "reg_*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "frame_sync"
+modes = ["shift"]
+input_ns = [0.0, 3.9]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "dac_*"
+modes = ["shift"]
+output_ns = [0.0, 3.5]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
 # MACROS
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
