@@ -1,0 +1,96 @@
+# OWN CHECKS
+# Targets that the sign-off command does not measure. Each check prints one
+# line "CHECK name PASS|FAIL figure", keeps it in $(OWN_RESULTS), and fails
+# make on a miss or when it cannot run.
+
+OWN_DIR        = build/checks
+OWN_RESULTS    = $(OWN_DIR)/results
+OWN_CASES      = tests/cases/checks
+OWN_OPENROAD  ?= openroad -threads 4 -no_init -no_splash -exit
+OWN_PYTHON    ?= $(PYTHON_EXE)
+OWN_TYP_LIBS   = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+	$(KIT)/sg13g2_sram/lib/$(SRAM)_typ_1p20V_25C.lib
+
+# Netlists run in the simulator without their specify blocks.
+OWN_SIM_NETLIST_OPTIONS = +nospecify
+
+OWN_SCAN_DEF     ?= $(PLACED_DEF)
+OWN_RESET_NETLIST ?= $(SYNTH_NETLIST)
+OWN_GATE_NETLIST ?= $(SYNTH_NETLIST)
+
+OWN_ENV = KIT=$(KIT) TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) SRAM_LEF=$(SRAM_LEF) \
+	LIBS_TYP="$(OWN_TYP_LIBS)" LIBS_SLOW="$(SLOW_LIBS)" LIBS_FAST="$(FAST_LIBS)" \
+	OPENROAD="$(OWN_OPENROAD)"
+
+# $(call own_check,NAME,COMMAND) runs a check and keeps its CHECK line.
+define own_check
+	@mkdir -p $(OWN_RESULTS)
+	@rm -f $(OWN_RESULTS)/$(1).txt
+	@set -o pipefail; { $(2); } 2> $(OWN_DIR)/$(1).stderr \
+	  | tee $(OWN_DIR)/$(1).out | grep '^CHECK ' | tee $(OWN_RESULTS)/$(1).txt; \
+	  status=$${PIPESTATUS[0]}; \
+	  grep -q '^CHECK ' $(OWN_RESULTS)/$(1).txt \
+	    || { echo "CHECK $(1) FAIL no result, see $(OWN_DIR)/$(1).out" | tee $(OWN_RESULTS)/$(1).txt; status=1; }; \
+	  exit $$status
+endef
+
+OWN_CHECKS = own-scan-shift own-four-state-rtl own-four-state-synth own-clock-gates
+
+.PHONY: own-checks $(OWN_CHECKS)
+
+own-checks:
+	@status=0; \
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory --keep-going $(OWN_CHECKS) > /dev/null 2>&1 || status=$$?; \
+	cat $(OWN_RESULTS)/*.txt; \
+	exit $$status
+
+# SCAN SHIFT
+own-scan-shift:
+	$(call own_check,scan_shift,$(OWN_ENV) DEF=$(OWN_SCAN_DEF) OUT_DIR=$(OWN_DIR)/scan_shift \
+	  SIM_COMMAND="$(call sim_run,$(OWN_DIR)/scan_shift/sim.f,scan_shift_tb,1ns/1ps,1,$(OWN_SIM_NETLIST_OPTIONS))" \
+	  tclsh checks/scan_shift/run.tcl)
+
+# CLOCK GATES
+own-clock-gates:
+	$(call own_check,clock_gate_fraction,$(OWN_ENV) NETLIST=$(OWN_GATE_NETLIST) \
+	  $(OWN_OPENROAD) checks/clock_gates.tcl)
+
+# FOUR-STATE RESET
+own-four-state-rtl:
+	@mkdir -p $(OWN_DIR)/four_state_rtl
+	@tclsh scripts/design_json.tcl rtl_list $(DESIGN_JSON) > $(OWN_DIR)/four_state_rtl/rtl.f
+	$(call own_check,four_state_reset_rtl,KIT=$(KIT) RTL_LIST=$(OWN_DIR)/four_state_rtl/rtl.f \
+	  OUT_DIR=$(OWN_DIR)/four_state_rtl \
+	  SIM_COMMAND="$(call sim_run,$(OWN_DIR)/four_state_rtl/sim.f,reset_x_tb,1ns/1ps,1,)" \
+	  tclsh checks/four_state/run.tcl four_state_reset_rtl)
+
+own-four-state-synth:
+	$(call own_check,four_state_reset_synth,KIT=$(KIT) NETLIST=$(OWN_RESET_NETLIST) \
+	  OUT_DIR=$(OWN_DIR)/four_state_synth \
+	  SIM_COMMAND="$(call sim_run,$(OWN_DIR)/four_state_synth/sim.f,reset_x_tb,1ns/1ps,1,$(OWN_SIM_NETLIST_OPTIONS))" \
+	  tclsh checks/four_state/run.tcl four_state_reset_synth)
+
+# BAD INPUTS
+# Each check runs on a small deliberately broken input of its own and must
+# fail on it with a measured figure, not for want of a file or a tool.
+OWN_CASE_RUNS = \
+	own-scan-shift:OWN_SCAN_DEF=$(OWN_CASES)/scan_gate_closed.v \
+	own-four-state-synth:OWN_RESET_NETLIST=$(OWN_CASES)/reset_valid_unknown.v \
+	own-clock-gates:OWN_GATE_NETLIST=$(OWN_CASES)/clock_gates_few.v
+
+.PHONY: own-checks-cases
+
+own-checks-cases:
+	@status=0; \
+	for run in $(OWN_CASE_RUNS); do \
+	  target=$${run%%:*}; setting=$${run#*:}; folder=$(OWN_DIR)/cases/$$target; \
+	  rm -rf $$folder; \
+	  $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory $$target $$setting OWN_DIR=$$folder > /dev/null 2>&1; \
+	  result=$$(cat $$folder/results/*.txt 2> /dev/null); \
+	  if echo "$$result" | grep -q '^CHECK [a-z_0-9]* FAIL' && ! echo "$$result" | grep -qE 'cannot run|no result|stopped'; then \
+	    echo "case $$target fails as it must: $$result"; \
+	  else \
+	    echo "case $$target did not fail on its bad input: $${result:-no result}"; status=1; \
+	  fi; \
+	done; \
+	exit $$status

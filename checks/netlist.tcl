@@ -1,0 +1,152 @@
+source [file join [file dirname [info script]] support.tcl]
+
+# KIT
+# LIBS_<CORNER> holds the Liberty files of one corner, cells first.
+proc read_kit {corners} {
+    foreach variable {TECH_LEF CELL_LEF SRAM_LEF} {
+        read_lef [required_file [required_env $variable]]
+    }
+    if {[llength $corners] > 1} {
+        define_corners {*}$corners
+        foreach corner $corners {
+            foreach library [required_env LIBS_[string toupper $corner]] {
+                read_liberty -corner $corner [required_file $library]
+            }
+        }
+    } else {
+        foreach library [required_env LIBS_[string toupper [lindex $corners 0]]] {
+            read_liberty [required_file $library]
+        }
+    }
+}
+
+# A DEF carries its own netlist; a Verilog netlist is linked under the top.
+proc read_design {path top} {
+    required_file $path
+    if {[file extension $path] eq ".def"} {
+        read_def $path
+    } else {
+        read_verilog $path
+        link_design $top
+    }
+    return [ord::get_db_block]
+}
+
+# CELL KINDS
+# Buffers and inverters are recognized by their Liberty function, clock gates
+# by name, since the design uses only the kit's gate with a test enable.
+set clock_gate_masters {sg13g2_slgcp_1}
+array set master_kind {}
+
+proc master_kind {master} {
+    global master_kind clock_gate_masters
+    set name [$master getName]
+    if {[info exists master_kind($name)]} {
+        return $master_kind($name)
+    }
+    set kind other
+    if {[lsearch -exact $clock_gate_masters $name] >= 0} {
+        set kind gate
+    } elseif {[$master isBlock]} {
+        set kind macro
+    } else {
+        set library_cell [get_lib_cells -quiet */$name]
+        if {$library_cell ne ""} {
+            if {[get_property [lindex $library_cell 0] is_buffer]} {
+                set kind buffer
+            } elseif {[get_property [lindex $library_cell 0] is_inverter]} {
+                set kind inverter
+            }
+        }
+    }
+    set master_kind($name) $kind
+    return $kind
+}
+
+proc first_input {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+proc net_driver {net} {
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "INPUT"} {
+            return [list port $bterm]
+        }
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [list pin $iterm]
+        }
+    }
+    return [list none ""]
+}
+
+# CLOCK TRACE
+# Walks back from a clock pin through buffers, inverters and clock gates.
+# Returns {root gates stop}: the clock port reached (or ""), the number of
+# clock gates passed, and the cell where the walk stopped when no port was
+# reached.
+proc trace_clock {iterm} {
+    set gates 0
+    for {set depth 0} {$depth < 200} {incr depth} {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+            return [list "" $gates unconnected]
+        }
+        lassign [net_driver $net] kind driver
+        if {$kind eq "port"} {
+            return [list [$driver getName] $gates ""]
+        }
+        if {$kind eq "none"} {
+            return [list "" $gates "undriven net [$net getName]"]
+        }
+        set inst [$driver getInst]
+        set master [$inst getMaster]
+        switch [master_kind $master] {
+            gate {
+                incr gates
+                set iterm [$inst findITerm CLK]
+            }
+            buffer -
+            inverter {
+                set iterm [first_input $inst]
+            }
+            default {
+                return [list "" $gates "[$master getName] [$inst getName]"]
+            }
+        }
+    }
+    return [list "" $gates "trace too deep"]
+}
+
+# Edge-triggered flops of the standard cells, without macros.
+proc flop_insts {block} {
+    set flops {}
+    foreach cell [all_registers -cells -edge_triggered] {
+        set inst [sta::sta_to_db_inst $cell]
+        if {![[$inst getMaster] isBlock]} {
+            lappend flops $inst
+        }
+    }
+    return $flops
+}
+
+# Module of an instance: its first level of hierarchy, whether the netlist
+# keeps it as a path or as an escaped name.
+proc module_of {name} {
+    set name [string map {"\\" ""} $name]
+    set cut [string first / $name]
+    set dot [string first . $name]
+    if {$cut < 0 || ($dot >= 0 && $dot < $cut)} {
+        set cut $dot
+    }
+    if {$cut < 0} {
+        return (top)
+    }
+    return [string range $name 0 [expr {$cut - 1}]]
+}
