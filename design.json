@@ -9,6 +9,7 @@
     "rtl/config_regs.sv",
     "rtl/frame_ctrl.sv",
     "rtl/list_fetch.sv",
+    "rtl/arc_offsets.sv",
     "rtl/transform.sv",
     "rtl/setup_divider.sv",
     "rtl/setup_multiplier.sv",

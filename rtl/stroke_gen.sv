@@ -311,6 +311,7 @@ module stroke_gen #(
     .clk               (setup_clk),
     .rst               (rst_core),
     .abort             (abort),
+    .scan_en           (scan_en),
     .segment_valid     (segment_valid),
     .segment_ready     (segment_ready),
     .segment_x0        (segment_x0),
@@ -358,8 +359,6 @@ module stroke_gen #(
 
   intensity u_intensity (
     .clk             (setup_clk),
-    .rst             (rst_core),
-    .abort           (abort),
     .chord_valid     (chord_valid),
     .chord_ready     (chord_ready),
     .chord_p0_x      (chord_p0_x),
@@ -406,6 +405,7 @@ module stroke_gen #(
     .clk             (step_clk),
     .rst             (rst_core),
     .abort           (abort),
+    .scan_en         (scan_en),
     .chord_valid     (lit_valid),
     .chord_ready     (lit_ready),
     .chord_p0_x      (lit_p0_x),
