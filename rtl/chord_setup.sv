@@ -5,6 +5,7 @@ module chord_setup #(
   input  logic               clk,
   input  logic               rst,
   input  logic               abort,
+  input  logic               scan_en,
 
   // SEGMENT STREAM
   input  logic               segment_valid,
@@ -54,38 +55,6 @@ module chord_setup #(
   localparam int A12 = 8;
   localparam int A03 = 9;
 
-  // SEGMENT REGISTER
-  logic               held_valid;
-  logic signed [15:0] held_x0;
-  logic signed [15:0] held_y0;
-  logic signed [15:0] held_x1;
-  logic signed [15:0] held_y1;
-  logic [11:0]        held_intensity;
-  logic [15:0]        held_blank;
-  logic               held_end;
-  logic               held_take;
-
-  assign segment_ready = !held_valid || held_take;
-
-  always_ff @(posedge clk) begin
-    if (rst || abort)
-      held_valid <= 1'b0;
-    else if (segment_ready)
-      held_valid <= segment_valid;
-  end
-
-  always_ff @(posedge clk) begin
-    if (segment_valid && segment_ready) begin
-      held_x0 <= segment_x0;
-      held_y0 <= segment_y0;
-      held_x1 <= segment_x1;
-      held_y1 <= segment_y1;
-      held_intensity <= segment_intensity;
-      held_blank <= segment_blank;
-      held_end <= segment_end;
-    end
-  end
-
   // STEP COUNT
   logic signed [16:0] delta_x;
   logic signed [16:0] delta_y;
@@ -95,114 +64,99 @@ module chord_setup #(
   logic [16:0]        rounded_up;
   logic [15:0]        segment_steps;
 
-  assign delta_x = 17'(held_x1) - 17'(held_x0);
-  assign delta_y = 17'(held_y1) - 17'(held_y0);
+  assign delta_x = 17'(segment_x1) - 17'(segment_x0);
+  assign delta_y = 17'(segment_y1) - 17'(segment_y0);
   assign magnitude_x = delta_x[16] ? 16'(-delta_x) : 16'(delta_x);
   assign magnitude_y = delta_y[16] ? 16'(-delta_y) : 16'(delta_y);
   assign longer = magnitude_x > magnitude_y ? magnitude_x : magnitude_y;
   assign rounded_up = {1'b0, longer} + ((17'd1 << live_step_shift) - 17'd1);
   assign segment_steps = 16'(rounded_up >> live_step_shift);
 
-  // DIVISION STAGE
-  logic               division_valid;
-  logic               division_end;
-  logic signed [15:0] division_x0;
-  logic signed [15:0] division_y0;
-  logic [11:0]        division_intensity;
-  logic [15:0]        division_blank;
-  logic [15:0]        division_steps;
-  logic               division_negative_x;
-  logic               division_negative_y;
+  // SEQUENCER
+  // A segment is taken once the previous one has launched its last chord,
+  // and its division starts at once. The step count stays in steps_left,
+  // which is the divisor, until the division is done.
+  logic               sequence_valid;
+  logic               sequence_end;
+  logic               negative_x;
+  logic               negative_y;
+  logic signed [40:0] origin_x;
+  logic signed [40:0] origin_y;
+  logic [15:0]        steps_left;
+  logic [11:0]        sequence_intensity;
+  logic [15:0]        sequence_blank;
+  logic               segment_take;
   logic               divider_busy;
   logic [31:0]        quotient_x;
   logic [31:0]        quotient_y;
-  logic               division_done;
-  logic               sequence_load;
-  logic               divider_start;
+  logic signed [32:0] increment_x;
+  logic signed [32:0] increment_y;
+  logic [1:0]         in_flight;
+  logic [6:0]         interval_count;
+  logic               launch;
+  logic               emit_end;
+  logic               end_presented;
+  logic [8:0]         launch_steps;
+  logic [15:0]        remaining_steps;
 
-  assign division_done = division_valid && !divider_busy;
-  assign held_take = held_valid && (!division_valid || sequence_load);
-  assign divider_start = held_take && !held_end;
-
-  always_ff @(posedge clk) begin
-    if (rst || abort)
-      division_valid <= 1'b0;
-    else if (held_take)
-      division_valid <= 1'b1;
-    else if (sequence_load)
-      division_valid <= 1'b0;
-  end
-
-  always_ff @(posedge clk) begin
-    if (held_take) begin
-      division_end <= held_end;
-      division_x0 <= held_x0;
-      division_y0 <= held_y0;
-      division_intensity <= held_intensity;
-      division_blank <= held_blank;
-      division_steps <= segment_steps;
-      division_negative_x <= delta_x[16];
-      division_negative_y <= delta_y[16];
-    end
-  end
+  assign segment_ready = !sequence_valid;
+  assign segment_take = segment_valid && !sequence_valid;
 
   setup_divider u_divider (
     .clk         (clk),
     .rst         (rst),
     .abort       (abort),
-    .start       (divider_start),
+    .scan_en     (scan_en),
+    .start       (segment_take && !segment_end),
     .magnitude_x (magnitude_x),
     .magnitude_y (magnitude_y),
-    .steps       (segment_steps),
+    .divisor     (steps_left),
     .busy        (divider_busy),
     .quotient_x  (quotient_x),
     .quotient_y  (quotient_y)
   );
 
-  // SEQUENCER
-  logic               sequence_valid;
-  logic               sequence_end;
-  logic signed [40:0] origin_x;
-  logic signed [40:0] origin_y;
-  logic signed [32:0] increment_x;
-  logic signed [32:0] increment_y;
-  logic [15:0]        steps_left;
-  logic [11:0]        sequence_intensity;
-  logic [15:0]        sequence_blank;
-  logic [1:0]         in_flight;
-  logic [6:0]         interval_count;
-  logic               launch;
-  logic               emit_end;
-  logic [8:0]         launch_steps;
-  logic [15:0]        remaining_steps;
+  assign increment_x = negative_x ? -$signed({1'b0, quotient_x}) : $signed({1'b0, quotient_x});
+  assign increment_y = negative_y ? -$signed({1'b0, quotient_y}) : $signed({1'b0, quotient_y});
 
-  assign sequence_load = division_done && !sequence_valid;
-  assign launch = sequence_valid && !sequence_end && interval_count == '0
-               && (in_flight == 2'd0 || (in_flight == 2'd1 && !chord_valid));
-  assign emit_end = sequence_valid && sequence_end && in_flight == 2'd0 && !chord_valid;
+  // The next chord launches when the one in flight will find the chord
+  // stream free as it completes: either the stream is ready now, and only
+  // this unit fills it, or nothing is in flight.
+  assign launch = sequence_valid && !sequence_end && !divider_busy && interval_count == '0
+               && (in_flight == 2'd0 || (in_flight == 2'd1 && chord_ready));
+  assign emit_end = sequence_valid && sequence_end && in_flight == 2'd0 && !end_presented;
   assign launch_steps = steps_left > 16'd256 ? 9'd256 : steps_left[8:0];
   assign remaining_steps = steps_left - 16'(launch_steps);
 
   always_ff @(posedge clk) begin
     if (rst || abort)
       sequence_valid <= 1'b0;
-    else if (sequence_load)
+    else if (segment_take)
       sequence_valid <= 1'b1;
     else if (emit_end || (launch && remaining_steps == '0))
       sequence_valid <= 1'b0;
   end
 
-  always_ff @(posedge clk) begin
-    if (sequence_load) begin
-      sequence_end <= division_end;
-      origin_x <= 41'(division_x0) <<< 24;
-      origin_y <= 41'(division_y0) <<< 24;
-      increment_x <= division_negative_x ? -$signed({1'b0, quotient_x}) : $signed({1'b0, quotient_x});
-      increment_y <= division_negative_y ? -$signed({1'b0, quotient_y}) : $signed({1'b0, quotient_y});
-      steps_left <= division_steps;
-      sequence_intensity <= division_intensity;
-      sequence_blank <= division_blank;
-    end else if (launch) begin
+  logic sequence_clk;
+
+  clock_gate u_sequence_gate (
+    .clk         (clk),
+    .enable      (segment_take || launch || rst),
+    .test_enable (scan_en),
+    .gclk        (sequence_clk)
+  );
+
+  always_ff @(posedge sequence_clk) begin
+    if (segment_take) begin
+      sequence_end <= segment_end;
+      negative_x <= delta_x[16];
+      negative_y <= delta_y[16];
+      origin_x <= 41'(segment_x0) <<< 24;
+      origin_y <= 41'(segment_y0) <<< 24;
+      steps_left <= segment_steps;
+      sequence_intensity <= segment_intensity;
+      sequence_blank <= segment_blank;
+    end else begin
       origin_x <= origin_x + (41'(increment_x) <<< 8);
       origin_y <= origin_y + (41'(increment_y) <<< 8);
       steps_left <= remaining_steps;
@@ -223,34 +177,50 @@ module chord_setup #(
   // Index k holds X0 + k hx; the same points serve both axes.
   logic signed [40:0] point_x [4];
   logic signed [40:0] point_y [4];
+  logic               point_clk;
 
-  always_ff @(posedge clk) begin
-    if (launch) begin
-      point_x[0] <= origin_x;
-      point_x[1] <= origin_x + 41'(increment_x);
-      point_x[2] <= origin_x + (41'(increment_x) <<< 1);
-      point_x[3] <= origin_x + (41'(increment_x) <<< 1) + 41'(increment_x);
-      point_y[0] <= origin_y;
-      point_y[1] <= origin_y + 41'(increment_y);
-      point_y[2] <= origin_y + (41'(increment_y) <<< 1);
-      point_y[3] <= origin_y + (41'(increment_y) <<< 1) + 41'(increment_y);
-    end
+  clock_gate u_point_gate (
+    .clk         (clk),
+    .enable      (launch || rst),
+    .test_enable (scan_en),
+    .gclk        (point_clk)
+  );
+
+  always_ff @(posedge point_clk) begin
+    point_x[0] <= origin_x;
+    point_x[1] <= origin_x + 41'(increment_x);
+    point_x[2] <= origin_x + (41'(increment_x) <<< 1);
+    point_x[3] <= origin_x + (41'(increment_x) <<< 1) + 41'(increment_x);
+    point_y[0] <= origin_y;
+    point_y[1] <= origin_y + 41'(increment_y);
+    point_y[2] <= origin_y + (41'(increment_y) <<< 1);
+    point_y[3] <= origin_y + (41'(increment_y) <<< 1) + 41'(increment_y);
   end
 
   // CHORD TAGS
-  // At most two chords are between launch and the output register.
-  logic [8:0]  tag_steps [2];
-  logic [15:0] tag_blank [2];
-  logic [11:0] tag_intensity [2];
+  // At most two chords are between launch and the chord stream.
   logic        tag_write;
   logic        tag_read;
-  logic        chord_load;
+  logic        transfer;
+  logic        chord_taken;
 
-  always_ff @(posedge clk) begin
-    if (launch) begin
-      tag_steps[tag_write] <= launch_steps;
-      tag_blank[tag_write] <= sequence_blank;
-      tag_intensity[tag_write] <= sequence_intensity;
+  for (genvar entry = 0; entry < 2; entry++) begin : g_tag
+    logic        tag_clk;
+    logic [8:0]  steps;
+    logic [15:0] blank;
+    logic [11:0] intensity;
+
+    clock_gate u_tag_gate (
+      .clk         (clk),
+      .enable      ((launch && tag_write == 1'(entry)) || rst),
+      .test_enable (scan_en),
+      .gclk        (tag_clk)
+    );
+
+    always_ff @(posedge tag_clk) begin
+      steps <= launch_steps;
+      blank <= sequence_blank;
+      intensity <= sequence_intensity;
     end
   end
 
@@ -262,11 +232,11 @@ module chord_setup #(
     end else begin
       if (launch)
         tag_write <= !tag_write;
-      if (chord_load)
+      if (chord_taken)
         tag_read <= !tag_read;
-      if (launch && !chord_load)
+      if (launch && !chord_taken)
         in_flight <= in_flight + 2'd1;
-      else if (chord_load && !launch)
+      else if (chord_taken && !launch)
         in_flight <= in_flight - 2'd1;
     end
   end
@@ -429,10 +399,16 @@ module chord_setup #(
   end
 
   // WARP VALUES
-  // value[e] holds f of evaluation e, then its differences in place.
-  logic signed [52:0] value [8];
+  // Each axis keeps f0 to f3, then the differences formed in place. The
+  // differences of any warp stay below 2^13, 2^5 and 2^-3 screen units, so
+  // D1, D2 and D3 are kept modulo 2^46, 2^40 and 2^32 with two spare bits.
   logic [2:0]         difference_phase;
   logic               values_complete;
+
+  // The intensity unit forms lit and dwell from D1 in four cycles while the
+  // chord waits here. D1 is final after the first pass, so the chord is
+  // offered in phase 6.
+  localparam logic [2:0] PRESENT_PHASE = 3'd6;
   logic               value_write [8];
 
   assign values_complete = result_valid[0] && result_step[0] == 4'd9
@@ -449,85 +425,112 @@ module chord_setup #(
       difference_phase <= 3'd0;
     else if (values_complete)
       difference_phase <= 3'd1;
-    else if (difference_phase == 3'd4)
-      difference_phase <= chord_load ? 3'd0 : 3'd4;
+    else if (difference_phase == PRESENT_PHASE)
+      difference_phase <= chord_taken ? 3'd0 : PRESENT_PHASE;
     else if (difference_phase != 3'd0)
       difference_phase <= difference_phase + 3'd1;
   end
 
   // DIFFERENCES
-  // Three passes of backward differences leave f0, f1 - f0, the second and
-  // the third difference in the four values of each axis.
-  always_ff @(posedge clk) begin
-    for (int e = 0; e < 8; e++) begin
-      if (value_write[e])
-        value[e] <= product[e % SETUP_MULTIPLIERS];
+  // Three passes of backward differences. The half-up rounding constant
+  // joins each value once, as the pass after its last read: f0 in the first,
+  // D2 in the second (256, since the biased D1 is subtracted), D3 in the
+  // third (256, for the biased D2).
+  for (genvar axis = 0; axis < 2; axis++) begin : g_difference
+    localparam int BASE = 4 * axis;
+
+    logic signed [52:0] value_p;
+    logic signed [45:0] value_d1;
+    logic signed [39:0] value_d2;
+    logic signed [31:0] value_d3;
+    logic [3:0]         value_clk;
+    logic [3:0]         value_enable;
+
+    assign value_enable[0] = value_write[BASE] || difference_phase == 3'd1;
+    assign value_enable[1] = value_write[BASE+1] || difference_phase == 3'd1;
+    assign value_enable[2] = value_write[BASE+2] || difference_phase == 3'd1 || difference_phase == 3'd2;
+    assign value_enable[3] = value_write[BASE+3] || (difference_phase != 3'd0 && difference_phase < 3'd4);
+
+    for (genvar k = 0; k < 4; k++) begin : g_gate
+      clock_gate u_value_gate (
+        .clk         (clk),
+        .enable      (value_enable[k] || rst),
+        .test_enable (scan_en),
+        .gclk        (value_clk[k])
+      );
     end
-    for (int base = 0; base < 8; base += 4) begin
-      if (difference_phase == 3'd1)
-        value[base+1] <= value[base+1] - value[base];
-      if (difference_phase == 3'd1 || difference_phase == 3'd2)
-        value[base+2] <= value[base+2] - value[base+1];
-      if (difference_phase != 3'd0 && difference_phase != 3'd4)
-        value[base+3] <= value[base+3] - value[base+2];
+
+    always_ff @(posedge value_clk[0]) begin
+      if (value_write[BASE])
+        value_p <= product[BASE % SETUP_MULTIPLIERS];
+      else
+        value_p <= value_p + 53'sd128;
+    end
+
+    always_ff @(posedge value_clk[1]) begin
+      if (value_write[BASE+1])
+        value_d1 <= 46'(product[(BASE+1) % SETUP_MULTIPLIERS]);
+      else
+        value_d1 <= value_d1 - 46'(value_p) + 46'sd128;
+    end
+
+    always_ff @(posedge value_clk[2]) begin
+      if (value_write[BASE+2])
+        value_d2 <= 40'(product[(BASE+2) % SETUP_MULTIPLIERS]);
+      else if (difference_phase == 3'd1)
+        value_d2 <= value_d2 - 40'(value_d1);
+      else
+        value_d2 <= value_d2 - 40'(value_d1) + 40'sd256;
+    end
+
+    always_ff @(posedge value_clk[3]) begin
+      if (value_write[BASE+3])
+        value_d3 <= 32'(product[(BASE+3) % SETUP_MULTIPLIERS]);
+      else if (difference_phase == 3'd3)
+        value_d3 <= value_d3 - 32'(value_d2) + 32'sd256;
+      else
+        value_d3 <= value_d3 - 32'(value_d2);
     end
   end
 
-  // OUTPUT REGISTER
-  logic output_free;
-
-  assign output_free = !chord_valid || chord_ready;
-  assign chord_load = difference_phase == 3'd4 && output_free;
-
-  function automatic logic signed [47:0] round_value(logic signed [52:0] value_in);
-    logic signed [52:0] sum;
-    sum = value_in + 53'sd128;
-    return 48'(sum >>> 8);
-  endfunction
-
+  // CHORD STREAM
   always_ff @(posedge clk) begin
     if (rst || abort)
-      chord_valid <= 1'b0;
-    else if (chord_load || emit_end)
-      chord_valid <= 1'b1;
-    else if (chord_ready)
-      chord_valid <= 1'b0;
+      end_presented <= 1'b0;
+    else if (emit_end)
+      end_presented <= 1'b1;
+    else if (transfer)
+      end_presented <= 1'b0;
   end
 
-  always_ff @(posedge clk) begin
-    if (rst || abort)
-      chord_end <= 1'b0;
-    else if (chord_load || emit_end)
-      chord_end <= emit_end;
-  end
+  assign chord_valid = difference_phase == PRESENT_PHASE || end_presented;
+  assign chord_end = end_presented;
+  assign transfer = chord_valid && chord_ready;
+  assign chord_taken = transfer && !end_presented;
 
-  always_ff @(posedge clk) begin
-    if (chord_load) begin
-      chord_p0_x <= round_value(value[0]);
-      chord_d1_x <= round_value(value[1]);
-      chord_d2_x <= round_value(value[2]);
-      chord_d3_x <= round_value(value[3]);
-      chord_p0_y <= round_value(value[4]);
-      chord_d1_y <= round_value(value[5]);
-      chord_d2_y <= round_value(value[6]);
-      chord_d3_y <= round_value(value[7]);
-      chord_steps <= tag_steps[tag_read];
-      chord_blank <= tag_blank[tag_read];
-      chord_intensity <= tag_intensity[tag_read];
-    end
-  end
+  assign chord_p0_x = 48'(g_difference[0].value_p >>> 8);
+  assign chord_d1_x = 48'(g_difference[0].value_d1 >>> 8);
+  assign chord_d2_x = 48'(g_difference[0].value_d2 >>> 8);
+  assign chord_d3_x = 48'(g_difference[0].value_d3 >>> 8);
+  assign chord_p0_y = 48'(g_difference[1].value_p >>> 8);
+  assign chord_d1_y = 48'(g_difference[1].value_d1 >>> 8);
+  assign chord_d2_y = 48'(g_difference[1].value_d2 >>> 8);
+  assign chord_d3_y = 48'(g_difference[1].value_d3 >>> 8);
+  assign chord_steps = tag_read ? g_tag[1].steps : g_tag[0].steps;
+  assign chord_blank = tag_read ? g_tag[1].blank : g_tag[0].blank;
+  assign chord_intensity = tag_read ? g_tag[1].intensity : g_tag[0].intensity;
 
   // INVARIANTS
   // A chord's values are never overwritten before they reach the output.
   for (genvar e = 0; e < 8; e++) begin : g_no_overwrite
     assert property (@(posedge clk) disable iff (rst)
-      value_write[e] |-> difference_phase == 3'd0);
+      value_write[e] |-> difference_phase == 3'd0 && !end_presented);
   end
 
   assert property (@(posedge clk) disable iff (rst)
     launch |-> in_flight != 2'd2);
 
   assert property (@(posedge clk) disable iff (rst)
-    chord_load |-> in_flight != 2'd0);
+    chord_taken |-> in_flight != 2'd0);
 
 endmodule

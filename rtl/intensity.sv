@@ -1,8 +1,6 @@
 // Chord and dwell intensities from the speed gain table and the dwell term.
 module intensity (
   input  logic               clk,
-  input  logic               rst,
-  input  logic               abort,
 
   // CHORDS FROM SETUP
   input  logic               chord_valid,
@@ -43,44 +41,24 @@ module intensity (
   output logic               lit_end
 );
 
-  // HOLDING REGISTER
-  logic        held;
-  logic [2:0]  pending;                       // cycles until lit and dwell are ready
-  logic [11:0] segment_intensity;
-  logic        accept;
+  // PASS-THROUGH
+  // The chord setup offers a chord only four cycles after its D1 is final
+  // and holds it until it is taken, so lit and dwell below are ready with
+  // it and the stream passes straight through.
+  assign lit_valid = chord_valid;
+  assign chord_ready = lit_ready;
 
-  assign lit_valid = held && pending == 3'd0;
-  assign chord_ready = !held || (lit_valid && lit_ready);
-  assign accept = chord_valid && chord_ready;
-
-  always_ff @(posedge clk) begin
-    if (rst || abort) begin
-      held <= 1'b0;
-      pending <= 3'd0;
-    end else if (chord_ready) begin
-      held <= chord_valid;
-      pending <= 3'd4;
-    end else if (pending != 3'd0) begin
-      pending <= pending - 3'd1;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (accept) begin
-      lit_p0_x <= chord_p0_x;
-      lit_d1_x <= chord_d1_x;
-      lit_d2_x <= chord_d2_x;
-      lit_d3_x <= chord_d3_x;
-      lit_p0_y <= chord_p0_y;
-      lit_d1_y <= chord_d1_y;
-      lit_d2_y <= chord_d2_y;
-      lit_d3_y <= chord_d3_y;
-      lit_steps <= chord_steps;
-      lit_blank <= chord_blank;
-      segment_intensity <= chord_intensity;
-      lit_end <= chord_end;
-    end
-  end
+  assign lit_p0_x = chord_p0_x;
+  assign lit_d1_x = chord_d1_x;
+  assign lit_d2_x = chord_d2_x;
+  assign lit_d3_x = chord_d3_x;
+  assign lit_p0_y = chord_p0_y;
+  assign lit_d1_y = chord_d1_y;
+  assign lit_d2_y = chord_d2_y;
+  assign lit_d3_y = chord_d3_y;
+  assign lit_steps = chord_steps;
+  assign lit_blank = chord_blank;
+  assign lit_end = chord_end;
 
   // STEP LENGTH
   logic [47:0] magnitude_x;
@@ -92,8 +70,8 @@ module intensity (
   logic [3:0]  gain_index;
 
   always_ff @(posedge clk) begin
-    magnitude_x <= lit_d1_x[47] ? 48'(-lit_d1_x) : 48'(lit_d1_x);
-    magnitude_y <= lit_d1_y[47] ? 48'(-lit_d1_y) : 48'(lit_d1_y);
+    magnitude_x <= chord_d1_x[47] ? 48'(-chord_d1_x) : 48'(chord_d1_x);
+    magnitude_y <= chord_d1_y[47] ? 48'(-chord_d1_y) : 48'(chord_d1_y);
   end
 
   assign longer = magnitude_x > magnitude_y ? magnitude_x : magnitude_y;
@@ -110,7 +88,7 @@ module intensity (
   logic [13:0] lit_scaled;
   logic [19:0] dwell_product;
 
-  assign lit_product = segment_intensity * live_gain[gain_index];
+  assign lit_product = chord_intensity * live_gain[gain_index];
   assign lit_scaled = 14'(lit_product >> 10);
   assign dwell_product = chord_lit * live_dwell;
 

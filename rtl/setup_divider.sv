@@ -5,10 +5,11 @@ module setup_divider #(
   input  logic        clk,
   input  logic        rst,
   input  logic        abort,
+  input  logic        scan_en,
   input  logic        start,
   input  logic [15:0] magnitude_x,    // |dx|
   input  logic [15:0] magnitude_y,    // |dy|
-  input  logic [15:0] steps,          // N
+  input  logic [15:0] divisor,        // N, held while busy
   output logic        busy,
   output logic [31:0] quotient_x,     // floor(|dx| * 2^24 / N)
   output logic [31:0] quotient_y
@@ -20,7 +21,6 @@ module setup_divider #(
 
   // The quotient is below 2^32 because N >= |d| / 128, so the first eight
   // dividend bits are already below N and seed the remainder.
-  logic [15:0] divisor;
   logic [15:0] remainder_x;
   logic [15:0] remainder_y;
   logic [COUNT_BITS-1:0] count;
@@ -64,14 +64,22 @@ module setup_divider #(
   assign busy = count != '0;
 
   // DATAPATH
-  always_ff @(posedge clk) begin
+  logic datapath_clk;
+
+  clock_gate u_datapath_gate (
+    .clk         (clk),
+    .enable      (start || busy || rst),
+    .test_enable (scan_en),
+    .gclk        (datapath_clk)
+  );
+
+  always_ff @(posedge datapath_clk) begin
     if (start) begin
-      divisor <= steps;
       remainder_x <= {8'd0, magnitude_x[15:8]};
       remainder_y <= {8'd0, magnitude_y[15:8]};
       quotient_x <= {magnitude_x[7:0], 24'd0};
       quotient_y <= {magnitude_y[7:0], 24'd0};
-    end else if (busy) begin
+    end else begin
       remainder_x <= next_remainder_x;
       remainder_y <= next_remainder_y;
       quotient_x <= next_quotient_x;

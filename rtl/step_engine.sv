@@ -207,20 +207,20 @@ module step_engine #(
     end
   end
 
-  // SWITCH AND ADVANCE FLAGS
-  // One copy of each flag per difference register, each kept as its own
-  // flop, so that the select of the chord switch leaves a register and
-  // passes one buffer level before its 48 muxes.
+  // SWITCH FLAG
+  // One copy per difference register, each kept as its own flop, so that
+  // the select of the chord switch leaves a register and passes one buffer
+  // level before its 48 muxes.
   logic [REGISTERS-1:0] switch_copy;
-  logic [REGISTERS-1:0] advance_copy;
+  logic                 advance;
 
   always_ff @(posedge clk) begin
     if (rst || abort) begin
       switch_copy <= '0;
-      advance_copy <= '0;
+      advance <= 1'b0;
     end else begin
       switch_copy <= {REGISTERS{next_first}};
-      advance_copy <= {REGISTERS{next_phase == STEP}};
+      advance <= next_phase == STEP;
     end
   end
 
@@ -242,11 +242,22 @@ module step_engine #(
     assign sum[BASE+3] = operand[BASE+3];
   end
 
-  always_ff @(posedge clk) begin
+  // The registers are clocked only on step cycles and hold the position
+  // through dwell and blank cycles.
+  logic difference_clk;
+
+  clock_gate u_difference_gate (
+    .clk         (clk),
+    .enable      (advance || rst),
+    .test_enable (scan_en),
+    .gclk        (difference_clk)
+  );
+
+  always_ff @(posedge difference_clk) begin
     for (int r = 0; r < REGISTERS; r++) begin
       if (rst)
         difference[r] <= '0;
-      else if (advance_copy[r])
+      else
         difference[r] <= sum[r];
     end
   end
