@@ -17,6 +17,9 @@ OWN_SIM_NETLIST_OPTIONS = +nospecify
 OWN_SCAN_DEF     ?= $(PLACED_DEF)
 OWN_RESET_NETLIST ?= $(SYNTH_NETLIST)
 OWN_GATE_NETLIST ?= $(SYNTH_NETLIST)
+OWN_POWER_DEF    ?= $(firstword $(wildcard $(FINAL_DEF)) $(PLACED_DEF))
+OWN_POWER_DESIGN ?= $(DESIGN_JSON)
+OWN_POWER_SDC    ?= $(SDC_FUNC)
 
 OWN_ENV = KIT=$(KIT) TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) SRAM_LEF=$(SRAM_LEF) \
 	LIBS_TYP="$(OWN_TYP_LIBS)" LIBS_SLOW="$(SLOW_LIBS)" LIBS_FAST="$(FAST_LIBS)" \
@@ -34,7 +37,7 @@ define own_check
 	  exit $$status
 endef
 
-OWN_CHECKS = own-scan-shift own-four-state-rtl own-four-state-synth own-clock-gates
+OWN_CHECKS = own-scan-shift own-four-state-rtl own-four-state-synth own-clock-gates own-idle-power
 
 .PHONY: own-checks $(OWN_CHECKS)
 
@@ -70,20 +73,28 @@ own-four-state-synth:
 	  SIM_COMMAND="$(call sim_run,$(OWN_DIR)/four_state_synth/sim.f,reset_x_tb,1ns/1ps,1,$(OWN_SIM_NETLIST_OPTIONS))" \
 	  tclsh checks/four_state/run.tcl four_state_reset_synth)
 
+# IDLE POWER
+own-idle-power:
+	$(call own_check,idle_power_ratio,$(OWN_ENV) DEF=$(OWN_POWER_DEF) OUT_DIR=$(OWN_DIR)/idle_power \
+	  DESIGN_JSON=$(OWN_POWER_DESIGN) SDC_FILE=$(OWN_POWER_SDC) FLOW_SETUP=flow/setup.tcl \
+	  SIM_COMMAND="$(call sim_run,$(OWN_DIR)/idle_power/sim.f,power_window,1ns/1ps,1,$(OWN_SIM_NETLIST_OPTIONS))" \
+	  tclsh checks/idle_power/run.tcl)
+
 # BAD INPUTS
 # Each check runs on a small deliberately broken input of its own and must
 # fail on it with a measured figure, not for want of a file or a tool.
 OWN_CASE_RUNS = \
 	own-scan-shift:OWN_SCAN_DEF=$(OWN_CASES)/scan_gate_closed.v \
 	own-four-state-synth:OWN_RESET_NETLIST=$(OWN_CASES)/reset_valid_unknown.v \
-	own-clock-gates:OWN_GATE_NETLIST=$(OWN_CASES)/clock_gates_few.v
+	own-clock-gates:OWN_GATE_NETLIST=$(OWN_CASES)/clock_gates_few.v \
+	own-idle-power:OWN_POWER_DEF=$(OWN_CASES)/idle_power/free_running.v,OWN_POWER_DESIGN=$(OWN_CASES)/idle_power/design.json,OWN_POWER_SDC=$(OWN_CASES)/idle_power/free_running.sdc
 
 .PHONY: own-checks-cases
 
 own-checks-cases:
 	@status=0; \
 	for run in $(OWN_CASE_RUNS); do \
-	  target=$${run%%:*}; setting=$${run#*:}; folder=$(OWN_DIR)/cases/$$target; \
+	  target=$${run%%:*}; setting=$${run#*:}; setting=$${setting//,/ }; folder=$(OWN_DIR)/cases/$$target; \
 	  rm -rf $$folder; \
 	  $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory $$target $$setting OWN_DIR=$$folder > /dev/null 2>&1; \
 	  result=$$(cat $$folder/results/*.txt 2> /dev/null); \

@@ -150,3 +150,17 @@ proc module_of {name} {
     }
     return [string range $name 0 [expr {$cut - 1}]]
 }
+
+# SIMULATION NETLIST
+# Fill and decap cells have no function and are left out.
+proc write_sim_netlist {path} {
+    set physical {}
+    foreach library [[ord::get_db] getLibs] {
+        foreach master [$library getMasters] {
+            if {[regexp {^sg13g2_(fill|decap)_} [$master getName]]} {
+                lappend physical [$master getName]
+            }
+        }
+    }
+    write_verilog -remove_cells $physical $path
+}

@@ -159,16 +159,7 @@ run_check $check {
     }
     close $summary
 
-    # NETLIST FOR SIMULATION
-    set physical {}
-    foreach master [[ord::get_db] getLibs] {
-        foreach cell [$master getMasters] {
-            if {[regexp {^sg13g2_(fill|decap)_} [$cell getName]]} {
-                lappend physical [$cell getName]
-            }
-        }
-    }
-    write_verilog -remove_cells $physical [file join $out_dir netlist.v]
+    write_sim_netlist [file join $out_dir netlist.v]
 }
 
 if {[llength $problems] > 0} {
