@@ -1,4 +1,4 @@
-// Two-flop synchronizer for levels that come from another clock domain.
+// Two-flop synchronizer for levels that change asynchronously to its clock.
 module synchronizer #(
   parameter int WIDTH = 1
 ) (
