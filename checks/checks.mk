@@ -20,6 +20,11 @@ OWN_GATE_NETLIST ?= $(SYNTH_NETLIST)
 OWN_POWER_DEF    ?= $(firstword $(wildcard $(FINAL_DEF)) $(PLACED_DEF))
 OWN_POWER_DESIGN ?= $(DESIGN_JSON)
 OWN_POWER_SDC    ?= $(SDC_FUNC)
+OWN_PLACED_DEF   ?= $(PLACED_DEF)
+OWN_FINAL_DEF    ?= $(FINAL_DEF)
+OWN_FINAL_GDS    ?= $(FINAL_GDS)
+OWN_SDC_FILES    ?= $(wildcard constraints/*.sdc)
+OWN_MODES        ?= func=$(SDC_FUNC) shift=$(SDC_SHIFT)
 
 OWN_ENV = KIT=$(KIT) TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) SRAM_LEF=$(SRAM_LEF) \
 	LIBS_TYP="$(OWN_TYP_LIBS)" LIBS_SLOW="$(SLOW_LIBS)" LIBS_FAST="$(FAST_LIBS)" \
@@ -37,7 +42,8 @@ define own_check
 	  exit $$status
 endef
 
-OWN_CHECKS = own-scan-shift own-four-state-rtl own-four-state-synth own-clock-gates own-idle-power
+OWN_CHECKS = own-scan-shift own-four-state-rtl own-four-state-synth own-clock-gates own-idle-power \
+	own-utilization own-outline own-supply-pins own-topmetal2 own-clock-tree own-clock-slew
 
 .PHONY: own-checks $(OWN_CHECKS)
 
@@ -80,6 +86,33 @@ own-idle-power:
 	  SIM_COMMAND="$(call sim_run,$(OWN_DIR)/idle_power/sim.f,power_window,1ns/1ps,1,$(OWN_SIM_NETLIST_OPTIONS))" \
 	  tclsh checks/idle_power/run.tcl)
 
+# LAYOUT FIGURES
+own-utilization:
+	$(call own_check,utilization,$(OWN_ENV) DEF=$(OWN_PLACED_DEF) NETLIST=$(SYNTH_NETLIST) \
+	  $(OWN_OPENROAD) checks/layout/utilization.tcl)
+
+own-outline:
+	$(call own_check,outline_aspect,$(OWN_ENV) DEF=$(OWN_FINAL_DEF) \
+	  $(OWN_OPENROAD) checks/layout/outline.tcl)
+
+own-supply-pins:
+	$(call own_check,supply_pins_topmetal1,$(OWN_ENV) DEF=$(OWN_FINAL_DEF) \
+	  $(OWN_OPENROAD) checks/layout/supply_pins.tcl)
+
+own-topmetal2:
+	$(call own_check,topmetal2_empty,$(OWN_PYTHON) checks/layout/topmetal2.py $(OWN_FINAL_GDS))
+
+own-clock-tree:
+	@mkdir -p $(OWN_DIR)/clock_tree
+	$(call own_check,clock_tree,$(OWN_ENV) DEF=$(OWN_FINAL_DEF) SDC_FILE=$(SDC_FUNC) \
+	  FLOW_SETUP=flow/setup.tcl OUT_DIR=$(OWN_DIR)/clock_tree \
+	  $(OWN_OPENROAD) checks/layout/clock_tree.tcl)
+
+own-clock-slew:
+	$(call own_check,clock_tree_slew,$(OWN_ENV) DEF=$(OWN_FINAL_DEF) SDC_FILES="$(OWN_SDC_FILES)" \
+	  MODES="$(OWN_MODES)" FLOW_SETUP=flow/setup.tcl OUT_DIR=$(OWN_DIR)/clock_slew \
+	  tclsh checks/layout/clock_slew_run.tcl)
+
 # BAD INPUTS
 # Each check runs on a small deliberately broken input of its own and must
 # fail on it with a measured figure, not for want of a file or a tool.
@@ -87,7 +120,12 @@ OWN_CASE_RUNS = \
 	own-scan-shift:OWN_SCAN_DEF=$(OWN_CASES)/scan_gate_closed.v \
 	own-four-state-synth:OWN_RESET_NETLIST=$(OWN_CASES)/reset_valid_unknown.v \
 	own-clock-gates:OWN_GATE_NETLIST=$(OWN_CASES)/clock_gates_few.v \
-	own-idle-power:OWN_POWER_DEF=$(OWN_CASES)/idle_power/free_running.v,OWN_POWER_DESIGN=$(OWN_CASES)/idle_power/design.json,OWN_POWER_SDC=$(OWN_CASES)/idle_power/free_running.sdc
+	own-idle-power:OWN_POWER_DEF=$(OWN_CASES)/idle_power/free_running.v,OWN_POWER_DESIGN=$(OWN_CASES)/idle_power/design.json,OWN_POWER_SDC=$(OWN_CASES)/idle_power/free_running.sdc \
+	own-utilization:OWN_PLACED_DEF=$(OWN_CASES)/square_block.def,SYNTH_NETLIST=$(OWN_CASES)/clock_gates_few.v \
+	own-outline:OWN_FINAL_DEF=$(OWN_CASES)/square_block.def \
+	own-supply-pins:OWN_FINAL_DEF=$(OWN_CASES)/square_block.def \
+	own-topmetal2:OWN_FINAL_GDS=$(OWN_CASES)/topmetal2_straps.gds.txt \
+	own-clock-slew:OWN_FINAL_DEF=$(OWN_CASES)/clock_gates_few.v,OWN_SDC_FILES=$(OWN_CASES)/clock_slew_limit.sdc,OWN_MODES=func=$(OWN_CASES)/clock_slew_limit.sdc
 
 .PHONY: own-checks-cases
 

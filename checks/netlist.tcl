@@ -151,6 +151,58 @@ proc module_of {name} {
     return [string range $name 0 [expr {$cut - 1}]]
 }
 
+# CORE
+# A DEF carries no core box, and the rows are cut around the SRAMs along the
+# south and west edges, so the core is the die less the margins that the rows
+# leave on the north and east sides. Returns width and height in um.
+proc core_size {block} {
+    set scale [[[ord::get_db] getTech] getDbUnitsPerMicron]
+    set die [$block getDieArea]
+    set right 0
+    set top 0
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        set right [expr {max($right, [$box xMax])}]
+        set top [expr {max($top, [$box yMax])}]
+    }
+    if {$right == 0} {
+        error "the DEF has no rows"
+    }
+    list [expr {double(2 * $right - [$die xMax] - [$die xMin]) / $scale}] \
+        [expr {double(2 * $top - [$die yMax] - [$die yMin]) / $scale}]
+}
+
+# WIRES
+# Parasitics: the SPEF of each corner where one is given, else the flow's
+# own estimate from placement. A Verilog netlist has no wires.
+proc load_parasitics {corners} {
+    set spef_given 1
+    foreach corner $corners {
+        if {![info exists ::env(SPEF_[string toupper $corner])] || $::env(SPEF_[string toupper $corner]) eq ""} {
+            set spef_given 0
+        }
+    }
+    if {$spef_given} {
+        foreach corner $corners {
+            set spef [required_file $::env(SPEF_[string toupper $corner])]
+            if {[llength $corners] > 1} {
+                read_spef -corner $corner $spef
+            } else {
+                read_spef $spef
+            }
+        }
+        return "extracted"
+    }
+    if {[file extension $::env(DEF)] ne ".def"} {
+        return "no"
+    }
+    set ::env(LAYOUT_DIR) [file dirname $::env(DEF)]
+    source [required_file [required_env FLOW_SETUP]]
+    set_wire_parasitics
+    estimate_parasitics -placement
+    return "estimated"
+}
+
 # SIMULATION NETLIST
 # Fill and decap cells have no function and are left out.
 proc write_sim_netlist {path} {

@@ -15,15 +15,7 @@ run_check $check {
     set block [read_design [required_env DEF] stroke_gen]
     read_sdc [required_file [required_env SDC_FILE]]
 
-    # WIRES
-    # The flow's own wire estimate, since the DEF carries no parasitics. A
-    # Verilog netlist has no placement and is taken without wires.
-    if {[file extension $::env(DEF)] eq ".def"} {
-        set ::env(LAYOUT_DIR) [file dirname $::env(DEF)]
-        source [required_file [required_env FLOW_SETUP]]
-        set_wire_parasitics
-        estimate_parasitics -placement
-    }
+    set wires [load_parasitics typ]
 
     set scope [required_env VCD_SCOPE]
     set results {}
@@ -40,8 +32,8 @@ run_check $check {
             error [format "activity of the %s window reaches %.1f %% of the pins" $window [expr {100 * $coverage}]]
         }
         lassign [standard_cell_mw] cells macros
-        puts [format "POWER %s standard cells %.4f mW, SRAMs %.4f mW, %.1f %% of pins annotated" \
-            $window $cells $macros [expr {100 * $coverage}]]
+        puts [format "POWER %s standard cells %.4f mW, SRAMs %.4f mW, %.1f %% of pins annotated, %s wires" \
+            $window $cells $macros [expr {100 * $coverage}] $wires]
         dict set results $window [list $cells $macros]
         report_power > [file join [required_env OUT_DIR] power_$window.txt]
     }
