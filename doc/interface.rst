@@ -41,8 +41,10 @@ Register port handshake
 
 The host raises reg_req with reg_write, reg_addr and reg_wdata, and holds all
 four until it sees reg_ack high. reg_ack is high for exactly one clk_cfg
-cycle, and for a read reg_rdata is valid in that cycle (and holds until the
-next reg_ack). The host must drop reg_req in the cycle after reg_ack; the
+cycle, and for a read reg_rdata is valid in that cycle and holds until the
+next reg_ack. A write returns zero on reg_rdata, and rst_cfg_n clears it.
+Registers narrower than 32 bits read with zeros above their field
+(coefficients are not sign-extended). The host must drop reg_req in the cycle after reg_ack; the
 port takes a new request only after it has seen reg_req low. A request takes
 about 6 clk_cfg cycles when nothing waits.
 
@@ -69,7 +71,8 @@ Region     Addresses        Contents
 3          0xC00 - 0xFFF    reserved: reads zero, writes are ignored
 =========  ===============  ==============================================
 
-Registers (unlisted addresses in region 0 read zero and ignore writes):
+Registers (unlisted addresses in region 0 read zero and ignore writes, also
+while a commit is pending, without setting write_refused):
 
 =======  ===========  ====  =====  ============================================
 Address  Name         Bits  Reset  Access
@@ -150,6 +153,8 @@ Host read of a register that the core          the value of the cycle in which t
 updates in the same cycle                      performs the read; the order is free
 Write of a STATUS bit in the cycle in which    the bit stays set (setting wins)
 the core sets it
+Host read of the fill bank at the swap         returns the word of the bank that was the fill
+                                               bank when the request reached list_fetch
 =============================================  ======================================================
 
 Resets
@@ -158,9 +163,10 @@ Resets
 rst_core_n and rst_cfg_n are asynchronous inputs, each passed through a
 two-flop synchronizer in its own domain and used as a synchronous reset.
 Each reset must be held low for at least 16 clk_cfg cycles (320 ns in
-function, 640 ns in shift mode). That covers both synchronizers, the
-other domain's view of the reset (two more flops) and the longest pipeline
-(chord_setup, under 100 cycles of clk_core).
+function, 640 ns in shift mode). That covers both synchronizers and the
+other domain's view of the reset (two more flops). Every clock gate of the
+domain is open during its reset and every control flop resets
+synchronously, so one cycle of internal reset clears every pipeline.
 
 A reset of one domain alone:
 
@@ -182,6 +188,9 @@ Phase when the reset arrives      rst_core_n alone                     rst_cfg_n
 request taken, level not yet      not performed; the port ends the     not performed if the bridge had not
 seen by the bridge                transfer with reg_ack and reg_rdata  seen the level; otherwise performed
                                   zero once the core reset is seen     once. No reg_ack.
+access started by the bridge,     performed once or not at all; the    performed once; the bridge raises its
+not finished (font wait)          port ends the transfer as above      acknowledge at once and the port, out
+                                                                       of reset, waits for it to fall
 access performed, acknowledge     performed once; the port ends the    performed once. No reg_ack.
 level not yet seen by the port    transfer with reg_ack, reg_rdata
                                   zero
@@ -192,5 +201,8 @@ The request fields and read data sit in holding registers with no reset,
 whose clock gates are not forced open by reset, so a reset of either domain
 never changes them under a transfer. After its own reset the port takes a
 request only once it has seen the acknowledge level low for two cycles and
-the core domain out of reset. The first request after either reset ends is
-served normally.
+the core domain out of reset. A request raised while the core domain is in
+reset is held and served after the reset. After its own reset the bridge
+waits for the request level to fall before it takes a new one, so a
+transfer caught by the reset is never performed twice. The first request
+after either reset ends is served normally.
