@@ -141,10 +141,8 @@ Commit in the cycle of a frame start           taken at the next frame start
 Commit while a commit is pending               no change
 Write to the fill bank or staging set while    dropped, acknowledged, write_refused set
 a commit is pending
-Fill bank write in the cycle of the swap       the write belongs to the bank that is the fill
-                                               bank before the swap only if performed before
-                                               the frame start; it cannot happen, since the swap
-                                               needs a pending commit and such writes are dropped
+Fill bank write in the cycle of the swap       cannot meet it: a swap needs a pending commit,
+                                               and fill bank writes are then dropped
 Frame start while a list is drawn              list aborted, overrun set, no commit taken, no new
                                                list started at this frame start
 Host font access while the transform reads     the host access waits for a free cycle; both
