@@ -46,7 +46,7 @@
   "model": "model/stroke_model.sv",
   "macros": ["RM_IHPSG13_1P_512x32_c2_bm_bist"],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/stroke_gen_func.sdc"]},
+  "flow": {"config": "flow/layout.mk", "sdc": ["constraints/stroke_gen_func.sdc"]},
   "goal": {"figure": "bench_steps_per_kcycle", "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }
