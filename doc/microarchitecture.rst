@@ -11,7 +11,8 @@ Conventions
 
 - Every clk_core unit takes ``clk`` (its gated clock) and ``rst`` (the
   synchronous reset of its domain, active high). reg_port takes clk_cfg and
-  its own reset.
+  its own reset. Units with clock gates inside take ``scan_en`` for the
+  gates' test enable.
 - A stream between units is a valid/ready pair: a word moves in a cycle in
   which both are high. valid never waits for ready, and the data is stable
   while valid is high and ready low.
@@ -95,8 +96,9 @@ config_regs
 host port (config_regs to list_fetch or transform)
   ``host_request`` (one-cycle pulse), ``host_write``,
   ``host_address[9:0]``, ``host_wdata[31:0]``; back ``host_done``
-  (one-cycle pulse) with ``host_rdata[31:0]``. ``host_busy`` is high from
-  the request to done and opens the unit's gate.
+  (one-cycle pulse) with ``host_rdata[31:0]``. config_regs drives
+  ``list_host_busy`` and ``font_host_busy`` from the request to done; they
+  open the unit's gate, since a gated unit cannot open its own.
 
 frame_ctrl
   ``frame_sync`` (registered here), ``commit_pending``, ``list_valid``,
@@ -133,9 +135,11 @@ chord_setup
   chord overlapped.
 
 intensity
-  ``abort``; chord stream in and out (one register stage), adding
-  ``chord_lit[11:0]`` (ci) and ``chord_dwell[11:0]`` (di) from
-  ``live_gain``, ``live_step_shift`` and ``live_dwell``.
+  Beside the chord stream, with no register stage of its own for the chord:
+  it forms ``chord_lit[11:0]`` (ci) and ``chord_dwell[11:0]`` (di) from the
+  chord's D1, ``live_gain``, ``live_step_shift`` and ``live_dwell`` in
+  registers of its own, and chord_setup offers the chord only once they
+  are ready (4 cycles after D1 is final).
 
 step_engine
   ``#(SETUP_MULTIPLIERS)``; ``abort``; chord stream in (with ci and di)
