@@ -1,13 +1,9 @@
 # OWN CHECKS
-# Targets that the sign-off command does not measure. Each check prints one
-# line "CHECK name PASS|FAIL figure", keeps it in $(OWN_RESULTS), and fails
-# make on a miss or when it cannot run.
-
 OWN_DIR        = build/checks
 OWN_RESULTS    = $(OWN_DIR)/results
 OWN_CASES      = tests/cases/checks
 OWN_OPENROAD  ?= openroad -threads 4 -no_init -no_splash -exit
-OWN_PYTHON    ?= $(PYTHON_EXE)
+OWN_PYTHON    ?= $(or $(PYTHON_EXE),python3)
 OWN_TYP_LIBS   = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
 	$(KIT)/sg13g2_sram/lib/$(SRAM)_typ_1p20V_25C.lib
 
@@ -30,11 +26,13 @@ OWN_ENV = KIT=$(KIT) TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) SRAM_LEF=$(SRAM_L
 	LIBS_TYP="$(OWN_TYP_LIBS)" LIBS_SLOW="$(SLOW_LIBS)" LIBS_FAST="$(FAST_LIBS)" \
 	OPENROAD="$(OWN_OPENROAD)"
 
-# $(call own_check,NAME,COMMAND) runs a check and keeps its CHECK line.
+# $(call own_check,NAME,COMMAND) runs a check, which prints one line
+# "CHECK NAME PASS|FAIL figure", keeps that line in $(OWN_RESULTS), and fails
+# on a miss. A check that prints no such line has failed too.
 define own_check
 	@mkdir -p $(OWN_RESULTS)
 	@rm -f $(OWN_RESULTS)/$(1).txt
-	@set -o pipefail; { $(2); } 2> $(OWN_DIR)/$(1).stderr \
+	@{ $(2); } 2> $(OWN_DIR)/$(1).stderr \
 	  | tee $(OWN_DIR)/$(1).out | grep '^CHECK ' | tee $(OWN_RESULTS)/$(1).txt; \
 	  status=$${PIPESTATUS[0]}; \
 	  grep -q '^CHECK ' $(OWN_RESULTS)/$(1).txt \
@@ -52,6 +50,14 @@ own-checks:
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory --keep-going $(OWN_CHECKS) > /dev/null 2>&1 || status=$$?; \
 	cat $(OWN_RESULTS)/*.txt; \
 	exit $$status
+
+# PENDING LIST
+# Replaces the rows of the own checks in signoff/pending with their latest
+# misses, and leaves every other row where it stands.
+.PHONY: own-pending
+
+own-pending:
+	tclsh checks/pending.tcl $(OWN_RESULTS) signoff/pending
 
 # SCAN SHIFT
 own-scan-shift:

@@ -33,11 +33,8 @@ run_check $check {
 # UNGATED FLOPS BY MODULE
 foreach module [lsort [array names ungated]] {
     puts "ungated $module [llength $ungated($module)]"
-    foreach line [lrange [lsort $ungated($module)] 0 9] {
+    foreach line [lsort $ungated($module)] {
         puts "    $line"
-    }
-    if {[llength $ungated($module)] > 10} {
-        puts "    ..."
     }
 }
 

@@ -70,11 +70,6 @@ proc check_line_of {log} {
     return ""
 }
 
-proc last_lines {log count} {
-    set lines [split [string trimright [read_text $log] \n] \n]
-    join [lrange $lines end-[expr {$count - 1}] end] \n
-}
-
 # Kit simulation models of the cells and the SRAM, for a netlist run.
 proc kit_models {} {
     set kit [required_env KIT]

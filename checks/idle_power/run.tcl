@@ -100,10 +100,13 @@ run_check $check {
         error [expr {$line ne "" ? [string range $line 6 end] : "power analysis stopped, see $log"}]
     }
     set power {}
-    foreach {line window cells macros} [regexp -all -inline -line \
-            {^POWER (\w+) standard cells (\S+) mW, SRAMs (\S+) mW, } [read_text $log]] {
+    foreach {line window cells macros wires} [regexp -all -inline -line \
+            {^POWER (\w+) standard cells (\S+) mW, SRAMs (\S+) mW, .* (\w+) wires$} [read_text $log]] {
         dict set power $window [list $cells $macros]
     }
+
+    # The dumps run to gigabytes and are made again on every run.
+    file delete $::env(VCD_FULL) $::env(VCD_IDLE)
     if {![dict exists $power full] || ![dict exists $power idle]} {
         error "no power figures in $log"
     }
@@ -117,6 +120,6 @@ if {!($full_cells > 0)} {
 set ratio [expr {$idle_cells / $full_cells}]
 lassign [dict get $windows full] full_from full_to
 lassign [dict get $windows idle] idle_from idle_to
-set figure [format "%.3f of full load (at most %.2f): standard cells %.3f mW idle (%s to %s ns), %.3f mW full load (%s to %s ns); SRAMs apart %.3f and %.3f mW; typical corner, %s" \
-    $ratio $limit $idle_cells $idle_from $idle_to $full_cells $full_from $full_to $idle_macros $full_macros [file tail $def]]
+set figure [format "%.3f of full load (at most %.2f): standard cells %.3f mW idle (%s to %s ns), %.3f mW full load (%s to %s ns); SRAMs apart %.3f and %.3f mW; typical corner, %s with %s wires" \
+    $ratio $limit $idle_cells $idle_from $idle_to $full_cells $full_from $full_to $idle_macros $full_macros [file tail $def] $wires]
 finish_check $check [expr {$ratio <= $limit}] $figure

@@ -2,7 +2,6 @@ source [file join [file dirname [info script]] .. netlist.tcl]
 
 set check scan_shift
 set chain_count 8
-set out_dir [required_env OUT_DIR]
 
 proc is_scan_flop {master} {
     expr {[$master findMTerm SCD] ne "NULL"}
@@ -108,6 +107,7 @@ proc follow_chain {block index} {
 }
 
 run_check $check {
+    set out_dir [required_env OUT_DIR]
     read_kit typ
     set block [read_design [required_env DEF] stroke_gen]
 
