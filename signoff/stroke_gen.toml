@@ -6,6 +6,11 @@ synth = "build/synth/stroke_gen.v"
 def = "build/layout/6_final.def"
 gds = "build/layout/6_final.gds"
 
+# The layout is built on the kit's own technology and cell LEFs, whose via
+# rules differ from the flow platform's copy.
+[platform]
+lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef"]
+
 # MODES
 [[mode]]
 name = "func"
