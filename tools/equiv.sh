@@ -42,6 +42,15 @@ EOF
 cp -r "$SYNTH_DIR/stages" "$folder/in/stages"
 
 # JOB
+# Where the reference holds an x (a read past the end of an array, say), the
+# netlist may take any value there, as the language allows.
+golden_x=free
+if grep -qE '^(x|undriven|full_case|parallel_case) ' "$folder/findings.txt"; then
+  golden_x=dont_care
+  echo "equivalence: the RTL leaves values open, so x in the reference matches any value:"
+  grep -E '^(x|undriven|full_case|parallel_case) ' "$folder/findings.txt" | sed 's/^/  /'
+fi
+
 # Two asynchronous clocks: the control rule is off, so crossings and glitches
 # are left to the sign-off crossing check.
 {
@@ -52,7 +61,7 @@ cp -r "$SYNTH_DIR/stages" "$folder/in/stages"
   echo "verilog_design2_top: 'stroke_gen'"
   echo "liberty_files: [$(printf "'%s', " "${libraries[@]}" | sed 's/, $//')]"
   echo "mode: replace"
-  echo "golden_x: free"
+  echo "golden_x: $golden_x"
   echo "coarse_cells: true"
   echo "clock: ['clk_core', 'clk_cfg']"
   echo "control_rule: off"
