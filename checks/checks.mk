@@ -22,9 +22,15 @@ OWN_FINAL_GDS    ?= $(FINAL_GDS)
 OWN_SDC_FILES    ?= $(wildcard constraints/*.sdc)
 OWN_MODES        ?= func=$(SDC_FUNC) shift=$(SDC_SHIFT)
 
+# Extracted parasitics of the final layout, where a run has written them;
+# without them the layout checks estimate wires from placement.
+OWN_SPEF_SLOW    ?=
+OWN_SPEF_FAST    ?=
+OWN_SPEF_TYP     ?=
+
 OWN_ENV = KIT=$(KIT) TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) SRAM_LEF=$(SRAM_LEF) \
 	LIBS_TYP="$(OWN_TYP_LIBS)" LIBS_SLOW="$(SLOW_LIBS)" LIBS_FAST="$(FAST_LIBS)" \
-	OPENROAD="$(OWN_OPENROAD)"
+	OPENROAD="$(OWN_OPENROAD)" SPEF_SLOW=$(OWN_SPEF_SLOW) SPEF_FAST=$(OWN_SPEF_FAST) SPEF_TYP=$(OWN_SPEF_TYP)
 
 # $(call own_check,NAME,COMMAND) runs a check, which prints one line
 # "CHECK NAME PASS|FAIL figure", keeps that line in $(OWN_RESULTS), and fails

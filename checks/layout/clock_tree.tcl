@@ -14,12 +14,10 @@ run_check $check {
     set figures {}
     foreach corner $corners {
         set latency [file join $out_dir latency_$corner.txt]
-        set skew [file join $out_dir skew_$corner.txt]
         report_clock_latency -scenes $corner > $latency
-        report_clock_skew -setup -scenes $corner > $skew
 
         # Rising edges of each clock: least and greatest insertion delay at
-        # the registers.
+        # the registers and SRAMs, whose difference is the skew.
         set clock ""
         set edge ""
         foreach line [split [read_text $latency] \n] {
@@ -30,34 +28,21 @@ run_check $check {
                 dict set figures $clock $corner insertion [list $least $most]
             }
         }
-
-        # Worst skew on a setup path, without the uncertainty.
-        set clock ""
-        foreach line [split [read_text $skew] \n] {
-            if {[regexp {^Clock (\S+)} $line -> clock]} {
-            } elseif {[regexp {^\s*(-?[\d.]+) source latency} $line -> source]} {
-            } elseif {[regexp {^\s*(-?[\d.]+) target latency} $line -> target]} {
-                dict set figures $clock $corner skew [expr {$source + $target}]
-            }
-        }
     }
     if {[dict size $figures] == 0} {
         error "no clock latency in the reports"
     }
-}
 
-set parts {}
-dict for {clock by_corner} $figures {
-    foreach corner $corners {
-        if {![dict exists $by_corner $corner insertion]} {
-            error "no latency of $clock at $corner"
+    set parts {}
+    dict for {clock by_corner} $figures {
+        foreach corner $corners {
+            if {![dict exists $by_corner $corner insertion]} {
+                error "no latency of $clock at $corner"
+            }
+            lassign [dict get $by_corner $corner insertion] least most
+            lappend parts [format "%s %s insertion %.3f to %.3f ns, skew %.3f ns" \
+                $clock $corner $least $most [expr {$most - $least}]]
         }
-        lassign [dict get $by_corner $corner insertion] least most
-        set skew none
-        if {[dict exists $by_corner $corner skew]} {
-            set skew [format "%.3f ns" [dict get $by_corner $corner skew]]
-        }
-        lappend parts [format "%s %s insertion %.3f to %.3f ns, skew %s" $clock $corner $least $most $skew]
     }
 }
 finish_check $check 1 "report only, $wires wires on [file tail $::env(DEF)]: [join $parts {; }]"
