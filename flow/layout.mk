@@ -1,0 +1,108 @@
+# LAYOUT FLOW
+# Each stage reads the database of the one before and writes its own. A stage
+# runs again when the content of its inputs changes: its .inputs file holds
+# their checksums and keeps its date while they agree.
+
+LAYOUT_DIR      ?= build/layout
+LAYOUT_NETLIST  ?= $(SYNTH_NETLIST)
+LAYOUT_SDC      ?= $(SDC_FUNC)
+PNR_SETTINGS    ?= $(wildcard tools/pnr_settings.tcl)
+OPENROAD        ?= openroad
+LAYOUT_PYTHON   ?= $(PYTHON_EXE)
+PICTURE_WIDTH   ?= 900
+
+LAYOUT_ENV = LAYOUT_DIR=$(LAYOUT_DIR) NETLIST=$(LAYOUT_NETLIST) SDC_FILE=$(LAYOUT_SDC) \
+	PNR_SETTINGS=$(PNR_SETTINGS)
+LAYOUT_COMMON = flow/setup.tcl $(LAYOUT_SDC) $(PNR_SETTINGS)
+
+.PHONY: layout place check-floorplan layout-picture layout-clean layout-force
+
+layout: $(LAYOUT_DIR)/6_final.gds
+place: $(LAYOUT_DIR)/3_place.def
+layout-picture: $(LAYOUT_DIR)/3_place.png
+
+define layout_inputs
+	@mkdir -p $(LAYOUT_DIR)
+	@sha256sum $(filter-out layout-force,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# $(call layout_stage,STAGE,SCRIPT): the stage's database is removed first,
+# so that a failed run never leaves an older one looking current.
+define layout_stage
+	@test -n "$(PNR)" || { echo "layout: PNR names no layout tool (see tools/)"; exit 1; }
+	@echo "layout: $(1) ..."
+	@rm -f $(LAYOUT_DIR)/$(1).odb
+	@start=$$(date +%s); \
+	if $(LAYOUT_ENV) $(PNR) $(2) > $(LAYOUT_DIR)/$(1).log 2>&1; then \
+		echo "layout: $(1) done in $$(( $$(date +%s) - start )) s"; \
+	else \
+		tail -40 $(LAYOUT_DIR)/$(1).log; \
+		echo "layout: $(1) failed, see $(LAYOUT_DIR)/$(1).log"; \
+		rm -f $(LAYOUT_DIR)/$(1).odb; exit 1; \
+	fi
+endef
+
+# STAGES
+$(LAYOUT_DIR)/1_floorplan.inputs: layout-force $(LAYOUT_NETLIST) $(LAYOUT_COMMON) \
+		flow/floorplan.tcl flow/outline.tcl flow/pins.tcl flow/scan.tcl
+	$(layout_inputs)
+$(LAYOUT_DIR)/1_floorplan.odb: $(LAYOUT_DIR)/1_floorplan.inputs
+	$(call layout_stage,1_floorplan,flow/floorplan.tcl)
+
+$(LAYOUT_DIR)/2_pdn.inputs: layout-force $(LAYOUT_DIR)/1_floorplan.odb $(LAYOUT_COMMON) \
+		flow/pdn.tcl
+	$(layout_inputs)
+$(LAYOUT_DIR)/2_pdn.odb: $(LAYOUT_DIR)/2_pdn.inputs
+	$(call layout_stage,2_pdn,flow/pdn.tcl)
+
+$(LAYOUT_DIR)/3_place.inputs: layout-force $(LAYOUT_DIR)/2_pdn.odb $(LAYOUT_COMMON) \
+		flow/place.tcl flow/pins.tcl flow/scan.tcl
+	$(layout_inputs)
+$(LAYOUT_DIR)/3_place.odb $(LAYOUT_DIR)/3_place.def &: $(LAYOUT_DIR)/3_place.inputs
+	$(call layout_stage,3_place,flow/place.tcl)
+
+$(LAYOUT_DIR)/4_cts.inputs: layout-force $(LAYOUT_DIR)/3_place.odb $(LAYOUT_COMMON) \
+		flow/cts.tcl
+	$(layout_inputs)
+$(LAYOUT_DIR)/4_cts.odb: $(LAYOUT_DIR)/4_cts.inputs
+	$(call layout_stage,4_cts,flow/cts.tcl)
+
+$(LAYOUT_DIR)/5_route.inputs: layout-force $(LAYOUT_DIR)/4_cts.odb $(LAYOUT_COMMON) \
+		flow/route.tcl
+	$(layout_inputs)
+$(LAYOUT_DIR)/5_route.odb: $(LAYOUT_DIR)/5_route.inputs
+	$(call layout_stage,5_route,flow/route.tcl)
+
+$(LAYOUT_DIR)/6_final.inputs: layout-force $(LAYOUT_DIR)/5_route.odb $(LAYOUT_COMMON) \
+		flow/finish.tcl
+	$(layout_inputs)
+$(LAYOUT_DIR)/6_final.odb $(LAYOUT_DIR)/6_final.def $(LAYOUT_DIR)/6_final.v &: \
+		$(LAYOUT_DIR)/6_final.inputs
+	$(call layout_stage,6_final,flow/finish.tcl)
+
+$(LAYOUT_DIR)/6_final.gds.inputs: layout-force $(LAYOUT_DIR)/6_final.def flow/gds_merge.py
+	$(layout_inputs)
+$(LAYOUT_DIR)/6_final.gds: $(LAYOUT_DIR)/6_final.gds.inputs
+	@echo "layout: GDS merge ..."
+	@$(LAYOUT_PYTHON) flow/gds_merge.py $(LAYOUT_DIR)/6_final.def $@ > $@.log 2>&1 \
+		|| { cat $@.log; rm -f $@; exit 1; }
+
+# PICTURE
+$(LAYOUT_DIR)/3_place.png.inputs: layout-force $(LAYOUT_DIR)/3_place.def flow/picture.tcl
+	$(layout_inputs)
+$(LAYOUT_DIR)/3_place.png: $(LAYOUT_DIR)/3_place.png.inputs
+	@QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(LAYOUT_DIR)/3_place.def PICTURE_PNG=$@ \
+		PICTURE_WIDTH=$(PICTURE_WIDTH) $(OPENROAD) -exit flow/picture.tcl > $@.log 2>&1 \
+		|| { tail -20 $@.log; rm -f $@; exit 1; }
+
+# FLOORPLAN CHECK
+# Holds a DEF (the placed one unless CHECK_DEF names another) and the flow's
+# settings to the floorplan and scan targets. It always runs.
+CHECK_DEF ?= $(LAYOUT_DIR)/3_place.def
+check-floorplan: $(CHECK_DEF) $(LAYOUT_NETLIST)
+	CHECK_DEF=$(CHECK_DEF) NETLIST=$(LAYOUT_NETLIST) SDC_FILE=$(LAYOUT_SDC) \
+		$(OPENROAD) -exit flow/check_floorplan.tcl
+
+layout-clean:
+	rm -rf $(LAYOUT_DIR)

@@ -1,0 +1,53 @@
+source [file join [file dirname [info script]] setup.tcl]
+source $flow_dir/pins.tcl
+source $flow_dir/scan.tcl
+
+load_stage 2_pdn
+set block [ord::get_db_block]
+
+# FIRST PLACEMENT
+# A quick placement gives the pins their places within their edges and the
+# scan chains their order. It is thrown away by the timed placement below.
+global_placement -skip_io -density 0.60
+place_block_pins
+stitch_scan_chains
+
+# TIMED PLACEMENT
+global_placement -timing_driven -density 0.60
+estimate_parasitics -placement
+buffer_ports -inputs -outputs
+repair_design
+global_connect
+detailed_placement
+improve_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+# CHECKS
+with_output_to_variable unconstrained { check_setup -unconstrained_endpoints }
+if {[string trim $unconstrained] ne ""} {
+    puts $unconstrained
+    error "unconstrained endpoints after placement"
+}
+
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+            error "supply pin [$inst getName]/[[$iterm getMTerm] getName] is not connected"
+        }
+    }
+}
+foreach net {VDD VSS} {
+    check_power_grid -net $net
+}
+
+# REPORTS
+report_design_area
+report_worst_slack -max -digits 3
+report_tns -max -digits 3
+report_worst_slack -min -digits 3
+report_checks -path_delay max -group_path_count 5 -format end -digits 3
+report_checks -path_delay max -digits 3 -fields {fanout capacitance slew}
+
+save_stage 3_place
+write_def $layout_dir/3_place.def

@@ -1,0 +1,184 @@
+# SCAN REPLACEMENT
+# Each flop is rebuilt as its scan twin under the same name and nets. The
+# cells differ in their pins, so the master cannot simply be swapped.
+set scan_twin {
+    sg13g2_dfrbp_1   sg13g2_sdfrbp_1
+    sg13g2_dfrbp_2   sg13g2_sdfrbp_2
+    sg13g2_dfrbpq_1  sg13g2_sdfrbpq_1
+    sg13g2_dfrbpq_2  sg13g2_sdfrbpq_2
+}
+
+proc replace_scan_flops {} {
+    global scan_twin
+    set block [ord::get_db_block]
+    set db [ord::get_db]
+    set scan_enable [[$block findBTerm scan_en] getNet]
+
+    set count 0
+    foreach inst [$block getInsts] {
+        set plain [[$inst getMaster] getName]
+        if {![dict exists $scan_twin $plain]} continue
+        set name [$inst getName]
+        set nets {}
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL"} {
+                dict set nets [[$iterm getMTerm] getName] $net
+            }
+        }
+        odb::dbInst_destroy $inst
+        set twin [odb::dbInst_create $block [$db findMaster [dict get $scan_twin $plain]] $name]
+        dict for {pin net} $nets {
+            [$twin findITerm $pin] connect $net
+        }
+        [$twin findITerm SCE] connect $scan_enable
+        incr count
+    }
+    puts "SCAN $count flops replaced by scan flops"
+}
+
+# CHAINS
+# Chain 0 holds the clk_cfg flops, chains 1 to 7 the clk_core flops in seven
+# strips of equal count from west to east. Each chain is ordered by nearest
+# neighbour from its scan input.
+proc scan_flops_of {clock} {
+    set flops {}
+    foreach cell [all_registers -clock $clock -edge_triggered -cells] {
+        set inst [sta::sta_to_db_inst $cell]
+        if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+            lappend flops $inst
+        }
+    }
+    return $flops
+}
+
+proc centre {object} {
+    set box [$object getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc order_by_neighbour {flops start} {
+    set left {}
+    foreach flop $flops {
+        dict set left $flop [centre $flop]
+    }
+    lassign $start x y
+    set order {}
+    while {[dict size $left]} {
+        set best ""
+        set best_distance Inf
+        dict for {flop point} $left {
+            set distance [expr {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y)}]
+            if {$distance < $best_distance} {
+                set best $flop
+                set best_distance $distance
+            }
+        }
+        lappend order $best
+        lassign [dict get $left $best] x y
+        dict unset left $best
+    }
+    return $order
+}
+
+# A synchronizer's first stage must not drive a scan output, since that adds
+# a path from a possibly metastable flop out of the block.
+proc move_first_stage_off_end {order} {
+    for {set index [expr {[llength $order] - 1}]} {$index >= 0} {incr index -1} {
+        if {![string match *first_stage* [[lindex $order $index] getName]]} break
+    }
+    if {$index < 0} {
+        error "scan chain of synchronizer first stages only"
+    }
+    set last [lindex $order $index]
+    concat [lreplace $order $index $index] [list $last]
+}
+
+proc flop_output_net {flop} {
+    set q [$flop findITerm Q]
+    set net [$q getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create [ord::get_db_block] "[$flop getName]_scan_q"]
+        $q connect $net
+    }
+    return $net
+}
+
+# The RTL ties each scan output low through a buffer; that tie and buffer go,
+# and the output is joined to the last flop of its chain.
+proc remove_dead_drivers {net} {
+    while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+        set loads 0
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            } else {
+                incr loads
+            }
+        }
+        if {$loads > 0 || $driver eq ""} break
+        set next "NULL"
+        foreach iterm [$driver getITerms] {
+            if {[$iterm isInputSignal]} {
+                set next [$iterm getNet]
+            }
+        }
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $net
+        set net $next
+    }
+}
+
+proc stitch_chain {index flops} {
+    set block [ord::get_db_block]
+    set scan_in  [$block findBTerm "scan_in\[$index\]"]
+    set scan_out [$block findBTerm "scan_out\[$index\]"]
+
+    set order [order_by_neighbour $flops [centre $scan_in]]
+    set order [move_first_stage_off_end $order]
+
+    set previous [$scan_in getNet]
+    if {$previous eq "NULL"} {
+        set previous [odb::dbNet_create $block "scan_in_$index"]
+        $scan_in connect $previous
+    }
+    foreach flop $order {
+        set scd [$flop findITerm SCD]
+        $scd disconnect
+        $scd connect $previous
+        set previous [flop_output_net $flop]
+    }
+
+    set tied [$scan_out getNet]
+    $scan_out disconnect
+    $scan_out connect $previous
+    remove_dead_drivers $tied
+    puts [format "SCAN chain %d: %d flops" $index [llength $order]]
+    return [llength $order]
+}
+
+proc stitch_scan_chains {} {
+    set cfg_flops  [scan_flops_of clk_cfg]
+    set core_flops [scan_flops_of clk_core]
+    set all_scan 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+            incr all_scan
+        }
+    }
+    if {[llength $cfg_flops] + [llength $core_flops] != $all_scan} {
+        error "scan flops on neither clock or on both: $all_scan flops, [llength $cfg_flops] on clk_cfg, [llength $core_flops] on clk_core"
+    }
+
+    stitch_chain 0 $cfg_flops
+
+    set by_x [lsort -integer -index 1 [lmap flop $core_flops { list $flop [lindex [centre $flop] 0] }]]
+    set strips 7
+    set total [llength $by_x]
+    for {set strip 0} {$strip < $strips} {incr strip} {
+        set first [expr {$strip * $total / $strips}]
+        set last  [expr {($strip + 1) * $total / $strips - 1}]
+        stitch_chain [expr {$strip + 1}] [lmap pair [lrange $by_x $first $last] { lindex $pair 0 }]
+    }
+}
