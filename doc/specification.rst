@@ -40,8 +40,8 @@ Parameters
 ----------
 
 ``SETUP_MULTIPLIERS`` (SM) sets the number of multipliers in chord_setup,
-1 to 4, planned 2. It sets the setup interval ``I``, the least number of
-cycles that every chord occupies in the step stream:
+1 to 4. It sets the setup interval ``I``, the least number of cycles that
+every chord occupies in the step stream:
 
 ====  =====
 SM    I
@@ -51,6 +51,11 @@ SM    I
 3     27
 4     20
 ====  =====
+
+The block is built with SM = 1. Each 53 x 41 multiplier takes about
+0.1 mm2, and at SM = 1 the block comes nearest the cell estimate of the
+requirements (runs/ has the synthesis table). Chords of fewer than 80
+steps then dwell to 80 cycles, which the intensity unit compensates.
 
 Number formats
 --------------

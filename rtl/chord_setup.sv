@@ -1,6 +1,6 @@
 // Chord setup: cuts segments into chords, evaluates the warp and forms the forward differences.
 module chord_setup #(
-  parameter int SETUP_MULTIPLIERS = 2
+  parameter int SETUP_MULTIPLIERS = 1
 ) (
   input  logic               clk,
   input  logic               rst,

@@ -1,6 +1,6 @@
 // Register file of the block: control, status and the staging and live sets.
 module config_regs #(
-  parameter int SETUP_MULTIPLIERS = 2
+  parameter int SETUP_MULTIPLIERS = 1
 ) (
   input  logic                  clk,
   input  logic                  rst,

@@ -1,6 +1,6 @@
 // Step engine: forward-difference stepping of X and Y, with a shadow set for the next chord.
 module step_engine #(
-  parameter int SETUP_MULTIPLIERS = 2
+  parameter int SETUP_MULTIPLIERS = 1
 ) (
   input  logic               clk,
   input  logic               rst,

@@ -1,6 +1,6 @@
 // Stroke generator top: ports, reset synchronizers, unit clock gates and units.
 module stroke_gen #(
-  parameter int SETUP_MULTIPLIERS = 2
+  parameter int SETUP_MULTIPLIERS = 1
 ) (
   input  logic        clk_core,
   input  logic        rst_core_n,
