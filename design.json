@@ -32,15 +32,24 @@
     "top": "tb_stroke_gen",
     "files": [
       "model/stroke_model.sv",
+      "tb/tb_stroke_if.sv",
       "tb/tb_stroke_pkg.sv",
-      "tb/tb_host_port.sv",
-      "tb/tb_dac_monitor.sv",
       "tb/tb_stroke_gen.sv"
     ],
     "inc": ["rtl", "tb"],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=review",
+      "+test=regport",
+      "+test=reset_core",
+      "+test=reset_cfg",
+      "+test=reset_both",
+      "+test=errors"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/stroke_model.sv",
