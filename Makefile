@@ -1,0 +1,163 @@
+SHELL = /bin/bash
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+SETUP_MULTIPLIERS ?= 1
+
+# KIT
+PDK_ROOT ?= /opt/pdk
+export PDK_ROOT
+KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SRAM = RM_IHPSG13_1P_512x32_c2_bm_bist
+SLOW_LIBS = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	$(KIT)/sg13g2_sram/lib/$(SRAM)_slow_1p08V_125C.lib
+FAST_LIBS = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+	$(KIT)/sg13g2_sram/lib/$(SRAM)_fast_1p32V_m55C.lib
+TECH_LEF = $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef
+CELL_LEF = $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+SRAM_LEF = $(KIT)/sg13g2_sram/lef/$(SRAM).lef
+SIM_MODELS = $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+	$(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+	$(KIT)/sg13g2_sram/verilog/$(SRAM).v \
+	$(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+
+# CONSTRAINTS
+SDC_FUNC = constraints/stroke_gen_func.sdc
+SDC_SHIFT = constraints/stroke_gen_shift.sdc
+SDC_HELPER_DIR = /opt/signoff
+
+# DESIGN
+DESIGN_JSON = design.json
+design_view = $(shell tclsh scripts/design_json.tcl $(1) $(DESIGN_JSON))
+RTL_FILES = $(call design_view,files) $(call design_view,include_files)
+
+SYNTH_DIR = build/synth
+SYNTH_NETLIST = $(SYNTH_DIR)/stroke_gen.v
+RTL_LIST = $(SYNTH_DIR)/rtl.f
+
+LAYOUT_DIR = build/layout
+PLACED_DEF = $(LAYOUT_DIR)/3_place.def
+FINAL_DEF = $(LAYOUT_DIR)/6_final.def
+FINAL_GDS = $(LAYOUT_DIR)/6_final.gds
+
+SIGNOFF = signoff
+SIGNOFF_CONFIG = signoff/stroke_gen.toml
+SIGNOFF_JOBS = -j 4
+
+# CONTENT STAMPS
+# $(call content_stamp,STAMP,FILES,TEXT) rewrites STAMP only when the sums
+# of the files or the text change, so a stage that depends on STAMP is redone
+# for new content and never for a new date alone.
+define content_stamp
+	@mkdir -p $(dir $(1))
+	@{ sha256sum $(2) && echo '$(3)'; } > $(1).new
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+include tools/tools.mk
+-include flow/layout.mk
+-include checks/checks.mk
+
+.PHONY: all synth bench eqcheck eqcheck-synth eqcheck-place signoff signoff-early ci ci-bench ci-early clean
+
+all: synth
+
+# SYNTHESIS
+synth: $(SYNTH_NETLIST)
+
+$(SYNTH_DIR)/inputs.stamp: FORCE
+	@mkdir -p $(SYNTH_DIR)
+	@tclsh scripts/design_json.tcl rtl_list $(DESIGN_JSON) > $(RTL_LIST)
+	$(call content_stamp,$@,$(RTL_LIST) $(RTL_FILES) $(SDC_FUNC) $(TOOL_FILES) $(SLOW_LIBS) $(TECH_LEF),SETUP_MULTIPLIERS=$(SETUP_MULTIPLIERS))
+
+# TESTBENCH
+# Each run of design.json, with the first clock's period added last as the
+# sign-off bench does. A run passes on exit 0 with BENCH PASS and no BENCH FAIL.
+# The clock gate cell and the SRAM come from the kit's models, the SRAM in its
+# functional form.
+BENCH_DIR = build/sim
+
+bench:
+	@mkdir -p $(BENCH_DIR)
+	@{ echo +define+FUNCTIONAL; printf -- '-v %s\n' $(SIM_MODELS); \
+	  tclsh scripts/design_json.tcl bench_list $(DESIGN_JSON); } > $(BENCH_DIR)/bench.f
+	@tclsh scripts/design_json.tcl bench_runs $(DESIGN_JSON) > $(BENCH_DIR)/runs.txt
+	@test -s $(BENCH_DIR)/runs.txt || { echo "bench: design.json names no run"; exit 1; }
+	@failed=0; number=0; \
+	while IFS= read -r run; do \
+	  number=$$((number + 1)); log=$(BENCH_DIR)/run$$number.log; \
+	  $(call sim_run,$(BENCH_DIR)/bench.f,$(call design_view,bench_top),$(call design_view,bench_timescale),1,$$run +period_ns=$(call design_view,period)) \
+	    < /dev/null > $$log 2>&1; status=$$?; \
+	  if [ $$status -eq 0 ] && grep -qx 'BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log; then \
+	    echo "pass  $$run"; \
+	  else \
+	    echo "FAIL  $$run  ($$log)"; failed=1; \
+	  fi; \
+	done < $(BENCH_DIR)/runs.txt; \
+	exit $$failed
+
+# EQUIVALENCE
+EQ_DIR = build/eq
+
+eqcheck: eqcheck-synth eqcheck-place
+
+eqcheck-synth: $(EQ_DIR)/synth/passed
+eqcheck-place: $(EQ_DIR)/place/passed
+
+$(EQ_DIR)/synth/inputs.stamp: FORCE
+	$(call content_stamp,$@,$(SYNTH_NETLIST) $(RTL_LIST) $(RTL_FILES) $(TOOL_FILES),SETUP_MULTIPLIERS=$(SETUP_MULTIPLIERS))
+
+$(EQ_DIR)/synth/passed: $(SYNTH_NETLIST) $(EQ_DIR)/synth/inputs.stamp
+	rm -f $@
+	$(call equiv_run,$(SYNTH_NETLIST),$(EQ_DIR)/synth/run)
+	touch $@
+
+# The placed design is read back from its DEF, as the sign-off run reads it.
+$(EQ_DIR)/place/netlist.v: $(PLACED_DEF)
+	@mkdir -p $(@D)
+	TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) SRAM_LEF=$(SRAM_LEF) DEF=$< NETLIST=$@ \
+	  $(PNR) scripts/def_to_verilog.tcl > $(@D)/def_to_verilog.log 2>&1 \
+	  || { tail -n 20 $(@D)/def_to_verilog.log; exit 1; }
+
+$(EQ_DIR)/place/inputs.stamp: FORCE
+	$(call content_stamp,$@,$(EQ_DIR)/place/netlist.v $(SYNTH_NETLIST) $(RTL_LIST) $(RTL_FILES) $(TOOL_FILES),SETUP_MULTIPLIERS=$(SETUP_MULTIPLIERS))
+
+$(EQ_DIR)/place/passed: $(EQ_DIR)/place/netlist.v $(SYNTH_NETLIST) $(EQ_DIR)/place/inputs.stamp
+	rm -f $@
+	$(call equiv_run,$(EQ_DIR)/place/netlist.v,$(EQ_DIR)/place/run)
+	touch $@
+
+# SIGN-OFF
+# The whole run judges the final layout, which the layout flow rebuilds first,
+# and the project's own checks cover what the command does not measure.
+signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS)
+	@status=0; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_JOBS) --out build/signoff_full || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
+
+signoff-early: $(PLACED_DEF)
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_JOBS) --early $(PLACED_DEF) --out build/signoff_early
+
+# CONTINUOUS INTEGRATION
+# Every check runs even after another has failed, and make ends with an error
+# if any did.
+CI_CHECKS = ci-bench eqcheck-place ci-early check-floorplan
+
+ci:
+	@start=$$(date +%s); status=0; \
+	$(MAKE) --no-print-directory --keep-going $(CI_CHECKS) || status=$$?; \
+	echo "ci: $$(( $$(date +%s) - start )) s, $$( [ $$status -eq 0 ] && echo passed || echo FAILED )"; \
+	exit $$status
+
+ci-bench:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_JOBS) --only lock,design,bench --out build/ci/bench
+
+ci-early: $(PLACED_DEF)
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_JOBS) --early $(PLACED_DEF) --out build/ci/early
+
+clean:
+	rm -rf $(SYNTH_DIR) $(BENCH_DIR) $(EQ_DIR) build/ci build/signoff_full build/signoff_early

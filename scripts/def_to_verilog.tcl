@@ -1,0 +1,5 @@
+read_lef $::env(TECH_LEF)
+read_lef $::env(CELL_LEF)
+read_lef $::env(SRAM_LEF)
+read_def $::env(DEF)
+write_verilog $::env(NETLIST)
