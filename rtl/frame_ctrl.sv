@@ -92,4 +92,11 @@ module frame_ctrl (
     end
   end
 
+  // CHECKS
+  start_or_abort: assert property (@(posedge clk) disable iff (rst)
+    !(list_start && abort));
+
+  start_after_take: assert property (@(posedge clk) disable iff (rst)
+    take |-> !list_start);
+
 endmodule
