@@ -24,10 +24,24 @@ check_placement -verbose
 estimate_parasitics -placement
 
 # CHECKS
-with_output_to_variable unconstrained { check_setup -unconstrained_endpoints }
-if {[string trim $unconstrained] ne ""} {
-    puts $unconstrained
-    error "unconstrained endpoints after placement"
+# An endpoint that the timer lists as unconstrained but that a set_max_delay
+# bounds (the reset synchronizers' first stages) has a finite slack and
+# passes, as it does at sign-off.
+with_output_to_variable listing { check_setup -verbose -unconstrained_endpoints }
+set unconstrained {}
+foreach line [split $listing "\n"] {
+    set name [string trim $line]
+    if {$name eq "" || [string match Warning* $name]} continue
+    set slack [get_property [get_pins $name] slack_max]
+    if {$slack eq "INF" || abs($slack) > 1e6} {
+        lappend unconstrained $name
+    } else {
+        puts "bounded by set_max_delay alone: $name"
+    }
+}
+if {[llength $unconstrained]} {
+    puts [join $unconstrained "\n"]
+    error "[llength $unconstrained] unconstrained endpoints after placement"
 }
 
 foreach inst [$block getInsts] {
@@ -40,6 +54,7 @@ foreach inst [$block getInsts] {
 foreach net {VDD VSS} {
     check_power_grid -net $net
 }
+report_scan_enable_tree
 
 # REPORTS
 report_design_area

@@ -182,3 +182,44 @@ proc stitch_scan_chains {} {
         stitch_chain [expr {$strip + 1}] [lmap pair [lrange $by_x $first $last] { lindex $pair 0 }]
     }
 }
+
+# SCAN ENABLE TREE
+# scan_en reaches every scan flop and clock gate. Its tree is followed
+# through buffers and inverters and reported, and a net of more than eight
+# loads, the kit's fanout limit, stops the stage.
+proc report_scan_enable_tree {} {
+    set net [[[ord::get_db_block] findBTerm scan_en] getNet]
+    set level 0
+    set buffers 0
+    set sinks 0
+    set widest 0
+    set nets [list $net]
+    while {[llength $nets]} {
+        set next_nets {}
+        foreach net $nets {
+            set loads 0
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                incr loads
+                set inst [$iterm getInst]
+                if {[regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
+                    incr buffers
+                    foreach output [$inst getITerms] {
+                        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                            lappend next_nets [$output getNet]
+                        }
+                    }
+                } else {
+                    incr sinks
+                }
+            }
+            set widest [expr {max($widest, $loads)}]
+        }
+        set nets $next_nets
+        if {[llength $nets]} { incr level }
+    }
+    puts "SCAN scan_en tree: $sinks sinks, $buffers buffers in $level levels, at most $widest loads a net"
+    if {$widest > 8} {
+        error "scan_en tree has a net of $widest loads"
+    }
+}

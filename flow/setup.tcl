@@ -60,12 +60,12 @@ proc source_tool_settings {} {
 }
 
 # CONSTRAINTS
-# The functional constraints hold scan_en at 0. The flow leaves it free, so
-# that the shift paths into the scan inputs get hold repair and scan_en gets
-# a buffer tree; sign-off holds it in each mode.
+# The flow leaves scan_en free, so that the shift paths into the scan inputs
+# get hold repair and scan_en gets a buffer tree; sign-off holds it in each
+# mode.
 proc read_constraints {} {
+    set ::scan_en_free 1
     read_sdc $::env(SDC_FILE)
-    unset_case_analysis [get_ports scan_en]
 }
 
 # STAGES
