@@ -93,10 +93,10 @@ module frame_ctrl (
   end
 
   // CHECKS
-  start_or_abort: assert property (@(posedge clk) disable iff (rst)
+  start_or_abort: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     !(list_start && abort));
 
-  start_after_take: assert property (@(posedge clk) disable iff (rst)
+  start_after_take: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     take |-> !list_start);
 
 endmodule

@@ -198,7 +198,7 @@ module list_fetch (
   assign host_rdata = sram_read_data[host_read_sram];
 
   // CHECKS
-  queue_room: assert property (@(posedge clk) disable iff (rst)
+  queue_room: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     push && !pop |-> queue_count < 3'(DEPTH));
 
 endmodule

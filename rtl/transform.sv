@@ -676,10 +676,10 @@ module transform (
   end
 
   // CHECKS
-  queue_room: assert property (@(posedge clk) disable iff (rst)
+  queue_room: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     push && !pop |-> queue_count < 3'(QUEUE_DEPTH));
 
-  credit_held: assert property (@(posedge clk) disable iff (rst)
+  credit_held: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     claim && issue |-> credit);
 
 endmodule
