@@ -15,7 +15,6 @@ class host_port;
   bit ack_before;
   realtime raise_time;
   realtime ack_time;
-  event raised;
 
   function new(virtual tb_stroke_if vif);
     this.vif = vif;
@@ -98,13 +97,15 @@ class host_port;
     request_open = 1'b1;
     raise_time = $realtime;
     accesses++;
-    -> raised;
 
     waited = 0;
     forever begin
       @(posedge vif.clk_cfg);
-      if (!vif.rst_cfg_n)
+      if (!vif.rst_cfg_n) begin
+        vif.reg_req = 1'b0;
+        request_open = 1'b0;
         break;
+      end
       if (vif.reg_ack === 1'b1) begin
         acked = 1'b1;
         rdata = vif.reg_rdata;

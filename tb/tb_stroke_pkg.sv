@@ -321,6 +321,7 @@ package tb_stroke_pkg;
     int dwell_cycles;
     int blank;
     bit drawn;
+    bit ended;                 // an entry has ended the list
     int pen;
     int segment_end [$];       // stream cycle of each segment's last step
     int segment_x [$];
@@ -338,6 +339,7 @@ package tb_stroke_pkg;
     local int saved_dwell;
     local int saved_blank;
     local bit saved_drawn;
+    local bit saved_ended;
     local int saved_pen;
 
     function new(int interval, int step_shift, bit spare_noise = 1'b0);
@@ -355,6 +357,7 @@ package tb_stroke_pkg;
       dwell_cycles = 0;
       blank = 0;
       drawn = 1'b0;
+      ended = 1'b0;
       pen = 0;
     endfunction
 
@@ -369,6 +372,7 @@ package tb_stroke_pkg;
       saved_dwell = dwell_cycles;
       saved_blank = blank;
       saved_drawn = drawn;
+      saved_ended = ended;
       saved_pen = pen;
     endfunction
 
@@ -390,6 +394,7 @@ package tb_stroke_pkg;
       dwell_cycles = saved_dwell;
       blank = saved_blank;
       drawn = saved_drawn;
+      ended = saved_ended;
       pen = saved_pen;
     endfunction
 
@@ -398,6 +403,8 @@ package tb_stroke_pkg;
     endfunction
 
     local function void add_blank(int count);
+      if (ended)
+        return;
       blank = blank + count > BLANK_LIMIT ? BLANK_LIMIT : blank + count;
     endfunction
 
@@ -409,6 +416,8 @@ package tb_stroke_pkg;
       int total;
       int n;
 
+      if (ended)
+        return;
       dx = x - point_x;
       dy = y - point_y;
       length = dx < 0 ? -dx : dx;
@@ -473,6 +482,8 @@ package tb_stroke_pkg;
 
       push(entry_char(code), SPARE_CHAR);
       if (code > 127)
+        ended = 1'b1;
+      if (ended)
         return;
       directory = font[code];
       origin_x = point_x;
@@ -498,6 +509,8 @@ package tb_stroke_pkg;
 
       push(entry_arc(radius, start, sweep), SPARE_ARC);
       if (sweep > 1024 || sweep < -1024)
+        ended = 1'b1;
+      if (ended)
         return;
       if (sweep == 0) begin
         add_blank(1);
@@ -518,8 +531,10 @@ package tb_stroke_pkg;
       push(entry_end(), SPARE_END);
     endfunction
 
-    function void raw(logic [63:0] entry);
+    // An entry that ends the list
+    function void stop(logic [63:0] entry);
       entries.push_back(entry);
+      ended = 1'b1;
     endfunction
 
   endclass

@@ -5,7 +5,7 @@
 // drawn.
 
 localparam int SWEEP_FIRST = -12;      // frame start against the request, in clk_core cycles
-localparam int SWEEP_LAST = 12;
+localparam int SWEEP_LAST = 24;
 localparam int SWEEP_LEAD = 10;        // clk_cfg cycles before the request is raised
 localparam int FRAME_LATE = 6;         // clk_core cycles after which a request is surely late
 
@@ -38,7 +38,7 @@ task write_all_registers(bit ones);
   write(ADDR_PARAMS, ones ? '1 : $urandom());
 endtask
 
-// Time at which the frame_sync pulse of frame_in rose
+// Time at which the last frame_sync pulse rose
 realtime frame_rise_time = 0;
 
 task frame_sync_after(real delay);
@@ -91,6 +91,8 @@ task commit_sweep();
   logic [31:0] flags;
   int taken_count;
   int late_count;
+  realtime raise_time;
+  realtime ack_time;
 
   taken_count = 0;
   late_count = 0;
@@ -104,6 +106,8 @@ task commit_sweep();
       begin
         cfg_cycles(SWEEP_LEAD - 1);
         host.transfer(1'b1, ADDR_CONTROL, 32'd1, unused, acked);
+        raise_time = host.raise_time;
+        ack_time = host.ack_time;
       end
       frame_sync_after(SWEEP_LEAD * CFG_PERIOD + offset * core_period);
     join
@@ -125,9 +129,9 @@ task commit_sweep();
       if (!same_stream(monitor.observed, old_stream))
         fail($sformatf("commit sweep %0d: commit pending, but the frame is not the old list", offset));
     end
-    if (!taken && host.ack_time < frame_rise_time)
-      fail($sformatf("commit sweep %0d: commit acknowledged old_value the frame start was not taken", offset));
-    if (taken && host.raise_time > frame_rise_time + FRAME_LATE * core_period)
+    if (!taken && ack_time < frame_rise_time)
+      fail($sformatf("commit sweep %0d: commit acknowledged before the frame start was not taken", offset));
+    if (taken && raise_time > frame_rise_time + FRAME_LATE * core_period)
       fail($sformatf("commit sweep %0d: commit raised after the frame start was taken by it", offset));
 
     // A late commit is taken at the next frame start
@@ -158,6 +162,8 @@ task write_sweep();
   logic [31:0] flags;
   int refused_count;
   int landed_count;
+  realtime raise_time;
+  realtime ack_time;
 
   refused_count = 0;
   landed_count = 0;
@@ -174,6 +180,8 @@ task write_sweep();
       begin
         cfg_cycles(SWEEP_LEAD - 1);
         host.transfer(1'b1, target, value, unused, acked);
+        raise_time = host.raise_time;
+        ack_time = host.ack_time;
       end
       frame_sync_after(SWEEP_LEAD * CFG_PERIOD + offset * core_period);
     join
@@ -190,9 +198,9 @@ task write_sweep();
     if (flags[WRITE_REFUSED] !== refused)
       fail($sformatf("write sweep %0d: write_refused %b, but the write %s", offset, flags[WRITE_REFUSED],
                      refused ? "was dropped" : "landed"));
-    if (!refused && host.ack_time < frame_rise_time)
-      fail($sformatf("write sweep %0d: write acknowledged old_value the frame start landed", offset));
-    if (refused && host.raise_time > frame_rise_time + FRAME_LATE * core_period)
+    if (!refused && ack_time < frame_rise_time)
+      fail($sformatf("write sweep %0d: write acknowledged before the frame start landed", offset));
+    if (refused && raise_time > frame_rise_time + FRAME_LATE * core_period)
       fail($sformatf("write sweep %0d: write raised after the frame start was refused", offset));
     if (refused) begin
       refused_count++;
@@ -203,7 +211,7 @@ task write_sweep();
     clear_status(32'd1 << WRITE_REFUSED);
     check_status(32'h0000_3f0f, 32'd0, "write sweep");
   end
-  $display("write sweep: %0d refused old_value the take, %0d landed after it", refused_count, landed_count);
+  $display("write sweep: %0d refused before the take, %0d landed after it", refused_count, landed_count);
   if (refused_count == 0 || landed_count == 0)
     fail("write sweep did not cross the frame start");
 endtask
@@ -315,7 +323,7 @@ task sticky_bits();
   list = new(interval, 0);
   list.attr(1000);
   list.draw(200, 0);
-  list.raw({4'd9, 60'd0});
+  list.stop({4'd9, 60'd0});
   list.draw(0, 0);
   list.finish();
   write_list(list.entries);

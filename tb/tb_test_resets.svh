@@ -5,6 +5,8 @@
 
 localparam int RESET_POSITIONS = 30;   // reset positions across one transfer
 localparam real RESET_STEP = 6.7;      // ns between positions, prime to both periods
+localparam real RESET_LEAD = 0.1;      // ns from the request to the first position
+localparam real TAKEN_NS = 20.0;       // the port has taken a request this long after it rose
 localparam logic [31:0] COEF_READ_VALUE = 32'h00_1357;
 
 typedef enum int {FONT_WRITE, FONT_READ, REGISTER_WRITE, REGISTER_READ, FILL_WRITE} transfer_kind_t;
@@ -57,7 +59,9 @@ task reset_in_transfer(bit core, bit cfg, transfer_kind_t kind, int position);
   bit ack_first;
   bit first_done;
   bit allowed;
+  bit taken;
   logic [31:0] status_mask;
+  realtime ack_time;
 
   what = $sformatf("%s reset at %0.1f ns into a %s", core && cfg ? "both" : core ? "core" : "cfg",
                    position * RESET_STEP, kind_name(kind));
@@ -82,10 +86,13 @@ task reset_in_transfer(bit core, bit cfg, transfer_kind_t kind, int position);
   first_done = 1'b0;
   @(posedge vif.clk_cfg);
   fork
-    host.transfer(write_kind, address, value, rdata, acked);
     begin
-      @(host.raised);
-      #(position * RESET_STEP);
+      host.transfer(write_kind, address, value, rdata, acked);
+      ack_time = host.ack_time;
+    end
+    begin
+      @(posedge vif.clk_cfg);
+      #(host.DRIVE_DELAY + RESET_LEAD + position * RESET_STEP);
       pulse_reset(core, cfg, RESET_NS);
       if (!host.request_open) begin
         first_access(core, what);
@@ -93,7 +100,13 @@ task reset_in_transfer(bit core, bit cfg, transfer_kind_t kind, int position);
       end
     end
   join
-  ack_first = acked && host.ack_time < reset_time;
+  ack_first = acked && ack_time < reset_time;
+  taken = position * RESET_STEP >= TAKEN_NS;
+
+  // A transfer that the port had taken is ended by a core reset alone,
+  // with reg_ack before the reset is over and never served afterwards.
+  if (core && !cfg && taken && acked && !ack_first && ack_time > release_time)
+    fail($sformatf("%s: reg_ack at %0t, after the reset ended at %0t", what, ack_time, release_time));
 
   // OUTCOME
   if (core && !cfg && !acked)
@@ -103,21 +116,21 @@ task reset_in_transfer(bit core, bit cfg, transfer_kind_t kind, int position);
       allowed = rdata === old_value || (core && !cfg && !ack_first && rdata === 32'd0);
     else
       allowed = rdata === old_value
-                || (core && !cfg && !ack_first && (rdata === 32'd0 || rdata === 32'h0040_0000));
+                || (core && !cfg && !ack_first && (rdata === 32'd0 || (!taken && rdata === 32'h0040_0000)));
     if (!allowed)
       fail($sformatf("%s: read 0x%08h, word holds 0x%08h", what, rdata, old_value));
   end
   if (write_kind) begin
     read(address, data);
     if (kind == REGISTER_WRITE && core) begin
-      if (data !== image.read(address) && !(data === value && acked && host.ack_time > release_time))
+      if (data !== image.read(address) && !(data === value && !taken && ack_time > release_time))
         fail($sformatf("%s: register reads 0x%08h after the core reset", what, data));
     end else begin
       if (data !== old_value && data !== value)
         fail($sformatf("%s: word reads 0x%08h, neither the old 0x%08h nor the written 0x%08h", what, data,
                        old_value, value));
       if (ack_first && data !== value)
-        fail($sformatf("%s: write acknowledged old_value the reset was lost", what));
+        fail($sformatf("%s: write acknowledged before the reset was lost", what));
     end
     if (data === value)
       void'(image.write(address, value));
@@ -136,6 +149,7 @@ task request_in_core_reset(int delay_cycles, bit write_kind);
   logic [31:0] value;
   logic [31:0] rdata;
   bit acked;
+  realtime ack_time;
 
   what = $sformatf("%s raised %0d clk_cfg cycles into a core reset", write_kind ? "font write" : "read",
                    delay_cycles);
@@ -147,12 +161,13 @@ task request_in_core_reset(int delay_cycles, bit write_kind);
     begin
       cfg_cycles(delay_cycles);
       host.transfer(write_kind, address, value, rdata, acked);
+      ack_time = host.ack_time;
     end
   join
   if (!acked)
     fail($sformatf("%s: no reg_ack", what));
-  if (host.ack_time < release_time)
-    fail($sformatf("%s: acknowledged at %0t, old_value the reset ended", what, host.ack_time));
+  if (ack_time < release_time)
+    fail($sformatf("%s: acknowledged at %0t, before the reset ended", what, ack_time));
   if (write_kind) begin
     void'(image.write(address, value));
     check_read(address, what);
@@ -213,7 +228,7 @@ task test_resets(bit core, bit cfg);
   list = long_list(20);
   write_list(list.entries);
   commit();
-  draw_frame($sformatf("%s, list old_value the reset", name), stream);
+  draw_frame($sformatf("%s, list before the reset", name), stream);
   if (core) begin
     predict(stream, list_error);
     monitor.arm(stream);
