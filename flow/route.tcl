@@ -1,5 +1,8 @@
 source [file join [file dirname [info script]] setup.tcl]
 
+# Port budgets count from the mean clock arrival of the built tree, as
+# after the tree in the stage before.
+set ::clock_tree_built 1
 load_stage 4_cts
 set_propagated_clock [all_clocks]
 
