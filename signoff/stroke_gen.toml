@@ -77,6 +77,46 @@ load_ff = 10
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 
+# CLOCK DOMAIN CROSSINGS
+# Functional mode. The reg_port instances run on clk_cfg, reg_bridge and the
+# rest of the core on clk_core.
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_cfg_n"]
+modes = ["func"]
+reason = "asynchronous reset inputs, each passed through a two-flop synchronizer in its own domain and used as a synchronous reset behind it"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_port.request_level", "u_reg_bridge.ack_level"]
+modes = ["func"]
+reason = "request and acknowledge levels of the four-phase handshake, each into a two-flop synchronizer of the other domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_sync_rst_core.q", "u_sync_rst_cfg.q"]
+modes = ["func"]
+reason = "each domain's synchronized reset, which the other side of the bridge sees through a two-flop synchronizer of its own"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.hold_write", "u_reg_port.hold_address", "u_reg_port.hold_wdata"]
+modes = ["func"]
+reason = "request fields, held still from before the request level rises until the acknowledge is seen; the bridge captures them only behind its synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_bridge.read_hold"]
+modes = ["func"]
+reason = "read data, held still from before the acknowledge level rises; the port registers them only behind its synchronized acknowledge"
+
+# Shift mode. Every flop takes its scan input, and no chain mixes the clocks.
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_cfg_n", "u_reg_port.request_level", "u_reg_bridge.ack_level", "u_sync_rst_core.q", "u_sync_rst_cfg.q", "u_reg_port.hold_write", "u_reg_port.hold_address", "u_reg_port.hold_wdata", "u_reg_bridge.read_hold"]
+modes = ["shift"]
+reason = "in shift mode the flops take their scan inputs and each chain stays on one clock, so the functional crossings carry nothing; they are judged in func"
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }
