@@ -94,8 +94,9 @@ Not checked
 -----------
 
 - The SETUP_MULTIPLIERS value that sign-off sees is the RTL's default, since
-  the sign-off bench and the netlist comparison take no parameter. A value
-  other than 2 must therefore be set in the RTL and in make alike.
+  the sign-off bench and the netlist comparison take no parameter, so the
+  value is set in the RTL and in make alike. Both now hold 1, the value
+  nearest the plan.
 - The RTL was still changing while these runs were made; later commits move
   the figures.
 - No layout was made from these netlists for this record.
