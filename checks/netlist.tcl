@@ -1,7 +1,6 @@
 source [file join [file dirname [info script]] support.tcl]
 
 # KIT
-# LIBS_<CORNER> holds the Liberty files of one corner, cells first.
 proc read_kit {corners} {
     foreach variable {TECH_LEF CELL_LEF SRAM_LEF} {
         read_lef [required_file [required_env $variable]]
@@ -20,7 +19,6 @@ proc read_kit {corners} {
     }
 }
 
-# A DEF carries its own netlist; a Verilog netlist is linked under the top.
 proc read_design {path top} {
     required_file $path
     if {[file extension $path] eq ".def"} {
@@ -87,10 +85,9 @@ proc net_driver {net} {
 }
 
 # CLOCK TRACE
-# Walks back from a clock pin through buffers, inverters and clock gates.
-# Returns {root gates stop}: the clock port reached (or ""), the number of
-# clock gates passed, and the cell where the walk stopped when no port was
-# reached.
+# Walks back from a clock pin through buffers, inverters and clock gates to
+# the clock port. Returns the port (empty where the walk stopped at another
+# cell), the number of gates passed and the cell where it stopped.
 proc trace_clock {iterm} {
     set gates 0
     for {set depth 0} {$depth < 200} {incr depth} {
@@ -124,7 +121,7 @@ proc trace_clock {iterm} {
     return [list "" $gates "trace too deep"]
 }
 
-# Edge-triggered flops of the standard cells, without macros.
+# FLOPS
 proc flop_insts {block} {
     set flops {}
     foreach cell [all_registers -cells -edge_triggered] {
@@ -136,8 +133,8 @@ proc flop_insts {block} {
     return $flops
 }
 
-# Module of an instance: its first level of hierarchy, whether the netlist
-# keeps it as a path or as an escaped name.
+# A flat netlist keeps the hierarchy in escaped names with dots, a DEF in
+# paths with slashes.
 proc module_of {name} {
     set name [string map {"\\" ""} $name]
     set cut [string first / $name]

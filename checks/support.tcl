@@ -32,7 +32,6 @@ proc required_file {path} {
 }
 
 # TOOL RUNS
-# Runs a shell command with its output in LOG; returns the exit status.
 proc run_logged {log command} {
     file mkdir [file dirname $log]
     set status [catch {exec sh -c $command < /dev/null > $log 2>@1} message options]
@@ -60,7 +59,6 @@ proc write_text {path text} {
     close $channel
 }
 
-# The CHECK line that a tool script printed, if any.
 proc check_line_of {log} {
     foreach line [split [read_text $log] \n] {
         if {[string match "CHECK *" $line]} {
@@ -70,7 +68,7 @@ proc check_line_of {log} {
     return ""
 }
 
-# Kit simulation models of the cells and the SRAM, for a netlist run.
+# KIT MODELS
 proc kit_models {} {
     set kit [required_env KIT]
     list \

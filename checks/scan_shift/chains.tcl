@@ -70,7 +70,6 @@ proc next_stages {net inverted} {
     return $found
 }
 
-# Follows one chain from its scan input; returns {length inverted end flops roots}.
 proc follow_chain {block index} {
     set port [$block findBTerm "scan_in\[$index\]"]
     if {$port eq "NULL"} {
