@@ -1,0 +1,18 @@
+Layout runs
+===========
+
+One row for each layout run that decided something; its record is named in
+the first column. WNS and TNS are setup at the slow corner, hold the worst
+hold slack at the fast corner, from sign-off where it ran (marked s) and
+from the flow's final estimate otherwise. Overflow counts global-route
+edges over their adjusted capacity, DRC the router's violations after
+detailed routing. Area is cell and SRAM area, with the utilization of the
+core.
+
+===================================  =======  =========  ===========  =========  ===========  ========  ===  ==========================
+Run                                  Commit   Stage      WNS (ns)     TNS (ns)   Hold (ns)    Overflow  DRC  Area (um2)
+===================================  =======  =========  ===========  =========  ===========  ========  ===  ==========================
+001-first-layout                     b0575e3  GDS        -0.290 s     -1.403 s   met s        0         0    1,364,131 (59.5 %)
+001-first-layout, rerouted           41f37ff  GDS        +0.886 s     0 s        +0.062 s     0         0    1,360,651 (59.4 %)
+002-floorplan-check-moved-sram       b0575e3  placement  (check only)
+===================================  =======  =========  ===========  =========  ===========  ========  ===  ==========================
