@@ -7,12 +7,14 @@ hold slack at the fast corner, from sign-off where it ran (marked s) and
 from the flow's final estimate otherwise. Overflow counts global-route
 edges over their adjusted capacity, DRC the router's violations after
 detailed routing. Area is cell and SRAM area, with the utilization of the
-core.
+core. Runs that checked one thing alone have dashes: the floorplan check
+(002) and the IR-drop estimate (003, 0.54 % on VDD and 0.65 % on VSS).
 
 ===================================  =======  =========  ===========  =========  ===========  ========  ===  ==========================
 Run                                  Commit   Stage      WNS (ns)     TNS (ns)   Hold (ns)    Overflow  DRC  Area (um2)
 ===================================  =======  =========  ===========  =========  ===========  ========  ===  ==========================
 001-first-layout                     b0575e3  GDS        -0.290 s     -1.403 s   met s        0         0    1,364,131 (59.5 %)
 001-first-layout, rerouted           41f37ff  GDS        +0.886 s     0 s        +0.062 s     0         0    1,360,651 (59.4 %)
-002-floorplan-check-moved-sram       b0575e3  placement  (check only)
+002-floorplan-check-moved-sram       b0575e3  placement  -            -          -            -         -    -
+003-grid-ir-estimate                 41f37ff  GDS        -            -          -            -         -    -
 ===================================  =======  =========  ===========  =========  ===========  ========  ===  ==========================
