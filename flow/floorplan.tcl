@@ -30,8 +30,9 @@ foreach inst [$block getInsts] {
 
 set site_width   0.48
 set row_height   3.78
-set sram_width   416.64
-set sram_height  191.34
+set sram         [[ord::get_db] findMaster $sram_master]
+set sram_width   [microns [$sram getWidth]]
+set sram_height  [microns [$sram getHeight]]
 set target_utilization 0.52
 set target_aspect      1.5
 set channel      40.0
@@ -63,7 +64,9 @@ if {$core_width ne "" && $core_height ne ""} {
 set utilization [expr {($cell_area + $sram_area) / ($core_width * $core_height)}]
 set aspect [expr {$core_width / $core_height}]
 puts [format "OUTLINE standard cells %.0f um2, SRAMs %.0f um2" $cell_area $sram_area]
-puts [format "OUTLINE computed core %.2f x %.2f um" $computed_width $computed_height]
+if {$outline_source eq "frozen"} {
+    puts [format "OUTLINE computed core %.2f x %.2f um" $computed_width $computed_height]
+}
 puts [format "OUTLINE %s core %.2f x %.2f um, %.3f mm2, aspect %.3f, utilization %.1f %%" \
     $outline_source $core_width $core_height [expr {$core_width * $core_height / 1e6}] \
     $aspect [expr {100 * $utilization}]]
@@ -134,9 +137,8 @@ place_sram [sram_instance "*u_transform*u_font1*"] $core_left [expr {$column_bot
 puts [format "CHANNEL %.2f um between the south row and the font column" [expr {$column_bottom - $row_top}]]
 
 # KEEP-OUTS
-# Rows stop a halo short of every SRAM, which also empties the narrow gaps in
-# the row. The channel under the column stays free of cells, since it carries
-# L0's pins east.
+# Rows stop a halo short of every SRAM. The channel under the column stays
+# free of cells, since it carries L0's pins east.
 cut_rows -halo_width_x $halo -halo_width_y $halo
 odb::dbBlockage_create $block [dbu $core_left] [dbu $row_top] \
     [dbu [expr {$column_right + $halo}]] [dbu $column_bottom]
