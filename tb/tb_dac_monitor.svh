@@ -156,6 +156,10 @@ class dac_monitor;
       reset_edges = 0;
     end
 
+    // Nothing is judged before the first reset has acted
+    if (!vif.outputs_known)
+      return;
+
     // A core reset cuts the list
     if (!vif.rst_core_n && reset_edges == 1) begin
       if (state == DRAWING) begin
@@ -175,6 +179,10 @@ class dac_monitor;
       if (state == DRAWING) begin
         state = CUTTING;
         cut_left = ABORT_LIMIT;
+        aborted = 1'b1;
+      end else if (state == WAITING && compare && expected.size() > 0) begin
+        state = IDLE;
+        finished = 1'b1;
         aborted = 1'b1;
       end else begin
         if (armed)

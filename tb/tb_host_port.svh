@@ -13,6 +13,7 @@ class host_port;
   bit request_open;                    // raised, reg_ack not yet seen
   int reset_edges;                     // clk_cfg edges sampled in reset
   bit ack_before;
+  logic [31:0] rdata_before;
   realtime raise_time;
   realtime ack_time;
 
@@ -25,6 +26,7 @@ class host_port;
     request_open = 1'b0;
     reset_edges = 0;
     ack_before = 1'b0;
+    rdata_before = '0;
     raise_time = 0;
     ack_time = 0;
   endfunction
@@ -52,7 +54,8 @@ class host_port;
 
   // reg_ack is one cycle long and answers an open request. In the first
   // three edges of a host reset it may still complete a transfer that the
-  // port had finished before its reset synchronizer acted.
+  // port had finished before its reset synchronizer acted. reg_rdata holds
+  // from one reg_ack to the next, except in a host reset.
   task watch_handshake();
     forever begin
       @(posedge vif.clk_cfg);
@@ -73,8 +76,12 @@ class host_port;
           else if (vif.rst_cfg_n && !request_open)
             fail($sformatf("reg_ack without a request at %0t", $realtime));
         end
+        if (vif.reg_ack !== 1'b1 && vif.rst_cfg_n && reset_edges == 0 && vif.reg_rdata !== rdata_before)
+          fail($sformatf("reg_rdata changed from 0x%08h to 0x%08h without reg_ack at %0t", rdata_before,
+                         vif.reg_rdata, $realtime));
       end
       ack_before = vif.reg_ack === 1'b1;
+      rdata_before = vif.reg_rdata;
     end
   endtask
 

@@ -75,12 +75,13 @@ class stroke_bench;
       fail($sformatf("STATUS underrun set at %0t", $realtime));
   endtask
 
+  // Words that the bench never wrote are read but not judged
   task check_read(logic [11:0] address, string what);
     logic [31:0] data;
     logic [31:0] expected;
     expected = image.read(address);
     read(address, data);
-    if (data !== expected)
+    if (!$isunknown(expected) && data !== expected)
       fail($sformatf("%s: read 0x%03h gave 0x%08h, expected 0x%08h", what, address, data, expected));
   endtask
 
@@ -133,11 +134,12 @@ class stroke_bench;
   endtask
 
   // FRAMES
+  // Only the rising edge counts, so the pulse has a random length
   task pulse_frame_sync();
     @(posedge vif.clk_core);
     #1;
     vif.frame_sync = 1'b1;
-    core_cycles(3);
+    core_cycles(random_range(1, 12));
     #1;
     vif.frame_sync = 1'b0;
   endtask

@@ -43,6 +43,37 @@ task abort_frame(string what, int after_steps, bit commit_while_drawing = 1'b0);
                    expected));
 endtask
 
+task early_abort();
+  step_t stream [$];
+  bit list_error;
+  logic [31:0] flags;
+
+  predict(stream, list_error);
+  monitor.arm(stream);
+  @(posedge vif.clk_core);
+  #1;
+  vif.frame_sync = 1'b1;
+  core_cycles(1);
+  #1;
+  vif.frame_sync = 1'b0;
+  core_cycles(1);
+  #1;
+  vif.frame_sync = 1'b1;
+  core_cycles(1);
+  #1;
+  vif.frame_sync = 1'b0;
+  core_cycles(START_LIMIT / 4);
+  wait_busy_clear("frame start before the first step");
+  monitor.close_frame();
+  if (!monitor.aborted)
+    fail("frame start before the first step: the list was not aborted");
+  read_status(flags);
+  if (!flags[OVERRUN])
+    fail($sformatf("frame start before the first step: STATUS 0x%08h without overrun", flags));
+  clear_status(32'd1 << OVERRUN);
+  draw("list after an early abort");
+endtask
+
 task test_errors();
   font_image_t font;
   list_builder list;
@@ -150,5 +181,8 @@ task test_errors();
   abort_frame("frame start while drawing", 300, 1'b1);
   clear_status(32'd1 << OVERRUN);
   draw("list committed during the aborted frame");
+
+  // A second frame start before the first step also finds the list busy
+  early_abort();
   check_status(32'h0000_3f0f, 32'd0, "errors end");
 endtask

@@ -66,6 +66,7 @@ task load_two_lists();
   list.finish();
   write_list(list.entries);
   write(ADDR_FILL + 12'd200, 32'h5a5a_0001);
+  write(ADDR_FILL + 12'd201, 32'h5a5a_0101);
   commit();
   draw_frame("first of two lists", stream);
 
@@ -76,6 +77,7 @@ task load_two_lists();
   list.finish();
   write_list(list.entries);
   write(ADDR_FILL + 12'd200, 32'h5a5a_0002);
+  write(ADDR_FILL + 12'd201, 32'h5a5a_0102);
 endtask
 
 // R2: a commit raised at every offset from a frame start. It is taken at

@@ -124,6 +124,22 @@ task test_review();
   run_list("zero-length entries and full circles", list, stream);
   check_end_points("zero-length entries and full circles", list, monitor.observed);
 
+  // ARC RADIUS ABOVE 32767
+  // The radius field is unsigned, so 40000 and 65535 are large arcs
+  // around a centre far off the field, not small arcs the other way.
+  write_set(plain_set(7));
+  list = new(interval, 7);
+  list.attr(lit);
+  list.draw(-1204, -17889);
+  list.arc(47528, 253, 106);
+  list.move(0, 0);
+  list.arc(40000, 0, 24);
+  list.move(0, 0);
+  list.arc(65535, 700, -16);
+  list.finish();
+  run_list("arcs of radius above 32767", list, stream);
+  check_end_points("arcs of radius above 32767", list, monitor.observed);
+
   // R15: STEPS THAT LEAVE THE OUTPUTS UNCHANGED
   // A warp of slope 1/4 moves the beam by a quarter LSB a step, so most
   // steps repeat the previous output. They still count and compare.
@@ -216,6 +232,34 @@ task test_review();
   if (count != interval - 5)
     fail($sformatf("ATTR entries between vectors: %0d lit cycles after the short chord, expected %0d",
                    count, interval - 5));
+
+  // BLANKS AROUND THE DRAWN PART
+  // Blank cycles before the first chord and after the last are not drawn,
+  // and a list without chords draws nothing.
+  write(ADDR_FONT + 12'h010, font_directory(300, 0));
+  list = new(interval, 0);
+  list.font = image.font;
+  repeat (60)
+    list.attr(lit);
+  list.set_matrix(256, 0, 0, 256);
+  list.character(8'h10);
+  list.draw(0, 0);
+  list.move(200, 100);
+  list.draw(230, 100);
+  repeat (60)
+    list.attr(lit);
+  list.character(8'h10);
+  list.finish();
+  run_list("blanks around the drawn part", list, stream);
+  if (monitor.observed.size() != 200 + interval)
+    fail($sformatf("blanks around the drawn part: %0d cycles drawn, expected %0d", monitor.observed.size(),
+                   200 + interval));
+  list = new(interval, 0);
+  list.attr(lit);
+  list.draw(0, 0);
+  list.arc(100, 0, 0);
+  list.finish();
+  run_list("list without chords", list, stream);
 
   // R6: FRAME START AFTER A CORE RESET IN THE MIDDLE OF A FILL
   list = new(interval, 0);
