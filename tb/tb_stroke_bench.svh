@@ -81,7 +81,7 @@ class stroke_bench;
     logic [31:0] expected;
     expected = image.read(address);
     read(address, data);
-    if (!$isunknown(expected) && data !== expected)
+    if (image.known(address) && data !== expected)
       fail($sformatf("%s: read 0x%03h gave 0x%08h, expected 0x%08h", what, address, data, expected));
   endtask
 

@@ -177,6 +177,8 @@ package tb_stroke_pkg;
 
     logic [63:0] bank [2][LIST_ENTRIES];
     logic [31:0] font [FONT_WORDS];
+    bit bank_written [2][2 * LIST_ENTRIES];   // by word
+    bit font_written [FONT_WORDS];
     config_set_t staging;
     config_set_t live;
     bit active_bank;
@@ -191,6 +193,10 @@ package tb_stroke_pkg;
         bank[b][i] = 'x;
       foreach (font[i])
         font[i] = 'x;
+      foreach (bank_written[b, i])
+        bank_written[b][i] = 1'b0;
+      foreach (font_written[i])
+        font_written[i] = 1'b0;
       reset_core();
     endfunction
 
@@ -216,8 +222,12 @@ package tb_stroke_pkg;
         return 1'b1;
       case (address[11:10])
         2'd0: write_register(address, data);
-        2'd1: font[address[9:0]] = data;
+        2'd1: begin
+          font[address[9:0]] = data;
+          font_written[address[9:0]] = 1'b1;
+        end
         2'd2: begin
+          bank_written[!active_bank][address[9:0]] = 1'b1;
           if (address[0])
             bank[!active_bank][address[9:1]][63:32] = data;
           else
@@ -246,6 +256,15 @@ package tb_stroke_pkg;
       end else if (address >= ADDR_COEF_Y && address < ADDR_COEF_Y + 10) begin
         staging.coef_y[address - ADDR_COEF_Y] = data[23:0];
       end
+    endfunction
+
+    // Memory words hold unknown data until written
+    function bit known(logic [11:0] address);
+      case (address[11:10])
+        2'd1: return font_written[address[9:0]];
+        2'd2: return bank_written[!active_bank][address[9:0]];
+        default: return 1'b1;
+      endcase
     endfunction
 
     // Expected read data; STATUS is checked bit by bit by the caller

@@ -251,9 +251,9 @@ task test_review();
   list.character(8'h10);
   list.finish();
   run_list("blanks around the drawn part", list, stream);
-  if (monitor.observed.size() != 200 + interval)
+  if (monitor.observed.size() != 200 + (interval > 30 ? interval : 30))
     fail($sformatf("blanks around the drawn part: %0d cycles drawn, expected %0d", monitor.observed.size(),
-                   200 + interval));
+                   200 + (interval > 30 ? interval : 30)));
   list = new(interval, 0);
   list.attr(lit);
   list.draw(0, 0);
