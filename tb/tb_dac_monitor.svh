@@ -1,6 +1,4 @@
-// OUTPUT MONITOR AND SCOREBOARD
-// Follows frame starts, records every valid cycle of a frame and compares
-// it with the model's stream, including dwell and blank cycles.
+// Output monitor and scoreboard: every valid cycle of a frame against the model's stream.
 class dac_monitor;
 
   localparam int ABORT_LIMIT = 8;      // valid cycles after an aborting frame start
@@ -94,10 +92,6 @@ class dac_monitor;
   function void close_frame();
     if (state == WAITING)
       state = IDLE;
-  endfunction
-
-  function bit waiting();
-    return state == WAITING;
   endfunction
 
   static function string step_text(step_t step);

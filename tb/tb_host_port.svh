@@ -1,5 +1,4 @@
-// HOST SIDE OF THE REGISTER PORT
-// Drives one request at a time and checks the handshake.
+// Host side of the register port, one request at a time, with handshake checks.
 class host_port;
 
   localparam real DRIVE_DELAY = 2.0;   // ns after the clk_cfg edge
@@ -7,8 +6,6 @@ class host_port;
 
   virtual tb_stroke_if vif;
   int errors;
-  int accesses;
-  int acks;
   bit checks_on;
   bit request_open;                    // raised, reg_ack not yet seen
   int reset_edges;                     // clk_cfg edges sampled in reset
@@ -20,8 +17,6 @@ class host_port;
   function new(virtual tb_stroke_if vif);
     this.vif = vif;
     errors = 0;
-    accesses = 0;
-    acks = 0;
     checks_on = 1'b0;
     request_open = 1'b0;
     reset_edges = 0;
@@ -68,7 +63,6 @@ class host_port;
         if ($isunknown(vif.reg_ack)) begin
           fail("reg_ack unknown");
         end else if (vif.reg_ack) begin
-          acks++;
           if (ack_before)
             fail("reg_ack high for two cycles");
           if (!vif.rst_cfg_n && reset_edges > 3)
@@ -103,7 +97,6 @@ class host_port;
     vif.reg_wdata = wdata;
     request_open = 1'b1;
     raise_time = $realtime;
-    accesses++;
 
     waited = 0;
     forever begin

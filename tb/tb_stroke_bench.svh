@@ -1,6 +1,4 @@
-// TESTBENCH
-// Register access, frames and resets, in terms of the host image and the
-// model, and the tests that use them.
+// Testbench sequences in terms of the host image and the model.
 class stroke_bench;
 
   localparam real CFG_PERIOD = 20.0;
@@ -14,16 +12,14 @@ class stroke_bench;
   chip_image image;
   stroke_model model;
   string test_name;
-  int seed;
   int errors;
   int setup_multipliers;
   int interval;
   real core_period;
 
-  function new(virtual tb_stroke_if vif, string test_name, int seed, real core_period);
+  function new(virtual tb_stroke_if vif, string test_name, real core_period);
     this.vif = vif;
     this.test_name = test_name;
-    this.seed = seed;
     this.core_period = core_period;
     errors = 0;
     setup_multipliers = 2;
@@ -145,8 +141,7 @@ class stroke_bench;
   endtask
 
   // Model of one bank drawn with one set
-  function void stream_of(bit bank, config_set_t set, output step_t stream [$],
-                                    output bit list_error);
+  function void stream_of(bit bank, config_set_t set, output step_t stream [$], output bit list_error);
     for (int i = 0; i < LIST_ENTRIES; i++)
       model.list_bank[i] = image.bank[bank][i];
     for (int i = 0; i < FONT_WORDS; i++)
@@ -255,8 +250,6 @@ class stroke_bench;
   endtask
 
   // STARTUP
-  // Both resets from time zero at the minimum length; the register port
-  // is then read for the multiplier count, and STATUS shows the core reset.
   task startup();
     logic [31:0] params;
 

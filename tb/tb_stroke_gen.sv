@@ -73,7 +73,7 @@ module tb_stroke_gen;
       core_period = 8.70;
     void'($urandom(seed));
     $display("test %s, seed %0d, clk_core %0.3f ns", test_name, seed, core_period);
-    bench = new(ports, test_name, seed, core_period);
+    bench = new(ports, test_name, core_period);
     bench.run();
   end
 

@@ -14,7 +14,6 @@ package tb_stroke_pkg;
   localparam logic [11:0] ADDR_COEF_Y = 12'h030;
   localparam logic [11:0] ADDR_FONT = 12'h400;
   localparam logic [11:0] ADDR_FILL = 12'h800;
-  localparam logic [11:0] ADDR_RESERVED = 12'hc00;
 
   // STATUS BITS
   localparam int COMMIT_PENDING = 0;
@@ -27,7 +26,6 @@ package tb_stroke_pkg;
   localparam int WRITE_REFUSED = 11;
   localparam int COMMIT_REFUSED = 12;
   localparam int UNDERRUN = 13;
-  localparam logic [31:0] STICKY_BITS = 32'h0000_3f00;
 
   // UNUSED ENTRY BITS
   localparam logic [63:0] SPARE_END = 64'h0fff_ffff_ffff_ffff;
@@ -95,9 +93,8 @@ package tb_stroke_pkg;
     return table_out;
   endfunction
 
-  // One axis of a warp. The linear, quadratic and cubic terms are scaled
-  // together until both slope sums meet the bound of the specification
-  // (2^23 in coefficient codes, a slope of 2).
+  // One axis of a warp. All terms but the offset are scaled down together
+  // until both slope sums meet the bound of 2^23 in coefficient codes.
   function automatic logic [9:0][23:0] random_axis(bit y_axis, int offset_range, int cubic_range);
     longint a [10];
     longint sum_u;
@@ -148,9 +145,7 @@ package tb_stroke_pkg;
   endfunction
 
   // FONTS
-  // Directory words point into words 128 to 1023; a few glyphs wrap past
-  // word 1023 and read directory words as strokes, which the block must
-  // draw like any other stroke.
+  // A few glyphs wrap past word 1023 and read directory words as strokes.
   function automatic void random_font(output font_image_t font, input int long_percent);
     int first;
     int count;
@@ -161,18 +156,16 @@ package tb_stroke_pkg;
       count = chance(long_percent) ? 63 : random_range(0, 9);
       first = chance(10) ? random_range(1000, 1023) : random_range(128, 1023);
       word = font_directory(first, count);
-      font[code] = word | {$urandom_range(16'hffff), 16'd0};
+      font[code] = word | {16'($urandom()), 16'd0};
     end
     for (int address = 128; address < FONT_WORDS; address++) begin
       reach = chance(8) ? 127 : 20;
       word = font_stroke(chance(70), random_range(-reach, reach), random_range(-reach, reach));
-      font[address] = word | {$urandom_range(15'h7fff), 17'd0};
+      font[address] = word | {15'($urandom()), 17'd0};
     end
   endfunction
 
   // HOST IMAGE OF THE BLOCK
-  // Follows what the host can know: register and memory contents, the
-  // commit state and the live set that the next frame start takes.
   class chip_image;
 
     logic [63:0] bank [2][LIST_ENTRIES];
@@ -318,11 +311,9 @@ package tb_stroke_pkg;
   endclass
 
   // LIST BUILDER
-  // Keeps the current point, intensity and matrix as the list is written and
-  // counts the cycles that the list occupies in the step stream, from the
-  // chord rule of the specification alone (b + max(n, I) a chord, blanks
-  // before the first chord not drawn). The count is compared with the
-  // length of the model's stream.
+  // Counts the cycles of the step stream from the chord rule alone
+  // (b + max(n, I) a chord, no blank drawn before the first chord), as a
+  // check on the length of the model's stream.
   class list_builder;
 
     entry_queue_t entries;

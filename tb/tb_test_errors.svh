@@ -1,6 +1,4 @@
-// ERRORS
-// Lists that end in an error, the unterminated list, glyphs at their
-// stroke bound, and frame starts that come while a list is drawn.
+// Run errors: lists that end in an error, and frame starts during a list.
 
 // A frame start while the list is drawn aborts it: the steps before agree
 // with the model, dac_valid falls within 8 cycles, overrun is set and a

@@ -1,7 +1,4 @@
-// RANDOM LISTS
-// Random fonts, warps, gain tables, step shifts and lists with every entry
-// type, unused entry bits set at random, and chords shorter than I. The
-// last frame moves the warp origin far enough to run vectors off the field.
+// Run random: random fonts, warps, gain tables and lists of every entry type.
 
 localparam int RANDOM_BUDGET = 14000;
 
@@ -36,6 +33,7 @@ task test_random();
   random_frame("random frame 1", 1 << 20);
   random_frame("random frame 2", 1 << 21);
   draw("random frame 2 again");
+  // The warp origin moves far enough to run vectors off the field
   random_frame("random frame 3, off the field", (1 << 23) - 1);
   check_status(32'h0000_3f0f, 32'd0, "random end");
 endtask

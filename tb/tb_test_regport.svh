@@ -1,8 +1,4 @@
-// REGISTER PORT
-// Every region, read-back of the staging registers, the sticky STATUS
-// bits, writes refused while a commit is pending, commits and writes in
-// the cycles around a frame start, and font writes while characters are
-// drawn.
+// Run regport: the register map, commits around the frame start and font writes while drawing.
 
 localparam int SWEEP_FIRST = -12;      // frame start against the request, in clk_core cycles
 localparam int SWEEP_LAST = 24;

@@ -1,7 +1,4 @@
-// RESETS
-// Each reset at the minimum length: in every phase of a transfer, in the
-// middle of a list, with a request raised while the core is in reset, and
-// with an access in the first clk_cfg cycle after each reset ends.
+// Runs reset_core, reset_cfg and reset_both, each reset at its minimum length.
 
 localparam int RESET_POSITIONS = 30;   // reset positions across one transfer
 localparam real RESET_STEP = 6.7;      // ns between positions, prime to both periods

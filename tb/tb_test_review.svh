@@ -1,7 +1,4 @@
-// REVIEW CASES
-// Directed lists for the failing cases of the design review. Besides the
-// comparison with the model, each case checks what it is about from the
-// list alone: end points, slot lengths, blank and dwell cycles.
+// Run review: directed lists for the failing cases of the design review.
 
 localparam int REVIEW_INTENSITY = 2000;
 localparam int REVIEW_DWELL = 96;

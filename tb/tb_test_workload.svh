@@ -1,13 +1,10 @@
-// WORKLOAD
-// A sustained list that the model draws without dwell or blank cycles:
-// vectors, moves and arcs whose every chord has at least I steps, back to
-// back after one ATTR at the head (blank cycles before the first chord are
-// not drawn). Throughput is measured over the drawn list, and the full-load
-// and idle windows are marked for the power analysis.
+// Run workload: a sustained list without dwell, for throughput and the power windows.
 
 localparam int WORKLOAD_STEPS = 16000;
 localparam int IDLE_CYCLES = 4000;
 
+// Every chord has at least I steps, and only the ATTR at the head costs a
+// blank cycle, which is not drawn before the first chord.
 task workload_list(list_builder list);
   int length;
   int dx;
@@ -95,7 +92,7 @@ task test_workload();
   for (int i = 0; i < monitor.observed.size() && i < stream.size(); i++)
     if (monitor.observed[i] === stream[i])
       matched++;
-  window = monitor.last_cycle - monitor.first_cycle + 1;
+  window = monitor.observed.size() > 0 ? monitor.last_cycle - monitor.first_cycle + 1 : 1;
   $display("FIGURE steps_per_kcycle %0d", longint'(matched) * 1000 / window);
   $display("FIGURE full_load_start_ns %0d", longint'(monitor.first_time));
   $display("FIGURE full_load_end_ns %0d", longint'(monitor.last_time));
