@@ -121,22 +121,6 @@ task test_review();
   run_list("zero-length entries and full circles", list, stream);
   check_end_points("zero-length entries and full circles", list, monitor.observed);
 
-  // ARC RADIUS ABOVE 32767
-  // The radius field is unsigned, so 40000 and 65535 are large arcs
-  // around a centre far off the field, not small arcs the other way.
-  write_set(plain_set(7));
-  list = new(interval, 7);
-  list.attr(lit);
-  list.draw(-1204, -17889);
-  list.arc(47528, 253, 106);
-  list.move(0, 0);
-  list.arc(40000, 0, 24);
-  list.move(0, 0);
-  list.arc(65535, 700, -16);
-  list.finish();
-  run_list("arcs of radius above 32767", list, stream);
-  check_end_points("arcs of radius above 32767", list, monitor.observed);
-
   // R15: STEPS THAT LEAVE THE OUTPUTS UNCHANGED
   // A warp of slope 1/4 moves the beam by a quarter LSB a step, so most
   // steps repeat the previous output. They still count and compare.
@@ -185,6 +169,27 @@ task test_review();
     if (monitor.observed.size() < first + k || monitor.observed[first + k - 1] != make_step(32468, y, lit))
       fail($sformatf("off screen: step %0d of the second vector is not at (32468, %0d)", k, y));
   end
+
+  // R3: A VECTOR RUNNING OFF THE FIELD
+  // The warp adds 1000 to X, so the vector from 31000 to 32767 leaves the
+  // field at 31767 and ends at 33767. The output must rise to 32767 and
+  // stay there, never wrapping.
+  set = plain_set(3);
+  set.coef_x[A00] = 24'(1000 * 128);
+  write_set(set);
+  list = new(interval, 3);
+  list.move(31000, 0);
+  list.attr(lit);
+  list.draw(32767, 0);
+  list.finish();
+  run_list("vector running off the field", list, stream);
+  first = list.segment_end[1] - (1767 + 7) / 8 + 1;
+  for (int i = first + 1; i <= list.segment_end[1] && i < monitor.observed.size(); i++)
+    if (monitor.observed[i].x < monitor.observed[i - 1].x)
+      fail($sformatf("vector running off the field: X falls to %0d in cycle %0d", monitor.observed[i].x, i));
+  if (monitor.observed.size() <= list.segment_end[1]
+      || monitor.observed[list.segment_end[1]] != make_step(32767, 0, lit))
+    fail("vector running off the field: the vector does not end at (32767, 0)");
 
   // S4: SHORT CHORD AFTER A LONG ONE
   set = plain_set(0);
@@ -301,5 +306,21 @@ task test_review();
   list.finish();
   run_list("reloaded after a core reset", list, stream);
   check_end_points("reloaded after a core reset", list, monitor.observed);
+
+  // ARC RADIUS ABOVE 32767
+  // The radius field is unsigned, so 40000 and 65535 are large arcs
+  // around a centre far off the field, not small arcs the other way.
+  write_set(plain_set(7));
+  list = new(interval, 7);
+  list.attr(lit);
+  list.draw(-1204, -17889);
+  list.arc(47528, 253, 106);
+  list.move(0, 0);
+  list.arc(40000, 0, 24);
+  list.move(0, 0);
+  list.arc(65535, 700, -16);
+  list.finish();
+  run_list("arcs of radius above 32767", list, stream);
+  check_end_points("arcs of radius above 32767", list, monitor.observed);
   check_status(32'h0000_3f0f, 32'd0, "review end");
 endtask
