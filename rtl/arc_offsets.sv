@@ -44,11 +44,15 @@ module arc_offsets (
   // value enters as its ones' complement with r added once more.
   function automatic logic signed [16:0] scale(input logic [15:0] length,
                                                input table_value_t value);
+    logic signed [16:0] radius;
     logic signed [16:0] operand;
     logic signed [33:0] product;
 
+    // The radius is unsigned. It goes through a 17-bit signed variable
+    // because one simulator extended the concatenation from 16 bits.
+    radius = $signed({1'b0, length});
     operand = $signed({1'b0, value.magnitude} ^ {17{value.negative}});
-    product = $signed({1'b0, length}) * operand
+    product = radius * operand
               + $signed({18'd0, value.negative ? length : 16'd0}) + 34'sd16384;
     return 17'(product >>> 15);
   endfunction
