@@ -95,8 +95,12 @@ pin reaches the grid, both supply nets pass the grid check with pins on
 TopMetal1, and the router's checker, the trace for opens and shorts and the
 antenna check find nothing (2.41 m of signal wire).
 
-Not checked here: DRC and LVS of the GDS, and the power and IR-drop checks,
-which need the workload on the final netlist.
+Sign-off's DRC and LVS of the merged GDS (``--only drc,lvs``) pass too, in
+34 and 15 minutes on four threads. The SRAMs are black boxes there, and
+layer density was not checked.
+
+Not checked here: the power and IR-drop checks, which need the workload on
+the final netlist (run 003 estimates the drop).
 
 The placement picture (``runs/001-first-layout-place.png``) is ``make
 layout-picture`` at 640 pixels, reduced to 16 colours.
