@@ -51,15 +51,18 @@ set_output_delay {*}$core_clock -max 3.5 $display_outputs
 set_output_delay {*}$core_clock -min 0.0 $display_outputs
 
 # SCAN PORTS
-# Idle in this mode. Chain 0 runs on clk_cfg and the other chains on
-# clk_core, and each port takes the budget of its clock's other ports.
+# Idle in this mode, but the scan data pins are still timed. Chain 0 runs on
+# clk_cfg and takes the register port's budget. The clk_core chains get 1 ns
+# at their inputs, because the hold padding that shift mode needs there
+# would otherwise not fit in a clk_core cycle, and the display budget at
+# their outputs.
 set_input_delay {*}$cfg_clock -max 10.0 [get_ports {scan_in[0]}]
 set_input_delay {*}$cfg_clock -min 0.0 [get_ports {scan_in[0]}]
 set_output_delay {*}$cfg_clock -max 10.0 [get_ports {scan_out[0]}]
 set_output_delay {*}$cfg_clock -min 0.0 [get_ports {scan_out[0]}]
 set core_scan_inputs [get_ports {scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
 set core_scan_outputs [get_ports {scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
-set_input_delay {*}$core_clock -max 3.9 $core_scan_inputs
+set_input_delay {*}$core_clock -max 1.0 $core_scan_inputs
 set_input_delay {*}$core_clock -min 0.0 $core_scan_inputs
 set_output_delay {*}$core_clock -max 3.5 $core_scan_outputs
 set_output_delay {*}$core_clock -min 0.0 $core_scan_outputs
