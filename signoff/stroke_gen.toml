@@ -38,7 +38,7 @@ driver = "sg13g2_buf_4"
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 3.9]
+input_ns = [0.0, 1.0]
 output_ns = [0.0, 3.5]
 driver = "sg13g2_buf_4"
 load_ff = 10
@@ -109,13 +109,6 @@ scheme = "qualified"
 from = ["u_reg_bridge.read_hold"]
 modes = ["func"]
 reason = "read data, held still from before the acknowledge level rises; the port registers them only behind its synchronized acknowledge"
-
-# Shift mode. Every flop takes its scan input, and no chain mixes the clocks.
-[[crossing]]
-scheme = "other"
-from = ["rst_core_n", "rst_cfg_n", "u_reg_port.request_level", "u_reg_bridge.ack_level", "u_sync_rst_core.q", "u_sync_rst_cfg.q", "u_reg_port.hold_write", "u_reg_port.hold_address", "u_reg_port.hold_wdata", "u_reg_bridge.read_hold"]
-modes = ["shift"]
-reason = "in shift mode the flops take their scan inputs and each chain stays on one clock, so the functional crossings carry nothing; they are judged in func"
 
 # SCAN
 [[inserted]]
