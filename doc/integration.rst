@@ -1,0 +1,203 @@
+Stroke generator integration notes
+==================================
+
+``stroke_gen`` is a flat hard macro on IHP SG13G2 with six 512x32 SRAMs. It
+takes a display list from the host through a 32-bit register port on
+clk_cfg and draws it as deflection steps on clk_core at 115 MHz, one step a
+cycle, towards the deflection DAC formatter at its east edge. The function
+is in the stroke generator specification, and every port and register in
+the stroke generator interface.
+
+The block is not signed off yet. Numbers that no run has measured are
+marked as targets.
+
+Views
+-----
+
+==============================  ======================================  ==============  =======================
+View                            Path                                    Make target     State
+==============================  ======================================  ==============  =======================
+GDS, cells and SRAMs merged     ``build/layout/6_final.gds``            ``layout``      built (run 001)
+DEF                             ``build/layout/6_final.def``            ``layout``      built (run 001)
+Netlist, final, scan stitched   ``build/layout/6_final.v``              ``layout``      built (run 001)
+Netlist with supply pins        ``build/layout/6_final_pg.v``           ``layout``      built (run 001)
+Netlist, synthesized            ``build/synth/stroke_gen.v``            ``synth``       built
+SDC, functional mode            ``constraints/stroke_gen_func.sdc``     none (source)   kept in the repository
+SDC, shift mode                 ``constraints/stroke_gen_shift.sdc``    none (source)   kept in the repository
+LEF abstract                    none                                    none            not built yet
+Liberty, slow and fast          none                                    none            not built yet
+SPEF                            none                                    none            not built yet
+==============================  ======================================  ==============  =======================
+
+Run numbers refer to the layout runs table. The synthesized netlist and the
+RTL have no scan chains (scan_out is tied low), so only the final netlist
+matches the GDS. DRC and LVS of the GDS have not run.
+
+The SDC files source the sign-off command's helper for
+``at_mean_arrival``, which refers the port delays to the mean clock arrival
+at the block's registers once the clock tree is built. A chip-level timing
+run without that helper needs the port delays restated against the clock.
+
+Outline and pins
+----------------
+
+The outline is computed by the floorplan from the synthesized netlist at
+52% starting utilization and 1.5:1, and will be frozen at RTL freeze. Run
+001 gave a core of 1,853.76 x 1,236.06 um. The floorplan adds 10.08 um east
+and west and 11.34 um north and south, so the die is 1,873.92 x 1,258.74 um.
+The derivation and the floor (1,700 x 1,080 um) are in the floorplan
+notes, section Outline floor.
+
+The four list SRAMs form a row along the south edge and the two font SRAMs
+a column on the west edge. Signal pins are placed as follows, in fractions
+of the core's width (north) or height (east), measured from its west or
+south end:
+
+=======  ==============  ======  =========================================
+Edge     Span            Layer   Pins
+=======  ==============  ======  =========================================
+north    0.02 to 0.09    Metal4  scan_en, scan_in[7:0], scan_out[7:0]
+north    0.14 to 0.15    Metal4  clk_cfg, rst_cfg_n
+north    0.16 to 0.46    Metal4  reg_req, reg_write, reg_addr, reg_wdata,
+                                 reg_ack, reg_rdata
+north    0.499 to 0.501  Metal4  clk_core
+north    0.52 to 0.55    Metal4  rst_core_n, frame_sync
+east     0.40 to 0.70    Metal3  dac_x, dac_y, dac_intensity, dac_valid
+=======  ==============  ======  =========================================
+
+Signals inside the block use Metal2 to Metal5, and Metal1 only within the
+cells.
+
+Supplies
+--------
+
+VDD and VSS are the block's only supply nets. Their pins are the TopMetal1
+straps of the grid: 4 um wide, running north to south over the whole core
+and extended to the block's edge, with one VSS and one VDD strap in every
+100 um. The chip's grid lands on them through TopVia2. Nothing of the block
+lies on TopMetal2 or TopVia2 (floorplan check, run 002), so the chip may
+route TopMetal2 over the block, and the kit's TopMetal2 spacing rule
+(TM2.bR) over the block is the chip's to meet.
+
+The specification's limit is 3% static IR drop per rail, and we take all
+of it as the block's share. The chip's own drop up to the TopMetal1 straps
+adds to the block's and must fit in the rest of the chip's limit. The
+sign-off drop at the workload's power has not run. Run 003 estimated the
+block's drop on the final DEF of run 001, with a vectorless activity of 0.2:
+
+=====  ==================================  ==========================
+Rail   Kit's LEF resistances, typical      Flow's wire RC, slow
+=====  ==================================  ==========================
+VDD    0.54 %                              4.67 %
+VSS    0.65 %                              4.06 %
+=====  ==================================  ==========================
+
+Run 003 explains why the second column overstates the rail resistance.
+Both are estimates.
+
+Clocks
+------
+
+=========  =======  ======  ==============================  =====================
+Clock      Period   Shift   Domain                          Insertion (run 001)
+=========  =======  ======  ==============================  =====================
+clk_core   8.70 ns  40 ns   everything but the port         1.72 to 1.86 ns at
+                                                            flops, 1.72 to 1.75 ns
+                                                            at SRAMs, slow corner
+clk_cfg    20.0 ns  40 ns   reg_port (the register port)    not recorded
+=========  =======  ======  ==============================  =====================
+
+The two clocks are asynchronous in both modes. The only paths between them
+are the request and acknowledge levels, the two reset indications and the
+held request fields and read data of the register port, each bounded to
+one clk_core period (8.70 ns) with no hold check. The chip's constraints
+must declare the clocks asynchronous, or take the block's exceptions over.
+Setup uncertainty is 3% of each period (0.261 ns and 0.6 ns, 1.2 ns in
+shift mode), hold uncertainty 50 ps, and on-chip variation a 5% derate.
+
+Port budgets
+------------
+
+Port delays count from the clock as it arrives at the block's registers
+(the mean insertion delay of the built tree), not from the clock pin. The
+top must therefore balance its own clock arrival at the host and at the
+formatter against the block's insertion delay. Every input is driven by
+``sg13g2_buf_4`` in the constraints.
+
+===========================================  ========  ============  =============  ======
+Ports                                        Clock     Input delay   Output delay   Load
+===========================================  ========  ============  =============  ======
+reg_req, reg_write, reg_addr, reg_wdata      clk_cfg   0 to 10.0 ns
+reg_ack, reg_rdata                           clk_cfg                 0 to 10.0 ns   20 fF
+frame_sync                                   clk_core  0 to 3.9 ns
+dac_x, dac_y, dac_intensity, dac_valid       clk_core                0 to 3.5 ns    10 fF
+scan_in[0], scan_out[0], shift mode          clk_cfg   0 to 10.0 ns  0 to 10.0 ns   10 fF
+scan_in[7:1], scan_out[7:1], shift mode      clk_core  0 to 10.0 ns  0 to 10.0 ns   10 fF
+===========================================  ========  ============  =============  ======
+
+The register port budget leaves the host the other half of the clk_cfg
+period for its trip across the die. frame_sync comes from the display
+timing block as a synchronous clk_core input, and a frame starts on its
+rising edge. The display outputs all leave one flop stage, so X, Y,
+intensity and valid of a step change in the same cycle, and the three data
+outputs are zero while dac_valid is low. The register port budgets also
+hold in shift mode. In functional mode the scan data pins are timed too,
+with the budgets given in the functional constraints.
+
+Last timing status: after the fix of run 001 (commit 41f37ff), the sign-off
+slack, electrical and clock checks passed in both modes at the slow,
+typical and fast corners, with a setup slack of +0.886 ns and a hold slack
+of +0.062 ns on extracted parasitics.
+
+Resets
+------
+
+rst_core_n and rst_cfg_n are active low and may be asserted and released
+at any time. Each enters a two-flop synchronizer in its own domain and
+resets that domain synchronously. Each must be held low for at least 16
+clk_cfg cycles (320 ns in function, 640 ns in shift mode) with both clocks
+running. The wire from each pin to its synchronizer is bounded to one
+period of its clock (8.70 ns and 20.0 ns).
+
+Either domain can be reset alone. A core reset stops the list, keeps the
+SRAM contents and sets the sticky core_reset bit; the host must then clear
+it, reload the fill bank and the staging set, and commit again. The
+outcome of a reset in each phase of a register transfer is in the stroke
+generator interface, section Resets.
+
+Register port
+-------------
+
+The host raises reg_req with reg_write, reg_addr and reg_wdata and holds
+all four until it sees reg_ack, which is high for one clk_cfg cycle. Read
+data are valid on reg_rdata in that cycle and hold until the next reg_ack.
+The host drops reg_req in the cycle after reg_ack, and the port takes a new
+request only after it has seen reg_req low. A request takes about 6
+clk_cfg cycles when nothing waits. The handshake, the register map and the
+outcome where requests meet are in the stroke generator interface,
+sections Register port handshake, Register map and Where requests meet.
+
+Scan
+----
+
+The block has full scan in eight chains, stitched after placement. Chain 0
+holds the clk_cfg flops and chains 1 to 7 the clk_core flops. In run 001
+chain 0 held 87 flops and chains 1 to 7 held 972 or 973 each (6,895 in
+all). No chain mixes the clocks, so there are no lockup latches, and no
+synchronizer's first stage drives a scan output.
+
+Shift mode runs both clocks at 25 MHz with scan_en high. scan_en opens
+every clock gate, holds every SRAM disabled and makes every flop take its
+scan input. scan_en must be low in functional mode, where the functional
+constraints hold it at 0.
+
+Power
+-----
+
+The targets are standard-cell power at idle of no more than 15% of full
+load, measured during the wait for frame sync in the testbench's workload
+run against its sustained full list, and at least 90% of flops behind
+clock gates. No run record gives workload power or the idle ratio yet, so
+both stand as targets here. Run 003 read 0.169 W (slow corner) and
+0.205 W (typical corner) with a vectorless activity of 0.2 on every input,
+which is not a workload figure.
