@@ -24,10 +24,13 @@ check_placement -verbose
 estimate_parasitics -placement
 
 # CHECKS
-# An endpoint that the timer lists as unconstrained but that a set_max_delay
+# Endpoints are judged with scan_en held as the constraints hold it. An
+# endpoint that the timer lists as unconstrained but that a set_max_delay
 # bounds (the reset synchronizers' first stages) has a finite slack and
 # passes, as it does at sign-off.
+set_case_analysis 0 [get_ports scan_en]
 with_output_to_variable listing { check_setup -verbose -unconstrained_endpoints }
+unset_case_analysis [get_ports scan_en]
 set unconstrained {}
 foreach line [split $listing "\n"] {
     set name [string trim $line]

@@ -60,12 +60,15 @@ proc source_tool_settings {} {
 }
 
 # CONSTRAINTS
-# The flow leaves scan_en free, so that the shift paths into the scan inputs
-# get hold repair and scan_en gets a buffer tree; sign-off holds it in each
-# mode.
+# The functional constraints hold scan_en at 0. The flow frees it again, so
+# that the shift paths into the scan inputs get hold repair and scan_en gets
+# a buffer tree by the fanout limit; sign-off holds it in each mode. It
+# stays without an input delay: timed against both clocks with no exception
+# between them, a clk_cfg edge reached clk_core registers 0.1 ns later and
+# placement read -13 ns.
 proc read_constraints {} {
-    set ::scan_en_free 1
     read_sdc $::env(SDC_FILE)
+    unset_case_analysis [get_ports scan_en]
 }
 
 # STAGES
