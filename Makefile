@@ -61,7 +61,7 @@ include tools/tools.mk
 -include flow/layout.mk
 -include checks/checks.mk
 
-.PHONY: all synth bench eqcheck eqcheck-synth eqcheck-place signoff signoff-early ci ci-bench ci-early clean
+.PHONY: all synth bench bench-sm2 eqcheck eqcheck-synth eqcheck-place signoff signoff-early ci ci-bench ci-early clean
 
 all: synth
 
@@ -79,17 +79,20 @@ $(SYNTH_DIR)/inputs.stamp: FORCE
 # The clock gate cell and the SRAM come from the kit's models, the SRAM in its
 # functional form.
 BENCH_DIR = build/sim
+BENCH_EXTRA_FILES =
+BENCH_EXTRA_TOPS =
 
 bench:
 	@mkdir -p $(BENCH_DIR)
 	@{ echo +define+FUNCTIONAL; printf -- '-v %s\n' $(SIM_MODELS); \
-	  tclsh scripts/design_json.tcl bench_list $(DESIGN_JSON); } > $(BENCH_DIR)/bench.f
+	  tclsh scripts/design_json.tcl bench_list $(DESIGN_JSON); \
+	  printf -- '%s\n' $(BENCH_EXTRA_FILES); } > $(BENCH_DIR)/bench.f
 	@tclsh scripts/design_json.tcl bench_runs $(DESIGN_JSON) > $(BENCH_DIR)/runs.txt
 	@test -s $(BENCH_DIR)/runs.txt || { echo "bench: design.json names no run"; exit 1; }
 	@failed=0; number=0; \
 	while IFS= read -r run; do \
 	  number=$$((number + 1)); log=$(BENCH_DIR)/run$$number.log; \
-	  $(call sim_run,$(BENCH_DIR)/bench.f,$(call design_view,bench_top),$(call design_view,bench_timescale),1,$$run +period_ns=$(call design_view,period)) \
+	  $(call sim_run,$(BENCH_DIR)/bench.f,$(call design_view,bench_top) $(BENCH_EXTRA_TOPS),$(call design_view,bench_timescale),1,$$run +period_ns=$(call design_view,period)) \
 	    < /dev/null > $$log 2>&1; status=$$?; \
 	  if [ $$status -eq 0 ] && grep -qx 'BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log; then \
 	    echo "pass  $$run"; \
@@ -98,6 +101,13 @@ bench:
 	  fi; \
 	done < $(BENCH_DIR)/runs.txt; \
 	exit $$failed
+
+# The same runs with two setup multipliers (interval 40), through a second
+# top that sets the parameter, since the bench itself overrides none.
+bench-sm2:
+	$(MAKE) bench BENCH_DIR=build/sim_sm2 \
+	  BENCH_EXTRA_FILES=tests/cases/setup_multipliers_2.sv \
+	  BENCH_EXTRA_TOPS="--top setup_multipliers_2"
 
 # EQUIVALENCE
 EQ_DIR = build/eq
