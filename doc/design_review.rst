@@ -27,8 +27,8 @@ First round
      - A chord of n steps emits n positions ending on its own end point; the
        first step of the next chord takes its operands from the shadow set.
      - test=review (back-to-back vectors, moves and arcs), test=random,
-       every step against the model; SETUP_MULTIPLIERS 2 in the bench and 4
-       in the project's own simulation run.
+       every step against the model, at SETUP_MULTIPLIERS 1 (the bench) and
+       2 (make bench-sm2).
    * - R2
      - serious
      - The host commits, then writes the fill bank or the staging set before
