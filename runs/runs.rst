@@ -8,7 +8,8 @@ from the flow's final estimate otherwise. Overflow counts global-route
 edges over their adjusted capacity, DRC the router's violations after
 detailed routing. Area is cell and SRAM area, with the utilization of the
 core. Runs that checked one thing alone have dashes: the floorplan check
-(002) and the IR-drop estimate (003, 0.54 % on VDD and 0.65 % on VSS).
+(002) and the IR-drop estimate (003, 0.54 % on VDD and 0.65 % on VSS),
+and figures that the run did not keep.
 
 ===================================  =======  =========  ===========  =========  ===========  ========  ===  ==========================
 Run                                  Commit   Stage      WNS (ns)     TNS (ns)   Hold (ns)    Overflow  DRC  Area (um2)
@@ -17,4 +18,6 @@ Run                                  Commit   Stage      WNS (ns)     TNS (ns)  
 001-first-layout, rerouted           41f37ff  GDS        +0.886 s     0 s        +0.062 s     0         0    1,360,651 (59.4 %)
 002-floorplan-check-moved-sram       b0575e3  placement  -            -          -            -         -    -
 003-grid-ir-estimate                 41f37ff  GDS        -            -          -            -         -    -
+004-scan-enable-untimed, before      58baa8b  GDS        -12.098      -81,728    +0.022       -         -    -
+004-scan-enable-untimed              0eb6987  GDS        +1.020 s     0 s        +0.083 s     0         0    1,356,478 (59.2 %)
 ===================================  =======  =========  ===========  =========  ===========  ========  ===  ==========================
