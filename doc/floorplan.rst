@@ -46,8 +46,11 @@ Power grid
 Signals use Metal1 to Metal5. The grid uses Metal5 and TopMetal1, with the
 TopMetal1 straps as the block's supply pins; TopMetal2 stays with the chip.
 The SRAMs' supply pins run on Metal4, north-south in the south row and
-east-west in the rotated column, so each group gets a macro grid whose
-Metal5 stripes cross its pins.
+east-west in the rotated column. Over the south row, Metal5 stripes cross
+the pins. Over the column, Metal5 runs east-west like the pins, so the
+TopMetal1 straps cross them with stacked vias through Metal5, and the strap
+offsets put a VDD strap over both supply bands of each font SRAM. Signals
+route on Metal2 to Metal5, with Metal1 inside the cells.
 
 Clocking
 --------
