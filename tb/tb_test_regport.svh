@@ -22,16 +22,23 @@ task check_all_registers(string what);
   end
 endtask
 
-task write_all_registers(bit ones);
-  write(ADDR_STEP_SHIFT, ones ? '1 : $urandom());
-  write(ADDR_DWELL, ones ? '1 : $urandom());
+// A write that also lands in another register shows only if that register
+// is written before it, so random values go in both address orders.
+task write_all_registers(bit ones, bit descending = 1'b0);
+  logic [11:0] addresses [$];
+
+  addresses = '{ADDR_STEP_SHIFT, ADDR_DWELL};
   for (int k = 0; k < 16; k++)
-    write(ADDR_GAIN + 12'(k), ones ? '1 : $urandom());
+    addresses.push_back(ADDR_GAIN + 12'(k));
   for (int k = 0; k < 10; k++) begin
-    write(ADDR_COEF_X + 12'(k), ones ? '1 : $urandom());
-    write(ADDR_COEF_Y + 12'(k), ones ? '1 : $urandom());
+    addresses.push_back(ADDR_COEF_X + 12'(k));
+    addresses.push_back(ADDR_COEF_Y + 12'(k));
   end
-  write(ADDR_PARAMS, ones ? '1 : $urandom());
+  addresses.push_back(ADDR_PARAMS);
+  if (descending)
+    addresses.reverse();
+  foreach (addresses[i])
+    write(addresses[i], ones ? '1 : $urandom());
 endtask
 
 // Time at which the last frame_sync pulse rose
@@ -368,6 +375,8 @@ task test_regport();
   check_all_registers("all ones");
   write_all_registers(1'b0);
   check_all_registers("random values");
+  write_all_registers(1'b0, 1'b1);
+  check_all_registers("random values, written in descending order");
   foreach (unlisted[i])
     write(unlisted[i], 32'hffff_ffff);
   foreach (unlisted[i])
