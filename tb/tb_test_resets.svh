@@ -209,6 +209,7 @@ endtask
 task test_resets(bit core, bit cfg);
   font_image_t font;
   list_builder list;
+  list_builder cut;
   step_t stream [$];
   bit list_error;
   logic [11:0] address;
@@ -227,6 +228,15 @@ task test_resets(bit core, bit cfg);
   commit();
   draw_frame($sformatf("%s, list before the reset", name), stream);
   if (core) begin
+    // The frame cut by the reset draws one vector of 118 chords. The chord
+    // setup still holds most of them when the reset comes, and the list
+    // after the reset starts long before they could have drained.
+    cut = new(interval, 0);
+    cut.attr(2600);
+    cut.draw(30000, -40);
+    cut.finish();
+    write_list(cut.entries);
+    commit();
     predict(stream, list_error);
     monitor.arm(stream);
     pulse_frame_sync();
