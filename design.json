@@ -48,7 +48,8 @@
       "+test=reset_core",
       "+test=reset_cfg",
       "+test=reset_both",
-      "+test=errors"
+      "+test=errors",
+      "+test=corners"
     ]
   },
   "spec": "doc/specification.rst",

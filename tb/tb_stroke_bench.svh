@@ -287,6 +287,7 @@ class stroke_bench;
   `include "tb_test_regport.svh"
   `include "tb_test_resets.svh"
   `include "tb_test_errors.svh"
+  `include "tb_test_corners.svh"
 
   task run();
     host.run();
@@ -301,6 +302,7 @@ class stroke_bench;
       "reset_cfg": test_resets(1'b0, 1'b1);
       "reset_both": test_resets(1'b1, 1'b1);
       "errors": test_errors();
+      "corners": test_corners();
       default: fail($sformatf("unknown test '%s'", test_name));
     endcase
     finish_bench();
