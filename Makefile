@@ -164,7 +164,7 @@ ci:
 	exit $$status
 
 ci-bench:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_JOBS) --only lock,design,bench --out build/ci/bench
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out build/ci/bench
 
 ci-early: $(PLACED_DEF)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_JOBS) --early $(PLACED_DEF) --out build/ci/early
