@@ -14,12 +14,8 @@ set_timing_derate -late 1.05 -net_delay
 
 # MODE
 # Functional mode: scan shift is off, the clock gates follow their enables
-# and the SRAM enables follow their requests. The layout flow sets
-# ::scan_en_free and leaves scan_en free instead, so that the scan paths get
-# their hold repair and scan_en its buffer tree.
-if {![info exists ::scan_en_free] || !$::scan_en_free} {
-  set_case_analysis 0 [get_ports scan_en]
-}
+# and the SRAM enables follow their requests.
+set_case_analysis 0 [get_ports scan_en]
 
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
@@ -66,15 +62,6 @@ set_input_delay {*}$core_clock -max 1.0 $core_scan_inputs
 set_input_delay {*}$core_clock -min 0.0 $core_scan_inputs
 set_output_delay {*}$core_clock -max 3.5 $core_scan_outputs
 set_output_delay {*}$core_clock -min 0.0 $core_scan_outputs
-
-# SCAN ENABLE
-# Timed only where the layout flow leaves it free, against both clocks.
-if {[info exists ::scan_en_free] && $::scan_en_free} {
-  set_input_delay {*}$core_clock -max 3.9 [get_ports scan_en]
-  set_input_delay {*}$core_clock -min 0.0 [get_ports scan_en]
-  set_input_delay {*}$cfg_clock -max 10.0 -add_delay [get_ports scan_en]
-  set_input_delay {*}$cfg_clock -min 0.0 -add_delay [get_ports scan_en]
-}
 
 # RESET INPUTS
 # Both resets are asynchronous and enter a two-flop synchronizer in their own
