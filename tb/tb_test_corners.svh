@@ -1,4 +1,4 @@
-// Run corners: every arc angle, positions on half an LSB and a long blank run.
+// Run corners: every arc angle, rounding onto half an LSB, gain index boundaries and a long blank run.
 
 localparam int CORNER_INTENSITY = 2400;
 localparam int CIRCLE_RADIUS = 32767;
@@ -117,6 +117,26 @@ task test_corners();
   run_list("D1 on half an LSB", list, stream);
   check_half_steps("D1 on half an LSB, row y = 0", list, 0, 1'b0, 0, 200);
   check_half_steps("D1 on half an LSB, column x = 0", list, 2, 1'b1, 0, 200);
+
+  // GAIN INDEX BOUNDARIES
+  // Under the identity warp D1 is the increment itself. At step shift 3
+  // these five vectors put L so close to a boundary of the gain index that
+  // one bit more or less of |D1x| or |D1y|, any bit, moves the chord to
+  // the next table entry. Every entry has its own gain, below the one at
+  // which the chord intensity would saturate.
+  set = plain_set(3);
+  for (int k = 0; k < 16; k++)
+    set.gain[k] = 12'(1024 + 160 * k);
+  write_set(set);
+  list = new(interval, 3);
+  list.attr(1000);
+  list.draw(20, 20);
+  list.draw(-24, 12);
+  list.draw(-19, -1602);
+  list.draw(1257, -1593);
+  list.draw(969, -1305);
+  list.finish();
+  run_list("gain index boundaries", list, stream);
 
   // LONG BLANK RUN
   // Full circles of radius 0 drop all their 128 chords, so the second
