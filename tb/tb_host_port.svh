@@ -80,9 +80,11 @@ class host_port;
   endtask
 
   // Raises the request after the next clk_cfg edge out of reset and holds
-  // it until reg_ack or a host reset; acked tells which ended it.
+  // it until reg_ack or a host reset; acked tells which ended it. With
+  // hold_cycles the request stays up that much longer after reg_ack, and
+  // any reg_ack meanwhile fails as one without a request.
   task transfer(input bit write, input logic [11:0] address, input logic [31:0] wdata,
-                output logic [31:0] rdata, output bit acked);
+                output logic [31:0] rdata, output bit acked, input int hold_cycles = 0);
     int waited;
 
     acked = 1'b0;
@@ -122,8 +124,12 @@ class host_port;
 
     if (vif.rst_cfg_n) begin
       #(DRIVE_DELAY);
-      vif.reg_req = 1'b0;
       request_open = 1'b0;
+      repeat (hold_cycles)
+        @(posedge vif.clk_cfg);
+      if (hold_cycles > 0)
+        #(DRIVE_DELAY);
+      vif.reg_req = 1'b0;
     end
   endtask
 

@@ -312,6 +312,27 @@ task font_while_drawing();
     check_read(ADDR_FONT + 12'(address), "font after drawing");
 endtask
 
+// The port takes a new request only once it has seen reg_req low, so a
+// request left up well past its reg_ack is served once
+task held_requests();
+  logic [31:0] data;
+  logic [31:0] value;
+  bit acked;
+
+  for (int k = 0; k < 4; k++) begin
+    host.transfer(1'b0, ADDR_COEF_X + 12'(k), '0, data, acked, 16 + k);
+    if (!acked || data !== image.read(ADDR_COEF_X + 12'(k)))
+      fail($sformatf("held read %0d: reg_ack %b, data 0x%08h", k, acked, data));
+    value = $urandom();
+    host.transfer(1'b1, ADDR_FONT + 12'(700 + k), value, data, acked, 16 + k);
+    if (!acked)
+      fail($sformatf("held write %0d: no reg_ack", k));
+    void'(image.write(ADDR_FONT + 12'(700 + k), value));
+    cfg_cycles(8);
+    check_read(ADDR_FONT + 12'(700 + k), "font word after a held write");
+  end
+endtask
+
 // The sticky bits set together, then cleared one at a time
 task sticky_bits();
   list_builder list;
@@ -408,6 +429,7 @@ task test_regport();
   check_read(ADDR_FILL, "fill bank after reserved writes");
   check_read(ADDR_FILL + 12'h001, "fill bank after reserved writes");
   check_all_registers("after reserved writes");
+  held_requests();
 
   // STATUS: CORE_RESET AND COMMIT_REFUSED
   write(ADDR_STATUS, 32'd0);
