@@ -60,6 +60,7 @@ FORCE:
 include tools/tools.mk
 -include flow/layout.mk
 -include checks/checks.mk
+-include flow/views.mk
 
 .PHONY: all synth bench bench-sm2 eqcheck eqcheck-synth eqcheck-place signoff signoff-early ci ci-bench ci-early clean
 
