@@ -29,7 +29,7 @@ slow_1p08V_125C_CAP_SCALE = 1.12
 fast_1p32V_m40C_LIBS = $(FAST_LIBS)
 fast_1p32V_m40C_CAP_SCALE = 0.88
 
-.PHONY: views views-clean
+.PHONY: views views-check views-clean
 
 # $(call view_session,NAME,SCRIPT,ENVIRONMENT,OUTPUTS): the outputs are
 # removed first, so that a failed session never leaves older ones looking
@@ -52,7 +52,16 @@ define view_session
 	done
 endef
 
+views_check = tclsh flow/check_views.tcl lef $(CHECK_LEF) netlist $(VIEW_NETLIST) \
+	power_netlist $(VIEW_PG_NETLIST) liberty "$(VIEW_LIBERTY)" supply_layer TopMetal1 \
+	others "$(VIEW_GDS) $(VIEW_SDC) $(VIEW_SPEF)"
+CHECK_LEF ?= $(VIEW_LEF)
+
 views: $(VIEW_FILES)
+	@$(views_check)
+
+views-check:
+	@$(views_check)
 
 # ABSTRACT AND NETLISTS
 $(VIEWS_WORK)/abstract.inputs: FORCE $(FINAL_ODB) flow/views_abstract.tcl

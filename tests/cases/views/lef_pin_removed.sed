@@ -1,0 +1,1 @@
+/^  PIN frame_sync$/,/^  END frame_sync$/d
