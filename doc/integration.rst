@@ -14,24 +14,56 @@ marked as targets.
 Views
 -----
 
-==============================  ======================================  ==============  =======================
-View                            Path                                    Make target     State
-==============================  ======================================  ==============  =======================
-GDS, cells and SRAMs merged     ``build/layout/6_final.gds``            ``layout``      built (run 001)
-DEF                             ``build/layout/6_final.def``            ``layout``      built (run 001)
-Netlist, final, scan stitched   ``build/layout/6_final.v``              ``layout``      built (run 001)
-Netlist with supply pins        ``build/layout/6_final_pg.v``           ``layout``      built (run 001)
-Netlist, synthesized            ``build/synth/stroke_gen.v``            ``synth``       built
-SDC, functional mode            ``constraints/stroke_gen_func.sdc``     none (source)   kept in the repository
-SDC, shift mode                 ``constraints/stroke_gen_shift.sdc``    none (source)   kept in the repository
-LEF abstract                    none                                    none            not built yet
-Liberty, slow and fast          none                                    none            not built yet
-SPEF                            none                                    none            not built yet
-==============================  ======================================  ==============  =======================
+``make views`` writes the hand-off views to ``build/views`` from the final
+layout (``build/layout/6_final.*``) and redoes a view only when the content
+of its inputs changes.
+
+=================================  ===============================================  ==============  ========================
+View                               Path                                             Make target     State
+=================================  ===============================================  ==============  ========================
+GDS, cells and SRAMs merged        ``build/views/stroke_gen.gds``                   ``views``       built
+LEF abstract                       ``build/views/stroke_gen.lef``                   ``views``       built
+Liberty, slow (1.08 V, 125 C)      ``build/views/stroke_gen_slow_1p08V_125C.lib``   ``views``       built
+Liberty, fast (1.32 V, -40 C)      ``build/views/stroke_gen_fast_1p32V_m40C.lib``   ``views``       built
+SPEF, slow corner, max RC          ``build/views/stroke_gen_slow_1p08V_125C.spef``  ``views``       built
+SPEF, fast corner, min RC          ``build/views/stroke_gen_fast_1p32V_m40C.spef``  ``views``       built
+Netlist, final, scan stitched      ``build/views/stroke_gen.v``                     ``views``       built
+Netlist with supply pins           ``build/views/stroke_gen_pg.v``                  ``views``       built
+SDC, functional mode               ``build/views/stroke_gen_func.sdc``              ``views``       copy of ``constraints/``
+SDC, shift mode                    ``build/views/stroke_gen_shift.sdc``             ``views``       copy of ``constraints/``
+DEF                                ``build/layout/6_final.def``                     ``layout``      built (run 001)
+Netlist, synthesized               ``build/synth/stroke_gen.v``                     ``synth``       built
+=================================  ===============================================  ==============  ========================
 
 Run numbers refer to the layout runs table. The synthesized netlist and the
 RTL have no scan chains (scan_out is tied low), so only the final netlist
 matches the GDS. DRC and LVS of the GDS have not run.
+
+The LEF blocks Metal1 to TopMetal1 over the whole die and leaves TopMetal2
+to the chip. Its supply pins are the TopMetal1 straps (see Supplies). The
+netlist without supply pins leaves out the filler cells, and the one with
+supply pins keeps them for LVS.
+
+Each corner's SPEF and Liberty are written in a session of their own, with
+only that corner's libraries loaded. The kit's calibrated extraction rules
+are nominal, so the slow SPEF carries their capacitance times 1.12
+(``*C_UNIT 1.12 PF``) and the fast one times 0.88. These factors are the
+spread of the kit's max and min rule sets, and sign-off scales by the same.
+Via resistance is the kit's (20 ohms a cut on Via1 to Via4).
+
+The Liberty models are of functional mode, with the clock insertion delay
+as the clock pins' clock tree paths. They are written from a copy of the
+functional constraints without ``set_driving_cell``, which make filters at
+build time, so that no input driver counts into the arcs. scan_en is held
+at 0 in that mode and has no arcs. The exceptions between the clocks start
+and end inside the block, so the models do not need them.
+
+``make views`` ends with a check that every view is present and not empty,
+that the LEF, both netlists and both models list the same pins with the
+same directions, and that VDD and VSS are on TopMetal1 alone.
+``make views-check CHECK_LEF=FILE`` runs it on another LEF. The case in
+``tests/cases/views`` removes frame_sync from the LEF, and the check must
+refuse it.
 
 The SDC files source the sign-off command's helper for
 ``at_mean_arrival``, which refers the port delays to the mean clock arrival
