@@ -1,4 +1,5 @@
-# Core outline in um, entered from the computed figures at RTL freeze. While
-# these are empty the floorplan uses the figures it computes.
-set core_width  ""
-set core_height ""
+# Core outline in um, frozen at RTL freeze from the figures that the
+# floorplan computed for the frozen netlist (52 % starting utilization,
+# 1.5:1). Later netlists keep this outline.
+set core_width  1853.76
+set core_height 1236.06
