@@ -62,7 +62,7 @@ include tools/tools.mk
 -include checks/checks.mk
 -include flow/views.mk
 
-.PHONY: all synth bench bench-sm2 eqcheck eqcheck-synth eqcheck-place signoff signoff-early ci ci-bench ci-early clean
+.PHONY: all synth bench bench-sm2 model-test eqcheck eqcheck-synth eqcheck-place signoff signoff-early ci ci-bench ci-early clean
 
 all: synth
 
@@ -156,16 +156,35 @@ signoff-early: $(PLACED_DEF)
 # CONTINUOUS INTEGRATION
 # Every check runs even after another has failed, and make ends with an error
 # if any did.
-CI_CHECKS = ci-bench eqcheck-place ci-early check-floorplan
+CI_CHECKS = model-test ci-bench eqcheck-place ci-early check-floorplan own-checks-cases
 
+# Each check runs even when one before it fails; the last line counts them.
 ci:
-	@start=$$(date +%s); status=0; \
-	$(MAKE) --no-print-directory --keep-going $(CI_CHECKS) || status=$$?; \
-	echo "ci: $$(( $$(date +%s) - start )) s, $$( [ $$status -eq 0 ] && echo passed || echo FAILED )"; \
-	exit $$status
+	@start=$$(date +%s); passed=0; failed=0; \
+	for check in $(CI_CHECKS); do \
+	  if $(MAKE) --no-print-directory $$check; then \
+	    passed=$$((passed + 1)); echo "ci: $$check passed"; \
+	  else \
+	    failed=$$((failed + 1)); echo "ci: $$check FAILED"; \
+	  fi; \
+	done; \
+	echo "ci: $$(( $$(date +%s) - start )) s"; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
 
+# Coverage joins the bench and mutants from RTL freeze on.
 ci-bench:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out build/ci/bench
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/ci/bench
+
+# MODEL
+MODEL_DIR = build/model
+
+model-test:
+	@mkdir -p $(MODEL_DIR)
+	@printf '%s\n' +incdir+rtl model/stroke_model.sv model/model_selftest.sv > $(MODEL_DIR)/selftest.f
+	$(call sim_run,$(MODEL_DIR)/selftest.f,model_selftest,1ns/1ps,1,) > $(MODEL_DIR)/selftest.log 2>&1 \
+	  || { tail -n 20 $(MODEL_DIR)/selftest.log; exit 1; }
+	@grep -E '^[0-9]+ passed, 0 failed$$' $(MODEL_DIR)/selftest.log
 
 ci-early: $(PLACED_DEF)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_JOBS) --early $(PLACED_DEF) --out build/ci/early
