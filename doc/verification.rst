@@ -5,7 +5,7 @@ The stroke generator is checked at its ports against a reference model that
 predicts every output cycle of a list. One self-checking testbench
 (``tb_stroke_gen``) drives the register port and frame_sync as the host and
 the display timing block would, and compares each cycle in which dac_valid
-is high with the model's stream. It has nine runs, which pass in two
+is high with the model's stream. It has ten runs, which pass in two
 simulators. Coverage and mutants come from the sign-off command, and short
 checks of our own cover scan shift, reset to known values, clock gating,
 idle power and the layout figures.
@@ -118,15 +118,21 @@ test=errors            Illegal opcodes 7 to 15, CHAR with bit 7, arc        R7
                        1023, a frame start while a list is drawn (with a
                        commit made meanwhile), and a second frame start
                        before the first step
+test=corners           Every arc start and chord angle on a circle of       R14, S4
+                       radius 32767, warps that put every step of a row
+                       and a column on half an LSB (rounding of P0 and
+                       D1), 300 full circles of radius 0 (38,400 blank
+                       cycles), step lengths one bit from each gain index
+                       boundary
 =====================  ===================================================  ==============
 
 Findings R8, R9, R11 and R12 concern area, floorplan and electrical limits,
 and are covered by the first-synthesis record, the floorplan check and
 sign-off, not by the testbench.
 
-The design review's entry for R1 names SETUP_MULTIPLIERS 2 in the bench and
-4 in a simulation run of our own. Since the RTL was built with 1, the bench
-runs at 1, and no RTL simulation at 2, 3 or 4 is kept.
+The bench runs at SETUP_MULTIPLIERS 1, the value the RTL is built with.
+``make bench-sm2`` runs every run again at 2 (interval 40) through a
+second top that sets the parameter; all of them passed at commit 065f763.
 
 Simulators
 ----------
