@@ -132,7 +132,7 @@ sign-off, not by the testbench.
 
 The bench runs at SETUP_MULTIPLIERS 1, the value the RTL is built with.
 ``make bench-sm2`` runs every run again at 2 (interval 40) through a
-second top that sets the parameter; all of them passed at commit 065f763.
+second top that sets the parameter; all ten passed at commit a4c4a70.
 
 Simulators
 ----------
