@@ -144,9 +144,12 @@ $(EQ_DIR)/place/passed: $(EQ_DIR)/place/netlist.v $(SYNTH_NETLIST) $(EQ_DIR)/pla
 # SIGN-OFF
 # The whole run judges the final layout, which the layout flow rebuilds first,
 # and the project's own checks cover what the command does not measure.
-signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS)
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from a whole run.
+SIGNOFF_FLAGS =
+
+signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS) views
 	@status=0; \
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_JOBS) --out build/signoff_full || status=1; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff_full || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 
