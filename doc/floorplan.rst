@@ -40,6 +40,19 @@ height: 1,700 x 1,080 um (1.57:1, 1.836 mm2) needs 0.477 mm2 of standard
 cells at 52%. No logic is added to reach it; if synthesis gives less, the
 outline is a listed miss with its figures.
 
+Frozen outline
+--------------
+
+At RTL freeze the netlist held 712,551 um2 of standard cells, so with the
+SRAMs the block needs 1.191 mm2. At 52% starting utilization and 1.5:1 the
+floorplan computes a core of 1,853.76 x 1,236.06 um (2.291 mm2), above the
+floor in both directions, with whole sites and rows. The die adds a margin
+of 10.08 um at each side and 11.34 um at the top and bottom (whole sites,
+rows and tracks): 1,873.92 x 1,258.74 um, 2.359 mm2. The channel between
+the south row and the font column comes out at 43.02 um (whole rows), and
+the gaps in the south row at 62 um. Scan, the clock tree and repair bring
+the final utilization to 59.3% (run 005).
+
 Power grid
 ----------
 
