@@ -62,7 +62,7 @@ include tools/tools.mk
 -include checks/checks.mk
 -include flow/views.mk
 
-.PHONY: all synth bench bench-sm2 model-test eqcheck eqcheck-synth eqcheck-place signoff signoff-early ci ci-bench ci-early clean
+.PHONY: all synth bench bench-sm2 model-test equiv equiv-synth equiv-place signoff signoff-early ci ci-bench ci-early clean
 
 all: synth
 
@@ -113,10 +113,10 @@ bench-sm2:
 # EQUIVALENCE
 EQ_DIR = build/eq
 
-eqcheck: eqcheck-synth eqcheck-place
+equiv: equiv-synth equiv-place
 
-eqcheck-synth: $(EQ_DIR)/synth/passed
-eqcheck-place: $(EQ_DIR)/place/passed
+equiv-synth: $(EQ_DIR)/synth/passed
+equiv-place: $(EQ_DIR)/place/passed
 
 $(EQ_DIR)/synth/inputs.stamp: FORCE
 	$(call content_stamp,$@,$(SYNTH_NETLIST) $(RTL_LIST) $(RTL_FILES) $(TOOL_FILES),SETUP_MULTIPLIERS=$(SETUP_MULTIPLIERS))
@@ -159,7 +159,7 @@ signoff-early: $(PLACED_DEF)
 # CONTINUOUS INTEGRATION
 # Every check runs even after another has failed, and make ends with an error
 # if any did.
-CI_CHECKS = model-test ci-bench eqcheck-place ci-early check-floorplan own-checks-cases
+CI_CHECKS = model-test ci-bench equiv-place ci-early check-floorplan own-checks-cases
 
 # Each check runs even when one before it fails; the last line counts them.
 ci:
