@@ -8,7 +8,7 @@ cycle, towards the deflection DAC formatter at its east edge. The function
 is in the stroke generator specification, and every port and register in
 the stroke generator interface.
 
-The block is not signed off yet. Numbers that no run has measured are
+The block is signed off (run 007). Numbers that no run has measured are
 marked as targets.
 
 Views
@@ -114,8 +114,10 @@ route TopMetal2 over the block, and the kit's TopMetal2 spacing rule
 The specification's limit is 3% static IR drop per rail, and we take all
 of it as the block's share. The chip's own drop up to the TopMetal1 straps
 adds to the block's and must fit in the rest of the chip's limit. The
-sign-off drop at the workload's power has not run. Run 003 estimated the
-block's drop on the final DEF of run 001, with a vectorless activity of 0.2:
+sign-off drop at the workload's power (run 006) is 0.07 % (0.87 mV), with
+each strap fed along its whole length as a chip grid crossing every strap
+would feed it. Run 003 had estimated the block's drop on the final DEF of
+run 001, with a vectorless activity of 0.2 and fewer feed points:
 
 =====  ==================================  ==========================
 Rail   Kit's LEF resistances, typical      Flow's wire RC, slow
@@ -229,7 +231,14 @@ Power
 The targets are standard-cell power at idle of no more than 15% of full
 load, measured during the wait for frame sync in the testbench's workload
 run against its sustained full list, and at least 90% of flops behind
-clock gates. No run record gives workload power or the idle ratio yet, so
-both stand as targets here. Run 003 read 0.169 W (slow corner) and
-0.205 W (typical corner) with a vectorless activity of 0.2 on every input,
-which is not a workload figure.
+clock gates. Run 006 measured both on the final layout:
+
+- workload power 29.1 mW at the typical corner (sign-off, extracted
+  parasitics), 0.30 mW of it in the SRAMs;
+- idle standard-cell power 0.753 mW against 27.955 mW at full load, a
+  ratio of 2.7 % (own check, typical corner, wires estimated from the
+  layout);
+- 99.3 % of flops (6,849 of 6,895) behind clock gates.
+
+Run 003 read 0.169 W (slow corner) and 0.205 W (typical corner) with a
+vectorless activity of 0.2 on every input, which is not a workload figure.

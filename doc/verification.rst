@@ -11,7 +11,8 @@ checks of our own cover scan shift, reset to known values, clock gating,
 idle power and the layout figures.
 
 Figures in this document come from our runs at commit 5e8a227, each named
-where it is given. The block is not signed off.
+where it is given. The block is signed off by the whole sign-off run
+from a clean checkout (run 007).
 
 Reference model
 ---------------

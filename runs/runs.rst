@@ -22,4 +22,5 @@ Run                                  Commit   Stage      WNS (ns)     TNS (ns)  
 004-scan-enable-untimed              0eb6987  GDS        +1.020 s     0 s        +0.083 s     0         0    1,356,478 (59.2 %)
 005-first-signoff                    065f763  sign-off   +0.952 s     0 s        +0.075 s     0         0    1,357,741 (59.3 %)
 006-signoff-record                   4b75a4a  sign-off   +0.952 s     0 s        +0.075 s     0         0    1,357,741 (59.3 %)
+007-clean-signoff                    08de1ef  sign-off   +0.952 s     0 s        +0.075 s     0         0    1,357,741 (59.3 %)
 ===================================  =======  =========  ===========  =========  ===========  ========  ===  ==========================
