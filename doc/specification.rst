@@ -307,6 +307,19 @@ frame start:
 3. Then, if list-valid is set, the active list is drawn.
 
 A commit written in the cycle of a frame start is taken at the next one.
+A frame start in the cycles between a frame start and its list start counts
+as one during a list: it aborts, and a take already made stays. list_error
+is set when the transform reaches the ending entry, which can be before the
+list has finished drawing.
+
+Latency
+-------
+
+The take follows the detected frame start by one cycle and the list start by
+three. A segment taken by chord_setup offers its first chord
+18 + 9 ceil(8 / SM) cycles later (90 cycles at SM = 1, 54 at 2, 45 at 3, 36
+at 4), and dac_valid rises four cycles after that. These times lie before
+the first step and are not part of the modelled stream.
 The staging and live sets hold the 20 coefficients, the gain table, the step
 shift and the dwell term. Register behaviour is in the interface
 specification.
