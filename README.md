@@ -73,14 +73,13 @@ committed files.
 
 ## Documents
 
-- doc/specification.rst: function, number formats, chord setup arithmetic,
-  step stream timing and error analysis
-- doc/interface.rst: ports, handshake, register map, resets and collisions
-- doc/microarchitecture.rst: units and their ports
-- doc/floorplan.rst: floorplan, outline floor, power grid and clocking
-- doc/design_review.rst: review findings and the runs that cover them
-- doc/verification.rst, doc/integration.rst
-- runs/runs.rst: the table of layout runs, with a record for each
+The documents in doc/ are the stroke generator specification (function,
+number formats, chord setup arithmetic, step stream timing, error
+analysis), the stroke generator interface (ports, handshake, register map,
+resets, collisions), the microarchitecture notes (units and their ports),
+the floorplan and clocking notes, the design review, the verification
+notes and the integration notes. runs/ holds the table of layout runs and a
+record of each run that decided something.
 
 ## RTL freeze
 
