@@ -52,3 +52,9 @@ load_ff = 10
 [[goal]]
 figure = "bench_steps_per_kcycle"
 min = 1000
+
+# Outline frozen at RTL freeze: 52 % starting utilization at 1.5:1 gives a
+# core of 1,853.76 x 1,236.06 um and a die of 1,873.92 x 1,258.74 um.
+[[goal]]
+figure = "die_area_um2"
+max = 2358800
