@@ -5,8 +5,6 @@ foreach library $::env(VIEW_LIBS) {
 read_spef $::env(VIEW_SPEF)
 
 # CONSTRAINTS
-# Port budgets count from the mean clock arrival of the built tree.
-set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
 set_propagated_clock [all_clocks]
 
@@ -14,4 +12,4 @@ report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
 # MODEL
-write_timing_model -library_name stroke_gen_$::env(VIEW_CORNER) -cell_name stroke_gen $::env(VIEW_LIBERTY)
+write_timing_model -library_name $::env(VIEW_LIBRARY) -cell_name stroke_gen $::env(VIEW_LIBERTY)
