@@ -657,11 +657,26 @@ module transform (
   end
 
   assign segment_valid = queue_count != 3'd0;
-  assign segment_end = queue_end[read_pointer];
-  assign segment_x1 = queue_x[read_pointer];
-  assign segment_y1 = queue_y[read_pointer];
-  assign segment_intensity = queue_intensity[read_pointer];
-  assign segment_blank = queue_blank[read_pointer];
+
+  // Every place is read at a constant index, and pointer values 6 and 7,
+  // which are never reached, read the last place. An index past the end
+  // would read x, which the equivalence check has to let match any value.
+  always_comb begin
+    segment_end = queue_end[QUEUE_DEPTH - 1];
+    segment_x1 = queue_x[QUEUE_DEPTH - 1];
+    segment_y1 = queue_y[QUEUE_DEPTH - 1];
+    segment_intensity = queue_intensity[QUEUE_DEPTH - 1];
+    segment_blank = queue_blank[QUEUE_DEPTH - 1];
+    for (int place = 0; place < QUEUE_DEPTH - 1; place++) begin
+      if (read_pointer == 3'(place)) begin
+        segment_end = queue_end[place];
+        segment_x1 = queue_x[place];
+        segment_y1 = queue_y[place];
+        segment_intensity = queue_intensity[place];
+        segment_blank = queue_blank[place];
+      end
+    end
+  end
 
   // A segment starts where the one before it ended, because a dropped
   // segment never moves the current point.
