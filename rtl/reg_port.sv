@@ -66,10 +66,10 @@ module reg_port (
       ack_low_before <= !ack_seen;
       reg_ack <= finish;
 
-      if (accept) begin
-        request_level <= 1'b1;
-      end else if (finish) begin
-        request_level <= 1'b0;
+      // One enable and a choice, since exclusive else-if arms put an x into the
+      // equivalence reference.
+      if (accept || finish) begin
+        request_level <= accept;
       end
 
       if (finish) begin
