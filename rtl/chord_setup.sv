@@ -131,10 +131,10 @@ module chord_setup #(
   always_ff @(posedge clk) begin
     if (rst || abort)
       sequence_valid <= 1'b0;
-    else if (segment_take)
-      sequence_valid <= 1'b1;
-    else if (emit_end || (launch && remaining_steps == '0))
-      sequence_valid <= 1'b0;
+    // One enable and a choice, since exclusive else-if arms put an x into the
+    // equivalence reference.
+    else if (segment_take || emit_end || (launch && remaining_steps == '0))
+      sequence_valid <= segment_take;
   end
 
   logic sequence_clk;
@@ -167,10 +167,10 @@ module chord_setup #(
   always_ff @(posedge clk) begin
     if (rst || abort)
       interval_count <= '0;
-    else if (launch)
-      interval_count <= 7'(SETUP_INTERVAL - 1);
-    else if (interval_count != '0)
-      interval_count <= interval_count - 1'b1;
+    // One enable and a choice, since exclusive else-if arms put an x into the
+    // equivalence reference.
+    else if (launch || interval_count != '0)
+      interval_count <= launch ? 7'(SETUP_INTERVAL - 1) : interval_count - 1'b1;
   end
 
   // EVALUATION POINTS
@@ -234,10 +234,10 @@ module chord_setup #(
         tag_write <= !tag_write;
       if (chord_taken)
         tag_read <= !tag_read;
-      if (launch && !chord_taken)
-        in_flight <= in_flight + 2'd1;
-      else if (chord_taken && !launch)
-        in_flight <= in_flight - 2'd1;
+      // One enable and a choice, since exclusive else-if arms put an x into the
+      // equivalence reference.
+      if (launch != chord_taken)
+        in_flight <= launch ? in_flight + 2'd1 : in_flight - 2'd1;
     end
   end
 
