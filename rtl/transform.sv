@@ -288,12 +288,11 @@ module transform (
         directory_wait <= directory_wait - 2'd1;
       end
 
-      if (decode_state == DECODE_DIRECTORY && directory_wait == 2'd0) begin
-        stroke_address <= directory[9:0];
-        stroke_remaining <= directory[15:10];
-      end else if (stroke_read) begin
-        stroke_address <= stroke_address + 10'd1;
-        stroke_remaining <= stroke_remaining - 6'd1;
+      // One enable and a choice, since exclusive else-if arms put an x into the
+      // equivalence reference.
+      if ((decode_state == DECODE_DIRECTORY && directory_wait == 2'd0) || stroke_read) begin
+        stroke_address <= stroke_read ? stroke_address + 10'd1 : directory[9:0];
+        stroke_remaining <= stroke_read ? stroke_remaining - 6'd1 : directory[15:10];
       end
 
       if (arc_chord && issue) begin
@@ -600,12 +599,11 @@ module transform (
   end
 
   always_ff @(posedge clk) begin
-    if (blank_char) begin
-      base_x <= 18'(point_x);
-      base_y <= 18'(point_y);
-    end else if (item4_valid && item4_kind == ITEM_ARC && item4_first) begin
-      base_x <= centre_x;
-      base_y <= centre_y;
+    // One enable and a choice, since exclusive else-if arms put an x into the
+    // equivalence reference.
+    if (blank_char || (item4_valid && item4_kind == ITEM_ARC && item4_first)) begin
+      base_x <= blank_char ? 18'(point_x) : centre_x;
+      base_y <= blank_char ? 18'(point_y) : centre_y;
     end
   end
 
