@@ -92,8 +92,14 @@ own-four-state-synth:
 	  tclsh checks/four_state/run.tcl four_state_reset_synth)
 
 # IDLE POWER
+# Extracted parasitics of the hand-off views: the typical SPEF is judged and
+# the slow one gives a second figure. Neither is built here.
+OWN_POWER_SPEF_TYP  ?= $(VIEW_TYP_SPEF)
+OWN_POWER_SPEF_SLOW ?= $(VIEWS_DIR)/stroke_gen_slow_1p08V_125C.spef
+
 own-idle-power:
 	$(call own_check,idle_power_ratio,$(OWN_ENV) DEF=$(OWN_POWER_DEF) OUT_DIR=$(OWN_DIR)/idle_power \
+	  SPEF_TYP=$(OWN_POWER_SPEF_TYP) SPEF_SLOW=$(OWN_POWER_SPEF_SLOW) \
 	  DESIGN_JSON=$(OWN_POWER_DESIGN) SDC_FILE=$(OWN_POWER_SDC) FLOW_SETUP=flow/setup.tcl \
 	  SIM_COMMAND="$(call sim_run,$(OWN_DIR)/idle_power/sim.f,power_window,1ns/1ps,1,$(OWN_SIM_NETLIST_OPTIONS))" \
 	  tclsh checks/idle_power/run.tcl)
@@ -132,7 +138,7 @@ OWN_CASE_RUNS = \
 	own-scan-shift:OWN_SCAN_DEF=$(OWN_CASES)/scan_gate_closed.v \
 	own-four-state-synth:OWN_RESET_NETLIST=$(OWN_CASES)/reset_valid_unknown.v \
 	own-clock-gates:OWN_GATE_NETLIST=$(OWN_CASES)/clock_gates_few.v \
-	own-idle-power:OWN_POWER_DEF=$(OWN_CASES)/idle_power/free_running.v,OWN_POWER_DESIGN=$(OWN_CASES)/idle_power/design.json,OWN_POWER_SDC=$(OWN_CASES)/idle_power/free_running.sdc \
+	own-idle-power:OWN_POWER_DEF=$(OWN_CASES)/idle_power/free_running.v,OWN_POWER_DESIGN=$(OWN_CASES)/idle_power/design.json,OWN_POWER_SDC=$(OWN_CASES)/idle_power/free_running.sdc,OWN_POWER_SPEF_TYP=$(OWN_CASES)/idle_power/free_running.spef,OWN_POWER_SPEF_SLOW=$(OWN_CASES)/idle_power/free_running.spef \
 	own-utilization:OWN_PLACED_DEF=$(OWN_CASES)/square_block.def,SYNTH_NETLIST=$(OWN_CASES)/clock_gates_few.v \
 	own-outline:OWN_FINAL_DEF=$(OWN_CASES)/square_block.def \
 	own-supply-pins:OWN_FINAL_DEF=$(OWN_CASES)/square_block.def \

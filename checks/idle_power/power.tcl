@@ -11,17 +11,28 @@ proc standard_cell_mw {} {
 }
 
 run_check $check {
-    read_kit typ
+    set corner [required_env POWER_CORNER]
+    read_kit $corner
     set block [read_design [required_env DEF] stroke_gen]
     read_sdc [required_file [required_env SDC_FILE]]
 
-    set wires [load_parasitics typ]
+    # PARASITICS
+    # Only extracted wires count, and they must cover every driver, so a SPEF
+    # of another layout is refused.
+    set spef [required_file [required_env SPEF_[string toupper $corner]]]
+    read_spef $spef
+    set annotation [file join [required_env OUT_DIR] parasitics_$corner.txt]
+    report_parasitic_annotation > $annotation
+    foreach {line count kind} [regexp -all -inline -line {^Found (\d+) (unannotated|partially unannotated) drivers} [read_text $annotation]] {
+        if {$count > 0} {
+            error "$count $kind drivers in [file tail $spef]"
+        }
+    }
 
     set scope [required_env VCD_SCOPE]
-    set results {}
     foreach window {full idle} {
         read_vcd -scope $scope [required_file [required_env VCD_[string toupper $window]]]
-        set annotation [file join [required_env OUT_DIR] annotation_$window.txt]
+        set annotation [file join [required_env OUT_DIR] annotation_${window}_$corner.txt]
         report_activity_annotation > $annotation
         set annotated 0
         set unannotated 0
@@ -32,10 +43,9 @@ run_check $check {
             error [format "activity of the %s window reaches %.1f %% of the pins" $window [expr {100 * $coverage}]]
         }
         lassign [standard_cell_mw] cells macros
-        puts [format "POWER %s standard cells %.4f mW, SRAMs %.4f mW, %.1f %% of pins annotated, %s wires" \
-            $window $cells $macros [expr {100 * $coverage}] $wires]
-        dict set results $window [list $cells $macros]
-        report_power > [file join [required_env OUT_DIR] power_$window.txt]
+        puts [format "POWER %s %s standard cells %.4f mW, SRAMs %.4f mW, %.1f %% of pins annotated, %s" \
+            $corner $window $cells $macros [expr {100 * $coverage}] [file tail $spef]]
+        report_power > [file join [required_env OUT_DIR] power_${window}_$corner.txt]
     }
 }
 exit 0

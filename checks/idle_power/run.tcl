@@ -26,6 +26,11 @@ run_check $check {
     set def [required_file [required_env DEF]]
     file mkdir $out_dir
 
+    # PARASITICS
+    foreach corner {typ slow} {
+        required_file [required_env SPEF_[string toupper $corner]]
+    }
+
     # NETLIST
     set netlist $out_dir/netlist.v
     set log $out_dir/netlist.log
@@ -93,33 +98,47 @@ run_check $check {
     }
 
     # POWER
+    # Each corner in a session of its own, on the extracted parasitics: the
+    # typical one is judged, the slow one is the second figure.
     set ::env(VCD_SCOPE) power_window/bench/dut
-    set log $out_dir/power.log
-    if {[run_logged $log "[required_env OPENROAD] $here/power.tcl"] != 0} {
-        set line [check_line_of $log]
-        error [expr {$line ne "" ? [string range $line 6 end] : "power analysis stopped, see $log"}]
-    }
     set power {}
-    foreach {line window cells macros wires} [regexp -all -inline -line \
-            {^POWER (\w+) standard cells (\S+) mW, SRAMs (\S+) mW, .* (\w+) wires$} [read_text $log]] {
-        dict set power $window [list $cells $macros]
+    foreach corner {typ slow} {
+        set log $out_dir/power_$corner.log
+        if {[run_logged $log "POWER_CORNER=$corner [required_env OPENROAD] $here/power.tcl"] != 0} {
+            set line [check_line_of $log]
+            error [expr {$line ne "" ? [string range $line 6 end] : "power analysis stopped, see $log"}]
+        }
+        foreach {line window cells macros} [regexp -all -inline -line \
+                "^POWER $corner (\\w+) standard cells (\\S+) mW, SRAMs (\\S+) mW," [read_text $log]] {
+            dict set power $corner $window [list $cells $macros]
+        }
+        foreach window {full idle} {
+            if {![dict exists $power $corner $window]} {
+                error "no $window power figure at $corner in $log"
+            }
+        }
     }
 
     # The dumps run to gigabytes and are made again on every run.
     file delete $::env(VCD_FULL) $::env(VCD_IDLE)
-    if {![dict exists $power full] || ![dict exists $power idle]} {
-        error "no power figures in $log"
-    }
 }
 
-lassign [dict get $power full] full_cells full_macros
-lassign [dict get $power idle] idle_cells idle_macros
-if {!($full_cells > 0)} {
-    finish_check $check 0 "no standard-cell power at full load, see $out_dir/power.log"
+set ratio {}
+foreach corner {typ slow} {
+    set full_cells [lindex [dict get $power $corner full] 0]
+    set idle_cells [lindex [dict get $power $corner idle] 0]
+    if {!($full_cells > 0)} {
+        finish_check $check 0 "no standard-cell power at full load at $corner, see $out_dir/power_$corner.log"
+    }
+    dict set ratio $corner [expr {$idle_cells / $full_cells}]
 }
-set ratio [expr {$idle_cells / $full_cells}]
+lassign [dict get $power typ full] full_cells full_macros
+lassign [dict get $power typ idle] idle_cells idle_macros
+lassign [dict get $power slow full] slow_full_cells
+lassign [dict get $power slow idle] slow_idle_cells
 lassign [dict get $windows full] full_from full_to
 lassign [dict get $windows idle] idle_from idle_to
-set figure [format "%.3f of full load (at most %.2f): standard cells %.3f mW idle (%s to %s ns), %.3f mW full load (%s to %s ns); SRAMs apart %.3f and %.3f mW; typical corner, %s with %s wires" \
-    $ratio $limit $idle_cells $idle_from $idle_to $full_cells $full_from $full_to $idle_macros $full_macros [file tail $def] $wires]
-finish_check $check [expr {$ratio <= $limit}] $figure
+set figure [format "%.3f of full load (at most %.2f): standard cells %.3f mW idle (%s to %s ns), %.3f mW full load (%s to %s ns), typical corner; slow corner %.3f (%.3f and %.3f mW); SRAMs apart %.3f and %.3f mW; %s with extracted wires" \
+    [dict get $ratio typ] $limit $idle_cells $idle_from $idle_to $full_cells $full_from $full_to \
+    [dict get $ratio slow] $slow_idle_cells $slow_full_cells $idle_macros $full_macros [file tail $def]]
+finish_check $check [expr {[dict get $ratio typ] <= $limit}] $figure
