@@ -14,61 +14,152 @@ marked as targets.
 Views
 -----
 
-``make views`` writes the hand-off views to ``build/views`` from the final
-layout (``build/layout/6_final.*``) and redoes a view only when the content
-of its inputs changes.
+``make views`` writes the hand-off views to ``build/views`` (or to
+``VIEWS_DIR``) from the final layout (``build/layout/6_final.*``) and
+redoes a view only when the content of its inputs changes.
 
-=================================  ===============================================  ==============  ========================
-View                               Path                                             Make target     State
-=================================  ===============================================  ==============  ========================
-GDS, cells and SRAMs merged        ``build/views/stroke_gen.gds``                   ``views``       built
-LEF abstract                       ``build/views/stroke_gen.lef``                   ``views``       built
-Liberty, slow (1.08 V, 125 C)      ``build/views/stroke_gen_slow_1p08V_125C.lib``   ``views``       built
-Liberty, fast (1.32 V, -40 C)      ``build/views/stroke_gen_fast_1p32V_m40C.lib``   ``views``       built
-SPEF, slow corner, max RC          ``build/views/stroke_gen_slow_1p08V_125C.spef``  ``views``       built
-SPEF, fast corner, min RC          ``build/views/stroke_gen_fast_1p32V_m40C.spef``  ``views``       built
-Netlist, final, scan stitched      ``build/views/stroke_gen.v``                     ``views``       built
-Netlist with supply pins           ``build/views/stroke_gen_pg.v``                  ``views``       built
-SDC, functional mode               ``build/views/stroke_gen_func.sdc``              ``views``       copy of ``constraints/``
-SDC, shift mode                    ``build/views/stroke_gen_shift.sdc``             ``views``       copy of ``constraints/``
-DEF                                ``build/layout/6_final.def``                     ``layout``      built (run 001)
-Netlist, synthesized               ``build/synth/stroke_gen.v``                     ``synth``       built
-=================================  ===============================================  ==============  ========================
+===================================  =====================================================  ==============  ==========================
+View                                 Path                                                   Make target     State
+===================================  =====================================================  ==============  ==========================
+GDS, cells and SRAMs merged          ``build/views/stroke_gen.gds``                         ``views``       built
+LEF abstract                         ``build/views/stroke_gen.lef``                         ``views``       built
+Liberty, functional, slow            ``build/views/stroke_gen_slow_1p08V_125C.lib``         ``views``       built
+Liberty, functional, fast            ``build/views/stroke_gen_fast_1p32V_m40C.lib``         ``views``       built
+Liberty, shift, slow                 ``build/views/stroke_gen_shift_slow_1p08V_125C.lib``   ``views``       built
+Liberty, shift, fast                 ``build/views/stroke_gen_shift_fast_1p32V_m40C.lib``   ``views``       built
+SPEF, slow corner, max RC            ``build/views/stroke_gen_slow_1p08V_125C.spef``        ``views``       built
+SPEF, fast corner, min RC            ``build/views/stroke_gen_fast_1p32V_m40C.spef``        ``views``       built
+SPEF, typical corner, nominal RC     ``build/views/stroke_gen_typ_1p20V_25C.spef``          ``views``       built, for the idle ratio
+Netlist, final, scan stitched        ``build/views/stroke_gen.v``                           ``views``       built
+Netlist with supply pins             ``build/views/stroke_gen_pg.v``                        ``views``       built
+SDC, functional, slow and fast       ``build/views/stroke_gen_func_CORNER.sdc``             ``views``       built from ``constraints/``
+SDC, shift, slow and fast            ``build/views/stroke_gen_shift_CORNER.sdc``            ``views``       built from ``constraints/``
+DEF                                  ``build/layout/6_final.def``                           ``layout``      built (run 001)
+Netlist, synthesized                 ``build/synth/stroke_gen.v``                           ``synth``       built
+===================================  =====================================================  ==============  ==========================
 
-Run numbers refer to the layout runs table. The synthesized netlist and the
-RTL have no scan chains (scan_out is tied low), so only the final netlist
-matches the GDS. DRC and LVS of the GDS have not run.
+The slow corner is 1.08 V and 125 C, the fast one 1.32 V and -40 C, and
+CORNER stands for ``slow_1p08V_125C`` or ``fast_1p32V_m40C``. Run numbers
+refer to the layout runs table. The synthesized netlist and the RTL have no
+scan chains (scan_out is tied low), so only the final netlist matches the
+GDS. DRC and LVS of the GDS have not run.
 
 The LEF blocks Metal1 to TopMetal1 over the whole die and leaves TopMetal2
 to the chip. Its supply pins are the TopMetal1 straps (see Supplies). The
 netlist without supply pins leaves out the filler cells, and the one with
 supply pins keeps them for LVS.
 
-Each corner's SPEF and Liberty are written in a session of their own, with
-only that corner's libraries loaded. The kit's calibrated extraction rules
-are nominal, so the slow SPEF carries their capacitance times 1.12
-(``*C_UNIT 1.12 PF``) and the fast one times 0.88. These factors are the
-spread of the kit's max and min rule sets, and sign-off scales by the same.
-Via resistance is the kit's (20 ohms a cut on Via1 to Via4).
+Each corner's SPEF, SDC and Liberty are written in sessions of their own,
+with only that corner's libraries loaded. The kit's calibrated extraction
+rules are nominal, so the slow SPEF carries their capacitance times 1.12
+(``*C_UNIT 1.12 PF``), the fast one times 0.88 and the typical one times 1.
+These factors are the spread of the kit's max and min rule sets, and
+sign-off scales by the same. Via resistance is the kit's (20 ohms a cut on
+Via1 to Via4).
 
-The Liberty models are of functional mode, with the clock insertion delay
-as the clock pins' clock tree paths. They are written from a copy of the
-functional constraints without ``set_driving_cell``, which make filters at
-build time, so that no input driver counts into the arcs. scan_en is held
-at 0 in that mode and has no arcs. The exceptions between the clocks start
-and end inside the block, so the models do not need them.
+``make views`` ends with a check of the views and then runs its bad cases.
+The check requires:
 
-``make views`` ends with a check that every view is present and not empty,
-that the LEF, both netlists and both models list the same pins with the
-same directions, and that VDD and VSS are on TopMetal1 alone.
-``make views-check CHECK_LEF=FILE`` runs it on another LEF. The case in
-``tests/cases/views`` removes frame_sync from the LEF, and the check must
-refuse it.
+- every view present and not empty;
+- the LEF, both netlists and all four models listing the same pins with
+  the same directions, and VDD and VSS on TopMetal1 alone;
+- timing arcs on every scan port (scan_en, scan_in, scan_out) in both
+  shift models;
+- each hand-off SDC running on constraint commands alone (see Hand-off
+  constraints).
 
-The SDC files source the sign-off command's helper for
-``at_mean_arrival``, which refers the port delays to the mean clock arrival
-at the block's registers once the clock tree is built. A chip-level timing
-run without that helper needs the port delays restated against the clock.
+``make views-check CHECK_LEF=FILE`` or ``CHECK_SDC=FILES`` runs the check
+on another LEF or other constraints. The cases in ``tests/cases/views``
+remove frame_sync from the LEF and add a ``source`` line to the functional
+SDC, and ``make views`` fails unless the check refuses both.
+
+Hand-off constraints
+--------------------
+
+The constraints in ``constraints/`` are the block's own, for synthesis,
+layout and sign-off. They count the port delays from the mean clock arrival
+at the block's registers through the sign-off command's helper
+(``at_mean_arrival``), which the chip team does not have. The hand-off SDCs
+state the same budgets against the block's clock pins, one file per mode
+and corner, and need nothing outside the file.
+
+``flow/views_sdc.tcl`` makes each of them in its own session. It reads the
+final layout with the corner's libraries and SPEF and the block's
+constraints for the mode, and measures the mean insertion delay of each
+clock, midway between early and late arrival at the clock pins of the
+tree's registers (SRAMs and clock gates left out). It then copies the
+constraints line by line, drops the helper, and writes every input delay
+with the insertion delay added and every output delay with it taken off.
+Clocks, uncertainty, derates, case analysis, drivers, loads and every
+exception stay as in ``constraints/``, so a change there or in the layout
+is carried over by the next ``make views``. The files say that they are
+generated and must not be edited.
+
+The insertion delays measured on the final layout (see Timing models for
+the run) are the same in both modes:
+
+=========  ===========  ==========
+Clock      Slow corner  Fast corner
+=========  ===========  ==========
+clk_core   1.715 ns     0.722 ns
+clk_cfg    0.899 ns     0.366 ns
+=========  ===========  ==========
+
+At the slow corner, for example, frame_sync's input delay of 3.9 ns becomes
+5.615 ns, and the display outputs' 3.5 ns and 0 ns become 1.785 ns and
+-1.715 ns. The block's own sign-off refers each budget to the register
+nearest the mean and derates its latency by 5 %, so it is stricter than the
+hand-off files by up to 5 % of the insertion delay (0.09 ns on clk_core at
+the slow corner).
+
+The views check runs each hand-off SDC in a safe Tcl interpreter that knows
+only the constraint commands. A file that sources, opens or reads a file,
+or calls a command that it does not define (such as ``at_mean_arrival``), is
+refused, and so is a port delay without ``-clock`` or with a reference pin
+inside the block.
+
+Timing models
+-------------
+
+The functional models are written from the functional hand-off SDC, where
+scan_en is held at 0 and has no arcs. The shift models are written from the
+shift hand-off SDC, with both clocks at 25 MHz (40 ns), and leave scan_en
+free so that it keeps setup and hold arcs to both clocks, through the scan
+flops and the clock gates' SCE pins. Every model is written from a copy
+without ``set_driving_cell``, which make filters at build time, so that no
+input driver counts into the arcs. The clock insertion delay stands as the
+clock pins' clock tree paths. The exceptions between the clocks start and
+end inside the block, so the models do not need them.
+
+The delay arcs of the models carry no derate, so the chip's timing applies
+its own 5 % to them, as the block's constraints do. Setup and hold arcs at
+the inputs already include the block's derates.
+
+``make views-compare`` (``flow/views_compare.tcl``) checks four port arcs
+of each model against the layout. It times the final netlist with the
+corner's SPEF, and the model in a wrapper with the block's ports, with the
+same hand-off SDC, and prints the worst slack of each port in each. Both
+sessions run in OpenSTA. The figures below come from commit 0d3650e on the
+final layout then in ``build/layout`` (database sha256 f60fcd86ed5d…), in
+ns, layout slack first and model slack second:
+
+=============  ======  =================  =================  =================  =================
+Port           Check   Functional, slow   Shift, slow        Functional, fast   Shift, fast
+=============  ======  =================  =================  =================  =================
+reg_wdata[0]   setup   8.594 / 8.603      27.994 / 28.003    9.105 / 9.113      28.505 / 28.513
+reg_wdata[0]   hold    0.466 / 0.454      0.466 / 0.454      0.132 / 0.123      0.132 / 0.123
+dac_x[0]       setup   4.177 / 4.175      34.538 / 34.536    4.639 / 4.637      35.000 / 34.998
+dac_x[0]       hold    0.415 / 0.416      0.415 / 0.416      0.120 / 0.121      0.120 / 0.121
+scan_in[1]     setup   6.227 / 6.227      27.588 / 27.588    6.944 / 6.944      28.305 / 28.305
+scan_in[1]     hold    0.763 / 0.763      0.763 / 0.763      0.279 / 0.278      0.279 / 0.278
+scan_out[1]    setup   3.482 / 3.481      27.343 / 27.342    4.391 / 4.390      28.252 / 28.251
+scan_out[1]    hold    0.982 / 0.983      0.982 / 0.983      0.321 / 0.322      0.321 / 0.322
+=============  ======  =================  =================  =================  =================
+
+Every model is within 12 ps of the layout. The largest gap is the hold arc
+of reg_wdata[0], where the model is 9 to 12 ps pessimistic. The script
+fails only where an arc is timed on one side and not on the other. scan_en
+is not compared, because both hand-off SDCs hold it constant.
 
 Outline and pins
 ----------------
@@ -235,10 +326,44 @@ clock gates. Run 006 measured both on the final layout:
 
 - workload power 29.1 mW at the typical corner (sign-off, extracted
   parasitics), 0.30 mW of it in the SRAMs;
-- idle standard-cell power 0.753 mW against 27.955 mW at full load, a
-  ratio of 2.7 % (own check, typical corner, wires estimated from the
-  layout);
+- the idle ratio, since measured again on extracted parasitics (3.0 % at
+  the typical corner, see Idle ratio);
 - 99.3 % of flops (6,849 of 6,895) behind clock gates.
 
 Run 003 read 0.169 W (slow corner) and 0.205 W (typical corner) with a
 vectorless activity of 0.2 on every input, which is not a workload figure.
+
+Idle ratio
+----------
+
+The own check ``make own-idle-power`` measures the ratio on the final
+netlist (written from ``build/layout/6_final.def``) with the extracted
+parasitics of the views, and judges the specification's 15 % limit on the
+typical corner. It runs the testbench's workload run (test=workload) on the
+netlist, takes the full-load and idle windows from the FIGURE lines that the
+testbench prints, dumps each window in a run of its own, and reads each dump
+in a power session at each corner. The typical SPEF is judged and the slow
+SPEF gives a second figure. The check fails when a SPEF is missing or leaves
+a driver unannotated, as a SPEF of another layout does, so ``make views``
+must have run on the same layout first. SRAM power is kept apart.
+
+The figures below come from commit 5200876 on the same layout as the model
+comparison (see Timing models), with the full-load window from 31,298 to
+173,917 ns and the idle window from 174,944 to 209,744 ns of the workload
+run. The check took 3 min 51 s.
+
+=========  ==========  =========  =====
+Corner     Full load   Idle       Ratio
+=========  ==========  =========  =====
+typical    30.022 mW   0.916 mW   3.0 %
+slow       24.564 mW   0.778 mW   3.2 %
+=========  ==========  =========  =====
+
+The check's result line was::
+
+  CHECK idle_power_ratio PASS 0.030 of full load (at most 0.15): standard cells 0.916 mW idle (174944 to 209744 ns), 30.022 mW full load (31298 to 173917 ns), typical corner; slow corner 0.032 (0.778 and 24.564 mW); SRAMs apart 0.001 and 0.296 mW; 6_final.def with extracted wires
+
+The SRAMs drew 0.296 mW at full load and 0.001 mW at idle. With wires
+estimated from placement, run 006 had given 2.7 % on an earlier layout. The
+bad case in ``tests/cases/checks/idle_power`` (four flops on the ungated
+clock, with a small SPEF of its own) must still fail, at a ratio of 1.000.
