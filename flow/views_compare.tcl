@@ -47,12 +47,17 @@ foreach corner $::env(VIEW_CORNERS) {
     set libraries $::env(${corner}_LIBS)
     foreach {mode model} [list func stroke_gen_$corner.lib shift stroke_gen_shift_$corner.lib] {
         set sdc [file join $views stroke_gen_${mode}_$corner.sdc]
-        set common [list VIEW_LIBS=$libraries VIEW_SDC=$sdc VIEW_PORTS=$ports]
+        set mode_ports $ports
+        if {$mode eq "shift"} {
+            lappend mode_ports scan_en in
+        }
+        set common [list VIEW_LIBS=$libraries VIEW_SDC=$sdc VIEW_PORTS=$mode_ports \
+            VIEW_FREE_SCAN_EN=[expr {$mode eq "shift"}]]
         set flat [arcs [file join $work ${mode}_${corner}_flat.log] [concat $common \
             VIEW_CONTEXT=flat VIEW_NETLIST=$::env(VIEW_NETLIST) VIEW_SPEF=[file join $views stroke_gen_$corner.spef]]]
         set modeled [arcs [file join $work ${mode}_${corner}_model.log] [concat $common \
             VIEW_CONTEXT=model VIEW_MODEL=[file join $views $model] VIEW_WRAPPER=$wrapper]]
-        foreach {port direction} $ports {
+        foreach {port direction} $mode_ports {
             foreach check {setup hold} {
                 set layout none
                 set timed none
