@@ -136,12 +136,15 @@ its own 5 % to them, as the block's constraints do. Setup and hold arcs at
 the inputs already include the block's derates.
 
 ``make views-compare`` (``flow/views_compare.tcl``) checks four port arcs
-of each model against the layout. It times the final netlist with the
-corner's SPEF, and the model in a wrapper with the block's ports, with the
-same hand-off SDC, and prints the worst slack of each port in each. Both
-sessions run in OpenSTA. The figures below come from commit 0d3650e on the
-final layout then in ``build/layout`` (database sha256 f60fcd86ed5d…), in
-ns, layout slack first and model slack second:
+of each model against the layout, and scan_en in the shift models. It times
+the final netlist with the corner's SPEF, and the model in a wrapper with
+the block's ports, with the same hand-off SDC, and prints the worst slack of
+each port in each. Both sessions run in OpenSTA. Paths bounded by
+``set_max_delay`` are left out of the comparison, because the models do not
+carry those bounds. scan_en is timed free in both, with its case analysis
+removed and a zero input delay on clk_core. The figures below come from
+commit a76e884 on the final layout then in ``build/layout`` (database sha256
+f60fcd86ed5d…), in ns, layout slack first and model slack second:
 
 =============  ======  =================  =================  =================  =================
 Port           Check   Functional, slow   Shift, slow        Functional, fast   Shift, fast
@@ -154,12 +157,16 @@ scan_in[1]     setup   6.227 / 6.227      27.588 / 27.588    6.944 / 6.944      
 scan_in[1]     hold    0.763 / 0.763      0.763 / 0.763      0.279 / 0.278      0.279 / 0.278
 scan_out[1]    setup   3.482 / 3.481      27.343 / 27.342    4.391 / 4.390      28.252 / 28.251
 scan_out[1]    hold    0.982 / 0.983      0.982 / 0.983      0.321 / 0.322      0.321 / 0.322
+scan_en        setup   no arc             30.266 / 30.263    no arc             35.587 / 35.588
+scan_en        hold    no arc             -0.586 / -0.587    no arc             -0.346 / -0.347
 =============  ======  =================  =================  =================  =================
 
 Every model is within 12 ps of the layout. The largest gap is the hold arc
-of reg_wdata[0], where the model is 9 to 12 ps pessimistic. The script
-fails only where an arc is timed on one side and not on the other. scan_en
-is not compared, because both hand-off SDCs hold it constant.
+of reg_wdata[0], where the model is 9 to 12 ps pessimistic. The scan_en
+hold slack is negative only because of the zero input delay: the chip must
+hold scan_en for 0.59 ns (slow) after the clock edge at the block's pins.
+The script fails only where an arc is timed on one side and not on the
+other.
 
 Outline and pins
 ----------------
