@@ -118,6 +118,11 @@ or calls a command that it does not define (such as ``at_mean_arrival``), is
 refused, and so is a port delay without ``-clock`` or with a reference pin
 inside the block.
 
+The exceptions between the clocks name cells inside the block, so they
+serve flat timing with the netlist and SPEF. Read with the Liberty models,
+they match nothing and the timer warns about each (24 warnings in
+OpenSTA), which is expected.
+
 Timing models
 -------------
 
