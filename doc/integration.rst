@@ -107,10 +107,13 @@ clk_cfg    0.899 ns     0.366 ns
 
 At the slow corner, for example, frame_sync's input delay of 3.9 ns becomes
 5.615 ns, and the display outputs' 3.5 ns and 0 ns become 1.785 ns and
--1.715 ns. The block's own sign-off refers each budget to the register
-nearest the mean and derates its latency by 5 %, so it is stricter than the
-hand-off files by up to 5 % of the insertion delay (0.09 ns on clk_core at
-the slow corner).
+-1.715 ns. The block's own constraints refer each budget to the one
+register whose arrival is nearest the mean, and derate that register's
+latency by 5 % like any clock path, so they are slightly stricter than the
+hand-off files. On the final layout at the slow corner, the setup and hold
+slacks of six ports (frame_sync, reg_wdata[0], scan_in[1], dac_x[0],
+reg_rdata[0], scan_out[1]) were 0.002 to 0.112 ns smaller under the block's
+constraints, for example 3.109 against 3.221 ns on frame_sync setup.
 
 The views check runs each hand-off SDC in a safe Tcl interpreter that knows
 only the constraint commands. A file that sources, opens or reads a file,
