@@ -521,16 +521,24 @@ module chord_setup #(
   assign chord_intensity = tag_read ? g_tag[1].intensity : g_tag[0].intensity;
 
   // INVARIANTS
+  // The checks start at the first reset, so that a random start state before
+  // it is never judged. Only they read this flag, and synthesis drops it.
+  logic reset_seen = 1'b0;
+  always_ff @(posedge clk) begin
+    if (rst)
+      reset_seen <= 1'b1;
+  end
+
   // A chord's values are never overwritten before they reach the output.
   for (genvar e = 0; e < 8; e++) begin : g_no_overwrite
-    assert property (@(posedge clk) disable iff (rst)
+    assert property (@(posedge clk) disable iff (rst || !reset_seen)
       value_write[e] |-> difference_phase == 3'd0 && !end_presented);
   end
 
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst || !reset_seen)
     launch |-> in_flight != 2'd2);
 
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst || !reset_seen)
     chord_taken |-> in_flight != 2'd0);
 
 endmodule

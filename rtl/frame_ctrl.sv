@@ -93,10 +93,18 @@ module frame_ctrl (
   end
 
   // CHECKS
-  start_or_abort: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  // The checks start at the first reset, so that a random start state before
+  // it is never judged. Only they read this flag, and synthesis drops it.
+  logic reset_seen = 1'b0;
+  always_ff @(posedge clk) begin
+    if (rst)
+      reset_seen <= 1'b1;
+  end
+
+  start_or_abort: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen)
     !(list_start && abort));
 
-  start_after_take: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  start_after_take: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen)
     take |-> !list_start);
 
 endmodule

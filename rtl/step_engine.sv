@@ -285,10 +285,18 @@ module step_engine #(
   end
 
   // INVARIANTS
-  assert property (@(posedge clk) disable iff (rst)
+  // The checks start at the first reset, so that a random start state before
+  // it is never judged. Only they read this flag, and synthesis drops it.
+  logic reset_seen = 1'b0;
+  always_ff @(posedge clk) begin
+    if (rst)
+      reset_seen <= 1'b1;
+  end
+
+  assert property (@(posedge clk) disable iff (rst || !reset_seen)
     switch_copy[0] |-> shadow_full && !shadow_end);
 
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst || !reset_seen)
     ahead_first |-> ahead_slot_left != '0);
 
 endmodule

@@ -689,10 +689,18 @@ module transform (
   end
 
   // CHECKS
-  queue_room: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  // The checks start at the first reset, so that a random start state before
+  // it is never judged. Only they read this flag, and synthesis drops it.
+  logic reset_seen = 1'b0;
+  always_ff @(posedge clk) begin
+    if (rst)
+      reset_seen <= 1'b1;
+  end
+
+  queue_room: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen)
     push && !pop |-> queue_count < 3'(QUEUE_DEPTH));
 
-  credit_held: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  credit_held: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen)
     claim && issue |-> credit);
 
 endmodule
