@@ -41,16 +41,19 @@ EOF
 # HINTS FROM SYNTHESIS
 cp -r "$SYNTH_DIR/stages" "$folder/in/stages"
 
-# JOB
-# Where the reference holds an x (a read past the end of an array, say), the
-# netlist may take any value there, as the language allows.
-golden_x=free
-if grep -qE '^(x|undriven|full_case|parallel_case) ' "$folder/findings.txt"; then
-  golden_x=dont_care
-  echo "equivalence: the RTL leaves values open, so x in the reference matches any value:"
-  grep -E '^(x|undriven|full_case|parallel_case) ' "$folder/findings.txt" | sed 's/^/  /'
+# VALUES THE RTL LEAVES OPEN
+# The job never lets an x of the reference match any value, so an x, z,
+# undriven net or full or parallel case in the RTL stops it here. The fix
+# belongs in the RTL.
+test -s "$folder/findings.txt" || { echo "equivalence: FAIL, the reference wrote no findings"; exit 4; }
+open_values=$(grep -E '^(x|z|undriven|full_case|parallel_case|stop) ' "$folder/findings.txt" || true)
+if [ -n "$open_values" ]; then
+  echo "equivalence: FAIL, the RTL leaves values open:"
+  echo "$open_values" | sed 's/^/  /'
+  exit 4
 fi
 
+# JOB
 # Two asynchronous clocks: the control rule is off, so crossings and glitches
 # are left to the sign-off crossing check.
 {
@@ -61,7 +64,7 @@ fi
   echo "verilog_design2_top: 'stroke_gen'"
   echo "liberty_files: [$(printf "'%s', " "${libraries[@]}" | sed 's/, $//')]"
   echo "mode: replace"
-  echo "golden_x: $golden_x"
+  echo "golden_x: free"
   echo "coarse_cells: true"
   echo "clock: ['clk_core', 'clk_cfg']"
   echo "control_rule: off"
@@ -73,9 +76,27 @@ fi
 } > "$folder/job.yaml"
 
 # PROOF
-# Only exit 0 is a pass; 2 means no answer, which is no pass either.
+# Only exit 0 is a pass. Exit 1 is a difference; 2 (no answer) and the
+# refusals are no pass either.
 cd "$folder"
 status=0
 $EQUIV --config job.yaml > eqcheck.log 2>&1 || status=$?
-grep -i 'verdict' eqcheck.log | tail -n 1
+grep -i 'verdict' eqcheck.log | tail -n 1 || true
+python3 - report.json 2> /dev/null <<'REPORT' || true
+import json
+import sys
+
+report = json.load(open(sys.argv[1]))
+points = report["comparison"]
+print(f"compare points {points['compare_points_compared']} of {points['compare_points_comparable']}, "
+      f"differences {points['differences_found']}, wall {report['resources']['wall_s']:.1f} s")
+if report["why"]:
+    print(report["why"])
+REPORT
+
+case $status in
+  0) echo "equivalence: PASS" ;;
+  1) echo "equivalence: FAIL, the netlist differs from the RTL" ;;
+  *) echo "equivalence: FAIL, no answer (exit $status)" ;;
+esac
 exit $status
