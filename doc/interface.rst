@@ -45,8 +45,7 @@ cycle, and for a read reg_rdata is valid in that cycle and holds until the
 next reg_ack. A write returns zero on reg_rdata, and rst_cfg_n clears it.
 Registers narrower than 32 bits read with zeros above their field
 (coefficients are not sign-extended). The host must drop reg_req in the cycle after reg_ack; the
-port takes a new request only after it has seen reg_req low. A request takes
-about 6 clk_cfg cycles when nothing waits.
+port takes a new request only after it has seen reg_req low.
 
 Inside, the port captures the request into holding registers and raises a
 request level to clk_core. The bridge synchronizes the level, performs the
@@ -55,6 +54,29 @@ acknowledge level. The port synchronizes that, registers reg_rdata, pulses
 reg_ack and drops its request level; the bridge then drops the acknowledge
 level. The holding registers have no reset and load only when a transfer
 starts or is performed.
+
+Each step of a transfer follows the one before it by a fixed count of edges
+of the clock named, where the first edge after that step counts as the
+first. Between resets the steps are:
+
+=====================================================  =========================
+Step                                                   Edge
+=====================================================  =========================
+The port takes the request and raises the request      first clk_cfg edge that
+level                                                  samples reg_req high,
+                                                       with the port ready and
+                                                       reg_req sampled low
+                                                       since the last reg_ack
+The bridge performs a region 0 or region 3 access      5th clk_core edge
+and raises the acknowledge level
+reg_ack rises and the request level falls              3rd clk_cfg edge
+The bridge drops the acknowledge level                 3rd clk_core edge
+The port is ready for the next request                 4th clk_cfg edge
+=====================================================  =========================
+
+Font and fill bank accesses can take longer in the second step. At 115 MHz and 50 MHz a host that raises each
+request in the cycle after it dropped the last sees reg_ack every 8 to 10
+clk_cfg cycles.
 
 Register map
 ------------

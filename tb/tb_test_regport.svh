@@ -381,6 +381,108 @@ task sticky_bits();
   draw("sticky bits, list after the overrun");
 endtask
 
+// TRANSFER TIMING
+// Region 0 reads and reserved-region writes, mostly back to back, judged
+// against the edge counts of the transfer timing in the interface
+// specification. The two clock periods drift against each other, so the
+// transfers meet every phase.
+localparam int TIMING_TRANSFERS = 300;
+
+// Edge of the queue that is the count-th strictly after time
+function realtime edge_after(const ref realtime edges [$], input realtime time_ns, input int count);
+  foreach (edges[i])
+    if (edges[i] > time_ns + 0.0005) begin
+      if (count == 1)
+        return edges[i];
+      count--;
+    end
+  return -1.0;
+endfunction
+
+bit recording_edges = 1'b0;
+realtime core_edges [$];
+realtime cfg_edges [$];
+
+task record_edges();
+  fork
+    while (recording_edges) begin
+      @(posedge vif.clk_core);
+      core_edges.push_back($realtime);
+    end
+    while (recording_edges) begin
+      @(posedge vif.clk_cfg);
+      cfg_edges.push_back($realtime);
+    end
+  join_none
+endtask
+
+task transfer_timing();
+  realtime raise_times [$];
+  realtime ack_times [$];
+  logic [31:0] rdata;
+  bit acked;
+  bit write_kind;
+  realtime ready;
+  realtime take;
+  realtime acknowledge_rise;
+  realtime acknowledge_fall;
+  realtime reg_ack_edge;
+  realtime expected;
+  int mismatches;
+  int shortest;
+  int longest;
+  int cycles;
+
+  // Idle port, then every edge of both clocks recorded
+  cfg_cycles(20);
+  core_edges.delete();
+  cfg_edges.delete();
+  recording_edges = 1'b1;
+  record_edges();
+  for (int k = 0; k < TIMING_TRANSFERS; k++) begin
+    if (chance(20))
+      cfg_cycles(random_range(1, 3));
+    write_kind = chance(30);
+    host.transfer(write_kind, write_kind ? reserved[random_range(0, reserved.size() - 1)] : ADDR_PARAMS,
+                  $urandom(), rdata, acked);
+    raise_times.push_back(host.raise_time);
+    ack_times.push_back(acked ? host.ack_time : -1.0);
+  end
+  cfg_cycles(20);
+  recording_edges = 1'b0;
+
+  // The host sees reg_ack at the edge after the one that raised it
+  ready = 0.0;
+  mismatches = 0;
+  shortest = 1000;
+  longest = 0;
+  foreach (raise_times[k]) begin
+    take = edge_after(cfg_edges, raise_times[k], 1);
+    if (take < ready)
+      take = ready;
+    acknowledge_rise = edge_after(core_edges, take, 5);
+    reg_ack_edge = edge_after(cfg_edges, acknowledge_rise, 3);
+    expected = edge_after(cfg_edges, reg_ack_edge, 1);
+    if (ack_times[k] != expected) begin
+      mismatches++;
+      if (mismatches <= 5)
+        fail($sformatf("transfer timing: transfer %0d raised at %0.2f ns saw reg_ack at %0.2f ns, the edge counts give %0.2f ns",
+                       k, raise_times[k], ack_times[k], expected));
+    end
+    if (k > 0) begin
+      cycles = int'((ack_times[k] - ack_times[k - 1]) / CFG_PERIOD);
+      if (raise_times[k] < ack_times[k - 1] + 1.5 * CFG_PERIOD) begin
+        shortest = cycles < shortest ? cycles : shortest;
+        longest = cycles > longest ? cycles : longest;
+      end
+    end
+    acknowledge_fall = edge_after(core_edges, reg_ack_edge, 3);
+    ready = edge_after(cfg_edges, acknowledge_fall, 4);
+  end
+  $display("transfer timing: %0d transfers, %0d off the edge counts, back to back every %0d to %0d clk_cfg cycles",
+           TIMING_TRANSFERS, mismatches, shortest, longest);
+endtask
+
 task test_regport();
   font_image_t font;
   logic [11:0] address;
@@ -454,5 +556,8 @@ task test_regport();
 
   // FONT WHILE DRAWING
   font_while_drawing();
+
+  // TRANSFER TIMING
+  transfer_timing();
   check_status(32'h0000_3f0f, 32'd0, "register port end");
 endtask
