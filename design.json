@@ -47,9 +47,11 @@
       "+test=regport",
       "+test=reset_core",
       "+test=reset_cfg",
-      "+test=reset_both",
       "+test=errors",
-      "+test=corners"
+      "+test=corners",
+      "+test=reset_core +seed=6 +verilator+rand+reset+2 +verilator+seed+6",
+      "+test=reset_cfg +seed=7 +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=reset_both +seed=8 +verilator+rand+reset+2 +verilator+seed+8"
     ]
   },
   "spec": "doc/specification.rst",
