@@ -62,7 +62,7 @@ include tools/tools.mk
 -include checks/checks.mk
 -include flow/views.mk
 
-.PHONY: all synth bench bench-sm2 model-test equiv equiv-synth equiv-place signoff signoff-early ci ci-bench ci-early clean
+.PHONY: all synth bench bench-sm2 model-test equiv equiv-synth equiv-place equiv-case signoff signoff-early ci ci-bench ci-early clean
 
 all: synth
 
@@ -141,6 +141,24 @@ $(EQ_DIR)/place/passed: $(EQ_DIR)/place/netlist.v $(SYNTH_NETLIST) $(EQ_DIR)/pla
 	$(call equiv_run,$(EQ_DIR)/place/netlist.v,$(EQ_DIR)/place/run)
 	touch $@
 
+# The synthesized netlist with one gate changed must be found to differ.
+# Only a difference counts, never a pass, a refusal or no answer.
+EQUIV_CASE = tests/cases/equiv/and_gate_to_or.sed
+
+equiv-case: $(SYNTH_NETLIST)
+	@mkdir -p $(EQ_DIR)/case
+	sed -f $(EQUIV_CASE) $(SYNTH_NETLIST) > $(EQ_DIR)/case/netlist.v
+	@test "$$(diff $(SYNTH_NETLIST) $(EQ_DIR)/case/netlist.v | grep -c '^>')" -eq 1 \
+	  || { echo "equiv-case: $(EQUIV_CASE) must change exactly one line of the netlist"; exit 1; }
+	@status=0; \
+	$(call equiv_run,$(EQ_DIR)/case/netlist.v,$(EQ_DIR)/case/run) > $(EQ_DIR)/case/equiv.log 2>&1 || status=$$?; \
+	cat $(EQ_DIR)/case/equiv.log; \
+	if [ $$status -eq 1 ] && grep -qx 'equivalence: FAIL, the netlist differs from the RTL' $(EQ_DIR)/case/equiv.log; then \
+	  echo "equiv-case: the changed netlist fails as it must"; \
+	else \
+	  echo "equiv-case: the changed netlist did not fail with a difference (exit $$status)"; exit 1; \
+	fi
+
 # SIGN-OFF
 # The whole run judges the final layout, which the layout flow rebuilds first,
 # and the project's own checks cover what the command does not measure.
@@ -159,7 +177,7 @@ signoff-early: $(PLACED_DEF)
 # CONTINUOUS INTEGRATION
 # Every check runs even after another has failed, and make ends with an error
 # if any did.
-CI_CHECKS = model-test ci-bench equiv-place ci-early check-floorplan own-checks-cases
+CI_CHECKS = model-test ci-bench equiv-place equiv-case ci-early check-floorplan own-checks-cases
 
 # Each check runs even when one before it fails; the last line counts them.
 ci:
