@@ -165,7 +165,7 @@ equiv-case: $(SYNTH_NETLIST)
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from a whole run.
 SIGNOFF_FLAGS =
 
-signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS) views
+signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS) views check-power-sources
 	@status=0; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff_full || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
@@ -177,7 +177,7 @@ signoff-early: $(PLACED_DEF)
 # CONTINUOUS INTEGRATION
 # Every check runs even after another has failed, and make ends with an error
 # if any did.
-CI_CHECKS = model-test ci-bench equiv-place equiv-case ci-early check-floorplan own-checks-cases
+CI_CHECKS = model-test ci-bench equiv-place equiv-case ci-early check-floorplan check-floorplan-case own-checks-cases
 
 # Each check runs even when one before it fails; the last line counts them.
 ci:

@@ -347,6 +347,63 @@ close $settings
 check {[regexp {define_pdn_grid -name core -pins TopMetal1 } $text] && ![string match *TopMetal2* $text]} \
     "the power grid has its pins on TopMetal1 and nothing on TopMetal2"
 
+# GRID
+# Metal5 stripes of both supplies cross the standard-cell area east to west,
+# one pair every 26 rows, each crossing the TopMetal1 straps of its net.
+set row_height [um [[[lindex [$block getRows] 0] getSite] getHeight]]
+set stripe_pitch [expr {26 * $row_height}]
+set straps {}
+set stripes {}
+foreach net_name {VDD VSS} {
+    set net [$block findNet $net_name]
+    if {$net eq "NULL"} {
+        check 0 "supply net $net_name exists"
+        continue
+    }
+    foreach swire [$net getSWires] {
+        foreach sbox [$swire getWires] {
+            if {[$sbox isVia]} continue
+            set layer [[$sbox getTechLayer] getName]
+            set width [um [expr {[$sbox xMax] - [$sbox xMin]}]]
+            set height [um [expr {[$sbox yMax] - [$sbox yMin]}]]
+            if {$layer eq "TopMetal1" && $height > $width} {
+                dict lappend straps $net_name [list [um [$sbox xMin]] [um [$sbox xMax]]]
+            } elseif {$layer eq "Metal5" && $width > 10 * $height && [um [$sbox yMin]] > $row_top} {
+                dict lappend stripes $net_name [list [um [$sbox yMin]] [um [$sbox yMax]] [um [$sbox xMin]] [um [$sbox xMax]]]
+            }
+        }
+    }
+}
+foreach net_name {VDD VSS} {
+    set found [expr {[dict exists $stripes $net_name] ? [dict get $stripes $net_name] : {}}]
+    set rows [lsort -real -unique [lmap stripe $found { format %.3f [expr {([lindex $stripe 0] + [lindex $stripe 1]) / 2}] }]]
+    set expected [expr {int(($core_top - $row_top) / $stripe_pitch)}]
+    check {[llength $rows] >= $expected && $expected > 0} \
+        "$net_name Metal5 stripes east to west over the standard cells ([llength $rows] rows, at least $expected)"
+    set off_pitch 0
+    for {set index 1} {$index < [llength $rows]} {incr index} {
+        set step [expr {[lindex $rows $index] - [lindex $rows [expr {$index - 1}]]}]
+        if {abs($step - $stripe_pitch) > 0.01} {
+            incr off_pitch
+        }
+    }
+    check {$off_pitch == 0 && [llength $rows] > 1} "$net_name Metal5 stripes at a pitch of [format %.2f $stripe_pitch] um ($off_pitch steps off it)"
+    set uncrossed 0
+    foreach stripe $found {
+        lassign $stripe low high left right
+        set crossings 0
+        foreach strap [expr {[dict exists $straps $net_name] ? [dict get $straps $net_name] : {}}] {
+            if {[lindex $strap 0] >= $left && [lindex $strap 1] <= $right} {
+                incr crossings
+            }
+        }
+        if {$crossings == 0} {
+            incr uncrossed
+        }
+    }
+    check {$uncrossed == 0 && [llength $found] > 0} "$net_name Metal5 stripes each cross a TopMetal1 strap ($uncrossed do not)"
+}
+
 puts "floorplan check: $failures failures"
 if {$failures} {
     exit 1

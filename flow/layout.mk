@@ -15,7 +15,7 @@ LAYOUT_ENV = LAYOUT_DIR=$(LAYOUT_DIR) NETLIST=$(LAYOUT_NETLIST) SDC_FILE=$(LAYOU
 	PNR_SETTINGS=$(PNR_SETTINGS)
 LAYOUT_COMMON = flow/setup.tcl $(LAYOUT_SDC) $(PNR_SETTINGS)
 
-.PHONY: layout place check-floorplan layout-picture layout-clean layout-force
+.PHONY: layout place check-floorplan check-floorplan-case layout-picture layout-clean layout-force
 
 layout: $(LAYOUT_DIR)/6_final.gds
 place: $(LAYOUT_DIR)/3_place.def
@@ -88,6 +88,22 @@ $(LAYOUT_DIR)/6_final.gds: $(LAYOUT_DIR)/6_final.gds.inputs
 	@$(LAYOUT_PYTHON) flow/gds_merge.py $(LAYOUT_DIR)/6_final.def $@ > $@.log 2>&1 \
 		|| { cat $@.log; rm -f $@; exit 1; }
 
+# POWER FEED
+# The chip's landing points on the TopMetal1 straps, which sign-off takes as
+# the feed of its IR drop analysis. power-sources writes them into signoff/
+# from the final DEF; check-power-sources fails where that file is stale.
+POWER_SOURCES = signoff/stroke_gen.sources.toml
+
+.PHONY: power-sources check-power-sources
+
+power-sources: $(LAYOUT_DIR)/6_final.def flow/power_sources.py
+	$(LAYOUT_PYTHON) flow/power_sources.py $< $(POWER_SOURCES)
+
+check-power-sources: $(LAYOUT_DIR)/6_final.def flow/power_sources.py
+	@$(LAYOUT_PYTHON) flow/power_sources.py $< $(LAYOUT_DIR)/power_sources.toml > /dev/null
+	@cmp -s $(LAYOUT_DIR)/power_sources.toml $(POWER_SOURCES) \
+		|| { echo "power feed: $(POWER_SOURCES) does not match the final DEF; run make power-sources"; exit 1; }
+
 # PICTURE
 $(LAYOUT_DIR)/3_place.png.inputs: layout-force $(LAYOUT_DIR)/3_place.def flow/picture.tcl
 	$(layout_inputs)
@@ -103,6 +119,19 @@ CHECK_DEF ?= $(LAYOUT_DIR)/3_place.def
 check-floorplan: $(CHECK_DEF) $(LAYOUT_NETLIST)
 	CHECK_DEF=$(CHECK_DEF) NETLIST=$(LAYOUT_NETLIST) SDC_FILE=$(LAYOUT_SDC) \
 		$(OPENROAD) -exit flow/check_floorplan.tcl
+
+# The same check on the placed DEF with the Metal5 stripes taken out, which
+# it must fail.
+FLOORPLAN_CASE = tests/cases/floorplan/metal5_stripes_removed.sed
+check-floorplan-case: $(CHECK_DEF) $(LAYOUT_NETLIST)
+	@mkdir -p $(LAYOUT_DIR)/cases
+	@sed -f $(FLOORPLAN_CASE) $(CHECK_DEF) > $(LAYOUT_DIR)/cases/no_stripes.def
+	@if CHECK_DEF=$(LAYOUT_DIR)/cases/no_stripes.def NETLIST=$(LAYOUT_NETLIST) SDC_FILE=$(LAYOUT_SDC) \
+		$(OPENROAD) -exit flow/check_floorplan.tcl > $(LAYOUT_DIR)/cases/no_stripes.log 2>&1; then \
+		echo "floorplan case: the check passed a grid without Metal5 stripes"; exit 1; \
+	fi
+	@grep '^FAIL  V[DS][DS] Metal5 stripes east to west' $(LAYOUT_DIR)/cases/no_stripes.log \
+		|| { echo "floorplan case: the check failed for another reason, see $(LAYOUT_DIR)/cases/no_stripes.log"; exit 1; }
 
 layout-clean:
 	rm -rf $(LAYOUT_DIR)

@@ -24,7 +24,19 @@ define_pdn_grid -name core -pins TopMetal1 -starts_with GROUND
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width $strap_width -pitch $strap_pitch \
     -offset $strap_offset -spacing $strap_spacing -starts_with GROUND -extend_to_boundary
+
+# Metal5 stripes run east to west across the straps, one pair every 26 rows,
+# each in the middle of a row so that it clears the followpin vias. They tie
+# the straps together between the chip's landing points.
+set row_height   [microns [[[lindex [[ord::get_db_block] getRows] 0] getSite] getHeight]]
+set stripe_width 2.0
+set stripe_pitch [expr {26 * $row_height}]
+set stripe_offset [expr {$row_height / 2}]
+set stripe_spacing [expr {13 * $row_height - $stripe_width}]
+add_pdn_stripe -grid core -layer Metal5 -width $stripe_width -pitch $stripe_pitch \
+    -offset $stripe_offset -spacing $stripe_spacing -starts_with GROUND
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 
 # SOUTH ROW
 # The row's Metal4 supply pins run north to south. Metal5 stripes cross them

@@ -13,7 +13,7 @@ set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.50
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
-global_route -congestion_iterations 50 \
+global_route -congestion_iterations 50 -verbose \
     -congestion_report_file $layout_dir/5_congestion.rpt
 estimate_parasitics -global_routing
 

@@ -1,4 +1,4 @@
-include = "signoff/stroke_gen.limits.toml"
+include = ["signoff/stroke_gen.limits.toml", "signoff/stroke_gen.sources.toml"]
 design = "design.json"
 
 [files]
