@@ -6,11 +6,13 @@ load_stage 2_pdn
 set block [ord::get_db_block]
 
 # FIRST PLACEMENT
-# A quick placement gives the pins their places within their edges and the
-# scan chains their order. It is thrown away by the timed placement below.
+# A quick placement gives the pins their places within their edges, the
+# scan chains their order and the scan_en tree its groups. The timed
+# placement below starts again from these.
 global_placement -skip_io -density 0.60
 place_block_pins
 stitch_scan_chains
+build_scan_enable_tree
 
 # TIMED PLACEMENT
 global_placement -timing_driven -density 0.60

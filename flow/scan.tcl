@@ -184,6 +184,93 @@ proc stitch_scan_chains {} {
 }
 
 # SCAN ENABLE TREE
+# scan_en is static in each mode, so its tree is planned for fanout alone.
+# Its loads (the scan flops' SCE pins, the clock gates' test enables and the
+# SRAM enable logic) are taken in Z order over the die and joined eight at a
+# time to a buffer at their centre, then those buffers eight at a time, up
+# to a single buffer at the port. With the kit's fanout limit of 8 that is
+# the fewest levels. The tree is marked dont_touch, because the repair
+# steps otherwise take it apart and string it out again in over 20 levels.
+set scan_enable_masters {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+
+proc z_order_key {x y} {
+    set key 0
+    for {set bit 0} {$bit < 16} {incr bit} {
+        set key [expr {$key | ((($x >> $bit) & 1) << (2 * $bit)) | ((($y >> $bit) & 1) << (2 * $bit + 1))}]
+    }
+    return $key
+}
+
+proc build_scan_enable_tree {} {
+    global scan_enable_masters
+    set block [ord::get_db_block]
+    set db [ord::get_db]
+    set net [[$block findBTerm scan_en] getNet]
+    set fanout 8
+    set grid [dbu 10.0]
+
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads [list $iterm [centre [$iterm getInst]]]
+        }
+    }
+
+    set level 0
+    set total 0
+    set tree {}
+    while {[llength $loads] > 1} {
+        set keyed [lmap load $loads {
+            lassign [lindex $load 1] x y
+            list [z_order_key [expr {$x / $grid}] [expr {$y / $grid}]] $load
+        }]
+        set ordered [lmap pair [lsort -integer -index 0 $keyed] { lindex $pair 1 }]
+        set master [$db findMaster [lindex $scan_enable_masters [expr {min($level, 2)}]]]
+        set next {}
+        for {set first 0} {$first < [llength $ordered]} {incr first $fanout} {
+            set group [lrange $ordered $first [expr {$first + $fanout - 1}]]
+            set sum_x 0
+            set sum_y 0
+            foreach load $group {
+                lassign [lindex $load 1] x y
+                incr sum_x $x
+                incr sum_y $y
+            }
+            set x [expr {$sum_x / [llength $group]}]
+            set y [expr {$sum_y / [llength $group]}]
+            set name "scan_en_buffer_${level}_[llength $next]"
+            set buffer [odb::dbInst_create $block $master $name]
+            $buffer setLocation $x $y
+            $buffer setPlacementStatus PLACED
+            set output [odb::dbNet_create $block "scan_en_net_${level}_[llength $next]"]
+            lappend tree $buffer $output
+            foreach load $group {
+                set iterm [lindex $load 0]
+                $iterm disconnect
+                $iterm connect $output
+            }
+            foreach iterm [$buffer getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    $iterm connect $output
+                } elseif {[$iterm isInputSignal]} {
+                    $iterm connect $net
+                    set input $iterm
+                }
+            }
+            lappend next [list $input [list $x $y]]
+        }
+        incr total [llength $next]
+        puts "SCAN scan_en level $level: [llength $next] buffers ([$master getName])"
+        set loads $next
+        incr level
+    }
+    foreach object $tree {
+        $object setDoNotTouch 1
+    }
+    puts "SCAN scan_en tree built: $total buffers in $level levels"
+}
+
+# SCAN ENABLE REPORT
 # scan_en reaches every scan flop and clock gate. Its tree is followed
 # through buffers and inverters and reported, and a net of more than eight
 # loads, the kit's fanout limit, stops the stage.
