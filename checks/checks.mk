@@ -22,10 +22,10 @@ OWN_FINAL_GDS    ?= $(FINAL_GDS)
 OWN_SDC_FILES    ?= $(wildcard constraints/*.sdc)
 OWN_MODES        ?= func=$(SDC_FUNC) shift=$(SDC_SHIFT)
 
-# Extracted parasitics of the final layout, where a run has written them;
-# without them the layout checks estimate wires from placement.
-OWN_SPEF_SLOW    ?=
-OWN_SPEF_FAST    ?=
+# Extracted parasitics of the final layout, from the views. Where they are
+# set empty, the layout checks estimate wires from placement.
+OWN_SPEF_SLOW    ?= $(VIEWS_DIR)/stroke_gen_slow_1p08V_125C.spef
+OWN_SPEF_FAST    ?= $(VIEWS_DIR)/stroke_gen_fast_1p32V_m40C.spef
 OWN_SPEF_TYP     ?=
 
 OWN_ENV = KIT=$(KIT) TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) SRAM_LEF=$(SRAM_LEF) \
@@ -120,11 +120,16 @@ own-supply-pins:
 own-topmetal2:
 	$(call own_check,topmetal2_empty,$(OWN_PYTHON) checks/layout/topmetal2.py $(OWN_FINAL_GDS))
 
+# Skew and latest insertion of each clock's flip-flops and SRAMs, in ns, as
+# derived in the floorplan notes (Clock tree).
+OWN_CLOCK_TARGETS ?= clk_core slow 0.25 2.00 clk_core fast 0.12 0.90 \
+	clk_cfg slow 0.10 1.50 clk_cfg fast 0.06 0.70
+
 own-clock-tree:
 	@mkdir -p $(OWN_DIR)/clock_tree
 	$(call own_check,clock_tree,$(OWN_ENV) DEF=$(OWN_FINAL_DEF) SDC_FILE=$(SDC_FUNC) \
-	  FLOW_SETUP=flow/setup.tcl OUT_DIR=$(OWN_DIR)/clock_tree \
-	  $(OWN_OPENROAD) checks/layout/clock_tree.tcl)
+	  CLOCK_TARGETS="$(OWN_CLOCK_TARGETS)" FLOW_SETUP=flow/setup.tcl OUT_DIR=$(OWN_DIR)/clock_tree \
+	  tclsh checks/layout/clock_tree_run.tcl)
 
 own-clock-slew:
 	$(call own_check,clock_tree_slew,$(OWN_ENV) DEF=$(OWN_FINAL_DEF) SDC_FILES="$(OWN_SDC_FILES)" \
@@ -143,7 +148,8 @@ OWN_CASE_RUNS = \
 	own-outline:OWN_FINAL_DEF=$(OWN_CASES)/square_block.def \
 	own-supply-pins:OWN_FINAL_DEF=$(OWN_CASES)/square_block.def \
 	own-topmetal2:OWN_FINAL_GDS=$(OWN_CASES)/topmetal2_straps.gds.txt \
-	own-clock-slew:OWN_FINAL_DEF=$(OWN_CASES)/clock_gates_few.v,OWN_SDC_FILES=$(OWN_CASES)/clock_slew_limit.sdc,OWN_MODES=func=$(OWN_CASES)/clock_slew_limit.sdc
+	own-clock-slew:OWN_FINAL_DEF=$(OWN_CASES)/clock_gates_few.v,OWN_SDC_FILES=$(OWN_CASES)/clock_slew_limit.sdc,OWN_MODES=func=$(OWN_CASES)/clock_slew_limit.sdc,OWN_SPEF_SLOW=,OWN_SPEF_FAST= \
+	own-clock-tree:OWN_FINAL_DEF=$(OWN_CASES)/clock_skewed.v,SDC_FUNC=$(OWN_CASES)/clock_slew_limit.sdc,OWN_SPEF_SLOW=,OWN_SPEF_FAST=
 
 .PHONY: own-checks-cases
 

@@ -6,6 +6,10 @@ set_clock_uncertainty -setup 0.261 [get_clocks clk_core]
 set_clock_uncertainty -setup 0.6 [get_clocks clk_cfg]
 set_clock_uncertainty -hold 0.05 [get_clocks {clk_core clk_cfg}]
 
+# Clock-path slew limit, derived in the floorplan notes (Clock tree). The
+# tree is built to it at the slow corner.
+set_max_transition -clock_path 0.25 [get_clocks {clk_core clk_cfg}]
+
 # ON-CHIP VARIATION
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay

@@ -6,8 +6,8 @@ load_stage 3_place
 # The kit's fanout limit of 8 holds on clock nets too, so no cluster of
 # sinks is larger. The skew bound keeps the tree builder from spending skew
 # on data paths, which would move the port budgets with it.
-clock_tree_synthesis -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
-    -max_skew 0.15 -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+clock_tree_synthesis -sink_clustering_size 8 -sink_clustering_max_diameter 40 \
+    -max_skew 0.20 -may_skew 0 -useful_skew 0 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_arrivals

@@ -1,48 +1,52 @@
 source [file join [file dirname [info script]] .. netlist.tcl]
 
 set check clock_tree
-set corners {slow fast}
 
-run_check $check {
-    read_kit $corners
-    set block [read_design [required_env DEF] stroke_gen]
-    read_sdc [required_file [required_env SDC_FILE]]
-    set wires [load_parasitics $corners]
-    set_propagated_clock [all_clocks]
-
-    set out_dir [required_env OUT_DIR]
-    set figures {}
-    foreach corner $corners {
-        set latency [file join $out_dir latency_$corner.txt]
-        report_clock_latency -scenes $corner > $latency
-
-        # Rising edges of each clock: least and greatest insertion delay at
-        # the registers and SRAMs, whose difference is the skew.
-        set clock ""
-        set edge ""
-        foreach line [split [read_text $latency] \n] {
-            if {[regexp {^Clock (\S+)} $line -> clock]} {
-                set edge ""
-            } elseif {[regexp {^(rise|fall) -> } $line -> edge]} {
-            } elseif {$edge eq "rise" && [regexp {^\s*(-?[\d.]+)\s+(-?[\d.]+) latency$} $line -> least most]} {
-                dict set figures $clock $corner insertion [list $least $most]
-            }
+# Rising-edge arrivals at the clock pins of a clock's flip-flops and SRAMs.
+# The clock gates' own clock pins are left out, since they sit ahead of
+# their registers by design.
+proc sink_arrivals {clock scene} {
+    set pins [all_registers -clock $clock -edge_triggered -clock_pins]
+    foreach pin [get_pins -quiet -hierarchical */A_CLK] {
+        if {$clock in [lmap found [get_property $pin clocks] { get_name $found }]} {
+            lappend pins $pin
         }
     }
-    if {[dict size $figures] == 0} {
-        error "no clock latency in the reports"
-    }
-
-    set parts {}
-    dict for {clock by_corner} $figures {
-        foreach corner $corners {
-            if {![dict exists $by_corner $corner insertion]} {
-                error "no latency of $clock at $corner"
-            }
-            lassign [dict get $by_corner $corner insertion] least most
-            lappend parts [format "%s %s insertion %.3f to %.3f ns, skew %.3f ns" \
-                $clock $corner $least $most [expr {$most - $least}]]
+    set arrivals {}
+    foreach pin $pins {
+        set arrival [get_property $pin [expr {$scene eq "slow" ? "arrival_max_rise" : "arrival_min_rise"}]]
+        if {![string is double -strict $arrival]} {
+            error "no arrival at [get_full_name $pin]"
         }
+        lappend arrivals [list $arrival [get_full_name $pin]]
     }
+    return [lsort -real -index 0 $arrivals]
 }
-finish_check $check 1 "report only, $wires wires on [file tail $::env(DEF)]: [join $parts {; }]"
+
+set corner [required_env CORNER]
+run_check $check {
+    read_kit [list $corner]
+    read_design [required_env DEF] stroke_gen
+    read_sdc [required_file [required_env SDC_FILE]]
+    set wires [load_parasitics [list $corner]]
+    set_propagated_clock [all_clocks]
+    report_checks -path_delay max -group_path_count 1 > /dev/null
+
+    set channel [open [file join [required_env OUT_DIR] arrivals_$corner.txt] w]
+    foreach clock [all_clocks] {
+        set name [get_name $clock]
+        set arrivals [sink_arrivals $name $corner]
+        if {[llength $arrivals] == 0} {
+            error "no sinks of $name"
+        }
+        foreach item $arrivals {
+            puts $channel [format "%s %.4f %s" $name {*}$item]
+        }
+        lassign [lindex $arrivals 0] least first
+        lassign [lindex $arrivals end] most last
+        puts [format "TREE %s %s %s %.4f %.4f %d %s %s" $name $corner $wires $least $most \
+            [llength $arrivals] $first $last]
+    }
+    close $channel
+}
+exit 0
