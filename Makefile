@@ -62,7 +62,7 @@ include tools/tools.mk
 -include checks/checks.mk
 -include flow/views.mk
 
-.PHONY: all synth bench bench-sm2 model-test equiv equiv-synth equiv-place equiv-case signoff signoff-early ci ci-bench ci-early clean
+.PHONY: all synth bench bench-sm2 model-test error-bound-cases equiv equiv-synth equiv-place equiv-case signoff signoff-early ci ci-bench ci-early clean
 
 all: synth
 
@@ -177,7 +177,7 @@ signoff-early: $(PLACED_DEF)
 # CONTINUOUS INTEGRATION
 # Every check runs even after another has failed, and make ends with an error
 # if any did.
-CI_CHECKS = model-test ci-bench equiv-place equiv-case ci-early check-floorplan check-floorplan-case own-checks-cases
+CI_CHECKS = model-test ci-bench equiv-place equiv-case ci-early check-floorplan check-floorplan-case own-checks-cases error-bound-cases
 
 # Each check runs even when one before it fails; the last line counts them.
 ci:
@@ -199,13 +199,30 @@ ci-bench:
 
 # MODEL
 MODEL_DIR = build/model
+MODEL_EXTRA_FILES =
+MODEL_EXTRA_TOPS =
 
 model-test:
 	@mkdir -p $(MODEL_DIR)
-	@printf '%s\n' +incdir+rtl model/stroke_model.sv model/model_selftest.sv > $(MODEL_DIR)/selftest.f
-	$(call sim_run,$(MODEL_DIR)/selftest.f,model_selftest,1ns/1ps,1,) > $(MODEL_DIR)/selftest.log 2>&1 \
+	@printf '%s\n' +incdir+rtl model/stroke_model.sv model/model_selftest.sv $(MODEL_EXTRA_FILES) > $(MODEL_DIR)/selftest.f
+	$(call sim_run,$(MODEL_DIR)/selftest.f,model_selftest $(MODEL_EXTRA_TOPS),1ns/1ps,1,) > $(MODEL_DIR)/selftest.log 2>&1 \
 	  || { tail -n 20 $(MODEL_DIR)/selftest.log; exit 1; }
 	@grep -E '^[0-9]+ passed, 0 failed$$' $(MODEL_DIR)/selftest.log
+
+# The self-test and the bench must each fail on the error bound alone once a
+# case narrows it below the error that they measure.
+ERROR_CASE_DIR = build/ci/cases
+
+error-bound-cases:
+	@! $(MAKE) --no-print-directory model-test MODEL_DIR=$(ERROR_CASE_DIR)/model \
+	  MODEL_EXTRA_FILES=tests/cases/error_bound_narrow_model.sv MODEL_EXTRA_TOPS="--top error_bound_narrow_model" > /dev/null 2>&1
+	@grep -q '^FAIL .*within the error bound of 0.01 LSB' $(ERROR_CASE_DIR)/model/selftest.log
+	@! grep -v 'within the error bound' $(ERROR_CASE_DIR)/model/selftest.log | grep -q '^FAIL'
+	@echo "case error_bound_narrow_model fails as it must"
+	@! $(MAKE) --no-print-directory bench BENCH_DIR=$(ERROR_CASE_DIR)/bench \
+	  BENCH_EXTRA_FILES=tests/cases/error_bound_narrow.sv BENCH_EXTRA_TOPS="--top error_bound_narrow" > /dev/null 2>&1
+	@grep -q 'over the error bound of 0.01 LSB' $(ERROR_CASE_DIR)/bench/run*.log
+	@echo "case error_bound_narrow fails as it must"
 
 ci-early: $(PLACED_DEF)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_JOBS) --early $(PLACED_DEF) --out build/ci/early

@@ -342,9 +342,10 @@ warp slope at most 2:
   and D1 errors with n. At n = 256: (2^-25 + 2^-25.8) * 2.80e6
   + 2^-25 * 32768 + 2^-25 * 256 + 2^-25 = 0.140 LSB.
 
-So the accumulated error stays below 0.15 LSB, under half an output LSB,
-before the output rounding. The model checks this bound in real arithmetic
-on its random runs.
+So the accumulated error stays below 0.15 LSB before the output rounding,
+under half an output LSB. This is the error bound: for every warp inside the
+range given under The warp, the model self-test and the testbench fail when
+the model's positions stray from real arithmetic by 0.15 LSB or more.
 
 Bounds: with |u|, |v| < 1.02 and |a_ij| <= 2^16, every Horner value is below
 10 * 2^16 * 1.07 < 2^20, inside the 53-bit format. With h below 2^7 screen

@@ -1,4 +1,6 @@
-module model_selftest;
+module model_selftest #(
+  parameter real ERROR_BOUND = stroke_model_pkg::ERROR_BOUND_LSB
+);
 
   import stroke_model_pkg::*;
 
@@ -265,7 +267,8 @@ module model_selftest;
     model.draw();
     check(model.chords[1].steps == 256 && model.chords[2].steps == 256, "cubic warp chords of 256 steps");
     $display("cubic warp: largest error %.4f LSB", model.max_error_lsb());
-    check(model.max_error_lsb() < 0.5, "cubic warp within half an LSB of real arithmetic");
+    check(model.warp_in_analysis(), "cubic warp inside the range of the error analysis");
+    check(model.max_error_lsb() < ERROR_BOUND, $sformatf("cubic warp within the error bound of %.2f LSB", ERROR_BOUND));
     check(model.max_error_lsb() > 0.0, "cubic warp error measured");
   endtask
 
@@ -289,11 +292,12 @@ module model_selftest;
         list.push_back(entry_draw(int'($urandom_range(0, 65535)) - 32768, int'($urandom_range(0, 65535)) - 32768));
       model.load_list(list);
       model.draw();
+      check(model.warp_in_analysis(), "random warp inside the range of the error analysis");
       if (model.max_error_lsb() > worst)
         worst = model.max_error_lsb();
     end
     $display("random warps: largest error %.4f LSB", worst);
-    check(worst < 0.5, "random warps within half an LSB of real arithmetic");
+    check(worst < ERROR_BOUND, $sformatf("random warps within the error bound of %.2f LSB", ERROR_BOUND));
   endtask
 
   task automatic saturation();

@@ -26,6 +26,10 @@ package stroke_model_pkg;
   localparam int A12 = 8;
   localparam int A03 = 9;
 
+  // The specification's bound on the error accumulated over a chord, against
+  // real arithmetic, for warps of slope at most 2 (error analysis)
+  localparam real ERROR_BOUND_LSB = 0.15;
+
   localparam int LIST_ENTRIES = 512;
   localparam int FONT_WORDS = 1024;
   localparam int CHORD_STEPS = 256;
@@ -187,7 +191,7 @@ package stroke_model_pkg;
   endfunction
 
   // Double precision holds the 48-bit positions exactly and evaluates the warp
-  // to about 1e-10 screen units, far inside the 0.5 LSB being checked.
+  // to about 1e-10 screen units, far inside the bound being checked.
   function automatic real real_warp(logic [9:0][23:0] coef, real x, real y);
     real a [10];
     real u;
@@ -262,6 +266,26 @@ package stroke_model_pkg;
 
     function real max_error_lsb();
       return worst_error;
+    endfunction
+
+    // Weighted coefficient sums of the error analysis, at most 2^16 screen
+    // units (2^23 in register codes) for either input
+    function bit warp_in_analysis();
+      return slope_in_analysis(coef_x) && slope_in_analysis(coef_y);
+    endfunction
+
+    local function bit slope_in_analysis(logic [9:0][23:0] coef);
+      longint a [10];
+      longint sum_u;
+      longint sum_v;
+      for (int k = 0; k < 10; k++) begin
+        a[k] = longint'($signed(coef[k]));
+        if (a[k] < 0)
+          a[k] = -a[k];
+      end
+      sum_u = a[A10] + 2 * a[A20] + a[A11] + 3 * a[A30] + 2 * a[A21] + a[A12];
+      sum_v = a[A01] + a[A11] + 2 * a[A02] + a[A21] + 2 * a[A12] + 3 * a[A03];
+      return sum_u <= 64'sd1 <<< 23 && sum_v <= 64'sd1 <<< 23;
     endfunction
 
     function void draw();

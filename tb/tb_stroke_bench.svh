@@ -16,12 +16,14 @@ class stroke_bench;
   int setup_multipliers;
   int interval;
   real core_period;
+  real error_bound;
 
   function new(virtual tb_stroke_if vif, string test_name, real core_period);
     this.vif = vif;
     this.test_name = test_name;
     this.core_period = core_period;
     errors = 0;
+    error_bound = ERROR_BOUND_LSB;
     setup_multipliers = 2;
     interval = 40;
     host = new(vif);
@@ -154,6 +156,9 @@ class stroke_bench;
     model.draw();
     stream = model.stream;
     list_error = model.list_error;
+    if (model.warp_in_analysis() && !(model.max_error_lsb() < error_bound))
+      fail($sformatf("bench: model error %.4f LSB against real arithmetic, over the error bound of %.2f LSB",
+                     model.max_error_lsb(), error_bound));
     foreach (stream[i])
       if ($isunknown(stream[i])) begin
         fail($sformatf("bench: model stream unknown at cycle %0d (unwritten list or font word)", i));

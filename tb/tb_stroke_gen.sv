@@ -1,5 +1,7 @@
 // Self-checking top-level testbench of the stroke generator.
-module tb_stroke_gen;
+module tb_stroke_gen #(
+  parameter real ERROR_BOUND = stroke_model_pkg::ERROR_BOUND_LSB
+);
 
   import tb_stroke_pkg::*;
 
@@ -74,6 +76,7 @@ module tb_stroke_gen;
     void'($urandom(seed));
     $display("test %s, seed %0d, clk_core %0.3f ns", test_name, seed, core_period);
     bench = new(ports, test_name, core_period);
+    bench.error_bound = ERROR_BOUND;
     bench.run();
   end
 
