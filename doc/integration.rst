@@ -101,19 +101,19 @@ the run) are the same in both modes:
 =========  ===========  ==========
 Clock      Slow corner  Fast corner
 =========  ===========  ==========
-clk_core   1.715 ns     0.722 ns
-clk_cfg    0.899 ns     0.366 ns
+clk_core   1.744 ns     0.732 ns
+clk_cfg    1.141 ns     0.476 ns
 =========  ===========  ==========
 
 At the slow corner, for example, frame_sync's input delay of 3.9 ns becomes
-5.615 ns, and the display outputs' 3.5 ns and 0 ns become 1.785 ns and
--1.715 ns. The block's own constraints refer each budget to the one
+5.644 ns, and the display outputs' 3.5 ns and 0 ns become 1.756 ns and
+-1.744 ns. The block's own constraints refer each budget to the one
 register whose arrival is nearest the mean, and derate that register's
 latency by 5 % like any clock path, so they are slightly stricter than the
 hand-off files. On the final layout at the slow corner, the setup and hold
 slacks of six ports (frame_sync, reg_wdata[0], scan_in[1], dac_x[0],
-reg_rdata[0], scan_out[1]) were 0.002 to 0.112 ns smaller under the block's
-constraints, for example 3.109 against 3.221 ns on frame_sync setup.
+reg_rdata[0], scan_out[1]) were 0.023 to 0.108 ns smaller under the block's
+constraints, for example 3.271 against 3.379 ns on frame_sync setup.
 
 The views check runs each hand-off SDC in a safe Tcl interpreter that knows
 only the constraint commands. A file that sources, opens or reads a file,
@@ -151,28 +151,31 @@ each port in each. Both sessions run in OpenSTA. Paths bounded by
 ``set_max_delay`` are left out of the comparison, because the models do not
 carry those bounds. scan_en is timed free in both, with its case analysis
 removed and a zero input delay on clk_core. The figures below come from
-commit a76e884 on the final layout then in ``build/layout`` (database sha256
-f60fcd86ed5d…), in ns, layout slack first and model slack second:
+the scripts of commit a76e884, run on the final layout rebuilt after commit
+cb86e94 (database sha256 3c69753f09ad…), in ns, layout slack first and
+model slack second:
 
 =============  ======  =================  =================  =================  =================
 Port           Check   Functional, slow   Shift, slow        Functional, fast   Shift, fast
 =============  ======  =================  =================  =================  =================
-reg_wdata[0]   setup   8.594 / 8.603      27.994 / 28.003    9.105 / 9.113      28.505 / 28.513
-reg_wdata[0]   hold    0.466 / 0.454      0.466 / 0.454      0.132 / 0.123      0.132 / 0.123
-dac_x[0]       setup   4.177 / 4.175      34.538 / 34.536    4.639 / 4.637      35.000 / 34.998
-dac_x[0]       hold    0.415 / 0.416      0.415 / 0.416      0.120 / 0.121      0.120 / 0.121
-scan_in[1]     setup   6.227 / 6.227      27.588 / 27.588    6.944 / 6.944      28.305 / 28.305
-scan_in[1]     hold    0.763 / 0.763      0.763 / 0.763      0.279 / 0.278      0.279 / 0.278
-scan_out[1]    setup   3.482 / 3.481      27.343 / 27.342    4.391 / 4.390      28.252 / 28.251
-scan_out[1]    hold    0.982 / 0.983      0.982 / 0.983      0.321 / 0.322      0.321 / 0.322
-scan_en        setup   no arc             30.266 / 30.263    no arc             35.587 / 35.588
-scan_en        hold    no arc             -0.586 / -0.587    no arc             -0.346 / -0.347
+reg_wdata[0]   setup   8.413 / 8.413      27.813 / 27.813    9.053 / 9.054      28.453 / 28.454
+reg_wdata[0]   hold    0.581 / 0.579      0.581 / 0.579      0.158 / 0.156      0.158 / 0.156
+dac_x[0]       setup   3.840 / 3.836      34.201 / 34.197    4.497 / 4.495      34.858 / 34.856
+dac_x[0]       hold    0.708 / 0.710      0.708 / 0.710      0.251 / 0.252      0.251 / 0.252
+scan_in[1]     setup   6.604 / 6.604      27.965 / 27.965    7.105 / 7.105      28.466 / 28.466
+scan_in[1]     hold    0.409 / 0.408      0.409 / 0.408      0.127 / 0.126      0.127 / 0.126
+scan_out[1]    setup   2.902 / 2.900      26.763 / 26.761    4.185 / 4.184      28.046 / 28.045
+scan_out[1]    hold    1.422 / 1.422      1.422 / 1.422      0.474 / 0.474      0.474 / 0.474
+scan_en        setup   no arc             36.381 / 36.360    no arc             37.970 / 37.956
+scan_en        hold    no arc             -0.657 / -0.642    no arc             -0.338 / -0.327
 =============  ======  =================  =================  =================  =================
 
-Every model is within 12 ps of the layout. The largest gap is the hold arc
-of reg_wdata[0], where the model is 9 to 12 ps pessimistic. The scan_en
-hold slack is negative only because of the zero input delay: the chip must
-hold scan_en for 0.59 ns (slow) after the clock edge at the block's pins.
+Every model is within 21 ps of the layout, and within 4 ps at the four
+data ports. The largest gaps are on scan_en, whose setup arc is 14 to 21 ps
+pessimistic and whose hold arc is 11 to 15 ps optimistic. Its hold slack is
+negative only because of the zero input delay: the chip must hold scan_en
+for 0.66 ns (slow corner, from the layout) after the clock edge at the
+block's pins.
 The script fails only where an arc is timed on one side and not on the
 other.
 
@@ -341,7 +344,7 @@ clock gates. Run 006 measured both on the final layout:
 
 - workload power 29.1 mW at the typical corner (sign-off, extracted
   parasitics), 0.30 mW of it in the SRAMs;
-- the idle ratio, since measured again on extracted parasitics (3.0 % at
+- the idle ratio, since measured again on extracted parasitics (2.9 % at
   the typical corner, see Idle ratio);
 - 99.3 % of flops (6,849 of 6,895) behind clock gates.
 
@@ -362,21 +365,21 @@ SPEF gives a second figure. The check fails when a SPEF is missing or leaves
 a driver unannotated, as a SPEF of another layout does, so ``make views``
 must have run on the same layout first. SRAM power is kept apart.
 
-The figures below come from commit 5200876 on the same layout as the model
-comparison (see Timing models), with the full-load window from 31,298 to
-173,917 ns and the idle window from 174,944 to 209,744 ns of the workload
-run. The check took 3 min 51 s.
+The figures below come from the check of commit 5200876, run on the same
+layout as the model comparison (see Timing models), with the full-load
+window from 31,298 to 173,917 ns and the idle window from 174,944 to
+209,744 ns of the workload run. The check took 3 min 45 s.
 
 =========  ==========  =========  =====
 Corner     Full load   Idle       Ratio
 =========  ==========  =========  =====
-typical    30.022 mW   0.916 mW   3.0 %
-slow       24.564 mW   0.778 mW   3.2 %
+typical    32.608 mW   0.948 mW   2.9 %
+slow       26.601 mW   0.805 mW   3.0 %
 =========  ==========  =========  =====
 
 The check's result line was::
 
-  CHECK idle_power_ratio PASS 0.030 of full load (at most 0.15): standard cells 0.916 mW idle (174944 to 209744 ns), 30.022 mW full load (31298 to 173917 ns), typical corner; slow corner 0.032 (0.778 and 24.564 mW); SRAMs apart 0.001 and 0.296 mW; 6_final.def with extracted wires
+  CHECK idle_power_ratio PASS 0.029 of full load (at most 0.15): standard cells 0.948 mW idle (174944 to 209744 ns), 32.608 mW full load (31298 to 173917 ns), typical corner; slow corner 0.030 (0.805 and 26.601 mW); SRAMs apart 0.001 and 0.296 mW; 6_final.def with extracted wires
 
 The SRAMs drew 0.296 mW at full load and 0.001 mW at idle. With wires
 estimated from placement, run 006 had given 2.7 % on an earlier layout. The
