@@ -45,13 +45,13 @@
       "+test=random +seed=2",
       "+test=review",
       "+test=regport",
-      "+test=reset_core",
-      "+test=reset_cfg",
       "+test=errors",
       "+test=corners",
-      "+test=reset_core +seed=6 +verilator+rand+reset+2 +verilator+seed+6",
-      "+test=reset_cfg +seed=7 +verilator+rand+reset+2 +verilator+seed+7",
-      "+test=reset_both +seed=8 +verilator+rand+reset+2 +verilator+seed+8"
+      "+test=reset_core +seed=4 +verilator+rand+reset+2 +verilator+seed+4",
+      "+test=reset_core +seed=11 +verilator+rand+reset+2 +verilator+seed+11",
+      "+test=reset_cfg +seed=13 +verilator+rand+reset+2 +verilator+seed+13",
+      "+test=reset_both +seed=19 +verilator+rand+reset+2 +verilator+seed+19",
+      "+test=reset_both +seed=24 +verilator+rand+reset+2 +verilator+seed+24"
     ]
   },
   "spec": "doc/specification.rst",
