@@ -8,7 +8,7 @@ set_clock_uncertainty -hold 0.05 [get_clocks {clk_core clk_cfg}]
 
 # Clock-path slew limit, derived in the floorplan notes (Clock tree). The
 # tree is built to it at the slow corner.
-set_max_transition -clock_path 0.25 [get_clocks {clk_core clk_cfg}]
+set_max_transition -clock_path 0.23 [get_clocks {clk_core clk_cfg}]
 
 # ON-CHIP VARIATION
 set_timing_derate -early 0.95 -cell_delay
