@@ -5,14 +5,15 @@ The stroke generator is checked at its ports against a reference model that
 predicts every output cycle of a list. One self-checking testbench
 (``tb_stroke_gen``) drives the register port and frame_sync as the host and
 the display timing block would, and compares each cycle in which dac_valid
-is high with the model's stream. It has ten runs, which pass in two
-simulators. Coverage and mutants come from the sign-off command, and short
-checks of our own cover scan shift, reset to known values, clock gating,
-idle power and the layout figures.
+is high with the model's stream. It has twelve runs, which pass in two
+simulators and at two setup multiplier counts. Five of them start the
+sign-off simulator from a random state before the first reset. Coverage and
+mutants come from the sign-off command, and short checks of our own cover
+scan shift, reset to known values, clock gating, idle power and the layout
+figures.
 
-Figures in this document come from our runs at commit 5e8a227, each named
-where it is given. The block is signed off by the whole sign-off run
-from a clean checkout (run 007).
+Figures in this document come from our runs at commit bd8b0dc, each named
+where it is given.
 
 Reference model
 ---------------
@@ -30,7 +31,10 @@ entry for each cycle from the first step of a list to its last.
 Beside the integer path, the model measures its own error against real
 arithmetic. At every step it evaluates the warp in double precision at the
 ideal point of the segment and keeps the largest difference from the 48-bit
-position, in output LSB. The specification's bound is 0.15 LSB.
+position, in output LSB. It also tells whether a warp lies inside the slope
+range of the specification's error analysis. The error bound itself is
+stated in the stroke generator specification (Error analysis) and held in
+the model as one constant, which both the self-test and the testbench use.
 
 The model self-test (``model_selftest``) holds the model to expectations
 worked out apart from it: straight lines under the identity warp in plain
@@ -38,9 +42,10 @@ integer arithmetic, dwell to I at SETUP_MULTIPLIERS 1, 2, 3 and 4, blank
 cycles of each kind, a rotated glyph whose strokes wrap past font word
 1023, full and clockwise arcs, the three ways a list ends in error, output
 saturation, half-up rounding, the gain table index and its limit, and a
-cubic warp and eight random warps within 0.5 LSB of real arithmetic. Our
-run in the simulator gave 41 checks passed, none failed, with largest
-errors of 0.078 LSB (cubic warp) and 0.082 LSB (random warps).
+cubic warp and eight random warps, each inside the analysed slope range and
+under the error bound. Our run (``make model-test``) gave 50 checks passed,
+none failed, with largest errors of 0.078 LSB (cubic warp) and 0.082 LSB
+(random warps).
 
 Testbench
 ---------
@@ -60,117 +65,169 @@ each frame before it raises frame_sync. On every run:
   request, and that reg_rdata holds between acknowledges;
 - every STATUS read fails on a set underrun bit;
 - the register map, STATUS and read data are compared with the image,
-  where the image knows the word.
+  where the image knows the word;
+- every modelled frame whose warp lies in the analysed range fails when the
+  model's error against real arithmetic reaches the error bound.
 
 The bench reads SETUP_MULTIPLIERS from the PARAMS register and gives it to
 the model, so it runs at the value the RTL is built with (1, I = 80).
 
+The RTL's own assertions (chord_setup, frame_ctrl, list_fetch, step_engine
+and transform) run in both simulators. Each starts at the first core reset
+that its module samples, through a one-bit flag that only the assertions
+read and that synthesis drops (the netlist stayed at 47,027 cells and
+6,895 registers).
+
 Runs
 ----
 
-The run names are the plusargs of the sign-off configuration. The last
-column names the design review findings that each run covers.
+The runs are named by their test plusarg, and the seeds are their +seed
+plusargs. The last column names the design review findings that each run
+covers.
 
-=====================  ===================================================  ==============
-Run                    What it covers                                       Findings
-=====================  ===================================================  ==============
-test=workload          A sustained list without dwell (every chord at       R10, R13, R15
-                       least I steps), every step against the model; the
-                       throughput figure steps_per_kcycle; 4,000 idle
-                       cycles with dac_valid low after the gates close;
-                       the windows that the power check uses; the same
-                       list at the next frame start
-test=random +seed=1    Random font, warp, gain table and step shift, and    R1, R3, S1, S4
-test=random +seed=2    three random lists of every entry type; the third
-                       moves the warp origin up to 2^23 - 1 so that
-                       vectors run off the field; prints the model's
-                       error against real arithmetic
-test=review            Directed cases: frame start before any commit and    R1, R3, R6,
-                       after a core reset in the middle of a fill, commit   R14, R15, S1,
-                       refused while core_reset is set, back-to-back        S3, S4
-                       vectors, moves and arcs with their end points,
-                       zero-length entries and full circles, steps below
-                       one LSB, chords entering from off screen, a vector
-                       running off the field, a short chord after a long
-                       one, 300 ATTR entries between vectors, blanks
-                       around the drawn part, a list without chords, arcs
-                       of radius above 32767
-test=regport           Reset values and read-back of every register,        R2, R4, S3
-                       unlisted and reserved addresses, font and fill
-                       bank read-back, writes dropped while a commit is
-                       pending, a commit and a write raised at each of 37
-                       offsets from -12 to +24 clk_core cycles around the
-                       frame start, the sticky bits set together and
-                       cleared one by one, host font accesses while
-                       characters are drawn
-test=reset_core        Core reset of minimum length (320 ns) in the middle  R5, S2, S3
-                       of a list, then no drawing until the host clears
-                       core_reset, reloads and commits; the reset at 30
-                       positions through each of five transfer kinds (150
-                       transfers); requests raised during the reset; the
-                       first access after every reset
-test=reset_cfg         The same for the port reset, while lists are drawn   R5, S2
-                       back to back
-test=reset_both        Both resets together, in the middle of a list and    R5
-                       at the same 30 positions of each transfer kind
-test=errors            Illegal opcodes 7 to 15, CHAR with bit 7, arc        R7
-                       sweeps outside -1024 to +1024, 512 entries without
-                       END, glyphs of 63 strokes wrapping past font word
-                       1023, a frame start while a list is drawn (with a
-                       commit made meanwhile), and a second frame start
-                       before the first step
-test=corners           Every arc start and chord angle on a circle of       R14, S4
-                       radius 32767, warps that put every step of a row
-                       and a column on half an LSB (rounding of P0 and
-                       D1), 300 full circles of radius 0 (38,400 blank
-                       cycles), step lengths one bit from each gain index
-                       boundary
-=====================  ===================================================  ==============
+=======================  ===================================================  ==============
+Run                      What it covers                                       Findings
+=======================  ===================================================  ==============
+test=workload            A sustained list without dwell (every chord at       R10, R13, R15
+                         least I steps), every step against the model; the
+                         throughput figure steps_per_kcycle; 4,000 idle
+                         cycles with dac_valid low after the gates close;
+                         the windows that the power check uses; the same
+                         list at the next frame start
+test=random              Seeds 1 and 2. Random font, warp, gain table and     R1, R3, S1, S4,
+                         step shift, and three random lists of every entry    C7
+                         type; the third moves the warp origin up to
+                         2^23 - 1 so that vectors run off the field; prints
+                         the model's error against real arithmetic
+test=review              Directed cases: frame start before any commit and    R1, R3, R6,
+                         after a core reset in the middle of a fill, commit   R14, R15, S1,
+                         refused while core_reset is set, back-to-back        S3, S4
+                         vectors, moves and arcs with their end points,
+                         zero-length entries and full circles, steps below
+                         one LSB, chords entering from off screen, a vector
+                         running off the field, a short chord after a long
+                         one, 300 ATTR entries between vectors, blanks
+                         around the drawn part, a list without chords, arcs
+                         of radius above 32767
+test=regport             Reset values and read-back of every register,        R2, R4, S3,
+                         unlisted and reserved addresses, font and fill       C4
+                         bank read-back, writes dropped while a commit is
+                         pending, a commit and a write raised at each of 37
+                         offsets from -12 to +24 clk_core cycles around the
+                         frame start, the sticky bits set together and
+                         cleared one by one, host font accesses while
+                         characters are drawn, and 300 region 0 and region
+                         3 transfers, mostly back to back, each reg_ack
+                         predicted from the recorded clock edges
+test=errors              Illegal opcodes 7 to 15, CHAR with bit 7, arc        R7
+                         sweeps outside -1024 to +1024, 512 entries without
+                         END, glyphs of 63 strokes wrapping past font word
+                         1023, a frame start while a list is drawn (with a
+                         commit made meanwhile), and a second frame start
+                         before the first step
+test=corners             Every arc start and chord angle on a circle of       R14, S4
+                         radius 32767, warps that put every step of a row
+                         and a column on half an LSB (rounding of P0 and
+                         D1), 300 full circles of radius 0 (38,400 blank
+                         cycles), step lengths one bit from each gain index
+                         boundary
+test=reset_core          Seeds 4 and 11, random start. Core reset of          R5, S2, S3,
+                         minimum length (320 ns) in the middle of a list,     C4
+                         then no drawing until the host clears core_reset,
+                         reloads and commits; the reset at 30 positions
+                         through each of five transfer kinds (150
+                         transfers); requests raised during the reset; the
+                         first access after every reset
+test=reset_cfg           Seed 13, random start. The same for the port         R5, S2, C4
+                         reset, while lists are drawn back to back
+test=reset_both          Seeds 19 and 24, random start. Both resets           R5, C4
+                         together, in the middle of a list and at the same
+                         30 positions of each transfer kind
+=======================  ===================================================  ==============
 
 Findings R8, R9, R11 and R12 concern area, floorplan and electrical limits,
 and are covered by the first-synthesis record, the floorplan check and
 sign-off, not by the testbench.
 
+Random-start reset runs
+-----------------------
+
+The five reset runs add ``+verilator+rand+reset+2 +verilator+seed+N`` with
+N equal to their bench seed, so the sign-off simulator fills every flop,
+latch and memory of the design with random values before the bench applies
+the first reset at its minimum length. The other seven runs start from
+zeros. The sign-off simulator's own start options come before a run's
+plusargs, and the run's own are the ones that take effect.
+
+We checked that the start really differs by reading a few registers
+inside the design at 0.5 ns, before the first reset acts, in a probe that
+is not part of the bench (which never reaches inside the design):
+
+===============  =====  =============  ==============  ==============  ============
+Start            run    core reset     chord_setup     chord_setup     chord_setup
+                        synchronizer   sequence_valid  interval_count  tags (w, r)
+===============  =====  =============  ==============  ==============  ============
+zeros            0      00             0               0x00            0, 0
+random, seed 4   1      10             1               0x5c            0, 1
+random, seed 11  0      11             1               0x23            0, 0
+random, seed 13  0      00             0               0x76            1, 1
+random, seed 19  1      11             1               0x7a            1, 0
+random, seed 24  1      10             1               0x7f            1, 1
+===============  =====  =============  ==============  ==============  ============
+
+Before the assertions waited for their reset, seed 3 stopped every reset
+test at 4 ns on frame_ctrl's start_or_abort check. With the guard all three
+reset tests pass from seeds 1 to 12.
+
+The values that a seed gives depend on the simulated model, so a seed is a
+sample and not a fixed state. In the mutant check's netlist one RTL edit
+elsewhere changed which seeds expose the unreset setup unit (below).
+
+Setup multipliers
+-----------------
+
 The bench runs at SETUP_MULTIPLIERS 1, the value the RTL is built with.
-``make bench-sm2`` runs every run again at 2 (interval 40) through a
-second top that sets the parameter; all ten passed at commit a4c4a70.
+``make bench-sm2`` runs every run again at 2 (interval 40) through a second
+top that sets the parameter. Both use the simulator in the tool notes, in
+which the random-start plusargs have no effect, so those runs start from
+unknown values instead.
 
-Simulators
-----------
+=================================  ================  ===================================
+Run at commit bd8b0dc              Result            Figures
+=================================  ================  ===================================
+``make bench``, SM 1               12 of 12 runs     steps_per_kcycle 1000; largest
+                                   passed, 18 s      model error 0.065 LSB (random,
+                                                     seed 1); transfer timing 0 of 300
+                                                     off
+``make bench-sm2``, SM 2           12 of 12 runs     steps_per_kcycle 1000; largest
+                                   passed, 18 s      model error 0.083 LSB (random,
+                                                     seed 1); transfer timing 0 of 300
+                                                     off
+Sign-off bench, SM 1               16 of 16 items    steps_per_kcycle 1000; largest
+                                   passed, 58 s      model error 0.076 LSB (random,
+                                                     seed 2); the twelve runs take
+                                                     11 s of simulation
+=================================  ================  ===================================
 
-The same nine runs are made in two simulators, both named in the tool
-notes. The simulator runs them through ``make bench`` and also runs our own
-four-state and netlist checks. The sign-off simulator runs them in the
-sign-off command's bench, coverage and mutant checks, and in CI. The two
-draw different random numbers from the same seed, so the random runs and
-the random positions of the other runs cover different cases in each.
-
-=====================  ================  ==========================================
-Run of commit 5e8a227  Result            Figures
-=====================  ================  ==========================================
-Sign-off bench         13 of 13 items    steps_per_kcycle 1000 (16,175 steps in
-(sign-off simulator)   passed, 25 s      84 chords); largest model error 0.076 LSB
-                                         (random, seed 2); commit sweep 21 taken
-                                         at the frame start and 16 at the next
-``make bench``         9 of 9 runs       steps_per_kcycle 1000 (16,394 steps in
-(the simulator)        passed, 14 s      87 chords); largest model error 0.065 LSB
-                                         (random, seed 1)
-=====================  ================  ==========================================
+The two simulators draw different random numbers from the same seed, so
+the random runs and the random positions of the other runs cover different
+cases in each.
 
 Coverage and mutants
 --------------------
 
-Both come from the sign-off command's coverage and mutant checks, which we
-ran at commit 5e8a227 (``--only coverage,mutants``, 32 s and 202 s on four
-threads).
+Both come from the sign-off command's coverage and mutant checks, run with
+the bench and in CI (``--only lock,design,bench,coverage,mutants``). Our
+run of the final run list took 61 s for coverage and 225 s for mutants on
+four threads.
 
 ==================  ========  ==========  =================================
 Measure             Result    Limit       Not reached or not caught
 ==================  ========  ==========  =================================
-Lines               99.55 %   90 %        892 of 896; four lines of one
+Lines               99.56 %   90 %        911 of 915; four lines of one
                                           step engine branch
-Branches            99.21 %   90 %        375 of 378
-Mutants, all        93.3 %    85 %        28 of 30 caught, 1 proved
+Branches            99.24 %   90 %        393 of 396
+Mutants, all        100 %     85 %        30 of 30 caught, 1 proved
                                           equivalent and replaced
 Mutants, control    95 %      70 %        19 of 20 caught, 1 proved
                                           equivalent, 1 set aside
@@ -184,14 +241,38 @@ The three branches not reached:
 - the saturation of the blank count in transform, which no list can reach
   (see below).
 
-The three survivors:
+Three mutants of the default draw survived every run before these changes.
+Each is now caught by a run that drives only the ports:
 
-- the bridge's state machine with the match of its idle state inverted,
-  which changes ack_level;
-- the port's ``ack_low_before`` with ``!ack_seen`` stuck at 1, so the wait
-  for a low acknowledge level after a port reset is never exercised;
-- the enable of the setup unit's clock gate with the core reset inverted,
-  which closes the gate during a reset; no run sees a difference.
+- The bridge's state machine with the match of its idle state inverted.
+  The acknowledge level then falls one clk_core cycle late, in the first
+  idle cycle instead of on leaving the release state. Nothing functional
+  follows, since the port waits for the low level anyway, but about one
+  transfer in three then takes its next request a clk_cfg cycle later.
+  The stroke generator interface (Register port handshake) now gives the
+  edge count of every step of a transfer, and test=regport predicts each
+  reg_ack of 300 transfers from the recorded edges of both clocks. The
+  mutant is off the counts at the sixth transfer.
+- The port's ``ack_low_before`` with ``!ack_seen`` stuck at 1. The port
+  then takes a waiting request after one low sample of the acknowledge
+  level instead of two, one clk_cfg cycle early on every back-to-back
+  transfer. The same check catches it at the second transfer.
+- The setup unit's clock gate enable with the core reset inverted, which
+  closes the gate during a core reset while run is low. A reset in the
+  middle of a list still clears the unit, because run is high in the first
+  cycle of the reset and the gate is open for it, and no run showed a
+  difference after a reset of an idle unit. The reset at power-up leaves
+  the unit as it started, so a random start shows the mutant. In about one
+  start in three (8 of 30 seeds at commit bd8b0dc), the first list then
+  hangs or draws wrong steps. The five random-start reset runs use seeds
+  that do so at that commit, and all five catch it. The chance that all
+  five miss after the start values have been drawn anew is about
+  (2/3)^5, or 13 %.
+
+One control mutant survives the final run list: the reload value of the
+setup unit's interval counter with bit 1 inverted (79 becomes 77 at
+SETUP_MULTIPLIERS 1). It came with the rewrite of that counter under one
+enable. No run sees it, and we have not shown whether any port can.
 
 Own checks
 ----------
@@ -218,37 +299,61 @@ own-four-state-synth)                                     over 400 clk_core and 
 Clock-gate fraction (own-clock-gates)   synthesized       Follows each flop's clock to its root and
                                         netlist           counts the flops behind at least one gate;
                                                           at least 0.90
-Idle power (own-idle-power)             final DEF         Runs test=workload on the layout's netlist,
-                                                          dumps activity in its full-load and idle
-                                                          windows, and compares standard-cell power at
-                                                          the typical corner; idle at most 0.15 of
-                                                          full load
+Idle power (own-idle-power)             final DEF,        Runs test=workload on the layout's netlist,
+                                        extracted         dumps activity in its full-load and idle
+                                        parasitics        windows, and compares standard-cell power;
+                                                          idle at most 0.15 of full load
 Utilization (own-utilization)           placed DEF,       Starting utilization from the synthesized
                                         netlist           cells and SRAMs, 52 % within 2 points
 Outline (own-outline)                   final DEF         Die and core aspect between 1.45 and 1.6
 Supply pins (own-supply-pins)           final DEF         VDD and VSS pins on TopMetal1 only
 TopMetal2 (own-topmetal2)               final GDS         No shape on TopMetal2 or TopVia2
 Clock tree (own-clock-tree)             final DEF         Insertion delay and skew of each clock at
-                                                          both corners, reported only
+                                                          both corners
 Clock slew (own-clock-slew)             final DEF         Slew at every clock tree pin, in each mode
-                                                          and corner, against any clock-path limit of
-                                                          the SDC; none is set at present
+                                                          and corner, against the clock-path limit of
+                                                          the SDC
 ======================================  ================  =============================================
 
-Our run at commit 5e8a227, on a netlist that we synthesized from it:
+The own checks were not run for this document.
 
-- four-state reset passed on the RTL and on the synthesized netlist;
-- the clock-gate fraction is 0.993 (6,849 of 6,895 flops); the ungated
-  flops are in config_regs (14), frame_ctrl (12), reg_bridge (8), reg_port
-  (8) and the two reset synchronizers (2 each).
+Continuous integration
+----------------------
 
-The checks on placed and final layouts were not run for this document.
-The floorplan check of CI, which holds the placed design to the floorplan
-and scan targets, was shown to fail on a moved SRAM in run 002.
+CI runs ``make ci``, which runs each of these targets even after another
+has failed and ends with a count of those passed and failed:
+
+- ``model-test``, the model self-test;
+- ``ci-bench``, the sign-off command's lock, design, bench, coverage and
+  mutant checks;
+- ``equiv-place`` and ``equiv-case``, equivalence of the placed design
+  with the RTL, and a netlist with one gate changed that it must find
+  unequal;
+- ``ci-early``, the sign-off command's early checks on the placed design;
+- ``check-floorplan`` and ``check-floorplan-case``, the floorplan and scan
+  targets on the placed design, and a grid without its Metal5 stripes
+  that the check must fail;
+- ``own-checks-cases``, every own check on its broken input;
+- ``error-bound-cases``, the model self-test and ``make bench`` with the
+  error bound narrowed to 0.01 LSB through a second top (the two cases in
+  tests/cases), each of which must fail on the bound alone.
+
+``make bench``, ``make bench-sm2`` and the own checks on the real layout
+run outside CI, the latter in ``make signoff``.
 
 Not verified, or weak
 ---------------------
 
+- The kill of the unreset setup unit rests on random start values, so an
+  RTL change can leave it uncaught until the seeds are chosen again.
+- The random-start runs pin the start that the sign-off gate-level runs
+  would otherwise vary for them (three random starts and all ones), so
+  those five runs repeat one start on the netlists.
+- ``make bench`` and ``make bench-sm2`` run the random-start runs from
+  unknown values, not from a random two-state start.
+- The transfer timing is checked for region 0 and region 3 accesses at the
+  nominal clocks, outside resets. Font and fill bank accesses are checked
+  for their outcome only.
 - The blank count saturates at 65535, but a list holds 512 entries and one
   entry adds at most 71 blank cycles (a CHAR of 63 dropped strokes), so
   the saturation cannot be reached and is not tested.
@@ -257,20 +362,12 @@ Not verified, or weak
 - A STATUS write that clears a sticky bit in the cycle in which the core
   sets it cannot be placed from the pins, so the rule that setting wins is
   not tested. No read of the fill bank is raised across a bank swap either.
-- The RTL's own assertions fire from a random two-state start in the
-  sign-off simulator before reset acts (we saw it within the first 4 ns
-  of test=errors, for two of three seeds). Random-start RTL runs
-  therefore belong in the simulator, and none is kept in make yet.
-- The sign-off gate-level runs (synthesized and final netlists, random
-  starts and all ones) have no run record.
-- The bench prints the model's error against real arithmetic but does not
-  fail on it; only the model self-test does, and at 0.5 LSB rather than the
-  specification's 0.15 LSB. The largest error in any of our runs was
-  0.082 LSB.
-- The RTL is simulated only at SETUP_MULTIPLIERS 1. The model self-test
-  covers the other values in the model alone.
+- The sign-off gate-level runs (synthesized and final netlists) have no
+  run record.
+- The error bound is checked only for warps inside the analysed slope
+  range. Outside it the drawing is held to the model alone.
+- The RTL is simulated at SETUP_MULTIPLIERS 1 and 2 only. The model
+  self-test covers 3 and 4 in the model alone.
 - The model and the testbench were checked against one reading of the
   specification. A misreading that the RTL shares would pass.
-- The model self-test and the own checks are not part of CI. CI runs the
-  sign-off bench alone, and coverage and mutants run in ``make signoff``.
 - Scan is checked for shift only. No capture or pattern run is made.
