@@ -62,7 +62,7 @@ include tools/tools.mk
 -include checks/checks.mk
 -include flow/views.mk
 
-.PHONY: all synth bench bench-sm2 model-test error-bound-cases equiv equiv-synth equiv-place equiv-case signoff signoff-early ci ci-bench ci-early clean
+.PHONY: all synth bench bench-sm2 model-test error-bound-cases equiv equiv-synth equiv-place equiv-case signoff signoff-early known-paths ci ci-bench ci-early clean
 
 all: synth
 
@@ -169,7 +169,18 @@ signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS) views check-power-sources
 	@status=0; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff_full || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory known-paths || status=1; \
 	exit $$status
+
+# Setup paths of the chord switch and the SRAM reads at the slow corner, on
+# the parasitics of the last whole sign-off run, for the run record.
+KNOWN_PATHS = $(LAYOUT_DIR)/known_paths.rpt
+
+known-paths: $(FINAL_DEF)
+	PATHS_DEF=$(FINAL_DEF) PATHS_SPEF=build/signoff_full/parasitics/slow_1p08V_125C.spef \
+	  PATHS_SDC=$(SDC_FUNC) $(OPENROAD) -threads 4 -exit flow/report_paths.tcl > $(KNOWN_PATHS) 2>&1 \
+	  || { tail -n 20 $(KNOWN_PATHS); exit 1; }
+	@grep -E '^PATH|^worst slack' $(KNOWN_PATHS)
 
 signoff-early: $(PLACED_DEF)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_JOBS) --early $(PLACED_DEF) --out build/signoff_early

@@ -177,3 +177,90 @@ Second round
        follows the same rule.
      - test=review (short chord after a long one; 300 ATTR entries),
        test=random.
+
+Third round
+-----------
+
+The first signed-off layout (run 007) was read again as a block owner is
+questioned at hand-off: constraints, floorplan, grid, clock and scan
+scripts, run records, verification notes and pictures. No finding eased a
+requirement. C8 and C9 concern the views and notes and are answered in the
+integration notes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - No.
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - C1
+     - serious
+     - The grid over the standard cells stacks the Metal1 followpins
+       straight up to the TopMetal1 straps; Metal5 appears only over the
+       south row, although the grid is Metal5 and TopMetal1.
+     - Metal5 stripes east to west over the standard cells, 2 um wide, one
+       pair every 26 rows, crossing the straps; width and pitch derived in
+       the floorplan notes (Power grid) and judged at global route.
+     - Floorplan check (make check-floorplan) and its case without the
+       stripes (make check-floorplan-case, in CI); sign-off grid and ir;
+       run 008.
+   * - C2
+     - serious
+     - The IR figure feeds every TopMetal1 strap along its whole length, so
+       it says nothing of the chip's real landing points.
+     - The chip's TopMetal2 grid is stated in the integration notes
+       (Supplies); sign-off is fed at its landing points, written from the
+       final DEF by make power-sources.
+     - Sign-off ir, under 3 % per rail; make check-power-sources in make
+       signoff; run 008.
+   * - C3
+     - serious
+     - Equivalence lets an unknown of the RTL match any value, for the
+       whole design, because the segment queue is read at pointer values 6
+       and 7.
+     - The queue is read at constant indexes, and five else-if chains that
+       gave x are written as one enable each; the job is strict and fails
+       on any open value of the RTL.
+     - make equiv-place and make equiv-case (one gate changed), both in CI.
+   * - C4
+     - serious
+     - Three mutants survive: the bridge's idle match inverted, the
+       port's wait for a low acknowledge after its reset skipped, the setup
+       gate closed during core reset. The RTL assertions fire before reset
+       from a random start, so the random-start reset runs are missing.
+     - The interface states each handshake step in edges of its clock;
+       assertions hold only after their unit's first reset; random-start
+       runs of the reset tests join the sign-off bench.
+     - test=regport (300 transfers against the stated edges), the
+       random-start runs of test=reset_core, reset_cfg and reset_both;
+       sign-off mutants.
+   * - C5
+     - minor
+     - The clk_core skew reads 0.460 ns on estimated wires against a tree
+       bound of 0.15 ns, and no clock-path transition limit is set.
+     - The own check reads extracted parasitics and leaves the gates' own
+       pins out (the 0.460 ns came from estimated wires at the SRAM clock
+       pins); targets derived in the floorplan notes (Clock tree); tree
+       cells of drive 4 and up; set_max_transition -clock_path 0.23 in both
+       modes.
+     - Own clock-tree and clock-slew checks in make signoff, each with a
+       failing case; sign-off clocks; run 008.
+   * - C6
+     - minor
+     - scan_en is buffered by the repair step's fanout limit in chains of
+       many levels.
+     - A planned tree built by script after the first placement, eight
+       loads a buffer, held dont_touch.
+     - Run 008 (998 buffers in 6 levels, against 1,290 in 29); sign-off
+       slack in shift mode.
+   * - C7
+     - minor
+     - The bench prints the model's error against real arithmetic but never
+       fails on it, and the self-test's bound differs from the
+       specification's.
+     - One bound, 0.15 LSB, stated in the specification and held by both.
+     - make model-test, the bench, and make error-bound-cases (both seen to
+       fail on a narrowed bound), in CI.

@@ -57,13 +57,43 @@ Power grid
 ----------
 
 Signals use Metal1 to Metal5. The grid uses Metal5 and TopMetal1, with the
-TopMetal1 straps as the block's supply pins; TopMetal2 stays with the chip.
-The SRAMs' supply pins run on Metal4, north-south in the south row and
-east-west in the rotated column. Over the south row, Metal5 stripes cross
-the pins. Over the column, Metal5 runs east-west like the pins, so the
-TopMetal1 straps cross them with stacked vias through Metal5, and the strap
-offsets put a VDD strap over both supply bands of each font SRAM. Signals
-route on Metal2 to Metal5, with Metal1 inside the cells.
+TopMetal1 straps as the block's supply pins, and TopMetal2 stays with the
+chip. The parts are:
+
+- Metal1 followpins (0.44 um) along every row.
+- TopMetal1 straps north to south, 4 um wide, a VSS and a VDD strap in
+  every 100 um. Stacked vias join them to the followpins wherever they
+  cross.
+- Metal5 stripes east to west over the standard cells, 2 um wide, a VSS and
+  a VDD stripe in every 26 rows (98.28 um), each in the middle of a row.
+  TopVia1 joins them to the straps of their net.
+- Over the south row, Metal5 stripes 4 um wide every 50 um cross the SRAMs'
+  Metal4 pins, and the straps cross the stripes. Over the font column the
+  SRAMs' pins run east to west, so the straps join them through stacked
+  vias, and the strap offsets put a VDD strap over both supply bands of
+  each font SRAM.
+
+The block draws 29.1 mW at full load (run 007), 24 mA at 1.2 V. Spread
+over about 270 mm of VDD followpin, that is 0.09 uA per um on average. A
+followpin (0.31 ohm per um) has a via stack at most 50 um away, so even
+twenty times the average load drops under 1 mV along it. The followpins
+therefore need no vias closer together than the straps give.
+
+The Metal5 stripes tie the straps together between the chip's landing
+points, so that a strap far from a landing point is fed by its neighbours
+as well. Each stripe carries at most the current of one strap (about
+1.5 mA) shared among a dozen stripes of its net, 0.12 mA. At 2 um the
+current density limit of Metal5 (2 mA per um) leaves a factor of 30, and
+100 um of stripe (5 ohm) drops 0.6 mV. The pitch is a whole number of rows,
+so that each stripe stays in the middle of a row clear of the followpin
+vias, and about the strap pitch, so that the mesh is square. Each stripe
+takes 6 of the 234 Metal5 tracks in its 98.28 um, so signals lose 5% of
+Metal5. At global route the Metal5 resources fell by 4.1% (597,732 to
+573,100 track gcells) and Metal5 demand stayed at 15% with no overflow
+(run 008).
+
+The chip's TopMetal2 grid and the landing points that sign-off feeds are
+given in the integration notes (Power).
 
 Clocking
 --------
@@ -73,3 +103,51 @@ four unit clock gates near its root (fetch, transform, setup, step), whose
 outputs feed the unit trees, and the bank gates inside config_regs and
 step_engine. The SRAM clock pins are balanced with the flops of their unit.
 clk_cfg feeds reg_port only. Shift mode runs both clocks at 25 MHz.
+
+Clock tree targets
+~~~~~~~~~~~~~~~~~~
+
+The targets hold for the flip-flops and SRAM clock pins of each clock, on
+extracted parasitics. The clock gates' own clock pins are not sinks, since
+they stand ahead of their registers by design.
+
+- Setup at the slow corner. clk_core has 8.70 ns and a setup uncertainty of
+  0.261 ns. The 5% derates act on the clock paths below the last common
+  cell, so a path loses up to a tenth of the insertion delay L. We give the
+  tree 0.45 ns of each cycle: a skew of 0.25 ns and 0.1 L of 0.20 ns, so L
+  stays under 2.0 ns.
+- Hold at the fast corner. The shortest register-to-register paths take
+  about 0.15 ns (clock to output and one gate). With the hold uncertainty
+  of 0.05 ns, a skew of 0.12 ns and an insertion under 0.9 ns (0.09 ns of
+  derate) leave hold repair to the pairs of registers that are far apart in
+  the tree.
+- clk_cfg clocks 87 flops of the register port, whose port budgets count
+  from their mean arrival. Its skew stays under 0.10 ns (slow) and 0.06 ns
+  (fast), and its insertion under 1.5 ns and 0.7 ns.
+
+============  =======  ==============  ===========================
+Clock         Corner   Skew at most    Latest insertion at most
+============  =======  ==============  ===========================
+clk_core      slow     0.25 ns         2.00 ns
+clk_core      fast     0.12 ns         0.90 ns
+clk_cfg       slow     0.10 ns         1.50 ns
+clk_cfg       fast     0.06 ns         0.70 ns
+============  =======  ==============  ===========================
+
+The clock-path transition limit is 0.23 ns in both modes. Sign-off holds
+the clock pins to 150 ps at the typical corner, and the kit's buffers have
+1.54 times the output transition at the slow corner (sg13g2_buf_8, 0.16 ns
+against 0.10 ns at 0.19 pF), so 0.23 ns at the slow corner keeps them
+there. The tree is built to it at the slow corner, and the own clock-slew
+check reads every pin of both trees on the final layout at both corners
+and in both modes.
+
+The tree builder reserves about 0.1 ns for what legalizing and routing add
+to its own skew, so a bound of 0.15 ns could not be met and was not. The
+first layout's skew came from the branches behind the gates: the tree
+builder balances them against each other only coarsely, and with
+sg13g2_buf_2 cells at the leaves the spread between branches grew once the
+wires were routed. The tree is now built from sg13g2_buf_4, _8 and _16 in
+clusters of at most 40 um, with no skew on purpose. The earliest sinks are
+the list SRAMs' clock pins and the latest the list SRAMs' capture flops
+(run 008), which gives the SRAM read paths the difference as slack.

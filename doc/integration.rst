@@ -220,23 +220,31 @@ lies on TopMetal2 or TopVia2 (floorplan check, run 002), so the chip may
 route TopMetal2 over the block, and the kit's TopMetal2 spacing rule
 (TM2.bR) over the block is the chip's to meet.
 
+The chip's grid is expected on TopMetal2 as straps running east to west
+over the block, VDD and VSS alternating, each net at a pitch of 200 um:
+VSS straps 50, 250, 450 ... um and VDD straps 150, 350, 550 ... um above
+the die's south edge, each at least 4 um wide and landing through TopVia2
+on every TopMetal1 strap of its net that it crosses. That gives 110 VDD and
+134 VSS landing points. A chip grid of a finer pitch, or wider straps,
+only lowers the drop.
+
 The specification's limit is 3% static IR drop per rail, and we take all
-of it as the block's share. The chip's own drop up to the TopMetal1 straps
-adds to the block's and must fit in the rest of the chip's limit. The
-sign-off drop at the workload's power (run 006) is 0.07 % (0.87 mV), with
-each strap fed along its whole length as a chip grid crossing every strap
-would feed it. Run 003 had estimated the block's drop on the final DEF of
-run 001, with a vectorless activity of 0.2 and fewer feed points:
+of it as the block's share. The chip's own drop up to the landing points
+adds to the block's and must fit in the rest of the chip's limit. Sign-off
+feeds each rail at exactly those landing points (``power.sources``,
+written into ``signoff/stroke_gen.sources.toml`` from the final DEF by
+``make power-sources``; ``make signoff`` fails if that file is stale) and
+reads, at the workload's power:
 
-=====  ==================================  ==========================
-Rail   Kit's LEF resistances, typical      Flow's wire RC, slow
-=====  ==================================  ==========================
-VDD    0.54 %                              4.67 %
-VSS    0.65 %                              4.06 %
-=====  ==================================  ==========================
+=====  ==================  ===============
+Rail   Drop                Feed
+=====  ==================  ===============
+VDD    0.050 % (0.60 mV)   110 points
+VSS    0.047 % (0.56 mV)   134 points
+=====  ==================  ===============
 
-Run 003 explains why the second column overstates the rail resistance.
-Both are estimates.
+These are the figures of run 008. Before, each strap was fed along its
+whole length (0.07 %, run 006), which no chip grid does.
 
 Clocks
 ------

@@ -23,4 +23,6 @@ Run                                  Commit   Stage      WNS (ns)     TNS (ns)  
 005-first-signoff                    065f763  sign-off   +0.952 s     0 s        +0.075 s     0         0    1,357,741 (59.3 %)
 006-signoff-record                   4b75a4a  sign-off   +0.952 s     0 s        +0.075 s     0         0    1,357,741 (59.3 %)
 007-clean-signoff                    08de1ef  sign-off   +0.952 s     0 s        +0.075 s     0         0    1,357,741 (59.3 %)
+008-grid-clock-scan-enable, before   5c845fb  GDS        +0.881       0          +0.100       0         0    1,361,743 (59.4 %)
+008-grid-clock-scan-enable           cb86e94  sign-off   +1.002 s     0 s        +0.048 s     0         0    1,379,379 (60.2 %)
 ===================================  =======  =========  ===========  =========  ===========  ========  ===  ==========================

@@ -1,0 +1,39 @@
+set kit_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set sram_master RM_IHPSG13_1P_512x32_c2_bm_bist
+
+read_lef $kit_dir/sg13g2_stdcell/lef/sg13g2_tech.lef
+read_lef $kit_dir/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+read_lef $kit_dir/sg13g2_sram/lef/$sram_master.lef
+read_liberty $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty $kit_dir/sg13g2_sram/lib/${sram_master}_slow_1p08V_125C.lib
+read_def $::env(PATHS_DEF)
+read_spef $::env(PATHS_SPEF)
+set ::clock_tree_built 1
+read_sdc $::env(PATHS_SDC)
+set_propagated_clock [all_clocks]
+
+proc worst {title args} {
+    set path [find_timing_paths -path_delay max {*}$args]
+    if {[llength $path] == 0} {
+        error "no path for $title"
+    }
+    puts [format "PATH %-50s slack %.3f ns" $title [get_property [lindex $path 0] slack]]
+    report_checks -path_delay max -digits 3 -fields {fanout cap slew} {*}$args
+}
+
+# CHORD SWITCH
+# End of chord, the switch flag copies, the select of the shadow set into the
+# eight difference registers, and the add.
+worst "end of chord to the switch flags" -to [get_pins {u_step_engine.switch_copy*/D}]
+worst "switch flags through the select and the add" \
+    -from [get_cells {u_step_engine.switch_copy*}] -to [get_pins {u_step_engine.difference*/D}]
+worst "shadow set through the select and the add" \
+    -from [get_cells {u_step_engine.shadow*}] -to [get_pins {u_step_engine.difference*/D}]
+
+# SRAM READS
+set srams [get_cells -filter "ref_name == $sram_master" *]
+worst "list and font SRAM reads" -from $srams
+worst "list SRAM read data into the fetch queue" \
+    -from [get_cells {u_list_fetch.u_list*.read_data*}]
+
+report_worst_slack -max -digits 3
