@@ -10,16 +10,20 @@ PNR_SETTINGS    ?= $(wildcard tools/pnr_settings.tcl)
 OPENROAD        ?= openroad
 LAYOUT_PYTHON   ?= $(or $(PYTHON_EXE),python3)
 PICTURE_WIDTH   ?= 900
+FINAL_PICTURE   ?= $(LAYOUT_DIR)/6_final.png
+FINAL_PICTURE_WIDTH ?= 1100
 
 LAYOUT_ENV = LAYOUT_DIR=$(LAYOUT_DIR) NETLIST=$(LAYOUT_NETLIST) SDC_FILE=$(LAYOUT_SDC) \
 	PNR_SETTINGS=$(PNR_SETTINGS)
 LAYOUT_COMMON = flow/setup.tcl $(LAYOUT_SDC) $(PNR_SETTINGS)
 
-.PHONY: layout place check-floorplan check-floorplan-case layout-picture layout-clean layout-force
+.PHONY: layout place check-floorplan check-floorplan-case layout-picture layout-picture-final \
+	layout-clean layout-force
 
 layout: $(LAYOUT_DIR)/6_final.gds
 place: $(LAYOUT_DIR)/3_place.def
 layout-picture: $(LAYOUT_DIR)/3_place.png
+layout-picture-final: $(FINAL_PICTURE)
 
 define layout_inputs
 	@mkdir -p $(LAYOUT_DIR)
@@ -111,6 +115,16 @@ $(LAYOUT_DIR)/3_place.png: $(LAYOUT_DIR)/3_place.png.inputs
 	@QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(LAYOUT_DIR)/3_place.def PICTURE_PNG=$@ \
 		PICTURE_WIDTH=$(PICTURE_WIDTH) $(OPENROAD) -exit flow/picture.tcl > $@.log 2>&1 \
 		|| { tail -20 $@.log; rm -f $@; exit 1; }
+
+# The final layout with the cells coloured by unit and the wires over them.
+$(FINAL_PICTURE).inputs: layout-force $(LAYOUT_DIR)/6_final.def $(LAYOUT_DIR)/6_final.gds \
+		flow/picture_final.py
+	$(layout_inputs)
+$(FINAL_PICTURE): $(FINAL_PICTURE).inputs
+	@$(LAYOUT_PYTHON) flow/picture_final.py --width $(FINAL_PICTURE_WIDTH) \
+		$(LAYOUT_DIR)/6_final.def $(LAYOUT_DIR)/6_final.gds $@ > $@.log 2>&1 \
+		|| { tail -20 $@.log; rm -f $@; exit 1; }
+	@cat $@.log
 
 # FLOORPLAN CHECK
 # Holds a DEF (the placed one unless CHECK_DEF names another) and the flow's
