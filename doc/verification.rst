@@ -12,8 +12,8 @@ mutants come from the sign-off command, and short checks of our own cover
 scan shift, reset to known values, clock gating, idle power and the layout
 figures.
 
-Figures in this document come from our runs at commit bd8b0dc, each named
-where it is given.
+Figures in this document come from our runs at commits bd8b0dc and
+c378ea4, each named where it is given.
 
 Reference model
 ---------------
@@ -193,20 +193,20 @@ which the random-start plusargs have no effect, so those runs start from
 unknown values instead.
 
 =================================  ================  ===================================
-Run at commit bd8b0dc              Result            Figures
+Run at commit c378ea4              Result            Figures
 =================================  ================  ===================================
 ``make bench``, SM 1               12 of 12 runs     steps_per_kcycle 1000; largest
-                                   passed, 18 s      model error 0.065 LSB (random,
+                                   passed, 13 s      model error 0.065 LSB (random,
                                                      seed 1); transfer timing 0 of 300
                                                      off
 ``make bench-sm2``, SM 2           12 of 12 runs     steps_per_kcycle 1000; largest
-                                   passed, 18 s      model error 0.083 LSB (random,
+                                   passed, 17 s      model error 0.083 LSB (random,
                                                      seed 1); transfer timing 0 of 300
                                                      off
 Sign-off bench, SM 1               16 of 16 items    steps_per_kcycle 1000; largest
-                                   passed, 58 s      model error 0.076 LSB (random,
+                                   passed, 71 s      model error 0.076 LSB (random,
                                                      seed 2); the twelve runs take
-                                                     11 s of simulation
+                                                     11.1 s of simulation
 =================================  ================  ===================================
 
 The two simulators draw different random numbers from the same seed, so
@@ -218,8 +218,8 @@ Coverage and mutants
 
 Both come from the sign-off command's coverage and mutant checks, run with
 the bench and in CI (``--only lock,design,bench,coverage,mutants``). Our
-run of the final run list took 61 s for coverage and 225 s for mutants on
-four threads.
+run at commit c378ea4 took 74 s for coverage and 247 s for mutants on four
+threads.
 
 ==================  ========  ==========  =================================
 Measure             Result    Limit       Not reached or not caught
@@ -267,7 +267,12 @@ Each is now caught by a run that drives only the ports:
   hangs or draws wrong steps. The five random-start reset runs use seeds
   that do so at that commit, and all five catch it. The chance that all
   five miss after the start values have been drawn anew is about
-  (2/3)^5, or 13 %.
+  (2/3)^5, or 13 %. After the rewrite of the setup unit's interval
+  counter we ran each of the five alone against this mutant (number 95)
+  again, at commit c378ea4 on the mutant check's own build. Each still
+  fails it, so the seeds stay. Both reset_core runs and reset_cfg find
+  their first list unfinished, and both reset_both runs see a step that
+  differs from the model.
 
 One control mutant survives the final run list: the reload value of the
 setup unit's interval counter with bit 1 inverted (79 becomes 77 at
@@ -345,7 +350,8 @@ Not verified, or weak
 ---------------------
 
 - The kill of the unreset setup unit rests on random start values, so an
-  RTL change can leave it uncaught until the seeds are chosen again.
+  RTL change can leave it uncaught until the seeds are chosen again. Each
+  of the five seeds was last seen to catch it at commit c378ea4.
 - The random-start runs pin the start that the sign-off gate-level runs
   would otherwise vary for them (three random starts and all ones), so
   those five runs repeat one start on the netlists.
