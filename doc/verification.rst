@@ -230,7 +230,8 @@ Branches            99.24 %   90 %        393 of 396
 Mutants, all        100 %     85 %        30 of 30 caught, 1 proved
                                           equivalent and replaced
 Mutants, control    95 %      70 %        19 of 20 caught, 1 proved
-                                          equivalent, 1 set aside
+                                          equivalent, 1 set aside;
+                                          number 99 survives (below)
 ==================  ========  ==========  =================================
 
 The three branches not reached:
@@ -274,10 +275,65 @@ Each is now caught by a run that drives only the ports:
   their first list unfinished, and both reset_both runs see a step that
   differs from the model.
 
-One control mutant survives the final run list: the reload value of the
-setup unit's interval counter with bit 1 inverted (79 becomes 77 at
-SETUP_MULTIPLIERS 1). It came with the rewrite of that counter under one
-enable. No run sees it, and we have not shown whether any port can.
+Survivor 99
+~~~~~~~~~~~
+
+One control mutant survives: the reload of the setup unit's interval
+counter with bit 1 inverted, so that chords are launched every 78 cycles
+instead of 80 at SETUP_MULTIPLIERS 1 (38 instead of 40 at 2). The draw
+picked it once the rewrite of that counter under one enable put the
+constant into an expression of its own. The bench compares every cycle of
+a list with the model, dwell cycles included, and every chord of every run
+is launched through this counter. So neither a missing check nor an
+unreached case lets it through. It changes no behaviour that the
+specification fixes:
+
+- The step engine holds each chord for max(n, I) cycles with its own
+  count, and takes the next chord from the shadow set only when that count
+  and the chord's blank cycles have run out. The setup unit's counter only
+  spaces the launches of its multiplier schedule, which needs
+  9 ceil(8 / SM) issue cycles (72 at SM 1).
+- With the reload at 77 a chord is launched two cycles sooner and then
+  waits, finished, in the setup unit or in the shadow set. The rule that
+  allows at most one chord in the setup unit beyond a full shadow set is
+  unchanged, so the unit runs at most about one chord ahead of the design
+  and never behind it. In test=review 47 launches came 78 cycles after the
+  one before and 260 came after 80, held back by a full shadow set. The
+  chords and their order are the same, each reaches the shadow set no later
+  than before, and the engine takes each in the same cycle.
+- What moves is the work upstream. The transform and the list fetcher take
+  their entries up to one chord earlier, so list_error is set earlier and
+  the transform's font reads move, which can change how long a host font
+  access waits. The specification fixes neither cycle. list_error is set
+  when the transform reaches the ending entry, at a time that it leaves
+  open, and a font access can take longer than the table of transfer steps.
+  A test that judged either would test this implementation and not the
+  specification.
+
+Because a port does change, the sign-off proof cannot replace the mutant,
+and it stays listed as a survivor. The second point is an argument and not
+a proof, since it assumes that an earlier take never delays the transform
+or the fetcher, which wait only on their ready signals. We checked it in
+probes outside the bench, with the mutant in a copy of the RTL, printing
+every valid output cycle and every reg_ack with its read data by cycle:
+
+==========================================  ==============================================
+Probe at commit c378ea4                     Result
+==========================================  ==============================================
+The twelve runs, at SM 1 and at SM 2        the same port trace as the design in all 24
+Random 3 to 10, regport and errors 5 to 7   the same port trace in all 14, at SM 1
+200 ten-step vectors, illegal opcode last   the same 15,920 list cycles; with STATUS read
+                                            back to back, list_error first read set at
+                                            list cycle 15,217 instead of 15,309
+Reload 75 or 71 (interval 76 or 72)         review, workload and random seed 1 pass
+Reload 70 (interval 71)                     the same three runs fail at the first step
+                                            of their first drawn list
+==========================================  ==============================================
+
+By the same argument every reload from 71 to 79 draws the same steps, of
+which we simulated 71, 75 and 77. The counter is needed, but its last eight
+cycles only match the setup unit's pace to the engine's, and that is not
+seen in the step stream.
 
 Own checks
 ----------
@@ -352,6 +408,10 @@ Not verified, or weak
 - The kill of the unreset setup unit rests on random start values, so an
   RTL change can leave it uncaught until the seeds are chosen again. Each
   of the five seeds was last seen to catch it at commit c378ea4.
+- Mutant 99 (setup interval reload 77) survives. The only port effects
+  that we know of are the cycle at which list_error is set, seen in a
+  probe, and the wait of a host font access. The specification leaves
+  both free.
 - The random-start runs pin the start that the sign-off gate-level runs
   would otherwise vary for them (three random starts and all ones), so
   those five runs repeat one start on the netlists.
