@@ -182,9 +182,10 @@ other.
 Outline and pins
 ----------------
 
-The outline is computed by the floorplan from the synthesized netlist at
-52% starting utilization and 1.5:1, and will be frozen at RTL freeze. Run
-001 gave a core of 1,853.76 x 1,236.06 um. The floorplan adds 10.08 um east
+The outline was computed from the synthesized netlist at RTL freeze (52%
+starting utilization, 1.5:1) and is frozen: a core of 1,853.76 x
+1,236.06 um, held by ``flow/outline.tcl`` and by the specification's die
+area limit. The floorplan adds 10.08 um east
 and west and 11.34 um north and south, so the die is 1,873.92 x 1,258.74 um.
 The derivation and the floor (1,700 x 1,080 um) are in the floorplan
 notes, section Outline floor.
@@ -323,8 +324,10 @@ The host raises reg_req with reg_write, reg_addr and reg_wdata and holds
 all four until it sees reg_ack, which is high for one clk_cfg cycle. Read
 data are valid on reg_rdata in that cycle and hold until the next reg_ack.
 The host drops reg_req in the cycle after reg_ack, and the port takes a new
-request only after it has seen reg_req low. A request takes about 6
-clk_cfg cycles when nothing waits. The handshake, the register map and the
+request only after it has seen reg_req low. Each step of a transfer takes a
+fixed count of edges of its clock; at 115 MHz and 50 MHz a host that raises
+each request in the cycle after it dropped the last sees reg_ack every 8 to
+10 clk_cfg cycles. The handshake, the register map and the
 outcome where requests meet are in the stroke generator interface,
 sections Register port handshake, Register map and Where requests meet.
 
