@@ -174,11 +174,18 @@ signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS) views check-power-sources
 
 # Setup paths of the chord switch and the SRAM reads at the slow corner, on
 # the parasitics of the last whole sign-off run, for the run record.
+# Sign-off reads the flow platform's copy of the cell Liberty, whose delays
+# differ from the kit's (0.16 ns of slack on the setup multiplier), so the
+# report reads that copy too.
+FLOW_HOME ?= /opt/orfs/flow
 KNOWN_PATHS = $(LAYOUT_DIR)/known_paths.rpt
+KNOWN_PATHS_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	$(KIT)/sg13g2_sram/lib/$(SRAM)_slow_1p08V_125C.lib
 
 known-paths: $(FINAL_DEF)
 	PATHS_DEF=$(FINAL_DEF) PATHS_SPEF=build/signoff_full/parasitics/slow_1p08V_125C.spef \
-	  PATHS_SDC=$(SDC_FUNC) $(OPENROAD) -threads 4 -exit flow/report_paths.tcl > $(KNOWN_PATHS) 2>&1 \
+	  PATHS_LIBS="$(KNOWN_PATHS_LIBS)" PATHS_SDC=$(SDC_FUNC) \
+	  $(OPENROAD) -threads 4 -exit flow/report_paths.tcl > $(KNOWN_PATHS) 2>&1 \
 	  || { tail -n 20 $(KNOWN_PATHS); exit 1; }
 	@grep -E '^PATH|^worst slack' $(KNOWN_PATHS)
 

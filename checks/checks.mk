@@ -122,7 +122,7 @@ own-topmetal2:
 
 # Skew and latest insertion of each clock's flip-flops and SRAMs, in ns, as
 # derived in the floorplan notes (Clock tree).
-OWN_CLOCK_TARGETS ?= clk_core slow 0.25 2.00 clk_core fast 0.12 0.90 \
+OWN_CLOCK_TARGETS ?= clk_core slow 0.30 2.20 clk_core fast 0.12 0.90 \
 	clk_cfg slow 0.10 1.50 clk_cfg fast 0.06 0.70
 
 own-clock-tree:

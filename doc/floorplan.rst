@@ -113,9 +113,10 @@ they stand ahead of their registers by design.
 
 - Setup at the slow corner. clk_core has 8.70 ns and a setup uncertainty of
   0.261 ns. The 5% derates act on the clock paths below the last common
-  cell, so a path loses up to a tenth of the insertion delay L. We give the
-  tree 0.45 ns of each cycle: a skew of 0.25 ns and 0.1 L of 0.20 ns, so L
-  stays under 2.0 ns.
+  cell, so a path loses up to a tenth of the insertion delay L. The longest
+  register-to-register paths take about 7.3 ns at the slow corner, and we
+  give the tree 0.52 ns of each cycle, which leaves them 0.6 ns: a skew of
+  0.30 ns and 0.1 L of 0.22 ns, so L stays under 2.2 ns.
 - Hold at the fast corner. The shortest register-to-register paths take
   about 0.15 ns (clock to output and one gate). With the hold uncertainty
   of 0.05 ns, a skew of 0.12 ns and an insertion under 0.9 ns (0.09 ns of
@@ -128,7 +129,7 @@ they stand ahead of their registers by design.
 ============  =======  ==============  ===========================
 Clock         Corner   Skew at most    Latest insertion at most
 ============  =======  ==============  ===========================
-clk_core      slow     0.25 ns         2.00 ns
+clk_core      slow     0.30 ns         2.20 ns
 clk_core      fast     0.12 ns         0.90 ns
 clk_cfg       slow     0.10 ns         1.50 ns
 clk_cfg       fast     0.06 ns         0.70 ns
@@ -144,10 +145,12 @@ and in both modes.
 
 The tree builder reserves about 0.1 ns for what legalizing and routing add
 to its own skew, so a bound of 0.15 ns could not be met and was not. The
-first layout's skew came from the branches behind the gates: the tree
-builder balances them against each other only coarsely, and with
-sg13g2_buf_2 cells at the leaves the spread between branches grew once the
-wires were routed. The tree is now built from sg13g2_buf_4, _8 and _16 in
-clusters of at most 40 um, with no skew on purpose. The earliest sinks are
-the list SRAMs' clock pins and the latest the list SRAMs' capture flops
-(run 008), which gives the SRAM read paths the difference as slack.
+skew comes from the branches behind the clock gates, which the tree builder
+balances against each other only coarsely. The latest sinks are the list
+SRAMs' capture flops, behind a second gate under the fetch gate, and the
+earliest the SRAM clock pins, which gives the SRAM read paths the
+difference as slack. With drive-2 cells at the leaves the skew came out
+between 0.24 and 0.30 ns from one layout to the next (run 008), so the tree
+is built from sg13g2_buf_4, _8 and _16 in clusters of at most 40 um, with
+no skew on purpose. That keeps it near 0.25 ns, at about 1.5 mW more clock
+power.

@@ -8,8 +8,8 @@ cycle, towards the deflection DAC formatter at its east edge. The function
 is in the stroke generator specification, and every port and register in
 the stroke generator interface.
 
-The block is signed off (run 007). Numbers that no run has measured are
-marked as targets.
+Figures are those of the whole sign-off run 009 unless they name another
+run. Numbers that no run has measured are marked as targets.
 
 Views
 -----
@@ -42,7 +42,8 @@ The slow corner is 1.08 V and 125 C, the fast one 1.32 V and -40 C, and
 CORNER stands for ``slow_1p08V_125C`` or ``fast_1p32V_m40C``. Run numbers
 refer to the layout runs table. The synthesized netlist and the RTL have no
 scan chains (scan_out is tied low), so only the final netlist matches the
-GDS. DRC and LVS of the GDS have not run.
+GDS. DRC (the kit's deck, extra rules included) and LVS of the final GDS
+ran in every whole sign-off run and were clean in run 009.
 
 The LEF blocks Metal1 to TopMetal1 over the whole die and leaves TopMetal2
 to the chip. Its supply pins are the TopMetal1 straps (see Supplies). The
@@ -250,14 +251,27 @@ whole length (0.07 %, run 006), which no chip grid does.
 Clocks
 ------
 
-=========  =======  ======  ==============================  =====================
-Clock      Period   Shift   Domain                          Insertion (run 001)
-=========  =======  ======  ==============================  =====================
-clk_core   8.70 ns  40 ns   everything but the port         1.72 to 1.86 ns at
-                                                            flops, 1.72 to 1.75 ns
-                                                            at SRAMs, slow corner
-clk_cfg    20.0 ns  40 ns   reg_port (the register port)    not recorded
-=========  =======  ======  ==============================  =====================
+=========  =======  ======  ==============================
+Clock      Period   Shift   Domain
+=========  =======  ======  ==============================
+clk_core   8.70 ns  40 ns   everything but the port
+clk_cfg    20.0 ns  40 ns   reg_port (the register port)
+=========  =======  ======  ==============================
+
+Insertion delay from the clock pin to the flip-flops and SRAM clock pins,
+on extracted parasitics (run 009, own clock-tree check):
+
+=========  =================  =================  ===========
+Clock      Slow corner        Fast corner        Skew (slow)
+=========  =================  =================  ===========
+clk_core   1.813 to 2.065 ns  0.658 to 0.755 ns  0.252 ns
+clk_cfg    1.178 to 1.203 ns  0.426 to 0.442 ns  0.025 ns
+=========  =================  =================  ===========
+
+Both trees are built to a clock-path transition limit of 0.23 ns
+(``set_max_transition -clock_path`` in both modes' constraints); the worst
+pin of either tree reads 186 ps at the slow corner. The targets of the
+trees are derived in the floorplan and clocking notes.
 
 The two clocks are asynchronous in both modes. The only paths between them
 are the request and acknowledge levels, the two reset indications and the
@@ -296,10 +310,11 @@ outputs are zero while dac_valid is low. The register port budgets also
 hold in shift mode. In functional mode the scan data pins are timed too,
 with the budgets given in the functional constraints.
 
-Last timing status: after the fix of run 001 (commit 41f37ff), the sign-off
-slack, electrical and clock checks passed in both modes at the slow,
-typical and fast corners, with a setup slack of +0.886 ns and a hold slack
-of +0.062 ns on extracted parasitics.
+Timing status (run 009): the sign-off slack, electrical and clock checks
+passed in both modes at the slow, typical and fast corners, with a setup
+slack of +0.955 ns (slow corner, an SRAM read) and a hold slack of
++0.078 ns (fast corner) on extracted parasitics. Shift mode has +7.399 ns
+of setup and +0.102 ns of hold.
 
 Resets
 ------
@@ -342,7 +357,10 @@ synchronizer's first stage drives a scan output.
 
 Shift mode runs both clocks at 25 MHz with scan_en high. scan_en opens
 every clock gate, holds every SRAM disabled and makes every flop take its
-scan input. scan_en must be low in functional mode, where the functional
+scan input. Its 6,969 loads hang on a buffer tree of 998 buffers in five
+levels below a single buffer at the port, eight loads a buffer; at the
+slow corner the latest scan enable pin is reached 1.79 ns after the port
+(run 008). scan_en must be low in functional mode, where the functional
 constraints hold it at 0.
 
 Power

@@ -4,13 +4,17 @@ set sram_master RM_IHPSG13_1P_512x32_c2_bm_bist
 read_lef $kit_dir/sg13g2_stdcell/lef/sg13g2_tech.lef
 read_lef $kit_dir/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 read_lef $kit_dir/sg13g2_sram/lef/$sram_master.lef
-read_liberty $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty $kit_dir/sg13g2_sram/lib/${sram_master}_slow_1p08V_125C.lib
+foreach library $::env(PATHS_LIBS) {
+    read_liberty $library
+}
 read_def $::env(PATHS_DEF)
 read_spef $::env(PATHS_SPEF)
 set ::clock_tree_built 1
 read_sdc $::env(PATHS_SDC)
 set_propagated_clock [all_clocks]
+
+# Sign-off times on-chip variation with the clock reconvergence credit.
+set_operating_conditions -analysis_type on_chip_variation
 
 proc worst {title args} {
     set path [find_timing_paths -path_delay max {*}$args]

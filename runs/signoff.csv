@@ -4,16 +4,16 @@ stroke_gen,bench_full_load_start_ns,32499
 stroke_gen,bench_idle_end_ns,209022
 stroke_gen,bench_idle_start_ns,174222
 stroke_gen,bench_steps_per_kcycle,1000
-stroke_gen,cell_area_um2,879422
+stroke_gen,cell_area_um2,900686
 stroke_gen,core_area_um2,2.29136e+06
 stroke_gen,die_area_um2,2.35878e+06
-stroke_gen,excepted_endpoints,336
+stroke_gen,excepted_endpoints,332
 stroke_gen,exceptions,34
-stroke_gen,hold_slack_ns,0.075439
+stroke_gen,hold_slack_ns,0.077619
 stroke_gen,max_delays_ns,28.7
 stroke_gen,period_ns,8.7
-stroke_gen,power_mw,29.105
-stroke_gen,setup_slack_ns,0.951831
-stroke_gen,synth_cells,46719
-stroke_gen,timed_endpoints,28108
-stroke_gen,wire_length_um,2.3976e+06
+stroke_gen,power_mw,31.928
+stroke_gen,setup_slack_ns,0.954812
+stroke_gen,synth_cells,47021
+stroke_gen,timed_endpoints,28106
+stroke_gen,wire_length_um,2.50341e+06

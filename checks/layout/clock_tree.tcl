@@ -13,7 +13,7 @@ proc sink_arrivals {clock scene} {
         }
     }
     set arrivals {}
-    foreach pin $pins {
+    foreach pin [lsort -unique $pins] {
         set arrival [get_property $pin [expr {$scene eq "slow" ? "arrival_max_rise" : "arrival_min_rise"}]]
         if {![string is double -strict $arrival]} {
             error "no arrival at [get_full_name $pin]"
