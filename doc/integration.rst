@@ -8,7 +8,8 @@ cycle, towards the deflection DAC formatter at its east edge. The function
 is in the stroke generator specification, and every port and register in
 the stroke generator interface.
 
-Figures are those of the whole sign-off run 009 unless they name another
+Figures are those of the release run 010 (a clean checkout of the release
+commit, which gave the same figures as run 009) unless they name another
 run. Numbers that no run has measured are marked as targets.
 
 Views
@@ -34,7 +35,7 @@ Netlist, final, scan stitched        ``build/views/stroke_gen.v``               
 Netlist with supply pins             ``build/views/stroke_gen_pg.v``                        ``views``       built
 SDC, functional, slow and fast       ``build/views/stroke_gen_func_CORNER.sdc``             ``views``       built from ``constraints/``
 SDC, shift, slow and fast            ``build/views/stroke_gen_shift_CORNER.sdc``            ``views``       built from ``constraints/``
-DEF                                  ``build/layout/6_final.def``                           ``layout``      built (run 001)
+DEF                                  ``build/layout/6_final.def``                           ``layout``      built
 Netlist, synthesized                 ``build/synth/stroke_gen.v``                           ``synth``       built
 ===================================  =====================================================  ==============  ==========================
 
@@ -43,7 +44,7 @@ CORNER stands for ``slow_1p08V_125C`` or ``fast_1p32V_m40C``. Run numbers
 refer to the layout runs table. The synthesized netlist and the RTL have no
 scan chains (scan_out is tied low), so only the final netlist matches the
 GDS. DRC (the kit's deck, extra rules included) and LVS of the final GDS
-ran in every whole sign-off run and were clean in run 009.
+ran in every whole sign-off run and were clean in run 010.
 
 The LEF blocks Metal1 to TopMetal1 over the whole die and leaves TopMetal2
 to the chip. Its supply pins are the TopMetal1 straps (see Supplies). The
@@ -241,12 +242,13 @@ reads, at the workload's power:
 =====  ==================  ===============
 Rail   Drop                Feed
 =====  ==================  ===============
-VDD    0.050 % (0.60 mV)   110 points
-VSS    0.047 % (0.56 mV)   134 points
+VDD    0.073 % (0.88 mV)   110 points
+VSS    0.045 % (0.54 mV)   134 points
 =====  ==================  ===============
 
-These are the figures of run 008. Before, each strap was fed along its
-whole length (0.07 %, run 006), which no chip grid does.
+These are the figures of the release run 010; the worst points lie near
+the east edge, between landing points. Before, each strap was fed along
+its whole length (0.07 %, run 006), which no chip grid does.
 
 Clocks
 ------
@@ -259,7 +261,7 @@ clk_cfg    20.0 ns  40 ns   reg_port (the register port)
 =========  =======  ======  ==============================
 
 Insertion delay from the clock pin to the flip-flops and SRAM clock pins,
-on extracted parasitics (run 009, own clock-tree check):
+on extracted parasitics (run 010, own clock-tree check):
 
 =========  =================  =================  ===========
 Clock      Slow corner        Fast corner        Skew (slow)
@@ -310,7 +312,7 @@ outputs are zero while dac_valid is low. The register port budgets also
 hold in shift mode. In functional mode the scan data pins are timed too,
 with the budgets given in the functional constraints.
 
-Timing status (run 009): the sign-off slack, electrical and clock checks
+Timing status (release run 010): the sign-off slack, electrical and clock checks
 passed in both modes at the slow, typical and fast corners, with a setup
 slack of +0.955 ns (slow corner, an SRAM read) and a hold slack of
 +0.078 ns (fast corner) on extracted parasitics. Shift mode has +7.399 ns
@@ -350,7 +352,7 @@ Scan
 ----
 
 The block has full scan in eight chains, stitched after placement. Chain 0
-holds the clk_cfg flops and chains 1 to 7 the clk_core flops. In run 001
+holds the clk_cfg flops and chains 1 to 7 the clk_core flops. In run 010
 chain 0 held 87 flops and chains 1 to 7 held 972 or 973 each (6,895 in
 all). No chain mixes the clocks, so there are no lockup latches, and no
 synchronizer's first stage drives a scan output.
@@ -369,12 +371,13 @@ Power
 The targets are standard-cell power at idle of no more than 15% of full
 load, measured during the wait for frame sync in the testbench's workload
 run against its sustained full list, and at least 90% of flops behind
-clock gates. Run 006 measured both on the final layout:
+clock gates. The release run 010 measured both on the final layout:
 
-- workload power 29.1 mW at the typical corner (sign-off, extracted
-  parasitics), 0.30 mW of it in the SRAMs;
-- the idle ratio, since measured again on extracted parasitics (2.9 % at
-  the typical corner, see Idle ratio);
+- workload power 31.9 mW at the typical corner (sign-off, extracted
+  parasitics), 10.6 mW of it in the clock network and 0.30 mW in the
+  SRAMs;
+- an idle ratio of 2.6 % at the typical corner and 2.7 % at the slow one,
+  on extracted parasitics (see Idle ratio);
 - 99.3 % of flops (6,849 of 6,895) behind clock gates.
 
 Run 003 read 0.169 W (slow corner) and 0.205 W (typical corner) with a
@@ -394,21 +397,20 @@ SPEF gives a second figure. The check fails when a SPEF is missing or leaves
 a driver unannotated, as a SPEF of another layout does, so ``make views``
 must have run on the same layout first. SRAM power is kept apart.
 
-The figures below come from the check of commit 5200876, run on the same
-layout as the model comparison (see Timing models), with the full-load
-window from 31,298 to 173,917 ns and the idle window from 174,944 to
-209,744 ns of the workload run. The check took 3 min 45 s.
+The figures below come from the check in the release run 010, with the
+full-load window from 31,298 to 173,917 ns and the idle window from
+174,944 to 209,744 ns of the workload run.
 
 =========  ==========  =========  =====
 Corner     Full load   Idle       Ratio
 =========  ==========  =========  =====
-typical    32.608 mW   0.948 mW   2.9 %
-slow       26.601 mW   0.805 mW   3.0 %
+typical    32.422 mW   0.844 mW   2.6 %
+slow       26.453 mW   0.724 mW   2.7 %
 =========  ==========  =========  =====
 
 The check's result line was::
 
-  CHECK idle_power_ratio PASS 0.029 of full load (at most 0.15): standard cells 0.948 mW idle (174944 to 209744 ns), 32.608 mW full load (31298 to 173917 ns), typical corner; slow corner 0.030 (0.805 and 26.601 mW); SRAMs apart 0.001 and 0.296 mW; 6_final.def with extracted wires
+  CHECK idle_power_ratio PASS 0.026 of full load (at most 0.15): standard cells 0.844 mW idle (174944 to 209744 ns), 32.422 mW full load (31298 to 173917 ns), typical corner; slow corner 0.027 (0.724 and 26.453 mW); SRAMs apart 0.001 and 0.296 mW; 6_final.def with extracted wires
 
 The SRAMs drew 0.296 mW at full load and 0.001 mW at idle. With wires
 estimated from placement, run 006 had given 2.7 % on an earlier layout. The

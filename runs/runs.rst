@@ -26,4 +26,5 @@ Run                                  Commit   Stage      WNS (ns)     TNS (ns)  
 008-grid-clock-scan-enable, before   5c845fb  GDS        +0.881       0          +0.100       0         0    1,361,743 (59.4 %)
 008-grid-clock-scan-enable           cb86e94  sign-off   +1.002 s     0 s        +0.048 s     0         0    1,379,379 (60.2 %)
 009-signoff-record                   aacec62  sign-off   +0.955 s     0 s        +0.078 s     0         0    1,379,006 (60.2 %)
+010-release                          0b27fc0  sign-off   +0.955 s     0 s        +0.078 s     0         0    1,379,006 (60.2 %)
 ===================================  =======  =========  ===========  =========  ===========  ========  ===  ==========================

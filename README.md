@@ -9,9 +9,9 @@ bank, the font and the warp coefficients through a 32-bit request and
 acknowledge register port on its own 50 MHz clock. It is one flat hard
 macro on IHP SG13G2 with six 512x32 SRAMs.
 
-![Final layout, run 009](runs/009-signoff-layout.png)
+![Final layout, release run 010](runs/010-release-layout.png)
 
-The picture is the final layout of run 009: the four list
+The picture is the final layout of the release run 010: the four list
 SRAMs (L0 to L3) along the south edge, the two font SRAMs (F0, F1) on the
 west edge, the standard cells coloured by unit, the signal wires as a faint
 texture and the power grid. Synthesis flattens the design, so only the
@@ -20,40 +20,37 @@ cells nearest to it in the netlist, and the unit borders are approximate.
 
 ## Status
 
-`make signoff SIGNOFF_FLAGS=--record` at commit aacec62 (run 009) rebuilt
-synthesis, layout and the hand-off views, and the sign-off command gave
-SIGNOFF PASS with the figures recorded in runs/signoff.csv. Every own check
-passed but the clock-tree check, which read a skew of 0.252 ns and an
-insertion of 2.065 ns against its first targets of 0.25 ns and 2.0 ns; the
-floorplan notes have since given the tree 0.52 ns of the cycle (0.30 ns and
-2.2 ns), which the same layout meets. The pending lists (signoff/pending,
-tb/pending) are empty. Release 1.0 is made from a clean checkout, with
-`make signoff` and the sign-off command's release run.
+The block is signed off and released as 1.0 (see Release 1.0 below): from
+a clean checkout of commit 0b27fc0 with an empty build folder, `make
+signoff` and the sign-off command's release run both gave SIGNOFF PASS
+(run 010), every own check passed, and the pending lists (signoff/pending,
+tb/pending) are empty. Later commits change documents only.
 
 ## Targets and results
 
-Every figure is from run 009 unless its row names another source; runs/ holds the records and runs/signoff.csv the recorded figures.
+Every figure is from the release run 010 unless its row names another
+source; runs/ holds the records and runs/signoff.csv the recorded figures.
 
 | Target (requirements) | Required | Result | Where |
 |---|---|---|---|
-| clk_core at the slow corner (1.08 V, 125 C) | 8.70 ns, 3 % setup uncertainty | setup slack +0.955 ns | run 009, sign-off slack |
-| clk_cfg, register port | 20 ns, 3 % | met (setup slack over both clocks +0.955 ns) | run 009 |
-| Shift mode, both clocks | 25 MHz | setup +7.399 ns, hold +0.102 ns | run 009 |
-| Hold, slow and fast corners | 50 ps uncertainty | +0.232 ns slow, +0.078 ns fast | run 009 |
-| Port budgets | 10 ns register port, 3.9 ns frame_sync, 3.5 ns display | met; port skew 0.073 ns | run 009, sdc and clocks |
+| clk_core at the slow corner (1.08 V, 125 C) | 8.70 ns, 3 % setup uncertainty | setup slack +0.955 ns | run 010, sign-off slack |
+| clk_cfg, register port | 20 ns, 3 % | met (setup slack over both clocks +0.955 ns) | run 010 |
+| Shift mode, both clocks | 25 MHz | setup +7.399 ns, hold +0.102 ns | run 010 |
+| Hold, slow and fast corners | 50 ps uncertainty | +0.232 ns slow, +0.078 ns fast | run 010 |
+| Port budgets | 10 ns register port, 3.9 ns frame_sync, 3.5 ns display | met; port skew 0.073 ns | run 010, sdc and clocks |
 | Throughput | one step per cycle | 1000 steps per 1000 cycles, every step checked | bench, test=workload |
 | Accumulated error, 256-step chord | under 0.5 LSB; the specification holds 0.15 LSB | at most 0.082 LSB | model self-test |
 | Output alignment | X, Y, intensity in one cycle | one flop stage; asserted in the bench | bench |
-| Outline | about 1.5:1, 52 % at start | core 1,853.76 x 1,236.06 um (1.500:1), die 2,358,778 um2; 52.0 % at start, 60.2 % final | run 009, goals and own check |
-| Layers | signals Metal1-5, grid Metal5 and TopMetal1, no TopMetal2 | signals on Metal2-5, Metal5 stripes and TopMetal1 straps, no TopMetal2 shape | run 009, routing and own checks |
-| Static IR drop | 3 % per rail | 0.073 % VDD, 0.045 % VSS, fed at the chip's TopMetal2 landing points | run 009, ir |
-| Idle power | at most 15 % of full load | 2.6 % at the typical corner, 2.7 % slow, extracted parasitics | run 009, own check |
-| Clock gating | at least 90 % of flops gated | 99.3 % (6,849 of 6,895) | run 009, own check |
-| Size | about 31,000 cells (estimate) | 47,021 cells at SETUP_MULTIPLIERS 1 | run 009; runs/synthesis.rst for SM 1 to 4 |
-| DRC, LVS | clean, no waiver | 0 markers, kit's extra rules included; LVS clean | run 009 |
-| Coverage, mutants | 90 % lines and branches; 85 % and 70 % | 99.6 %, 99.2 %; 100 %, 95 % | run 009 |
+| Outline | about 1.5:1, 52 % at start | core 1,853.76 x 1,236.06 um (1.500:1), die 2,358,778 um2; 52.0 % at start, 60.2 % final | run 010, goals and own check |
+| Layers | signals Metal1-5, grid Metal5 and TopMetal1, no TopMetal2 | signals on Metal2-5, Metal5 stripes and TopMetal1 straps, no TopMetal2 shape | run 010, routing and own checks |
+| Static IR drop | 3 % per rail | 0.073 % VDD, 0.045 % VSS, fed at the chip's TopMetal2 landing points | run 010, ir |
+| Idle power | at most 15 % of full load | 2.6 % at the typical corner, 2.7 % slow, extracted parasitics | run 010, own check |
+| Clock gating | at least 90 % of flops gated | 99.3 % (6,849 of 6,895) | run 010, own check |
+| Size | about 31,000 cells (estimate) | 47,021 cells at SETUP_MULTIPLIERS 1 | run 010; runs/synthesis.rst for SM 1 to 4 |
+| DRC, LVS | clean, no waiver | 0 markers, kit's extra rules included; LVS clean | run 010 |
+| Coverage, mutants | 90 % lines and branches; 85 % and 70 % | 99.6 %, 99.2 %; 100 %, 95 % | run 010 |
 
-Power at full load is 31.9 mW at the typical corner (run 009). The clock
+Power at full load is 31.9 mW at the typical corner (run 010). The clock
 tree targets of the floorplan notes (skew and insertion of both clocks at
 both corners) and its transition limit of 0.23 ns are held by the own
 checks on extracted parasitics.
@@ -121,3 +118,18 @@ Nothing is open against a target. These weaknesses are known and listed:
 - The hand-off Liberty models leave out the block's set_max_delay bounds,
   and the hand-off SDCs are 0.02 to 0.11 ns looser at the ports than the
   block's own constraints (integration notes).
+
+## Release 1.0
+
+Release 1.0 is commit 0b27fc0 (tag v1.0). From a clean checkout of it, with
+`build/` an empty cache folder, `make signoff SIGNOFF_FLAGS=--record` took
+34 minutes and gave SIGNOFF PASS (29 checks passed, 5 not applicable), with
+every own check passing and a runs/signoff.csv equal to the committed one.
+`signoff run signoff/stroke_gen.toml --release` then took 16 minutes
+and gave SIGNOFF PASS (30 checks passed, the record among them; the kit's
+extra DRC rules, which the first run keeps, are left out by the release
+bars). The record is runs/010-release.rst. Integration takes the views
+from `make views`: GDS, LEF, the final netlist with and without supply pins, SPEF at
+the slow, fast and typical corners, functional and shift Liberty at the
+slow and fast corners, and self-contained SDCs for each mode and corner,
+with the integration notes.
