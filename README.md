@@ -102,9 +102,10 @@ Nothing is open against a target. These weaknesses are known and listed:
   exact 53 x 41 warp arithmetic makes each setup multiplier about 10,000
   cells, and the sine tables with the arc products take 10,800; the chosen
   SETUP_MULTIPLIERS of 1 is the smallest setting (runs/synthesis.rst).
-- The clock tree is built from cells of drive 4 and up, which met the skew
-  targets with room where trees with drive-2 leaves did not (run 008), at
-  about 2.8 mW more clock power than the first layout's tree.
+- The clock tree is built from cells of drive 4 and up. Its skew came out
+  at 0.23 to 0.25 ns, where trees with drive-2 leaves gave anywhere from
+  0.21 to 0.30 ns (run 008), at about 2.8 mW more clock power than the
+  first layout's tree.
 - The sign-off rtl check rests 281 of 21,701 compare points (the high
   partial product of the setup multiplier) on 20,000 random cycles, not on
   a proof.
