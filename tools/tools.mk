@@ -3,14 +3,20 @@
 SYNTH = gatesyn
 SYNTH_SCRIPT = tools/synth.tcl
 
-$(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.stamp
-	rm -rf $(SYNTH_DIR)/stages
-	RTL_LIST=$(RTL_LIST) SETUP_MULTIPLIERS=$(SETUP_MULTIPLIERS) SYNTH_DIR=$(SYNTH_DIR) \
+# $(call synth_run,RTL_LIST,FOLDER) synthesizes the listed RTL into
+# FOLDER/stroke_gen.v with the one synthesis script.
+define synth_run
+	rm -rf $(2)/stages
+	RTL_LIST=$(1) SETUP_MULTIPLIERS=$(SETUP_MULTIPLIERS) SYNTH_DIR=$(2) \
 	SLOW_LIBS="$(SLOW_LIBS)" TECH_LEF=$(TECH_LEF) \
 	SDC_FUNC=$(SDC_FUNC) SDC_HELPER_DIR=$(SDC_HELPER_DIR) \
-	$(SYNTH) $(SYNTH_SCRIPT) > $(SYNTH_DIR)/synth.log 2>&1 \
-	  || { tail -n 30 $(SYNTH_DIR)/synth.log; exit 1; }
-	grep -E '^(cells|registers|area|worst slack)' $(SYNTH_DIR)/results.txt
+	$(SYNTH) $(SYNTH_SCRIPT) > $(2)/synth.log 2>&1 \
+	  || { tail -n 30 $(2)/synth.log; exit 1; }
+	grep -E '^(cells|registers|area|worst slack)' $(2)/results.txt
+endef
+
+$(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.stamp
+	$(call synth_run,$(RTL_LIST),$(SYNTH_DIR))
 
 # PLACE AND ROUTE
 # PNR runs a script of OpenROAD commands; PNR_EXE is the bare program for a
