@@ -33,8 +33,11 @@ sim_run = $(SIM) --timescale $(3) -f $(1) --top $(2) --seed $(4) $(5)
 # $(call equiv_run,NETLIST,FOLDER) proves the netlist against the RTL.
 EQUIV = eqcheck
 EQUIV_SCRIPT = tools/equiv.sh
-equiv_run = SYNTH="$(SYNTH)" EQUIV="$(EQUIV)" RTL_LIST=$(RTL_LIST) \
+# $(call equiv_run_of,NETLIST,FOLDER,RTL_LIST,SYNTH_FOLDER) does the same
+# for another RTL list, with the hints of its own synthesis.
+equiv_run = $(call equiv_run_of,$(1),$(2),$(RTL_LIST),$(SYNTH_DIR))
+equiv_run_of = SYNTH="$(SYNTH)" EQUIV="$(EQUIV)" RTL_LIST=$(3) \
 	SETUP_MULTIPLIERS=$(SETUP_MULTIPLIERS) SLOW_LIBS="$(SLOW_LIBS)" \
-	SYNTH_DIR=$(SYNTH_DIR) $(EQUIV_SCRIPT) $(1) $(2)
+	SYNTH_DIR=$(4) $(EQUIV_SCRIPT) $(1) $(2)
 
 TOOL_FILES = tools/tools.mk $(SYNTH_SCRIPT) $(EQUIV_SCRIPT)
