@@ -96,25 +96,30 @@ Region     Addresses        Contents
 Registers (unlisted addresses in region 0 read zero and ignore writes, also
 while a commit is pending, without setting write_refused):
 
-=======  ===========  ====  =====  ============================================
-Address  Name         Bits  Reset  Access
-=======  ===========  ====  =====  ============================================
-0x000    CONTROL      0     0      W: 1 commits; reads zero
-0x001    STATUS       see   see    R; sticky bits clear when written with 1
-0x002    STEP_SHIFT   2:0   0      RW, staging set
-0x003    DWELL        7:0   0      RW, staging set
-0x004    PARAMS       see   const  R: bits 2:0 SETUP_MULTIPLIERS, 15:8 the
-                                   setup interval I
-0x010+k  GAIN[k]      11:0  0      RW, staging set, k = 0 to 15
-0x020+k  COEF_X[k]    23:0  ident  RW, staging set, k = 0 to 9, in the order
-                                   a00, a10, a01, a20, a11, a02, a30, a21,
-                                   a12, a03
-0x030+k  COEF_Y[k]    23:0  ident  RW, staging set, same order
-=======  ===========  ====  =====  ============================================
+=======  ===============  ====  =====  ============================================
+Address  Name             Bits  Reset  Access
+=======  ===============  ====  =====  ============================================
+0x000    CONTROL          0     0      W: 1 commits; reads zero
+0x001    STATUS           see   see    R; sticky bits clear when written with 1
+0x002    STEP_SHIFT       2:0   0      RW, staging set
+0x003    DWELL            7:0   0      RW, staging set
+0x004    PARAMS           see   const  R: bits 2:0 SETUP_MULTIPLIERS, 15:8 the
+                                       setup interval I
+0x005    INTENSITY_LIMIT  11:0  0xFFF  RW, staging set (release 1.1)
+0x010+k  GAIN[k]          11:0  0      RW, staging set, k = 0 to 15
+0x020+k  COEF_X[k]        23:0  ident  RW, staging set, k = 0 to 9, in the order
+                                       a00, a10, a01, a20, a11, a02, a30, a21,
+                                       a12, a03
+0x030+k  COEF_Y[k]        23:0  ident  RW, staging set, same order
+=======  ===============  ====  =====  ============================================
 
 The identity resets COEF_X[1] (a10) and COEF_Y[2] (a01) to 0x400000 and the
 other coefficients to zero, in the staging and the live set alike. The live
 gain table resets to zero, so nothing lit is drawn before the first commit.
+INTENSITY_LIMIT resets to 0xFFF in both sets, which limits nothing.
+
+INTENSITY_LIMIT is the change of release 1.1. Release 1.0 has no register at
+0x005, so there it reads zero and ignores writes.
 
 STATUS:
 
@@ -149,9 +154,37 @@ nothing else changes. After a clk_core reset the host must clear core_reset,
 reload the fill bank and the whole staging set, and commit again.
 
 While commit_pending is set, writes to the fill bank (region 2) and to the
-staging set (STEP_SHIFT, DWELL, GAIN, COEF) are dropped, acknowledged, and
-set write_refused. Reads are always served. The frame start that takes the
-commit swaps the banks and copies the staging set into the live set.
+staging set (STEP_SHIFT, DWELL, INTENSITY_LIMIT, GAIN, COEF) are dropped,
+acknowledged, and set write_refused. Reads are always served, and a read of
+the staging set returns the staging value. The frame start that takes the commit swaps the banks and
+copies the staging set into the live set.
+
+Intensity limit
+---------------
+
+Every step of a list is drawn at or below the INTENSITY_LIMIT that was
+committed for that list, whatever the display list, the gain table and DWELL
+ask for. The limit caps the chord
+intensity, and the dwell intensity is then taken from the capped value (the
+intensity section of the specification has the formula), so lit steps and
+dwell steps are both at or below it. A limit of zero draws every list dark
+with its positions unchanged.
+
+The live limit changes only at a frame start that takes a commit, and such
+a frame start never falls inside a list. Every chord of a list is therefore
+drawn with the limit that was live when the list started, and a new limit
+applies from the first chord of the first list started after its take (a
+second frame start in the cycles between a take and its list start keeps the
+take but starts no list). The specification lets an aborted list drive
+dac_valid for up to 8 cycles after the aborting frame start. This design
+drives dac_intensity to zero from the third cycle, and the earliest take
+after the abort changes the live limit in the fourth, so in this design
+dac_intensity never exceeds the live limit, which the testbench asserts in
+every cycle. With the limit at 0xFFF the step stream is that of release 1.0,
+bit for bit.
+
+A host can tell the releases apart by reading 0x005 after a core reset:
+release 1.1 returns 0xFFF and release 1.0 returns zero.
 
 Where requests meet
 -------------------
@@ -192,8 +225,8 @@ A reset of one domain alone:
 
 - rst_core_n: every clk_core register returns to its reset value (list
   stopped, dac_valid low, banks A active, live and staging sets at the
-  identity with zero gain, commit_pending, list_valid and the sticky bits
-  clear, core_reset set). The font and list SRAMs keep their contents. The
+  identity with zero gain and the intensity limit at 0xFFF, commit_pending,
+  list_valid and the sticky bits clear, core_reset set). The font and list SRAMs keep their contents. The
   port sees the reset through a synchronizer and accepts no request while
   it lasts.
 - rst_cfg_n: the port's handshake state and reg_ack return to idle. The

@@ -87,7 +87,8 @@ config_regs
   transform and region 2 to list_fetch by a host port (below) and returns
   their done and read data. Holds CONTROL, STATUS, the staging and live
   sets. Outputs ``live_coef_x``, ``live_coef_y``, ``live_gain``,
-  ``live_step_shift[2:0]``, ``live_dwell[7:0]``, ``active_bank``,
+  ``live_step_shift[2:0]``, ``live_dwell[7:0]``, from release 1.1
+  ``live_intensity_limit[11:0]``, ``active_bank``,
   ``commit_pending``, ``list_valid``. Inputs from frame_ctrl: ``take``
   (one-cycle: swap banks, copy staging to live, clear commit_pending, set
   list_valid), ``busy``, and event pulses ``set_overrun``,
@@ -136,10 +137,13 @@ chord_setup
 
 intensity
   Beside the chord stream, with no register stage of its own for the chord:
-  it forms ``chord_lit[11:0]`` (ci) and ``chord_dwell[11:0]`` (di) from the
+  it forms ``chord_lit[11:0]`` and ``chord_dwell[11:0]`` (di) from the
   chord's D1, ``live_gain``, ``live_step_shift`` and ``live_dwell`` in
   registers of its own, and chord_setup offers the chord only once they
-  are ready (4 cycles after D1 is final).
+  are ready (4 cycles after D1 is final). In release 1.0 ``chord_lit`` is
+  ci. In release 1.1 ci is ``chord_lit_limited``, the smaller of
+  ``chord_lit`` and ``live_intensity_limit``, taken behind the register,
+  and both the step engine and the dwell product read it.
 
 step_engine
   ``#(SETUP_MULTIPLIERS)``; ``abort``; chord stream in (with ci and di)
