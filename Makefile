@@ -29,6 +29,7 @@ SDC_HELPER_DIR = /opt/signoff
 # DESIGN
 DESIGN_JSON = design.json
 design_view = $(shell tclsh scripts/design_json.tcl $(1) $(DESIGN_JSON))
+design_view_of = $(shell tclsh scripts/design_json.tcl $(1) $(2))
 RTL_FILES = $(call design_view,files) $(call design_view,include_files)
 
 SYNTH_DIR = build/synth
@@ -61,8 +62,9 @@ include tools/tools.mk
 -include flow/layout.mk
 -include checks/checks.mk
 -include flow/views.mk
+-include flow/eco.mk
 
-.PHONY: all synth bench bench-sm2 model-test error-bound-cases equiv equiv-synth equiv-place equiv-case signoff signoff-early known-paths ci ci-bench ci-early clean
+.PHONY: all synth bench bench-sm2 model-test error-bound-cases equiv equiv-synth equiv-place equiv-case signoff signoff-base signoff-early known-paths ci ci-bench ci-early clean
 
 all: synth
 
@@ -165,7 +167,9 @@ equiv-case: $(SYNTH_NETLIST)
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from a whole run.
 SIGNOFF_FLAGS =
 
-signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS) views check-power-sources
+signoff: signoff-base signoff-eco
+
+signoff-base: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS) views check-power-sources
 	@status=0; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff_full || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
@@ -178,12 +182,14 @@ signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS) views check-power-sources
 # differ from the kit's (0.16 ns of slack on the setup multiplier), so the
 # report reads that copy too.
 FLOW_HOME ?= /opt/orfs/flow
-KNOWN_PATHS = $(LAYOUT_DIR)/known_paths.rpt
+KNOWN_PATHS ?= $(LAYOUT_DIR)/known_paths.rpt
+KNOWN_PATHS_DEF ?= $(FINAL_DEF)
+KNOWN_PATHS_SPEF ?= build/signoff_full/parasitics/slow_1p08V_125C.spef
 KNOWN_PATHS_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 	$(KIT)/sg13g2_sram/lib/$(SRAM)_slow_1p08V_125C.lib
 
-known-paths: $(FINAL_DEF)
-	PATHS_DEF=$(FINAL_DEF) PATHS_SPEF=build/signoff_full/parasitics/slow_1p08V_125C.spef \
+known-paths: $(KNOWN_PATHS_DEF)
+	PATHS_DEF=$(KNOWN_PATHS_DEF) PATHS_SPEF=$(KNOWN_PATHS_SPEF) \
 	  PATHS_LIBS="$(KNOWN_PATHS_LIBS)" PATHS_SDC=$(SDC_FUNC) \
 	  $(OPENROAD) -threads 4 -exit flow/report_paths.tcl > $(KNOWN_PATHS) 2>&1 \
 	  || { tail -n 20 $(KNOWN_PATHS); exit 1; }
@@ -195,7 +201,7 @@ signoff-early: $(PLACED_DEF)
 # CONTINUOUS INTEGRATION
 # Every check runs even after another has failed, and make ends with an error
 # if any did.
-CI_CHECKS = model-test ci-bench equiv-place equiv-case ci-early check-floorplan check-floorplan-case own-checks-cases error-bound-cases
+CI_CHECKS = model-test ci-bench eco-model-test eco-bench equiv-place equiv-case ci-early check-floorplan check-floorplan-case own-checks-cases error-bound-cases
 
 # Each check runs even when one before it fails; the last line counts them.
 ci:
@@ -217,12 +223,14 @@ ci-bench:
 
 # MODEL
 MODEL_DIR = build/model
+MODEL_ROOT = .
 MODEL_EXTRA_FILES =
 MODEL_EXTRA_TOPS =
 
 model-test:
 	@mkdir -p $(MODEL_DIR)
-	@printf '%s\n' +incdir+rtl model/stroke_model.sv model/model_selftest.sv $(MODEL_EXTRA_FILES) > $(MODEL_DIR)/selftest.f
+	@printf '%s\n' +incdir+$(MODEL_ROOT)/rtl $(MODEL_ROOT)/model/stroke_model.sv $(MODEL_ROOT)/model/model_selftest.sv \
+	  $(MODEL_EXTRA_FILES) > $(MODEL_DIR)/selftest.f
 	$(call sim_run,$(MODEL_DIR)/selftest.f,model_selftest $(MODEL_EXTRA_TOPS),1ns/1ps,1,) > $(MODEL_DIR)/selftest.log 2>&1 \
 	  || { tail -n 20 $(MODEL_DIR)/selftest.log; exit 1; }
 	@grep -E '^[0-9]+ passed, 0 failed$$' $(MODEL_DIR)/selftest.log

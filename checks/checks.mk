@@ -13,8 +13,10 @@ OWN_SIM_NETLIST_OPTIONS = +nospecify
 OWN_SCAN_DEF     ?= $(PLACED_DEF)
 OWN_RESET_NETLIST ?= $(SYNTH_NETLIST)
 OWN_GATE_NETLIST ?= $(SYNTH_NETLIST)
+OWN_UTIL_NETLIST ?= $(SYNTH_NETLIST)
+OWN_DESIGN_JSON  ?= $(DESIGN_JSON)
 OWN_POWER_DEF    ?= $(firstword $(wildcard $(FINAL_DEF)) $(PLACED_DEF))
-OWN_POWER_DESIGN ?= $(DESIGN_JSON)
+OWN_POWER_DESIGN ?= $(OWN_DESIGN_JSON)
 OWN_POWER_SDC    ?= $(SDC_FUNC)
 OWN_PLACED_DEF   ?= $(PLACED_DEF)
 OWN_FINAL_DEF    ?= $(FINAL_DEF)
@@ -79,7 +81,7 @@ own-clock-gates:
 # FOUR-STATE RESET
 own-four-state-rtl:
 	@mkdir -p $(OWN_DIR)/four_state_rtl
-	@tclsh scripts/design_json.tcl rtl_list $(DESIGN_JSON) > $(OWN_DIR)/four_state_rtl/rtl.f
+	@tclsh scripts/design_json.tcl rtl_list $(OWN_DESIGN_JSON) > $(OWN_DIR)/four_state_rtl/rtl.f
 	$(call own_check,four_state_reset_rtl,KIT=$(KIT) RTL_LIST=$(OWN_DIR)/four_state_rtl/rtl.f \
 	  OUT_DIR=$(OWN_DIR)/four_state_rtl \
 	  SIM_COMMAND="$(call sim_run,$(OWN_DIR)/four_state_rtl/sim.f,reset_x_tb,1ns/1ps,1,)" \
@@ -106,7 +108,7 @@ own-idle-power:
 
 # LAYOUT FIGURES
 own-utilization:
-	$(call own_check,utilization,$(OWN_ENV) DEF=$(OWN_PLACED_DEF) NETLIST=$(SYNTH_NETLIST) \
+	$(call own_check,utilization,$(OWN_ENV) DEF=$(OWN_PLACED_DEF) NETLIST=$(OWN_UTIL_NETLIST) \
 	  $(OWN_OPENROAD) checks/layout/utilization.tcl)
 
 own-outline:
@@ -144,7 +146,7 @@ OWN_CASE_RUNS = \
 	own-four-state-synth:OWN_RESET_NETLIST=$(OWN_CASES)/reset_valid_unknown.v \
 	own-clock-gates:OWN_GATE_NETLIST=$(OWN_CASES)/clock_gates_few.v \
 	own-idle-power:OWN_POWER_DEF=$(OWN_CASES)/idle_power/free_running.v,OWN_POWER_DESIGN=$(OWN_CASES)/idle_power/design.json,OWN_POWER_SDC=$(OWN_CASES)/idle_power/free_running.sdc,OWN_POWER_SPEF_TYP=$(OWN_CASES)/idle_power/free_running.spef,OWN_POWER_SPEF_SLOW=$(OWN_CASES)/idle_power/free_running.spef \
-	own-utilization:OWN_PLACED_DEF=$(OWN_CASES)/square_block.def,SYNTH_NETLIST=$(OWN_CASES)/clock_gates_few.v \
+	own-utilization:OWN_PLACED_DEF=$(OWN_CASES)/square_block.def,OWN_UTIL_NETLIST=$(OWN_CASES)/clock_gates_few.v \
 	own-outline:OWN_FINAL_DEF=$(OWN_CASES)/square_block.def \
 	own-supply-pins:OWN_FINAL_DEF=$(OWN_CASES)/square_block.def \
 	own-topmetal2:OWN_FINAL_GDS=$(OWN_CASES)/topmetal2_straps.gds.txt \

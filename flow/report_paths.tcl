@@ -40,4 +40,17 @@ worst "list and font SRAM reads" -from $srams
 worst "list SRAM read data into the fetch queue" \
     -from [get_cells {u_list_fetch.u_list*.read_data*}]
 
+# INTENSITY LIMIT
+# From release 1.1 the lit intensity is capped behind its register, ahead of
+# the dwell product and the shadow set.
+if {[llength [get_cells -quiet {u_config_regs.live_intensity_limit*}]]} {
+    worst "lit register through the limit into the dwell term" \
+        -from [get_cells {u_intensity.chord_lit*}] -to [get_pins {u_intensity.chord_dwell*/D}]
+    worst "live limit into the dwell term" \
+        -from [get_cells {u_config_regs.live_intensity_limit*}] -to [get_pins {u_intensity.chord_dwell*/D}]
+    worst "lit register through the limit into the shadow set" \
+        -from [get_cells {u_intensity.chord_lit*}] -to [get_pins {u_step_engine.shadow_lit*/D}]
+    worst "gain table and product into the lit register" -to [get_pins {u_intensity.chord_lit*/D}]
+}
+
 report_worst_slack -max -digits 3

@@ -3,9 +3,11 @@
 # its own. A view is written again when the content of its inputs changes:
 # its .inputs file holds their checksums and keeps its date while they agree.
 
-VIEWS_DIR       = build/views
+VIEWS_DIR       ?= build/views
 VIEWS_WORK      = $(VIEWS_DIR)/work
-FINAL_ODB       = $(LAYOUT_DIR)/6_final.odb
+VIEWS_LAYOUT_DIR ?= $(LAYOUT_DIR)
+VIEWS_GDS       ?= $(FINAL_GDS)
+FINAL_ODB       = $(VIEWS_LAYOUT_DIR)/6_final.odb
 
 VIEW_LEF        = $(VIEWS_DIR)/stroke_gen.lef
 VIEW_NETLIST    = $(VIEWS_DIR)/stroke_gen.v
@@ -131,10 +133,10 @@ endef
 $(foreach mode,$(VIEW_MODES),$(eval $(call view_mode_rules,$(mode))))
 
 # COPIES
-$(VIEWS_WORK)/gds.inputs: FORCE $(FINAL_GDS)
+$(VIEWS_WORK)/gds.inputs: FORCE $(VIEWS_GDS)
 	$(call content_stamp,$@,$(filter-out FORCE,$^),)
 $(VIEW_GDS): $(VIEWS_WORK)/gds.inputs
-	cp $(FINAL_GDS) $@
+	cp $(VIEWS_GDS) $@
 
 # BAD INPUTS
 # The views check must refuse each case: a LEF without frame_sync, and
