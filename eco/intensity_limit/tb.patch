@@ -1,3 +1,141 @@
+diff -ruN a/tb/tb_dac_monitor.svh b/tb/tb_dac_monitor.svh
+--- a/tb/tb_dac_monitor.svh
++++ b/tb/tb_dac_monitor.svh
+@@ -4,6 +4,7 @@
+   localparam int ABORT_LIMIT = 8;      // valid cycles after an aborting frame start
+   localparam int RESET_LIMIT = 3;      // edges in reset before dac_valid must be low
+   localparam int MESSAGE_LIMIT = 20;
++  localparam int TAKE_DELAY = 2;       // detected frame start to the first cycle of a new live set
+ 
+   typedef enum int {IDLE, WAITING, DRAWING, CUTTING} state_t;
+ 
+@@ -14,6 +15,23 @@
+   bit armed;
+   bit armed_compare;
+ 
++  // LIVE LIMIT
++  // The bench's image of the live limit changes at the take that follows
++  // the next frame start to open a frame, and never earlier, because the
++  // list that an abort cuts still drives its old intensity until then.
++  logic [11:0] armed_limit;
++  bit limit_armed;
++  logic [11:0] taken_limit;
++  int take_left;
++
++  // TAIL OF A CUT LIST
++  // A frame start can open a frame while the list that an earlier one
++  // aborted still drives dac_valid. Those cycles stay with the cut list.
++  bit tail;
++  step_t tail_expected [$];
++  bit tail_compare;
++  int tail_index;
++
+   // CURRENT FRAME
+   state_t state;
+   step_t expected [$];
+@@ -40,6 +58,13 @@
+     this.vif = vif;
+     armed = 1'b0;
+     armed_compare = 1'b0;
++    armed_limit = 12'hfff;
++    limit_armed = 1'b0;
++    taken_limit = 12'hfff;
++    take_left = 0;
++    tail = 1'b0;
++    tail_compare = 1'b0;
++    tail_index = 0;
+     state = IDLE;
+     compare = 1'b0;
+     index = 0;
+@@ -89,6 +114,19 @@
+     armed_compare = 1'b0;
+   endfunction
+ 
++  // Live limit from the next frame start that takes a commit
++  function void arm_limit(logic [11:0] limit);
++    armed_limit = limit;
++    limit_armed = 1'b1;
++  endfunction
++
++  // A core reset returns the live limit to 0xFFF and drops a pending take
++  function void reset_limit();
++    limit_armed = 1'b0;
++    take_left = 0;
++    vif.intensity_limit = 12'hfff;
++  endfunction
++
+   function void close_frame();
+     if (state == WAITING)
+       state = IDLE;
+@@ -138,10 +176,29 @@
+     index++;
+   endfunction
+ 
++  function void take_tail_step();
++    step_t actual;
++
++    actual.x = vif.dac_x;
++    actual.y = vif.dac_y;
++    actual.intensity = vif.dac_intensity;
++    if (tail_compare && tail_index < tail_expected.size() && actual !== tail_expected[tail_index])
++      fail($sformatf("cycle %0d of the cut list at %0t: got %s, model %s", tail_index, $realtime,
++                     step_text(actual), step_text(tail_expected[tail_index])));
++    tail_index++;
++  endfunction
++
+   // SCOREBOARD
+   function void sample();
+     cycle++;
+ 
++    // Take of the live limit
++    if (take_left > 0) begin
++      take_left--;
++      if (take_left == 0)
++        vif.intensity_limit = taken_limit;
++    end
++
+     if (!vif.rst_core_n) begin
+       reset_edges++;
+       if (reset_edges > RESET_LIMIT)
+@@ -179,6 +236,18 @@
+         finished = 1'b1;
+         aborted = 1'b1;
+       end else begin
++        // The cut list keeps its remaining valid cycles
++        if (state == CUTTING) begin
++          tail = 1'b1;
++          tail_expected = expected;
++          tail_compare = compare;
++          tail_index = index;
++        end
++        if (limit_armed) begin
++          taken_limit = armed_limit;
++          take_left = TAKE_DELAY;
++          limit_armed = 1'b0;
++        end
+         if (armed)
+           expected = armed_stream;
+         else
+@@ -194,6 +263,19 @@
+     end
+     frame_sync_before = vif.frame_sync === 1'b1;
+ 
++    // Tail of a cut list after the next frame has opened
++    if (tail && vif.dac_valid === 1'b1) begin
++      if (cut_left == 0)
++        fail($sformatf("dac_valid still high at %0t after an abort", $realtime));
++      else
++        take_tail_step();
++      cut_left--;
++      vif.expected_word = tail_index < tail_expected.size() ? tail_expected[tail_index] : '0;
++      vif.model_check = tail_compare && tail_index < tail_expected.size();
++      return;
++    end
++    tail = 1'b0;
++
+     case (state)
+       IDLE: begin
+         if (vif.dac_valid === 1'b1)
 diff -ruN a/tb/tb_stroke_bench.svh b/tb/tb_stroke_bench.svh
 --- a/tb/tb_stroke_bench.svh
 +++ b/tb/tb_stroke_bench.svh
@@ -87,7 +225,7 @@ diff -ruN a/tb/tb_stroke_bench.svh b/tb/tb_stroke_bench.svh
      list_error = 1'b0;
      if (image.frame_start())
        stream_of(image.active_bank, image.live, stream, list_error);
-+    vif.intensity_limit = image.live.intensity_limit;
++    monitor.arm_limit(image.live.intensity_limit);
    endfunction
  
    task wait_busy_clear(string what);
@@ -98,7 +236,7 @@ diff -ruN a/tb/tb_stroke_bench.svh b/tb/tb_stroke_bench.svh
 -    if (core)
 +    if (core) begin
        image.reset_core();
-+      vif.intensity_limit = image.live.intensity_limit;
++      monitor.reset_limit();
 +    end
    endtask
  
@@ -266,7 +404,7 @@ diff -ruN a/tb/tb_test_errors.svh b/tb/tb_test_errors.svh
  
  // A frame start while the list is drawn aborts it: the steps before agree
  // with the model, dac_valid falls within 8 cycles, overrun is set and a
-@@ -182,5 +182,10 @@
+@@ -182,5 +182,11 @@
  
    // A second frame start before the first step also finds the list busy
    early_abort();
@@ -275,12 +413,13 @@ diff -ruN a/tb/tb_test_errors.svh b/tb/tb_test_errors.svh
 +  limit_switch(12'd3000, 12'd700, 1'b0);
 +  limit_switch(12'd700, 12'hfff, 1'b0);
 +  limit_switch(12'd1200, 12'd0, 1'b1);
++  limit_abort_take();
    check_status(32'h0000_3f0f, 32'd0, "errors end");
  endtask
 diff -ruN a/tb/tb_test_limit.svh b/tb/tb_test_limit.svh
 --- a/tb/tb_test_limit.svh
 +++ b/tb/tb_test_limit.svh
-@@ -0,0 +1,218 @@
+@@ -0,0 +1,289 @@
 +// Intensity limit phases of the regport, errors and corners runs.
 +
 +localparam int LIMIT_INTENSITY = 3600;
@@ -499,6 +638,77 @@ diff -ruN a/tb/tb_test_limit.svh b/tb/tb_test_limit.svh
 +  check_peak("limit 0xFFF written", monitor.observed, 4095, peak_intensity(release_model.stream));
 +  $display("limit 0xFFF written: %0d cycles against the release 1.0 stream", stream.size());
 +endtask
++
++// ABORT, THEN THE EARLIEST TAKE
++// frame_sync rises, falls for one sample and rises again while a list is
++// drawn at 0xFFF. The first frame start aborts the list and the second
++// takes a limit of 100 committed during it, while the cut list still drives
++// its last steps at full intensity.
++task limit_abort_take();
++  config_set_t set;
++  list_builder list;
++  list_builder next;
++  step_t stream [$];
++  bit list_error;
++  bit done;
++  int waited;
++  int frames;
++
++  set = plain_set(0);
++  set.dwell = 8'd255;
++  set.intensity_limit = 12'hfff;
++  write_set(set);
++  list = limit_list(2, 4000);
++  write_list(list.entries);
++  commit();
++  predict(stream, list_error);
++  monitor.arm(stream);
++  pulse_frame_sync();
++  waited = 0;
++  while (monitor.index < 200 && waited < START_LIMIT + 200) begin
++    @(posedge vif.clk_core);
++    waited++;
++  end
++
++  // New limit and list, committed while drawing
++  write(ADDR_INTENSITY_LIMIT, 32'd100);
++  next = limit_list(2, 4000);
++  write_list(next.entries);
++  commit();
++  predict(stream, list_error);
++  monitor.arm(stream);
++  if (monitor.finished || monitor.index < 200)
++    fail("abort and take: the commit was not written while the list was drawn");
++
++  // Two frame starts, two cycles apart
++  frames = monitor.frames;
++  @(posedge vif.clk_core);
++  #1;
++  vif.frame_sync = 1'b1;
++  core_cycles(1);
++  #1;
++  vif.frame_sync = 1'b0;
++  core_cycles(1);
++  #1;
++  vif.frame_sync = 1'b1;
++  core_cycles(random_range(1, 12));
++  #1;
++  vif.frame_sync = 1'b0;
++  if (monitor.frames != frames + 2)
++    fail($sformatf("abort and take: %0d frame starts seen, expected 2", monitor.frames - frames));
++
++  monitor.wait_finished(stream.size() + START_LIMIT, done);
++  if (!done || monitor.aborted)
++    fail($sformatf("abort and take: next list %s", !done ? "not finished" : "aborted"));
++  wait_busy_clear("abort and take");
++  monitor.close_frame();
++  check_status(32'h0000_3f0f, 32'd1 << OVERRUN, "abort and take");
++  clear_status(32'd1 << OVERRUN);
++  check_peak("abort and take, next list", monitor.observed, 100, 4000);
++  if (monitor.observed.size() == 0 || monitor.observed[0].intensity != 12'd100)
++    fail("abort and take: the first step of the next list is not at the new limit");
++  $display("abort and take: next list of %0d cycles under the limit 100", monitor.observed.size());
++endtask
 diff -ruN a/tb/tb_test_random.svh b/tb/tb_test_random.svh
 --- a/tb/tb_test_random.svh
 +++ b/tb/tb_test_random.svh
@@ -539,16 +749,21 @@ diff -ruN a/tb/tb_test_random.svh b/tb/tb_test_random.svh
 diff -ruN a/tb/tb_test_regport.svh b/tb/tb_test_regport.svh
 --- a/tb/tb_test_regport.svh
 +++ b/tb/tb_test_regport.svh
-@@ -5,7 +5,7 @@
+@@ -5,8 +5,11 @@
  localparam int SWEEP_LEAD = 10;        // clk_cfg cycles before the request is raised
  localparam int FRAME_LATE = 6;         // clk_core cycles after which a request is surely late
  
 -logic [11:0] unlisted [$] = '{12'h005, 12'h006, 12'h00f, 12'h02a, 12'h02f, 12'h03a, 12'h03f,
-+logic [11:0] unlisted [$] = '{12'h006, 12'h007, 12'h00f, 12'h02a, 12'h02f, 12'h03a, 12'h03f,
-                               12'h040, 12'h0ff, 12'h100, 12'h200, 12'h3ff};
+-                              12'h040, 12'h0ff, 12'h100, 12'h200, 12'h3ff};
++// The first row holds the neighbours of INTENSITY_LIMIT that differ in one
++// or two bits and map to no register
++logic [11:0] unlisted [$] = '{12'h006, 12'h007, 12'h00d, 12'h045, 12'h085, 12'h105, 12'h205, 12'h305,
++                              12'h00f, 12'h02a, 12'h02f, 12'h03a, 12'h03f, 12'h040, 12'h0ff, 12'h100,
++                              12'h200, 12'h3ff};
  logic [11:0] reserved [$] = '{12'hc00, 12'hc01, 12'hc04, 12'hdef, 12'hfff};
  
-@@ -14,6 +14,7 @@
+ task check_all_registers(string what);
+@@ -14,6 +17,7 @@
    check_read(ADDR_STEP_SHIFT, what);
    check_read(ADDR_DWELL, what);
    check_read(ADDR_PARAMS, what);
@@ -556,7 +771,7 @@ diff -ruN a/tb/tb_test_regport.svh b/tb/tb_test_regport.svh
    for (int k = 0; k < 16; k++)
      check_read(ADDR_GAIN + 12'(k), what);
    for (int k = 0; k < 10; k++) begin
-@@ -27,7 +28,7 @@
+@@ -27,7 +31,7 @@
  task write_all_registers(bit ones, bit descending = 1'b0);
    logic [11:0] addresses [$];
  
@@ -565,7 +780,7 @@ diff -ruN a/tb/tb_test_regport.svh b/tb/tb_test_regport.svh
    for (int k = 0; k < 16; k++)
      addresses.push_back(ADDR_GAIN + 12'(k));
    for (int k = 0; k < 10; k++) begin
-@@ -102,9 +103,14 @@
+@@ -102,9 +106,14 @@
    taken_count = 0;
    late_count = 0;
    for (int offset = SWEEP_FIRST; offset <= SWEEP_LAST; offset++) begin
@@ -580,7 +795,7 @@ diff -ruN a/tb/tb_test_regport.svh b/tb/tb_test_regport.svh
  
      @(posedge vif.clk_cfg);
      fork
-@@ -127,6 +133,7 @@
+@@ -127,6 +136,7 @@
      if (taken) begin
        taken_count++;
        void'(image.frame_start());
@@ -588,7 +803,7 @@ diff -ruN a/tb/tb_test_regport.svh b/tb/tb_test_regport.svh
        if (!same_stream(monitor.observed, new_stream))
          fail($sformatf("commit sweep %0d: commit taken, but the frame is not the new list", offset));
      end else begin
-@@ -153,7 +160,8 @@
+@@ -153,7 +163,8 @@
  // offset from the frame start that takes the commit. It is refused before
  // the take and lands after it; the frame is drawn from the committed
  // values either way.
@@ -598,7 +813,7 @@ diff -ruN a/tb/tb_test_regport.svh b/tb/tb_test_regport.svh
    step_t stream [$];
    bit list_error;
    bit acked;
-@@ -170,12 +178,21 @@
+@@ -170,12 +181,21 @@
    realtime raise_time;
    realtime ack_time;
  
@@ -622,7 +837,7 @@ diff -ruN a/tb/tb_test_regport.svh b/tb/tb_test_regport.svh
      predict(stream, list_error);
      old_value = image.read(target);
      monitor.arm(stream);
-@@ -216,7 +233,7 @@
+@@ -216,7 +236,7 @@
      clear_status(32'd1 << WRITE_REFUSED);
      check_status(32'h0000_3f0f, 32'd0, "write sweep");
    end
@@ -631,7 +846,22 @@ diff -ruN a/tb/tb_test_regport.svh b/tb/tb_test_regport.svh
    if (refused_count == 0 || landed_count == 0)
      fail("write sweep did not cross the frame start");
  endtask
-@@ -550,6 +567,7 @@
+@@ -229,6 +249,14 @@
+ 
+   commit();
+   check_status(32'h0000_3f0f, 32'd0, "commit pending");
++
++  // Unlisted addresses are no staging registers, so they refuse nothing
++  foreach (unlisted[i])
++    write(unlisted[i], 32'hffff_ffff);
++  check_status(32'h0000_3f0f, 32'd0, "unlisted writes while a commit is pending");
++  foreach (unlisted[i])
++    check_read(unlisted[i], "unlisted register while a commit is pending");
++
+   write(ADDR_FILL + 12'd0, 32'hffff_ffff);
+   write(ADDR_FILL + 12'd1, 32'hffff_ffff);
+   write(ADDR_FILL + 12'd201, 32'h1234_5678);
+@@ -550,6 +578,7 @@
    pending_writes();
    commit_sweep();
    write_sweep();
@@ -639,7 +869,7 @@ diff -ruN a/tb/tb_test_regport.svh b/tb/tb_test_regport.svh
  
    // STATUS: OVERRUN, LIST_ERROR AND WRITE_REFUSED TOGETHER
    sticky_bits();
-@@ -559,5 +577,8 @@
+@@ -559,5 +588,8 @@
  
    // TRANSFER TIMING
    transfer_timing();
