@@ -473,8 +473,33 @@ proc attach_clocks {clocks} {
                     lappend leaves $net
                 }
             }
+            # The tree hangs a gate early or late by the size of its branch,
+            # so a new gate of a small register joins a leaf that feeds the
+            # gates of other small registers.
+            set siblings {}
+            foreach net $leaves {
+                foreach iterm [signal_loads $net] {
+                    set gate [$iterm getInst]
+                    if {[[$gate getMaster] getName] ne "sg13g2_slgcp_1"} continue
+                    set branch [clock_leaves [[$gate findITerm GCLK] getNet]]
+                    set count 0
+                    foreach leaf $branch {
+                        incr count [llength [signal_loads $leaf]]
+                    }
+                    if {$count <= 16} {
+                        lappend siblings $net
+                        break
+                    }
+                }
+            }
             foreach sink $sinks {
-                set leaf [nearest_leaf $leaves $sink]
+                set choice $leaves
+                if {[[[$sink getInst] getMaster] getName] eq "sg13g2_slgcp_1" && [llength $siblings]} {
+                    set choice $siblings
+                }
+                if {[catch {nearest_leaf $choice $sink} leaf]} {
+                    set leaf [nearest_leaf $leaves $sink]
+                }
                 $sink connect $leaf
                 touch $leaf
                 puts "ECO clock: [[$sink getInst] getName] on [$leaf getName]"
