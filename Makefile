@@ -51,8 +51,8 @@ SIGNOFF_JOBS = -j 4
 # for new content and never for a new date alone.
 define content_stamp
 	@mkdir -p $(dir $(1))
-	@{ sha256sum $(2) && echo '$(3)'; } > $(1).new
-	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+	@new=$(1).new.$$$$; { sha256sum $(2) && echo '$(3)'; } > $$new; \
+	  if cmp -s $$new $(1); then rm $$new; else mv $$new $(1); fi
 endef
 
 .PHONY: FORCE
@@ -167,7 +167,9 @@ equiv-case: $(SYNTH_NETLIST)
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from a whole run.
 SIGNOFF_FLAGS =
 
-signoff: signoff-base signoff-eco
+# The three parts are independent, so make -j3 signoff runs them side by
+# side.
+signoff: signoff-base signoff-eco eco-equiv
 
 signoff-base: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS) views check-power-sources
 	@status=0; \

@@ -66,8 +66,8 @@ ECO_LIBERTY    = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 
 $(ECO_CONES).inputs: layout-force $(SYNTH_NETLIST) $(ECO_SYNTH_NETLIST) $(LAYOUT_DIR)/6_final.v flow/eco_cones.py
 	@mkdir -p $(ECO_LAYOUT_DIR)
-	@sha256sum $(filter-out layout-force,$^) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.new.$$$$; sha256sum $(filter-out layout-force,$^) > $$new; \
+	  if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 $(ECO_CONES): $(ECO_CONES).inputs
 	$(LAYOUT_PYTHON) flow/eco_cones.py --base $(SYNTH_NETLIST) --patched $(ECO_SYNTH_NETLIST) \
 	  --final $(LAYOUT_DIR)/6_final.v \
@@ -97,8 +97,8 @@ endef
 
 define eco_inputs
 	@mkdir -p $(ECO_LAYOUT_DIR)
-	@sha256sum $(filter-out layout-force,$^) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.new.$$$$; sha256sum $(filter-out layout-force,$^) > $$new; \
+	  if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 endef
 
 .PHONY: eco-layout
@@ -194,7 +194,6 @@ signoff-eco: eco-source $(ECO_SYNTH_NETLIST) $(ECO_LAYOUT_DIR)/6_final.gds eco-v
 	@status=0; \
 	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(ECO_DIR)/signoff_full || status=1; \
 	$(MAKE) --no-print-directory eco-own-checks || status=1; \
-	$(MAKE) --no-print-directory eco-equiv || status=1; \
 	$(MAKE) --no-print-directory known-paths KNOWN_PATHS=$(ECO_LAYOUT_DIR)/known_paths.rpt \
 	  KNOWN_PATHS_DEF=$(ECO_LAYOUT_DIR)/6_final.def \
 	  KNOWN_PATHS_SPEF=$(ECO_DIR)/signoff_full/parasitics/slow_1p08V_125C.spef || status=1; \

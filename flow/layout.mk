@@ -27,8 +27,8 @@ layout-picture-final: $(FINAL_PICTURE)
 
 define layout_inputs
 	@mkdir -p $(LAYOUT_DIR)
-	@sha256sum $(filter-out layout-force,$^) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.new.$$$$; sha256sum $(filter-out layout-force,$^) > $$new; \
+	  if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 endef
 
 # $(call layout_stage,STAGE,SCRIPT): the stage's database is removed first,
