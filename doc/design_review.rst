@@ -264,3 +264,112 @@ integration notes.
      - One bound, 0.15 LSB, stated in the specification and held by both.
      - make model-test, the bench, and make error-bound-cases (both seen to
        fail on a narrowed bound), in CI.
+
+Release 1.1: intensity limit
+----------------------------
+
+The change of release 1.1 (INTENSITY_LIMIT) was reviewed by readers who had
+no part in it and got the change with the interface and specification
+notes. The first reading had the first form of the RTL patch, which capped
+the lit intensity ahead of its register, and no bench or model patch yet.
+The second reading had the final form, which caps behind the register, with
+the model and bench patches. The second found no fault in the RTL. D1 of the
+release 1.0 review (no ECO stage) is closed by the ECO stages in
+``flow/eco.mk`` and the ECO's sign-off configuration.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - No.
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - E1
+     - serious
+     - The release 1.0 bench on the patched RTL fails test=regport: 0x005
+       reads 0xFFF where the bench lists it as unlisted.
+     - The bench patch adds INTENSITY_LIMIT to the host image (staging and
+       live, reset 0xFFF, copied at the take, refused while a commit is
+       pending) and to the register sweeps.
+     - test=regport on the ECO's bench, in CI (eco-bench).
+   * - E2
+     - serious
+     - No run writes a limit below 0xFFF and the model has none, so an RTL
+       without the compare passes.
+     - Model patch (ci capped before the dwell term); limit phases in
+       test=regport, errors, corners and both random runs; the assertion
+       that dac_intensity never exceeds the live limit in every run.
+     - The ECO's bench. With the patches on the release 1.0 RTL five of
+       the twelve runs fail (verification notes).
+   * - E3
+     - minor
+     - "Never above the live limit" rests on this design blanking an
+       aborted list by the third cycle, while the specification allows 8.
+     - The interface states the rule at the ports (every step of a list at
+       or below the limit committed for that list) and gives this design's
+       three-cycle tail as a property of the design.
+     - The assertion in every run; the abort-then-take phase of
+       test=errors.
+   * - E4
+     - minor
+     - A second frame start between a take and its list start keeps the
+       take but starts no list, so "the list that its frame start starts"
+       is wrong.
+     - "From the first chord of the first list started after its take."
+     - Document only.
+   * - E5
+     - minor
+     - At a limit of 0 the dwell intensity equals the limit, so "below m"
+       is wrong.
+     - "At most m".
+     - test=corners (limit 0).
+   * - E6
+     - minor
+     - The microarchitecture notes list neither live_intensity_limit nor
+       the capped ci.
+     - Both named; ci is chord_lit_limited behind the lit register.
+     - Document only.
+   * - E7
+     - minor
+     - A host cannot tell release 1.0 from 1.1.
+     - The interface says to read 0x005 after a core reset (0xFFF in 1.1,
+       zero in 1.0).
+     - test=regport (reset value).
+   * - E8
+     - minor
+     - No layout step exists for the change, so its scan stitching and the
+       timing of the new compare are unchecked. The compare ahead of the
+       lit register adds about 0.75 ns to a path with about 0.9 ns.
+     - The ECO stages; the limit moved behind the lit register (run 011).
+     - The ECO's sign-off (slack, frozen), the own scan-shift check on the
+       ECO's layout.
+   * - E9
+     - minor
+     - Abort then the earliest take: the bench moved its image of the live
+       limit before the frame start, so its own assertion fired on a
+       correct RTL, and the monitor read the aborted list's tail as the
+       next frame.
+     - The image changes at the take; the monitor ends the tail first.
+     - The abort-then-take phase of test=errors.
+   * - E10
+     - minor
+     - An RTL that decodes 0x005 from the low address byte alone (so that
+       0x105, 0x205 and 0x305 alias it) passes every run.
+     - The one-bit neighbours of 0x005 join the unlisted addresses of
+       test=regport, with a write while a commit is pending.
+     - test=regport.
+   * - E11
+     - minor
+     - The mutant figures for the change came from the first form of the
+       RTL patch.
+     - Mutants drawn again on the final patches.
+     - The ECO's sign-off mutants and the probe draws (verification
+       notes).
+   * - E12
+     - minor
+     - "Reads return the staging value" also reads as if fill bank reads
+       did.
+     - "A read of the staging set returns the staging value."
+     - Document only.

@@ -416,3 +416,95 @@ The SRAMs drew 0.296 mW at full load and 0.001 mW at idle. With wires
 estimated from placement, run 006 had given 2.7 % on an earlier layout. The
 bad case in ``tests/cases/checks/idle_power`` (four flops on the ungated
 clock, with a small SPEF of its own) must still fail, at a ratio of 1.000.
+
+Release 1.1
+-----------
+
+Release 1.1 adds the host intensity limit (INTENSITY_LIMIT at 0x005, the
+stroke generator interface, Intensity limit). It was made as an ECO on the
+routed layout of release 1.0, so the outline, the pins and their order, the
+supply grid, the macros and every base cell's place are those of 1.0, and
+``make layout`` still rebuilds 1.0. For the chip:
+
+================================  ===============================================
+View                              Change from release 1.0
+================================  ===============================================
+Register map                      INTENSITY_LIMIT at 0x005, reset 0xFFF, staging
+                                  set; 1.0 reads zero there
+Ports, LEF, pins                  none (frozen ports, pins, pin order, outline)
+Supply pins, grid, feed points    none (the same TopMetal2 landing points)
+GDS, netlists, SPEF               new: cells added and removed inside the core
+Liberty                           same arcs and pins, delays from the new layout
+SDC                               none (the constraints are those of 1.0)
+Scan                              24 flops more: 16 on chain 3 (988 flops) and 8
+                                  on chain 4 (981), against 972 and 973 on the
+                                  other core chains
+================================  ===============================================
+
+The 1.1 views come from ``make eco-views`` into
+``build/eco/intensity_limit/views`` with the same names as those of 1.0. The
+ECO's layout is ``build/eco/intensity_limit/layout/6_final.*``.
+
+Engineering changes
+~~~~~~~~~~~~~~~~~~~
+
+An ECO leaves rtl/, model/, tb/, the constraints and the base flow as
+released. Its RTL, model and testbench changes are patches in
+``eco/NAME/``, which ``make eco-source`` applies to a copy under ``build/``,
+and it has its own design file and sign-off configuration. The stages of
+``flow/eco.mk`` start from the base's final database:
+
+1. ``eco-synth`` synthesizes the patched copy with the base's script.
+2. ``flow/eco_cones.py`` simulates the base and the patched netlists on the
+   same patterns and lists the registers whose inputs changed or are new.
+   Their fan-in cones are copied from the patched netlist up to the first
+   nets that the base also has; register outputs are taken by name.
+3. ``eco_1_patch`` removes the fill, copies the cones (register and clock
+   gate names as synthesized, gates named ``eco_gate_N``), removes the base
+   gates that drive nothing afterwards, buffers base nets that the cones
+   load beyond a fanout of eight, swaps the new flops for scan flops and
+   stitches each behind its nearest flop of a clk_core chain, hangs their
+   scan enables on the scan_en tree behind new buffers, and puts their
+   clocks on the tree: the new clock gate on the nearest clk_core leaf with
+   room, its flops below a root buffer and two leaf buffers, the new live
+   flops on the live-set gate's leaves. With every base cell locked, the
+   placer spreads the new cells and the legalizer fits them into free sites.
+4. ``eco_2_route`` routes the nets without wires, globally and in detail.
+5. ``eco_3_repair`` and ``eco_4_repair`` repair setup and hold, each from a
+   database read afresh, with base cells dont_touch, and reroute what they
+   changed.
+6. ``eco_5_antenna`` checks antennas and repairs them with diodes if any.
+7. ``6_final`` puts back every base fill cell whose sites are still free,
+   fills the rest, and writes the DEF and netlists; the GDS follows.
+
+Each stage saves its database, and a stage is redone when the content of
+its inputs changes. ``make eco-frozen`` writes the ``[frozen]`` table of the
+sign-off configuration from the stage's records (removed gates, added clock
+sinks and branch buffers), and ``make signoff`` fails where the committed
+table is stale.
+
+This change is an all-layer ECO: the base has no spare cells, so the new
+cells took free sites and every layer was rerouted where it had to be. A
+metal-only change needs spare gates and flops placed in the base layout
+(a regular pattern of the common gates, a few flops on the scan chains and
+the clock tree, inputs tied, their count derived in the floorplan notes).
+The ECO would then connect spares instead of placing cells, and its
+sign-off would freeze base_layers as well as placement.
+
+ECO targets
+~~~~~~~~~~~
+
+The ECO's own goals were set from the size of the patch before its first
+whole sign-off run, in ``signoff/stroke_gen_intensity_limit.toml``:
+
+==================  =====  ==================================================
+Figure              Limit  Derivation
+==================  =====  ==================================================
+cells_added         900    574 cells of the cones and registers, 7 tree and
+                           scan_en buffers, and half as much again for repair
+cells_removed       500    the old cones' gates (434 in the first patch), with
+                           room
+cells_resized       0      base cells are never resized
+cells_moved         0      base cells are never moved
+nets_rerouted       2000   the nets of the cones and their neighbours
+==================  =====  ==================================================

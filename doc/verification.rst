@@ -402,6 +402,79 @@ has failed and ends with a count of those passed and failed:
 ``make bench``, ``make bench-sm2`` and the own checks on the real layout
 run outside CI, the latter in ``make signoff``.
 
+Release 1.1: intensity limit
+----------------------------
+
+The intensity limit (INTENSITY_LIMIT, the change of release 1.1) is made as
+an ECO, so rtl/, model/ and tb/ stay as released and the change stands as
+three patches in ``eco/intensity_limit/``. ``make eco-source`` applies them
+to a copy under ``build/eco/intensity_limit/src``, and the ECO's design
+file (``eco/intensity_limit/design.json``) points the bench and the sign-off
+configuration ``signoff/stroke_gen_intensity_limit.toml`` at that copy. The
+model and bench patches were written from the interface and specification
+notes, not from the RTL patch, and by another author.
+
+The model patch adds the live limit (reset 0xFFF) and caps ci before the
+dwell term, as the specification's intensity section gives it. The self-test
+gains four checks (limit reset value, cap with the dwell term taken from the
+capped value, limit equal to ci, limit 0), and ``make eco-model-test`` gives
+54 passed, 0 failed.
+
+The bench patch adds the register to the host image (staging and live, reset
+0xFFF, copied at the take, refused while a commit is pending) and three
+checks that hold in every run:
+
+- the assertion ``a_intensity_within_limit`` in the interface: dac_intensity
+  is never above the live limit, whose image the bench moves only at a take;
+- a second model with the release 1.0 formula: every prediction made with
+  the limit at 0xFFF must equal it bit for bit;
+- the step stream against the patched model, as before.
+
+Sign-off allows twelve runs and the bench already had twelve, so the new
+cases are phases of existing runs:
+
+============  ==================================================================
+Run           Intensity limit cases
+============  ==================================================================
+regport       reset value 0xFFF, read-back with bits 31:12 reading zero, a write
+              while a commit is pending (dropped, write_refused set, value kept),
+              read after a core reset, the write and commit sweeps with the limit
+              alternating between 1200 and 0xFFF
+errors        a new limit written and committed while a list is drawn (3000 to
+              700, 700 to 0xFFF, and 1200 to 0 across an aborting frame start):
+              the old list keeps its limit to its last step and the next list
+              has the new one from its first
+corners       one list under 20 limits: 0, 1, 0xFFE, 0xFFF and each chord's ci
+              and di with one more and one less; then 0xFFF over a live 0 on a
+              workload-like list, against release 1.0
+random (two)  a fourth frame with a random limit from 0 to 3000
+workload      the limit never written: the stream at the reset value is release
+              1.0's
+============  ==================================================================
+
+Each new check was seen to fail once. With the model and bench patches on
+the release 1.0 RTL, five of the twelve runs fail (regport: ``read 0x005
+gave 0x00000000, expected 0x00000fff``; errors: ``a_intensity_within_limit:
+intensity 3600 above the live limit 3000``; corners: ``intensity 4095 above
+the live limit 4094``; both random runs on the assertion). The comparison
+with release 1.0 passes on the 1.0 RTL by nature, so it was seen to fail
+with a model that caps at m - 1 on the patched RTL (workload, corners and
+random seed 1 fail). These were probes, and none stands as a test.
+
+Coverage and mutants of the patched RTL come from the ECO's sign-off run
+(the figures are in the run record of the ECO). In the default draw one
+mutant fell in the changed lines and was caught. Seeds 2 and 3 of the draw
+were run as probes to put more mutants into the change: the three that fell
+there were caught, and the survivors (reg_bridge.sv:56, stroke_gen.sv:208,
+arc_offsets.sv:56, transform.sv:339 with seed 2; intensity.sv:74,
+reg_port.sv:54, chord_setup.sv:127, list_fetch.sv:140, list_fetch.sv:40 with
+seed 3) lie outside the change and were not followed up. Those line numbers
+are of an earlier form of the RTL patch, whose function was the same.
+
+CI applies the patches and runs the patched model self-test
+(``eco-model-test``) and the ECO's sign-off bench (``eco-bench``: lock,
+design, bench).
+
 Not verified, or weak
 ---------------------
 
@@ -437,3 +510,8 @@ Not verified, or weak
 - The model and the testbench were checked against one reading of the
   specification. A misreading that the RTL shares would pass.
 - Scan is checked for shift only. No capture or pattern run is made.
+- The live limit after a core reset cannot be seen at the ports, since any
+  list needs a commit, which copies the staging value. Only the staging
+  reset value is checked.
+- The survivors of the probe draws (seeds 2 and 3) outside the change have
+  no better tests yet.
