@@ -233,6 +233,7 @@ ECO_PICTURE = $(ECO_LAYOUT_DIR)/6_final.png
 
 eco-picture: $(ECO_LAYOUT_DIR)/6_final.def $(ECO_LAYOUT_DIR)/6_final.gds flow/picture_final.py
 	@$(LAYOUT_PYTHON) flow/picture_final.py --width $(FINAL_PICTURE_WIDTH) \
+		--mark $(ECO_LAYOUT_DIR)/eco_added_final.txt --mark-caption "cells added by the ECO" \
 		$(ECO_LAYOUT_DIR)/6_final.def $(ECO_LAYOUT_DIR)/6_final.gds $(ECO_PICTURE) > $(ECO_PICTURE).log 2>&1 \
 		|| { tail -20 $(ECO_PICTURE).log; rm -f $(ECO_PICTURE); exit 1; }
 	@cat $(ECO_PICTURE).log

@@ -31,6 +31,8 @@ SUPPORT_COLOR = 0x8c8c8c
 FILL_COLOR = 0xe2e2e2
 SRAM_COLOR = 0xa8a8a8
 INK_COLOR = 0x000000
+MARK = "mark"
+MARK_COLOR = 0x000000
 FILL_MASTER = re.compile(r"sg13g2_(fill|decap|antenna)")
 GATE_NAME = re.compile(r"_\d+_")
 
@@ -252,7 +254,13 @@ def main():
     parser.add_argument("png_file")
     parser.add_argument("--width", type=int, default=1100)
     parser.add_argument("--colors", type=int, default=64, help="palette size, 0 for full color")
+    parser.add_argument("--mark", help="file of cell names to draw in black, one a line")
+    parser.add_argument("--mark-caption", default="marked cells")
     arguments = parser.parse_args()
+    marked = set()
+    if arguments.mark:
+        with open(arguments.mark) as channel:
+            marked = set(line.strip() for line in channel if line.strip())
 
     refs = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref")
     sizes = read_sizes([
@@ -275,7 +283,7 @@ def main():
     def box(x1, y1, x2, y2):
         return db.DBox(x1, y1, x2, y2).to_itype(dbu)
 
-    names = [FILL, SUPPORT] + [name for name, _ in UNITS] + ["sram", "ink"]
+    names = [FILL, SUPPORT] + [name for name, _ in UNITS] + [MARK, "sram", "ink"]
     layers = {name: layout.layer(number + 1, 0, name) for number, name in enumerate(names)}
 
     # Cells
@@ -289,6 +297,8 @@ def main():
         shape = box(x, y, x + width, y + height)
         if master.startswith("RM_"):
             srams.append((name, shape))
+        elif name in marked and kind != FILL:
+            top.shapes(layers[MARK]).insert(shape)
         else:
             top.shapes(layers[kind]).insert(shape)
 
@@ -310,8 +320,10 @@ def main():
 
     # Legend under the die
     entries = [(name, name) for name, _ in UNITS]
-    entries += [(SUPPORT, "clock, scan and repair cells"), (FILL, "fill cells"),
-                ("signal", "signal wires Metal2 to Metal5"), ("grid", "power grid Metal5, TopMetal1")]
+    entries += [(SUPPORT, "clock, scan and repair cells"), (FILL, "fill cells")]
+    if marked:
+        entries += [(MARK, arguments.mark_caption)]
+    entries += [("signal", "signal wires Metal2 to Metal5"), ("grid", "power grid Metal5, TopMetal1")]
     columns = 3
     column_width = (die[2] - die[0]) / columns
     row_height = 45.0
@@ -341,7 +353,7 @@ def main():
     view.clear_layers()
     styles = [(FILL, FILL_COLOR, 0), (SUPPORT, SUPPORT_COLOR, 0)]
     styles += [(name, color, 0) for name, color in UNITS]
-    styles += [("sram", SRAM_COLOR, 5), ("ink", INK_COLOR, 0)]
+    styles += [(MARK, MARK_COLOR, 0), ("sram", SRAM_COLOR, 5), ("ink", INK_COLOR, 0)]
     for name, color, dither in styles:
         properties = lay.LayerPropertiesNode()
         properties.name = name
@@ -402,6 +414,8 @@ def main():
                                                                    len(signal), len(grid)))
     shown = [name for name, _ in UNITS] + [SUPPORT]
     print("cells by unit: " + ", ".join("%s %d" % (name, counts[name]) for name in shown))
+    if marked:
+        print("marked cells: %d of %d names found" % (sum(1 for cell in cells if cell[0] in marked), len(marked)))
 
 
 if __name__ == "__main__":
