@@ -221,9 +221,15 @@ $(ECO_EQ_DIR)/netlist.v: $(ECO_LAYOUT_DIR)/6_final.def
 	  $(PNR) scripts/def_to_verilog.tcl > $(@D)/def_to_verilog.log 2>&1 \
 	  || { tail -n 20 $(@D)/def_to_verilog.log; exit 1; }
 
+# The routed netlist's repaired cones have no synthesis hints, so the proof
+# takes long: 1,467 s alone, and it ran out of a 1,800 s budget beside two
+# sign-off runs. Its budget is three hours of wall time.
+ECO_EQUIV_BUDGET_S = 10800
+
 eco-equiv: $(ECO_EQ_DIR)/netlist.v $(ECO_SYNTH_NETLIST)
 	rm -f $(ECO_EQ_DIR)/passed
-	$(call equiv_run_of,$(ECO_EQ_DIR)/netlist.v,$(ECO_EQ_DIR)/run,$(ECO_RTL_LIST),$(ECO_SYNTH_DIR))
+	EQUIV_BUDGET_S=$(ECO_EQUIV_BUDGET_S) \
+	  $(call equiv_run_of,$(ECO_EQ_DIR)/netlist.v,$(ECO_EQ_DIR)/run,$(ECO_RTL_LIST),$(ECO_SYNTH_DIR))
 	touch $(ECO_EQ_DIR)/passed
 
 # PICTURE OF THE ECO
