@@ -17,3 +17,21 @@ stroke_gen,setup_slack_ns,0.954812
 stroke_gen,synth_cells,47021
 stroke_gen,timed_endpoints,28106
 stroke_gen,wire_length_um,2.50341e+06
+stroke_gen_intensity_limit,bench_full_load_end_ns,173213
+stroke_gen_intensity_limit,bench_full_load_start_ns,32499
+stroke_gen_intensity_limit,bench_idle_end_ns,209022
+stroke_gen_intensity_limit,bench_idle_start_ns,174222
+stroke_gen_intensity_limit,bench_steps_per_kcycle,1000
+stroke_gen_intensity_limit,cell_area_um2,904696
+stroke_gen_intensity_limit,core_area_um2,2.29136e+06
+stroke_gen_intensity_limit,die_area_um2,2.35878e+06
+stroke_gen_intensity_limit,excepted_endpoints,332
+stroke_gen_intensity_limit,exceptions,34
+stroke_gen_intensity_limit,hold_slack_ns,0.080794
+stroke_gen_intensity_limit,max_delays_ns,28.7
+stroke_gen_intensity_limit,period_ns,8.7
+stroke_gen_intensity_limit,power_mw,31.9366
+stroke_gen_intensity_limit,setup_slack_ns,0.56655
+stroke_gen_intensity_limit,synth_cells,47154
+stroke_gen_intensity_limit,timed_endpoints,28204
+stroke_gen_intensity_limit,wire_length_um,2.53201e+06
