@@ -10,7 +10,8 @@ the stroke generator interface.
 
 Figures are those of the release run 010 (a clean checkout of the release
 commit, which gave the same figures as run 009) unless they name another
-run. Numbers that no run has measured are marked as targets.
+run. Release 1.1, an ECO of 1.0, has a section of its own at the end with
+the figures of its release run 012. Numbers that no run has measured are marked as targets.
 
 Views
 -----
@@ -431,15 +432,37 @@ View                              Change from release 1.0
 ================================  ===============================================
 Register map                      INTENSITY_LIMIT at 0x005, reset 0xFFF, staging
                                   set; 1.0 reads zero there
-Ports, LEF, pins                  none (frozen ports, pins, pin order, outline)
+Ports, LEF, pins                  none: the LEF is byte for byte that of 1.0
+                                  (frozen ports, pins, pin order, outline)
 Supply pins, grid, feed points    none (the same TopMetal2 landing points)
 GDS, netlists, SPEF               new: cells added and removed inside the core
-Liberty                           same arcs and pins, delays from the new layout
-SDC                               none (the constraints are those of 1.0)
+Liberty                           same pins and arcs (346 and 343 arcs in the
+                                  functional models, 352 and 349 in the shift
+                                  ones), delays from the new layout
+SDC                               same commands; the port delays, which count
+                                  from the mean clock arrival, move by 1 to 4 ps
+                                  (clk_core arrivals 4 ps later)
 Scan                              24 flops more: 16 on chain 3 (988 flops) and 8
                                   on chain 4 (981), against 972 and 973 on the
                                   other core chains
 ================================  ===============================================
+
+Run 012 signed off release 1.1 with these figures, against run 010 for 1.0:
+
+==================================  ===================  ===================
+Figure                              Release 1.1          Release 1.0
+==================================  ===================  ===================
+Setup, functional, slow corner      +0.567 ns            +0.955 ns
+Hold, functional, fast corner       +0.081 ns            +0.078 ns
+Setup and hold, shift mode          +7.264, +0.100 ns    +7.399, +0.102 ns
+Power at full load, typical         31.94 mW             31.93 mW
+IR drop, VDD and VSS                0.073 %, 0.045 %     0.073 %, 0.045 %
+Idle ratio, typical and slow        2.6 %, 2.7 %         2.6 %, 2.7 %
+clk_core skew, slow and fast        0.251, 0.096 ns      0.252, 0.097 ns
+==================================  ===================  ===================
+
+The worst setup path of 1.1 runs from the lit register through the limit
+compare into the dwell product (run 011).
 
 The 1.1 views come from ``make eco-views`` into
 ``build/eco/intensity_limit/views`` with the same names as those of 1.0. The

@@ -425,7 +425,8 @@ The bench patch adds the register to the host image (staging and live, reset
 checks that hold in every run:
 
 - the assertion ``a_intensity_within_limit`` in the interface: dac_intensity
-  is never above the live limit, whose image the bench moves only at a take;
+  is never above the live limit, whose image the bench moves two cycles
+  after the frame start that takes the commit, as the RTL's live set does;
 - a second model with the release 1.0 formula: every prediction made with
   the limit at 0xFFF must equal it bit for bit;
 - the step stream against the patched model, as before.
@@ -439,11 +440,14 @@ Run           Intensity limit cases
 regport       reset value 0xFFF, read-back with bits 31:12 reading zero, a write
               while a commit is pending (dropped, write_refused set, value kept),
               read after a core reset, the write and commit sweeps with the limit
-              alternating between 1200 and 0xFFF
+              alternating between 1200 and 0xFFF, and the one-bit neighbours of
+              0x005 (0x00D, 0x045, 0x085, 0x105, 0x205, 0x305) reading zero and
+              leaving write_refused clear when written during a pending commit
 errors        a new limit written and committed while a list is drawn (3000 to
               700, 700 to 0xFFF, and 1200 to 0 across an aborting frame start):
               the old list keeps its limit to its last step and the next list
-              has the new one from its first
+              has the new one from its first; an abort followed by the earliest
+              take (0xFFF to 100, frame_sync low for one sample between)
 corners       one list under 20 limits: 0, 1, 0xFFE, 0xFFF and each chord's ci
               and di with one more and one less; then 0xFFF over a live 0 on a
               workload-like list, against release 1.0
@@ -462,14 +466,34 @@ with a model that caps at m - 1 on the patched RTL (workload, corners and
 random seed 1 fail). These were probes, and none stands as a test.
 
 Coverage and mutants of the patched RTL come from the ECO's sign-off run
-(the figures are in the run record of the ECO). In the default draw one
-mutant fell in the changed lines and was caught. Seeds 2 and 3 of the draw
-were run as probes to put more mutants into the change: the three that fell
-there were caught, and the survivors (reg_bridge.sv:56, stroke_gen.sv:208,
-arc_offsets.sv:56, transform.sv:339 with seed 2; intensity.sv:74,
-reg_port.sv:54, chord_setup.sv:127, list_fetch.sv:140, list_fetch.sv:40 with
-seed 3) lie outside the change and were not followed up. Those line numbers
-are of an earlier form of the RTL patch, whose function was the same.
+(figures in the release record of 1.1). In the default draw no mutant fell
+in the lines that the RTL patch changes, and the one survivor is mutant 99
+of the base. Seeds 2 and 3 of the draw were run as probes on the final
+patches to put mutants into the change:
+
+=======  ==========  ========  ==============  =============================================
+Draw     All logic   Control   In the change   Survivors
+=======  ==========  ========  ==============  =============================================
+default  30 of 30    19 of 20  none drawn      chord_setup.sv:173 (mutant 99)
+seed 2   27 of 30    20 of 20  1, caught       reg_bridge.sv:56, stroke_gen.sv:208,
+                                               arc_offsets.sv:56
+seed 3   27 of 30    18 of 20  none drawn      intensity.sv:74, reg_port.sv:54,
+                                               chord_setup.sv:127, list_fetch.sv:140,
+                                               list_fetch.sv:40
+=======  ==========  ========  ==============  =============================================
+
+Every survivor lies outside the changed lines (intensity.sv:74 is a line of
+release 1.0 in a file that the patch touches). They are weaknesses of the
+release 1.0 bench, which the ECO may not change outside its patch.
+
+The abort-then-take phase and the neighbour addresses were each seen to
+fail once on a bad input: with the bench's limit image moved before the
+frame start, the new phase fails on ``a_intensity_within_limit: intensity
+4000 above the live limit 100``; with the monitor that does not close the
+aborted list's tail, it fails with 835 monitor errors; and an RTL that
+decodes 0x005 from the low address byte alone fails test=regport (0x105,
+0x205 and 0x305 read 0xFFF, and a pending-commit write to an alias sets
+write_refused).
 
 CI applies the patches and runs the patched model self-test
 (``eco-model-test``) and the ECO's sign-off bench (``eco-bench``: lock,
@@ -513,5 +537,5 @@ Not verified, or weak
 - The live limit after a core reset cannot be seen at the ports, since any
   list needs a commit, which copies the staging value. Only the staging
   reset value is checked.
-- The survivors of the probe draws (seeds 2 and 3) outside the change have
-  no better tests yet.
+- The survivors of the probe draws (seeds 2 and 3) lie outside the change
+  and have no better tests yet; the default draw's survivor is mutant 99.

@@ -76,3 +76,67 @@ The repair runs twice, each on a database read afresh: estimates taken in
 the session that had just routed the repairs read up to 0.3 ns better than
 sign-off, while those of a fresh session were within 0.05 ns (+0.653 ns
 against +0.613 ns for the final layout).
+
+Final ECO
+---------
+
+The final form (B with the new cells spread) was built from a clean
+checkout of fdbcbfb in run 012. Its stages and what the router redid:
+
+- eco_1_patch: 574 cells of the cones (549 gates, 24 flops, one clock
+  gate), 38 fanout buffers on base nets that the cones loaded beyond eight,
+  4 scan_en buffers and 3 clock buffers; 457 base gates removed as unused.
+  The 24 flops went onto chain 3 (16) and chain 4 (8).
+- eco_2_route: incremental global route of 683 nets (an overflow of 11
+  cleared in its own passes), then detailed route from 311 violations in
+  the first pass to 0.
+- eco_3_repair and eco_4_repair: 122 setup buffers in, 23 new buffers
+  out, 245 resized new cells and 13 hold buffers; 327 and 111 nets rerouted, 87 and 14 violations in
+  the first passes, 0 at the end.
+- eco_5_antenna: no violation. 6_final: 83,003 base fill cells back, 841
+  dropped under new cells.
+
+Sign-off figures of the ECO (run 012) against the base (run 010):
+
+=====================================  ==================  ==================
+Figure                                 Release 1.0         Release 1.1
+=====================================  ==================  ==================
+Setup, functional, slow corner         +0.955 ns           +0.567 ns
+Hold, functional, slow corner          +0.232 ns           +0.232 ns
+Hold, functional, fast corner          +0.078 ns           +0.081 ns
+Setup and hold, shift mode             +7.399, +0.102 ns   +7.264, +0.100 ns
+Cells added, removed, resized, moved   -                   731, 457, 0, 0
+Nets rerouted                          -                   1,612
+Synthesized cells, registers           47,021, 6,895       47,154, 6,919
+Utilization, final                     60.2 %              60.4 %
+Power at full load, typical            31.93 mW            31.94 mW
+IR drop, VDD and VSS                   0.073 %, 0.045 %    0.073 %, 0.045 %
+clk_core skew, slow and fast (own)     0.252, 0.097 ns     0.251, 0.096 ns
+=====================================  ==================  ==================
+
+The known paths at the slow corner on the sign-off parasitics (make
+known-paths on each layout):
+
+=================================================  ==========  ==========
+Path                                               1.0         1.1
+=================================================  ==========  ==========
+end of chord to the switch flags                   +3.267 ns   +3.263 ns
+switch flags through the select and the add        +1.184 ns   +1.184 ns
+shadow set through the select and the add          +1.458 ns   +1.458 ns
+list and font SRAM reads                           +0.955 ns   +0.955 ns
+list SRAM read data into the fetch queue           +3.147 ns   +3.105 ns
+lit register through the limit into the dwell      -           +0.567 ns
+live limit into the dwell term                     -           +0.691 ns
+lit register through the limit into the shadow     -           +4.059 ns
+gain table and product into the lit register       -           +1.189 ns
+=================================================  ==========  ==========
+
+The report names the last four paths only where the limit exists, so the
+base has no figure for them.
+
+The own clock-tree check first failed on the ECO (skew 0.490 ns against
+0.30): the new clock gate had been hung on the nearest clk_core leaf, which
+the tree reaches at 1.07 ns, where the gates of the other small registers
+sit on leaves at 1.46 ns, so its flops were clocked at 1.58 ns against 1.82
+to 2.07 for the rest. Hanging it on a leaf that feeds those gates brought
+its flops to 1.96 ns and the skew back to 0.251 ns.

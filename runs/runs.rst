@@ -9,7 +9,8 @@ edges over their adjusted capacity, DRC the router's violations after
 detailed routing. Area is cell and SRAM area, with the utilization of the
 core. Runs that checked one thing alone have dashes: the floorplan check
 (002) and the IR-drop estimate (003, 0.54 % on VDD and 0.65 % on VSS),
-and figures that the run did not keep.
+and figures that the run did not keep. ECO rows are those of the ECO's
+layout: GR marks the estimate at its incremental global route.
 
 ===================================  =======  =========  ===========  =========  ===========  ========  ===  ==========================
 Run                                  Commit   Stage      WNS (ns)     TNS (ns)   Hold (ns)    Overflow  DRC  Area (um2)
@@ -27,4 +28,8 @@ Run                                  Commit   Stage      WNS (ns)     TNS (ns)  
 008-grid-clock-scan-enable           cb86e94  sign-off   +1.002 s     0 s        +0.048 s     0         0    1,379,379 (60.2 %)
 009-signoff-record                   aacec62  sign-off   +0.955 s     0 s        +0.078 s     0         0    1,379,006 (60.2 %)
 010-release                          0b27fc0  sign-off   +0.955 s     0 s        +0.078 s     0         0    1,379,006 (60.2 %)
+011-eco-intensity-limit, first       -        ECO, GR    -0.903       -            +0.031       0         -    -
+011-eco-intensity-limit, behind reg  -        sign-off   -0.280 s     -            +0.081 s     0         0    -
+011-eco-intensity-limit              fdbcbfb  sign-off   +0.567 s     0 s        +0.081 s     0         0    1,383,015 (60.4 %)
+012-release-1.1                      df49769  sign-off   +0.567 s     0 s        +0.081 s     0         0    1,383,015 (60.4 %)
 ===================================  =======  =========  ===========  =========  ===========  ========  ===  ==========================
