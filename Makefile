@@ -167,9 +167,11 @@ equiv-case: $(SYNTH_NETLIST)
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from a whole run.
 SIGNOFF_FLAGS =
 
-# The three parts are independent, so make -j3 signoff runs them side by
-# side.
-signoff: signoff-base signoff-eco eco-equiv
+# The two parts are independent, so make -j2 signoff runs them side by
+# side. The ECO's equivalence job (make eco-equiv) stands apart: the
+# sign-off equiv and rtl checks prove the ECO's netlist, and the job can
+# take over an hour on it.
+signoff: signoff-base signoff-eco
 
 signoff-base: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS) views check-power-sources
 	@status=0; \

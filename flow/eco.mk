@@ -222,8 +222,8 @@ $(ECO_EQ_DIR)/netlist.v: $(ECO_LAYOUT_DIR)/6_final.def
 	  || { tail -n 20 $(@D)/def_to_verilog.log; exit 1; }
 
 # The routed netlist's repaired cones have no synthesis hints, so the proof
-# takes long: 1,467 s alone, and it ran out of a 1,800 s budget beside two
-# sign-off runs. Its budget is three hours of wall time.
+# takes long: 1,467 s alone on one form of the ECO, and over an hour beside
+# other runs on another. Its budget is three hours of wall time.
 ECO_EQUIV_BUDGET_S = 10800
 
 eco-equiv: $(ECO_EQ_DIR)/netlist.v $(ECO_SYNTH_NETLIST)
