@@ -165,7 +165,7 @@ Nothing is open against a target. These weaknesses are known and listed:
 
 ## Release 1.1
 
-Release 1.1 is the ECO's layout (tag v1.1; runs/012-release-1.1.rst). From a
+Release 1.1 is the ECO's layout at commit df49769 (tag v1.1; runs/012-release-1.1.rst); later commits change notes and take the equivalence job out of make signoff. From a
 clean checkout of fdbcbfb with `build/` an empty cache folder, `make -j3
 signoff SIGNOFF_FLAGS=--record` took 52 minutes and gave SIGNOFF PASS for
 the base (29 passed) and for the ECO (30 passed), with every own check
