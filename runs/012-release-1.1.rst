@@ -55,8 +55,9 @@ passed on both layouts::
 Its equivalence job, on the same netlist as the first run's, had not
 decided after 80 minutes (``eqcheck: the search is at work, 4920 s of
 10800``), and a second instance with the base's synthesis stages as hints
-had not either after 11 minutes. Both were still running when these notes
-were written. The job passed in 1,467 s on an earlier netlist of the same
+ran out of its 3,600 s budget with 22 compare points undecided (the
+multiplier products into the lit register and the dwell term). The first
+was still running when these notes were written. The job passed in 1,467 s on an earlier netlist of the same
 change, before the clock gate was moved to another leaf. Since the sign-off
 equiv and rtl checks prove the release netlist against the synthesized and
 the patched RTL, the job now stands outside ``make signoff`` as ``make
