@@ -63,6 +63,7 @@ include tools/tools.mk
 -include checks/checks.mk
 -include flow/views.mk
 -include flow/eco.mk
+-include flow/spares.mk
 
 .PHONY: all synth bench bench-sm2 model-test error-bound-cases equiv equiv-synth equiv-place equiv-case signoff signoff-base signoff-early known-paths ci ci-bench ci-early clean
 
@@ -167,11 +168,12 @@ equiv-case: $(SYNTH_NETLIST)
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from a whole run.
 SIGNOFF_FLAGS =
 
-# The two parts are independent, so make -j2 signoff runs them side by
-# side. The ECO's equivalence job (make eco-equiv) stands apart: the
+# Release 1.0 (the base), 1.1 (the ECO) and 1.2 (the spares, on the ECO's
+# layout) each have their own configuration; make -j3 signoff runs them side
+# by side. The ECO's equivalence job (make eco-equiv) stands apart: the
 # sign-off equiv and rtl checks prove the ECO's netlist, and the job can
 # take over an hour on it.
-signoff: signoff-base signoff-eco
+signoff: signoff-base signoff-eco signoff-spares
 
 signoff-base: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS) views check-power-sources
 	@status=0; \

@@ -138,6 +138,16 @@ own-clock-slew:
 	  MODES="$(OWN_MODES)" FLOW_SETUP=flow/setup.tcl OUT_DIR=$(OWN_DIR)/clock_slew \
 	  tclsh checks/layout/clock_slew_run.tcl)
 
+# SPARE CELLS
+# Groups, mix and tie nets of the spare cells, and the reach of a whole group
+# from every standard cell. The mix is read from the plan script, where it is
+# written once. Only layouts with spares run it.
+.PHONY: own-spares
+
+own-spares:
+	$(call own_check,spare_cells,$(OWN_PYTHON) checks/layout/spares.py --def $(OWN_FINAL_DEF) \
+	  --lef $(CELL_LEF) --lef $(SRAM_LEF) --plan flow/spare_plan.py --reach $(SPARES_REACH_UM))
+
 # BAD INPUTS
 # Each check runs on a small deliberately broken input of its own and must
 # fail on it with a measured figure, not for want of a file or a tool.
@@ -151,7 +161,8 @@ OWN_CASE_RUNS = \
 	own-supply-pins:OWN_FINAL_DEF=$(OWN_CASES)/square_block.def \
 	own-topmetal2:OWN_FINAL_GDS=$(OWN_CASES)/topmetal2_straps.gds.txt \
 	own-clock-slew:OWN_FINAL_DEF=$(OWN_CASES)/clock_gates_few.v,OWN_SDC_FILES=$(OWN_CASES)/clock_slew_limit.sdc,OWN_MODES=func=$(OWN_CASES)/clock_slew_limit.sdc,OWN_SPEF_SLOW=,OWN_SPEF_FAST= \
-	own-clock-tree:OWN_FINAL_DEF=$(OWN_CASES)/clock_skewed.v,SDC_FUNC=$(OWN_CASES)/clock_slew_limit.sdc,OWN_SPEF_SLOW=,OWN_SPEF_FAST=
+	own-clock-tree:OWN_FINAL_DEF=$(OWN_CASES)/clock_skewed.v,SDC_FUNC=$(OWN_CASES)/clock_slew_limit.sdc,OWN_SPEF_SLOW=,OWN_SPEF_FAST= \
+	own-spares:OWN_FINAL_DEF=$(OWN_CASES)/spares_group_short.def
 
 .PHONY: own-checks-cases
 

@@ -154,3 +154,119 @@ between 0.24 and 0.30 ns from one layout to the next (run 008), so the tree
 is built from sg13g2_buf_4, _8 and _16 in clusters of at most 40 um, with
 no skew on purpose. That keeps it near 0.25 ns, at about 1.5 mW more clock
 power.
+
+Spare cells
+-----------
+
+Release 1.2 adds groups of spare cells to the released 1.1 layout, so that a
+fix found after the base layers are made can be done in metal alone. The
+fixes that this block is likely to need are small: a wrong or missing term
+in a decode, an inverted or gated output, a changed reset value, a mux on a
+path, or a new state bit or small counter in either clock domain. The spares
+are placed for fixes that cannot be named yet, so every group holds a little
+of each kind, and a fix that needs more takes the cells of a neighbouring
+group as well.
+
+Group mix
+~~~~~~~~~
+
+====================  =====  ===================================================
+Cell                  Count  Serves
+====================  =====  ===================================================
+sg13g2_inv_1          2      inverted output, a reset value changed by an
+                             inverter on each side of a flop
+sg13g2_inv_4          1      inverting a signal with a long wire or many loads
+sg13g2_buf_1          1      delay on a short path, isolation of a new load
+sg13g2_buf_4          1      driving a rerouted long net
+sg13g2_nand2_1        2      a missing or wrong term of a decode
+sg13g2_nor2_1         2      the same terms in the other polarity
+sg13g2_and2_1         1      gating an output with an enable
+sg13g2_a21oi_1        1      a term added to a sum of products, or a hold
+                             path of a new enable
+sg13g2_o21ai_1        1      the same in the product-of-sums form
+sg13g2_mux2_1         1      a mux on a data path, a bypass
+sg13g2_xor2_1         1      an inverted bit under control, a counter's sum
+sg13g2_xnor2_1        1      a compare bit, a counter's sum in the other polarity
+sg13g2_sdfrbpq_1      2      a new state bit, or a counter of two bits with the
+                             xor2 and and2 of the group
+sg13g2_tielo          2      ties of the group's inputs
+====================  =====  ===================================================
+
+A group has 17 spares and 2 tie cells, 288.5 um2. The two flops are scan
+flops with reset, the kind that every register of the block uses, so a new
+state bit resets like its neighbours; they stay off the scan chains, since
+joining them would rewire released chain nets.
+
+Every input of a spare is tied low through one of the group's two tie
+cells, never straight to a rail, so that a metal-only change can cut a pin
+free at the tie net's wire. The members west to east take the ties west to
+east, each tie about 19 inputs. A tie net switches never, so it has no slew
+or fanout to meet. Outputs stay open. A spare flop has its clock, data,
+scan and reset pins tied low: it stays in reset with a constant output and
+takes no clock edge, so it costs no clock power.
+
+Names carry the group and the kind, so that a script finds a spare by
+query: spare_g007_03_xor2_1 is cell 03 of group 7, an sg13g2_xor2_1. The
+ties are spare_g007_t0_tielo and spare_g007_t1_tielo and their nets
+spare_g007_t0_net and spare_g007_t1_net, so the pattern ``spare_*`` covers
+the spares, their ties and the tie nets.
+
+Grid
+~~~~
+
+Every standard cell of the block must have a whole group within 150 um
+(Manhattan, centre to centre, for each member of the group). The points
+lie on staggered rows over the core: 200 um apart along a row, rows 100 um
+apart, every other row offset by 100 um. Every point of the core then lies
+within 100 um of a grid point, and the remaining 50 um are for the spread
+of a group around its point. A group's cells take the free sites nearest its
+point. The sites of the fill cells are free, and the sites under the
+TopMetal1 straps' via stacks are left out. At 60% utilization a free gap of
+16.8 um for a flop is often 10 to 30 um away, so a group spreads over 20 to
+80 um.
+
+The grid is centred on the core (13 rows, 11 points a row). Points without
+a standard cell within 100 um are left out: 60 of them, inside the SRAM
+column and row and beyond the core's edges. A point inside an SRAM whose
+circle still holds standard cells keeps its group, which then lands at the
+SRAM's edge: the points of the first row, inside the south SRAM row, put
+their groups just above it or in the gaps between the SRAMs.
+
+The clk_cfg logic changes the grid too. A spare flop in the clk_cfg domain
+must hang on a clk_cfg leaf, and those leaves lie only among the register
+port's flops. Its handshake and read-data registers stand near the host
+pins under the north edge, where a change to the host interface would be
+made, so one more group stands at the centre of the 22 register-port
+registers that lie above 900 um, at (591.6, 1108.6) um. Its flops are the
+nearest to those leaves.
+
+The plan, computed by flow/spare_plan.py on the 1.1 final layout before
+the first spare run:
+
+=============================================  ==========================
+Figure                                         Plan
+=============================================  ==========================
+Groups                                         110 (109 on the grid, 1 for
+                                               clk_cfg)
+Spare cells                                    1,870
+Tie cells and tie nets                         220
+Cells added                                    2,090
+Area of the spares and ties                    31,734 um2 (1.4% of the
+                                               core)
+Utilization                                    60% before, 62% after
+Worst distance of a cell to a whole group      144.6 um (limit 150)
+=============================================  ==========================
+
+Routing
+~~~~~~~
+
+Only the tie nets are new wires. A released net is rerouted only where its
+wire passes over a spare's pins and blocks their access. The trial stage
+run on the plan above (before any sign-off run of release 1.2) rerouted 420
+released nets, every one of them with its change within 2 um of a spare,
+so the sign-off goal for rerouted nets is 700: the 220 tie nets and the
+420, with room for a changed router run.
+
+If a sign-off check cannot account for the spare flops (a register with no
+clock is unconstrained to the timer), the flops are left out of the groups
+and the integration notes say what a metal-only change then cannot do.

@@ -10,8 +10,9 @@ the stroke generator interface.
 
 Figures are those of the release run 010 (a clean checkout of the release
 commit, which gave the same figures as run 009) unless they name another
-run. Release 1.1, an ECO of 1.0, has a section of its own at the end with
-the figures of its release run 012. Numbers that no run has measured are marked as targets.
+run. Release 1.1, an ECO of 1.0, and release 1.2, which adds spare cells to
+the 1.1 layout, have sections of their own at the end with the figures of
+their release runs. Numbers that no run has measured are marked as targets.
 
 Views
 -----
@@ -506,13 +507,11 @@ sign-off configuration from the stage's records (removed gates, added clock
 sinks and branch buffers), and ``make signoff`` fails where the committed
 table is stale.
 
-This change is an all-layer ECO: the base has no spare cells, so the new
-cells took free sites and every layer was rerouted where it had to be. A
-metal-only change needs spare gates and flops placed in the base layout
-(a regular pattern of the common gates, a few flops on the scan chains and
-the clock tree, inputs tied, their count derived in the floorplan notes).
-The ECO would then connect spares instead of placing cells, and its
-sign-off would freeze base_layers as well as placement.
+This change is an all-layer ECO: the 1.0 layout has no spare cells, so the
+new cells took free sites and every layer was rerouted where it had to be.
+Release 1.2 puts spare groups into the 1.1 layout (see Release 1.2 below),
+so that a later change can connect spares in metal alone, and its sign-off
+can freeze base_layers as well as placement.
 
 ECO targets
 ~~~~~~~~~~~
@@ -531,3 +530,77 @@ cells_resized       0      base cells are never resized
 cells_moved         0      base cells are never moved
 nets_rerouted       2000   the nets of the cones and their neighbours
 ==================  =====  ==================================================
+
+Release 1.2: spare cells
+------------------------
+
+Release 1.2 is the layout of release 1.1 with 110 groups of spare cells in
+the sites that its fill held. The function, the netlist of every released
+cell, the pins, the clock trees and every released cell's place are those
+of 1.1. The plan (mix, grid, reach) is derived in the floorplan notes
+(Spare cells).
+
+Spare groups
+~~~~~~~~~~~~
+
+=======================  ==============================================================
+Item                     Release 1.2
+=======================  ==============================================================
+Groups                   110: 109 on a staggered grid (points 200 um apart along rows
+                         100 um apart, every other row offset by 100 um), 1 at the
+                         clk_cfg registers under the north edge (spare_g093)
+Mix of a group           2 inv_1, 1 inv_4, 1 buf_1, 1 buf_4, 2 nand2_1, 2 nor2_1,
+                         1 and2_1, 1 a21oi_1, 1 o21ai_1, 1 mux2_1, 1 xor2_1, 1 xnor2_1,
+                         2 sdfrbpq_1 (17 spares), and 2 tielo
+Cells                    1,870 spares and 220 tie cells, 31,734 um2
+Reach                    every standard cell has a whole group within 150 um
+                         (Manhattan, centre to centre); the worst is 144.6 um
+Names                    spare_gNNN_KK_KIND (group, index, kind without the kit's
+                         prefix), ties spare_gNNN_tT_tielo, tie nets spare_gNNN_tT_net
+Inputs                   every input on the group's tie nets, tied low; outputs open
+Flops                    clock, data, scan and reset pins tied low: held in reset,
+                         output constant, no clock edge; not on a scan chain
+=======================  ==============================================================
+
+``make spares-nearest AT="X Y"`` (um) or ``AT=CELL`` lists the nearest
+spares of each kind to a point or a cell, with their distance and the tie
+net that their inputs are on. ``build/spares/layout/spare_plan.txt`` lists
+every group with its grid point and spread.
+
+Metal-only changes
+~~~~~~~~~~~~~~~~~~
+
+A change on the spares keeps every cell and its place, fill included: the
+base layers (Activ, GatPoly, the implants, Cont) stay, so sign-off freezes
+base_layers. It may touch Metal1 to Metal5 and Via1 to Via4 (signals use
+Metal2 to Metal5, and Metal1 only inside the cells), within these rules:
+
+- A spare input is freed by cutting its branch of the tie net's wire and
+  connected to its new driver. The tie net then keeps the other inputs.
+  A tie cell may drive any number of unused inputs, since its net never
+  switches.
+- A spare output is open, so it is connected with new wires only.
+- A spare flop joins a clock by a new wire from the nearest leaf of that
+  clock's tree with room under the fanout limit of 8 (``clknet_leaf_*``
+  nets), and its reset from the reset net of its unit. Its scan data and
+  scan enable may stay tied low: the flop is then outside the chains, and
+  the chain counts stay those of 1.1. The tree's skew grows by the new
+  load, which the change's sign-off judges.
+- A flop in the clk_cfg domain takes the spares of group 93, or of the
+  groups next to it, which lie among the register port's leaves.
+- Fill cells, the power grid on Metal5 and TopMetal1, the pins and the
+  TopMetal1 supply pins stay as they are. TopMetal2 stays empty.
+- Released nets may be rerouted only where a new wire needs their tracks;
+  the change's own sign-off configuration counts them (nets_rerouted).
+
+What a metal-only change cannot do: add a cell where no spare of its kind
+lies within reach (a fix that needs more than a group's cells takes those
+of the neighbouring groups, 100 to 200 um away), add a clock gate, a
+delay cell, a spare of a drive larger than 4, or a scan flop on a chain
+without restitching it (which rewires released chain nets, and the scan
+check then sees the new lengths).
+
+What changed for the chip
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ports, the register map and the function are those of 1.1.

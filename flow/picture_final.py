@@ -254,7 +254,9 @@ def main():
     parser.add_argument("png_file")
     parser.add_argument("--width", type=int, default=1100)
     parser.add_argument("--colors", type=int, default=64, help="palette size, 0 for full color")
-    parser.add_argument("--mark", help="file of cell names to draw in black, one a line")
+    parser.add_argument("--mark", help="file of cell names to draw in the mark colour, one a line")
+    parser.add_argument("--mark-color", type=lambda text: int(text, 16), default=MARK_COLOR,
+                        help="mark colour as hex RGB")
     parser.add_argument("--mark-caption", default="marked cells")
     arguments = parser.parse_args()
     marked = set()
@@ -353,7 +355,7 @@ def main():
     view.clear_layers()
     styles = [(FILL, FILL_COLOR, 0), (SUPPORT, SUPPORT_COLOR, 0)]
     styles += [(name, color, 0) for name, color in UNITS]
-    styles += [(MARK, MARK_COLOR, 0), ("sram", SRAM_COLOR, 5), ("ink", INK_COLOR, 0)]
+    styles += [(MARK, arguments.mark_color, 0), ("sram", SRAM_COLOR, 5), ("ink", INK_COLOR, 0)]
     for name, color, dither in styles:
         properties = lay.LayerPropertiesNode()
         properties.name = name

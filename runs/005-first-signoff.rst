@@ -5,7 +5,7 @@ The first whole run of the sign-off command on the frozen RTL (commit
 5e8a227, SETUP_MULTIPLIERS 1), the layout of ``make layout`` at commit
 065f763 and the bench of that commit, with six jobs::
 
-    signoff run signoff/stroke_gen.toml -j 6 --out build/lead/full
+    signoff run signoff/stroke_gen.toml -j 6 --out build/signoff_full
 
 It took 29 minutes, 13 of them in the DRC deck with its extra rules.
 
