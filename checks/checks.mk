@@ -68,8 +68,11 @@ own-pending:
 	tclsh checks/pending.tcl $(OWN_RESULTS) signoff/pending
 
 # SCAN SHIFT
+# Flops kept off the chains on purpose, by name pattern; none in 1.0 and 1.1.
+OWN_SCAN_OFF_CHAIN ?=
+
 own-scan-shift:
-	$(call own_check,scan_shift,$(OWN_ENV) DEF=$(OWN_SCAN_DEF) OUT_DIR=$(OWN_DIR)/scan_shift \
+	$(call own_check,scan_shift,$(OWN_ENV) DEF=$(OWN_SCAN_DEF) OUT_DIR=$(OWN_DIR)/scan_shift OFF_CHAIN='$(OWN_SCAN_OFF_CHAIN)' \
 	  SIM_COMMAND="$(call sim_run,$(OWN_DIR)/scan_shift/sim.f,scan_shift_tb,1ns/1ps,1,$(OWN_SIM_NETLIST_OPTIONS))" \
 	  tclsh checks/scan_shift/run.tcl)
 

@@ -373,3 +373,135 @@ release 1.0 review (no ECO stage) is closed by the ECO stages in
        did.
      - "A read of the staging set returns the staging value."
      - Document only.
+
+Releases 1.0 and 1.1, at hand-off
+---------------------------------
+
+Release 1.0 and release 1.1 were each read as a block owner is questioned
+at hand-off. D1 was closed by release 1.1, D2 and F4 by release 1.2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - No.
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - D1
+     - serious
+     - The flow has no ECO stage, so any change after 1.0 needs a new
+       layout from the RTL.
+     - The ECO stages on the released database, the change as patches in
+       eco/, its own sign-off configuration with a [frozen] table (release
+       1.1).
+     - The ECO's sign-off run and its frozen check (run 012).
+   * - D2
+     - minor
+     - No spare cells, so a fix after the base layers are made needs every
+       mask again.
+     - Spare groups on a grid in the 1.1 layout, inputs tied, derived in the
+       floorplan notes (release 1.2). The metal-only change that uses them
+       is a later job.
+     - The 1.2 sign-off (frozen netlist, placement, clock_tree) and the own
+       spare check; base_layers is frozen in that later change.
+   * - D3
+     - minor
+     - The clock network takes 10.6 of 31.9 mW, with drive-4 cells and up in
+       clusters of 8.
+     - Open: power recovery on the tree belongs to a new layout of the
+       base, which no release since 1.0 has made.
+     - Sign-off power and the own clock-tree check, when it is made.
+   * - F1
+     - minor
+     - The equivalence job on the routed 1.1 netlist did not decide within
+       its budget, so it left make signoff.
+     - See the equivalence notes of release 1.2 in the verification notes.
+     - make eco-equiv and make spares-equiv.
+   * - F2
+     - minor
+     - The 1.1 ECO moved the worst setup path to a ripple 12-bit compare
+       ahead of the dwell product (+0.567 ns).
+     - Open: the compare in a stage of its own at the next full
+       implementation; an ECO keeps it.
+     - That implementation's sign-off.
+   * - F3
+     - minor
+     - The 24 new flops make chains 3 and 4 988 and 981 flops long against
+       972.
+     - Open: rebalance at the next full implementation.
+     - Own scan-shift check.
+   * - F4
+     - minor
+     - A run record named its output folder after a person's role.
+     - A neutral folder name (build/signoff_full); the name does not change
+       the run.
+     - Reading of runs/.
+
+Release 1.2: spare cells
+------------------------
+
+The spare plan (floorplan notes, Spare cells, with the figures above the
+first spare run) was reviewed by a reader who had no part in it and got
+the plan and the floorplan notes, the kit's cell views and the plan
+script's report. The reader found the reach, the area and utilization,
+the tie fanout, the clock leaves' room and the unclocked flops sound. The
+counts and the goals did not change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - No.
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - G1
+     - serious
+     - Every register has its reset pin tied high and a synchronous reset
+       in its data logic. A reset value changed "by an inverter on each side
+       of a flop" does not change at all, and a used spare flop, whose
+       reset pin was tied low, needs a high level that the group did not
+       have.
+     - Each group has a high tie beside the low one; the notes give the
+       reset value change as D = nand2(inv(D), reset_n) and a used flop's
+       reset pin on the high tie with its reset in the data logic.
+     - The own spare check (two ties of the planned kinds in every group);
+       the later metal-only change's gate-level bench and equivalence.
+   * - G2
+     - minor
+     - The clk_cfg group stood at the 21 holding registers under the north
+       edge, while the handshake, the read data and the synchronizers (65
+       of 87 clk_cfg flops) stand in the middle of the core, 537 um away.
+     - The group stands at the centre of the 65; the plan report gives the
+       distance from every clk_cfg register to the nearest spare flop
+       (at most 104.6 um).
+     - spare_plan.txt of the 1.2 run.
+   * - G3
+     - minor
+     - A hold fix of one delay cell (0.27 ns at the fast corner) took every
+       buffer of a group.
+     - One sg13g2_dlygate4sd3_1 a group, in place of the second inv_1.
+     - The own spare check (mix).
+   * - G4
+     - minor
+     - A used spare flop left off the chains is a non-scan flop.
+     - The integration notes require a used flop to be stitched into a
+       chain of its clock in metal.
+     - The own scan-shift check on the later change.
+   * - G5
+     - minor
+     - The notes said every rerouted net changed within 2 um of a spare and
+       left out the 25 rerouted clock nets.
+     - The rerouted nets' report gives each one's distance to the nearest
+       spare and lists the clock nets; the notes state both.
+     - make spares-reroutes in make signoff; the own clock-tree check on
+       the 1.2 layout.
+   * - G6
+     - minor
+     - The grid text gave 11 points a row and spreads to 80 um; the first
+       row's groups land 90 to 130 um from their points.
+     - The text follows the script and its report.
+     - Reading against spare_plan.txt.

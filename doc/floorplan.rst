@@ -5,7 +5,9 @@ The floorplan follows the data flow: list SRAMs along the south edge feed
 list_fetch above them, the font SRAMs on the west edge feed transform east
 of them, chord_setup sits in the centre, and the step engine, intensity and
 output stage stand against the east edge, where the display outputs leave.
-The register port and bridge sit under the north edge with the host pins.
+The host pins are on the north edge. The placer keeps the register port's
+write-data holding registers under them and its handshake and read-data
+registers, with the bridge, beside config_regs in the middle of the core.
 
 SRAM arrangement
 ----------------
@@ -162,52 +164,71 @@ Release 1.2 adds groups of spare cells to the released 1.1 layout, so that a
 fix found after the base layers are made can be done in metal alone. The
 fixes that this block is likely to need are small: a wrong or missing term
 in a decode, an inverted or gated output, a changed reset value, a mux on a
-path, or a new state bit or small counter in either clock domain. The spares
-are placed for fixes that cannot be named yet, so every group holds a little
-of each kind, and a fix that needs more takes the cells of a neighbouring
-group as well.
+path, a new state bit or small counter in either clock domain, or a hold
+fix. The spares are placed for fixes that cannot be named yet, so every
+group holds a little of each kind, and a fix that needs more takes the
+cells of a neighbouring group as well.
 
 Group mix
 ~~~~~~~~~
 
-====================  =====  ===================================================
-Cell                  Count  Serves
-====================  =====  ===================================================
-sg13g2_inv_1          2      inverted output, a reset value changed by an
-                             inverter on each side of a flop
-sg13g2_inv_4          1      inverting a signal with a long wire or many loads
-sg13g2_buf_1          1      delay on a short path, isolation of a new load
-sg13g2_buf_4          1      driving a rerouted long net
-sg13g2_nand2_1        2      a missing or wrong term of a decode
-sg13g2_nor2_1         2      the same terms in the other polarity
-sg13g2_and2_1         1      gating an output with an enable
-sg13g2_a21oi_1        1      a term added to a sum of products, or a hold
-                             path of a new enable
-sg13g2_o21ai_1        1      the same in the product-of-sums form
-sg13g2_mux2_1         1      a mux on a data path, a bypass
-sg13g2_xor2_1         1      an inverted bit under control, a counter's sum
-sg13g2_xnor2_1        1      a compare bit, a counter's sum in the other polarity
-sg13g2_sdfrbpq_1      2      a new state bit, or a counter of two bits with the
-                             xor2 and and2 of the group
-sg13g2_tielo          2      ties of the group's inputs
-====================  =====  ===================================================
+Every register of the block has its reset pin tied high and a synchronous
+reset in its data logic (an and2 or nor2 with the unit's reset net), so
+the spares follow the same scheme.
 
-A group has 17 spares and 2 tie cells, 288.5 um2. The two flops are scan
-flops with reset, the kind that every register of the block uses, so a new
-state bit resets like its neighbours; they stay off the scan chains, since
-joining them would rewire released chain nets.
+=======================  =====  ===================================================
+Cell                     Count  Serves
+=======================  =====  ===================================================
+sg13g2_inv_1             1      an inverted output; with a nand2, a reset value
+                                changed from 0 to 1 (D = nand2(inv(D), reset_n))
+sg13g2_inv_4             1      inverting a signal with a long wire or many loads
+sg13g2_buf_1             1      isolation of a new load
+sg13g2_buf_4             1      driving a rerouted long net
+sg13g2_dlygate4sd3_1     1      a hold fix of about 0.27 ns at the fast corner
+                                (the delay cell that the hold repair uses most)
+sg13g2_nand2_1           2      a missing or wrong term of a decode, a reset
+                                value of 1
+sg13g2_nor2_1            2      the same terms in the other polarity, the reset
+                                of a new state bit (nor2 with the unit's reset)
+sg13g2_and2_1            1      gating an output with an enable
+sg13g2_a21oi_1           1      a term added to a sum of products, or the hold
+                                path of a new enable
+sg13g2_o21ai_1           1      the same in the product-of-sums form
+sg13g2_mux2_1            1      a mux on a data path, a bypass
+sg13g2_xor2_1            1      an inverted bit under control, a counter's sum
+sg13g2_xnor2_1           1      a compare bit, a counter's sum in the other
+                                polarity
+sg13g2_sdfrbpq_1         2      a new state bit, or a counter of two bits (the
+                                flops, the xor2, the xnor2, a nand2 for the
+                                carry and the two nor2 for the reset)
+sg13g2_tielo             1      ties of the flops and about half the other inputs
+sg13g2_tiehi             1      ties of the other inputs; the high level for a
+                                used flop's reset pin
+=======================  =====  ===================================================
 
-Every input of a spare is tied low through one of the group's two tie
-cells, never straight to a rail, so that a metal-only change can cut a pin
-free at the tie net's wire. The members west to east take the ties west to
-east, each tie about 19 inputs. A tie net switches never, so it has no slew
-or fanout to meet. Outputs stay open. A spare flop has its clock, data,
-scan and reset pins tied low: it stays in reset with a constant output and
-takes no clock edge, so it costs no clock power.
+A group has 17 spares and 2 tie cells, 299.4 um2. The two flops are the
+scan flops with reset that every register of the block uses. A group's
+counter of two bits with an enable takes 2 flops, the xor2, the xnor2, a
+nand2, the two nor2 and the inv_1, so it fits one group. A hold fix of
+more than one delay cell takes the buffers too (about 0.2 ns at the fast
+corner for buf_1, buf_4 and an inverter pair) or the next group's delay
+cell.
+
+Every input of a spare is on one of the group's two tie cells, never
+straight to a rail, so that a metal-only change frees a pin by cutting its
+branch of the tie net's wire. The flops' pins all go on the low tie, so a
+spare flop stays in reset with a constant output and takes no clock edge,
+and costs no clock power; the other members, west to east, fill the low tie
+to half the group's 38 inputs and the high tie takes the rest. A tie net
+never switches, so it has no slew or fanout to meet (the timer skips
+constant nets, as it did for a released tie net with 24 loads). Outputs stay
+open. The spare flops stay off the scan chains, since joining them would
+rewire released chain nets; a change that uses one stitches it in (see the
+integration notes).
 
 Names carry the group and the kind, so that a script finds a spare by
 query: spare_g007_03_xor2_1 is cell 03 of group 7, an sg13g2_xor2_1. The
-ties are spare_g007_t0_tielo and spare_g007_t1_tielo and their nets
+ties are spare_g007_t0_tielo and spare_g007_t1_tiehi and their nets
 spare_g007_t0_net and spare_g007_t1_net, so the pattern ``spare_*`` covers
 the spares, their ties and the tie nets.
 
@@ -223,25 +244,28 @@ of a group around its point. A group's cells take the free sites nearest its
 point. The sites of the fill cells are free, and the sites under the
 TopMetal1 straps' via stacks are left out. At 60% utilization a free gap of
 16.8 um for a flop is often 10 to 30 um away, so a group spreads over 20 to
-80 um.
+115 um, the widest in the dense datapath.
 
-The grid is centred on the core (13 rows, 11 points a row). Points without
-a standard cell within 100 um are left out: 60 of them, inside the SRAM
-column and row and beyond the core's edges. A point inside an SRAM whose
-circle still holds standard cells keeps its group, which then lands at the
-SRAM's edge: the points of the first row, inside the south SRAM row, put
-their groups just above it or in the gaps between the SRAMs.
+The grid is centred on the core: 13 rows of 13 candidate points, the outer
+ones beyond the core's edges. Points without a standard cell within 100 um
+are left out: 60 of the 169, inside the SRAM column and row and beyond the
+core's edges. A point inside an SRAM whose circle still holds standard
+cells keeps its group, which then lands at the SRAM's edge: the points of
+the first row, inside the south SRAM row, put their groups 90 to 130 um
+away, just above the row or in the gaps between the SRAMs. There the
+derivation of 100 and 50 um does not hold, and the reach is held by the
+groups of the second row and by the check on the layout.
 
 The clk_cfg logic changes the grid too. A spare flop in the clk_cfg domain
 must hang on a clk_cfg leaf, and those leaves lie only among the register
-port's flops. Its handshake and read-data registers stand near the host
-pins under the north edge, where a change to the host interface would be
-made, so one more group stands at the centre of the 22 register-port
-registers that lie above 900 um, at (591.6, 1108.6) um. Its flops are the
-nearest to those leaves.
+port's 87 flops. 65 of them (the handshake, the read data, the two
+synchronizers) stand beside config_regs at 660 to 750 um, and 21 holding
+registers with their clock gate under the north edge. One more group stands
+at the centre of the 65, at (753.4, 711.2) um, so that a change to the
+host handshake finds flops among its leaves. Every clk_cfg register then
+has a spare flop within 104.6 um (median 48.8 um).
 
-The plan, computed by flow/spare_plan.py on the 1.1 final layout before
-the first spare run:
+The plan, computed by flow/spare_plan.py on the 1.1 final layout:
 
 =============================================  ==========================
 Figure                                         Plan
@@ -251,22 +275,24 @@ Groups                                         110 (109 on the grid, 1 for
 Spare cells                                    1,870
 Tie cells and tie nets                         220
 Cells added                                    2,090
-Area of the spares and ties                    31,734 um2 (1.4% of the
+Area of the spares and ties                    32,931 um2 (1.4% of the
                                                core)
-Utilization                                    60% before, 62% after
+Utilization                                    60.4% before, 61.8% after
 Worst distance of a cell to a whole group      144.6 um (limit 150)
 =============================================  ==========================
+
+The counts and the reach were stated before the first spare run, with two
+inverters where the delay cell now is and two low ties; the review of the
+plan (design review, Release 1.2) moved the clk_cfg group, gave each group
+a high tie and the delay cell, and kept the counts.
 
 Routing
 ~~~~~~~
 
 Only the tie nets are new wires. A released net is rerouted only where its
 wire passes over a spare's pins and blocks their access. The trial stage
-run on the plan above (before any sign-off run of release 1.2) rerouted 420
-released nets, every one of them with its change within 2 um of a spare,
-so the sign-off goal for rerouted nets is 700: the 220 tie nets and the
-420, with room for a changed router run.
-
-If a sign-off check cannot account for the spare flops (a register with no
-clock is unconstrained to the timer), the flops are left out of the groups
-and the integration notes say what a metal-only change then cannot do.
+run on the plan (before any sign-off run of release 1.2) rerouted 420
+released nets, each with a changed segment or via on or within 1.7 um of a
+spare cell, 25 of them clock nets (21 leaves and 4 trunks, none with a
+non-default rule). The sign-off goal for rerouted nets is 700: the 220 tie
+nets and the 420, with room for another router run.

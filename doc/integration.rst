@@ -547,19 +547,21 @@ Spare groups
 Item                     Release 1.2
 =======================  ==============================================================
 Groups                   110: 109 on a staggered grid (points 200 um apart along rows
-                         100 um apart, every other row offset by 100 um), 1 at the
-                         clk_cfg registers under the north edge (spare_g093)
-Mix of a group           2 inv_1, 1 inv_4, 1 buf_1, 1 buf_4, 2 nand2_1, 2 nor2_1,
-                         1 and2_1, 1 a21oi_1, 1 o21ai_1, 1 mux2_1, 1 xor2_1, 1 xnor2_1,
-                         2 sdfrbpq_1 (17 spares), and 2 tielo
-Cells                    1,870 spares and 220 tie cells, 31,734 um2
+                         100 um apart, every other row offset by 100 um), 1 among the
+                         clk_cfg handshake registers (spare_g056)
+Mix of a group           1 inv_1, 1 inv_4, 1 buf_1, 1 buf_4, 1 dlygate4sd3_1,
+                         2 nand2_1, 2 nor2_1, 1 and2_1, 1 a21oi_1, 1 o21ai_1,
+                         1 mux2_1, 1 xor2_1, 1 xnor2_1, 2 sdfrbpq_1 (17 spares), and
+                         1 tielo and 1 tiehi
+Cells                    1,870 spares and 220 tie cells, 32,931 um2
 Reach                    every standard cell has a whole group within 150 um
                          (Manhattan, centre to centre); the worst is 144.6 um
 Names                    spare_gNNN_KK_KIND (group, index, kind without the kit's
-                         prefix), ties spare_gNNN_tT_tielo, tie nets spare_gNNN_tT_net
-Inputs                   every input on the group's tie nets, tied low; outputs open
-Flops                    clock, data, scan and reset pins tied low: held in reset,
-                         output constant, no clock edge; not on a scan chain
+                         prefix), ties spare_gNNN_t0_tielo and spare_gNNN_t1_tiehi,
+                         tie nets spare_gNNN_t0_net and spare_gNNN_t1_net
+Inputs                   every input on one of the group's tie nets; outputs open
+Flops                    clock, data, scan and reset pins on the low tie: held in
+                         reset, output constant, no clock edge; not on a scan chain
 =======================  ==============================================================
 
 ``make spares-nearest AT="X Y"`` (um) or ``AT=CELL`` lists the nearest
@@ -571,23 +573,33 @@ Metal-only changes
 ~~~~~~~~~~~~~~~~~~
 
 A change on the spares keeps every cell and its place, fill included: the
-base layers (Activ, GatPoly, the implants, Cont) stay, so sign-off freezes
-base_layers. It may touch Metal1 to Metal5 and Via1 to Via4 (signals use
-Metal2 to Metal5, and Metal1 only inside the cells), within these rules:
+base layers (Activ, GatPoly, the implants, Cont) stay, so its sign-off
+freezes base_layers. It may touch Metal1 to Metal5 and Via1 to Via4 (signals
+use Metal2 to Metal5, and Metal1 only inside the cells), within these
+rules:
 
 - A spare input is freed by cutting its branch of the tie net's wire and
-  connected to its new driver. The tie net then keeps the other inputs.
-  A tie cell may drive any number of unused inputs, since its net never
-  switches.
+  connected to its new driver. The tie net keeps the other inputs, and a
+  tie may drive any number of them, since its net never switches. An input
+  that must be high moves to the group's high tie.
 - A spare output is open, so it is connected with new wires only.
-- A spare flop joins a clock by a new wire from the nearest leaf of that
-  clock's tree with room under the fanout limit of 8 (``clknet_leaf_*``
-  nets), and its reset from the reset net of its unit. Its scan data and
-  scan enable may stay tied low: the flop is then outside the chains, and
-  the chain counts stay those of 1.1. The tree's skew grows by the new
-  load, which the change's sign-off judges.
-- A flop in the clk_cfg domain takes the spares of group 93, or of the
-  groups next to it, which lie among the register port's leaves.
+- Every register of the block has its reset pin tied high and a
+  synchronous reset in its data logic. A used spare flop therefore moves
+  its reset pin from the low tie to the high tie, and takes its reset as a
+  nor2 or and2 with the unit's synchronous reset net ahead of its data
+  pin. A reset value changes from 0 to 1 as D = nand2(inv(D), reset_n),
+  with the same net.
+- A used spare flop joins its clock by a new wire from the nearest leaf of
+  that clock's tree with room under the fanout limit of 8
+  (``clknet_leaf_*`` nets). The tree's skew grows by the new load, which
+  the change's sign-off judges.
+- A used spare flop joins a scan chain of its clock, so that the block
+  stays full scan: the link from flop A to its successor B is cut, and A's
+  output goes to the spare's scan data pin, the spare's output to B's, and
+  the spare's scan enable to the nearest scan_en buffer with room. The own
+  scan-shift check then sees the new chain length.
+- A flop in the clk_cfg domain takes the spares of group 56, among the
+  handshake registers, or of the groups next to it.
 - Fill cells, the power grid on Metal5 and TopMetal1, the pins and the
   TopMetal1 supply pins stay as they are. TopMetal2 stays empty.
 - Released nets may be rerouted only where a new wire needs their tracks;
@@ -596,9 +608,8 @@ Metal2 to Metal5, and Metal1 only inside the cells), within these rules:
 What a metal-only change cannot do: add a cell where no spare of its kind
 lies within reach (a fix that needs more than a group's cells takes those
 of the neighbouring groups, 100 to 200 um away), add a clock gate, a
-delay cell, a spare of a drive larger than 4, or a scan flop on a chain
-without restitching it (which rewires released chain nets, and the scan
-check then sees the new lengths).
+delay of more than about 0.5 ns from one group, a spare of a drive larger
+than 4, or change the outline, the pins or the grid.
 
 What changed for the chip
 ~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -349,7 +349,8 @@ Check (make target)                     View              What it measures
 Scan shift (own-scan-shift)             placed DEF        Traces the eight chains from scan_in to
                                                           scan_out, requires each to end at its own
                                                           output, stay on one clock and leave no flop
-                                                          out; then shifts a 96-bit pattern per chain
+                                                          out but those named to stay off (the spare
+                                                          flops of 1.2); then shifts a 96-bit pattern per chain
                                                           at 25 MHz in the simulator and requires each
                                                           bit out after exactly the chain length
 Four-state reset, RTL and netlist       RTL, synthesized  Holds both resets for 16 clk_cfg cycles from
@@ -374,6 +375,10 @@ Clock tree (own-clock-tree)             final DEF         Insertion delay and sk
 Clock slew (own-clock-slew)             final DEF         Slew at every clock tree pin, in each mode
                                                           and corner, against the clock-path limit of
                                                           the SDC
+Spare cells (own-spares), release 1.2   final DEF         Every standard cell has a whole spare group
+                                                          within 150 um; each group has the planned
+                                                          mix and ties; every spare input is on a tie
+                                                          net of its group and every output open
 ======================================  ================  =============================================
 
 The own checks were not run for this document.

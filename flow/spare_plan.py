@@ -17,16 +17,21 @@ GROUP_MIX = [
     ("sg13g2_xnor2_1", 1),
     ("sg13g2_buf_4", 1),
     ("sg13g2_inv_4", 1),
+    ("sg13g2_dlygate4sd3_1", 1),
     ("sg13g2_a21oi_1", 1),
     ("sg13g2_o21ai_1", 1),
     ("sg13g2_and2_1", 1),
     ("sg13g2_nand2_1", 2),
     ("sg13g2_nor2_1", 2),
     ("sg13g2_buf_1", 1),
-    ("sg13g2_inv_1", 2),
+    ("sg13g2_inv_1", 1),
 ]
-TIE_MASTER = "sg13g2_tielo"
+
+# The flops' pins go on the low tie, which holds them in reset; a change
+# that uses a flop moves its reset pin to the high tie.
+GROUP_TIES = ["sg13g2_tielo", "sg13g2_tiehi"]
 TIES_PER_GROUP = 2
+HELD_LOW = ("sg13g2_sdfrbpq_1",)
 PREFIX = "spare"
 
 FILL_PATTERN = re.compile(r"^sg13g2_(fill|decap)_")
@@ -105,8 +110,10 @@ def main():
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--radius", type=float, required=True, help="grid radius in um (Manhattan)")
     parser.add_argument("--reach", type=float, required=True, help="reach of a group in um (Manhattan)")
-    parser.add_argument("--extra-group", nargs=3, metavar=("PATTERN", "LABEL", "MIN_Y"),
-                        help="one more group at the centre of the cells that match PATTERN above MIN_Y um")
+    parser.add_argument("--extra-group", nargs=4, metavar=("PATTERN", "LABEL", "MIN_Y", "MAX_Y"),
+                        help="one more group at the centre of the cells that match PATTERN from MIN_Y to MAX_Y um")
+    parser.add_argument("--domain", nargs=2, metavar=("PATTERN", "LABEL"),
+                        help="registers of a clock domain whose distance to the nearest spare flop is reported")
     parser.add_argument("--tcl", required=True)
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
@@ -221,9 +228,11 @@ def main():
     if args.extra_group:
         pattern = re.compile(args.extra_group[0])
         low = float(args.extra_group[2]) * units
-        selected = np.array([[cx, cy] for name, cx, cy in cells if pattern.match(name) and cy >= low])
+        high = float(args.extra_group[3]) * units
+        selected = np.array([[cx, cy] for name, cx, cy in cells if pattern.match(name) and low <= cy <= high])
         if not len(selected):
-            sys.exit(f"spare_plan: no cell matches {args.extra_group[0]} above {args.extra_group[2]} um")
+            sys.exit(f"spare_plan: no cell matches {args.extra_group[0]} from {args.extra_group[2]} "
+                     f"to {args.extra_group[3]} um")
         points.append((float(selected[:, 0].mean()), float(selected[:, 1].mean()),
                        f"{args.extra_group[1]}, {len(selected)} cells"))
 
@@ -241,9 +250,9 @@ def main():
                 members.append((f"{tag}_{index:02d}_{kind}", master, x, y, orient))
                 index += 1
         ties = []
-        for tie in range(TIES_PER_GROUP):
-            x, y, orient = place(TIE_MASTER, gx, gy)
-            ties.append((f"{tag}_t{tie}_{TIE_MASTER[len('sg13g2_'):]}", TIE_MASTER, x, y, orient))
+        for tie, master in enumerate(GROUP_TIES):
+            x, y, orient = place(master, gx, gy)
+            ties.append((f"{tag}_t{tie}_{master[len('sg13g2_'):]}", master, x, y, orient))
         groups.append((tag, gx, gy, label, members, ties))
 
     # COVERAGE
@@ -265,20 +274,26 @@ def main():
         for tag, gx, gy, label, members, ties in groups:
             for name, master, x, y, orient in members + ties:
                 channel.write(f"spare_cell {name} {master} {x} {y} {orient}\n")
-            # The members west to east share the ties west to east, each
-            # tie taking an equal share of the inputs.
+            # The flops take the low tie; the other members, west to east,
+            # fill it to half the group's inputs and the high tie takes the
+            # rest.
             total = sum(len(inputs[master]) for _, master, _, _, _ in members)
-            ordered_ties = sorted(ties, key=lambda entry: (entry[2], entry[3]))
-            taken = 0
-            for name, master, x, y, orient in sorted(members, key=lambda entry: (entry[2], entry[3])):
-                tie = ordered_ties[min(len(ties) - 1, taken * len(ties) // total)]
-                taken += len(inputs[master])
+            low, high = ties
+            taken = sum(len(inputs[master]) for _, master, _, _, _ in members if master in HELD_LOW)
+            for name, master, x, y, orient in sorted(members, key=lambda entry: (entry[1] not in HELD_LOW, entry[2], entry[3])):
+                if master in HELD_LOW:
+                    tie = low
+                elif taken < total // 2:
+                    tie = low
+                    taken += len(inputs[master])
+                else:
+                    tie = high
                 pins = " ".join(inputs[master])
                 channel.write(f"spare_tie {name} {tie[0]} {{{pins}}}\n")
 
     # REPORT
     area_cells = sum(sizes[master][0] * sizes[master][1] * count for master, count in GROUP_MIX)
-    area_ties = sizes[TIE_MASTER][0] * sizes[TIE_MASTER][1] * TIES_PER_GROUP
+    area_ties = sum(sizes[master][0] * sizes[master][1] for master in GROUP_TIES)
     per_group = sum(count for _, count in GROUP_MIX)
     with open(args.report, "w") as channel:
         channel.write(f"groups {len(groups)}\n")
@@ -290,6 +305,16 @@ def main():
         channel.write(f"grid points without a standard cell within the radius, left out {dropped}\n")
         channel.write(f"standard cells {len(cells)}, beyond {args.reach} um of a whole group {uncovered}\n")
         channel.write(f"worst distance to a whole group um {worst_by_cell.max() / units:.1f}\n")
+        if args.domain:
+            # Nearest spare flop to each register of the domain.
+            pattern = re.compile(args.domain[0])
+            flops = np.array([[x + sizes[master][0] * units / 2, y + sizes[master][1] * units / 2]
+                              for _, _, _, _, members, _ in groups
+                              for _, master, x, y, _ in members if master in HELD_LOW])
+            nearest = [float((np.abs(flops[:, 0] - cx) + np.abs(flops[:, 1] - cy)).min())
+                       for name, cx, cy in cells if pattern.match(name)]
+            channel.write(f"{args.domain[1]} registers {len(nearest)}, nearest spare flop at most "
+                          f"{max(nearest) / units:.1f} um, median {float(np.median(nearest)) / units:.1f} um\n")
         for index in np.flatnonzero(worst_by_cell > reach):
             name, cx, cy = cells[index]
             channel.write(f"beyond reach: {name} at {cx / units:.1f} {cy / units:.1f}, {worst_by_cell[index] / units:.1f} um\n")

@@ -14,7 +14,7 @@ SPARES_CONFIG     = signoff/stroke_gen_spares.toml
 # Grid and reach derived in the floorplan notes (Spare cells).
 SPARES_RADIUS_UM  = 100
 SPARES_REACH_UM   = 150
-SPARES_EXTRA      = --extra-group 'u_reg_port\.' clk_cfg 900
+SPARES_EXTRA      = --extra-group 'u_reg_port\.' clk_cfg 600 900 --domain 'u_reg_port\.' clk_cfg
 
 SPARES_ENV = LAYOUT_DIR=$(SPARES_LAYOUT_DIR) NETLIST=$(ECO_SYNTH_NETLIST) SDC_FILE=$(LAYOUT_SDC) \
 	PNR_SETTINGS=$(PNR_SETTINGS) SPARES_START_DB=$(SPARES_START_DB) SPARES_PLAN=$(SPARES_PLAN)
@@ -97,11 +97,14 @@ spares-nearest:
 .PHONY: spares-reroutes
 
 spares-reroutes: $(SPARES_LAYOUT_DIR)/6_final.def flow/spare_reroutes.py
-	$(LAYOUT_PYTHON) flow/spare_reroutes.py $(SPARES_START_DEF) $< --list $(SPARES_LAYOUT_DIR)/rerouted_nets.txt
+	$(LAYOUT_PYTHON) flow/spare_reroutes.py $(SPARES_START_DEF) $< --lef $(CELL_LEF) \
+	  --list $(SPARES_LAYOUT_DIR)/rerouted_nets.txt
 
 # VIEWS AND OWN CHECKS OF RELEASE 1.2
 # The base's view and check targets, pointed at the spare layout. The design
-# and the netlist are those of release 1.1.
+# and the netlist are those of release 1.1. The spare flops stay off the scan
+# chains, since joining them would rewire released chain nets; the scan
+# check counts them apart by name.
 SPARES_VIEWS_DIR  = $(SPARES_DIR)/views
 SPARES_CHECKS_DIR = $(SPARES_DIR)/checks
 SPARES_VIEW_SETTINGS = VIEWS_DIR=$(SPARES_VIEWS_DIR) VIEWS_LAYOUT_DIR=$(SPARES_LAYOUT_DIR) \
@@ -110,7 +113,8 @@ SPARES_CHECK_SETTINGS = $(SPARES_VIEW_SETTINGS) OWN_DIR=$(SPARES_CHECKS_DIR) OWN
 	OWN_RESET_NETLIST=$(ECO_SYNTH_NETLIST) OWN_GATE_NETLIST=$(ECO_SYNTH_NETLIST) \
 	OWN_UTIL_NETLIST=$(ECO_SYNTH_NETLIST) OWN_SCAN_DEF=$(SPARES_LAYOUT_DIR)/6_final.def \
 	OWN_POWER_DEF=$(SPARES_LAYOUT_DIR)/6_final.def OWN_PLACED_DEF=$(SPARES_LAYOUT_DIR)/6_final.def \
-	OWN_FINAL_DEF=$(SPARES_LAYOUT_DIR)/6_final.def OWN_FINAL_GDS=$(SPARES_LAYOUT_DIR)/6_final.gds
+	OWN_FINAL_DEF=$(SPARES_LAYOUT_DIR)/6_final.def OWN_FINAL_GDS=$(SPARES_LAYOUT_DIR)/6_final.gds \
+	OWN_SCAN_OFF_CHAIN='spare_g*'
 
 .PHONY: spares-views spares-own-checks
 

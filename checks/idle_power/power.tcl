@@ -22,8 +22,25 @@ run_check $check {
     set spef [required_file [required_env SPEF_[string toupper $corner]]]
     read_spef $spef
     set annotation [file join [required_env OUT_DIR] parasitics_$corner.txt]
-    report_parasitic_annotation > $annotation
-    foreach {line count kind} [regexp -all -inline -line {^Found (\d+) (unannotated|partially unannotated) drivers} [read_text $annotation]] {
+    report_parasitic_annotation -report_unannotated > $annotation
+    # An output pin on no net (an unused spare's) has no wire to extract, so
+    # it is not counted.
+    set kind ""
+    set missing [dict create unannotated 0 {partially unannotated} 0]
+    foreach line [split [read_text $annotation] \n] {
+        if {[regexp {^Found \d+ (unannotated|partially unannotated) drivers} $line -> kind]} {
+            continue
+        }
+        set name [string trim $line]
+        if {$kind eq "" || $name eq ""} continue
+        set pin [get_pins -quiet $name]
+        if {$pin ne "" && [get_nets -quiet -of_objects $pin] eq ""} continue
+        dict incr missing $kind
+    }
+    if {![regexp -line {^Found \d+ unannotated drivers} [read_text $annotation]]} {
+        error "no annotation report in $annotation"
+    }
+    dict for {kind count} $missing {
         if {$count > 0} {
             error "$count $kind drivers in [file tail $spef]"
         }

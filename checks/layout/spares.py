@@ -28,20 +28,20 @@ def finish(passed, figure, details=()):
 
 
 def read_plan(path):
-    """GROUP_MIX and TIES_PER_GROUP as the plan script assigns them, read
+    """GROUP_MIX and GROUP_TIES as the plan script assigns them, read
     without running it."""
     values = {}
     tree = ast.parse(open(path).read(), path)
     for node in tree.body:
         if isinstance(node, ast.Assign) and len(node.targets) == 1 and isinstance(node.targets[0], ast.Name):
-            if node.targets[0].id in ("GROUP_MIX", "TIES_PER_GROUP"):
+            if node.targets[0].id in ("GROUP_MIX", "GROUP_TIES"):
                 values[node.targets[0].id] = ast.literal_eval(node.value)
-    if "GROUP_MIX" not in values or "TIES_PER_GROUP" not in values:
-        raise ValueError(f"no GROUP_MIX or TIES_PER_GROUP in {path}")
+    if "GROUP_MIX" not in values or "GROUP_TIES" not in values:
+        raise ValueError(f"no GROUP_MIX or GROUP_TIES in {path}")
     mix = Counter()
     for master, count in values["GROUP_MIX"]:
         mix[master] += count
-    return mix, values["TIES_PER_GROUP"]
+    return mix, Counter(values["GROUP_TIES"])
 
 
 def read_lef(paths):
@@ -143,7 +143,7 @@ def main():
         if not os.path.isfile(path):
             finish(False, f"cannot run: missing {path}")
     try:
-        mix, ties_per_group = read_plan(args.plan)
+        mix, tie_mix = read_plan(args.plan)
         masters = read_lef(args.lef)
         units, components, nets, sections = read_def(args.def_path)
     except (OSError, ValueError, SyntaxError, IndexError) as error:
@@ -208,8 +208,9 @@ def main():
                              + [f"{count} {master} extra" for master, count in sorted(extra.items())])
             misses.append(f"{tag}: mix off the plan ({text})")
             group["whole"] = False
-        if len(group["ties"]) != ties_per_group:
-            misses.append(f"{tag}: {len(group['ties'])} ties, {ties_per_group} planned")
+        ties = Counter(group["ties"].values())
+        if ties != tie_mix:
+            misses.append(f"{tag}: ties {' '.join(sorted(ties.elements()))}, planned {' '.join(sorted(tie_mix.elements()))}")
             group["whole"] = False
     faults = len(misses)
 
@@ -296,7 +297,7 @@ def main():
                        f"{best[worst] / units:.1f} um from {whole[nearest[worst]]}")
     details += misses
     if len(whole) == len(groups) and spare_count == len(groups) * sum(mix.values()):
-        counted = f"{len(groups)} groups of {sum(mix.values())} spares and {ties_per_group} ties"
+        counted = f"{len(groups)} groups of {sum(mix.values())} spares and {sum(tie_mix.values())} ties"
     else:
         counted = f"{len(groups)} groups ({len(whole)} whole), {spare_count} spares and {tie_count} ties"
     distance = f"{best[worst] / units:.1f} um" if np.isfinite(best[worst]) else "none"

@@ -133,10 +133,19 @@ run_check $check {
         lappend inversions $inverted
     }
 
+    # Flops that a layout keeps off the chains on purpose (spare flops, tied
+    # low) are named by a pattern and counted apart.
+    set kept_off [expr {[info exists ::env(OFF_CHAIN)] ? $::env(OFF_CHAIN) : ""}]
     set outside {}
+    set off_chain 0
     foreach flop [flop_insts $block] {
         if {![info exists in_chain($flop)]} {
-            lappend outside [string map {"\\" ""} [$flop getName]]
+            set name [string map {"\\" ""} [$flop getName]]
+            if {$kept_off ne "" && [string match $kept_off $name]} {
+                incr off_chain
+                continue
+            }
+            lappend outside $name
         }
     }
     if {[llength $outside] > 0} {
@@ -153,6 +162,7 @@ run_check $check {
     puts $summary "lengths [join $lengths { }]"
     puts $summary "flops [array size in_chain]"
     puts $summary "outside [llength $outside]"
+    puts $summary "off_chain $off_chain $kept_off"
     foreach problem $problems {
         puts $summary "problem $problem"
     }

@@ -23,6 +23,12 @@ run_check $check {
     foreach length $lengths {
         incr flops $length
     }
+    set off_chain ""
+    foreach line [split [read_text $out_dir/chains.txt] \n] {
+        if {[lindex $line 0] eq "off_chain" && [lindex $line 1] > 0} {
+            set off_chain "; [lindex $line 1] flops named [lindex $line 2] kept off the chains"
+        }
+    }
 
     # SHIFT
     write_text $out_dir/sim.f [join [list \
@@ -37,7 +43,7 @@ run_check $check {
 
 set range "[tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths]"
 if {$passed} {
-    finish_check $check 1 "[llength $lengths] chains of $range flops ($flops flops), each pattern out after exactly its chain length"
+    finish_check $check 1 "[llength $lengths] chains of $range flops ($flops flops), each pattern out after exactly its chain length$off_chain"
 }
 if {[llength $wrong] > 0} {
     set chains {}
