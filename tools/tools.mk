@@ -38,6 +38,11 @@ EQUIV_SCRIPT = tools/equiv.sh
 equiv_run = $(call equiv_run_of,$(1),$(2),$(RTL_LIST),$(SYNTH_DIR))
 equiv_run_of = SYNTH="$(SYNTH)" EQUIV="$(EQUIV)" RTL_LIST=$(3) \
 	SETUP_MULTIPLIERS=$(SETUP_MULTIPLIERS) SLOW_LIBS="$(SLOW_LIBS)" \
-	SYNTH_DIR=$(4) $(EQUIV_SCRIPT) $(1) $(2)
+	SYNTH_DIR=$(4) $(EQUIV_SCRIPT) $(1) $(2) $(5)
+# $(call equiv_run_through,NETLIST,FOLDER,RTL_LIST,SYNTH_FOLDER) proves the
+# synthesized netlist of SYNTH_FOLDER against the RTL with its hints, then
+# NETLIST against that netlist register by register. It is meant for a
+# layout whose repaired or copied cones the hints no longer describe.
+equiv_run_through = $(call equiv_run_of,$(1),$(2),$(3),$(4),$(4)/stroke_gen.v)
 
 TOOL_FILES = tools/tools.mk $(SYNTH_SCRIPT) $(EQUIV_SCRIPT)
