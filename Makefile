@@ -170,10 +170,9 @@ SIGNOFF_FLAGS =
 
 # Release 1.0 (the base), 1.1 (the ECO) and 1.2 (the spares, on the ECO's
 # layout) each have their own configuration; make -j3 signoff runs them side
-# by side. The ECO's equivalence job (make eco-equiv) stands apart: the
-# sign-off equiv and rtl checks prove the ECO's netlist, and the job can
-# take over an hour on it.
-signoff: signoff-base signoff-eco signoff-spares
+# by side. The equivalence jobs of the two routed releases after 1.0 join
+# them, since each now takes under a minute.
+signoff: signoff-base signoff-eco signoff-spares eco-equiv spares-equiv
 
 signoff-base: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS) views check-power-sources
 	@status=0; \

@@ -221,15 +221,18 @@ $(ECO_EQ_DIR)/netlist.v: $(ECO_LAYOUT_DIR)/6_final.def
 	  $(PNR) scripts/def_to_verilog.tcl > $(@D)/def_to_verilog.log 2>&1 \
 	  || { tail -n 20 $(@D)/def_to_verilog.log; exit 1; }
 
-# The routed netlist's repaired cones have no synthesis hints, so the proof
-# takes long: 1,467 s alone on one form of the ECO, and over an hour beside
-# other runs on another. Its budget is three hours of wall time.
-ECO_EQUIV_BUDGET_S = 10800
+# The synthesis hints do not describe the cones that the ECO copied in and
+# the router repaired, and a single proof of the routed netlist against the
+# patched RTL ran past an hour. The job therefore proves the patched
+# synthesis against the RTL and the routed netlist against that synthesis,
+# register by register, in under a minute. Spare cells that nothing reads
+# do not change this.
+ECO_EQUIV_BUDGET_S = 1800
 
 eco-equiv: $(ECO_EQ_DIR)/netlist.v $(ECO_SYNTH_NETLIST)
 	rm -f $(ECO_EQ_DIR)/passed
 	EQUIV_BUDGET_S=$(ECO_EQUIV_BUDGET_S) \
-	  $(call equiv_run_of,$(ECO_EQ_DIR)/netlist.v,$(ECO_EQ_DIR)/run,$(ECO_RTL_LIST),$(ECO_SYNTH_DIR))
+	  $(call equiv_run_through,$(ECO_EQ_DIR)/netlist.v,$(ECO_EQ_DIR)/run,$(ECO_RTL_LIST),$(ECO_SYNTH_DIR))
 	touch $(ECO_EQ_DIR)/passed
 
 # PICTURE OF THE ECO

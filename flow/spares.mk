@@ -160,3 +160,42 @@ spares-picture: $(SPARES_LAYOUT_DIR)/6_final.def $(SPARES_LAYOUT_DIR)/6_final.gd
 		$(SPARES_LAYOUT_DIR)/6_final.def $(SPARES_LAYOUT_DIR)/6_final.gds $(SPARES_PICTURE) > $(SPARES_PICTURE).log 2>&1 \
 		|| { tail -20 $(SPARES_PICTURE).log; rm -f $(SPARES_PICTURE); exit 1; }
 	@cat $(SPARES_PICTURE).log
+
+# EQUIVALENCE OF RELEASE 1.2
+# The spare layout's netlist against the patched RTL, through the ECO's
+# synthesized netlist, as for release 1.1. The spares drive nothing, so the
+# register-by-register proof does not see them.
+SPARES_EQ_DIR = $(SPARES_DIR)/eq
+SPARES_EQUIV_CASE = tests/cases/equiv/routed_and_gate_to_or.sed
+
+.PHONY: spares-equiv spares-equiv-case
+
+$(SPARES_EQ_DIR)/netlist.v: $(SPARES_LAYOUT_DIR)/6_final.def
+	@mkdir -p $(@D)
+	TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) SRAM_LEF=$(SRAM_LEF) DEF=$< NETLIST=$@ \
+	  $(PNR) scripts/def_to_verilog.tcl > $(@D)/def_to_verilog.log 2>&1 \
+	  || { tail -n 20 $(@D)/def_to_verilog.log; exit 1; }
+
+spares-equiv: $(SPARES_EQ_DIR)/netlist.v $(ECO_SYNTH_NETLIST)
+	rm -f $(SPARES_EQ_DIR)/passed
+	EQUIV_BUDGET_S=$(ECO_EQUIV_BUDGET_S) \
+	  $(call equiv_run_through,$(SPARES_EQ_DIR)/netlist.v,$(SPARES_EQ_DIR)/run,$(ECO_RTL_LIST),$(ECO_SYNTH_DIR))
+	touch $(SPARES_EQ_DIR)/passed
+
+# The spare layout's netlist with one gate changed must be found to differ
+# from the synthesized netlist.
+spares-equiv-case: $(SPARES_EQ_DIR)/netlist.v $(ECO_SYNTH_NETLIST)
+	@mkdir -p $(SPARES_EQ_DIR)/case
+	sed -f $(SPARES_EQUIV_CASE) $< > $(SPARES_EQ_DIR)/case/netlist.v
+	@test "$$(diff $< $(SPARES_EQ_DIR)/case/netlist.v | grep -c '^>')" -eq 1 \
+	  || { echo "spares-equiv-case: $(SPARES_EQUIV_CASE) must change exactly one line of the netlist"; exit 1; }
+	@status=0; \
+	EQUIV_BUDGET_S=$(ECO_EQUIV_BUDGET_S) \
+	  $(call equiv_run_through,$(SPARES_EQ_DIR)/case/netlist.v,$(SPARES_EQ_DIR)/case/run,$(ECO_RTL_LIST),$(ECO_SYNTH_DIR)) \
+	  > $(SPARES_EQ_DIR)/case/equiv.log 2>&1 || status=$$?; \
+	cat $(SPARES_EQ_DIR)/case/equiv.log; \
+	if [ $$status -eq 1 ] && grep -qx 'equivalence: FAIL, the netlist differs from the synthesized netlist' $(SPARES_EQ_DIR)/case/equiv.log; then \
+	  echo "spares-equiv-case: the changed netlist fails as it must"; \
+	else \
+	  echo "spares-equiv-case: the changed netlist did not fail with a difference (exit $$status)"; exit 1; \
+	fi
