@@ -34,7 +34,7 @@ run_check $check {
         set name [string trim $line]
         if {$kind eq "" || $name eq ""} continue
         set pin [get_pins -quiet $name]
-        if {$pin ne "" && [get_nets -quiet -of_objects $pin] eq ""} continue
+        if {$pin ne "" && [get_nets -quiet -of_objects $pin] in {"" NULL}} continue
         dict incr missing $kind
     }
     if {![regexp -line {^Found \d+ unannotated drivers} [read_text $annotation]]} {
