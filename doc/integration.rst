@@ -615,3 +615,35 @@ What changed for the chip
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The ports, the register map and the function are those of 1.1.
+
+================================  ===============================================
+View                              Release 1.2 against 1.1
+================================  ===============================================
+LEF                               byte for byte the same
+Liberty                           the same arcs; the fast models' numbers move by
+                                  at most 2.2 ps, and the slow models number
+                                  their table templates one apart
+SDC                               the same, line for line
+Netlist                           1.1's, with the 2,090 spare and tie cells and
+                                  the 220 tie nets
+Scan                              the chains of 1.1; the spare flops are on none
+================================  ===============================================
+
+Run 014 signed off release 1.2 with these figures, against run 012 for
+1.1:
+
+==================================  ===================  ===================
+Figure                              Release 1.2          Release 1.1
+==================================  ===================  ===================
+Setup, functional, slow corner      +0.567 ns            +0.567 ns
+Hold, functional, fast corner       +0.081 ns            +0.081 ns
+Setup and hold, shift mode          +7.264, +0.100 ns    +7.264, +0.100 ns
+Power at full load, typical         31.94 mW             31.94 mW
+IR drop, VDD and VSS                0.073 %, 0.045 %     0.073 %, 0.045 %
+clk_core skew, slow and fast        0.251, 0.096 ns      0.251, 0.096 ns
+Cell area, utilization              937,627 um2, 61.8 %  904,696 um2, 60.4 %
+==================================  ===================  ===================
+
+The 1.2 views come from ``make spares-views`` into ``build/spares/views``
+with the same names as those of 1.0. The layout is
+``build/spares/layout/6_final.*``.

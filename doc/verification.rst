@@ -504,6 +504,67 @@ CI applies the patches and runs the patched model self-test
 (``eco-model-test``) and the ECO's sign-off bench (``eco-bench``: lock,
 design, bench).
 
+Release 1.2: spare cells
+------------------------
+
+Release 1.2 changes no RTL, model or bench: the spares drive nothing. The
+sign-off bench, gate-level runs, equiv and rtl checks run on the 1.2
+netlist with the 1.1 design and synthesis, and pass as for 1.1 (run 013).
+
+The own spare check (``make own-spares``, ``checks/layout/spares.py``)
+reads the final DEF and the kit's LEFs and the planned mix and ties from
+the plan script, where they are written once. It passes only if every
+standard cell (fill and decap aside) has a whole group within 150 um, each
+group has exactly the planned spares and ties, every spare input is on a
+tie net of its own group, no spare output is connected, and each tie net
+carries its own tie's output and nothing outside its group. A group that
+is off its mix does not count as whole. On the 1.2 layout it reports 110
+whole groups, a worst distance of 144.6 um and 0 misses, in under 3 s. Its
+bad input (``tests/cases/checks/spares_group_short.def``, cut from the 1.2
+layout by ``spares_cut.py`` with one group missing its xor2) fails with 9
+misses, 8 cells beyond reach and 1 in the group's mix. Removing a whole
+group from the full layout gave 246 cells beyond reach (181.8 um at
+worst), and wrong wiring (an output tied in, an input left open, a wrong
+master, another group's tie) gave 8 misses.
+
+The scan-shift check now takes a name pattern of flops kept off the chains.
+On the 1.2 layout the 220 spare flops match ``spare_g*`` and are counted
+apart in its figure; every other flop must still be on a chain. The idle
+power check skips an output pin on no net when it counts drivers without
+extracted parasitics; every other such driver still stops it.
+
+Equivalence
+~~~~~~~~~~~
+
+The sign-off rtl check rests 281 compare points (the high partial product
+of the setup multiplier) on random cycles. The equivalence job now proves
+a routed ECO layout in two steps: the patched synthesis against the
+patched RTL in replace mode with the synthesis' hints, which proves the
+products, and the routed netlist against that synthesis register by
+register. On the 1.1 and the 1.2 netlists both steps pass in about 20 s.
+Before it, the routed 1.1 netlist was tried against the RTL in one step
+with the tool's suggested resets, in one step with the synthesized netlist
+as a hint, and cone by cone with the open tools:
+
+=========================================================  =========  ============================
+Attempt                                                    Wall time  Result
+=========================================================  =========  ============================
+One step, the tool's suggested resets, both hint folders   1,792 s    no answer, 118 points open
+One step, the synthesized netlist as last hint stage       1,551 s    pass, from the search alone
+Open tools, cone by cone against the formula               315 s,     dwell product proved;
+                                                           900 s      arc cosine product open
+Two steps (synthesis, then register by register)           22 s       pass
+=========================================================  =========  ============================
+
+The two steps pass on the 1.2 netlist too (``make spares-equiv``). The 1.2
+netlist with its first and2 made an or2 fails the second step with two
+differences (``make spares-equiv-case``), one NAND of the dwell product
+made a NOR failed it at the dwell register, a wrong synthesized netlist
+fails the first step, and a budget of 5 s ends with no answer (exit 2).
+The second step pairs registers by name: a spare flop that a later change
+puts to use has no partner in the synthesized netlist, so that change's
+job fails until the patched RTL has the register.
+
 Not verified, or weak
 ---------------------
 
@@ -544,3 +605,5 @@ Not verified, or weak
   reset value is checked.
 - The survivors of the probe draws (seeds 2 and 3) lie outside the change
   and have no better tests yet; the default draw's survivor is mutant 99.
+- No metal-only change has been made on the spares, so no test has used
+  one; the own spare check holds their places, mix and ties only.

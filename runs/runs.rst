@@ -10,7 +10,8 @@ detailed routing. Area is cell and SRAM area, with the utilization of the
 core. Runs that checked one thing alone have dashes: the floorplan check
 (002) and the IR-drop estimate (003, 0.54 % on VDD and 0.65 % on VSS),
 and figures that the run did not keep. ECO rows are those of the ECO's
-layout: GR marks the estimate at its incremental global route.
+layout: GR marks the estimate at its incremental global route. Spare rows
+(013 on) are those of the 1.1 layout with its spare groups.
 
 ===================================  =======  =========  ===========  =========  ===========  ========  ===  ==========================
 Run                                  Commit   Stage      WNS (ns)     TNS (ns)   Hold (ns)    Overflow  DRC  Area (um2)
@@ -32,4 +33,6 @@ Run                                  Commit   Stage      WNS (ns)     TNS (ns)  
 011-eco-intensity-limit, behind reg  -        sign-off   -0.280 s     -            +0.081 s     0         0    -
 011-eco-intensity-limit              fdbcbfb  sign-off   +0.567 s     0 s        +0.081 s     0         0    1,383,015 (60.4 %)
 012-release-1.1                      df49769  sign-off   +0.567 s     0 s        +0.081 s     0         0    1,383,015 (60.4 %)
+013-spare-cells, first plan          ed414d5  sign-off   +0.566 s     0 s        +0.081 s     0         0    1,414,749 (61.7 %)
+013-spare-cells                      3d9a856  sign-off   +0.567 s     0 s        +0.081 s     0         0    1,415,947 (61.8 %)
 ===================================  =======  =========  ===========  =========  ===========  ========  ===  ==========================
