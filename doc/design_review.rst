@@ -417,8 +417,12 @@ at hand-off. D1 was closed by release 1.1, D2 and F4 by release 1.2.
      - minor
      - The equivalence job on the routed 1.1 netlist did not decide within
        its budget, so it left make signoff.
-     - See the equivalence notes of release 1.2 in the verification notes.
-     - make eco-equiv and make spares-equiv.
+     - The job proves the patched synthesis against the RTL with its hints,
+       then the routed netlist against that synthesis register by register:
+       about 20 s on the 1.1 and 1.2 netlists, back in make signoff
+       (verification notes, Release 1.2).
+     - make eco-equiv and make spares-equiv in make signoff (run 014);
+       make spares-equiv-case (run 013).
    * - F2
      - minor
      - The 1.1 ECO moved the worst setup path to a ripple 12-bit compare

@@ -53,10 +53,11 @@ passed on both layouts::
     SIGNOFF PASS stroke_gen_intensity_limit: 31 passed; not applicable: rebuilt, levels, faults
 
 Its equivalence job, on the same netlist as the first run's, had not
-decided after 80 minutes (``eqcheck: the search is at work, 4920 s of
-10800``), and a second instance with the base's synthesis stages as hints
-ran out of its 3,600 s budget with 22 compare points undecided (the
-multiplier products into the lit register and the dwell term). The first
+decided after 80 minutes (its log still reported the search at work after
+4,920 s of 10,800), and a second instance with the base's synthesis stages
+as hints ran out of its 3,600 s budget with 22 compare points undecided
+(the products into the arc's cosine and the setup multiplier's high part,
+neither of which the change touched; run 013). The first
 was still running when these notes were written. The job passed in 1,467 s on an earlier netlist of the same
 change, before the clock gate was moved to another leaf. Since the sign-off
 equiv and rtl checks prove the release netlist against the synthesized and

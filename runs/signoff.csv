@@ -35,3 +35,21 @@ stroke_gen_intensity_limit,setup_slack_ns,0.56655
 stroke_gen_intensity_limit,synth_cells,47154
 stroke_gen_intensity_limit,timed_endpoints,28204
 stroke_gen_intensity_limit,wire_length_um,2.53201e+06
+stroke_gen_spares,bench_full_load_end_ns,173213
+stroke_gen_spares,bench_full_load_start_ns,32499
+stroke_gen_spares,bench_idle_end_ns,209022
+stroke_gen_spares,bench_idle_start_ns,174222
+stroke_gen_spares,bench_steps_per_kcycle,1000
+stroke_gen_spares,cell_area_um2,937627
+stroke_gen_spares,core_area_um2,2.29136e+06
+stroke_gen_spares,die_area_um2,2.35878e+06
+stroke_gen_spares,excepted_endpoints,332
+stroke_gen_spares,exceptions,34
+stroke_gen_spares,hold_slack_ns,0.080783
+stroke_gen_spares,max_delays_ns,28.7
+stroke_gen_spares,period_ns,8.7
+stroke_gen_spares,power_mw,31.9413
+stroke_gen_spares,setup_slack_ns,0.566997
+stroke_gen_spares,synth_cells,47154
+stroke_gen_spares,timed_endpoints,28204
+stroke_gen_spares,wire_length_um,2.54905e+06

@@ -9,58 +9,75 @@ bank, the font and the warp coefficients through a 32-bit request and
 acknowledge register port on its own 50 MHz clock. It is one flat hard
 macro on IHP SG13G2 with six 512x32 SRAMs.
 
-![Final layout of release 1.1, run 012](runs/012-release-1.1-layout.png)
+![Final layout of release 1.2, run 014](runs/014-release-1.2-layout.png)
 
-The picture is the final layout of release 1.1 (run 012): the four list
+The picture is the final layout of release 1.2 (run 014): the four list
 SRAMs (L0 to L3) along the south edge, the two font SRAMs (F0, F1) on the
-west edge, the standard cells coloured by unit, the 731 cells that the
-release 1.1 ECO added in black, the signal wires as a faint texture and the
-power grid. Synthesis flattens the design, so only the registers keep their
-unit's name; each gate takes the unit of the named cells nearest to it in
-the netlist, and the unit borders are approximate.
+west edge, the standard cells coloured by unit, the 110 spare groups in
+black, the signal wires as a faint texture and the power grid. Synthesis
+flattens the design, so only the registers keep their unit's name; each
+gate takes the unit of the named cells nearest to it in the netlist, and
+the unit borders are approximate.
 
 ## Status
 
-The block is released as 1.1. Release 1.1 adds the host intensity limit
+The block is released as 1.2. Release 1.1 added the host intensity limit
 (INTENSITY_LIMIT at 0x005; the stroke generator interface, Intensity limit)
-as an ECO on the routed layout of release 1.0, with the outline, pins, grid
-and every base cell's place unchanged. From clean checkouts with empty
-build folders, `make signoff` gave SIGNOFF PASS for the base (release 1.0,
-which still rebuilds) and for the ECO, with every own check passing on
-both layouts, and the sign-off command's release run of the ECO gave
-SIGNOFF PASS (run 012). The pending lists (signoff/pending, tb/pending) are
-empty.
+as an ECO on the routed layout of release 1.0. Release 1.2 adds 110 groups
+of spare cells to the 1.1 layout, so that a later fix can be made in metal
+alone; its function, netlist, pins, clock trees and every released cell's
+place are those of 1.1. From a clean checkout with an empty build folder,
+`make -j3 signoff` gave SIGNOFF PASS for releases 1.0, 1.1 and 1.2, with
+every own check passing on the three layouts and the equivalence jobs of
+1.1 and 1.2 passing, and the sign-off command's release run of 1.2 gave
+SIGNOFF PASS (run 014). The pending lists (signoff/pending, tb/pending)
+are empty.
 
 ## Targets and results
 
-Figures are those of release 1.1 from run 012, with release 1.0 (run 010,
-and the base of run 012, which equals it) where they differ; runs/ holds
-the records and runs/signoff.csv the recorded figures of both.
+Figures are those of release 1.2 from run 014, with release 1.1 (run 012)
+where they differ; runs/ holds the records and runs/signoff.csv the
+recorded figures of all three releases.
 
-| Target (requirements) | Required | Release 1.1 (run 012) | Release 1.0 |
+| Target (requirements) | Required | Release 1.2 (run 014) | Release 1.1 (run 012) |
 |---|---|---|---|
-| clk_core at the slow corner (1.08 V, 125 C) | 8.70 ns, 3 % setup uncertainty | setup slack +0.567 ns (through the limit into the dwell term) | +0.955 ns (an SRAM read) |
+| clk_core at the slow corner (1.08 V, 125 C) | 8.70 ns, 3 % setup uncertainty | setup slack +0.567 ns (through the limit into the dwell term) | same (1.0: +0.955 ns) |
 | clk_cfg, register port | 20 ns, 3 % | met (within the setup slack above) | met |
-| Shift mode, both clocks | 25 MHz | setup +7.264 ns, hold +0.100 ns | +7.399, +0.102 ns |
-| Hold, slow and fast corners | 50 ps uncertainty | +0.232 ns slow, +0.081 ns fast | +0.232, +0.078 ns |
-| Port budgets | 10 ns register port, 3.9 ns frame_sync, 3.5 ns display | met; port skew 0.074 ns | 0.073 ns |
+| Shift mode, both clocks | 25 MHz | setup +7.264 ns, hold +0.100 ns | same |
+| Hold, slow and fast corners | 50 ps uncertainty | +0.232 ns slow, +0.081 ns fast | same |
+| Port budgets | 10 ns register port, 3.9 ns frame_sync, 3.5 ns display | met; port skew 0.074 ns | same |
 | Throughput | one step per cycle | 1000 steps per 1000 cycles, every step checked | same |
 | Accumulated error, 256-step chord | under 0.5 LSB; the specification holds 0.15 LSB | at most 0.082 LSB (model self-test) | same |
 | Output alignment | X, Y, intensity in one cycle | one flop stage; asserted in the bench | same |
-| Outline | about 1.5:1, 52 % at start | core 1,853.76 x 1,236.06 um (1.500:1); 52.1 % at start, 60.4 % final | 52.0 %, 60.2 % |
+| Outline | about 1.5:1, 52 % at start | core 1,853.76 x 1,236.06 um (1.500:1); 52.1 % at start, 61.8 % final with the spares | 60.4 % final |
 | Layers | signals Metal1-5, grid Metal5 and TopMetal1, no TopMetal2 | signals on Metal2-5, no TopMetal2 shape | same |
 | Static IR drop | 3 % per rail | 0.073 % VDD, 0.045 % VSS at the chip's TopMetal2 landing points | same |
 | Idle power | at most 15 % of full load | 2.6 % typical, 2.7 % slow, extracted parasitics | same |
-| Clock gating | at least 90 % of flops gated | 99.3 % (6,873 of 6,919) | 6,849 of 6,895 |
-| Size | about 31,000 cells (estimate) | 47,154 synthesized cells | 47,021 |
+| Clock gating | at least 90 % of flops gated | 99.3 % (6,873 of 6,919 synthesized flops) | same |
+| Size | about 31,000 cells (estimate) | 47,154 synthesized cells | same (1.0: 47,021) |
 | DRC, LVS | clean, no waiver | 0 markers; LVS clean | same |
-| Coverage, mutants | 90 % lines and branches; 85 % and 70 % | 99.6 %, 99.3 %; 100 %, 95 % | 99.6 %, 99.2 %; 100 %, 95 % |
-| ECO targets | cells added, removed at most 900, 500; none resized or moved; at most 2,000 nets rerouted | 731, 457, 0, 0; 1,612 nets | - |
+| Coverage, mutants | 90 % lines and branches; 85 % and 70 % | 99.6 %, 99.3 %; 100 %, 95 % | same |
+| Spare cells (release 1.2 targets) | a whole group within 150 um of every cell; no released cell removed, moved or resized; at most 2,090 cells added, 700 nets rerouted | 110 groups, worst 144.6 um; 0, 0, 0; 2,090 added; 648 nets (428 released, 220 tie nets) | - |
 
-Power at full load is 31.9 mW at the typical corner in both releases. The
+Power at full load is 31.9 mW at the typical corner in every release. The
 clock tree targets of the floorplan notes and its transition limit of
 0.23 ns are held by the own checks on extracted parasitics (clk_core skew
-0.251 ns slow, 0.096 ns fast in release 1.1).
+0.251 ns slow, 0.096 ns fast in releases 1.1 and 1.2).
+
+## What release 1.2 changed
+
+- Layout: 110 spare groups, each of 17 spares (inverters and buffers of
+  two drives, a delay cell, nand2, nor2, and2, a21oi, o21ai, mux2, xor2,
+  xnor2 and two scan flops with reset) and a low and a high tie, 2,090
+  cells and 32,931 um2 in the sites of the 1.1 fill (floorplan notes,
+  Spare cells; flow/spares.mk). No released cell moved; 428 released nets
+  were rerouted where a spare's pins needed their tracks (run 013).
+- Views: the LEF and the SDCs are those of 1.1, the Liberty models keep
+  their arcs, and the integration notes list the groups and what a
+  metal-only change may touch (integration notes, Release 1.2).
+- Checks: an own spare check on the final layout; the equivalence job
+  proves the 1.1 and 1.2 netlists in under a minute each, in two steps, and
+  is back in make signoff.
 
 ## What release 1.1 changed
 
@@ -92,11 +109,13 @@ committed files.
 | `make bench`, `make bench-sm2` | every testbench run in the simulator, at SETUP_MULTIPLIERS 1 and 2 |
 | `make layout` | floorplan, scan, power grid, placement, clock tree, routing, fill and GDS into build/layout/ |
 | `make views` | hand-off views into build/views/: GDS, LEF, netlists, functional and shift Liberty at the slow and fast corners, SPEF, self-contained SDC per mode and corner |
-| `make -j2 signoff` | everything above and below from a clean checkout: the whole sign-off runs of the base and of the ECO, the own checks and the known critical paths on both layouts (plain `make signoff` runs the two parts one after another) |
-| `make eco-equiv` | the team's equivalence job on the ECO's routed netlist against the patched RTL, outside make signoff (see Open items) |
-| `make eco-layout` | the release 1.1 ECO: patched copy, synthesis, cones and the ECO stages on the base's final database into build/eco/intensity_limit/ |
-| `make eco-views` | the release 1.1 hand-off views into build/eco/intensity_limit/views/ |
-| `make layout-picture-final`, `make eco-picture` | the final layout pictures of the base and of the ECO |
+| `make -j3 signoff` | everything above and below from a clean checkout: the whole sign-off runs of releases 1.0, 1.1 and 1.2, the own checks and the known critical paths on the three layouts, and the equivalence jobs of 1.1 and 1.2 (plain `make signoff` runs the parts one after another) |
+| `make eco-layout`, `make eco-views` | release 1.1: the ECO's patched copy, synthesis, cones and stages on the base's final database, and its hand-off views, in build/eco/intensity_limit/ |
+| `make eco-equiv` | the equivalence job on the ECO's routed netlist against the patched RTL |
+| `make spares-layout`, `make spares-views` | release 1.2: the spare plan and stages on the 1.1 final database, and its hand-off views, in build/spares/ |
+| `make spares-equiv`, `make spares-equiv-case` | the equivalence job on the 1.2 netlist, and on that netlist with one gate changed, which must fail |
+| `make spares-nearest AT="X Y"` | the nearest spares of each kind to a point (um) or a cell, for a later metal-only change |
+| `make layout-picture-final`, `make eco-picture`, `make spares-picture` | the final layout pictures of the three releases |
 
 ## Documents
 
@@ -133,12 +152,24 @@ Nothing is open against a target. These weaknesses are known and listed:
   against 972 and 973 on the other core chains.
 - The ECO's cones are found by simulated values, which is evidence only;
   the sign-off equiv check proves the ECO's final netlist equal to the
-  synthesized patched RTL, and its rtl check matches it to the patched RTL
-  (279 compare points on random cycles). The team's equivalence job
-  (`make eco-equiv`) proved an earlier netlist of the same change in 25
-  minutes, but on the release netlist it ran out of a 30-minute budget in
-  the first clean run and had not decided after 80 minutes in the
-  second, so it stands outside make signoff, undecided (run 012).
+  synthesized patched RTL, and the equivalence job proves that synthesis
+  against the patched RTL and the routed netlist against that synthesis
+  register by register (tools/README.rst). The sign-off rtl check alone
+  still rests 281 compare points on random cycles.
+- The spare stage reroutes 428 released nets, 29 of them clock nets (23
+  leaves and 6 trunks), each where a spare's pins needed its track; the
+  clock trees' skew and insertion are unchanged at the own check's
+  precision (run 013).
+- The frozen check counts the 220 spare flops as clock-tree changes,
+  although no clock reaches them, so the spare pattern of its except list
+  covers them under clock_tree too; no released cell, sink or connection
+  is excepted.
+- The spare flops are off the scan chains; a change that uses one must
+  stitch it in, in metal (integration notes). No metal-only change has been
+  made on the spares yet, so the rules for one are untried.
+- The reach of the spare groups is 144.6 um at worst against 150, with 5.4
+  um to spare; the first grid row's groups land 90 to 130 um from their
+  points, beside the south SRAM row.
 - The survivors of two extra mutant draws on the patched RTL lie outside
   the change and have no better tests (verification notes).
 - The block has 47,021 cells (47,154 in release 1.1) against the estimate of about 31,000. The
@@ -149,9 +180,6 @@ Nothing is open against a target. These weaknesses are known and listed:
   at 0.23 to 0.25 ns, where trees with drive-2 leaves gave anywhere from
   0.21 to 0.30 ns (run 008), at about 2.8 mW more clock power than the
   first layout's tree.
-- The sign-off rtl check rests 281 of 21,701 compare points (the high
-  partial product of the setup multiplier) on 20,000 random cycles, not on
-  a proof.
 - Mutant 99 of the default draw (the setup interval reload 79 made 77)
   survives: the step engine times each chord itself, so only the cycle at
   which list_error is set and a font access's wait change, which the
@@ -163,9 +191,23 @@ Nothing is open against a target. These weaknesses are known and listed:
   and the hand-off SDCs are 0.02 to 0.11 ns looser at the ports than the
   block's own constraints (integration notes).
 
+## Release 1.2
+
+Release 1.2 is the spare layout built from commit 9b1049c, with its
+record, picture and notes committed after it (tag v1.2;
+runs/014-release-1.2.rst). From a clean clone of 9b1049c with `build/` an
+empty cache folder, `make -j3 signoff SIGNOFF_FLAGS=--record` took 37
+minutes and gave SIGNOFF PASS for release 1.0 (29 passed), 1.1 (30) and
+1.2 (30), every own check passing on the three layouts, and the
+equivalence jobs of 1.1 and 1.2 passing (about 17 s each). `signoff run
+signoff/stroke_gen_spares.toml --release` then gave SIGNOFF PASS (31
+passed, the record among them) in 14 minutes. The 1.2 views come from
+`make spares-views`, and the integration notes (Release 1.2) list the
+spare groups and the rules of a metal-only change.
+
 ## Release 1.1
 
-Release 1.1 is the ECO's layout at commit df49769 (tag v1.1; runs/012-release-1.1.rst); later commits change notes and take the equivalence job out of make signoff. From a
+Release 1.1 is the ECO's layout at commit df49769 (tag v1.1; runs/012-release-1.1.rst); later commits change notes and take the equivalence job out of make signoff, and release 1.2 brings it back. From a
 clean checkout of fdbcbfb with `build/` an empty cache folder, `make -j3
 signoff SIGNOFF_FLAGS=--record` took 52 minutes and gave SIGNOFF PASS for
 the base (29 passed) and for the ECO (30 passed), with every own check
@@ -177,8 +219,9 @@ signoff/stroke_gen_intensity_limit.toml --release` then gave SIGNOFF PASS
 ran `make -j3 signoff` with the equivalence job's budget at three hours:
 SIGNOFF PASS for the base (30 passed) and the ECO (31 passed), both with
 the record compared, and every own check passing on both layouts; the
-equivalence job had not decided after 80 minutes, so it now stands outside
-make signoff (Open items). The 1.1 views come from `make eco-views`.
+equivalence job had not decided after 80 minutes, so it stood outside
+make signoff until its two-step form of release 1.2. The 1.1 views come
+from `make eco-views`.
 
 ## Release 1.0
 
