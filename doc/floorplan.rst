@@ -291,8 +291,11 @@ Routing
 
 Only the tie nets are new wires. A released net is rerouted only where its
 wire passes over a spare's pins and blocks their access. The trial stage
-run on the plan (before any sign-off run of release 1.2) rerouted 420
-released nets, each with a changed segment or via on or within 1.7 um of a
-spare cell, 25 of them clock nets (21 leaves and 4 trunks, none with a
-non-default rule). The sign-off goal for rerouted nets is 700: the 220 tie
-nets and the 420, with room for another router run.
+run on the first form of the plan (before any sign-off run of release 1.2)
+rerouted 420 released nets, each with a changed segment or via on or
+within 1.7 um of a spare cell, 25 of them clock nets (21 leaves and 4
+trunks, none with a non-default rule). The sign-off goal for rerouted nets
+is 700: the 220 tie nets and the 420, with room for another router run.
+The reviewed plan's layout (runs 013 and 014) rerouted 428 released nets,
+29 of them clock nets (23 leaves and 6 trunks), every change within 1.3 um
+of a spare cell, and sign-off counted 648 with the tie nets.
