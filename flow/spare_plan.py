@@ -70,8 +70,10 @@ def parse_def(path):
     components = []
     blockages = []
     straps = []
+    clock_wires = []
     section = None
     net = None
+    clock = False
     for line in open(path):
         words = line.split()
         if not words:
@@ -86,7 +88,9 @@ def parse_def(path):
             section = "blockages"
         elif words[0] == "SPECIALNETS":
             section = "special"
-        elif words[0] == "END" and len(words) > 1 and words[1] in ("COMPONENTS", "BLOCKAGES", "SPECIALNETS"):
+        elif words[0] == "NETS":
+            section = "nets"
+        elif words[0] == "END" and len(words) > 1 and words[1] in ("COMPONENTS", "BLOCKAGES", "SPECIALNETS", "NETS"):
             section = None
         elif section == "components" and words[0] == "-":
             match = re.search(r"\+ (PLACED|FIXED|LOCKED|FIRM) \( (-?\d+) (-?\d+) \) (\S+)", line)
@@ -95,13 +99,28 @@ def parse_def(path):
         elif section == "blockages" and words[0] == "-" and words[1] == "PLACEMENT":
             numbers = [int(value) for value in re.findall(r"-?\d+", line)]
             blockages.append(tuple(numbers[:4]))
+        elif section == "nets":
+            # Clock wires on Metal2 and Metal3, which a spare's pin access
+            # would push aside.
+            if words[0] == "-":
+                net = words[1]
+                clock = net.startswith("clknet")
+                continue
+            if not clock:
+                continue
+            match = re.search(r"(?:ROUTED|NEW) (Metal2) \( (\d+) (\d+) \) \( (\d+|\*) (\d+|\*) \)", line)
+            if match:
+                x0, y0 = int(match.group(2)), int(match.group(3))
+                x1 = x0 if match.group(4) == "*" else int(match.group(4))
+                y1 = y0 if match.group(5) == "*" else int(match.group(5))
+                clock_wires.append((min(x0, x1), min(y0, y1), max(x0, x1), max(y0, y1)))
         elif section == "special":
             # TopMetal1 straps run north to south; the stacked vias under
             # them reach down to Metal1.
             match = re.search(r"TopMetal1 (\d+) \+ SHAPE STRIPE \( (\d+) (\d+) \) \( (\d+|\*) (\d+) \)", line)
             if match and match.group(4) in ("*", match.group(2)):
                 straps.append((int(match.group(2)), int(match.group(1))))
-    return units, rows, components, blockages, straps
+    return units, rows, components, blockages, straps, clock_wires
 
 
 def main():
@@ -119,7 +138,7 @@ def main():
     args = parser.parse_args()
 
     sizes, inputs = parse_lef(args.lef)
-    units, rows, components, blockages, straps = parse_def(args.def_path)
+    units, rows, components, blockages, straps, clock_wires = parse_def(args.def_path)
     site = 480
 
     # OCCUPIED SITES
@@ -145,10 +164,16 @@ def main():
         if y in occupied:
             occupied[y].append((x, x + width))
 
-    # Sites under the strap via stacks are kept clear for the spares.
+    # Sites under the strap via stacks are kept clear for the spares, and so
+    # are sites under a clock wire on Metal2 or Metal3 (with a site on each
+    # side), so that no spare's pins make the router move a clock net.
     keep_out = [(x - width // 2 - site, x + width // 2 + site) for x, width in straps]
+    row_height_dbu = round(3.78 * units)
     for y in occupied:
         occupied[y].extend(keep_out)
+        for x0, y0, x1, y1 in clock_wires:
+            if y0 - site <= y + row_height_dbu and y1 + site >= y:
+                occupied[y].append((x0 - site, x1 + site))
         for x0, y0, x1, y1 in blockages:
             if y0 <= y < y1:
                 occupied[y].append((x0, x1))
