@@ -500,7 +500,9 @@ counts and the goals did not change.
      - The notes said every rerouted net changed within 2 um of a spare and
        left out the 25 rerouted clock nets.
      - The rerouted nets' report gives each one's distance to the nearest
-       spare and lists the clock nets; the notes state both.
+       spare and lists the clock nets; the notes state both. The plan then
+       kept the spares off the sites under Metal2 clock wires, and no clock
+       net is rerouted (run 015).
      - make spares-reroutes in make signoff; the own clock-tree check on
        the 1.2 layout.
    * - G6

@@ -241,10 +241,12 @@ lie on staggered rows over the core: 200 um apart along a row, rows 100 um
 apart, every other row offset by 100 um. Every point of the core then lies
 within 100 um of a grid point, and the remaining 50 um are for the spread
 of a group around its point. A group's cells take the free sites nearest its
-point. The sites of the fill cells are free, and the sites under the
-TopMetal1 straps' via stacks are left out. At 60% utilization a free gap of
-16.8 um for a flop is often 10 to 30 um away, so a group spreads over 20 to
-115 um, the widest in the dense datapath.
+point. The sites of the fill cells are free. The sites under the TopMetal1
+straps' via stacks are left out, and so are the sites under a clock wire on
+Metal2 (with a site on each side), so that no spare's pin access makes the
+router move a clock net. At 60% utilization a free gap of 16.8 um for a
+flop is often 10 to 30 um away, so a group spreads over 20 to 115 um, the
+widest in the dense datapath.
 
 The grid is centred on the core: 13 rows of 13 candidate points, the outer
 ones beyond the core's edges. Points without a standard cell within 100 um
@@ -263,7 +265,7 @@ synchronizers) stand beside config_regs at 660 to 750 um, and 21 holding
 registers with their clock gate under the north edge. One more group stands
 at the centre of the 65, at (753.4, 711.2) um, so that a change to the
 host handshake finds flops among its leaves. Every clk_cfg register then
-has a spare flop within 104.6 um (median 48.8 um).
+has a spare flop within 104.6 um (median 44.5 um).
 
 The plan, computed by flow/spare_plan.py on the 1.1 final layout:
 
@@ -278,13 +280,18 @@ Cells added                                    2,090
 Area of the spares and ties                    32,931 um2 (1.4% of the
                                                core)
 Utilization                                    60.4% before, 61.8% after
-Worst distance of a cell to a whole group      144.6 um (limit 150)
+Worst distance of a cell to a whole group      149.6 um (limit 150)
 =============================================  ==========================
 
 The counts and the reach were stated before the first spare run, with two
-inverters where the delay cell now is and two low ties; the review of the
-plan (design review, Release 1.2) moved the clk_cfg group, gave each group
-a high tie and the delay cell, and kept the counts.
+inverters where the delay cell now is, two low ties and no clock-wire
+keep-out, and a worst distance of 144.6 um. The review of the plan (design
+review, Release 1.2) moved the clk_cfg group, gave each group a high tie
+and the delay cell, and kept the counts. The clock-wire keep-out came after
+the first layouts rerouted 25 and 29 clock nets; it pushes some flops
+further from their points, and the worst distance rose to 149.6 um
+(``_045855_``, 149.6 um from group 11, whose second flop found its gap
+56 um west of the point).
 
 Routing
 ~~~~~~~
@@ -296,6 +303,7 @@ rerouted 420 released nets, each with a changed segment or via on or
 within 1.7 um of a spare cell, 25 of them clock nets (21 leaves and 4
 trunks, none with a non-default rule). The sign-off goal for rerouted nets
 is 700: the 220 tie nets and the 420, with room for another router run.
-The reviewed plan's layout (runs 013 and 014) rerouted 428 released nets,
-29 of them clock nets (23 leaves and 6 trunks), every change within 1.3 um
-of a spare cell, and sign-off counted 648 with the tie nets.
+The reviewed plan's layout rerouted 428 released nets, 29 of them clock
+nets (23 leaves and 6 trunks). With the clock-wire keep-out (run 015) the
+stage reroutes 422 released nets and no clock net, every change within 1.3
+um of a spare cell, and sign-off counts 642 with the tie nets.

@@ -555,7 +555,7 @@ Mix of a group           1 inv_1, 1 inv_4, 1 buf_1, 1 buf_4, 1 dlygate4sd3_1,
                          1 tielo and 1 tiehi
 Cells                    1,870 spares and 220 tie cells, 32,931 um2
 Reach                    every standard cell has a whole group within 150 um
-                         (Manhattan, centre to centre); the worst is 144.6 um
+                         (Manhattan, centre to centre); the worst is 149.6 um
 Names                    spare_gNNN_KK_KIND (group, index, kind without the kit's
                          prefix), ties spare_gNNN_t0_tielo and spare_gNNN_t1_tiehi,
                          tie nets spare_gNNN_t0_net and spare_gNNN_t1_net

@@ -519,7 +519,7 @@ group has exactly the planned spares and ties, every spare input is on a
 tie net of its own group, no spare output is connected, and each tie net
 carries its own tie's output and nothing outside its group. A group that
 is off its mix does not count as whole. On the 1.2 layout it reports 110
-whole groups, a worst distance of 144.6 um and 0 misses, in under 3 s. Its
+whole groups, a worst distance of 149.6 um and 0 misses, in under 3 s. Its
 bad input (``tests/cases/checks/spares_group_short.def``, cut from the 1.2
 layout by ``spares_cut.py`` with one group missing its xor2) fails with 9
 misses, 8 cells beyond reach and 1 in the group's mix. Removing a whole

@@ -57,7 +57,7 @@ recorded figures of all three releases.
 | Size | about 31,000 cells (estimate) | 47,154 synthesized cells | same (1.0: 47,021) |
 | DRC, LVS | clean, no waiver | 0 markers; LVS clean | same |
 | Coverage, mutants | 90 % lines and branches; 85 % and 70 % | 99.6 %, 99.3 %; 100 %, 95 % | same |
-| Spare cells (release 1.2 targets) | a whole group within 150 um of every cell; no released cell removed, moved or resized; at most 2,090 cells added, 700 nets rerouted | 110 groups, worst 144.6 um; 0, 0, 0; 2,090 added; 648 nets (428 released, 220 tie nets) | - |
+| Spare cells (release 1.2 targets) | a whole group within 150 um of every cell; no released cell removed, moved or resized; at most 2,090 cells added, 700 nets rerouted | 110 groups, worst 149.6 um; 0, 0, 0; 2,090 added; 642 nets (422 released, none of them a clock net, and 220 tie nets) | - |
 
 Power at full load is 31.9 mW at the typical corner in every release. The
 clock tree targets of the floorplan notes and its transition limit of
@@ -70,8 +70,9 @@ clock tree targets of the floorplan notes and its transition limit of
   two drives, a delay cell, nand2, nor2, and2, a21oi, o21ai, mux2, xor2,
   xnor2 and two scan flops with reset) and a low and a high tie, 2,090
   cells and 32,931 um2 in the sites of the 1.1 fill (floorplan notes,
-  Spare cells; flow/spares.mk). No released cell moved; 428 released nets
-  were rerouted where a spare's pins needed their tracks (run 013).
+  Spare cells; flow/spares.mk). No released cell moved; 422 released nets
+  and no clock net were rerouted where a spare's pins needed their tracks
+  (runs 013 and 015).
 - Views: the LEF and the SDCs are those of 1.1, the Liberty models keep
   their arcs, and the integration notes list the groups and what a
   metal-only change may touch (integration notes, Release 1.2).
@@ -156,10 +157,9 @@ Nothing is open against a target. These weaknesses are known and listed:
   against the patched RTL and the routed netlist against that synthesis
   register by register (tools/README.rst). The sign-off rtl check alone
   still rests 281 compare points on random cycles.
-- The spare stage reroutes 428 released nets, 29 of them clock nets (23
-  leaves and 6 trunks), each where a spare's pins needed its track; the
-  clock trees' skew and insertion are unchanged at the own check's
-  precision (run 013).
+- The spare stage reroutes 422 released signal nets, each where a spare's
+  pins needed its track; spares stay off the sites under Metal2 clock
+  wires, so no clock net is rerouted (run 015).
 - The frozen check counts the 220 spare flops as clock-tree changes,
   although no clock reaches them, so the spare pattern of its except list
   covers them under clock_tree too; no released cell, sink or connection
@@ -167,9 +167,10 @@ Nothing is open against a target. These weaknesses are known and listed:
 - The spare flops are off the scan chains; a change that uses one must
   stitch it in, in metal (integration notes). No metal-only change has been
   made on the spares yet, so the rules for one are untried.
-- The reach of the spare groups is 144.6 um at worst against 150, with 5.4
-  um to spare; the first grid row's groups land 90 to 130 um from their
-  points, beside the south SRAM row.
+- The reach of the spare groups is 149.6 um at worst against 150, with
+  0.4 um to spare, since the clock-wire keep-out pushes some flops away
+  from their points; the first grid row's groups land 90 to 130 um from
+  their points, beside the south SRAM row.
 - The survivors of two extra mutant draws on the patched RTL lie outside
   the change and have no better tests (verification notes).
 - The block has 47,021 cells (47,154 in release 1.1) against the estimate of about 31,000. The
