@@ -123,6 +123,7 @@ spares-views: $(SPARES_LAYOUT_DIR)/6_final.gds
 
 # The base's own checks, and the spare check.
 spares-own-checks: eco-source $(ECO_SYNTH_NETLIST) spares-views
+	@rm -f $(SPARES_CHECKS_DIR)/results/spare_cells.txt
 	@status=0; \
 	$(MAKE) --no-print-directory own-checks $(SPARES_CHECK_SETTINGS) || status=1; \
 	$(MAKE) --no-print-directory own-spares $(SPARES_CHECK_SETTINGS) > /dev/null 2>&1 || status=1; \

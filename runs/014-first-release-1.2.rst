@@ -1,5 +1,9 @@
-Run 014: release 1.2
-====================
+Run 014: first release run of 1.2
+=================================
+
+This layout passed every bar of release 1.2 but was not kept as the
+release: its spare stage rerouted 29 clock nets, and run 015 repeats the
+release with the spares kept off the sites under Metal2 clock wires.
 
 A clean clone of commit 9b1049c, with ``build/`` an empty cache folder,
 ran::
@@ -86,9 +90,8 @@ took 14 minutes and gave::
     PASS  record       20 of 20 items passed, 0 s
     SIGNOFF PASS stroke_gen_spares: 31 passed; not applicable: rebuilt, levels, faults
 
-The rows of runs/signoff.csv that it compared are committed with this
-record, and the picture of the release (runs/014-release-1.2-layout.png)
-was drawn from the clone's layout by ``make spares-picture``. CI (``make
+The rows of runs/signoff.csv that it compared were committed with this
+record. CI (``make
 ci`` from ``.ci/run`` in a fresh clone of 4b396d8, whose sources equal
 9b1049c's) gave 11 passed, 0 failed in 415 s, the spare check's bad input
 among the own checks' cases.
