@@ -421,7 +421,7 @@ at hand-off. D1 was closed by release 1.1, D2 and F4 by release 1.2.
        then the routed netlist against that synthesis register by register:
        about 20 s on the 1.1 and 1.2 netlists, back in make signoff
        (verification notes, Release 1.2).
-     - make eco-equiv and make spares-equiv in make signoff (run 014);
+     - make eco-equiv and make spares-equiv in make signoff (run 015);
        make spares-equiv-case (run 013).
    * - F2
      - minor

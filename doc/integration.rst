@@ -629,7 +629,7 @@ Netlist                           1.1's, with the 2,090 spare and tie cells and
 Scan                              the chains of 1.1; the spare flops are on none
 ================================  ===============================================
 
-Run 014 signed off release 1.2 with these figures, against run 012 for
+Run 015 signed off release 1.2 with these figures, against run 012 for
 1.1:
 
 ==================================  ===================  ===================

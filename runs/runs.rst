@@ -35,5 +35,6 @@ Run                                  Commit   Stage      WNS (ns)     TNS (ns)  
 012-release-1.1                      df49769  sign-off   +0.567 s     0 s        +0.081 s     0         0    1,383,015 (60.4 %)
 013-spare-cells, first plan          ed414d5  sign-off   +0.566 s     0 s        +0.081 s     0         0    1,414,749 (61.7 %)
 013-spare-cells                      3d9a856  sign-off   +0.567 s     0 s        +0.081 s     0         0    1,415,947 (61.8 %)
-014-first-release-1.2               9b1049c  sign-off   +0.567 s     0 s        +0.081 s     0         0    1,415,947 (61.8 %)
+014-first-release-1.2                9b1049c  sign-off   +0.567 s     0 s        +0.081 s     0         0    1,415,947 (61.8 %)
+015-release-1.2                      aa1133e  sign-off   +0.567 s     0 s        +0.081 s     0         0    1,415,947 (61.8 %)
 ===================================  =======  =========  ===========  =========  ===========  ========  ===  ==========================

@@ -48,8 +48,8 @@ stroke_gen_spares,exceptions,34
 stroke_gen_spares,hold_slack_ns,0.080783
 stroke_gen_spares,max_delays_ns,28.7
 stroke_gen_spares,period_ns,8.7
-stroke_gen_spares,power_mw,31.9413
-stroke_gen_spares,setup_slack_ns,0.566997
+stroke_gen_spares,power_mw,31.9402
+stroke_gen_spares,setup_slack_ns,0.567017
 stroke_gen_spares,synth_cells,47154
 stroke_gen_spares,timed_endpoints,28204
-stroke_gen_spares,wire_length_um,2.54905e+06
+stroke_gen_spares,wire_length_um,2.54944e+06

@@ -9,9 +9,9 @@ bank, the font and the warp coefficients through a 32-bit request and
 acknowledge register port on its own 50 MHz clock. It is one flat hard
 macro on IHP SG13G2 with six 512x32 SRAMs.
 
-![Final layout of release 1.2, run 014](runs/014-release-1.2-layout.png)
+![Final layout of release 1.2, run 015](runs/015-release-1.2-layout.png)
 
-The picture is the final layout of release 1.2 (run 014): the four list
+The picture is the final layout of release 1.2 (run 015): the four list
 SRAMs (L0 to L3) along the south edge, the two font SRAMs (F0, F1) on the
 west edge, the standard cells coloured by unit, the 110 spare groups in
 black, the signal wires as a faint texture and the power grid. Synthesis
@@ -30,16 +30,16 @@ place are those of 1.1. From a clean checkout with an empty build folder,
 `make -j3 signoff` gave SIGNOFF PASS for releases 1.0, 1.1 and 1.2, with
 every own check passing on the three layouts and the equivalence jobs of
 1.1 and 1.2 passing, and the sign-off command's release run of 1.2 gave
-SIGNOFF PASS (run 014). The pending lists (signoff/pending, tb/pending)
+SIGNOFF PASS (run 015). The pending lists (signoff/pending, tb/pending)
 are empty.
 
 ## Targets and results
 
-Figures are those of release 1.2 from run 014, with release 1.1 (run 012)
+Figures are those of release 1.2 from run 015, with release 1.1 (run 012)
 where they differ; runs/ holds the records and runs/signoff.csv the
 recorded figures of all three releases.
 
-| Target (requirements) | Required | Release 1.2 (run 014) | Release 1.1 (run 012) |
+| Target (requirements) | Required | Release 1.2 (run 015) | Release 1.1 (run 012) |
 |---|---|---|---|
 | clk_core at the slow corner (1.08 V, 125 C) | 8.70 ns, 3 % setup uncertainty | setup slack +0.567 ns (through the limit into the dwell term) | same (1.0: +0.955 ns) |
 | clk_cfg, register port | 20 ns, 3 % | met (within the setup slack above) | met |
@@ -194,17 +194,20 @@ Nothing is open against a target. These weaknesses are known and listed:
 
 ## Release 1.2
 
-Release 1.2 is the spare layout built from commit 9b1049c, with its
+Release 1.2 is the spare layout built from commit aa1133e, with its
 record, picture and notes committed after it (tag v1.2;
-runs/014-release-1.2.rst). From a clean clone of 9b1049c with `build/` an
-empty cache folder, `make -j3 signoff SIGNOFF_FLAGS=--record` took 37
+runs/015-release-1.2.rst). From a clean clone of aa1133e with `build/` an
+empty cache folder, `make -j3 signoff SIGNOFF_FLAGS=--record` took 36
 minutes and gave SIGNOFF PASS for release 1.0 (29 passed), 1.1 (30) and
 1.2 (30), every own check passing on the three layouts, and the
 equivalence jobs of 1.1 and 1.2 passing (about 17 s each). `signoff run
 signoff/stroke_gen_spares.toml --release` then gave SIGNOFF PASS (31
-passed, the record among them) in 14 minutes. The 1.2 views come from
-`make spares-views`, and the integration notes (Release 1.2) list the
-spare groups and the rules of a metal-only change.
+passed, the record among them) in 15 minutes.
+The 1.2 views come from `make spares-views`, and the integration notes
+(Release 1.2) list the spare groups and the rules of a metal-only change.
+An earlier release run of the same plan without the clock-wire keep-out
+(run 014, commit 9b1049c) also passed every bar, but its spares moved 29
+clock nets.
 
 ## Release 1.1
 
