@@ -99,7 +99,8 @@ while a commit is pending, without setting write_refused):
 =======  ===============  ====  =====  ============================================
 Address  Name             Bits  Reset  Access
 =======  ===============  ====  =====  ============================================
-0x000    CONTROL          0     0      W: 1 commits; reads zero
+0x000    CONTROL          1:0   0      W: bit 0 = 1 commits, bit 1 loads BLANK
+                                       (release 1.3); R: BLANK in bit 1
 0x001    STATUS           see   see    R; sticky bits clear when written with 1
 0x002    STEP_SHIFT       2:0   0      RW, staging set
 0x003    DWELL            7:0   0      RW, staging set
@@ -184,7 +185,31 @@ every cycle. With the limit at 0xFFF the step stream is that of release 1.0,
 bit for bit.
 
 A host can tell the releases apart by reading 0x005 after a core reset:
-release 1.1 returns 0xFFF and release 1.0 returns zero.
+release 1.0 returns zero and later releases 0xFFF. Release 1.3 reads
+CONTROL bit 1 back as written, where earlier releases read zero.
+
+Host blanking
+-------------
+
+BLANK (CONTROL bit 1, release 1.3) darkens the beam at once. Every write
+to CONTROL loads BLANK from bit 1 and treats bit 0 as before, so a write of
+0x3 commits and blanks, and a write of 0x1 commits and lights. A read of
+CONTROL returns BLANK in bit 1 and zero in the other bits.
+
+While BLANK is set, every step leaves with dac_intensity 0, and dac_x,
+dac_y and dac_valid are those that the step has without it. The write edge
+is the clk_core edge at which the bridge performs the write (the 5th
+clk_core edge of the handshake table). The step registered at the next
+clk_core edge is the first dark one after a write of 1 and the first lit
+one after a write of 0; steps registered at or before the write edge keep
+their intensity. The specification (Host blanking) gives the rule with the
+frame, list start and list end cases.
+
+A blank is never refused. BLANK is loaded whatever core_reset and
+commit_pending are, and a CONTROL write sets neither write_refused nor
+commit_refused on its bit 1 (a commit on bit 0 is refused as before while
+core_reset is set). BLANK is in the clk_core domain and resets to 0 with
+rst_core_n only.
 
 Where requests meet
 -------------------
@@ -193,6 +218,10 @@ Where requests meet
 Case                                           Outcome
 =============================================  ======================================================
 Commit in the cycle of a frame start           taken at the next frame start
+CONTROL write of BLANK in the cycle of a       BLANK takes effect at the next edge; the frame
+frame start, list start or list end            start, list start or list end is not changed
+CONTROL write of BLANK while a commit is       BLANK loaded, no flag set; the commit on bit 0
+pending or while core_reset is set             follows its own rules
 Commit while a commit is pending               no change
 Write to the fill bank or staging set while    dropped, acknowledged, write_refused set
 a commit is pending
@@ -226,12 +255,12 @@ A reset of one domain alone:
 - rst_core_n: every clk_core register returns to its reset value (list
   stopped, dac_valid low, banks A active, live and staging sets at the
   identity with zero gain and the intensity limit at 0xFFF, commit_pending,
-  list_valid and the sticky bits clear, core_reset set). The font and list SRAMs keep their contents. The
+  list_valid, BLANK and the sticky bits clear, core_reset set). The font and list SRAMs keep their contents. The
   port sees the reset through a synchronizer and accepts no request while
   it lasts.
 - rst_cfg_n: the port's handshake state and reg_ack return to idle. The
   bridge sees the reset through a synchronizer and starts no access while
-  it lasts. The core goes on drawing.
+  it lasts. The core goes on drawing, and BLANK keeps its value.
 
 A transfer caught by a reset completes once or not at all:
 

@@ -304,6 +304,44 @@ dac_output rounds each position half up to 16 bits and saturates::
 and registers X, Y, intensity and valid in one flop stage, so that the
 values of one step leave in the same cycle.
 
+Host blanking
+-------------
+
+From release 1.3 the host can darken the beam at once, without a commit
+and a frame start. BLANK is one bit in the clk_core domain, written through
+CONTROL bit 1 (the interface specification has the register). While BLANK
+is set, every step leaves dac_output with intensity 0. dac_x, dac_y and
+dac_valid are those that the step would have without BLANK, so the list is
+drawn on, at the same positions and times, only dark.
+
+The latencies count clk_core edges from the edge at which the bridge
+performs the CONTROL write (the write edge):
+
+- BLANK takes the written value at the write edge.
+- dac_output registers each step with the value of BLANK from before its
+  edge. The step registered at the first edge after the write edge is the
+  first blanked one after a write of 1, and the first lit one after a write
+  of 0 (one cycle of latency both ways). Every step registered up to and
+  including the write edge keeps the intensity that it had.
+
+BLANK acts on the output register alone. It never starts, stops, delays or
+aborts a list, takes no part in a frame start or a commit, and none of
+these changes it. A write in the cycle of a frame start, a list start or a
+list end therefore has its effect one edge later as above, and the frame
+start, list start or list end happens as without it. Since the first step
+of a list follows its list start by at least 94 cycles, a list started in
+the cycle of a write of 1 is dark from its first step, and the last step
+of a list is dark only if it is registered after the write edge.
+
+BLANK resets to 0 with a clk_core reset and with nothing else. A reset
+therefore lights the beam again, but after a clk_core reset the live gain
+table is zero and no list is valid, so nothing lit is drawn before the
+host commits again.
+
+With BLANK at 0 the step stream is that of release 1.1, bit for bit. The
+model takes the write edges of CONTROL with their bit 1 and applies BLANK
+to each step as above.
+
 Frames and commits
 ------------------
 
@@ -397,3 +435,29 @@ Full scan in eight chains: chain 0 holds the clk_cfg flops and chains 1 to
 7 the clk_core flops, balanced. scan_en drives every clock gate's test
 enable. Shift mode runs both clocks at 25 MHz. The scan ports stand in the
 RTL (scan_out tied low) and are stitched after placement.
+
+Changes by release
+------------------
+
+=======  ============================================================
+Release  Change
+=======  ============================================================
+1.0      first release
+1.1      INTENSITY_LIMIT caps the chord and dwell intensities
+1.2      spare cells in the layout; no change of function
+1.3      host blanking: CONTROL bit 1 (BLANK) darkens every step at
+         once
+=======  ============================================================
+
+Release 1.3 is made in metal alone, on the spare cells of release 1.2, so
+the register and bit were chosen for what the 1.2 netlist already decodes.
+CONTROL bit 1 needs one nor2 to decode address 0x000 from the two address
+terms that the commit decode already forms, one nand2 with the write
+strobe, and a mux2, an and2 and a spare flop for the register. The
+read-back needs an a21oi and an inverter on bit 1 of the read data. A bit
+of STATUS would have saved the nor2 and the nand2, since the netlist has a
+STATUS write strobe, but STATUS bits clear when written with 1, so a host
+that clears a sticky bit would also blank the beam. Another address in
+region 0 costs more, because its decode does not exist. We therefore kept
+CONTROL bit 1.
+
