@@ -647,3 +647,127 @@ Cell area, utilization              937,627 um2, 61.8 %  904,696 um2, 60.4 %
 The 1.2 views come from ``make spares-views`` into ``build/spares/views``
 with the same names as those of 1.0. The layout is
 ``build/spares/layout/6_final.*``.
+
+Release 1.3: host blanking
+--------------------------
+
+Release 1.3 adds BLANK, CONTROL bit 1, which darkens every step at once
+(the specification, Host blanking, and the interface, Host blanking). It
+is made in metal alone on the spares of release 1.2: every cell, its place
+and the fill stay, and only wires and vias change.
+
+Plan of the change
+~~~~~~~~~~~~~~~~~~
+
+The plan was written from the 1.2 netlist before the first layout run. The
+function maps onto ten spares of two groups, found with
+``make spares-nearest``: group 40 lies 55 to 75 um from the register
+decode, the status registers and the bridge's read data register, and
+group 43 lies 25 to 50 um from the intensity output register.
+
+==================  ===========================  ==========================================
+Function            Spare                        Inputs (net in release 1.2)
+==================  ===========================  ==========================================
+address is 0x000    spare_g040_13_nor2_1         _000886_ (not address 3:0 = 0),
+                                                 _000948_ (not address 11:4 = 0)
+CONTROL write, low  spare_g040_11_nand2_1        blank_control, eco_net_78 (access valid
+                                                 and write)
+load or hold        spare_g040_02_mux2_1         S blank_write_n, A0 access_wdata[1],
+                                                 A1 blank_q
+synchronous reset   spare_g040_10_and2_1         blank_hold, net7678 (core reset, low
+                                                 active, a leaf of its buffer tree)
+BLANK register      spare_g040_00_sdfrbpq_1      D blank_next, CLK clknet_leaf_20_clk_core,
+                                                 RESET_B high tie, SCE scan_en_net_4_0,
+                                                 SCD u_config_regs.commit_refused
+drive to group 43   spare_g040_05_buf_4          blank_q
+read-back, low      spare_g040_08_a21oi_1        blank_control, blank_q, eco_net_632 (read
+                                                 data bit 1)
+read-back           spare_g040_16_inv_1          blank_read_n
+enable, bits 4-6    spare_g043_13_nor2_1         _006200_ (step valid and not reset, low),
+and 1-3, 8                                       blank_drive
+enable, bits 7,     spare_g043_14_nor2_1         _006200_, blank_drive
+9-11
+==================  ===========================  ==========================================
+
+The 1.2 netlist has no net for address 0x000 alone, since synthesis folded
+the commit decode with write data bit 0 into one nor4, so the change forms
+it from the two address terms of that nor4. The intensity register's
+enable (step valid and not in reset) reaches its twelve and2 and nor2b
+gates on five nets that also reach the X, Y and valid registers, so the
+change cuts the twelve intensity pins (nine connections, since one
+inverter feeds bits 1 to 3 and 8) and hangs them on two new enables that
+are low while BLANK is set:
+
+=======================================  ==================  ==================
+Pin cut                                  From                To
+=======================================  ==================  ==================
+rebuffer2752/A (bits 1-3, and 8 behind   _006199_            blank_enable_a
+rebuffer7450)
+_077774_/A (bit 0, nor2b)                _006200_            net2753
+_077778_/A, _077779_/A, _077780_/A       net2751, _006198_,  blank_enable_a
+(bits 4-6)                               _006199_
+_077781_/A, _077783_/A, _077785_/A,      _006199_, net2751   blank_enable_b
+_077784_/A (bits 7, 9, 11, 10)
+u_reg_bridge.read_hold[1]/D              eco_net_632         blank_read
+u_frame_ctrl.launch_check/SCD            commit_refused      blank_q
+=======================================  ==================  ==================
+
+Bit 0 moves to net2753, the output of rebuffer2752, which is the inverted
+new enable. No released cell is left without a load.
+
+The BLANK register follows the metal-only rules as follows:
+
+- Clock: clknet_leaf_20_clk_core, 55 um away, which clocks commit_pending,
+  commit_refused and launch_check (3 of 8 loads). Its buffer chain runs
+  from the clk_core port through clock buffers alone, so the branch is
+  ungated and the register sees every edge, which covers every cycle in
+  which it loads and its reset.
+- Reset: the reset pin goes to the group's high tie, and the data path
+  takes the core reset through the and2, as for every register of the
+  block.
+- Scan: the register joins the clk_core chain between commit_refused and
+  launch_check, all three on the same leaf, so the shift hold of both
+  links is that of today's link. Every scan_en leaf and branch buffer
+  drives its limit of eight, so the scan enable comes from the root net
+  scan_en_net_4_0 (four loads, as the 1.1 change's two branch buffers did),
+  about 230 um away.
+
+Every touched net keeps eight loads or fewer: _006200_ goes to 6,
+clknet_leaf_20_clk_core to 4, scan_en_net_4_0 to 5, net7678 to 7 and
+net2753 to 5. The stage checks this.
+
+Expected slack of the new paths, from the 1.2 sign-off parasitics at the
+endpoints and the added gates and wires:
+
+=====================================  =================  ================
+Path                                   Setup, slow        Hold, fast
+=====================================  =================  ================
+register decode into BLANK             about 4.5 ns       about 0.2 ns
+                                       (commit_pending:
+                                       5.00 ns)
+BLANK into the intensity register      about 7 ns         about 0.5 ns
+step valid through the new enables     about 3.2 ns       0.22 ns or more
+                                       (today 3.54 ns)    (today 0.22 ns)
+read data into read_hold[1]            about 1.2 ns       0.36 ns or more
+                                       (today 1.58 ns)    (today 0.36 ns)
+scan: BLANK into launch_check          n/a                about 0.25 ns
+                                                          (today 0.25 ns)
+=====================================  =================  ================
+
+Nets to be rerouted: the ten new nets (blank_*), the 14 released nets
+whose pins change (_000886_, _000948_, eco_net_78, access_wdata[1],
+net7678, clknet_leaf_20_clk_core, scan_en_net_4_0, commit_refused,
+eco_net_632, _006200_, _006199_, _006198_, net2751, net2753) and the three
+tie nets that lose pins (spare_g040_t0_net, spare_g040_t1_net,
+spare_g043_t1_net), 27 in all, with their old wires taken off. Released
+nets beside them move only where a new wire needs the track. The sign-off
+goal is set at 100 rerouted nets: the 27 and room for 73 such moves. One
+clock net, the leaf that gains the register, is among them.
+
+Mask layers: Metal2 to Metal5 and Via1 to Via4 are expected to change.
+Metal1 holds only the cells' own shapes and the pins, so it should not.
+
+``make blank-layout`` makes the change in three stages from release 1.2's
+final database: blank_1_connect (the netlist edits of
+``flow/blank_edits.tcl``, the old wires off, incremental global route),
+blank_2_route (incremental detailed route, antenna check) and 6_final.
