@@ -145,11 +145,24 @@ own-clock-slew:
 # Groups, mix and tie nets of the spare cells, and the reach of a whole group
 # from every standard cell. The mix is read from the plan script, where it is
 # written once. Only layouts with spares run it.
+#
+# A metal-only change on the spares names the spares that it uses in
+# OWN_SPARES_USED, a file with one instance name a line. Those spares are
+# listed with their kind, group and nets, and are exempt from the tie and
+# open rules, while every other spare must stay as released. The check
+# fails on a listed spare that is still as released, has an input open or
+# drives nothing. The reach of a whole group and of each kind's unused
+# spares is then reported but not judged, because the change has taken the
+# spares that it needed; the report says for each used kind whether it
+# still reaches every standard cell within SPARES_REACH_UM.
+OWN_SPARES_USED ?=
+
 .PHONY: own-spares
 
 own-spares:
 	$(call own_check,spare_cells,$(OWN_PYTHON) checks/layout/spares.py --def $(OWN_FINAL_DEF) \
-	  --lef $(CELL_LEF) --lef $(SRAM_LEF) --plan flow/spare_plan.py --reach $(SPARES_REACH_UM))
+	  --lef $(CELL_LEF) --lef $(SRAM_LEF) --plan flow/spare_plan.py --reach $(SPARES_REACH_UM) \
+	  $(if $(OWN_SPARES_USED),--used $(OWN_SPARES_USED)))
 
 # BAD INPUTS
 # Each check runs on a small deliberately broken input of its own and must
@@ -165,7 +178,8 @@ OWN_CASE_RUNS = \
 	own-topmetal2:OWN_FINAL_GDS=$(OWN_CASES)/topmetal2_straps.gds.txt \
 	own-clock-slew:OWN_FINAL_DEF=$(OWN_CASES)/clock_gates_few.v,OWN_SDC_FILES=$(OWN_CASES)/clock_slew_limit.sdc,OWN_MODES=func=$(OWN_CASES)/clock_slew_limit.sdc,OWN_SPEF_SLOW=,OWN_SPEF_FAST= \
 	own-clock-tree:OWN_FINAL_DEF=$(OWN_CASES)/clock_skewed.v,SDC_FUNC=$(OWN_CASES)/clock_slew_limit.sdc,OWN_SPEF_SLOW=,OWN_SPEF_FAST= \
-	own-spares:OWN_FINAL_DEF=$(OWN_CASES)/spares_group_short.def
+	own-spares:OWN_FINAL_DEF=$(OWN_CASES)/spares_group_short.def \
+	own-spares:OWN_FINAL_DEF=$(OWN_CASES)/spares_used_moved.def,OWN_SPARES_USED=$(OWN_CASES)/spares_used_moved.txt
 
 .PHONY: own-checks-cases
 

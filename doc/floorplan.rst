@@ -307,3 +307,13 @@ The reviewed plan's layout rerouted 428 released nets, 29 of them clock
 nets (23 leaves and 6 trunks). With the clock-wire keep-out (run 015) the
 stage reroutes 422 released nets and no clock net, every change within 1.3
 um of a spare cell, and sign-off counts 642 with the tie nets.
+
+Both the keep-out and the first form of the rerouted nets' report took a
+clock net by its clknet name prefix, which misses the clock ports, the
+clock gates' outputs and the 1.1 change's own leaves (74 nets of 2,930).
+The report now takes a net as a clock net where it reaches a clock pin (the
+flops' and clock gates' CLK, the latches' gates, the SRAMs' A_CLK and
+B_CLK) or a clock port, or where the DEF marks it USE CLOCK; a tie net is
+never one. Restated with it, the 1.2 layout reroutes 422 released nets and
+still no clock net by either mark. The keep-out stays as it was, since the
+1.2 layout is frozen; it missed the 74 nets, none of which was rerouted.

@@ -100,7 +100,7 @@ def parse_def(path):
             numbers = [int(value) for value in re.findall(r"-?\d+", line)]
             blockages.append(tuple(numbers[:4]))
         elif section == "nets":
-            # Clock wires on Metal2 and Metal3, which a spare's pin access
+            # Metal2 wires of the clknet nets, which a spare's pin access
             # would push aside.
             if words[0] == "-":
                 net = words[1]
@@ -165,8 +165,8 @@ def main():
             occupied[y].append((x, x + width))
 
     # Sites under the strap via stacks are kept clear for the spares, and so
-    # are sites under a clock wire on Metal2 or Metal3 (with a site on each
-    # side), so that no spare's pins make the router move a clock net.
+    # are sites under a clock wire on Metal2 (with a site on each side), so
+    # that no spare's pins make the router move a clock net.
     keep_out = [(x - width // 2 - site, x + width // 2 + site) for x, width in straps]
     row_height_dbu = round(3.78 * units)
     for y in occupied:

@@ -93,12 +93,33 @@ spares-nearest:
 
 # REROUTED NETS
 # The released nets whose wires the spare stage changed, from the start and
-# final DEFs, for the run record.
+# final DEFs, for the run record. Clock nets are found by their clock pins
+# and ports and by the DEF's USE CLOCK.
+SPARES_CLOCK_PORTS = clk_core clk_cfg
+
 .PHONY: spares-reroutes
 
 spares-reroutes: $(SPARES_LAYOUT_DIR)/6_final.def flow/spare_reroutes.py
-	$(LAYOUT_PYTHON) flow/spare_reroutes.py $(SPARES_START_DEF) $< --lef $(CELL_LEF) \
-	  --list $(SPARES_LAYOUT_DIR)/rerouted_nets.txt
+	$(LAYOUT_PYTHON) flow/spare_reroutes.py $(SPARES_START_DEF) $< --lef $(CELL_LEF) --lef $(SRAM_LEF) \
+	  $(addprefix --clock-port ,$(SPARES_CLOCK_PORTS)) --list $(SPARES_LAYOUT_DIR)/rerouted_nets.txt
+
+# MASK LAYERS
+# The layers whose shapes release 1.2 changed against 1.1, flattened, with
+# the kit's layer names. Layer 235/4 is drawn in two of the SRAM's own cells
+# and has no name in the kit's layer table; it is accepted as long as both
+# files hold the same shapes on it.
+KIT_LAYERS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
+GDS_COMPARE_UNNAMED = 235/4
+
+.PHONY: spares-gds-compare
+
+spares-gds-compare: $(SPARES_DIR)/gds_compare.txt
+	@cat $<
+
+$(SPARES_DIR)/gds_compare.txt: $(ECO_LAYOUT_DIR)/6_final.gds $(SPARES_LAYOUT_DIR)/6_final.gds flow/gds_compare.py
+	$(LAYOUT_PYTHON) flow/gds_compare.py $(word 1,$^) $(word 2,$^) --layers $(KIT_LAYERS) \
+	  $(addprefix --unnamed ,$(GDS_COMPARE_UNNAMED)) --threads 4 > $@.new || { rm -f $@.new; exit 1; }
+	@mv $@.new $@
 
 # VIEWS AND OWN CHECKS OF RELEASE 1.2
 # The base's view and check targets, pointed at the spare layout. The design

@@ -18,7 +18,9 @@ CONNECTION = re.compile(r"\(\s*(\S+)\s+(\S+)\s*\)")
 DETAIL_LINES = 12
 
 
-def finish(passed, figure, details=()):
+def finish(passed, figure, details=(), report=()):
+    for line in report:
+        print(line)
     for line in details[:DETAIL_LINES]:
         print(line)
     if len(details) > DETAIL_LINES:
@@ -75,6 +77,28 @@ def read_lef(paths):
                 elif words[1] == macro_name:
                     macro = None
     return masters
+
+
+def read_used(path):
+    names = []
+    for line in open(path):
+        name = line.split("#")[0].strip()
+        if name and name not in names:
+            names.append(name)
+    return names
+
+
+def nearest_distance(centres, points):
+    """Manhattan distance from each centre to the nearest point, in blocks
+    of centres to bound the memory."""
+    best = np.full(len(centres), np.inf)
+    if not len(points):
+        return best
+    for start in range(0, len(centres), 4096):
+        block = centres[start:start + 4096]
+        best[start:start + 4096] = (np.abs(block[:, None, 0] - points[None, :, 0])
+                                    + np.abs(block[:, None, 1] - points[None, :, 1])).min(axis=1)
+    return best
 
 
 def read_def(path):
@@ -137,17 +161,21 @@ def main():
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--plan", required=True, help="plan script that holds GROUP_MIX")
     parser.add_argument("--reach", type=float, required=True, help="reach of a whole group in um (Manhattan)")
+    parser.add_argument("--used", metavar="FILE", help="spares that a metal-only change uses, one instance a line")
     args = parser.parse_args()
 
-    for path in [args.def_path, args.plan] + args.lef:
+    for path in [args.def_path, args.plan] + args.lef + ([args.used] if args.used is not None else []):
         if not os.path.isfile(path):
             finish(False, f"cannot run: missing {path}")
     try:
         mix, tie_mix = read_plan(args.plan)
         masters = read_lef(args.lef)
         units, components, nets, sections = read_def(args.def_path)
+        listed = read_used(args.used) if args.used is not None else []
     except (OSError, ValueError, SyntaxError, IndexError) as error:
         finish(False, f"cannot run: {error}")
+    if args.used is not None and not listed:
+        finish(False, f"cannot run: {args.used} names no spare")
     name = os.path.basename(args.def_path)
     if units is None or sections != {"COMPONENTS", "NETS"}:
         finish(False, f"cannot run: {name} lacks UNITS, COMPONENTS or NETS")
@@ -160,6 +188,7 @@ def main():
     # SPARES AND TIES BY GROUP
     groups = {}
     cells = []
+    spare_centres = {}
     for instance, master, x, y, orient in components:
         macro = masters[master]
         centre = None
@@ -179,6 +208,8 @@ def main():
                 group["whole"] = False
             else:
                 group["centres"].append(centre)
+                if spare:
+                    spare_centres[instance] = centre
             if master != LIBRARY_PREFIX + match.group(3):
                 misses.append(f"{instance}: master {master} does not match its name")
                 group["whole"] = False
@@ -246,8 +277,35 @@ def main():
             misses.append(f"net {net}: " + ", ".join(problems[:3]) + (" ..." if len(problems) > 3 else ""))
 
     # SPARE PINS
+    # A spare that the change uses is exempt from the tie and open rules, but
+    # it must no longer be as released, and must have every input and at
+    # least one output connected.
+    used = set(listed)
+    used_report = []
+    used_misses = []
     for instance, tag in sorted(spare_group.items()):
         macro = masters[groups[tag]["spares"][instance]]
+        if instance in used:
+            released = True
+            connections = []
+            for pin in sorted(macro["inputs"]) + sorted(macro["outputs"]):
+                on = pin_net.get((instance, pin), [])
+                connections.append(f"{pin} {' '.join(on) or 'open'}")
+                if pin not in macro["inputs"]:
+                    released = released and not on
+                    continue
+                if not on:
+                    used_misses.append(f"{instance} {pin}: input open")
+                if len(on) != 1 or TIE_NET_NAME.match(on[0]) is None or TIE_NET_NAME.match(on[0]).group(1) != tag:
+                    released = False
+            if released:
+                used_misses.append(f"{instance}: listed as used, but its inputs are on the ties of {tag} "
+                                   f"and its outputs open")
+            elif not any((instance, pin) in pin_net for pin in macro["outputs"]):
+                used_misses.append(f"{instance}: listed as used, but its outputs are open")
+            used_report.append(f"used spare {instance}: {SPARE_NAME.match(instance).group(3)} of {tag}; "
+                               + ", ".join(connections))
+            continue
         for pin in sorted(macro["inputs"]):
             on = pin_net.get((instance, pin), [])
             if not on:
@@ -258,6 +316,18 @@ def main():
             if (instance, pin) in pin_net:
                 misses.append(f"{instance} {pin}: output connected to {' '.join(pin_net[(instance, pin)])}")
     connection_faults = len(misses) - faults
+    for instance in listed:
+        if instance not in spare_group:
+            used_misses.append(f"{instance}: listed as used, but no spare of that name in {name}")
+    misses += used_misses
+
+    # A group with a used spare no longer counts as whole for the reach.
+    used_groups = {}
+    for instance in listed:
+        if instance in spare_group:
+            used_groups.setdefault(spare_group[instance], []).append(instance)
+    for tag in used_groups:
+        groups[tag]["whole"] = False
 
     # COVERAGE
     # The farthest member of a group from a point, in Manhattan distance, is
@@ -280,10 +350,11 @@ def main():
         best[closer] = farthest[closer]
         nearest[closer] = index
     beyond = np.flatnonzero(best > reach + 1e-6)
-    for index in beyond[np.argsort(-best[beyond])]:
-        instance, (x, y) = cells[index]
-        where = f"{best[index] / units:.1f} um from {whole[nearest[index]]}" if nearest[index] >= 0 else "no whole group"
-        misses.append(f"{instance} at {x / units:.1f} {y / units:.1f}: {where}")
+    if args.used is None:
+        for index in beyond[np.argsort(-best[beyond])]:
+            instance, (x, y) = cells[index]
+            where = f"{best[index] / units:.1f} um from {whole[nearest[index]]}" if nearest[index] >= 0 else "no whole group"
+            misses.append(f"{instance} at {x / units:.1f} {y / units:.1f}: {where}")
 
     # RESULT
     worst = int(np.argmax(best))
@@ -295,17 +366,64 @@ def main():
         instance, (x, y) = cells[worst]
         details.append(f"farthest from a whole group: {instance} at {x / units:.1f} {y / units:.1f}, "
                        f"{best[worst] / units:.1f} um from {whole[nearest[worst]]}")
-    details += misses
-    if len(whole) == len(groups) and spare_count == len(groups) * sum(mix.values()):
-        counted = f"{len(groups)} groups of {sum(mix.values())} spares and {sum(tie_mix.values())} ties"
-    else:
-        counted = f"{len(groups)} groups ({len(whole)} whole), {spare_count} spares and {tie_count} ties"
     distance = f"{best[worst] / units:.1f} um" if np.isfinite(best[worst]) else "none"
-    figure = f"{counted}, worst distance to a whole group {distance} (at most {args.reach:g}), {len(misses)} misses"
+    if args.used is None:
+        details += misses
+        if len(whole) == len(groups) and spare_count == len(groups) * sum(mix.values()):
+            counted = f"{len(groups)} groups of {sum(mix.values())} spares and {sum(tie_mix.values())} ties"
+        else:
+            counted = f"{len(groups)} groups ({len(whole)} whole), {spare_count} spares and {tie_count} ties"
+        figure = f"{counted}, worst distance to a whole group {distance} (at most {args.reach:g}), {len(misses)} misses"
+        if misses:
+            figure += (f" ({len(beyond)} cells beyond reach, {faults} in group makeup, "
+                       f"{connection_faults} in tie nets and pins)")
+        finish(not misses, figure, details)
+
+    # REACH BY KIND
+    # With a change on the spares, the reach of a whole group and of each
+    # kind is reported and not judged: the change has taken the spares it
+    # needed, and the next one looks for the nearest unused spare of each kind.
+    report = details + used_report
+    for tag in sorted(used_groups):
+        kinds = [SPARE_NAME.match(instance).group(3) for instance in sorted(used_groups[tag])]
+        report.append(f"group {tag}: {len(kinds)} of {len(groups[tag]['spares'])} spares used ({', '.join(kinds)})")
+    report.append(f"whole groups without a used spare: {len(beyond)} standard cells beyond {args.reach:g} um, "
+                  f"worst {distance}")
+    spare_kinds = {}
+    for instance, tag in spare_group.items():
+        spare_kinds.setdefault(SPARE_NAME.match(instance).group(3), []).append(instance)
+    used_kinds = sorted({SPARE_NAME.match(instance).group(3) for instance in used if instance in spare_group})
+    verdicts = []
+    for kind in sorted(spare_kinds):
+        everyone = np.array([spare_centres[instance] for instance in spare_kinds[kind] if instance in spare_centres])
+        unused = np.array([spare_centres[instance] for instance in spare_kinds[kind]
+                           if instance in spare_centres and instance not in used])
+        now = nearest_distance(centres, unused)
+        before = nearest_distance(centres, everyone)
+        far = int(np.argmax(now))
+        text = f"{now[far] / units:.1f} um" if np.isfinite(now[far]) else "no unused spare"
+        report.append(f"kind {kind}: {len(unused)} of {len(spare_kinds[kind])} unused, worst distance of a standard cell "
+                      f"to the nearest unused one {text} ({before.max() / units:.1f} um with every spare)")
+        if kind not in used_kinds:
+            continue
+        missed = int((now > reach + 1e-6).sum())
+        if not missed:
+            report.append(f"used kind {kind}: the unused {kind} spares still reach every standard cell within "
+                          f"{args.reach:g} um (worst {text})")
+            verdicts.append(f"{kind} reaches every cell")
+        else:
+            report.append(f"used kind {kind}: the unused {kind} spares no longer reach every standard cell within "
+                          f"{args.reach:g} um: {missed} cells are beyond, the worst {cells[far][0]} at {text}")
+            verdicts.append(f"{kind} misses {missed} cells, worst {text}")
+    used_count = len(used & set(spare_group))
+    figure = (f"{len(groups)} groups, {used_count} used spare{'s' * (used_count != 1)} in {len(used_groups)} "
+              f"group{'s' * (len(used_groups) != 1)} (within {args.reach:g} um: {'; '.join(verdicts)}), "
+              f"{len(spare_group) - used_count} others as released, "
+              f"worst distance to a whole group {distance} (reported), {len(misses)} misses")
     if misses:
-        figure += (f" ({len(beyond)} cells beyond reach, {faults} in group makeup, "
-                   f"{connection_faults} in tie nets and pins)")
-    finish(not misses, figure, details)
+        figure += (f" ({faults} in group makeup, {connection_faults} in tie nets and pins, "
+                   f"{len(used_misses)} in used spares)")
+    finish(not misses, figure, misses, report)
 
 
 if __name__ == "__main__":
