@@ -111,3 +111,124 @@ $(BLANK_LAYOUT_DIR)/6_final.gds: $(BLANK_LAYOUT_DIR)/6_final.gds.inputs
 	@echo "blank: GDS merge ..."
 	@$(LAYOUT_PYTHON) flow/gds_merge.py $(BLANK_LAYOUT_DIR)/6_final.def $@ > $@.log 2>&1 \
 		|| { cat $@.log; rm -f $@; exit 1; }
+
+# EQUIVALENCE OF RELEASE 1.3
+# The routed netlist against the patched RTL, through the synthesis of the
+# patched RTL, as for releases 1.1 and 1.2.
+BLANK_EQ_DIR = $(BLANK_DIR)/eq
+BLANK_EQUIV_CASE = tests/cases/equiv/routed_and_gate_to_or.sed
+
+.PHONY: blank-equiv blank-equiv-case
+
+$(BLANK_EQ_DIR)/netlist.v: $(BLANK_LAYOUT_DIR)/6_final.def
+	@mkdir -p $(@D)
+	TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) SRAM_LEF=$(SRAM_LEF) DEF=$< NETLIST=$@ \
+	  $(PNR) scripts/def_to_verilog.tcl > $(@D)/def_to_verilog.log 2>&1 \
+	  || { tail -n 20 $(@D)/def_to_verilog.log; exit 1; }
+
+blank-equiv: $(BLANK_EQ_DIR)/netlist.v $(BLANK_SYNTH_NETLIST)
+	rm -f $(BLANK_EQ_DIR)/passed
+	EQUIV_BUDGET_S=$(ECO_EQUIV_BUDGET_S) \
+	  $(call equiv_run_through,$(BLANK_EQ_DIR)/netlist.v,$(BLANK_EQ_DIR)/run,$(BLANK_RTL_LIST),$(BLANK_SYNTH_DIR))
+	touch $(BLANK_EQ_DIR)/passed
+
+# The routed netlist with one gate changed must be found to differ from the
+# synthesized netlist.
+blank-equiv-case: $(BLANK_EQ_DIR)/netlist.v $(BLANK_SYNTH_NETLIST)
+	@mkdir -p $(BLANK_EQ_DIR)/case
+	sed -f $(BLANK_EQUIV_CASE) $< > $(BLANK_EQ_DIR)/case/netlist.v
+	@test "$$(diff $< $(BLANK_EQ_DIR)/case/netlist.v | grep -c '^>')" -eq 1 \
+	  || { echo "blank-equiv-case: $(BLANK_EQUIV_CASE) must change exactly one line of the netlist"; exit 1; }
+	@status=0; \
+	EQUIV_BUDGET_S=$(ECO_EQUIV_BUDGET_S) \
+	  $(call equiv_run_through,$(BLANK_EQ_DIR)/case/netlist.v,$(BLANK_EQ_DIR)/case/run,$(BLANK_RTL_LIST),$(BLANK_SYNTH_DIR)) \
+	  > $(BLANK_EQ_DIR)/case/equiv.log 2>&1 || status=$$?; \
+	cat $(BLANK_EQ_DIR)/case/equiv.log; \
+	if [ $$status -eq 1 ] && grep -qx 'equivalence: FAIL, the netlist differs from the synthesized netlist' $(BLANK_EQ_DIR)/case/equiv.log; then \
+	  echo "blank-equiv-case: the changed netlist fails as it must"; \
+	else \
+	  echo "blank-equiv-case: the changed netlist did not fail with a difference (exit $$status)"; exit 1; \
+	fi
+
+# VIEWS AND OWN CHECKS OF RELEASE 1.3
+# The base's view and check targets, pointed at the 1.3 layout and the
+# patched design. The BLANK register joins a scan chain; the spare flops
+# left unused stay off the chains and are counted apart by name. The spare
+# check takes the spares that the stage used.
+BLANK_VIEWS_DIR  = $(BLANK_DIR)/views
+BLANK_CHECKS_DIR = $(BLANK_DIR)/checks
+BLANK_VIEW_SETTINGS = VIEWS_DIR=$(BLANK_VIEWS_DIR) VIEWS_LAYOUT_DIR=$(BLANK_LAYOUT_DIR) \
+	VIEWS_GDS=$(BLANK_LAYOUT_DIR)/6_final.gds
+BLANK_CHECK_SETTINGS = $(BLANK_VIEW_SETTINGS) OWN_DIR=$(BLANK_CHECKS_DIR) OWN_DESIGN_JSON=$(BLANK_DESIGN_JSON) \
+	OWN_RESET_NETLIST=$(BLANK_SYNTH_NETLIST) OWN_GATE_NETLIST=$(BLANK_SYNTH_NETLIST) \
+	OWN_UTIL_NETLIST=$(BLANK_SYNTH_NETLIST) OWN_SCAN_DEF=$(BLANK_LAYOUT_DIR)/6_final.def \
+	OWN_POWER_DEF=$(BLANK_LAYOUT_DIR)/6_final.def OWN_PLACED_DEF=$(BLANK_LAYOUT_DIR)/6_final.def \
+	OWN_FINAL_DEF=$(BLANK_LAYOUT_DIR)/6_final.def OWN_FINAL_GDS=$(BLANK_LAYOUT_DIR)/6_final.gds \
+	OWN_SCAN_OFF_CHAIN='spare_g*' OWN_SPARES_USED=$(BLANK_LAYOUT_DIR)/blank_spares_used.txt
+
+.PHONY: blank-views blank-own-checks
+
+blank-views: $(BLANK_LAYOUT_DIR)/6_final.gds
+	$(MAKE) --no-print-directory views $(BLANK_VIEW_SETTINGS)
+
+blank-own-checks: blank-source $(BLANK_SYNTH_NETLIST) blank-views
+	@rm -f $(BLANK_CHECKS_DIR)/results/spare_cells.txt
+	@status=0; \
+	$(MAKE) --no-print-directory own-checks $(BLANK_CHECK_SETTINGS) || status=1; \
+	$(MAKE) --no-print-directory own-spares $(BLANK_CHECK_SETTINGS) > /dev/null 2>&1 || status=1; \
+	cat $(BLANK_CHECKS_DIR)/results/spare_cells.txt 2> /dev/null || { echo "CHECK spare_cells FAIL no result"; status=1; }; \
+	exit $$status
+
+# REROUTED NETS AND MASK LAYERS
+# The nets whose wires the change moved, against release 1.2, and the mask
+# layers whose shapes differ between the two GDS files.
+.PHONY: blank-reroutes blank-gds-compare
+
+blank-reroutes: $(BLANK_LAYOUT_DIR)/6_final.def flow/spare_reroutes.py
+	$(LAYOUT_PYTHON) flow/spare_reroutes.py $(BLANK_START_DEF) $< --lef $(CELL_LEF) --lef $(SRAM_LEF) \
+	  $(addprefix --clock-port ,$(SPARES_CLOCK_PORTS)) --list $(BLANK_LAYOUT_DIR)/rerouted_nets.txt
+
+blank-gds-compare: $(BLANK_DIR)/gds_compare.txt
+	@cat $<
+
+$(BLANK_DIR)/gds_compare.txt: $(SPARES_LAYOUT_DIR)/6_final.gds $(BLANK_LAYOUT_DIR)/6_final.gds flow/gds_compare.py
+	$(LAYOUT_PYTHON) flow/gds_compare.py $(word 1,$^) $(word 2,$^) --layers $(KIT_LAYERS) \
+	  $(addprefix --unnamed ,$(GDS_COMPARE_UNNAMED)) --threads 4 > $@.new || { rm -f $@.new; exit 1; }
+	@mv $@.new $@
+
+# SIGN-OFF OF RELEASE 1.3
+.PHONY: signoff-blank check-blank-power-sources
+
+signoff-blank: blank-source $(BLANK_SYNTH_NETLIST) $(BLANK_LAYOUT_DIR)/6_final.gds blank-views check-blank-power-sources
+	@status=0; \
+	$(SIGNOFF) run $(BLANK_CONFIG) $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BLANK_DIR)/signoff_full || status=1; \
+	$(MAKE) --no-print-directory blank-own-checks || status=1; \
+	$(MAKE) --no-print-directory blank-reroutes || status=1; \
+	$(MAKE) --no-print-directory blank-gds-compare || status=1; \
+	$(MAKE) --no-print-directory known-paths KNOWN_PATHS=$(BLANK_LAYOUT_DIR)/known_paths.rpt \
+	  KNOWN_PATHS_DEF=$(BLANK_LAYOUT_DIR)/6_final.def \
+	  KNOWN_PATHS_SPEF=$(BLANK_DIR)/signoff_full/parasitics/slow_1p08V_125C.spef || status=1; \
+	exit $$status
+
+# The change keeps the released grid, so the same feed points must follow
+# from its final DEF.
+check-blank-power-sources: $(BLANK_LAYOUT_DIR)/6_final.def flow/power_sources.py
+	@$(LAYOUT_PYTHON) flow/power_sources.py $< $(BLANK_LAYOUT_DIR)/power_sources.toml > /dev/null
+	@cmp -s $(BLANK_LAYOUT_DIR)/power_sources.toml $(POWER_SOURCES) \
+		|| { echo "blank: $(POWER_SOURCES) does not match the 1.3 final DEF"; exit 1; }
+
+# PICTURE OF RELEASE 1.3
+# The spares that the change uses and the cells whose pins it moved, in a
+# colour of their own, over the 1.2 picture's spares in black.
+BLANK_PICTURE = $(BLANK_LAYOUT_DIR)/6_final.png
+
+.PHONY: blank-picture
+
+blank-picture: $(BLANK_LAYOUT_DIR)/6_final.def $(BLANK_LAYOUT_DIR)/6_final.gds flow/picture_final.py
+	@$(LAYOUT_PYTHON) flow/picture_final.py --width $(FINAL_PICTURE_WIDTH) \
+		--mark $(BLANK_LAYOUT_DIR)/blank_spares_used.txt --mark-color ff00ff \
+		--mark-caption "change of release 1.3" \
+		--mark-nets $(BLANK_LAYOUT_DIR)/blank_nets.txt --mark-grow 4 \
+		$(BLANK_LAYOUT_DIR)/6_final.def $(BLANK_LAYOUT_DIR)/6_final.gds $(BLANK_PICTURE) > $(BLANK_PICTURE).log 2>&1 \
+		|| { tail -20 $(BLANK_PICTURE).log; rm -f $(BLANK_PICTURE); exit 1; }
+	@cat $(BLANK_PICTURE).log

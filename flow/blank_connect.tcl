@@ -121,6 +121,7 @@ foreach name [lsort -unique $touched_insts] {
     [$block findInst $name] setDoNotTouch 1
 }
 write_list $layout_dir/blank_nets.txt $touched_nets
+write_list $layout_dir/blank_spares_used.txt [lsearch -all -inline [lsort -unique $touched_insts] spare_g*]
 
 # TIMING OF THE NEW PATHS
 # Estimated on the global routes, at both corners, for the plan's table.

@@ -119,6 +119,38 @@ def read_def(path):
     return die, cells, nets
 
 
+# Wires of the named nets, as (x1, y1, x2, y2) in um, one for each straight
+# piece between two points of a ROUTED or NEW statement.
+def read_net_wires(path, names):
+    units = 1000
+    wires = []
+    point = re.compile(r"\(\s*(-?\d+|\*)\s+(-?\d+|\*)(?:\s+-?\d+)?\s*\)")
+    inside = False
+    current = None
+    with open(path) as lines:
+        for line in lines:
+            if line.startswith("UNITS DISTANCE MICRONS"):
+                units = int(line.split()[3])
+            elif line.startswith("NETS"):
+                inside = True
+            elif line.startswith("END NETS"):
+                break
+            elif inside:
+                text = line.strip()
+                if text.startswith("- "):
+                    current = text[2:].split()[0] in names
+                if not current or not re.search(r"\b(ROUTED|NEW)\b", text):
+                    continue
+                last = None
+                for x, y in point.findall(text.partition("ROUTED")[2] or text.partition("NEW")[2]):
+                    x = last[0] if x == "*" else int(x) / units
+                    y = last[1] if y == "*" else int(y) / units
+                    if last is not None:
+                        wires.append((min(last[0], x), min(last[1], y), max(last[0], x), max(last[1], y)))
+                    last = (x, y)
+    return wires
+
+
 def classify(cells, sizes):
     unit_names = {name for name, _ in UNITS}
     kinds = []
@@ -258,6 +290,9 @@ def main():
     parser.add_argument("--mark-color", type=lambda text: int(text, 16), default=MARK_COLOR,
                         help="mark colour as hex RGB")
     parser.add_argument("--mark-caption", default="marked cells")
+    parser.add_argument("--mark-nets", help="file of net names whose wires are drawn in the mark colour")
+    parser.add_argument("--mark-grow", type=float, default=0.0,
+                        help="um by which each marked cell is drawn larger, so that it shows at this scale")
     arguments = parser.parse_args()
     marked = set()
     if arguments.mark:
@@ -300,7 +335,7 @@ def main():
         if master.startswith("RM_"):
             srams.append((name, shape))
         elif name in marked and kind != FILL:
-            top.shapes(layers[MARK]).insert(shape)
+            top.shapes(layers[MARK]).insert(shape.enlarged(int(arguments.mark_grow / dbu)))
         else:
             top.shapes(layers[kind]).insert(shape)
 
@@ -406,9 +441,23 @@ def main():
     grid_alpha = GRID_ALPHA * numpy.minimum(coverage(grid, area, width, height), 1.0)
     image = blend(image, SIGNAL_COLOR, signal_alpha)
     image = blend(image, GRID_COLOR, grid_alpha)
+
+    # Marked wires go over the others at two pixels or more, so that a
+    # single wire shows.
+    marked_wires = []
+    if arguments.mark_nets:
+        with open(arguments.mark_nets) as channel:
+            net_names = set(line.strip() for line in channel if line.strip())
+        marked_wires = read_net_wires(arguments.def_file, net_names)
+        if not marked_wires:
+            raise SystemExit("no wires found for the nets in %s" % arguments.mark_nets)
+        half = area.width() / width
+        grown = [(x1 - half, y1 - half, x2 + half, y2 + half) for x1, y1, x2, y2 in marked_wires]
+        image = blend(image, arguments.mark_color, numpy.minimum(coverage(grown, area, width, height) * 4.0, 1.0))
     image = image * ink_image / 255.0
     note = "Drawn by flow/picture_final.py from %s and %s" % (arguments.def_file, arguments.gds_file)
     keep = [0xffffff, INK_COLOR, FILL_COLOR, SUPPORT_COLOR, SRAM_COLOR] + [color for _, color in UNITS]
+    keep.append(arguments.mark_color)
     write_png(arguments.png_file, image, arguments.colors, keep, note)
 
     counts = collections.Counter(kind for kind in units if kind not in (None, FILL))
@@ -418,6 +467,9 @@ def main():
     print("cells by unit: " + ", ".join("%s %d" % (name, counts[name]) for name in shown))
     if marked:
         print("marked cells: %d of %d names found" % (sum(1 for cell in cells if cell[0] in marked), len(marked)))
+    if arguments.mark_nets:
+        print("marked wires: %d pieces, %.0f um" % (len(marked_wires),
+                                                    sum(x2 - x1 + y2 - y1 for x1, y1, x2, y2 in marked_wires)))
 
 
 if __name__ == "__main__":

@@ -53,4 +53,15 @@ if {[llength [get_cells -quiet {u_config_regs.live_intensity_limit*}]]} {
     worst "gain table and product into the lit register" -to [get_pins {u_intensity.chord_lit*/D}]
 }
 
+# HOST BLANKING
+# From release 1.3 the spares of groups 40 and 43 form BLANK, its decode,
+# its read-back and the intensity register's new enables.
+if {[llength [get_nets -quiet {blank_*}]]} {
+    worst "register decode into BLANK" -to [get_pins {spare_g040_00_sdfrbpq_1/D}]
+    worst "BLANK into the intensity register" -from [get_cells {spare_g040_00_sdfrbpq_1}] \
+        -to [get_pins {u_dac_output.dac_intensity*/D}]
+    worst "step valid through the new enables" -through [get_nets {blank_enable_a blank_enable_b}]
+    worst "read data into the read register of bit 1" -through [get_nets {blank_read}]
+}
+
 report_worst_slack -max -digits 3

@@ -14,12 +14,10 @@ except = [
     "spare_g040_00_sdfrbpq_1", "spare_g040_02_mux2_1", "spare_g040_05_buf_4", "spare_g040_08_a21oi_1",
     "spare_g040_10_and2_1", "spare_g040_11_nand2_1", "spare_g040_13_nor2_1", "spare_g040_16_inv_1",
     "spare_g043_13_nor2_1", "spare_g043_14_nor2_1",
-    "spare_g040_t0_net", "spare_g040_t1_net", "spare_g043_t1_net",
-    "_000886_", "_000948_", "eco_net_78", "u_reg_bridge.access_wdata[1]", "net7678", "clknet_leaf_20_clk_core",
-    "scan_en_net_4_0", "u_config_regs.commit_refused", "eco_net_632", "_006200_", "_006199_", "_006198_",
-    "net2751", "net2753",
+    "rebuffer2752", "_077774_", "_077778_", "_077779_", "_077780_", "_077781_", "_077783_", "_077784_", "_077785_",
+    "u_reg_bridge.read_hold[1]$_DFF_P_", "u_frame_ctrl.launch_check$_SDFF_PP0_",
 ]
-reason = "netlist and clock_tree: the ten spares that the change uses, the three tie nets that lose their pins, and the 14 released nets whose pins change (integration notes, Release 1.3: host blanking); clknet_leaf_20_clk_core gains the BLANK register as a sink; every other spare, cell and connection is kept"
+reason = "netlist: the check names the cells whose pins changed. These are the ten spares that the change uses and the eleven released cells whose inputs it moves: the nine gates of the intensity register's enable, the read data register of bit 1 and the scan successor of the BLANK register (integration notes, Release 1.3: host blanking). The tie nets and released nets that lose or gain pins show only through these cells. clock_tree: the BLANK register is a new sink of clknet_leaf_20_clk_core. Every other spare, cell and connection is kept"
 
 # TARGETS
 # Set from the plan in the integration notes before the first run: no cell
