@@ -169,11 +169,12 @@ equiv-case: $(SYNTH_NETLIST)
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from a whole run.
 SIGNOFF_FLAGS =
 
-# Release 1.0 (the base), 1.1 (the ECO) and 1.2 (the spares, on the ECO's
-# layout) each have their own configuration; make -j3 signoff runs them side
-# by side. The equivalence jobs of the two routed releases after 1.0 join
-# them, since each now takes under a minute.
-signoff: signoff-base signoff-eco signoff-spares eco-equiv spares-equiv
+# Release 1.0 (the base), 1.1 (the ECO), 1.2 (the spares, on the ECO's
+# layout) and 1.3 (host blanking, in metal on the spares) each have their
+# own configuration; make -j3 signoff runs three of them side by side. The
+# equivalence jobs of the routed releases after 1.0 join them, since each
+# takes under a minute.
+signoff: signoff-base signoff-eco signoff-spares signoff-blank eco-equiv spares-equiv blank-equiv
 
 signoff-base: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS) views check-power-sources
 	@status=0; \
@@ -207,7 +208,7 @@ signoff-early: $(PLACED_DEF)
 # CONTINUOUS INTEGRATION
 # Every check runs even after another has failed, and make ends with an error
 # if any did.
-CI_CHECKS = model-test ci-bench eco-model-test eco-bench equiv-place equiv-case ci-early check-floorplan check-floorplan-case own-checks-cases error-bound-cases
+CI_CHECKS = model-test ci-bench eco-model-test eco-bench blank-model-test blank-bench equiv-place equiv-case ci-early check-floorplan check-floorplan-case own-checks-cases error-bound-cases
 
 # Each check runs even when one before it fails; the last line counts them.
 ci:

@@ -511,3 +511,162 @@ counts and the goals did not change.
        row's groups land 90 to 130 um from their points.
      - The text follows the script and its report.
      - Reading against spare_plan.txt.
+
+Release 1.2, as received
+------------------------
+
+A reading of release 1.2 (the spare plan, its stages and check, the 1.2
+sign-off configuration, the two-step equivalence job, the integration notes
+on metal-only changes, the release picture and the README) gave four
+findings. No flow was run for it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - No.
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - H1
+     - minor
+     - The reach of the spare groups is 149.6 um against 150, so a later
+       re-plan of this layout has no room.
+     - None on the 1.2 layout, whose base layers are frozen. The spare check
+       now reports the reach of each kind's unused spares after a change;
+       on 1.3 six of the eight used kinds no longer reach every cell within
+       150 um (run 017). At the next full implementation spares go in at
+       placement, with margin.
+     - The own spare check on 1.3; that implementation's spare check.
+   * - H2
+     - minor
+     - The metal-only rules sent a used spare flop to the nearest leaf with
+       room, whatever gate drives it, so a flop whose load does not
+       coincide with that gate's enable would miss its write.
+     - The rule now names the buffers and gates behind the chosen leaf and
+       asks for an enable that covers every load and reset cycle, or an
+       ungated branch. The BLANK register of 1.3 hangs on an ungated leaf
+       (clknet_leaf_20_clk_core).
+     - Sign-off equiv of 1.3, which proves clock gates as enables (run 017).
+   * - H3
+     - minor
+     - "No clock net rerouted" rested on the clknet name prefix, which
+       misses the clock ports and the clock gates' outputs.
+     - The rerouted nets' report takes a clock net by its clock pins and
+       ports or by USE CLOCK. Restated, 1.2 reroutes 422 released nets and
+       no clock net. On 1.3 it finds the one planned leaf, and
+       make blank-reroutes fails on any other (seen to fail with an empty
+       plan list). The keep-out of the 1.2 plan keeps its name rule, since
+       that layout is frozen, and its comment now names Metal2 as the code
+       does.
+     - make spares-reroutes and make blank-reroutes in make signoff.
+   * - H4
+     - minor
+     - Inserting spares after routing rerouted 422 released signal nets.
+     - None on this layout; at the next full implementation spares are
+       placed before routing. The 1.3 change itself reroutes 2 released
+       nets beyond the 27 that it plans.
+     - That implementation's run record; run 017 for 1.3.
+
+Release 1.3: host blanking
+--------------------------
+
+The change plan (integration notes, Release 1.3: host blanking, with the
+specification's and the interface's Host blanking and the metal-only
+rules) was read by a reviewer who had no part in it and who traced the
+tapped nets in the 1.2 netlist. The reviewer found the gate mapping, the
+cut connections, the RTL patch's equivalence to the gates in every state
+and the ungated clock leaf sound.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - No.
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - J1
+     - major
+     - The documents put the write edge at the 5th clk_core edge of the
+       handshake, where the acknowledge level rises, but CONTROL takes the
+       write one edge earlier, with commit_pending. The step registered at
+       the documented write edge is already dark, against "steps up to and
+       including the write edge keep their intensity". The first bench,
+       written from the documents, failed two runs on it.
+     - The handshake table splits the step: a register written takes its
+       value at the 4th clk_core edge (the write edge), and the bridge
+       captures read data and raises the acknowledge level at the next.
+       The specification and interface count from the 4th edge, and the
+       bench's tracker follows them.
+     - The blank runs of the bench; the tracker put on the 5th edge fails.
+   * - J2
+     - major
+     - Every CONTROL write loads BLANK, so a commit of 0x1 from a display
+       task lights a beam that a monitor task has blanked, and software
+       written for 1.2 never blanks.
+     - Not taken as a change of design: the change request defines every
+       CONTROL write to load BLANK from bit 1. The interface now gives the
+       host rule (one copy of the blanking, written into bit 1 of every
+       CONTROL write, 0x3 to commit while blanked) and the case of older
+       software.
+     - The bench case of a 0x1 commit that clears BLANK.
+   * - J3
+     - minor
+     - The plan said every scan_en buffer was full and took the root net,
+       but eco_scan_en_buf_3 of the 1.1 change drives one load, as near.
+     - The scan enable comes from eco_scan_en_net_3, and the text says so.
+     - The stage's load report (2 loads); shift-mode timing of run 017.
+   * - J4
+     - minor
+     - BLANK joins chain 3, already the longest, and the chip team is told
+       neither that nor the 1.3 figures.
+     - The integration notes give what changed for the chip (register map,
+       read-back, chain 3 at 989 flops with BLANK between commit_refused
+       and launch_check) and the 1.3 figures.
+     - The own scan-shift check (chain 3, 989); reading.
+   * - J5
+     - minor
+     - The [frozen] reason names the 21 cells, but not the tie nets and
+       released nets that the change touches.
+     - The reason names them, grouped by function. Nets cannot go into
+       except, because the check prints cells and an unmatched name fails.
+     - Reading; the frozen check's listed item.
+   * - J6
+     - minor
+     - [frozen] has no layers key, so the top metals are not held, and the
+       plan's "Metal1 should not change" is not judged.
+     - layers freezes TopVia1, TopMetal1, TopVia2 and TopMetal2. Metal1 is
+       judged by the GDS comparison: 10 more shapes (via landings inside
+       the pins), the same geometry.
+     - The frozen check; make blank-gds-compare.
+   * - J7
+     - minor
+     - The H2 fix was applied to one flop, but the rules still said
+       "nearest leaf with room", and H1 to H4 had no rows.
+     - The rule is rewritten, and H1 to H4 stand above.
+     - Reading.
+   * - J8
+     - minor
+     - Distances were wrong (the leaf buffer is 28 um from the register,
+       the decode 50 to 100 um), and blank_drive, about 620 um and the
+       likeliest slew and antenna case, went unmentioned.
+     - The notes give the distances and blank_drive's length, slew and
+       antenna result.
+     - The stage's antenna check; sign-off electrical of run 017.
+   * - J9
+     - note
+     - "At least 94 cycles" from list start to the first step holds at
+       SM = 1 only.
+     - The text says "more than 90 cycles at SM = 1, as built".
+     - Reading.
+   * - J10
+     - note
+     - The goal of 100 rerouted nets is far above the 27 planned, and no
+       goal holds the clock nets to the one leaf.
+     - make blank-reroutes fails on a rerouted clock net other than the
+       planned leaf. The goal stays at 100 as set before the first run,
+       since a goal taken from the run's own figure would only restate it.
+     - make blank-reroutes in make signoff.

@@ -589,10 +589,13 @@ rules:
   nor2 or and2 with the unit's synchronous reset net ahead of its data
   pin. A reset value changes from 0 to 1 as D = nand2(inv(D), reset_n),
   with the same net.
-- A used spare flop joins its clock by a new wire from the nearest leaf of
-  that clock's tree with room under the fanout limit of 8
-  (``clknet_leaf_*`` nets). The tree's skew grows by the new load, which
-  the change's sign-off judges.
+- A used spare flop joins its clock by a new wire from a leaf of that
+  clock's tree with room under the fanout limit of 8. The plan names the
+  chain of buffers and clock gates behind the chosen leaf. Behind a clock
+  gate, the gate's enable must be high in every cycle in which the flop
+  loads or is reset; otherwise the leaf must lie on an ungated branch, fed
+  from the clock port through buffers alone. The tree's skew grows by the
+  new load, which the change's sign-off judges.
 - A used spare flop joins a scan chain of its clock, so that the block
   stays full scan: the link from flop A to its successor B is cut, and A's
   output goes to the spare's scan data pin, the spare's output to B's, and
@@ -662,8 +665,11 @@ Plan of the change
 The plan was written from the 1.2 netlist before the first layout run. The
 function maps onto ten spares of two groups, found with
 ``make spares-nearest``: group 40 lies 55 to 75 um from the register
-decode, the status registers and the bridge's read data register, and
-group 43 lies 25 to 50 um from the intensity output register.
+decode gates (50 to 100 um), the status registers and the bridge's read
+data register (30 um), and group 43 lies 25 to 50 um from the intensity
+output register's enable gates. The two groups are about 620 um apart, so
+blank_drive, from the buf_4 of group 40 to the two nor2 of group 43, is the
+longest new net.
 
 ==================  ===========================  ==========================================
 Function            Spare                        Inputs (net in release 1.2)
@@ -717,7 +723,8 @@ new enable. No released cell is left without a load.
 
 The BLANK register follows the metal-only rules as follows:
 
-- Clock: clknet_leaf_20_clk_core, 55 um away, which clocks commit_pending,
+- Clock: clknet_leaf_20_clk_core, whose buffer stands 28 um from the
+  register, and which clocks commit_pending,
   commit_refused and launch_check (3 of 8 loads). Its buffer chain runs
   from the clk_core port through clock buffers alone, so the branch is
   ungated and the register sees every edge, which covers every cycle in
@@ -727,13 +734,15 @@ The BLANK register follows the metal-only rules as follows:
   block.
 - Scan: the register joins the clk_core chain between commit_refused and
   launch_check, all three on the same leaf, so the shift hold of both
-  links is that of today's link. Every scan_en leaf and branch buffer
-  drives its limit of eight, so the scan enable comes from the root net
-  scan_en_net_4_0 (four loads, as the 1.1 change's two branch buffers did),
-  about 230 um away.
+  links is that of today's link. Every leaf buffer of the scan_en tree
+  drives its limit of eight. The nearest buffer with room is
+  eco_scan_en_buf_3, a branch that the 1.1 change added for one register,
+  about 210 um away, and it takes the scan enable as its second load. (The
+  plan as first written took the root net, scan_en_net_4_0, and said that
+  every buffer was full; the review of the plan, J3, found the branch.)
 
 Every touched net keeps eight loads or fewer: _006200_ goes to 6,
-clknet_leaf_20_clk_core to 4, scan_en_net_4_0 to 5, net7678 to 7 and
+clknet_leaf_20_clk_core to 4, eco_scan_en_net_3 to 2, net7678 to 7 and
 net2753 to 5. The stage checks this.
 
 Expected slack of the new paths, from the 1.2 sign-off parasitics at the
@@ -756,7 +765,7 @@ scan: BLANK into launch_check          n/a                about 0.25 ns
 
 Nets to be rerouted: the ten new nets (blank_*), the 14 released nets
 whose pins change (_000886_, _000948_, eco_net_78, access_wdata[1],
-net7678, clknet_leaf_20_clk_core, scan_en_net_4_0, commit_refused,
+net7678, clknet_leaf_20_clk_core, eco_scan_en_net_3, commit_refused,
 eco_net_632, _006200_, _006199_, _006198_, net2751, net2753) and the three
 tie nets that lose pins (spare_g040_t0_net, spare_g040_t1_net,
 spare_g043_t1_net), 27 in all, with their old wires taken off. Released

@@ -67,8 +67,11 @@ level                                                  samples reg_req high,
                                                        with the port ready and
                                                        reg_req sampled low
                                                        since the last reg_ack
-The bridge performs a region 0 or region 3 access      5th clk_core edge
-and raises the acknowledge level
+The bridge presents a region 0 or region 3 access,     4th clk_core edge
+and a register written takes its value (the write
+edge)
+The bridge captures read data and raises the           1st clk_core edge
+acknowledge level
 reg_ack rises and the request level falls              3rd clk_cfg edge
 The bridge drops the acknowledge level                 3rd clk_core edge
 The port is ready for the next request                 4th clk_cfg edge
@@ -198,12 +201,21 @@ CONTROL returns BLANK in bit 1 and zero in the other bits.
 
 While BLANK is set, every step leaves with dac_intensity 0, and dac_x,
 dac_y and dac_valid are those that the step has without it. The write edge
-is the clk_core edge at which the bridge performs the write (the 5th
-clk_core edge of the handshake table). The step registered at the next
+is the clk_core edge at which CONTROL takes the write (the 4th clk_core
+edge of the handshake table, one edge before the acknowledge level
+rises). The step registered at the next
 clk_core edge is the first dark one after a write of 1 and the first lit
 one after a write of 0; steps registered at or before the write edge keep
 their intensity. The specification (Host blanking) gives the rule with the
 frame, list start and list end cases.
+
+Every CONTROL write loads BLANK, a commit included, so host software
+keeps one copy of the blanking that it wants and writes it into bit 1 of
+every CONTROL write: 0x3 commits while blanked, 0x1 commits and lights. A
+display task that commits with 0x1 lights a beam that a monitor task has
+blanked, and software written for release 1.2 or earlier, which commits
+with 0x1, never blanks. Bits 31:2 are ignored, so a write of all ones
+commits and blanks.
 
 A blank is never refused. BLANK is loaded whatever core_reset and
 commit_pending are, and a CONTROL write sets neither write_refused nor

@@ -314,8 +314,9 @@ is set, every step leaves dac_output with intensity 0. dac_x, dac_y and
 dac_valid are those that the step would have without BLANK, so the list is
 drawn on, at the same positions and times, only dark.
 
-The latencies count clk_core edges from the edge at which the bridge
-performs the CONTROL write (the write edge):
+The latencies count clk_core edges from the edge at which CONTROL takes
+the write (the write edge, the 4th clk_core edge of the interface's
+handshake table):
 
 - BLANK takes the written value at the write edge.
 - dac_output registers each step with the value of BLANK from before its
@@ -325,11 +326,13 @@ performs the CONTROL write (the write edge):
   including the write edge keeps the intensity that it had.
 
 BLANK acts on the output register alone. It never starts, stops, delays or
-aborts a list, takes no part in a frame start or a commit, and none of
-these changes it. A write in the cycle of a frame start, a list start or a
+aborts a list, and a frame start, a list start, a list end or the take of
+a commit never changes it. A CONTROL write that commits loads BLANK from
+its bit 1 like any other. A write in the cycle of a frame start, a list start or a
 list end therefore has its effect one edge later as above, and the frame
 start, list start or list end happens as without it. Since the first step
-of a list follows its list start by at least 94 cycles, a list started in
+of a list follows its list start by more than 90 cycles (at SM = 1, as
+built, and 40 at SM = 4), a list started in
 the cycle of a write of 1 is dark from its first step, and the last step
 of a list is dark only if it is registered after the write edge.
 

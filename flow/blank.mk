@@ -184,9 +184,22 @@ blank-own-checks: blank-source $(BLANK_SYNTH_NETLIST) blank-views
 # layers whose shapes differ between the two GDS files.
 .PHONY: blank-reroutes blank-gds-compare
 
+# The plan moves one clock net, the leaf that gains the BLANK register; any
+# other rerouted clock net fails the target.
+BLANK_CLOCK_NETS = clknet_leaf_20_clk_core
+
 blank-reroutes: $(BLANK_LAYOUT_DIR)/6_final.def flow/spare_reroutes.py
 	$(LAYOUT_PYTHON) flow/spare_reroutes.py $(BLANK_START_DEF) $< --lef $(CELL_LEF) --lef $(SRAM_LEF) \
-	  $(addprefix --clock-port ,$(SPARES_CLOCK_PORTS)) --list $(BLANK_LAYOUT_DIR)/rerouted_nets.txt
+	  $(addprefix --clock-port ,$(SPARES_CLOCK_PORTS)) --list $(BLANK_LAYOUT_DIR)/rerouted_nets.txt \
+	  > $(BLANK_LAYOUT_DIR)/rerouted_nets.log || { cat $(BLANK_LAYOUT_DIR)/rerouted_nets.log; exit 1; }
+	@cat $(BLANK_LAYOUT_DIR)/rerouted_nets.log
+	@found=$$(sed -n 's/^rerouted clock net \([^:]*\):.*/\1/p' $(BLANK_LAYOUT_DIR)/rerouted_nets.log | sort | xargs); \
+	  planned=$$(echo $(BLANK_CLOCK_NETS) | tr ' ' '\n' | sort | xargs); \
+	  grep -q '^rerouted clock nets ' $(BLANK_LAYOUT_DIR)/rerouted_nets.log \
+	    || { echo "blank: the report gives no count of rerouted clock nets"; exit 1; }; \
+	  test "$$found" = "$$planned" \
+	    || { echo "blank: rerouted clock nets '$$found', the plan allows '$$planned'"; exit 1; }; \
+	  echo "blank: the rerouted clock nets are those of the plan: $$planned"
 
 blank-gds-compare: $(BLANK_DIR)/gds_compare.txt
 	@cat $<

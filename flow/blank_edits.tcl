@@ -30,7 +30,7 @@ set blank_connections {
     {spare_g040_00_sdfrbpq_1    D       spare_g040_t0_net  blank_next}
     {spare_g040_00_sdfrbpq_1    CLK     spare_g040_t0_net  clknet_leaf_20_clk_core}
     {spare_g040_00_sdfrbpq_1    RESET_B spare_g040_t0_net  spare_g040_t1_net}
-    {spare_g040_00_sdfrbpq_1    SCE     spare_g040_t0_net  scan_en_net_4_0}
+    {spare_g040_00_sdfrbpq_1    SCE     spare_g040_t0_net  eco_scan_en_net_3}
     {spare_g040_00_sdfrbpq_1    SCD     spare_g040_t0_net  u_config_regs.commit_refused}
     {spare_g040_00_sdfrbpq_1    Q       {}                 blank_q}
     {{u_frame_ctrl.launch_check$_SDFF_PP0_} SCD u_config_regs.commit_refused blank_q}
