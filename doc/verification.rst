@@ -561,9 +561,237 @@ netlist with its first and2 made an or2 fails the second step with two
 differences (``make spares-equiv-case``), one NAND of the dwell product
 made a NOR failed it at the dwell register, a wrong synthesized netlist
 fails the first step, and a budget of 5 s ends with no answer (exit 2).
-The second step pairs registers by name: a spare flop that a later change
-puts to use has no partner in the synthesized netlist, so that change's
-job fails until the patched RTL has the register.
+The second step pairs registers one to one, by name where the names
+agree and by function where a register was renamed, and lists the unused
+spare flops as unpaired in the candidate.
+
+Release 1.3: host blanking
+--------------------------
+
+Host blanking (BLANK on CONTROL bit 1) is made on the spares of release 1.2,
+so its RTL, model and testbench changes stand as patches in ``eco/blank/``,
+applied by ``make blank-source`` to a copy of the 1.1 sources. The model and
+testbench patches were written from the specification and the interface,
+not from the RTL patch, and by another author.
+
+Model
+~~~~~
+
+The model keeps BLANK by clk_core edge (class ``blank_register``). A write
+at edge W leaves every step registered up to W as it was and darkens or
+lights those registered from W + 1 on. The model counts from the write edge
+itself, so where that edge lies in the handshake is left to the testbench.
+The stream of a list without writes is the 1.1 stream. The self-test has
+twelve checks of blanking (positions kept, set on a lit step, cleared in a
+dwell, a write before the first step, a write at and one edge before the
+last step, old writes folded), and ``make blank-model-test`` gives 66
+passed, 0 failed. A model that applies a write to the step registered at
+its own edge fails 7 of them.
+
+Finding the write edge
+~~~~~~~~~~~~~~~~~~~~~~
+
+The testbench never reaches inside the design. An image of BLANK follows
+every transfer at reg_req, reg_ack and both clocks, with the edge counts of
+the interface's handshake table:
+
+- the take is the first clk_cfg edge that samples reg_req high with the
+  port ready and reg_req seen low since the last reg_ack;
+- the write edge is the 4th clk_core edge after the take;
+- the acknowledge level rises at the 5th, and reg_ack at the 3rd clk_cfg
+  edge after that;
+- the port is ready at the 4th clk_cfg edge after the 3rd clk_core edge
+  after reg_ack rises.
+
+Every region 0 and region 3 transfer between resets must show reg_ack at
+that clk_cfg edge, in every run, so the image is held to the ports all the
+time. A clk_core edge at the time of a clk_cfg edge counts as before it.
+
+The table gives no take edge for the first request after a reset. That
+write edge is placed in a window bounded below by the request and above by
+reg_ack, one edge earlier than the acknowledge level (up to 3 edges wide).
+The steps in the window may be lit or dark, and once reg_ack bounds it, one
+write edge in the window must explain every step drawn meanwhile.
+
+Resets are followed as the interface states them:
+
+- a clk_core reset clears BLANK within 3 edges, when dac_valid is low as
+  well;
+- in a clk_core reset alone the host holds its request until the port ends
+  the transfer with reg_ack, and the image does not take that request
+  again;
+- a CONTROL write whose edge came before the clk_core reset was sampled is
+  performed, and any other write in flight leaves BLANK unknown until the
+  reset has acted;
+- a clk_cfg reset that cuts a CONTROL write leaves BLANK unknown until
+  CONTROL is read back.
+
+The write edge is a define of the testbench (``BLANK_WRITE_EDGE``, 4 by
+default), so that a build with the 5th edge, where the acknowledge level
+rises, can be shown to fail (below).
+
+Checks
+~~~~~~
+
+- The output monitor and ``a_steps_match_model`` compare every step with
+  the model under BLANK. X, Y and valid never change with BLANK.
+- ``a_blank_dark``: while BLANK is known to be set, dac_intensity is 0 in
+  every cycle, valid or not, also in a cut list.
+- With BLANK at 0 the stream is the model's 1.1 stream bit for bit.
+- CONTROL reads BLANK in bit 1 and zero elsewhere.
+
+Runs
+~~~~
+
+Sign-off allows twelve runs and 1.1 already has twelve, so a run can hold
+several tests, separated by commas, which run in that order in one
+simulation. Each new test also runs alone (``+test=blank_list``). The 1.1
+tests come first and are unchanged.
+
+=============================  ===============================================================
+Run                            Host blanking cases
+=============================  ===============================================================
+review,blank_list              set on a lit step and cleared in a dwell, set in a dwell and
+                               cleared on a lit step, each write edge checked to fall on that
+                               kind of cycle and the step after it checked to be the first
+                               changed; set and cleared in the idle wait (the next list all dark,
+                               then as the model); the write edge one edge before, at and after
+                               the edge of the last step, for a list ending on a lit step and one
+                               ending in a dwell, both values; the write edge at each offset from
+                               2 edges before to 5 after the edge that samples frame_sync, with a
+                               commit pending, which passes the take (1 after) and the list start
+                               (3 after): the take and the list as without the write, the whole
+                               list dark or lit; read-back after each
+regport,blank_commit           0x3 commits and blanks (the list drawn dark), 0x0 and 0x2 while
+                               the commit waits (no write_refused), 0x1 commits and lights, a
+                               commit while one is pending; while core_reset is set 0x2 loads
+                               BLANK with no flag, 0x3 and 0x1 load it and set commit_refused;
+                               BLANK kept through the reload and commit; in a list with BLANK
+                               set, 0x1 lights from the step after its write edge and the next
+                               frame takes the commit, lit; in a list with BLANK clear,
+                               0xFFFFFFFF darkens from the step after its write edge, sets
+                               commit_pending alone, reads back 0x2, and the committed list is
+                               drawn dark
+reset_cfg,blank_resets         in the middle of a list, at the minimum length: clk_core reset
+(seed 13, random start)        alone (BLANK cleared, first request a CONTROL read of 0, or a
+                               write of 1 that reads back), clk_cfg reset alone (the list goes
+                               on dark, first request a read of 0x2, or a write of 0 or 1 that
+                               changes the list within its window), both resets together
+                               (cleared; read, or write of 1); the first request raised in the
+                               first clk_cfg cycle after the reset ends; a CONTROL write of 1
+                               cut by a clk_core reset first sampled 2 and 1 edges before, at
+                               and 1 edge after its write edge, each read back as 0
+=============================  ===============================================================
+
+For the frame start offsets, frame_sync must rise before the take once the
+write edge is 4 or more edges after the frame start. The testbench
+therefore predicts the write edge when reg_req rises, from the clock
+periods and the port being ready, raises frame_sync to suit, and then
+requires the take to give that same edge. In the sign-off run the eight
+write edges fell exactly at offsets -2 to 5. The specification puts the
+list start 3 edges after the frame start, so offsets 2, 3 and 4 are one
+edge before, at and one edge after it. Offsets 3, 4 and 5 cover the same
+for a list start 3 edges after the take.
+
+In the cut writes, the write was performed when the reset was sampled at or
+after its write edge (1 and 2 steps dark before the reset acted, as
+required), and the first read after the reset gave 0 in all four.
+
+Each run reports its CONTROL writes, commits of the 1.1 test included:
+64 in review,blank_list and 138 in regport,blank_commit, all at the
+table's edge, and 21 in reset_cfg,blank_resets, of which 4 fell in windows
+of at most 3 edges.
+
+Results
+~~~~~~~
+
+====================================  ==============  ====================================
+Check                                 Result          Figures
+====================================  ==============  ====================================
+``make blank-model-test``             pass            66 passed, 0 failed
+``make bench``, blank design file     12 of 12 runs   13.6 s
+Sign-off bench                        16 of 16 items  9.2 s of simulation in twelve runs
+Lines                                 99.57 %         928 of 932, limit 90 %
+Branches                              99.26 %         404 of 407, limit 90 %
+Mutants, all                          100 %           30 of 30, 1 proved equivalent,
+                                                      limit 85 %
+Mutants, control                      95 %            19 of 20, 1 equivalent, 1 set aside,
+                                                      limit 70 %
+====================================  ==============  ====================================
+
+The four lines and three branches not reached are those of release 1.1
+(``step_engine.sv`` lines 165 to 169 and ``transform.sv`` line 581). The
+survivor in the control draw is number 99, the one described above
+(Survivor 99): the reload of the setup interval count at
+``chord_setup.sv`` line 173 falls from 79 to 77, so chords are launched two
+cycles sooner and wait in the setup unit or the shadow set, while the step
+engine keeps its own count. It lies outside the lines of this release.
+
+The default draw has no mutant in the lines of the change. Nine mutants
+made by hand in them were run against blank_list, blank_commit and
+blank_resets alone, and each was caught:
+
+=================================================  ========================================
+Mutant                                             Tests that fail
+=================================================  ========================================
+BLANK not loaded by a write that commits           blank_list, blank_commit, blank_resets
+BLANK loaded one edge late (the 5th edge)          blank_list, blank_commit, blank_resets
+BLANK set only while bits 31:2 are zero            blank_commit (the write of 0xFFFFFFFF)
+BLANK not cleared by the core reset                blank_list, blank_commit, blank_resets
+BLANK loaded by a write to any register            blank_commit
+BLANK loaded from bit 0                            blank_list, blank_commit, blank_resets
+BLANK read back at every register address          blank_commit, blank_resets
+BLANK not read back                                blank_list, blank_commit, blank_resets
+dac_output without BLANK                           blank_list, blank_commit, blank_resets
+=================================================  ========================================
+
+Failing on purpose
+~~~~~~~~~~~~~~~~~~
+
+A testbench built with the write edge on the 5th clk_core edge, which the
+interface named before its correction, must fail on the release 1.3 RTL::
+
+   make bench DESIGN_JSON=eco/blank/design.json BENCH_DIR=build/sim_blank_edge5 \
+     BENCH_EXTRA_FILES=+define+BLANK_WRITE_EDGE=5
+
+It fails three runs and passes the other nine:
+
+================================  ============================================================
+Run                               First message
+================================  ============================================================
+review,blank_list                 step (101, 0, 0) ..., model (101, 0, 3000)
+regport,blank_commit              step (101, 0, 3000) ..., model (101, 0, 0), then intensity
+                                  3000 while BLANK is set
+reset_cfg,blank_resets            the steps drawn around a CONTROL write of 0 fit no single
+                                  write edge from 85140 to 85141
+================================  ============================================================
+
+
+Equivalence and own checks of 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off equiv check proves the routed 1.3 netlist against the
+synthesis of the patched RTL, and the rtl check against the patched RTL
+(280 compare points of the multiplier rest on random cycles there, as in
+1.1). The project's two-step job (``make blank-equiv``) passes both steps
+in about 18 s; the second step pairs the BLANK register of the RTL
+(``u_config_regs.blank``) with the spare flop ``spare_g040_00_sdfrbpq_1``
+as a renamed register and leaves the 219 unused spare flops unpaired. Its
+changed-gate case (``make blank-equiv-case``) fails with a difference, as
+it must.
+
+On 1.3 the own checks run on the 1.3 layout and the patched design
+(``make blank-own-checks``). The scan-shift check sees chain 3 at 989
+flops, one more than in 1.2, and 219 spare flops off the chains. The spare
+check takes the spares that the stage used (``blank_spares_used.txt``),
+lists them apart with their pins, holds every other spare to its release
+1.2 state, and reports the reach of each kind's unused spares without
+judging it. Its bad input for this mode
+(``tests/cases/checks/spares_used_moved.def``, from
+``spares_used_cut.py``: an unlisted nor2 with an input moved to a released
+net) fails with one miss. ``make blank-reroutes`` fails when a clock net
+other than the planned leaf is rerouted; with an empty plan list it fails
+on that leaf.
 
 Not verified, or weak
 ---------------------
@@ -605,5 +833,21 @@ Not verified, or weak
   reset value is checked.
 - The survivors of the probe draws (seeds 2 and 3) lie outside the change
   and have no better tests yet; the default draw's survivor is mutant 99.
-- No metal-only change has been made on the spares, so no test has used
-  one; the own spare check holds their places, mix and ties only.
+- The first request after a reset is placed in a window and not at one
+  edge, since the interface gives no edge count for it.
+- The list start is not seen at the ports. The offsets around it are
+  counted from the edge that samples frame_sync, and each check is that the
+  whole list has the new value and the take is unchanged, which holds for
+  any write edge more than 90 cycles before the first step.
+- A CONTROL write cut by a clk_core reset is checked by its read-back and,
+  when its write edge came first, by the steps that it darkens. No mutant
+  was found that only these cases catch. The earliest cut reached is 2
+  edges before the write edge, since the reset is placed after the take has
+  fixed that edge.
+- The placement of frame_sync for the later offsets rests on the clock
+  periods and on the port being ready at the next clk_cfg edge. A failed
+  prediction is reported as a failure, not skipped.
+- The blank tests run after a 1.1 test in the same simulation, and the
+  reset test starts from a random state only for the 1.1 part before it.
+- Hand mutants were run at one seed and with the make bench simulator
+  alone.

@@ -218,6 +218,7 @@ signoff-blank: blank-source $(BLANK_SYNTH_NETLIST) $(BLANK_LAYOUT_DIR)/6_final.g
 	$(MAKE) --no-print-directory blank-own-checks || status=1; \
 	$(MAKE) --no-print-directory blank-reroutes || status=1; \
 	$(MAKE) --no-print-directory blank-gds-compare || status=1; \
+	$(MAKE) --no-print-directory blank-paths || status=1; \
 	$(MAKE) --no-print-directory known-paths KNOWN_PATHS=$(BLANK_LAYOUT_DIR)/known_paths.rpt \
 	  KNOWN_PATHS_DEF=$(BLANK_LAYOUT_DIR)/6_final.def \
 	  KNOWN_PATHS_SPEF=$(BLANK_DIR)/signoff_full/parasitics/slow_1p08V_125C.spef || status=1; \
@@ -245,3 +246,22 @@ blank-picture: $(BLANK_LAYOUT_DIR)/6_final.def $(BLANK_LAYOUT_DIR)/6_final.gds f
 		$(BLANK_LAYOUT_DIR)/6_final.def $(BLANK_LAYOUT_DIR)/6_final.gds $(BLANK_PICTURE) > $(BLANK_PICTURE).log 2>&1 \
 		|| { tail -20 $(BLANK_PICTURE).log; rm -f $(BLANK_PICTURE); exit 1; }
 	@cat $(BLANK_PICTURE).log
+
+# NEW PATHS OF RELEASE 1.3
+# Setup at the slow corner and hold at the fast one through each new net, on
+# the parasitics of the last whole sign-off run, for the run record.
+BLANK_PATHS_SPEF_DIR ?= $(BLANK_DIR)/signoff_full/parasitics
+BLANK_PATHS_SLOW_LIBS = $(KNOWN_PATHS_LIBS)
+BLANK_PATHS_FAST_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+	$(KIT)/sg13g2_sram/lib/$(SRAM)_fast_1p32V_m55C.lib
+
+.PHONY: blank-paths
+
+blank-paths: $(BLANK_LAYOUT_DIR)/6_final.def flow/blank_paths.tcl flow/blank_edits.tcl
+	PATHS_DEF=$< PATHS_SPEF=$(BLANK_PATHS_SPEF_DIR)/slow_1p08V_125C.spef PATHS_LIBS="$(BLANK_PATHS_SLOW_LIBS)" \
+	  PATHS_SDC=$(SDC_FUNC) PATHS_DELAY=max $(OPENROAD) -threads 4 -exit flow/blank_paths.tcl \
+	  > $(BLANK_LAYOUT_DIR)/blank_paths_slow.rpt 2>&1 || { tail -n 20 $(BLANK_LAYOUT_DIR)/blank_paths_slow.rpt; exit 1; }
+	PATHS_DEF=$< PATHS_SPEF=$(BLANK_PATHS_SPEF_DIR)/fast_1p32V_m40C.spef PATHS_LIBS="$(BLANK_PATHS_FAST_LIBS)" \
+	  PATHS_SDC=$(SDC_FUNC) PATHS_DELAY=min $(OPENROAD) -threads 4 -exit flow/blank_paths.tcl \
+	  > $(BLANK_LAYOUT_DIR)/blank_paths_fast.rpt 2>&1 || { tail -n 20 $(BLANK_LAYOUT_DIR)/blank_paths_fast.rpt; exit 1; }
+	@grep -h '^NET' $(BLANK_LAYOUT_DIR)/blank_paths_slow.rpt $(BLANK_LAYOUT_DIR)/blank_paths_fast.rpt

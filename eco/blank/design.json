@@ -64,13 +64,13 @@
       "+test=workload",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=review",
-      "+test=regport",
+      "+test=review,blank_list",
+      "+test=regport,blank_commit",
       "+test=errors",
       "+test=corners",
       "+test=reset_core +seed=4 +verilator+rand+reset+2 +verilator+seed+4",
       "+test=reset_core +seed=11 +verilator+rand+reset+2 +verilator+seed+11",
-      "+test=reset_cfg +seed=13 +verilator+rand+reset+2 +verilator+seed+13",
+      "+test=reset_cfg,blank_resets +seed=13 +verilator+rand+reset+2 +verilator+seed+13",
       "+test=reset_both +seed=19 +verilator+rand+reset+2 +verilator+seed+19",
       "+test=reset_both +seed=24 +verilator+rand+reset+2 +verilator+seed+24"
     ]
