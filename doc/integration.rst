@@ -780,3 +780,114 @@ Metal1 holds only the cells' own shapes and the pins, so it should not.
 final database: blank_1_connect (the netlist edits of
 ``flow/blank_edits.tcl``, the old wires off, incremental global route),
 blank_2_route (incremental detailed route, antenna check) and 6_final.
+
+The change as made
+~~~~~~~~~~~~~~~~~~
+
+The stages take under 10 s together. The router needed two passes for
+the new wires and left no DRC marker and no antenna violation; the longest
+new net, blank_drive, runs about 620 um on Metal3 to Metal5 from the buf_4
+of group 40 to group 43. Sign-off counts 29 rerouted nets against the
+goal of 100: the 27 planned and two released nets (_023337_, _030669_)
+moved within 1.8 um of a used spare. The one rerouted clock net is the
+planned leaf, clknet_leaf_20_clk_core, found by its clock pins and by USE
+CLOCK (``make blank-reroutes``).
+
+New paths on the sign-off parasitics (``make blank-paths``, one corner a
+session), against the plan:
+
+=======================================  ===================  ===================
+Path                                     Setup, slow          Hold, fast
+=======================================  ===================  ===================
+register decode into BLANK               +4.645 ns (plan      +0.538 ns (plan
+                                         about 4.5)           about 0.2)
+BLANK into itself (mux2, and2)           -                    +0.348 ns
+BLANK into the intensity register        +6.024 ns (plan      +0.411 ns (plan
+                                         about 7)             about 0.5)
+core reset and step valid through the    +2.474 ns (plan      +0.411 ns or more
+new enables                              about 3.2)           (plan 0.22 or more)
+register decode into read_hold[1]        +1.420 ns (plan      +0.259 ns, from
+                                         about 1.2)           BLANK (plan 0.36 or
+                                                              more)
+BLANK into launch_check (scan link)      -                    +0.217 ns (plan
+                                                              about 0.25)
+=======================================  ===================  ===================
+
+The enable paths lost 1.07 ns against their 3.54 ns in 1.2, more than the
+plan's 0.35 ns: the worst now starts at the core reset synchronizer and
+passes the released and2 and inverter, the new nor2, the released
+inverter of bits 1 to 3 and 8 and the nor2b in turn, with about 40 um of
+new wire. The read path gained 0.16 ns, because the read data no longer
+drives the long eco_net_632 wire to the read register but only the a21oi
+beside group 40; its hold is now set by BLANK through the a21oi and the
+inverter, 0.1 ns under the plan's figure. Every new path meets its check
+by 0.2 ns or more.
+
+Mask layers
+~~~~~~~~~~~
+
+``make blank-gds-compare`` compares the 1.2 and 1.3 GDS layer by layer,
+flattened, by XOR of the merged shapes:
+
+==========================  =============================================
+Layers                      Release 1.3 against 1.2
+==========================  =============================================
+Metal2 to Metal5            changed (XOR 84, 259, 367 and 653 um2)
+Via1 to Via4                changed (XOR 1.1, 5.2, 3.0 and 2.8 um2)
+Metal1                      10 more shapes, all inside the existing
+                            Metal1 (via landings on the pins): the same
+                            geometry, so the same mask
+Every base layer            the same (Activ, GatPoly, Cont, pSD, NWell)
+TopVia1, TopMetal1,         the same; [frozen] holds them
+TopVia2, TopMetal2
+Pins, texts, markers        the same
+==========================  =============================================
+
+The change costs eight masks: Via1 to Via4 and Metal2 to Metal5.
+
+Metal-only rules in use
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The rules of release 1.2 held, with these corrections:
+
+- Every net whose pins change loses its whole wire before routing, since
+  an old wire would still reach a pin that moved to another net. Such nets
+  count as rerouted, clock nets included, so the plan lists them.
+- The sign-off [frozen] check names the cells whose pins changed, not the
+  nets: the except list names the used spares and the released cells whose
+  inputs move, and the reason names the nets.
+- The clock leaf rule now names the gate behind the leaf (H2). A register
+  that loads on host writes, as BLANK does, is simplest on an ungated leaf.
+- Every leaf buffer of the scan_en tree drives eight loads. A used spare
+  flop takes its scan enable from a branch with room (here the 1.1
+  change's eco_scan_en_buf_3) or, failing that, from the root net.
+- The router lands its Via1 on the spares' Metal1 pins with shapes of its
+  own, so Metal1 gains shapes but keeps its geometry; the mask comparison
+  judges that layer by XOR.
+- Two groups 620 um apart served one change, with a buf_4 of the first
+  driving the long net. The used kinds of those groups no longer reach
+  every cell within 150 um: the spare check on 1.3 reports six of the
+  eight used kinds short (for example inv_1 at 201.8 um worst, 456 cells
+  beyond), while nand2 and the scan flop still reach every cell.
+
+What changed for the chip
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+================================  ===============================================
+Item                              Release 1.3 against 1.2
+================================  ===============================================
+Register map                      CONTROL bit 1 is BLANK: written by every
+                                  CONTROL write, read back in bit 1 (the
+                                  interface, Host blanking)
+Telling releases apart            write 0x2 to CONTROL and read it: 1.3 returns
+                                  0x2, 1.2 and earlier zero
+Ports, pins, outline, grid        the same
+Scan                              chain 3 has 989 flops (988 in 1.2): the BLANK
+                                  register (spare_g040_00_sdfrbpq_1) stands
+                                  between u_config_regs.commit_refused and
+                                  u_frame_ctrl.launch_check; the other chains
+                                  are those of 1.2
+Netlist                           1.2's, with 44 pins moved (10 spares used,
+                                  11 released cells' inputs moved)
+Masks                             Via1 to Via4 and Metal2 to Metal5
+================================  ===============================================
