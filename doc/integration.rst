@@ -832,8 +832,8 @@ flattened, by XOR of the merged shapes:
 ==========================  =============================================
 Layers                      Release 1.3 against 1.2
 ==========================  =============================================
-Metal2 to Metal5            changed (XOR 84, 259, 367 and 653 um2)
-Via1 to Via4                changed (XOR 1.1, 5.2, 3.0 and 2.8 um2)
+Metal2 to Metal5            changed (XOR 79, 250, 286 and 671 um2)
+Via1 to Via4                changed (XOR 1.1, 4.9, 2.9 and 2.6 um2)
 Metal1                      10 more shapes, all inside the existing
                             Metal1 (via landings on the pins): the same
                             geometry, so the same mask

@@ -11,7 +11,8 @@ core. Runs that checked one thing alone have dashes: the floorplan check
 (002) and the IR-drop estimate (003, 0.54 % on VDD and 0.65 % on VSS),
 and figures that the run did not keep. ECO rows are those of the ECO's
 layout: GR marks the estimate at its incremental global route. Spare rows
-(013 on) are those of the 1.1 layout with its spare groups.
+(013 on) are those of the 1.1 layout with its spare groups, and rows from
+016 on those of the 1.2 layout with the metal-only change of release 1.3.
 
 ===================================  =======  =========  ===========  =========  ===========  ========  ===  ==========================
 Run                                  Commit   Stage      WNS (ns)     TNS (ns)   Hold (ns)    Overflow  DRC  Area (um2)
@@ -37,4 +38,6 @@ Run                                  Commit   Stage      WNS (ns)     TNS (ns)  
 013-spare-cells                      3d9a856  sign-off   +0.567 s     0 s        +0.081 s     0         0    1,415,947 (61.8 %)
 014-first-release-1.2                9b1049c  sign-off   +0.567 s     0 s        +0.081 s     0         0    1,415,947 (61.8 %)
 015-release-1.2                      aa1133e  sign-off   +0.567 s     0 s        +0.081 s     0         0    1,415,947 (61.8 %)
+016-blank-first-layout               2b025aa  GDS        -            -          -            0         0    1,415,947 (61.8 %)
+017-blank-reviewed-layout            f12d8d7  sign-off   +0.561 s     0 s        +0.081 s     0         0    1,415,947 (61.8 %)
 ===================================  =======  =========  ===========  =========  ===========  ========  ===  ==========================
