@@ -173,8 +173,8 @@ SIGNOFF_FLAGS =
 # layout) and 1.3 (host blanking, in metal on the spares) each have their
 # own configuration; make -j3 signoff runs three of them side by side. The
 # equivalence jobs of the routed releases after 1.0 join them, since each
-# takes under a minute.
-signoff: signoff-base signoff-eco signoff-spares signoff-blank eco-equiv spares-equiv blank-equiv
+# takes under a minute, with the case of 1.3 that must fail.
+signoff: signoff-base signoff-eco signoff-spares signoff-blank eco-equiv spares-equiv blank-equiv blank-equiv-case
 
 signoff-base: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS) views check-power-sources
 	@status=0; \
