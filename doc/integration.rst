@@ -889,5 +889,31 @@ Scan                              chain 3 has 989 flops (988 in 1.2): the BLANK
                                   are those of 1.2
 Netlist                           1.2's, with 44 pins moved (10 spares used,
                                   11 released cells' inputs moved)
+LEF                               byte for byte that of 1.2
+SDC                               the fast-corner files the same; the slow
+                                  ones give clk_core's latency as 1.825 ns
+                                  for 1.826, and frame_sync's input delays
+                                  move by the same 1 ps
+Liberty                           the same pins and arcs, with new numbers
+                                  and table templates
 Masks                             Via1 to Via4 and Metal2 to Metal5
 ================================  ===============================================
+
+Run 018 signed off release 1.3 with these figures, against run 015 for
+1.2:
+
+==================================  ===================  ===================
+Figure                              Release 1.3          Release 1.2
+==================================  ===================  ===================
+Setup, functional, slow corner      +0.561 ns            +0.567 ns
+Hold, functional, fast corner       +0.081 ns            +0.081 ns
+Setup and hold, shift mode          +7.263, +0.100 ns    +7.264, +0.100 ns
+Power at full load, typical         31.95 mW             31.94 mW
+IR drop, VDD and VSS                0.073 %, 0.045 %     0.073 %, 0.045 %
+clk_core skew, slow and fast        0.251, 0.096 ns      0.251, 0.096 ns
+Cell area, utilization              937,627 um2, 61.8 %  937,627 um2, 61.8 %
+==================================  ===================  ===================
+
+The 1.3 views come from ``make blank-views`` into ``build/blank/views``
+with the names of those of 1.0, and the layout is
+``build/blank/layout/6_final.*``.

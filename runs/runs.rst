@@ -40,4 +40,5 @@ Run                                  Commit   Stage      WNS (ns)     TNS (ns)  
 015-release-1.2                      aa1133e  sign-off   +0.567 s     0 s        +0.081 s     0         0    1,415,947 (61.8 %)
 016-blank-first-layout               2b025aa  GDS        -            -          -            0         0    1,415,947 (61.8 %)
 017-blank-reviewed-layout            f12d8d7  sign-off   +0.561 s     0 s        +0.081 s     0         0    1,415,947 (61.8 %)
+018-release-1.3                      3f702b0  sign-off   +0.561 s     0 s        +0.081 s     0         0    1,415,947 (61.8 %)
 ===================================  =======  =========  ===========  =========  ===========  ========  ===  ==========================

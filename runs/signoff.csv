@@ -17,6 +17,24 @@ stroke_gen,setup_slack_ns,0.954812
 stroke_gen,synth_cells,47021
 stroke_gen,timed_endpoints,28106
 stroke_gen,wire_length_um,2.50341e+06
+stroke_gen_blank,bench_full_load_end_ns,173213
+stroke_gen_blank,bench_full_load_start_ns,32499
+stroke_gen_blank,bench_idle_end_ns,209022
+stroke_gen_blank,bench_idle_start_ns,174222
+stroke_gen_blank,bench_steps_per_kcycle,1000
+stroke_gen_blank,cell_area_um2,937627
+stroke_gen_blank,core_area_um2,2.29136e+06
+stroke_gen_blank,die_area_um2,2.35878e+06
+stroke_gen_blank,excepted_endpoints,332
+stroke_gen_blank,exceptions,34
+stroke_gen_blank,hold_slack_ns,0.080783
+stroke_gen_blank,max_delays_ns,28.7
+stroke_gen_blank,period_ns,8.7
+stroke_gen_blank,power_mw,31.9468
+stroke_gen_blank,setup_slack_ns,0.560502
+stroke_gen_blank,synth_cells,47156
+stroke_gen_blank,timed_endpoints,28208
+stroke_gen_blank,wire_length_um,2.55138e+06
 stroke_gen_intensity_limit,bench_full_load_end_ns,173213
 stroke_gen_intensity_limit,bench_full_load_start_ns,32499
 stroke_gen_intensity_limit,bench_idle_end_ns,209022

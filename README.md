@@ -9,39 +9,46 @@ bank, the font and the warp coefficients through a 32-bit request and
 acknowledge register port on its own 50 MHz clock. It is one flat hard
 macro on IHP SG13G2 with six 512x32 SRAMs.
 
-![Final layout of release 1.2, run 015](runs/015-release-1.2-layout.png)
+![Final layout of release 1.3, run 018](runs/018-release-1.3-layout.png)
 
-The picture is the final layout of release 1.2 (run 015): the four list
+The picture is the final layout of release 1.3 (run 018): the four list
 SRAMs (L0 to L3) along the south edge, the two font SRAMs (F0, F1) on the
-west edge, the standard cells coloured by unit, the 110 spare groups in
-black, the signal wires as a faint texture and the power grid. Synthesis
+west edge, the standard cells coloured by unit, the signal wires as a
+faint texture and the power grid. The ten spares that the host blanking
+change uses (groups 40 and 43, drawn larger so that they show) and the
+wires of the 27 nets that it laid are magenta. Synthesis
 flattens the design, so only the registers keep their unit's name; each
 gate takes the unit of the named cells nearest to it in the netlist, and
 the unit borders are approximate.
 
 ## Status
 
-The block is released as 1.2. Release 1.1 added the host intensity limit
-(INTENSITY_LIMIT at 0x005; the stroke generator interface, Intensity limit)
-as an ECO on the routed layout of release 1.0. Release 1.2 adds 110 groups
-of spare cells to the 1.1 layout, so that a later fix can be made in metal
-alone; its function, netlist, pins, clock trees and every released cell's
-place are those of 1.1. From a clean checkout with an empty build folder,
-`make -j3 signoff` gave SIGNOFF PASS for releases 1.0, 1.1 and 1.2, with
-every own check passing on the three layouts and the equivalence jobs of
-1.1 and 1.2 passing, and the sign-off command's release run of 1.2 gave
-SIGNOFF PASS (run 015). The pending lists (signoff/pending, tb/pending)
-are empty.
+The block is released as 1.3. Release 1.3 adds host blanking (BLANK,
+CONTROL bit 1; the stroke generator interface, Host blanking) in metal
+alone, on ten spare cells of release 1.2: no cell was added, removed,
+moved or resized, the base layers and the top metals are those of 1.2,
+and the change costs the masks of Via1 to Via4 and Metal2 to Metal5. From
+a clean checkout with an empty build folder, `make -j3 signoff` gave
+SIGNOFF PASS for releases 1.0, 1.1, 1.2 and 1.3, with every own check
+passing on the four layouts and the equivalence jobs of 1.1, 1.2 and 1.3
+passing, and the sign-off command's release run of 1.3 gave SIGNOFF PASS
+(run 018). The pending lists (signoff/pending, tb/pending) are empty.
+
+Release 1.1 added the host intensity limit (INTENSITY_LIMIT at 0x005;
+the interface, Intensity limit) as an ECO on the routed layout of release
+1.0. Release 1.2 added 110 groups of spare cells to the 1.1 layout, so that
+a later fix can be made in metal alone; its function, netlist, pins, clock
+trees and every released cell's place are those of 1.1.
 
 ## Targets and results
 
-Figures are those of release 1.2 from run 015, with release 1.1 (run 012)
+Figures are those of release 1.3 from run 018, with release 1.2 (run 015)
 where they differ; runs/ holds the records and runs/signoff.csv the
-recorded figures of all three releases.
+recorded figures of all four releases.
 
-| Target (requirements) | Required | Release 1.2 (run 015) | Release 1.1 (run 012) |
+| Target (requirements) | Required | Release 1.3 (run 018) | Release 1.2 (run 015) |
 |---|---|---|---|
-| clk_core at the slow corner (1.08 V, 125 C) | 8.70 ns, 3 % setup uncertainty | setup slack +0.567 ns (through the limit into the dwell term) | same (1.0: +0.955 ns) |
+| clk_core at the slow corner (1.08 V, 125 C) | 8.70 ns, 3 % setup uncertainty | setup slack +0.561 ns (through the limit into the dwell term) | +0.567 ns (1.0: +0.955 ns) |
 | clk_cfg, register port | 20 ns, 3 % | met (within the setup slack above) | met |
 | Shift mode, both clocks | 25 MHz | setup +7.264 ns, hold +0.100 ns | same |
 | Hold, slow and fast corners | 50 ps uncertainty | +0.232 ns slow, +0.081 ns fast | same |
@@ -49,20 +56,44 @@ recorded figures of all three releases.
 | Throughput | one step per cycle | 1000 steps per 1000 cycles, every step checked | same |
 | Accumulated error, 256-step chord | under 0.5 LSB; the specification holds 0.15 LSB | at most 0.082 LSB (model self-test) | same |
 | Output alignment | X, Y, intensity in one cycle | one flop stage; asserted in the bench | same |
-| Outline | about 1.5:1, 52 % at start | core 1,853.76 x 1,236.06 um (1.500:1); 52.1 % at start, 61.8 % final with the spares | 60.4 % final |
+| Outline | about 1.5:1, 52 % at start | core 1,853.76 x 1,236.06 um (1.500:1); 52.1 % at start, 61.8 % final with the spares | same (1.1: 60.4 % final) |
 | Layers | signals Metal1-5, grid Metal5 and TopMetal1, no TopMetal2 | signals on Metal2-5, no TopMetal2 shape | same |
 | Static IR drop | 3 % per rail | 0.073 % VDD, 0.045 % VSS at the chip's TopMetal2 landing points | same |
 | Idle power | at most 15 % of full load | 2.6 % typical, 2.7 % slow, extracted parasitics | same |
-| Clock gating | at least 90 % of flops gated | 99.3 % (6,873 of 6,919 synthesized flops) | same |
-| Size | about 31,000 cells (estimate) | 47,154 synthesized cells | same (1.0: 47,021) |
+| Clock gating | at least 90 % of flops gated | 99.3 % (6,873 of 6,920 synthesized flops) | 99.3 % (6,873 of 6,919) |
+| Size | about 31,000 cells (estimate) | 47,156 synthesized cells, the layout's cells those of 1.2 | 47,154 (1.0: 47,021) |
 | DRC, LVS | clean, no waiver | 0 markers; LVS clean | same |
 | Coverage, mutants | 90 % lines and branches; 85 % and 70 % | 99.6 %, 99.3 %; 100 %, 95 % | same |
-| Spare cells (release 1.2 targets) | a whole group within 150 um of every cell; no released cell removed, moved or resized; at most 2,090 cells added, 700 nets rerouted | 110 groups, worst 149.6 um; 0, 0, 0; 2,090 added; 642 nets (422 released, none of them a clock net, and 220 tie nets) | - |
+| Spare cells (release 1.2 targets) | a whole group within 150 um of every cell; no released cell removed, moved or resized; at most 2,090 cells added, 700 nets rerouted | 10 spares used in 2 groups; the rest as released | 110 groups, worst 149.6 um; 0, 0, 0; 2,090 added; 642 nets (422 released, none of them a clock net, and 220 tie nets) |
+| Metal-only change (release 1.3 targets) | base layers frozen; no cell added, removed, resized or moved; at most 100 nets rerouted; no clock net but the planned leaf | base layers and TopVia1 to TopMetal2 unchanged; 0, 0, 0, 0; 29 nets (16 released, 10 new, 3 tie nets); one clock net, clknet_leaf_20_clk_core | - |
 
 Power at full load is 31.9 mW at the typical corner in every release. The
 clock tree targets of the floorplan notes and its transition limit of
 0.23 ns are held by the own checks on extracted parasitics (clk_core skew
-0.251 ns slow, 0.096 ns fast in releases 1.1 and 1.2).
+0.251 ns slow, 0.096 ns fast in releases 1.1 to 1.3). Release 1.3 lost
+6.5 ps of setup slack on the worst path, whose a21o net runs beside the
+BLANK register's new scan enable wire (run 017).
+
+## What release 1.3 changed
+
+- Function: BLANK, CONTROL bit 1, darkens every step from the first one
+  registered after the write edge (the 4th clk_core edge of the
+  handshake); every CONTROL write loads it, commits included, and it reads
+  back in bit 1 (specification and interface, Host blanking). With BLANK
+  at 0 the step stream is that of 1.1 bit for bit. The handshake table now
+  splits the register write (4th clk_core edge) from the acknowledge level
+  (5th), which the documents had given as one step.
+- Sources: three patches in eco/blank/ on the 1.1 sources (RTL, model,
+  testbench), which make applies to a copy under build/blank/.
+- Layout: a metal-only change on the 1.2 database (flow/blank.mk,
+  flow/blank_*.tcl): ten spares of groups 40 and 43 (a nor2, nand2,
+  mux2, and2, scan flop, buf_4, a21oi and inverter, and two nor2), 44 pins
+  moved, 27 nets laid anew. The BLANK register is on an ungated clk_core
+  leaf and in scan chain 3 (989 flops). Masks: Via1 to Via4 and Metal2 to
+  Metal5 (integration notes, Release 1.3).
+- Checks: the rerouted nets' report takes clock nets by connectivity and
+  USE CLOCK, the spare check reports used spares apart with the reach of
+  the rest, and a layer-by-layer GDS comparison gives the mask cost.
 
 ## What release 1.2 changed
 
@@ -105,18 +136,21 @@ committed files.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model self-test, sign-off of lock, design, bench, coverage and mutants, the ECO's patched model self-test and sign-off bench, synthesis and placement, strict equivalence of the placed netlist and its failing case, the early sign-off run, the floorplan check and its case, the own checks' bad inputs and the error-bound cases |
+| `make ci` | the test command: model self-test, sign-off of lock, design, bench, coverage and mutants, the patched model self-tests and sign-off benches of releases 1.1 and 1.3, synthesis and placement, strict equivalence of the placed netlist and its failing case, the early sign-off run, the floorplan check and its case, the own checks' bad inputs and the error-bound cases |
 | `make synth` | synthesis at the slow corner into build/synth/ |
 | `make bench`, `make bench-sm2` | every testbench run in the simulator, at SETUP_MULTIPLIERS 1 and 2 |
 | `make layout` | floorplan, scan, power grid, placement, clock tree, routing, fill and GDS into build/layout/ |
 | `make views` | hand-off views into build/views/: GDS, LEF, netlists, functional and shift Liberty at the slow and fast corners, SPEF, self-contained SDC per mode and corner |
-| `make -j3 signoff` | everything above and below from a clean checkout: the whole sign-off runs of releases 1.0, 1.1 and 1.2, the own checks and the known critical paths on the three layouts, and the equivalence jobs of 1.1 and 1.2 (plain `make signoff` runs the parts one after another) |
+| `make -j3 signoff` | everything above and below from a clean checkout: the whole sign-off runs of releases 1.0 to 1.3, the own checks and the known critical paths on the four layouts, the rerouted nets, mask layers and new paths of 1.3, and the equivalence jobs of 1.1 to 1.3 (plain `make signoff` runs the parts one after another) |
 | `make eco-layout`, `make eco-views` | release 1.1: the ECO's patched copy, synthesis, cones and stages on the base's final database, and its hand-off views, in build/eco/intensity_limit/ |
 | `make eco-equiv` | the equivalence job on the ECO's routed netlist against the patched RTL |
 | `make spares-layout`, `make spares-views` | release 1.2: the spare plan and stages on the 1.1 final database, and its hand-off views, in build/spares/ |
 | `make spares-equiv`, `make spares-equiv-case` | the equivalence job on the 1.2 netlist, and on that netlist with one gate changed, which must fail |
 | `make spares-nearest AT="X Y"` | the nearest spares of each kind to a point (um) or a cell, for a later metal-only change |
-| `make layout-picture-final`, `make eco-picture`, `make spares-picture` | the final layout pictures of the three releases |
+| `make blank-layout`, `make blank-views` | release 1.3: the patched copy, its synthesis, the metal-only stages on the 1.2 final database (flow/blank_edits.tcl holds every moved pin), and its hand-off views, in build/blank/ |
+| `make blank-equiv`, `make blank-equiv-case` | the equivalence job on the 1.3 netlist, and on that netlist with one gate changed, which must fail |
+| `make blank-reroutes`, `make blank-gds-compare`, `make blank-paths` | the nets that 1.3 rerouted against 1.2 (failing on an unplanned clock net), the mask layers that differ, and the new paths at both corners |
+| `make layout-picture-final`, `make eco-picture`, `make spares-picture`, `make blank-picture` | the final layout pictures of the four releases |
 
 ## Documents
 
@@ -149,14 +183,15 @@ Nothing is open against a target. These weaknesses are known and listed:
 - The ECO's [frozen] clock_tree check excepts, besides the added sinks,
   the three buffers of the new clock gate's branch, since one gate cannot
   drive its twelve flops within the fanout limit of eight.
-- The 24 new flops lengthen scan chains 3 and 4 to 988 and 981 flops,
-  against 972 and 973 on the other core chains.
+- The 24 new flops of 1.1 lengthen scan chains 3 and 4 to 988 and 981
+  flops, against 972 and 973 on the other core chains, and the BLANK
+  register of 1.3 lengthens chain 3 to 989.
 - The ECO's cones are found by simulated values, which is evidence only;
   the sign-off equiv check proves the ECO's final netlist equal to the
   synthesized patched RTL, and the equivalence job proves that synthesis
   against the patched RTL and the routed netlist against that synthesis
   register by register (tools/README.rst). The sign-off rtl check alone
-  still rests 281 compare points on random cycles.
+  still rests 281 compare points on random cycles (280 in 1.3).
 - The spare stage reroutes 422 released signal nets, each where a spare's
   pins needed its track; spares stay off the sites under Metal2 clock
   wires, so no clock net is rerouted (run 015).
@@ -164,15 +199,34 @@ Nothing is open against a target. These weaknesses are known and listed:
   although no clock reaches them, so the spare pattern of its except list
   covers them under clock_tree too; no released cell, sink or connection
   is excepted.
-- The spare flops are off the scan chains; a change that uses one must
-  stitch it in, in metal (integration notes). No metal-only change has been
-  made on the spares yet, so the rules for one are untried.
+- Release 1.3 is the first metal-only change on the spares; the rules as
+  they held in it, with their corrections, are in the integration notes.
+  The 219 unused spare flops stay off the scan chains.
+- Every CONTROL write loads BLANK, commits included, so host software must
+  write bit 1 with the blanking it wants in every CONTROL write; software
+  written for 1.2 or earlier commits with 0x1 and so never blanks, and
+  lights a beam that another task has blanked (interface, Host blanking;
+  design review J2). The change request defines the bit so.
+- The intensity register's enable paths lost 1.07 ns of setup slack in
+  1.3 (+2.474 ns left), where the plan expected 0.35 ns, since bits 1 to 3
+  and 8 pass the new nor2 and two released gates in turn.
+- The [frozen] check of 1.3 names the cells whose pins changed, so its
+  except list names the ten spares and eleven released cells; the tie
+  nets and released nets appear in its reason only.
 - The reach of the spare groups is 149.6 um at worst against 150, with
   0.4 um to spare, since the clock-wire keep-out pushes some flops away
   from their points; the first grid row's groups land 90 to 130 um from
-  their points, beside the south SRAM row.
+  their points, beside the south SRAM row. After 1.3, six of the eight
+  kinds it used no longer reach every cell within 150 um (inv_1 at 201.8
+  um, 456 cells beyond); nand2 and the scan flop still do.
 - The survivors of two extra mutant draws on the patched RTL lie outside
   the change and have no better tests (verification notes).
+- The 1.3 bench places the first CONTROL write after a reset in a window
+  of up to three edges, since the interface gives no edge count for it;
+  the list start is not seen at the ports; a CONTROL write cut by a core
+  reset is checked by its read-back; and the default mutant draw puts no
+  mutant in the lines of the change, so nine were made by hand
+  (verification notes, Release 1.3).
 - The block has 47,021 cells (47,154 in release 1.1) against the estimate of about 31,000. The
   exact 53 x 41 warp arithmetic makes each setup multiplier about 10,000
   cells, and the sine tables with the arc products take 10,800; the chosen
@@ -191,6 +245,23 @@ Nothing is open against a target. These weaknesses are known and listed:
 - The hand-off Liberty models leave out the block's set_max_delay bounds,
   and the hand-off SDCs are 0.02 to 0.11 ns looser at the ports than the
   block's own constraints (integration notes).
+
+## Release 1.3
+
+Release 1.3 is the host blanking change built from commit 3f702b0, with
+its record, picture and notes committed after it (tag v1.3;
+runs/018-release-1.3.rst). From a clean clone of 3f702b0 with `build/` an
+empty cache folder, `make -j3 signoff SIGNOFF_FLAGS=--record` took 84
+minutes and gave SIGNOFF PASS for release 1.0 (28 passed), 1.1 (29), 1.2
+(29) and 1.3 (29), every own check passing on the four layouts (46), and
+the equivalence jobs of 1.1, 1.2 and 1.3 passing; the clone stood where no
+locked limits lie beside it, so its lock check had nothing to compare.
+`signoff run signoff/stroke_gen_blank.toml --release`, from a clone of the
+same commit beside the locked limits, then gave SIGNOFF PASS (31 passed,
+the lock and the record among them) in 18 minutes. The plan
+of the change, its review and the first layout are runs 016 and 017 and
+the integration notes (Release 1.3); the 1.3 views come from
+`make blank-views`.
 
 ## Release 1.2
 
