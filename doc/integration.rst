@@ -897,6 +897,10 @@ SDC                               the fast-corner files the same; the slow
 Liberty                           the same pins and arcs, with new numbers
                                   and table templates
 Masks                             Via1 to Via4 and Metal2 to Metal5
+Spares left                       1,860 of 1,870: 108 groups whole, group 40
+                                  with 9 spares and group 43 with 15; nand2
+                                  and the scan flop still within 150 um of
+                                  every cell, the other used kinds up to 202 um
 ================================  ===============================================
 
 Run 018 signed off release 1.3 with these figures, against run 015 for
