@@ -683,7 +683,7 @@ load or hold        spare_g040_02_mux2_1         S blank_write_n, A0 access_wdat
 synchronous reset   spare_g040_10_and2_1         blank_hold, net7678 (core reset, low
                                                  active, a leaf of its buffer tree)
 BLANK register      spare_g040_00_sdfrbpq_1      D blank_next, CLK clknet_leaf_20_clk_core,
-                                                 RESET_B high tie, SCE scan_en_net_4_0,
+                                                 RESET_B high tie, SCE eco_scan_en_net_3,
                                                  SCD u_config_regs.commit_refused
 drive to group 43   spare_g040_05_buf_4          blank_q
 read-back, low      spare_g040_08_a21oi_1        blank_control, blank_q, eco_net_632 (read
