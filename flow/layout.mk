@@ -13,8 +13,19 @@ PICTURE_WIDTH   ?= 900
 FINAL_PICTURE   ?= $(LAYOUT_DIR)/6_final.png
 FINAL_PICTURE_WIDTH ?= 1100
 
+# Stage scripts, so that a sub-make can run the stages with others. Extra
+# inputs and environment serve a stage script that reads more files.
+LAYOUT_FLOORPLAN_SCRIPT ?= flow/floorplan.tcl
+LAYOUT_PDN_SCRIPT       ?= flow/pdn.tcl
+LAYOUT_PLACE_SCRIPT     ?= flow/place.tcl
+LAYOUT_CTS_SCRIPT       ?= flow/cts.tcl
+LAYOUT_ROUTE_SCRIPT     ?= flow/route.tcl
+LAYOUT_FINISH_SCRIPT    ?= flow/finish.tcl
+LAYOUT_PLACE_INPUTS     ?=
+LAYOUT_EXTRA_ENV        ?=
+
 LAYOUT_ENV = LAYOUT_DIR=$(LAYOUT_DIR) NETLIST=$(LAYOUT_NETLIST) SDC_FILE=$(LAYOUT_SDC) \
-	PNR_SETTINGS=$(PNR_SETTINGS)
+	PNR_SETTINGS=$(PNR_SETTINGS) $(LAYOUT_EXTRA_ENV)
 LAYOUT_COMMON = flow/setup.tcl $(LAYOUT_SDC) $(PNR_SETTINGS)
 
 .PHONY: layout place check-floorplan check-floorplan-case layout-picture layout-picture-final \
@@ -49,41 +60,41 @@ endef
 
 # STAGES
 $(LAYOUT_DIR)/1_floorplan.inputs: layout-force $(LAYOUT_NETLIST) $(LAYOUT_COMMON) \
-		flow/floorplan.tcl flow/outline.tcl flow/pins.tcl flow/scan.tcl
+		$(LAYOUT_FLOORPLAN_SCRIPT) flow/outline.tcl flow/pins.tcl flow/scan.tcl
 	$(layout_inputs)
 $(LAYOUT_DIR)/1_floorplan.odb: $(LAYOUT_DIR)/1_floorplan.inputs
-	$(call layout_stage,1_floorplan,flow/floorplan.tcl)
+	$(call layout_stage,1_floorplan,$(LAYOUT_FLOORPLAN_SCRIPT))
 
 $(LAYOUT_DIR)/2_pdn.inputs: layout-force $(LAYOUT_DIR)/1_floorplan.odb $(LAYOUT_COMMON) \
-		flow/pdn.tcl
+		$(LAYOUT_PDN_SCRIPT)
 	$(layout_inputs)
 $(LAYOUT_DIR)/2_pdn.odb: $(LAYOUT_DIR)/2_pdn.inputs
-	$(call layout_stage,2_pdn,flow/pdn.tcl)
+	$(call layout_stage,2_pdn,$(LAYOUT_PDN_SCRIPT))
 
 $(LAYOUT_DIR)/3_place.inputs: layout-force $(LAYOUT_DIR)/2_pdn.odb $(LAYOUT_COMMON) \
-		flow/place.tcl flow/pins.tcl flow/scan.tcl
+		$(LAYOUT_PLACE_SCRIPT) flow/pins.tcl flow/scan.tcl $(LAYOUT_PLACE_INPUTS)
 	$(layout_inputs)
 $(LAYOUT_DIR)/3_place.odb $(LAYOUT_DIR)/3_place.def &: $(LAYOUT_DIR)/3_place.inputs
-	$(call layout_stage,3_place,flow/place.tcl)
+	$(call layout_stage,3_place,$(LAYOUT_PLACE_SCRIPT))
 
 $(LAYOUT_DIR)/4_cts.inputs: layout-force $(LAYOUT_DIR)/3_place.odb $(LAYOUT_COMMON) \
-		flow/cts.tcl
+		$(LAYOUT_CTS_SCRIPT)
 	$(layout_inputs)
 $(LAYOUT_DIR)/4_cts.odb: $(LAYOUT_DIR)/4_cts.inputs
-	$(call layout_stage,4_cts,flow/cts.tcl)
+	$(call layout_stage,4_cts,$(LAYOUT_CTS_SCRIPT))
 
 $(LAYOUT_DIR)/5_route.inputs: layout-force $(LAYOUT_DIR)/4_cts.odb $(LAYOUT_COMMON) \
-		flow/route.tcl
+		$(LAYOUT_ROUTE_SCRIPT)
 	$(layout_inputs)
 $(LAYOUT_DIR)/5_route.odb: $(LAYOUT_DIR)/5_route.inputs
-	$(call layout_stage,5_route,flow/route.tcl)
+	$(call layout_stage,5_route,$(LAYOUT_ROUTE_SCRIPT))
 
 $(LAYOUT_DIR)/6_final.inputs: layout-force $(LAYOUT_DIR)/5_route.odb $(LAYOUT_COMMON) \
-		flow/finish.tcl
+		$(LAYOUT_FINISH_SCRIPT)
 	$(layout_inputs)
 $(LAYOUT_DIR)/6_final.odb $(LAYOUT_DIR)/6_final.def $(LAYOUT_DIR)/6_final.v &: \
 		$(LAYOUT_DIR)/6_final.inputs
-	$(call layout_stage,6_final,flow/finish.tcl)
+	$(call layout_stage,6_final,$(LAYOUT_FINISH_SCRIPT))
 
 $(LAYOUT_DIR)/6_final.gds.inputs: layout-force $(LAYOUT_DIR)/6_final.def flow/gds_merge.py
 	$(layout_inputs)
