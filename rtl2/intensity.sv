@@ -1,0 +1,105 @@
+// Chord and dwell intensities from the speed gain table and the dwell term.
+module intensity (
+  input  logic               clk,
+
+  // CHORDS FROM SETUP
+  input  logic               chord_valid,
+  output logic               chord_ready,
+  input  logic signed [47:0] chord_p0_x,
+  input  logic signed [47:0] chord_d1_x,
+  input  logic signed [47:0] chord_d2_x,
+  input  logic signed [47:0] chord_d3_x,
+  input  logic signed [47:0] chord_p0_y,
+  input  logic signed [47:0] chord_d1_y,
+  input  logic signed [47:0] chord_d2_y,
+  input  logic signed [47:0] chord_d3_y,
+  input  logic [8:0]         chord_steps,
+  input  logic [15:0]        chord_blank,
+  input  logic [11:0]        chord_intensity,
+  input  logic               chord_end,
+
+  // LIVE SET
+  input  logic [15:0][11:0]  live_gain,
+  input  logic [2:0]         live_step_shift,
+  input  logic [7:0]         live_dwell,
+  input  logic [11:0]        live_intensity_limit,
+
+  // CHORDS TO THE STEP ENGINE
+  output logic               lit_valid,
+  input  logic               lit_ready,
+  output logic signed [47:0] lit_p0_x,
+  output logic signed [47:0] lit_d1_x,
+  output logic signed [47:0] lit_d2_x,
+  output logic signed [47:0] lit_d3_x,
+  output logic signed [47:0] lit_p0_y,
+  output logic signed [47:0] lit_d1_y,
+  output logic signed [47:0] lit_d2_y,
+  output logic signed [47:0] lit_d3_y,
+  output logic [8:0]         lit_steps,
+  output logic [15:0]        lit_blank,
+  output logic [11:0]        chord_lit_limited,
+  output logic [11:0]        chord_dwell,
+  output logic               lit_end
+);
+
+  // PASS-THROUGH
+  // The chord setup offers a chord only four cycles after its D1 is final
+  // and holds it until it is taken, so lit and dwell below are ready with
+  // it and the stream passes straight through.
+  assign lit_valid = chord_valid;
+  assign chord_ready = lit_ready;
+
+  assign lit_p0_x = chord_p0_x;
+  assign lit_d1_x = chord_d1_x;
+  assign lit_d2_x = chord_d2_x;
+  assign lit_d3_x = chord_d3_x;
+  assign lit_p0_y = chord_p0_y;
+  assign lit_d1_y = chord_d1_y;
+  assign lit_d2_y = chord_d2_y;
+  assign lit_d3_y = chord_d3_y;
+  assign lit_steps = chord_steps;
+  assign lit_blank = chord_blank;
+  assign lit_end = chord_end;
+
+  // STEP LENGTH
+  logic [47:0] magnitude_x;
+  logic [47:0] magnitude_y;
+  logic [47:0] longer;
+  logic [46:0] shorter_half;
+  logic [48:0] length;
+  logic [48:0] length_scaled;
+  logic [3:0]  gain_index;
+
+  always_ff @(posedge clk) begin
+    magnitude_x <= chord_d1_x[47] ? 48'(-chord_d1_x) : 48'(chord_d1_x);
+    magnitude_y <= chord_d1_y[47] ? 48'(-chord_d1_y) : 48'(chord_d1_y);
+  end
+
+  assign longer = magnitude_x > magnitude_y ? magnitude_x : magnitude_y;
+  assign shorter_half = 47'((magnitude_x > magnitude_y ? magnitude_y : magnitude_x) >> 1);
+  assign length = {1'b0, longer} + {2'b0, shorter_half};
+  assign length_scaled = (length >> 21) >> live_step_shift;
+
+  always_ff @(posedge clk) begin
+    gain_index <= length_scaled > 49'd15 ? 4'd15 : length_scaled[3:0];
+  end
+
+  // LIT AND DWELL
+  // The limit is applied behind the lit register, where the path is short,
+  // and the dwell term is taken from the limited value.
+  logic [23:0] lit_product;
+  logic [13:0] lit_scaled;
+  logic [11:0] chord_lit;
+  logic [19:0] dwell_product;
+
+  assign lit_product = chord_intensity * live_gain[gain_index];
+  assign lit_scaled = 14'(lit_product >> 10);
+  assign chord_lit_limited = chord_lit > live_intensity_limit ? live_intensity_limit : chord_lit;
+  assign dwell_product = chord_lit_limited * live_dwell;
+
+  always_ff @(posedge clk) begin
+    chord_lit <= lit_scaled > 14'd4095 ? 12'd4095 : lit_scaled[11:0];
+    chord_dwell <= 12'(dwell_product >> 8);
+  end
+
+endmodule
