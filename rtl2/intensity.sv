@@ -1,6 +1,7 @@
 // Chord and dwell intensities from the speed gain table and the dwell term.
 module intensity (
   input  logic               clk,
+  input  logic               rst,
 
   // CHORDS FROM SETUP
   input  logic               chord_valid,
@@ -85,8 +86,7 @@ module intensity (
   end
 
   // LIT AND DWELL
-  // The limit is applied behind the lit register, where the path is short,
-  // and the dwell term is taken from the limited value.
+  // The limit is applied behind the lit register, where the path is short.
   logic [23:0] lit_product;
   logic [13:0] lit_scaled;
   logic [11:0] chord_lit;
@@ -95,11 +95,42 @@ module intensity (
   assign lit_product = chord_intensity * live_gain[gain_index];
   assign lit_scaled = 14'(lit_product >> 10);
   assign chord_lit_limited = chord_lit > live_intensity_limit ? live_intensity_limit : chord_lit;
-  assign dwell_product = chord_lit_limited * live_dwell;
+  assign dwell_product = chord_lit * live_dwell;
 
   always_ff @(posedge clk) begin
     chord_lit <= lit_scaled > 14'd4095 ? 12'd4095 : lit_scaled[11:0];
-    chord_dwell <= 12'(dwell_product >> 8);
   end
+
+  // LIMITED DWELL
+  // The dwell of a limited chord is taken from its own register, which holds
+  // the product of the live limit and dwell. The limit compare then runs
+  // beside the dwell multiplier instead of ahead of it, and is exact because
+  // the truncation of min(a, l) * d / 256 follows the smaller operand.
+  logic [19:0] limit_product;
+  logic [11:0] limit_dwell;
+
+  assign limit_product = live_intensity_limit * live_dwell;
+
+  always_ff @(posedge clk) begin
+    limit_dwell <= 12'(limit_product >> 8);
+  end
+
+  always_ff @(posedge clk) begin
+    chord_dwell <= chord_lit > live_intensity_limit ? limit_dwell : 12'(dwell_product >> 8);
+  end
+
+  // INVARIANTS
+  // The checks start at the first reset, so that a random start state before
+  // it is never judged. Only they read this flag, and synthesis drops it.
+  logic reset_seen = 1'b0;
+  always_ff @(posedge clk) begin
+    if (rst)
+      reset_seen <= 1'b1;
+  end
+
+  // The live set changes only at a take, well ahead of the first chord of a
+  // list, so the limited dwell is current whenever a chord is offered.
+  limit_dwell_current: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen)
+    chord_valid |-> limit_dwell == 12'(limit_product >> 8));
 
 endmodule

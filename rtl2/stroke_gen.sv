@@ -363,6 +363,7 @@ module stroke_gen #(
 
   intensity u_intensity (
     .clk                  (setup_clk),
+    .rst                  (rst_core),
     .chord_valid          (chord_valid),
     .chord_ready          (chord_ready),
     .chord_p0_x           (chord_p0_x),
