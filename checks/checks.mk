@@ -104,6 +104,7 @@ OWN_POWER_SPEF_SLOW ?= $(VIEWS_DIR)/stroke_gen_slow_1p08V_125C.spef
 
 own-idle-power:
 	$(call own_check,idle_power_ratio,$(OWN_ENV) DEF=$(OWN_POWER_DEF) OUT_DIR=$(OWN_DIR)/idle_power \
+	  INSTANCE_POWER_DIR=$(OWN_DIR)/idle_power \
 	  SPEF_TYP=$(OWN_POWER_SPEF_TYP) SPEF_SLOW=$(OWN_POWER_SPEF_SLOW) \
 	  DESIGN_JSON=$(OWN_POWER_DESIGN) SDC_FILE=$(OWN_POWER_SDC) FLOW_SETUP=flow/setup.tcl \
 	  SIM_COMMAND="$(call sim_run,$(OWN_DIR)/idle_power/sim.f,power_window,1ns/1ps,1,$(OWN_SIM_NETLIST_OPTIONS))" \

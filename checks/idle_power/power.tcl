@@ -63,6 +63,13 @@ run_check $check {
         puts [format "POWER %s %s standard cells %.4f mW, SRAMs %.4f mW, %.1f %% of pins annotated, %s" \
             $corner $window $cells $macros [expr {100 * $coverage}] [file tail $spef]]
         report_power > [file join [required_env OUT_DIR] power_${window}_$corner.txt]
+
+        # Each instance's power at the typical corner, for the power report.
+        if {$corner eq "typ" && [info exists ::env(INSTANCE_POWER_DIR)] && $::env(INSTANCE_POWER_DIR) ne ""} {
+            file mkdir $::env(INSTANCE_POWER_DIR)
+            report_power -instances [get_cells *] -format json \
+                > [file join $::env(INSTANCE_POWER_DIR) instances_${window}_$corner.json]
+        }
     }
 }
 exit 0
