@@ -37,7 +37,8 @@ module chord_setup #(
   output logic [8:0]         chord_steps,
   output logic [15:0]        chord_blank,
   output logic [11:0]        chord_intensity,
-  output logic               chord_end
+  output logic               chord_end,
+  output logic               chord_forming       // D1 final, chord not yet offered
 );
 
   localparam int SETUP_INTERVAL = (80 + SETUP_MULTIPLIERS - 1) / SETUP_MULTIPLIERS;
@@ -308,7 +309,23 @@ module chord_setup #(
       end
     end
 
-    always_ff @(posedge clk) begin
+    // Pipeline clock
+    // The multiplier, its tags and the delay line run from the first issue
+    // of a chord until its last result, so every read of the delay line sees
+    // the same values as with a free-running clock. Between chords they hold.
+    logic pipeline_enable;
+    logic pipeline_clk;
+
+    assign pipeline_enable = issue_active || tag1_valid || tag2_valid;
+
+    clock_gate u_pipeline_gate (
+      .clk         (clk),
+      .enable      (pipeline_enable),
+      .test_enable (scan_en),
+      .gclk        (pipeline_clk)
+    );
+
+    always_ff @(posedge pipeline_clk) begin
       tag1_step <= issue_step;
       tag2_step <= tag1_step;
       tag3_step <= tag2_step;
@@ -321,7 +338,7 @@ module chord_setup #(
     logic signed [52:0] result;
     logic signed [52:0] stored [1:DEPTH-1];
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge pipeline_clk) begin
       stored[1] <= result;
       for (int position = 2; position < DEPTH; position++)
         stored[position] <= stored[position-1];
@@ -362,7 +379,7 @@ module chord_setup #(
     assign tag1_axis_y = s + SETUP_MULTIPLIERS * tag1_index >= 4;
     assign tag1_coef = tag1_axis_y ? live_coef_y : live_coef_x;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge pipeline_clk) begin
       case (tag1_step)
         4'd1: addend_code <= tag1_coef[A20];
         4'd2: addend_code <= tag1_coef[A11];
@@ -385,12 +402,62 @@ module chord_setup #(
     end
 
     setup_multiplier u_multiplier (
-      .clk          (clk),
+      .clk          (pipeline_clk),
       .multiplicand (multiplicand),
       .point        (point),
       .addend       (addend),
       .result       (result)
     );
+
+    // Freshness of the delay line
+    // Each place records whether its result belongs to a valid issue and the
+    // parity of the chord that made it, so that a read of a value left from
+    // an earlier chord shows up. Only the checks read these registers.
+    logic       chord_parity;
+    logic       tag1_parity;
+    logic       tag2_parity;
+    logic       tag3_parity;
+    logic       stored_valid [1:DEPTH-1];
+    logic       stored_parity [1:DEPTH-1];
+
+    always_ff @(posedge clk) begin
+      if (rst || abort) begin
+        chord_parity <= 1'b0;
+        for (int position = 1; position < DEPTH; position++)
+          stored_valid[position] <= 1'b0;
+      end else begin
+        if (launch)
+          chord_parity <= !chord_parity;
+        if (pipeline_enable) begin
+          tag1_parity <= chord_parity;
+          tag2_parity <= tag1_parity;
+          tag3_parity <= tag2_parity;
+          stored_valid[1] <= tag3_valid;
+          stored_parity[1] <= tag3_parity;
+          for (int position = 2; position < DEPTH; position++) begin
+            stored_valid[position] <= stored_valid[position-1];
+            stored_parity[position] <= stored_parity[position-1];
+          end
+        end
+      end
+    end
+
+    logic multiplicand_fresh;
+    logic addend_fresh;
+
+    always_comb begin
+      case (issue_step)
+        4'd5, 4'd6, 4'd7: multiplicand_fresh = stored_valid[DEPTH-3] && stored_parity[DEPTH-3] == chord_parity;
+        4'd8, 4'd9: multiplicand_fresh = stored_valid[2*EVALUATIONS-3] && stored_parity[2*EVALUATIONS-3] == chord_parity;
+        default: multiplicand_fresh = 1'b1;
+      endcase
+      case (tag2_step)
+        4'd4: addend_fresh = stored_valid[DEPTH-1] && stored_parity[DEPTH-1] == tag2_parity;
+        4'd7: addend_fresh = stored_valid[2*EVALUATIONS-1] && stored_parity[2*EVALUATIONS-1] == tag2_parity;
+        4'd9: addend_fresh = stored_valid[EVALUATIONS-1] && stored_parity[EVALUATIONS-1] == tag2_parity;
+        default: addend_fresh = 1'b1;
+      endcase
+    end
 
     assign product[s] = result;
     assign result_valid[s] = tag3_valid;
@@ -503,6 +570,10 @@ module chord_setup #(
       end_presented <= 1'b0;
   end
 
+  // Phases 2 to 5 are the four cycles in which the intensity unit forms lit
+  // and dwell from the final D1.
+  assign chord_forming = difference_phase[2] != difference_phase[1];
+
   assign chord_valid = difference_phase == PRESENT_PHASE || end_presented;
   assign chord_end = end_presented;
   assign transfer = chord_valid && chord_ready;
@@ -540,5 +611,14 @@ module chord_setup #(
 
   assert property (@(posedge clk) disable iff (rst || !reset_seen)
     chord_taken |-> in_flight != 2'd0);
+
+  // Every read of a delay line takes a result of the chord being issued.
+  for (genvar s = 0; s < SETUP_MULTIPLIERS; s++) begin : g_fresh_read
+    assert property (@(posedge clk) disable iff (rst || !reset_seen)
+      g_multiplier[s].issue_active |-> g_multiplier[s].multiplicand_fresh);
+
+    assert property (@(posedge clk) disable iff (rst || !reset_seen)
+      g_multiplier[s].tag2_valid |-> g_multiplier[s].addend_fresh);
+  end
 
 endmodule

@@ -2,6 +2,7 @@
 module intensity (
   input  logic               clk,
   input  logic               rst,
+  input  logic               scan_en,
 
   // CHORDS FROM SETUP
   input  logic               chord_valid,
@@ -18,6 +19,7 @@ module intensity (
   input  logic [15:0]        chord_blank,
   input  logic [11:0]        chord_intensity,
   input  logic               chord_end,
+  input  logic               chord_forming,
 
   // LIVE SET
   input  logic [15:0][11:0]  live_gain,
@@ -62,6 +64,18 @@ module intensity (
   assign lit_blank = chord_blank;
   assign lit_end = chord_end;
 
+  // LIT CLOCK
+  // Every register below is loaded only while the chord setup forms a
+  // chord's lit and dwell, and then holds them while the chord is offered.
+  logic lit_clk;
+
+  clock_gate u_lit_gate (
+    .clk         (clk),
+    .enable      (chord_forming),
+    .test_enable (scan_en),
+    .gclk        (lit_clk)
+  );
+
   // STEP LENGTH
   logic [47:0] magnitude_x;
   logic [47:0] magnitude_y;
@@ -71,7 +85,7 @@ module intensity (
   logic [48:0] length_scaled;
   logic [3:0]  gain_index;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge lit_clk) begin
     magnitude_x <= chord_d1_x[47] ? 48'(-chord_d1_x) : 48'(chord_d1_x);
     magnitude_y <= chord_d1_y[47] ? 48'(-chord_d1_y) : 48'(chord_d1_y);
   end
@@ -81,7 +95,7 @@ module intensity (
   assign length = {1'b0, longer} + {2'b0, shorter_half};
   assign length_scaled = (length >> 21) >> live_step_shift;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge lit_clk) begin
     gain_index <= length_scaled > 49'd15 ? 4'd15 : length_scaled[3:0];
   end
 
@@ -97,7 +111,7 @@ module intensity (
   assign chord_lit_limited = chord_lit > live_intensity_limit ? live_intensity_limit : chord_lit;
   assign dwell_product = chord_lit * live_dwell;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge lit_clk) begin
     chord_lit <= lit_scaled > 14'd4095 ? 12'd4095 : lit_scaled[11:0];
   end
 
@@ -111,11 +125,11 @@ module intensity (
 
   assign limit_product = live_intensity_limit * live_dwell;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge lit_clk) begin
     limit_dwell <= 12'(limit_product >> 8);
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge lit_clk) begin
     chord_dwell <= chord_lit > live_intensity_limit ? limit_dwell : 12'(dwell_product >> 8);
   end
 
@@ -128,9 +142,9 @@ module intensity (
       reset_seen <= 1'b1;
   end
 
-  // The live set changes only at a take, well ahead of the first chord of a
-  // list, so the limited dwell is current whenever a chord is offered.
+  // The limited dwell is formed again for every chord from a live set that
+  // changes only between lists.
   limit_dwell_current: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen)
-    chord_valid |-> limit_dwell == 12'(limit_product >> 8));
+    chord_valid && !chord_end |-> limit_dwell == 12'(limit_product >> 8));
 
 endmodule

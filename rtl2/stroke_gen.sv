@@ -308,6 +308,7 @@ module stroke_gen #(
   logic [15:0]        chord_blank;
   logic [11:0]        chord_intensity;
   logic               chord_end;
+  logic               chord_forming;
 
   chord_setup #(
     .SETUP_MULTIPLIERS (SETUP_MULTIPLIERS)
@@ -341,7 +342,8 @@ module stroke_gen #(
     .chord_steps       (chord_steps),
     .chord_blank       (chord_blank),
     .chord_intensity   (chord_intensity),
-    .chord_end         (chord_end)
+    .chord_end         (chord_end),
+    .chord_forming     (chord_forming)
   );
 
   // INTENSITY
@@ -364,6 +366,7 @@ module stroke_gen #(
   intensity u_intensity (
     .clk                  (setup_clk),
     .rst                  (rst_core),
+    .scan_en              (scan_en),
     .chord_valid          (chord_valid),
     .chord_ready          (chord_ready),
     .chord_p0_x           (chord_p0_x),
@@ -378,6 +381,7 @@ module stroke_gen #(
     .chord_blank          (chord_blank),
     .chord_intensity      (chord_intensity),
     .chord_end            (chord_end),
+    .chord_forming        (chord_forming),
     .live_gain            (live_gain),
     .live_step_shift      (live_step_shift),
     .live_dwell           (live_dwell),
