@@ -1,6 +1,8 @@
 // Arc offsets: radius times cosine and sine at a chord angle and at the start angle.
 module arc_offsets (
-  input  logic               clk,
+  input  logic               angle_clk,             // the item stages' gated clocks
+  input  logic               table_clk,
+  input  logic               product_clk,
   input  logic [15:0]        radius,
   input  logic [9:0]         chord_angle,
   input  logic [9:0]         start_angle,
@@ -62,7 +64,7 @@ module arc_offsets (
   logic [9:0]  chord_angle_q;
   logic [9:0]  start_angle_q;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge angle_clk) begin
     radius_angles <= radius;
     chord_angle_q <= chord_angle;
     start_angle_q <= start_angle;
@@ -75,7 +77,7 @@ module arc_offsets (
   table_value_t start_cos_table;
   table_value_t start_sin_table;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge table_clk) begin
     radius_table <= radius_angles;
     chord_cos_table <= table_cosine(chord_angle_q);
     chord_sin_table <= table_sine(chord_angle_q);
@@ -84,7 +86,7 @@ module arc_offsets (
   end
 
   // PRODUCTS
-  always_ff @(posedge clk) begin
+  always_ff @(posedge product_clk) begin
     chord_cos <= scale(radius_table, chord_cos_table);
     chord_sin <= scale(radius_table, chord_sin_table);
     start_cos <= scale(radius_table, start_cos_table);

@@ -158,11 +158,20 @@ module list_fetch (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (push) begin
-      queue_data[write_pointer] <= active_bank ? {sram_read_data[3], sram_read_data[2]}
-                                               : {sram_read_data[1], sram_read_data[0]};
-      queue_last[write_pointer] <= read_last[2];
+  for (genvar place = 0; place < DEPTH; place++) begin : g_queue
+    logic place_clk;
+
+    clock_gate u_cg_place (
+      .clk         (clk),
+      .enable      (push && write_pointer == 2'(place)),
+      .test_enable (scan_en),
+      .gclk        (place_clk)
+    );
+
+    always_ff @(posedge place_clk) begin
+      queue_data[place] <= active_bank ? {sram_read_data[3], sram_read_data[2]}
+                                       : {sram_read_data[1], sram_read_data[0]};
+      queue_last[place] <= read_last[2];
     end
   end
 

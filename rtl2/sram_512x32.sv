@@ -10,12 +10,23 @@ module sram_512x32 (
 );
 
   // REQUEST REGISTERS
+  // They are clocked in the cycle of a request and in the one after it, which
+  // clears request_q again. Between requests the macro sees held values with
+  // A_MEN low.
   logic        request_q;
   logic        write_q;
   logic [8:0]  address_q;
   logic [31:0] write_data_q;
+  logic        request_clk;
 
-  always_ff @(posedge clk) begin
+  clock_gate u_cg_request (
+    .clk         (clk),
+    .enable      (request || request_q),
+    .test_enable (scan_en),
+    .gclk        (request_clk)
+  );
+
+  always_ff @(posedge request_clk) begin
     request_q <= request;
     write_q <= write;
     address_q <= address;

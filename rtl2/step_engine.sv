@@ -188,23 +188,51 @@ module step_engine #(
       ahead_first <= 1'b0;
       ahead_steps_left <= '0;
       ahead_slot_left <= '0;
-      ahead_blank_seen <= '0;
       ahead_done <= 1'b0;
     end else begin
       ahead_phase <= next_phase;
       ahead_first <= next_first;
       ahead_steps_left <= next_steps_left;
       ahead_slot_left <= next_slot_left;
-      ahead_blank_seen <= next_blank_seen;
       ahead_done <= finish;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (ahead_first) begin
-      current_lit <= shadow_lit;
-      current_dwell <= shadow_dwell;
-    end
+  // The blank count moves only in blank cycles and in the last slot cycle
+  // of a chord, where a blank wait can begin.
+  logic blank_count_enable;
+  logic blank_count_clk;
+
+  assign blank_count_enable = rst || abort || ahead_phase == BLANK
+                              || (ahead_phase != IDLE && ahead_slot_left == '0);
+
+  clock_gate u_blank_count_gate (
+    .clk         (clk),
+    .enable      (blank_count_enable),
+    .test_enable (scan_en),
+    .gclk        (blank_count_clk)
+  );
+
+  always_ff @(posedge blank_count_clk) begin
+    if (rst || abort)
+      ahead_blank_seen <= '0;
+    else
+      ahead_blank_seen <= next_blank_seen;
+  end
+
+  // CURRENT CHORD
+  logic current_clk;
+
+  clock_gate u_current_gate (
+    .clk         (clk),
+    .enable      (ahead_first),
+    .test_enable (scan_en),
+    .gclk        (current_clk)
+  );
+
+  always_ff @(posedge current_clk) begin
+    current_lit <= shadow_lit;
+    current_dwell <= shadow_dwell;
   end
 
   // SWITCH FLAG

@@ -275,7 +275,26 @@ module transform (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // DECODE CLOCK
+  // An item can issue only in these cycles: with a credit, or in the entry
+  // state with an entry whose opcode may need none. The decode registers and
+  // the first item stage load in them alone, and the gate enable avoids the
+  // opcode's full decode.
+  logic item_load;
+  logic decode_clk;
+
+  assign item_load = decode_state == DECODE_ENTRY
+                     ? entry_valid && (credit || (opcode >= OP_ATTR && opcode <= OP_ARC))
+                     : credit && decode_state != DECODE_IDLE && decode_state != DECODE_DIRECTORY;
+
+  clock_gate u_cg_decode (
+    .clk         (clk),
+    .enable      (item_load || decode_state == DECODE_DIRECTORY || rst),
+    .test_enable (scan_en),
+    .gclk        (decode_clk)
+  );
+
+  always_ff @(posedge decode_clk) begin
     if (rst) begin
       directory_wait <= '0;
       stroke_address <= '0;
@@ -383,6 +402,17 @@ module transform (
   assign host_done = host_write_done || host_read_pending[2];
   assign host_rdata = host_bank ? font1_data : font0_data;
 
+  // ITEM STAGES
+  logic  item1_valid;
+  logic  item2_valid;
+  logic  item3_valid;
+  item_t item1;
+  item_t item2;
+  item_t item3;
+  logic  item2_clk;
+  logic  item3_clk;
+  logic  operand_clk;
+
   // ARC OFFSETS
   logic signed [16:0] chord_cos;
   logic signed [16:0] chord_sin;
@@ -390,7 +420,9 @@ module transform (
   logic signed [16:0] start_sin;
 
   arc_offsets u_arc (
-    .clk         (clk),
+    .angle_clk   (decode_clk),
+    .table_clk   (item2_clk),
+    .product_clk (item3_clk),
     .radius      (arc_radius),
     .chord_angle (chord_angle),
     .start_angle (arc_start),
@@ -400,13 +432,6 @@ module transform (
     .start_sin   (start_sin)
   );
 
-  // ITEM STAGES
-  logic  item1_valid;
-  logic  item2_valid;
-  logic  item3_valid;
-  item_t item1;
-  item_t item2;
-  item_t item3;
 
   always_ff @(posedge clk) begin
     if (rst || abort) begin
@@ -420,9 +445,30 @@ module transform (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Each stage and its arc values load only behind a valid item.
+  clock_gate u_cg_item2 (
+    .clk         (clk),
+    .enable      (item1_valid),
+    .test_enable (scan_en),
+    .gclk        (item2_clk)
+  );
+
+  clock_gate u_cg_item3 (
+    .clk         (clk),
+    .enable      (item2_valid),
+    .test_enable (scan_en),
+    .gclk        (item3_clk)
+  );
+
+  always_ff @(posedge decode_clk) begin
     item1 <= issue_item;
+  end
+
+  always_ff @(posedge item2_clk) begin
     item2 <= item1;
+  end
+
+  always_ff @(posedge item3_clk) begin
     item3 <= item2;
   end
 
@@ -434,13 +480,22 @@ module transform (
   logic signed [11:0] matrix_10;
   logic signed [11:0] matrix_11;
 
-  always_ff @(posedge clk) begin
+  logic matrix_clk;
+
+  clock_gate u_cg_matrix (
+    .clk         (clk),
+    .enable      (rst || list_start || (item3_valid && item3.kind == ITEM_MATRIX)),
+    .test_enable (scan_en),
+    .gclk        (matrix_clk)
+  );
+
+  always_ff @(posedge matrix_clk) begin
     if (rst || list_start) begin
       matrix_00 <= MATRIX_ONE;
       matrix_01 <= '0;
       matrix_10 <= '0;
       matrix_11 <= MATRIX_ONE;
-    end else if (item3_valid && item3.kind == ITEM_MATRIX) begin
+    end else begin
       matrix_00 <= item3.payload[47:36];
       matrix_01 <= item3.payload[35:24];
       matrix_10 <= item3.payload[23:12];
@@ -483,7 +538,14 @@ module transform (
     end
   end
 
-  always_ff @(posedge clk) begin
+  clock_gate u_cg_operand (
+    .clk         (clk),
+    .enable      (item3_valid),
+    .test_enable (scan_en),
+    .gclk        (operand_clk)
+  );
+
+  always_ff @(posedge operand_clk) begin
     item4_kind <= item3.kind;
     item4_first <= item3.first;
     arc_start_x <= start_cos;
@@ -580,7 +642,18 @@ module transform (
   assign blank_sum = 17'(blank) + (blank_char ? 17'd8 : 17'(blank_one));
   assign blank_next = blank_sum[16] ? BLANK_LIMIT : blank_sum[15:0];
 
-  always_ff @(posedge clk) begin
+  // The final stage registers change only behind a valid item, so their
+  // gate opens on item4_valid and leaves the emit decision to the data path.
+  logic final_clk;
+
+  clock_gate u_cg_final (
+    .clk         (clk),
+    .enable      (rst || list_start || item4_valid),
+    .test_enable (scan_en),
+    .gclk        (final_clk)
+  );
+
+  always_ff @(posedge final_clk) begin
     if (rst || list_start) begin
       point_x <= '0;
       point_y <= '0;
@@ -598,7 +671,7 @@ module transform (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge final_clk) begin
     // One enable and a choice, since exclusive else-if arms put an x into the
     // equivalence reference.
     if (blank_char || (item4_valid && item4_kind == ITEM_ARC && item4_first)) begin
@@ -644,13 +717,26 @@ module transform (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (push) begin
-      queue_end[write_pointer] <= !emit;
-      queue_x[write_pointer] <= end_x;
-      queue_y[write_pointer] <= end_y;
-      queue_intensity[write_pointer] <= item4_lit ? intensity : 12'd0;
-      queue_blank[write_pointer] <= blank;
+  // A place can be written only behind a valid item, which opens its gate;
+  // push itself waits for the end point compare and stays in the data path.
+  for (genvar place = 0; place < QUEUE_DEPTH; place++) begin : g_queue
+    logic place_clk;
+
+    clock_gate u_cg_place (
+      .clk         (clk),
+      .enable      (item4_valid && write_pointer == 3'(place)),
+      .test_enable (scan_en),
+      .gclk        (place_clk)
+    );
+
+    always_ff @(posedge place_clk) begin
+      if (push) begin
+        queue_end[place] <= !emit;
+        queue_x[place] <= end_x;
+        queue_y[place] <= end_y;
+        queue_intensity[place] <= item4_lit ? intensity : 12'd0;
+        queue_blank[place] <= blank;
+      end
     end
   end
 
@@ -678,11 +764,20 @@ module transform (
 
   // A segment starts where the one before it ended, because a dropped
   // segment never moves the current point.
-  always_ff @(posedge clk) begin
+  logic start_clk;
+
+  clock_gate u_cg_start (
+    .clk         (clk),
+    .enable      (rst || list_start || pop),
+    .test_enable (scan_en),
+    .gclk        (start_clk)
+  );
+
+  always_ff @(posedge start_clk) begin
     if (rst || list_start) begin
       segment_x0 <= '0;
       segment_y0 <= '0;
-    end else if (pop && !segment_end) begin
+    end else if (!segment_end) begin
       segment_x0 <= segment_x1;
       segment_y0 <= segment_y1;
     end
