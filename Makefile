@@ -67,7 +67,7 @@ include tools/tools.mk
 -include flow/blank.mk
 -include flow/v2.mk
 
-.PHONY: all synth bench bench-sm2 model-test error-bound-cases equiv equiv-synth equiv-place equiv-case signoff signoff-base signoff-early known-paths ci ci-bench ci-early clean
+.PHONY: power-report all synth bench bench-sm2 model-test error-bound-cases equiv equiv-synth equiv-place equiv-case signoff signoff-base signoff-early known-paths ci ci-bench ci-early clean
 
 all: synth
 
@@ -202,6 +202,24 @@ known-paths: $(KNOWN_PATHS_DEF)
 	  $(OPENROAD) -threads 4 -exit flow/report_paths.tcl > $(KNOWN_PATHS) 2>&1 \
 	  || { tail -n 20 $(KNOWN_PATHS); exit 1; }
 	@grep -E '^PATH|^worst slack' $(KNOWN_PATHS)
+
+# Power by group, unit, register bank and clock branch of a layout that has
+# had a whole sign-off run and the own idle-power check. The defaults are
+# release 1.0's; a release gives its own folders.
+POWER_REPORT_DEF     ?= $(FINAL_DEF)
+POWER_REPORT_SIGNOFF ?= build/signoff_full
+POWER_REPORT_CHECKS  ?= $(OWN_DIR)
+POWER_REPORT         ?= $(LAYOUT_DIR)/power_report.txt
+
+power-report:
+	$(OPENROAD) -python -no_init -no_splash scripts/power_report.py --def $(POWER_REPORT_DEF) \
+	  --signoff-power $(POWER_REPORT_SIGNOFF)/power/instances.tsv \
+	  --activity $(POWER_REPORT_SIGNOFF)/activity/activity.tcl \
+	  --full $(POWER_REPORT_CHECKS)/idle_power/instances_full_typ.json \
+	  --idle $(POWER_REPORT_CHECKS)/idle_power/instances_idle_typ.json > $(POWER_REPORT).new \
+	  || { rm -f $(POWER_REPORT).new; exit 1; }
+	@mv $(POWER_REPORT).new $(POWER_REPORT)
+	@grep -v '^\[INFO' $(POWER_REPORT)
 
 signoff-early: $(PLACED_DEF)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_JOBS) --early $(PLACED_DEF) --out build/signoff_early

@@ -317,3 +317,151 @@ B_CLK) or a clock port, or where the DEF marks it USE CLOCK; a tie net is
 never one. Restated with it, the 1.2 layout reroutes 422 released nets and
 still no clock net by either mark. The keep-out stays as it was, since the
 1.2 layout is frozen; it missed the 74 nets, none of which was rerouted.
+
+Power recovery
+--------------
+
+Release 2.0 is a new layout of the base with the function of release 1.3.
+Its outline, pins, SRAM places, grid and power feed are those of 1.0, so
+this section gives only what changes: where the power of 1.3 goes, the
+fixes, what each should recover, and the clock tree, scan and spare plans
+that follow. The figures come from make power-report on the 1.3 layout
+(run 019), which reads sign-off's instance power and activity of the
+full-load window and the own idle-power check's instance power in both
+windows, all at the typical corner.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+====================  ===================  ============
+Group                 Full load (mW)       Idle (mW)
+====================  ===================  ============
+Clock network         10.63                0.64
+Registers             18.91                0.21
+Combinational         2.11                 0.01
+SRAMs                 0.30                 0.00
+Total                 31.95                0.86
+====================  ===================  ============
+
+Nearly all of it is clock power. A flop clocked in every cycle draws 4 to
+5.5 uW whether its data changes or not, and one behind a closed gate draws
+almost nothing. At full load the 6,919 scan flops fall into three kinds:
+
+- 3,149 behind gates that are closed most of the time (the coefficient
+  banks of config_regs, the chord values, the step engine's shadow set),
+  0.18 mW.
+- 1,983 clocked and busy, 10.63 mW: the setup multiplier's pipeline
+  (1,542 flops, 8.48 mW) and the step engine's accumulators (384 flops,
+  1.87 mW), which add in every step.
+- 1,787 clocked in every cycle but loading in fewer than 5 % of them,
+  8.09 mW. The unit gates are open for the whole list, so every bank of
+  transform, list_fetch, the SRAM wrappers and intensity is clocked while
+  it waits for the next segment, item or chord.
+
+=================================================  =====  =====  =======  =======
+Bank                                               Flops  mW     Clocked  Changes
+=================================================  =====  =====  =======  =======
+chord_setup multiplier delay line (stored)         1,219  6.70   1.000    0.352
+step_engine accumulators (difference)              384    1.87   1.000    0.676
+list_fetch queue_data                              208    0.89   1.000    0.001
+transform queue_blank, x, y, intensity             360    1.60   1.000    0.001
+chord_setup multiplier stages and addend           323    1.78   1.000    0.35
+transform item1 to item3                           162    0.69   1.000    0.002
+SRAM request registers (six wrappers)              258    1.2    1.000    0.000
+intensity magnitude_x, magnitude_y                 96     0.42   1.000    0.010
+=================================================  =====  =====  =======  =======
+
+Clocked is the share of cycles with a clock edge at the bank, changes the
+share of cycles in which its busiest bit changes, which is a lower bound of
+how often it loads. The multiplier issues in 37 % of the cycles (its
+issue_active flag), one chord every 195 cycles on average at full load.
+
+The clock tree of clk_core has 2,815 buffers (2,568 sg13g2_buf_4, 221
+_buf_8, 26 _buf_16), 185 mm of wire and 67 gates for 6,839 sinks. Its power
+sits in the branches that stay open at full load:
+
+=====================  =====  =======  ======  ============
+Branches of            Cells  Wire um  Sinks   Full load mW
+=====================  =====  =======  ======  ============
+clk_core root          33     8,249    37      0.47
+chord_setup            998    61,696   2,659   4.45
+transform              387    25,138   1,177   2.83
+step_engine            411    27,907   950     1.64
+list_fetch             191    12,958   549     1.11
+config_regs            750    45,508   1,390   0.07
+=====================  =====  =======  ======  ============
+
+config_regs has the most gates and a quarter of the buffers, but its banks
+load only on host writes, so its branch costs nothing at full load.
+
+Fixes
+~~~~~
+
+=====  ==================================================  ===========
+Fix    What and why                                        Recovers
+=====  ==================================================  ===========
+P1     A gate for each rarely loading bank below the unit  7.8 mW of
+       gates, with the bank's own load condition as the    registers,
+       enable: the queues of transform and list_fetch per  3.3 mW of
+       entry, transform's segment, item, arc and matrix    tree
+       registers, the SRAM wrappers' request registers,
+       the chord registers of intensity and step_engine.
+       The 1,787 flops then take a clock edge only when
+       they load. The leaf buffers behind the new gates
+       go quiet with them, which takes most of the
+       transform and list_fetch branches (3.9 mW).
+P2     One gate for the multiplier pipeline of             5.1 mW of
+       chord_setup (delay line, stages, addend, tags),     registers,
+       open from the first issue of a chord until its      2.4 mW of
+       last result is read, 40 % of the cycles against     tree
+       100 %. The setup branch's leaves mostly serve
+       these flops.
+P3     Clusters of at most 8 sinks within 60 um in place   0.5 mW
+       of 40 um, with the same drives. On the 1.0
+       placement the tree builder made 2,010 buffers in
+       place of 2,812 at the same skew (0.162 ns at
+       placement, slow corner); about a fifth of the
+       remaining busy tree power is the leaves' own.
+P4     The limit compare beside the dwell multiplier (the  none
+       review's F2): the product of limit and dwell, both
+       taken at list start, in a register of its own, and
+       a select behind the multiplier.
+=====  ==================================================  ===========
+
+About 100 new gates, each drawing about 2 uW with its clock pin toggling,
+and their enable logic cost about 0.3 mW. The plan therefore expects
+31.95 - 7.8 - 3.3 - 5.1 - 2.4 - 0.5 + 0.3 = 13.2 mW at full load. The
+loading rates are lower bounds and some leaf buffers serve both gated and
+free flops, so the goal is set at 16.0 mW, with setup slack of at least
++0.56 ns, the figure of release 1.3, so that the compare stage pays for the
+enable paths that the gates add. Both stand in the 2.0 sign-off
+configuration. The idle power stays at about 0.86 mW (the clk_core root
+and the config_regs gates), which is about 7 % of the expected full load,
+under the 15 % limit, and more than 99 % of the flops stay behind gates.
+
+A gate's enable is due at the gate, which stands up to about 1 ns ahead of
+its flops in the tree at the slow corner, so each enable comes from
+registers or a few gates. Registers with a synchronous reset keep their
+gate open in reset, as the 1.0 gates do.
+
+Clock tree of release 2.0
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The targets of the clock tree stay those of Clock tree targets, for the
+same budget: 0.52 ns of the clk_core cycle for the tree at the slow
+corner, 0.12 ns of skew and 0.90 ns of insertion at the fast one, and the
+clk_cfg figures. The fixes add gates but no depth to the tree, and the
+clusters of 60 um gave a shorter insertion at placement (1.78 to 1.94 ns
+against 1.90 to 2.07 ns). The drives stay sg13g2_buf_4, _8 and _16, since
+drive-2 leaves spread the skew over 0.24 to 0.30 ns (run 008). The own
+clock-tree and clock-slew checks judge the 2.0 layout at both corners, and
+the clock-slew check in both modes, on extracted parasitics.
+
+Scan of release 2.0
+~~~~~~~~~~~~~~~~~~~
+
+The chains are stitched by location after the first placement, as in 1.0,
+with clk_cfg's flops on a chain of their own and the clk_core flops shared
+evenly among the other seven, so the clk_core chains differ by at most one
+flop (F3 of the review). The spare flops are placed after stitching and
+stay off the chains.
