@@ -42,9 +42,9 @@ the report::
 
 The unit of a clock buffer is that of most of its branch's sinks. Synthesis
 names combinational cells without their unit, so they stand under (top)
-with the repair buffers. The two full-load columns differ by 0.6 mW
-because the own check simulates the routed netlist and sign-off the RTL
-for the activity.
+with the repair buffers. The two full-load columns differ by 0.6 mW,
+since their windows differ: sign-off's runs from 32,499 to 173,213 ns of
+the workload run, the own check's from 30,898 to 195,676 ns.
 
 Trial of the cluster size
 -------------------------
