@@ -1,0 +1,40 @@
+source [file join [file dirname [info script]] setup.tcl]
+
+load_stage 3_place
+
+# CLOCK TREE
+# The kit's fanout limit of 8 holds on clock nets too, so no cluster of
+# sinks is larger. The skew bound keeps the tree builder from spending skew
+# on data paths, which would move the port budgets with it.
+clock_tree_synthesis -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
+    -max_skew 0.20 -may_skew 0 -useful_skew 0 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_arrivals
+detailed_placement
+
+# TIMING REPAIR
+# Port budgets count from the mean clock arrival at the registers, so the
+# constraints are read again now that the tree exists.
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0.2
+repair_timing -hold -hold_margin 0.1
+global_connect
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+# REPORTS
+report_clock_arrivals
+report_design_area
+report_worst_slack -max -digits 3
+report_tns -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -min -digits 3
+report_checks -path_delay max -group_path_count 5 -format end -digits 3
+report_checks -path_delay min -group_path_count 5 -format end -digits 3
+
+save_stage 4_cts
