@@ -1,0 +1,153 @@
+# RELEASE 2.0
+# A new implementation of new RTL on the frozen outline, pins, SRAM places,
+# grid and power feed of 1.0. The layout runs the base's stages through a
+# sub-make, with the 2.0 scripts for placement (spares placed with the
+# cells) and the clock tree. V2_DIR and V2_DESIGN_JSON can point the whole
+# flow at another folder and design.
+
+V2_DIR          ?= build/v2
+V2_DESIGN_JSON  ?= design_2_0.json
+V2_SYNTH_DIR     = $(V2_DIR)/synth
+V2_SYNTH_NETLIST = $(V2_SYNTH_DIR)/stroke_gen.v
+V2_RTL_LIST      = $(V2_SYNTH_DIR)/rtl.f
+V2_LAYOUT_DIR    = $(V2_DIR)/layout
+V2_PLACED_DEF    = $(V2_LAYOUT_DIR)/3_place.def
+V2_FINAL_DEF     = $(V2_LAYOUT_DIR)/6_final.def
+V2_FINAL_GDS     = $(V2_LAYOUT_DIR)/6_final.gds
+V2_CONFIG        = signoff/stroke_gen_2_0.toml
+
+.PHONY: v2-synth v2-layout v2-picture v2-equiv v2-equiv-synth v2-equiv-place v2-equiv-case \
+	v2-views v2-own-checks v2-signoff v2-early check-v2-power-sources
+
+# SYNTHESIS
+v2-synth: $(V2_SYNTH_NETLIST)
+
+$(V2_SYNTH_DIR)/inputs.stamp: FORCE
+	@test -f $(V2_DESIGN_JSON) || { echo "v2: no $(V2_DESIGN_JSON)"; exit 1; }
+	@mkdir -p $(V2_SYNTH_DIR)
+	@tclsh scripts/design_json.tcl rtl_list $(V2_DESIGN_JSON) > $(V2_RTL_LIST)
+	$(call content_stamp,$@,$(V2_RTL_LIST) $(call design_view_of,files,$(V2_DESIGN_JSON)) $(SDC_FUNC) $(TOOL_FILES) $(SLOW_LIBS) $(TECH_LEF),SETUP_MULTIPLIERS=$(SETUP_MULTIPLIERS))
+
+$(V2_SYNTH_NETLIST): $(V2_SYNTH_DIR)/inputs.stamp
+	$(call synth_run,$(V2_RTL_LIST),$(V2_SYNTH_DIR))
+
+# LAYOUT
+# The base's stages in their own folder. The plan script of the spares is
+# an input of the placement stage.
+V2_LAYOUT_SETTINGS = LAYOUT_DIR=$(V2_LAYOUT_DIR) LAYOUT_NETLIST=$(V2_SYNTH_NETLIST) \
+	LAYOUT_PLACE_SCRIPT=flow/place_v2.tcl LAYOUT_CTS_SCRIPT=flow/cts_v2.tcl \
+	LAYOUT_PLACE_INPUTS=flow/spare_plan_v2.py LAYOUT_EXTRA_ENV=SPARE_PYTHON=$(LAYOUT_PYTHON)
+
+v2-layout: $(V2_SYNTH_NETLIST)
+	@$(MAKE) --no-print-directory $(V2_LAYOUT_DIR)/6_final.gds $(V2_LAYOUT_SETTINGS)
+
+# The sub-make has the stage rules for this file itself.
+ifneq ($(LAYOUT_DIR),$(V2_LAYOUT_DIR))
+$(V2_PLACED_DEF): $(V2_SYNTH_NETLIST)
+	@$(MAKE) --no-print-directory $@ $(V2_LAYOUT_SETTINGS)
+endif
+
+# PICTURES
+# The placement, and the final layout with the spares and their ties in
+# black.
+V2_PICTURE = $(V2_LAYOUT_DIR)/6_final.png
+
+v2-picture: v2-layout
+	@$(MAKE) --no-print-directory layout-picture $(V2_LAYOUT_SETTINGS)
+	@$(LAYOUT_PYTHON) flow/picture_final.py --width $(FINAL_PICTURE_WIDTH) \
+		--mark $(V2_LAYOUT_DIR)/spares_added.txt --mark-color 000000 --mark-caption "spare cells and their ties" \
+		$(V2_FINAL_DEF) $(V2_FINAL_GDS) $(V2_PICTURE) > $(V2_PICTURE).log 2>&1 \
+		|| { tail -20 $(V2_PICTURE).log; rm -f $(V2_PICTURE); exit 1; }
+	@cat $(V2_PICTURE).log
+
+# EQUIVALENCE
+# The synthesized and the placed netlist against the 2.0 RTL, as for 1.0.
+# The placed design is read back from its DEF.
+V2_EQ_DIR = $(V2_DIR)/eq
+
+v2-equiv: v2-equiv-synth v2-equiv-place
+v2-equiv-synth: $(V2_EQ_DIR)/synth/passed
+v2-equiv-place: $(V2_EQ_DIR)/place/passed
+
+$(V2_EQ_DIR)/synth/inputs.stamp: FORCE
+	$(call content_stamp,$@,$(V2_SYNTH_NETLIST) $(V2_RTL_LIST) $(call design_view_of,files,$(V2_DESIGN_JSON)) $(TOOL_FILES),SETUP_MULTIPLIERS=$(SETUP_MULTIPLIERS))
+
+$(V2_EQ_DIR)/synth/passed: $(V2_SYNTH_NETLIST) $(V2_EQ_DIR)/synth/inputs.stamp
+	rm -f $@
+	$(call equiv_run_of,$(V2_SYNTH_NETLIST),$(V2_EQ_DIR)/synth/run,$(V2_RTL_LIST),$(V2_SYNTH_DIR))
+	touch $@
+
+$(V2_EQ_DIR)/place/netlist.v: $(V2_PLACED_DEF)
+	@mkdir -p $(@D)
+	TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) SRAM_LEF=$(SRAM_LEF) DEF=$< NETLIST=$@ \
+	  $(PNR) scripts/def_to_verilog.tcl > $(@D)/def_to_verilog.log 2>&1 \
+	  || { tail -n 20 $(@D)/def_to_verilog.log; exit 1; }
+
+$(V2_EQ_DIR)/place/inputs.stamp: FORCE
+	$(call content_stamp,$@,$(V2_EQ_DIR)/place/netlist.v $(V2_SYNTH_NETLIST) $(V2_RTL_LIST) $(call design_view_of,files,$(V2_DESIGN_JSON)) $(TOOL_FILES),SETUP_MULTIPLIERS=$(SETUP_MULTIPLIERS))
+
+$(V2_EQ_DIR)/place/passed: $(V2_EQ_DIR)/place/netlist.v $(V2_SYNTH_NETLIST) $(V2_EQ_DIR)/place/inputs.stamp
+	rm -f $@
+	$(call equiv_run_of,$(V2_EQ_DIR)/place/netlist.v,$(V2_EQ_DIR)/place/run,$(V2_RTL_LIST),$(V2_SYNTH_DIR))
+	touch $@
+
+# The synthesized netlist with one gate changed must be found to differ.
+# Only a difference counts, never a pass, a refusal or no answer.
+v2-equiv-case: $(V2_SYNTH_NETLIST)
+	@mkdir -p $(V2_EQ_DIR)/case
+	sed -f $(EQUIV_CASE) $(V2_SYNTH_NETLIST) > $(V2_EQ_DIR)/case/netlist.v
+	@test "$$(diff $(V2_SYNTH_NETLIST) $(V2_EQ_DIR)/case/netlist.v | grep -c '^>')" -eq 1 \
+	  || { echo "v2-equiv-case: $(EQUIV_CASE) must change exactly one line of the netlist"; exit 1; }
+	@status=0; \
+	$(call equiv_run_of,$(V2_EQ_DIR)/case/netlist.v,$(V2_EQ_DIR)/case/run,$(V2_RTL_LIST),$(V2_SYNTH_DIR)) \
+	  > $(V2_EQ_DIR)/case/equiv.log 2>&1 || status=$$?; \
+	cat $(V2_EQ_DIR)/case/equiv.log; \
+	if [ $$status -eq 1 ] && grep -qx 'equivalence: FAIL, the netlist differs from the RTL' $(V2_EQ_DIR)/case/equiv.log; then \
+	  echo "v2-equiv-case: the changed netlist fails as it must"; \
+	else \
+	  echo "v2-equiv-case: the changed netlist did not fail with a difference (exit $$status)"; exit 1; \
+	fi
+
+# VIEWS AND OWN CHECKS
+# The base's view and check targets, pointed at the 2.0 layout and design.
+# The spare flops stay off the chains and are counted apart by name.
+V2_VIEWS_DIR  = $(V2_DIR)/views
+V2_CHECKS_DIR = $(V2_DIR)/checks
+V2_VIEW_SETTINGS = VIEWS_DIR=$(V2_VIEWS_DIR) VIEWS_LAYOUT_DIR=$(V2_LAYOUT_DIR) VIEWS_GDS=$(V2_FINAL_GDS)
+V2_CHECK_SETTINGS = $(V2_VIEW_SETTINGS) OWN_DIR=$(V2_CHECKS_DIR) OWN_DESIGN_JSON=$(V2_DESIGN_JSON) \
+	OWN_RESET_NETLIST=$(V2_SYNTH_NETLIST) OWN_GATE_NETLIST=$(V2_SYNTH_NETLIST) \
+	OWN_UTIL_NETLIST=$(V2_SYNTH_NETLIST) OWN_SCAN_DEF=$(V2_FINAL_DEF) \
+	OWN_POWER_DEF=$(V2_FINAL_DEF) OWN_PLACED_DEF=$(V2_PLACED_DEF) \
+	OWN_FINAL_DEF=$(V2_FINAL_DEF) OWN_FINAL_GDS=$(V2_FINAL_GDS) \
+	OWN_SCAN_OFF_CHAIN='spare_g*'
+
+v2-views: v2-layout
+	$(MAKE) --no-print-directory views $(V2_VIEW_SETTINGS)
+
+v2-own-checks: $(V2_SYNTH_NETLIST) v2-views
+	@rm -f $(V2_CHECKS_DIR)/results/spare_cells.txt
+	@status=0; \
+	$(MAKE) --no-print-directory own-checks $(V2_CHECK_SETTINGS) || status=1; \
+	$(MAKE) --no-print-directory own-spares $(V2_CHECK_SETTINGS) > /dev/null 2>&1 || status=1; \
+	cat $(V2_CHECKS_DIR)/results/spare_cells.txt 2> /dev/null || { echo "CHECK spare_cells FAIL no result"; status=1; }; \
+	exit $$status
+
+# SIGN-OFF
+# The grid is that of 1.0, so the same feed points must follow from the
+# final DEF.
+check-v2-power-sources: v2-layout flow/power_sources.py
+	@$(LAYOUT_PYTHON) flow/power_sources.py $(V2_FINAL_DEF) $(V2_LAYOUT_DIR)/power_sources.toml > /dev/null
+	@cmp -s $(V2_LAYOUT_DIR)/power_sources.toml $(POWER_SOURCES) \
+		|| { echo "v2: $(POWER_SOURCES) does not match the 2.0 final DEF"; exit 1; }
+
+v2-signoff: $(V2_SYNTH_NETLIST) v2-layout v2-views check-v2-power-sources
+	@status=0; \
+	$(SIGNOFF) run $(V2_CONFIG) $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(V2_DIR)/signoff_full || status=1; \
+	$(MAKE) --no-print-directory v2-own-checks || status=1; \
+	$(MAKE) --no-print-directory known-paths KNOWN_PATHS=$(V2_LAYOUT_DIR)/known_paths.rpt \
+	  KNOWN_PATHS_DEF=$(V2_FINAL_DEF) \
+	  KNOWN_PATHS_SPEF=$(V2_DIR)/signoff_full/parasitics/slow_1p08V_125C.spef || status=1; \
+	exit $$status
+
+v2-early: $(V2_PLACED_DEF)
+	$(SIGNOFF) run $(V2_CONFIG) $(SIGNOFF_JOBS) --early $(V2_PLACED_DEF) --out $(V2_DIR)/signoff_early
