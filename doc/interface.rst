@@ -5,6 +5,8 @@ This is what the host, the display timing block and the deflection DAC
 formatter see of ``stroke_gen``: its ports, the register port handshake, the
 register map, the resets, and the outcome wherever two requests meet on one
 address or resource. The function behind it is in the stroke generator specification.
+Release 2.0 has the ports, register map and port behaviour of release 1.3,
+and its LEF has the same pins in the same places.
 
 Ports
 -----

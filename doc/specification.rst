@@ -427,7 +427,9 @@ chord_setup, the step group of step_engine, intensity and dac_output), open
 while the unit has work and until its outputs are back at their idle values.
 Register banks that load rarely have their own gates: staging and live
 coefficients, gain tables, the shadow set, and the holding registers of the
-bridge. Every gate is forced open by scan_en, and, except for the gates of
+bridge. From release 2.0 the queues, stages and chord registers of the
+units, the SRAM request registers and the setup multiplier's pipeline have
+theirs too (microarchitecture notes). Every gate is forced open by scan_en, and, except for the gates of
 the holding registers, while its domain is in reset. The holding registers
 load only on a transfer, never during their own domain's reset.
 
@@ -450,6 +452,9 @@ Release  Change
 1.2      spare cells in the layout; no change of function
 1.3      host blanking: CONTROL bit 1 (BLANK) darkens every step at
          once
+2.0      a new layout of the base with the function of 1.3; more
+         register banks behind their own clock gates; no change at
+         the ports or registers
 =======  ============================================================
 
 Release 1.3 is made in metal alone, on the spare cells of release 1.2, so
@@ -464,3 +469,6 @@ that clears a sticky bit would also blank the beam. Another address in
 region 0 costs more, because its decode does not exist. We therefore kept
 CONTROL bit 1.
 
+Release 2.0 draws the same outputs from the same inputs, cycle for cycle,
+as release 1.3: the 1.3 testbench passes unchanged. Its changes are inside
+the units, for power and timing (floorplan notes, Power recovery).
