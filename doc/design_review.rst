@@ -670,3 +670,51 @@ and the ungated clock leaf sound.
        planned leaf. The goal stays at 100 as set before the first run,
        since a goal taken from the run's own figure would only restate it.
      - make blank-reroutes in make signoff.
+
+Release 1.3, as received
+------------------------
+
+A reading of release 1.3 (the change plan and its tables in the
+integration notes, the edit and route stages, the 1.3 sign-off
+configuration, the rerouted nets' report, the GDS comparison, the new-path
+report, the host blanking text and the release record) gave three
+findings. No flow was run for it. H2 and H3 stand closed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - No.
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - K1
+     - minor
+     - The metal-only route stage has no antenna repair: a violation stops
+       it with an error, since a diode would be a cell. None occurred in
+       1.3, so the next change that meets one has no scripted way on.
+     - Open, for the next metal-only change: a wire-only repair (a jump to
+       a higher layer near the gate) in the stage, seen to mend one planted
+       violation. Release 2.0 is a new base and has no metal-only stage.
+     - That change's antenna check.
+   * - K2
+     - minor
+     - After 1.3, six of the eight used spare kinds no longer reach every
+       cell within 150 um (inv_1 201.8 um, 456 cells beyond), around the
+       register decode and the intensity output, where a second host-side
+       change is most likely.
+     - None on 1.3. Release 2.0 places its spares at placement with a
+       planned reach margin and extra groups at the register decode and
+       the intensity output (floorplan notes, Spares of release 2.0).
+     - The own spare check of release 2.0.
+   * - K3
+     - minor
+     - The plan put the new enable paths at a 0.35 ns loss; they lost
+       1.07 ns, because the worst path starts at the core reset
+       synchronizer and passes the released and2 and inverter ahead of the
+       new nor2. The estimate took the 1.2 endpoint slack and added gates.
+     - Open, for the next metal-only change: its plan times the new paths
+       on the connected database (global-route parasitics) before detailed
+       routing and gives that figure.
+     - The new-path report of the next metal-only change.
