@@ -13,6 +13,7 @@ module list_fetch (
   // ENTRY STREAM
   output logic        entry_valid,
   input  logic        entry_ready,
+  input  logic        entry_take_possible,
   output logic [63:0] entry_data,
   output logic        entry_last,
 
@@ -32,6 +33,7 @@ module list_fetch (
   logic       fetching;
   logic [8:0] fetch_address;
   logic       fetch_issue;
+  logic       fetch_possible;
   logic       flush;
 
   assign flush = abort || stop || list_start;
@@ -53,6 +55,7 @@ module list_fetch (
   // Bank A is L0 (low word) and L1, bank B is L2 and L3. The fetcher reads
   // both words of the active bank, the host one word of the other bank.
   logic [SRAMS-1:0]       sram_request;
+  logic [SRAMS-1:0]       sram_possible;
   logic [SRAMS-1:0]       sram_write;
   logic [SRAMS-1:0][8:0]  sram_address;
   logic [SRAMS-1:0][31:0] sram_read_data;
@@ -64,48 +67,53 @@ module list_fetch (
     assign in_active_bank = active_bank == (i >= 2);
     assign host_target = !in_active_bank && host_address[0] == (i % 2 == 1);
     assign sram_request[i] = in_active_bank ? fetch_issue : host_request && host_target;
+    assign sram_possible[i] = in_active_bank ? fetch_possible : host_request && host_target;
     assign sram_write[i] = !in_active_bank && host_write;
     assign sram_address[i] = in_active_bank ? fetch_address : host_address[9:1];
   end
 
   sram_512x32 u_list0 (
-    .clk        (clk),
-    .scan_en    (scan_en),
-    .request    (sram_request[0]),
-    .write      (sram_write[0]),
-    .address    (sram_address[0]),
-    .write_data (host_wdata),
-    .read_data  (sram_read_data[0])
+    .clk              (clk),
+    .scan_en          (scan_en),
+    .request          (sram_request[0]),
+    .request_possible (sram_possible[0]),
+    .write            (sram_write[0]),
+    .address          (sram_address[0]),
+    .write_data       (host_wdata),
+    .read_data        (sram_read_data[0])
   );
 
   sram_512x32 u_list1 (
-    .clk        (clk),
-    .scan_en    (scan_en),
-    .request    (sram_request[1]),
-    .write      (sram_write[1]),
-    .address    (sram_address[1]),
-    .write_data (host_wdata),
-    .read_data  (sram_read_data[1])
+    .clk              (clk),
+    .scan_en          (scan_en),
+    .request          (sram_request[1]),
+    .request_possible (sram_possible[1]),
+    .write            (sram_write[1]),
+    .address          (sram_address[1]),
+    .write_data       (host_wdata),
+    .read_data        (sram_read_data[1])
   );
 
   sram_512x32 u_list2 (
-    .clk        (clk),
-    .scan_en    (scan_en),
-    .request    (sram_request[2]),
-    .write      (sram_write[2]),
-    .address    (sram_address[2]),
-    .write_data (host_wdata),
-    .read_data  (sram_read_data[2])
+    .clk              (clk),
+    .scan_en          (scan_en),
+    .request          (sram_request[2]),
+    .request_possible (sram_possible[2]),
+    .write            (sram_write[2]),
+    .address          (sram_address[2]),
+    .write_data       (host_wdata),
+    .read_data        (sram_read_data[2])
   );
 
   sram_512x32 u_list3 (
-    .clk        (clk),
-    .scan_en    (scan_en),
-    .request    (sram_request[3]),
-    .write      (sram_write[3]),
-    .address    (sram_address[3]),
-    .write_data (host_wdata),
-    .read_data  (sram_read_data[3])
+    .clk              (clk),
+    .scan_en          (scan_en),
+    .request          (sram_request[3]),
+    .request_possible (sram_possible[3]),
+    .write            (sram_write[3]),
+    .address          (sram_address[3]),
+    .write_data       (host_wdata),
+    .read_data        (sram_read_data[3])
   );
 
   // READS IN FLIGHT
@@ -134,13 +142,20 @@ module list_fetch (
   logic [2:0]             queue_count;
   logic                   push;
   logic                   pop;
+  logic [2:0]             queued;
   logic [2:0]             committed;
 
   assign push = read_pending[2];
   assign pop = entry_valid && entry_ready;
-  assign committed = queue_count + 3'(read_pending[0]) + 3'(read_pending[1])
-                     + 3'(read_pending[2]) - 3'(pop);
+  assign queued = queue_count + 3'(read_pending[0]) + 3'(read_pending[1])
+                  + 3'(read_pending[2]);
+  assign committed = queued - 3'(pop);
   assign fetch_issue = fetching && committed < 3'(DEPTH);
+
+  // The SRAM request gates take this instead of fetch_issue, which waits
+  // for the transform to take an entry. A full queue needs a pop to issue,
+  // and a pop needs entry_take_possible, a short cone in the transform.
+  assign fetch_possible = fetching && (queued < 3'(DEPTH) || (entry_valid && entry_take_possible));
 
   always_ff @(posedge clk) begin
     if (rst || flush) begin
@@ -217,5 +232,11 @@ module list_fetch (
 
   queue_room: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen)
     push && !pop |-> queue_count < 3'(DEPTH));
+
+  take_covered: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen)
+    pop |-> entry_take_possible);
+
+  request_covered: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen)
+    (sram_request & ~sram_possible) == '0);
 
 endmodule

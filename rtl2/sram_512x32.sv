@@ -3,6 +3,7 @@ module sram_512x32 (
   input  logic        clk,
   input  logic        scan_en,
   input  logic        request,
+  input  logic        request_possible,   // high in every cycle with a request
   input  logic        write,
   input  logic [8:0]  address,
   input  logic [31:0] write_data,
@@ -10,9 +11,10 @@ module sram_512x32 (
 );
 
   // REQUEST REGISTERS
-  // They are clocked in the cycle of a request and in the one after it, which
-  // clears request_q again. Between requests the macro sees held values with
-  // A_MEN low.
+  // They are clocked when a request is possible and in the cycle after a
+  // request, which clears request_q again. The gate takes request_possible,
+  // a short cone, because the request itself can arrive late in the cycle.
+  // Between requests the macro sees held values with A_MEN low.
   logic        request_q;
   logic        write_q;
   logic [8:0]  address_q;
@@ -21,7 +23,7 @@ module sram_512x32 (
 
   clock_gate u_cg_request (
     .clk         (clk),
-    .enable      (request || request_q),
+    .enable      (request_possible || request_q),
     .test_enable (scan_en),
     .gclk        (request_clk)
   );

@@ -230,27 +230,29 @@ module stroke_gen #(
   logic        stop;
   logic        entry_valid;
   logic        entry_ready;
+  logic        entry_take_possible;
   logic [63:0] entry_data;
   logic        entry_last;
 
   list_fetch u_list_fetch (
-    .clk          (fetch_clk),
-    .rst          (rst_core),
-    .scan_en      (scan_en),
-    .list_start   (list_start),
-    .abort        (abort),
-    .active_bank  (active_bank),
-    .stop         (stop),
-    .entry_valid  (entry_valid),
-    .entry_ready  (entry_ready),
-    .entry_data   (entry_data),
-    .entry_last   (entry_last),
-    .host_request (list_host_request),
-    .host_write   (host_write),
-    .host_address (host_address),
-    .host_wdata   (host_wdata),
-    .host_done    (list_host_done),
-    .host_rdata   (list_host_rdata)
+    .clk                 (fetch_clk),
+    .rst                 (rst_core),
+    .scan_en             (scan_en),
+    .list_start          (list_start),
+    .abort               (abort),
+    .active_bank         (active_bank),
+    .stop                (stop),
+    .entry_valid         (entry_valid),
+    .entry_ready         (entry_ready),
+    .entry_take_possible (entry_take_possible),
+    .entry_data          (entry_data),
+    .entry_last          (entry_last),
+    .host_request        (list_host_request),
+    .host_write          (host_write),
+    .host_address        (host_address),
+    .host_wdata          (host_wdata),
+    .host_done           (list_host_done),
+    .host_rdata          (list_host_rdata)
   );
 
   // TRANSFORM
@@ -265,32 +267,33 @@ module stroke_gen #(
   logic               segment_end;
 
   transform u_transform (
-    .clk               (xform_clk),
-    .rst               (rst_core),
-    .scan_en           (scan_en),
-    .list_start        (list_start),
-    .abort             (abort),
-    .entry_valid       (entry_valid),
-    .entry_ready       (entry_ready),
-    .entry_data        (entry_data),
-    .entry_last        (entry_last),
-    .host_request      (font_host_request),
-    .host_write        (host_write),
-    .host_address      (host_address),
-    .host_wdata        (host_wdata),
-    .host_done         (font_host_done),
-    .host_rdata        (font_host_rdata),
-    .segment_valid     (segment_valid),
-    .segment_ready     (segment_ready),
-    .segment_x0        (segment_x0),
-    .segment_y0        (segment_y0),
-    .segment_x1        (segment_x1),
-    .segment_y1        (segment_y1),
-    .segment_intensity (segment_intensity),
-    .segment_blank     (segment_blank),
-    .segment_end       (segment_end),
-    .stop              (stop),
-    .set_list_error    (set_list_error)
+    .clk                 (xform_clk),
+    .rst                 (rst_core),
+    .scan_en             (scan_en),
+    .list_start          (list_start),
+    .abort               (abort),
+    .entry_valid         (entry_valid),
+    .entry_ready         (entry_ready),
+    .entry_take_possible (entry_take_possible),
+    .entry_data          (entry_data),
+    .entry_last          (entry_last),
+    .host_request        (font_host_request),
+    .host_write          (host_write),
+    .host_address        (host_address),
+    .host_wdata          (host_wdata),
+    .host_done           (font_host_done),
+    .host_rdata          (font_host_rdata),
+    .segment_valid       (segment_valid),
+    .segment_ready       (segment_ready),
+    .segment_x0          (segment_x0),
+    .segment_y0          (segment_y0),
+    .segment_x1          (segment_x1),
+    .segment_y1          (segment_y1),
+    .segment_intensity   (segment_intensity),
+    .segment_blank       (segment_blank),
+    .segment_end         (segment_end),
+    .stop                (stop),
+    .set_list_error      (set_list_error)
   );
 
   // CHORD SETUP

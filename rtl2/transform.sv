@@ -11,6 +11,7 @@ module transform (
   // ENTRY STREAM
   input  logic               entry_valid,
   output logic               entry_ready,
+  output logic               entry_take_possible,   // high in every cycle that takes an entry
   // No entry uses bits 59:48.
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [63:0]        entry_data,
@@ -287,6 +288,8 @@ module transform (
                      ? entry_valid && (credit || (opcode >= OP_ATTR && opcode <= OP_ARC))
                      : credit && decode_state != DECODE_IDLE && decode_state != DECODE_DIRECTORY;
 
+  assign entry_take_possible = item_load || (decode_state == DECODE_DIRECTORY && directory_wait == 2'd0);
+
   clock_gate u_cg_decode (
     .clk         (clk),
     .enable      (item_load || decode_state == DECODE_DIRECTORY || rst),
@@ -360,24 +363,32 @@ module transform (
   assign font0_address = font0_busy ? transform_address : host_address[8:0];
   assign font1_address = font1_busy ? transform_address : host_address[8:0];
 
+  // A transform read needs an item load, so the request gates open on that
+  // or on a host access.
+  logic font_possible;
+
+  assign font_possible = item_load || host_wanted;
+
   sram_512x32 u_font0 (
-    .clk        (clk),
-    .scan_en    (scan_en),
-    .request    (font0_request),
-    .write      (host_grant && !host_bank && host_write),
-    .address    (font0_address),
-    .write_data (host_wdata),
-    .read_data  (font0_data)
+    .clk              (clk),
+    .scan_en          (scan_en),
+    .request          (font0_request),
+    .request_possible (font_possible),
+    .write            (host_grant && !host_bank && host_write),
+    .address          (font0_address),
+    .write_data       (host_wdata),
+    .read_data        (font0_data)
   );
 
   sram_512x32 u_font1 (
-    .clk        (clk),
-    .scan_en    (scan_en),
-    .request    (font1_request),
-    .write      (host_grant && host_bank && host_write),
-    .address    (font1_address),
-    .write_data (host_wdata),
-    .read_data  (font1_data)
+    .clk              (clk),
+    .scan_en          (scan_en),
+    .request          (font1_request),
+    .request_possible (font_possible),
+    .write            (host_grant && host_bank && host_write),
+    .address          (font1_address),
+    .write_data       (host_wdata),
+    .read_data        (font1_data)
   );
 
   assign directory = font0_data[15:0];
@@ -797,5 +808,14 @@ module transform (
 
   credit_held: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen)
     claim && issue |-> credit);
+
+  issue_covered: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen)
+    issue |-> item_load);
+
+  take_covered: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen)
+    take_entry |-> entry_take_possible);
+
+  font_covered: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen)
+    font0_request || font1_request |-> font_possible);
 
 endmodule
