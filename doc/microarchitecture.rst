@@ -160,3 +160,120 @@ stroke_gen
   The top: ports, reset synchronizers, the unit gates and the units. No
   logic beyond gate enables and ties; scan_out is tied low until the flow
   stitches the chains.
+
+Release 2.0
+-----------
+
+Release 2.0 is a new base with the function, ports, register map and port
+timing of release 1.3. Its sources are rtl2/, with the intensity limit and
+host blanking written in as plain logic. Two things change inside: the limit
+compare gets a stage of its own, and the banks that were clocked in every
+cycle of a list but load rarely get gates of their own below the unit gates.
+
+Limited dwell
+~~~~~~~~~~~~~
+
+In release 1.3 the dwell term was formed from ``chord_lit_limited``, so the
+12-bit limit compare stood in series with the dwell multiplier on the worst
+setup path. The chord is offered four cycles after D1 is final and no cycle
+can be added, so the limit is applied by a choice instead:
+
+- ``limit_dwell`` holds (``live_intensity_limit`` × ``live_dwell``) >> 8 in
+  a register of its own.
+- ``chord_dwell`` takes ``limit_dwell`` when ``chord_lit`` is over the
+  limit, and (``chord_lit`` × ``live_dwell``) >> 8 otherwise. The compare
+  runs beside the multiplier and only a mux follows both.
+
+This is exact, because min(a, l) × d >> 8 equals l × d >> 8 when a > l and
+a × d >> 8 otherwise. ``chord_lit_limited`` still goes to the step engine
+as before. The live set changes only at a take, between lists, and
+``limit_dwell`` is formed again for every chord, which an assertion checks
+whenever a chord other than the end marker is offered.
+
+Bank clock gates
+~~~~~~~~~~~~~~~~
+
+Every gate below stands under its unit gate. An enable is a register or a
+few gates on registers, because a gate sees its enable about 1 ns earlier
+than its flops see their data. Where the exact load condition is a long
+cone, the gate opens on a short condition of registers that covers every
+load, and the data path keeps the exact condition (marked superset). Gates of banks with a synchronous reset
+are also open during rst. Flop counts are those of synthesis at
+``SETUP_MULTIPLIERS`` = 1, where the multiplier gate stands once.
+
+=============  =====================  ========================================  ======  ====================================
+Unit           Gate                   Registers                                 Flops   Enable
+=============  =====================  ========================================  ======  ====================================
+chord_setup    u_pipeline_gate        multiplier registers, addend code, tag1   1,535   issue_active, tag1_valid or
+                                      to tag3 step and index, delay line                tag2_valid
+intensity      u_lit_gate             magnitude_x/y, gain_index, chord_lit,     136     chord_forming (difference phases 2
+                                      limit_dwell, chord_dwell                          to 5)
+list_fetch     g_queue[k].u_cg_place  queue_data and queue_last of place k      4 x 53  push and write_pointer = k
+SRAM wrappers  u_cg_request           request_q, write_q, address_q,            6 x 43  request_possible or request_q
+                                      write_data_q
+transform      u_cg_decode            item1, arc angles, directory_wait,        120     item_load (superset of issue), the
+                                      stroke_address, stroke_remaining,                 directory state, or rst
+                                      arc_advance
+transform      u_cg_item2             item2, arc table values                   138     item1_valid
+transform      u_cg_item3             item3, arc products                       122     item2_valid
+transform      u_cg_operand           item4 kind, lit and first, delta, arc     75      item3_valid
+                                      start
+transform      u_cg_matrix            font matrix                               48      rst, list_start or a valid matrix
+                                                                                        item
+transform      u_cg_final             point, intensity, blank count, base       96      rst, list_start or item4_valid
+                                                                                        (superset)
+transform      g_queue[k].u_cg_place  segment queue place k                     6 x 61  item4_valid and write_pointer = k
+                                                                                        (superset of push)
+transform      u_cg_start             segment_x0, segment_y0                    32      rst, list_start or pop
+step_engine    u_current_gate         current_lit, current_dwell                24      ahead_first
+step_engine    u_blank_count_gate     ahead_blank_seen                          16      rst, abort, a blank cycle, or the
+                                                                                        last slot cycle of a chord
+=============  =====================  ========================================  ======  ====================================
+
+``item_load`` is true in the entry state with an entry whose opcode is
+ATTR, MATRIX, CHAR or ARC, or with a credit, and in the stroke, arc and
+tail states with a credit. It avoids the sweep and error decode that
+``issue`` waits for.
+
+An SRAM request can come late in the cycle, since a fetch into a full
+entry queue waits for the transform to take an entry. Each wrapper
+therefore takes ``request_possible`` beside ``request``, which is high in
+every cycle with a request:
+
+- List SRAMs of the active bank: ``fetching``, and either room in the
+  queue without a pop or an entry that the transform may take
+  (``entry_take_possible``, which is ``item_load`` or the last directory
+  wait cycle).
+- List SRAMs of the fill bank: the host request to that SRAM.
+- Font SRAMs: ``item_load`` or a host access waiting for its SRAM.
+
+Assertions in list_fetch and transform check that every request, issue and
+entry take falls in a cycle that its enable covers.
+
+With these gates 184 flops are still clocked in every cycle of a list (unit
+control, step_intensity and the output register), against 3,350 in release
+1.3, and 6,885 of 6,932 flops are behind a gate.
+
+We note three consequences of the gates:
+
+- The multiplier pipeline runs without a break from a chord's first issue
+  until its last result is in ``result``, so every fixed-depth read of the
+  delay line sees exactly what a free-running clock would give. Between
+  chords the delay line keeps values of the last chord. An assertion in
+  chord_setup records for each place whether it holds a valid result and
+  the parity of the chord that made it, and checks that every read takes a
+  result of the chord being issued.
+- A register that no longer loads in every cycle holds its last value, or
+  its reset-free start value, where release 1.3 held a value of the current
+  cycle. Each such value is read only behind a valid flag (item, queue
+  place, chord), so the ports are unchanged.
+- The SRAM request registers load when a request is possible and in the
+  cycle after a request, so ``request_q`` falls again. Between requests
+  the macro sees held address and data with A_MEN low.
+
+In synthesis (ideal clocks, before repair) the worst enable of the new
+gates reaches its gate with 4.59 ns of slack (the list SRAM request gates,
+against 4.38 ns for the sequence gate of chord_setup, which is unchanged),
+and 1.57 ns when the list SRAM gates took the request itself. The worst
+path into ``chord_dwell`` went from -1.41 ns through the limit compare to
+-0.48 ns through the dwell multiplier.
