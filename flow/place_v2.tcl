@@ -27,10 +27,11 @@ improve_placement
 # Groups of spares are laid over the timed placement and legalized with it.
 # They come after the chains are stitched, so that no spare flop joins a
 # chain. The plan reads the placed cells from a DEF of this point. The
-# planned reach keeps 30 um under the 150 um rule, and the grid radius
-# leaves 35 um of that for a group's own extent and its legalization.
+# reach keeps 30 um under the 150 um rule, and the grid radius leaves 35 um
+# of it for a group's own extent. The plan holds 5 um back, since the
+# legalization moved spares up to that far from their planned sites.
 set spare_radius 85 ;# um
-set spare_reach  120 ;# um
+set spare_reach  115 ;# um
 set spare_groups {
     {u_reg_port\.(reg_rdata|request|ack|u_sync)}                           clk_cfg
     {u_reg_bridge\.}                                                      "register bridge"

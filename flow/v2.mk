@@ -130,7 +130,20 @@ v2-own-checks: $(V2_SYNTH_NETLIST) v2-views
 	$(MAKE) --no-print-directory own-checks $(V2_CHECK_SETTINGS) || status=1; \
 	$(MAKE) --no-print-directory own-spares $(V2_CHECK_SETTINGS) > /dev/null 2>&1 || status=1; \
 	cat $(V2_CHECKS_DIR)/results/spare_cells.txt 2> /dev/null || { echo "CHECK spare_cells FAIL no result"; status=1; }; \
+	$(MAKE) --no-print-directory v2-spare-reach || status=1; \
 	exit $$status
+
+# The spare check again at the planned reach, which keeps 30 um under the
+# rule of the spare check above.
+V2_SPARE_REACH_UM = 120
+
+.PHONY: v2-spare-reach
+
+v2-spare-reach:
+	@$(MAKE) --no-print-directory own-spares OWN_FINAL_DEF=$(V2_FINAL_DEF) SPARES_REACH_UM=$(V2_SPARE_REACH_UM) \
+	  OWN_DIR=$(V2_DIR)/spare_reach > /dev/null 2>&1; \
+	  status=$$?; sed 's/^CHECK spare_cells/CHECK spare_cells_planned_reach/' $(V2_DIR)/spare_reach/results/spare_cells.txt 2> /dev/null \
+	  || { echo "CHECK spare_cells_planned_reach FAIL no result"; exit 1; }; exit $$status
 
 # SIGN-OFF
 # The grid is that of 1.0, so the same feed points must follow from the
