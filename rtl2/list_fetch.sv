@@ -74,6 +74,7 @@ module list_fetch (
 
   sram_512x32 u_list0 (
     .clk              (clk),
+    .rst              (rst),
     .scan_en          (scan_en),
     .request          (sram_request[0]),
     .request_possible (sram_possible[0]),
@@ -85,6 +86,7 @@ module list_fetch (
 
   sram_512x32 u_list1 (
     .clk              (clk),
+    .rst              (rst),
     .scan_en          (scan_en),
     .request          (sram_request[1]),
     .request_possible (sram_possible[1]),
@@ -96,6 +98,7 @@ module list_fetch (
 
   sram_512x32 u_list2 (
     .clk              (clk),
+    .rst              (rst),
     .scan_en          (scan_en),
     .request          (sram_request[2]),
     .request_possible (sram_possible[2]),
@@ -107,6 +110,7 @@ module list_fetch (
 
   sram_512x32 u_list3 (
     .clk              (clk),
+    .rst              (rst),
     .scan_en          (scan_en),
     .request          (sram_request[3]),
     .request_possible (sram_possible[3]),

@@ -1,6 +1,7 @@
 // Single-port 512x32 SRAM macro with its request and read data registers.
 module sram_512x32 (
   input  logic        clk,
+  input  logic        rst,
   input  logic        scan_en,
   input  logic        request,
   input  logic        request_possible,   // high in every cycle with a request
@@ -14,7 +15,8 @@ module sram_512x32 (
   // They are clocked when a request is possible and in the cycle after a
   // request, which clears request_q again. The gate takes request_possible,
   // a short cone, because the request itself can arrive late in the cycle.
-  // Between requests the macro sees held values with A_MEN low.
+  // Between requests the macro sees held values with A_MEN low. Reset
+  // clears request_q, so that an SRAM that is never used starts idle.
   logic        request_q;
   logic        write_q;
   logic [8:0]  address_q;
@@ -23,13 +25,13 @@ module sram_512x32 (
 
   clock_gate u_cg_request (
     .clk         (clk),
-    .enable      (request_possible || request_q),
+    .enable      (request_possible || request_q || rst),
     .test_enable (scan_en),
     .gclk        (request_clk)
   );
 
   always_ff @(posedge request_clk) begin
-    request_q <= request;
+    request_q <= request && !rst;
     write_q <= write;
     address_q <= address;
     write_data_q <= write_data;

@@ -371,6 +371,7 @@ module transform (
 
   sram_512x32 u_font0 (
     .clk              (clk),
+    .rst              (rst),
     .scan_en          (scan_en),
     .request          (font0_request),
     .request_possible (font_possible),
@@ -382,6 +383,7 @@ module transform (
 
   sram_512x32 u_font1 (
     .clk              (clk),
+    .rst              (rst),
     .scan_en          (scan_en),
     .request          (font1_request),
     .request_possible (font_possible),
