@@ -107,14 +107,21 @@ $(VIEW_SPEF) $(VIEW_TYP_SPEF): $(VIEWS_DIR)/stroke_gen_%.spef: $(VIEWS_WORK)/%.s
 # they need no helper. The models are written from a copy without the input
 # drivers, since the model would count the clock port's driver into every
 # arc, and the chip drives the ports itself.
+# VIEW_PORT_ARRIVAL=early_late restates the port delays against the early
+# and late clock arrival instead of the mean, so that the files are never
+# looser than the block's constraints. The default, mean, writes them as
+# for releases 1.0 to 1.3.
+VIEW_PORT_ARRIVAL ?= mean
+VIEW_PORT_ARRIVAL_STAMP = $(if $(filter-out mean,$(VIEW_PORT_ARRIVAL)),port arrival $(VIEW_PORT_ARRIVAL))
+
 define view_mode_rules
 $$(VIEW_CORNERS:%=$$(VIEWS_WORK)/$(1)_%.sdc.inputs): $$(VIEWS_WORK)/$(1)_%.sdc.inputs: FORCE $$(FINAL_ODB) \
 		$$(VIEWS_DIR)/stroke_gen_%.spef $$(VIEW_SOURCE_SDC_$(1)) $$(SDC_HELPER_DIR)/sdc.tcl flow/views_sdc.tcl
-	$$(call content_stamp,$$@,$$(filter-out FORCE,$$^) $$($$*_LIBS),)
+	$$(call content_stamp,$$@,$$(filter-out FORCE,$$^) $$($$*_LIBS),$$(VIEW_PORT_ARRIVAL_STAMP))
 $$(VIEW_CORNERS:%=$$(VIEWS_DIR)/stroke_gen_$(1)_%.sdc): $$(VIEWS_DIR)/stroke_gen_$(1)_%.sdc: $$(VIEWS_WORK)/$(1)_%.sdc.inputs
 	$$(call view_session,sdc_$(1)_$$*,flow/views_sdc.tcl,FINAL_ODB=$$(FINAL_ODB) \
 		VIEW_CORNER=$$* VIEW_LIBS="$$($$*_LIBS)" VIEW_SPEF=$$(VIEWS_DIR)/stroke_gen_$$*.spef \
-		VIEW_SOURCE_SDC=$$(VIEW_SOURCE_SDC_$(1)) VIEW_SDC=$$@,$$@)
+		VIEW_SOURCE_SDC=$$(VIEW_SOURCE_SDC_$(1)) VIEW_PORT_ARRIVAL=$$(VIEW_PORT_ARRIVAL) VIEW_SDC=$$@,$$@)
 
 $$(VIEW_CORNERS:%=$$(VIEWS_WORK)/stroke_gen_$(1)_%_model.sdc): $$(VIEWS_WORK)/stroke_gen_$(1)_%_model.sdc: \
 		$$(VIEWS_DIR)/stroke_gen_$(1)_%.sdc

@@ -16,6 +16,57 @@ foreach clock [lsort [lmap object [all_clocks] { get_name $object }]] {
     puts "mean insertion delay $clock [dict get $insertion $clock] ns"
 }
 
+# EARLY AND LATE ARRIVAL
+# The block's constraints refer each port delay to the register nearest the
+# mean, and the timer takes that register's late arrival for an input -max
+# and its early one for an input -min, derates included. Those lie further
+# from the mean than the 5 % derate alone, since the tree has an early to
+# late spread of its own, so a restatement against the mean, or the mean
+# scaled by 1.05 and 0.95, is looser. With VIEW_PORT_ARRIVAL=early_late the
+# delays are restated against the earliest early and the latest late
+# arrival of the registers whose midpoint lies within 1 ps of the nearest
+# one's distance from the mean, because another timer may find another of
+# them nearest.
+set port_arrival mean
+if {[info exists ::env(VIEW_PORT_ARRIVAL)] && $::env(VIEW_PORT_ARRIVAL) ne ""} {
+    set port_arrival $::env(VIEW_PORT_ARRIVAL)
+}
+if {$port_arrival ni {mean early_late}} {
+    error "VIEW_PORT_ARRIVAL is mean or early_late, not $port_arrival"
+}
+set early {}
+set late {}
+if {$port_arrival eq "early_late"} {
+    foreach clock [dict keys $insertion] {
+        set mean [mean_clock_arrival $clock]
+        set arrivals {}
+        foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+            set low [get_property $pin arrival_min_rise]
+            set high [get_property $pin arrival_max_rise]
+            if {[string is double -strict $low] && [string is double -strict $high]} {
+                lappend arrivals [list [expr {abs(($low + $high) / 2 - $mean)}] $low $high]
+            }
+        }
+        if {![llength $arrivals]} {
+            error "no register of $clock has a clock arrival"
+        }
+        set nearest [tcl::mathfunc::min {*}[lmap arrival $arrivals { lindex $arrival 0 }]]
+        set lows {}
+        set highs {}
+        foreach arrival $arrivals {
+            lassign $arrival distance low high
+            if {$distance <= $nearest + 0.001} {
+                lappend lows $low
+                lappend highs $high
+            }
+        }
+        dict set early $clock [format %.3f [expr {floor([tcl::mathfunc::min {*}$lows] * 1000) / 1000}]]
+        dict set late $clock [format %.3f [expr {ceil([tcl::mathfunc::max {*}$highs] * 1000) / 1000}]]
+        puts "early and late arrival $clock [dict get $early $clock] to [dict get $late $clock] ns\
+            ([llength $lows] registers within [format %.1f [expr {($nearest + 0.001) * 1000}]] ps of the mean)"
+    }
+}
+
 # HAND-OFF CONSTRAINTS
 # The block's constraints are copied line by line. The helper's source line
 # and the comment above it go, and every port delay given against a mean
@@ -34,6 +85,16 @@ foreach line $lines {
     }
     if {[regexp {^\s*source\s} $line]} {
         set held {}
+        if {$port_arrival eq "early_late"} {
+            lappend written "# Port delays count from the clock pins. Each input delay carries the late"
+            lappend written "# clock arrival (-max) or the early one (-min) at the registers nearest the"
+            lappend written "# mean of the built tree at $::env(VIEW_CORNER), derates included, and each"
+            lappend written "# output delay has the early one (-max) or the late one (-min) taken off:"
+            dict for {clock time} $early {
+                lappend written "#   $clock $time to [dict get $late $clock] ns"
+            }
+            continue
+        }
         lappend written "# Port delays count from the clock pins. Each input delay carries the mean"
         lappend written "# insertion delay of the built tree at $::env(VIEW_CORNER), and each output"
         lappend written "# delay has it taken off:"
@@ -57,7 +118,17 @@ foreach line $lines {
             error "\$$variable names no clock: $line"
         }
         set clock [dict get $clock_of $variable]
-        set shift [dict get $insertion $clock]
+        # An output -max takes the early arrival and an output -min the late
+        # one. The timer takes the late arrival for an output -max in the
+        # block's constraints, so this is stricter there, but it holds
+        # whichever edge a timer takes.
+        if {$port_arrival eq "mean"} {
+            set shift [dict get $insertion $clock]
+        } elseif {"$command $limit" in {{set_input_delay -max} {set_output_delay -min}}} {
+            set shift [dict get $late $clock]
+        } else {
+            set shift [dict get $early $clock]
+        }
         if {$command eq "set_input_delay"} {
             set delay [format %.3f [expr {$delay + $shift}]]
         } else {
