@@ -18,7 +18,11 @@ build_scan_enable_tree
 global_placement -timing_driven -density 0.60
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
-repair_design
+
+# Repair keeps a fifth of the capacitance limit in hand. Without it a list
+# SRAM's data output, whose loads the placement put 330 um away, read
+# 70.4 fF on extracted wires against the limit of 64 fF.
+repair_design -cap_margin 20
 global_connect
 detailed_placement
 improve_placement
