@@ -46,7 +46,7 @@ VIEW_LIBRARY_shift = stroke_gen_shift_
 VIEW_MODEL_DROP_func = set_driving_cell
 VIEW_MODEL_DROP_shift = set_driving_cell|set_case_analysis.*scan_en
 
-.PHONY: views views-check views-cases views-compare views-clean
+.PHONY: views views-check views-cases views-compare views-ports views-clean
 
 # $(call view_session,NAME,SCRIPT,ENVIRONMENT,OUTPUTS): the outputs are
 # removed first, so that a failed session never leaves older ones looking
@@ -177,6 +177,18 @@ views-compare: $(VIEW_FILES)
 	@VIEW_STA="$(VIEW_STA)" VIEW_NETLIST=$(VIEW_NETLIST) VIEWS_DIR=$(VIEWS_DIR) VIEWS_WORK=$(VIEWS_WORK) \
 	  VIEW_CORNERS="$(VIEW_CORNERS)" $(foreach corner,$(VIEW_CORNERS),$(corner)_LIBS="$($(corner)_LIBS)") \
 	  tclsh flow/views_compare.tcl
+
+# PORT BUDGETS AGAINST THE BLOCK'S CONSTRAINTS
+# Six ports of each interface, timed flat with the block's constraints and
+# with the hand-off constraints. A hand-off slack more than 1 ps above the
+# block's fails, since the chip would then be held to a looser budget.
+VIEW_PORT_SOURCES = func $(SDC_FUNC) shift $(SDC_SHIFT)
+
+views-ports: $(VIEW_NETLIST) $(VIEW_SPEF) $(VIEW_SDC)
+	@VIEW_STA="$(VIEW_STA)" VIEW_NETLIST=$(VIEW_NETLIST) VIEWS_DIR=$(VIEWS_DIR) VIEWS_WORK=$(VIEWS_WORK) \
+	  VIEW_CORNERS="$(VIEW_CORNERS)" VIEW_SOURCES="$(VIEW_PORT_SOURCES)" \
+	  $(foreach corner,$(VIEW_CORNERS),$(corner)_LIBS="$($(corner)_LIBS)") \
+	  tclsh flow/views_ports.tcl
 
 views-clean:
 	rm -rf $(VIEWS_DIR)
