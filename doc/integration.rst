@@ -99,8 +99,8 @@ exception stay as in ``constraints/``, so a change there or in the layout
 is carried over by the next ``make views``. The files say that they are
 generated and must not be edited.
 
-The insertion delays measured on the final layout (see Timing models for
-the run) are the same in both modes:
+In release 1.0 the insertion delays measured on the final layout (see
+Timing models for the run) were the same in both modes:
 
 =========  ===========  ==========
 Clock      Slow corner  Fast corner
@@ -109,15 +109,66 @@ clk_core   1.744 ns     0.732 ns
 clk_cfg    1.141 ns     0.476 ns
 =========  ===========  ==========
 
-At the slow corner, for example, frame_sync's input delay of 3.9 ns becomes
-5.644 ns, and the display outputs' 3.5 ns and 0 ns become 1.756 ns and
--1.744 ns. The block's own constraints refer each budget to the one
+At the slow corner of 1.0, for example, frame_sync's input delay of 3.9 ns
+became 5.644 ns, and the display outputs' 3.5 ns and 0 ns became 1.756 ns
+and -1.744 ns. The block's own constraints refer each budget to the one
 register whose arrival is nearest the mean, and derate that register's
 latency by 5 % like any clock path, so they are slightly stricter than the
-hand-off files. On the final layout at the slow corner, the setup and hold
-slacks of six ports (frame_sync, reg_wdata[0], scan_in[1], dac_x[0],
+hand-off files. On the 1.0 final layout at the slow corner, the setup and
+hold slacks of six ports (frame_sync, reg_wdata[0], scan_in[1], dac_x[0],
 reg_rdata[0], scan_out[1]) were 0.023 to 0.108 ns smaller under the block's
 constraints, for example 3.271 against 3.379 ns on frame_sync setup.
+
+From release 2.0 the hand-off SDCs are to be written with
+``VIEW_PORT_ARRIVAL=early_late``. The timer takes the reference register's
+late arrival for an input -max and its early one for an input -min, and the
+tree has an early to late spread of its own besides the 5 % derate, so a
+trial that scaled the mean by 1.05 and 0.95 was still 8 to 21 ps looser on
+the inputs of the base layout in ``build/layout``. Each input delay now carries the latest late
+(-max) or the earliest early (-min) arrival of the registers at most 1 ps
+further from the mean than the nearest one, which covers a timer that picks
+another register near the mean. Each output delay has the early (-max) or
+the late (-min) arrival taken off. The default, ``mean``, still writes the
+files of 1.0 to 1.3 byte for byte. ``make views-ports``
+(``flow/views_ports.tcl``) times the six ports above flat in both modes and
+corners, with the block's constraints and with the views folder's hand-off
+SDCs, and fails where a hand-off slack is more than 1 ps above the block's.
+Scratch runs on the 2.0 layout (database sha256 649c49487d35…, views in
+``build/v2_views_try2_mean`` and ``build/v2_views_try2``) gave these
+functional slacks in ns, and shift mode gives the same differences:
+
+=============  ======  =====================  =====================
+Port           Check   Slow: block, mean,     Fast: block, mean,
+                       early and late         early and late
+=============  ======  =====================  =====================
+frame_sync     setup   3.059, 3.176, 3.054    3.979, 4.033, 3.973
+frame_sync     hold    0.706, 0.824, 0.702    0.203, 0.258, 0.198
+reg_wdata[0]   setup   8.352, 8.416, 8.351    9.017, 9.049, 9.017
+reg_wdata[0]   hold    0.485, 0.574, 0.484    0.120, 0.159, 0.119
+scan_in[1]     setup   6.383, 6.500, 6.378    7.011, 7.066, 7.006
+scan_in[1]     hold    0.383, 0.500, 0.378    0.106, 0.161, 0.101
+dac_x[0]       setup   4.235, 4.118, 3.996    4.672, 4.617, 4.557
+dac_x[0]       hold    0.581, 0.464, 0.342    0.195, 0.140, 0.080
+reg_rdata[0]   setup   8.497, 8.433, 8.343    9.044, 9.013, 8.973
+reg_rdata[0]   hold    0.733, 0.644, 0.579    0.259, 0.220, 0.188
+scan_out[1]    setup   3.028, 2.910, 2.788    4.260, 4.205, 4.145
+scan_out[1]    hold    1.537, 1.420, 1.298    0.517, 0.462, 0.402
+=============  ======  =====================  =====================
+
+The mean files fail the check on every input, by up to 118 ps, and the
+early and late files pass it at 0 to 6 ps below the block's slack. The base
+layout (database sha256 4a0d236650dc…, scratch folders
+``build/v2_views_try0`` and ``build/v2_views_try``) gives the same picture,
+up to 112 ps above and 0 to 5 ps below. The following stays open:
+
+- The outputs are stricter than the block's constraints by the early to
+  late spread (up to 0.24 ns on clk_core at the slow corner). The timer
+  takes the late arrival for an output -max in the block's constraints,
+  which is the optimistic edge, and the hand-off files keep the safe one.
+  dac_x[0] keeps 0.080 ns of hold at the fast corner.
+- ``make v2-views`` does not yet set ``VIEW_PORT_ARRIVAL=early_late``, so
+  the views in ``build/v2/views`` carry the mean as those of 1.0 did.
+- The check covers six ports, one of each interface and direction.
 
 The views check runs each hand-off SDC in a safe Tcl interpreter that knows
 only the constraint commands. A file that sources, opens or reads a file,
@@ -182,6 +233,35 @@ for 0.66 ns (slow corner, from the layout) after the clock edge at the
 block's pins.
 The script fails only where an arc is timed on one side and not on the
 other.
+
+The set_max_delay lines of the block's constraints bound two kinds of
+paths: rst_core_n and rst_cfg_n to the first stage of their synchronizers
+(8.70 and 20.0 ns), and the six crossings between the clocks, which start
+and end inside the block. The model writer takes no exceptions among its
+options. In a scratch run on the base layout at the slow corner
+(``build/v2_views_try/work/liberty``), the functional models written with
+the bounds, without them, with every bound at 1.0 ns and from the early and
+late hand-off SDC were byte for byte the same, so none of the bounds can be
+carried, and the port delays of the SDC do not enter the arcs either. The
+crossings are closed at the block's sign-off and need nothing at the chip.
+Each reset input keeps only a setup arc to its own clock and no hold arc,
+which times it as a clocked input and does not hold its wire to the bound.
+The chip must bound each reset net itself, with ``set_max_delay
+-ignore_clock_latency`` from the reset's source to the block pin and
+``set_false_path -hold``, or time the block flat with the netlist, SPEF
+and hand-off SDC, which keep the bounds. The block's own part, from the pin
+through the first stage's setup, leaves the chip these bounds (flat timing
+with the hand-off SDC of the scratch views):
+
+==========  ========  ====================  ====================
+Port        Bound     Base layout, slow     Release 2.0, slow
+==========  ========  ====================  ====================
+rst_core_n  8.70 ns   7.738 ns              7.910 ns
+rst_cfg_n   20.0 ns   18.720 ns             18.914 ns
+==========  ========  ====================  ====================
+
+At the fast corner of 2.0 they are 8.414 and 19.624 ns, so the slow corner
+binds.
 
 Outline and pins
 ----------------
