@@ -179,9 +179,10 @@ views-compare: $(VIEW_FILES)
 	  tclsh flow/views_compare.tcl
 
 # PORT BUDGETS AGAINST THE BLOCK'S CONSTRAINTS
-# Six ports of each interface, timed flat with the block's constraints and
-# with the hand-off constraints. A hand-off slack more than 1 ps above the
-# block's fails, since the chip would then be held to a looser budget.
+# Six ports of the register, frame sync, display and scan interfaces, timed
+# flat with the block's constraints and with the hand-off constraints. A
+# hand-off slack more than 1 ps above the block's fails, since the chip
+# would then be held to a looser budget.
 VIEW_PORT_SOURCES = func $(SDC_FUNC) shift $(SDC_SHIFT)
 
 views-ports: $(VIEW_NETLIST) $(VIEW_SPEF) $(VIEW_SDC)
