@@ -252,8 +252,11 @@ foreach clock {clk_cfg clk_core} {
     }
 }
 
+# Spare flops stay off the chains on purpose; CHECK_OFF_CHAIN names them.
+set off_chain [expr {[info exists ::env(CHECK_OFF_CHAIN)] ? $::env(CHECK_OFF_CHAIN) : ""}]
 set all_scan 0
 foreach inst [$block getInsts] {
+    if {$off_chain ne "" && [string match $off_chain [$inst getName]]} continue
     if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} { incr all_scan }
 }
 

@@ -164,3 +164,15 @@ v2-signoff: $(V2_SYNTH_NETLIST) v2-layout v2-views check-v2-power-sources
 
 v2-early: $(V2_PLACED_DEF)
 	$(SIGNOFF) run $(V2_CONFIG) $(SIGNOFF_JOBS) --early $(V2_PLACED_DEF) --out $(V2_DIR)/signoff_early
+
+# CONTINUOUS INTEGRATION
+# The bench with coverage and mutants on the 2.0 RTL, and the floorplan
+# check on the 2.0 placement, with the spare flops off the chains.
+.PHONY: v2-ci-bench v2-check-floorplan
+
+v2-ci-bench: blank-source
+	$(SIGNOFF) run $(V2_CONFIG) $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(V2_DIR)/ci_bench
+
+v2-check-floorplan: $(V2_PLACED_DEF)
+	CHECK_OFF_CHAIN='spare_g*' $(MAKE) --no-print-directory check-floorplan \
+	  CHECK_DEF=$(V2_PLACED_DEF) LAYOUT_NETLIST=$(V2_SYNTH_NETLIST)
