@@ -133,7 +133,7 @@ files of 1.0 to 1.3 byte for byte. ``make views-ports``
 (``flow/views_ports.tcl``) times the six ports above flat in both modes and
 corners, with the block's constraints and with the views folder's hand-off
 SDCs, and fails where a hand-off slack is more than 1 ps above the block's.
-Scratch runs on the 2.0 layout (database sha256 649c49487d35…, views in
+Scratch runs on the 2.0 layout (database sha256 81e4d3031969…, views in
 ``build/v2_views_try2_mean`` and ``build/v2_views_try2``) gave these
 functional slacks in ns, and shift mode gives the same differences:
 
