@@ -113,7 +113,10 @@ v2-equiv-case: $(V2_SYNTH_NETLIST)
 # The spare flops stay off the chains and are counted apart by name.
 V2_VIEWS_DIR  = $(V2_DIR)/views
 V2_CHECKS_DIR = $(V2_DIR)/checks
-V2_VIEW_SETTINGS = VIEWS_DIR=$(V2_VIEWS_DIR) VIEWS_LAYOUT_DIR=$(V2_LAYOUT_DIR) VIEWS_GDS=$(V2_FINAL_GDS)
+# The hand-off SDCs of 2.0 restate the port delays against the late and
+# early clock arrivals, so that they are never looser than the block's own.
+V2_VIEW_SETTINGS = VIEWS_DIR=$(V2_VIEWS_DIR) VIEWS_LAYOUT_DIR=$(V2_LAYOUT_DIR) VIEWS_GDS=$(V2_FINAL_GDS) \
+	VIEW_PORT_ARRIVAL=early_late
 V2_CHECK_SETTINGS = $(V2_VIEW_SETTINGS) OWN_DIR=$(V2_CHECKS_DIR) OWN_DESIGN_JSON=$(V2_DESIGN_JSON) \
 	OWN_RESET_NETLIST=$(V2_SYNTH_NETLIST) OWN_GATE_NETLIST=$(V2_SYNTH_NETLIST) \
 	OWN_UTIL_NETLIST=$(V2_SYNTH_NETLIST) OWN_SCAN_DEF=$(V2_FINAL_DEF) \
@@ -157,6 +160,7 @@ v2-signoff: $(V2_SYNTH_NETLIST) v2-layout v2-views check-v2-power-sources
 	@status=0; \
 	$(SIGNOFF) run $(V2_CONFIG) $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(V2_DIR)/signoff_full || status=1; \
 	$(MAKE) --no-print-directory v2-own-checks || status=1; \
+	$(MAKE) --no-print-directory views-ports $(V2_VIEW_SETTINGS) || status=1; \
 	$(MAKE) --no-print-directory known-paths KNOWN_PATHS=$(V2_LAYOUT_DIR)/known_paths.rpt \
 	  KNOWN_PATHS_DEF=$(V2_FINAL_DEF) \
 	  KNOWN_PATHS_SPEF=$(V2_DIR)/signoff_full/parasitics/slow_1p08V_125C.spef || status=1; \
