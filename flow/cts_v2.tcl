@@ -5,9 +5,13 @@ load_stage 3_place
 # CLOCK TREE
 # The kit's fanout limit of 8 holds on clock nets too, so no cluster of
 # sinks is larger. The skew bound keeps the tree builder from spending skew
-# on data paths, which would move the port budgets with it.
+# on data paths, which would move the port budgets with it. It is 0.15 ns,
+# not 1.0's 0.20 ns: the SRAM wrappers' request registers now stand behind
+# a second gate, and with 0.20 ns they ended 0.30 ns after the step
+# engine's ungated registers once routed. A bound of 0.12 ns delayed the
+# whole tree past its insertion target.
 clock_tree_synthesis -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
-    -max_skew 0.20 -may_skew 0 -useful_skew 0 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+    -max_skew 0.15 -may_skew 0 -useful_skew 0 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_arrivals
