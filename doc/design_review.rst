@@ -718,3 +718,99 @@ findings. No flow was run for it. H2 and H3 stand closed.
        on the connected database (global-route parasitics) before detailed
        routing and gives that figure.
      - The new-path report of the next metal-only change.
+
+Release 2.0: power recovery on a new base
+-----------------------------------------
+
+The change plan of release 2.0 (floorplan notes, Power recovery; the
+microarchitecture notes, Release 2.0; the RTL in rtl2/ against the 1.3
+sources; the sign-off goals; the spare plan and tree scripts) was read by a
+reviewer who had no part in it, with the outputs of the first 2.0 layout at
+hand (run 020). The reviewer worked one chord through the multiplier gate
+cycle by cycle (first issue, last result, a chord launched back to back, an
+abort), checked that every other new gate covers every load, reset, abort,
+list start and end and host access, and checked the limited dwell for every
+value of lit, limit and dwell. All of that was found sound.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - No.
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - M1
+     - major
+     - The first 2.0 trees missed the clk_core targets: skew 0.309 ns slow
+       and 0.140 ns fast in one layout, insertion 2.212 ns in the next,
+       0.303 ns skew in a third, against 0.30, 0.12 and 2.20 ns. The plan's
+       "same skew at 60 um" rested on a trial on 1.0's placement, which has
+       none of the new gates.
+     - The targets stay. The latest sinks are the SRAM wrappers' request
+       and capture registers behind two gates. The tree's skew bound goes
+       from 0.20 to 0.15 ns, which balances that branch: skew 0.213 ns and
+       insertion 2.034 ns at the slow corner, 0.075 and 0.732 ns at the
+       fast one. Bounds of 0.12, 0.14 and 0.16 ns were tried on the same
+       placement (run 020).
+     - The own clock-tree check in make v2-signoff.
+   * - M2
+     - minor
+     - The plan expected 13.2 mW; the first layouts drew 14.7 mW in the
+       own check's window. The plan scaled the whole power of the
+       multiplier's flops by the share of cycles with a clock, though about
+       1 uW a flop follows the data, and counted 1,787 rarely loading flops
+       where the gates cover 1,631.
+     - The estimate is restated in the floorplan notes at about 14.5 mW.
+       The goal of 16.0 mW stands, as set before the first run.
+     - Sign-off power_mw of 2.0 against the goal.
+   * - M3
+     - minor
+     - The SRAM request gate's enable held request_q, which has no reset,
+       so the gate of an SRAM never used stayed unknown in four-state
+       simulation and its registers drew half their clocked power in the
+       power figures (about 0.75 mW of the first measurement).
+     - The wrapper takes the reset: its gate is open in reset and
+       request_q clears (commit 30df098).
+     - The bench; the own idle-power check's instance power of 2.0.
+   * - M4
+     - minor
+     - The first placed spares reached 122.2 um against the planned
+       120 um; and a reach margin of 30 um does not survive one change
+       that uses a group's single cells, since 1.3 moved inv_1 from 149.6
+       to 201.8 um.
+     - The plan holds 5 um back for legalization, and the check on the
+       final DEF holds the planned 120 um as well as the rule's 150 um.
+       Two groups within 150 um of every cell would take about 1.6 times
+       the spare area and was not taken; the extra groups stand where
+       changes are expected, and the weakness is listed.
+     - make v2-own-checks (spare check at 150 and at 120 um).
+   * - M5
+     - minor
+     - The spare plan of 2.0 was not in the documents.
+     - Floorplan notes, Spares of release 2.0.
+     - Reading.
+   * - M6
+     - note
+     - The idle power was stated as 0.86 mW; the first layout read
+       1.004 mW, as the root of the tree grew with the new gate level.
+     - The notes give the measured figure.
+     - The own idle-power check.
+   * - M7
+     - note
+     - While an arc entry waits for a credit, item_load stays high, which
+       holds the decode gate and the font and list request gates open,
+       about 290 flops or 1.3 mW for the wait. The workload has few arcs,
+       so the goal figure hides it.
+     - Not taken in 2.0: a registered "needs a credit" bit per queue
+       entry would change list_fetch and transform after review. Listed as
+       a weakness for an arc-heavy list.
+     - None.
+   * - M8
+     - note
+     - The worst new gate enable has +1.41 ns of slack on the layout, not
+       the 4.59 ns of synthesis, and its cone runs from list_fetch through
+       transform back to the six SRAM wrappers.
+     - The microarchitecture notes give the layout figure.
+     - Sign-off timing of 2.0.
