@@ -465,3 +465,74 @@ with clk_cfg's flops on a chain of their own and the clk_core flops shared
 evenly among the other seven, so the clk_core chains differ by at most one
 flop (F3 of the review). The spare flops are placed after stitching and
 stay off the chains.
+
+Spares of release 2.0
+~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.0 places its spares with the cells, after the timed placement and
+the scan stitching and before the clock tree, so that no spare flop joins a
+chain and routing never has to move a wire off a spare. The group mix,
+names, ties and unclocked flops are those of 1.2 (Spare cells above).
+
+Every standard cell must have a whole group within 120 um, which leaves
+30 um under the 150 um rule for later movement. The grid points lie on
+staggered rows, 2r apart along a row and r apart between rows, so every
+point of the core is within r of a grid point. A group packs into four
+rows of about 20 um and its members lie within 17.3 um of each other; with
+5 um for legalization and about 12 um for groups whose point falls on an
+SRAM or the core's edge, 35 um of the reach goes to the group itself, so
+r = 120 - 35 = 85 um. The plan script computes the reach of every cell
+and places a further group where a cell is still beyond 115 um, holding
+the 5 um of legalization back.
+
+Five more groups stand where a later change is most likely, each at the
+centre of the registers that it serves:
+
+========================  ===========================================  =================
+Group                     Registers                                    Point (um)
+========================  ===========================================  =================
+register decode           config_regs outside the coefficient and      881.6, 300.7
+                          gain banks
+register bridge           reg_bridge                                   755.9, 631.1
+clk_cfg                   the register port's handshake, read data     862.1, 746.2
+                          and synchronizers
+intensity unit            intensity                                    1,541.7, 558.8
+intensity output          dac_intensity and the step engine's          1,103.6, 287.2
+                          intensity registers
+========================  ===========================================  =================
+
+=============================================  =============================
+Figure (plan on the 2.0 placement)             Value
+=============================================  =============================
+Groups                                         151 (145 on the grid, 5 where
+                                               changes are expected, 1 for
+                                               the reach)
+Spare cells and ties                           2,567 and 302
+Area                                           45,206 um2 (2.0 % of the core)
+Worst reach, planned                           114.8 um
+clk_cfg registers to the nearest spare flop    at most 81.5 um
+=============================================  =============================
+
+The margin of 30 um covers movement of cells and spares, not the use of a
+group. A group has one cell of most kinds, so a change that uses them
+leaves the cells around that group to the next group, which on this layout
+is up to 186 um away. Two whole groups within 150 um of every cell would
+take about 1.6 times the spare area, and was not taken.
+
+Power of the first layouts
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first 2.0 layouts drew 13.7 to 14.7 mW at full load in the own
+idle-power check's window, against the 13.2 mW of the plan (run 020). The
+clock network recovered what the plan expected (6.2 mW), but the
+registers recovered about 2 mW less: about 1 uW of a busy flop's power
+follows its data and not its clock, and the gates cover 1,631 of the 1,787
+rarely loading flops. Restated on that basis, the plan expects about
+14.5 mW. The goal stays at 16.0 mW. The idle power is about 0.8 to 1.0 mW,
+since the tree's root grew with the new gate level, which is 6 to 7 % of
+full load.
+
+The first trees missed their targets (design review, M1). The skew bound
+of the tree builder is 0.15 ns in release 2.0, against 0.20 ns in 1.0, so
+that the SRAM wrappers' request registers, which stand behind a second
+gate, are balanced against the rest of the tree (run 020).
