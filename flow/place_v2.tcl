@@ -1,16 +1,15 @@
 source [file join [file dirname [info script]] setup.tcl]
-source $flow_dir/pins.tcl
 source $flow_dir/scan.tcl
 
 load_stage 2_pdn
 set block [ord::get_db_block]
 
 # FIRST PLACEMENT
-# A quick placement gives the pins their places within their edges, the
-# scan chains their order and the scan_en tree its groups. The timed
-# placement below starts again from these.
+# The pins stand exactly where releases 1.0 to 1.3 have them. A quick
+# placement then gives the scan chains their order and the scan_en tree its
+# groups. The timed placement below starts again from these.
+source $flow_dir/pin_places.tcl
 global_placement -skip_io -density 0.60
-place_block_pins
 stitch_scan_chains
 build_scan_enable_tree
 

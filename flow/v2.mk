@@ -36,7 +36,7 @@ $(V2_SYNTH_NETLIST): $(V2_SYNTH_DIR)/inputs.stamp
 # an input of the placement stage.
 V2_LAYOUT_SETTINGS = LAYOUT_DIR=$(V2_LAYOUT_DIR) LAYOUT_NETLIST=$(V2_SYNTH_NETLIST) \
 	LAYOUT_PLACE_SCRIPT=flow/place_v2.tcl LAYOUT_CTS_SCRIPT=flow/cts_v2.tcl \
-	LAYOUT_PLACE_INPUTS=flow/spare_plan_v2.py LAYOUT_EXTRA_ENV=SPARE_PYTHON=$(LAYOUT_PYTHON)
+	LAYOUT_PLACE_INPUTS="flow/spare_plan_v2.py flow/pin_places.tcl" LAYOUT_EXTRA_ENV=SPARE_PYTHON=$(LAYOUT_PYTHON)
 
 v2-layout: $(V2_SYNTH_NETLIST)
 	@$(MAKE) --no-print-directory $(V2_LAYOUT_DIR)/6_final.gds $(V2_LAYOUT_SETTINGS)
@@ -156,7 +156,16 @@ check-v2-power-sources: v2-layout flow/power_sources.py
 	@cmp -s $(V2_LAYOUT_DIR)/power_sources.toml $(POWER_SOURCES) \
 		|| { echo "v2: $(POWER_SOURCES) does not match the 2.0 final DEF"; exit 1; }
 
-v2-signoff: $(V2_SYNTH_NETLIST) v2-layout v2-views check-v2-power-sources
+# The pins must be those of 1.0 to 1.3, which flow/pin_places.tcl holds.
+.PHONY: check-v2-pin-places
+
+check-v2-pin-places: v2-layout flow/pin_places.py
+	@$(LAYOUT_PYTHON) flow/pin_places.py $(V2_FINAL_DEF) $(V2_LAYOUT_DIR)/pin_places.tcl > /dev/null
+	@cmp -s $(V2_LAYOUT_DIR)/pin_places.tcl flow/pin_places.tcl \
+		|| { echo "v2: the pins of the 2.0 final DEF differ from flow/pin_places.tcl"; exit 1; }
+	@echo "v2: the 2.0 final DEF has the pins of flow/pin_places.tcl"
+
+v2-signoff: $(V2_SYNTH_NETLIST) v2-layout v2-views check-v2-power-sources check-v2-pin-places
 	@status=0; \
 	$(SIGNOFF) run $(V2_CONFIG) $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(V2_DIR)/signoff_full || status=1; \
 	$(MAKE) --no-print-directory v2-own-checks || status=1; \
