@@ -222,7 +222,17 @@ signoff-blank: blank-source $(BLANK_SYNTH_NETLIST) $(BLANK_LAYOUT_DIR)/6_final.g
 	$(MAKE) --no-print-directory known-paths KNOWN_PATHS=$(BLANK_LAYOUT_DIR)/known_paths.rpt \
 	  KNOWN_PATHS_DEF=$(BLANK_LAYOUT_DIR)/6_final.def \
 	  KNOWN_PATHS_SPEF=$(BLANK_DIR)/signoff_full/parasitics/slow_1p08V_125C.spef || status=1; \
+	$(MAKE) --no-print-directory blank-power-report || status=1; \
 	exit $$status
+
+# Power by group, unit, bank and clock branch of the 1.3 layout, the base of
+# the power plan of release 2.0 (floorplan notes, Power recovery).
+.PHONY: blank-power-report
+
+blank-power-report:
+	$(MAKE) --no-print-directory power-report POWER_REPORT_DEF=$(BLANK_LAYOUT_DIR)/6_final.def \
+	  POWER_REPORT_SIGNOFF=$(BLANK_DIR)/signoff_full POWER_REPORT_CHECKS=$(BLANK_CHECKS_DIR) \
+	  POWER_REPORT=$(BLANK_DIR)/power_report.txt
 
 # The change keeps the released grid, so the same feed points must follow
 # from its final DEF.

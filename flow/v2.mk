@@ -173,7 +173,17 @@ v2-signoff: $(V2_SYNTH_NETLIST) v2-layout v2-views check-v2-power-sources check-
 	$(MAKE) --no-print-directory known-paths KNOWN_PATHS=$(V2_LAYOUT_DIR)/known_paths.rpt \
 	  KNOWN_PATHS_DEF=$(V2_FINAL_DEF) \
 	  KNOWN_PATHS_SPEF=$(V2_DIR)/signoff_full/parasitics/slow_1p08V_125C.spef || status=1; \
+	$(MAKE) --no-print-directory v2-power-report || status=1; \
 	exit $$status
+
+# Power by group, unit, bank and clock branch of the 2.0 layout, to set
+# beside that of 1.3.
+.PHONY: v2-power-report
+
+v2-power-report:
+	$(MAKE) --no-print-directory power-report POWER_REPORT_DEF=$(V2_FINAL_DEF) \
+	  POWER_REPORT_SIGNOFF=$(V2_DIR)/signoff_full POWER_REPORT_CHECKS=$(V2_CHECKS_DIR) \
+	  POWER_REPORT=$(V2_DIR)/power_report.txt
 
 v2-early: $(V2_PLACED_DEF)
 	$(SIGNOFF) run $(V2_CONFIG) $(SIGNOFF_JOBS) --early $(V2_PLACED_DEF) --out $(V2_DIR)/signoff_early
