@@ -271,8 +271,12 @@ We note three consequences of the gates:
   cycle after a request, so ``request_q`` falls again. Between requests
   the macro sees held address and data with A_MEN low.
 
-In synthesis (ideal clocks, before repair) the worst enable of the new
-gates reaches its gate with 4.59 ns of slack (the list SRAM request gates,
+On the layout the worst enable of the new gates, that of the list SRAM
+request gates, reaches its gate with +1.41 ns of slack at the slow corner
+(run 020): its cone runs from list_fetch's read pointer through the entry
+decode of transform back to the wrappers, so it is more than a few gates.
+In synthesis (ideal clocks, before repair) the same enable had 4.59 ns of
+slack (the list SRAM request gates,
 against 4.38 ns for the sequence gate of chord_setup, which is unchanged),
 and 1.57 ns when the list SRAM gates took the request itself. The worst
 path into ``chord_dwell`` went from -1.41 ns through the limit compare to
