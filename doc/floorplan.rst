@@ -491,26 +491,26 @@ centre of the registers that it serves:
 ========================  ===========================================  =================
 Group                     Registers                                    Point (um)
 ========================  ===========================================  =================
-register decode           config_regs outside the coefficient and      881.6, 300.7
+register decode           config_regs outside the coefficient and      856.3, 293.9
                           gain banks
-register bridge           reg_bridge                                   755.9, 631.1
-clk_cfg                   the register port's handshake, read data     862.1, 746.2
+register bridge           reg_bridge                                   723.0, 506.5
+clk_cfg                   the register port's handshake, read data     870.3, 722.9
                           and synchronizers
-intensity unit            intensity                                    1,541.7, 558.8
-intensity output          dac_intensity and the step engine's          1,103.6, 287.2
+intensity unit            intensity                                    1,469.0, 505.7
+intensity output          dac_intensity and the step engine's          1,123.4, 277.5
                           intensity registers
 ========================  ===========================================  =================
 
 =============================================  =============================
-Figure (plan on the 2.0 placement)             Value
+Figure (plan on the released placement)        Value
 =============================================  =============================
-Groups                                         151 (145 on the grid, 5 where
-                                               changes are expected, 1 for
-                                               the reach)
-Spare cells and ties                           2,567 and 302
-Area                                           45,206 um2 (2.0 % of the core)
-Worst reach, planned                           114.8 um
-clk_cfg registers to the nearest spare flop    at most 81.5 um
+Groups                                         149 (144 on the grid, 5 where
+                                               changes are expected)
+Spare cells and ties                           2,533 and 298
+Area                                           44,607 um2 (1.9 % of the core)
+Worst reach, planned                           113.9 um
+Worst reach, final layout                      114.6 um
+clk_cfg registers to the nearest spare flop    at most 79.3 um
 =============================================  =============================
 
 The margin of 30 um covers movement of cells and spares, not the use of a

@@ -119,8 +119,8 @@ hold slacks of six ports (frame_sync, reg_wdata[0], scan_in[1], dac_x[0],
 reg_rdata[0], scan_out[1]) were 0.023 to 0.108 ns smaller under the block's
 constraints, for example 3.271 against 3.379 ns on frame_sync setup.
 
-From release 2.0 the hand-off SDCs are to be written with
-``VIEW_PORT_ARRIVAL=early_late``. The timer takes the reference register's
+The hand-off SDCs of release 2.0 are written with
+``VIEW_PORT_ARRIVAL=early_late`` (``make v2-views``). The timer takes the reference register's
 late arrival for an input -max and its early one for an input -min, and the
 tree has an early to late spread of its own besides the 5 % derate, so a
 trial that scaled the mean by 1.05 and 0.95 was still 8 to 21 ps looser on
@@ -133,9 +133,10 @@ files of 1.0 to 1.3 byte for byte. ``make views-ports``
 (``flow/views_ports.tcl``) times the six ports above flat in both modes and
 corners, with the block's constraints and with the views folder's hand-off
 SDCs, and fails where a hand-off slack is more than 1 ps above the block's.
-Scratch runs on the 2.0 layout (database sha256 81e4d3031969…, views in
-``build/v2_views_try2_mean`` and ``build/v2_views_try2``) gave these
-functional slacks in ns, and shift mode gives the same differences:
+Scratch runs on an earlier 2.0 layout, before its pins were fixed
+(database sha256 81e4d3031969…, views in ``build/v2_views_try2_mean`` and
+``build/v2_views_try2``), gave these functional slacks in ns, and shift
+mode gives the same differences:
 
 =============  ======  =====================  =====================
 Port           Check   Slow: block, mean,     Fast: block, mean,
@@ -159,15 +160,16 @@ The mean files fail the check on every input, by up to 118 ps, and the
 early and late files pass it at 0 to 6 ps below the block's slack. The base
 layout (database sha256 4a0d236650dc…, scratch folders
 ``build/v2_views_try0`` and ``build/v2_views_try``) gives the same picture,
-up to 112 ps above and 0 to 5 ps below. The following stays open:
+up to 112 ps above and 0 to 5 ps below. On the released 2.0 layout
+(run 021, ``make views-ports`` in ``make v2-signoff``) the check passes,
+with the inputs 1 to 7 ps and the outputs 63 to 245 ps below the block's
+slack. The following stays open:
 
 - The outputs are stricter than the block's constraints by the early to
   late spread (up to 0.24 ns on clk_core at the slow corner). The timer
   takes the late arrival for an output -max in the block's constraints,
   which is the optimistic edge, and the hand-off files keep the safe one.
   dac_x[0] keeps 0.080 ns of hold at the fast corner.
-- ``make v2-views`` does not yet set ``VIEW_PORT_ARRIVAL=early_late``, so
-  the views in ``build/v2/views`` carry the mean as those of 1.0 did.
 - The check covers six ports, one of each interface and direction.
 
 The views check runs each hand-off SDC in a safe Tcl interpreter that knows
