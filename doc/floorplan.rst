@@ -516,7 +516,7 @@ clk_cfg registers to the nearest spare flop    at most 79.3 um
 The margin of 30 um covers movement of cells and spares, not the use of a
 group. A group has one cell of most kinds, so a change that uses them
 leaves the cells around that group to the next group, which on this layout
-is up to 186 um away. Two whole groups within 150 um of every cell would
+is up to 191 um away (7,305 cells beyond 150 um). Two whole groups within 150 um of every cell would
 take about 1.6 times the spare area, and was not taken.
 
 Power of the first layouts
