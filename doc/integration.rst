@@ -1003,3 +1003,90 @@ Cell area, utilization              937,627 um2, 61.8 %  937,627 um2, 61.8 %
 The 1.3 views come from ``make blank-views`` into ``build/blank/views``
 with the names of those of 1.0, and the layout is
 ``build/blank/layout/6_final.*``.
+
+Release 2.0: a new base
+-----------------------
+
+Release 2.0 is a new layout of the block from new sources (rtl2/), with
+the function of release 1.3, for less power: the queues, stages and chord
+registers of the units, the SRAM request registers and the setup
+multiplier's pipeline stand behind clock gates of their own, the limit
+compare runs beside the dwell multiplier, and the spares are placed with
+the cells (floorplan notes, Power recovery; microarchitecture notes,
+Release 2.0). Every mask is new. Releases 1.0 to 1.3 still build from
+their own sources, rtl/ and the patches in eco/.
+
+What changed for the chip
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+================================  ===============================================
+Item                              Release 2.0 against 1.3
+================================  ===============================================
+Register map, function            the same, cycle for cycle at the ports; no
+                                  register tells 2.0 from 1.3
+Ports, pins, outline, grid        the same; every signal pin stands where 1.0
+                                  to 1.3 have it (``flow/pin_places.tcl``,
+                                  checked on the final DEF by make v2-signoff)
+LEF                               the same size, pins, shapes and obstructions;
+                                  the antenna areas of the pins are new
+Scan                              eight chains, stitched anew: chain 0 holds
+                                  the 87 clk_cfg flops, chain 1 977 clk_core
+                                  flops and chains 2 to 7 978 each (6,932);
+                                  the 298 spare flops are on none
+Netlist                           new: 46,685 synthesized cells, 6,932
+                                  registers, 96 clock gates; 2,831 spare and
+                                  tie cells in 149 groups
+SDC                               port delays against the late and early clock
+                                  arrivals (Hand-off constraints above)
+Liberty                           the same pins, new arcs
+Masks                             all
+Power at full load, typical       13.18 mW, against 31.95 mW
+================================  ===============================================
+
+Run 021 signed off release 2.0 with these figures, against run 018 for
+1.3:
+
+==================================  ===================  ===================
+Figure                              Release 2.0          Release 1.3
+==================================  ===================  ===================
+Setup, functional, slow corner      +0.880 ns            +0.561 ns
+Hold, functional, fast corner       +0.070 ns            +0.081 ns
+Setup and hold, shift mode          +7.447, +0.101 ns    +7.263, +0.100 ns
+Power at full load, typical         13.18 mW             31.95 mW
+Idle ratio, typical                 6.5 %                2.7 %
+IR drop, VDD                        0.077 %              0.073 %
+clk_core skew, slow and fast        0.239, 0.083 ns      0.251, 0.096 ns
+clk_core insertion, slow            1.903 to 2.142 ns    1.815 to 2.066 ns
+Clock tree cells, clk_core          2,141                2,815
+Cell area, utilization              938,455 um2, 61.8 %  937,627 um2, 61.8 %
+==================================  ===================  ===================
+
+The worst setup path is now a list SRAM read (+0.880 ns), as in 1.0; the
+path through the limit into the dwell term has +1.748 ns (make
+known-paths). The idle power is 0.88 mW, about that of 1.3, so its ratio
+to the full load rose with the smaller full load. The 2.0 views come from
+``make v2-views`` into ``build/v2/views`` with the names of those of 1.0,
+and the layout is ``build/v2/layout/6_final.*``.
+
+Metal-only changes on release 2.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The rules of Metal-only changes above hold for the 2.0 layout, with these
+differences:
+
+- The spares were placed before the clock tree and routing, so no released
+  wire was moved for them, and a group's cells stand within four rows.
+  Group and cell names follow the same pattern, and make spares-nearest
+  finds them with ``SPARES_DEF=build/v2/layout/6_final.def``.
+- A flop in the clk_cfg domain takes the spares of group 78, among the
+  register port's handshake registers (at most 79.3 um from any clk_cfg
+  register), or of the groups next to it.
+- A change to the register decode or the intensity output takes first the
+  groups placed there: 22 (register decode), 56 (register bridge), 55
+  (intensity unit) and 21 (intensity output).
+- The leaves of clk_core below the new bank gates load only with their
+  bank. A used spare flop must take a leaf whose gates' enables cover its
+  loads and resets, or an ungated leaf; the step engine's and output
+  stage's leaves are ungated.
+- A change plan times its new paths on the connected database, with
+  global-route parasitics, before detailed routing (design review, K3).
