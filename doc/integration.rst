@@ -1077,7 +1077,7 @@ differences:
 - The spares were placed before the clock tree and routing, so no released
   wire was moved for them, and a group's cells stand within four rows.
   Group and cell names follow the same pattern, and make spares-nearest
-  finds them with ``SPARES_DEF=build/v2/layout/6_final.def``.
+  finds them with ``SPARES_LAYOUT_DIR=build/v2/layout``.
 - A flop in the clk_cfg domain takes the spares of group 78, among the
   register port's handshake registers (at most 79.3 um from any clk_cfg
   register), or of the groups next to it.
