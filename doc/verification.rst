@@ -793,6 +793,46 @@ net) fails with one miss. ``make blank-reroutes`` fails when a clock net
 other than the planned leaf is rerouted; with an empty plan list it fails
 on that leaf.
 
+Release 2.0: the new base
+-------------------------
+
+Release 2.0 is verified with the 1.3 testbench and model as they stand,
+built as 1.3 builds them (the 1.1 and 1.3 patches applied to copies by
+``make blank-source``); ``design_2_0.json`` points that bench at rtl2/.
+Nothing in the testbench or the model changed, and ``tb/pending`` is empty.
+
+==================================  =========================================
+Check (sign-off run 021)            Result
+==================================  =========================================
+bench, twelve runs on the RTL       16 of 16 items; 1,000 steps per 1,000
+                                    cycles
+gatesim                             24 of 24 items, synthesized and final
+                                    netlists
+coverage                            99.59 % lines, 99.30 % branches
+mutants                             30 of 30, and 19 of 20 in control logic
+equiv, rtl                          pass; 276 of 21,812 compare points of
+                                    the multiplier rest on random cycles
+                                    in the rtl check
+==================================  =========================================
+
+The control draw's survivor, number 98, is the setup interval reload of
+chord_setup (the 1.0 draw's mutant 99, on the same line), which the
+specification leaves free as before. The equivalence job proves the
+synthesized and the placed 2.0 netlists against rtl2/ (``make v2-equiv``)
+and fails on the synthesized netlist with one gate changed
+(``make v2-equiv-case``).
+
+The gates hold values that 1.3 reloaded in every cycle, so three new
+assertions in rtl2/ check what the ports cannot see at once: every read of
+the multiplier's delay line takes a result of the chord being issued,
+``limit_dwell`` equals the product of the live limit and dwell whenever a
+chord is offered, and every SRAM request, issue and entry take falls in a
+cycle that its gate's enable covers. Each was seen to fire on a copy of
+the RTL with its condition broken. The own checks of 1.0 run on the 2.0
+layout (``make v2-own-checks``), with the spare check at the rule's 150 um
+and at the planned 120 um; the floorplan check of CI takes the spare
+flops off its chain count.
+
 Not verified, or weak
 ---------------------
 
@@ -851,3 +891,14 @@ Not verified, or weak
   reset test starts from a random state only for the 1.1 part before it.
 - Hand mutants were run at one seed and with the make bench simulator
   alone.
+- Release 2.0 is held to the 1.3 bench, whose runs have few arcs. The
+  gates that an arc entry holds open while it waits for a credit (review
+  M7) are not measured, and the power goal rests on the workload run
+  alone.
+- The random-start reset runs of 2.0 use the seeds chosen for the 1.0 RTL;
+  whether they still catch the unreset setup gate on rtl2/ was not probed.
+- With SETUP_MULTIPLIERS = 2 the run review,blank_list fails on 1.3 and 2.0
+  alike, with the same errors, since the bench places its write edges for
+  one multiplier; the other eleven runs pass. Sign-off runs one multiplier.
+- The multiplier's delay line keeps the last chord's values between
+  chords. Only the assertion shows that no read sees them.
