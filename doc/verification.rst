@@ -799,7 +799,8 @@ Release 2.0: the new base
 Release 2.0 is verified with the 1.3 testbench and model as they stand,
 built as 1.3 builds them (the 1.1 and 1.3 patches applied to copies by
 ``make blank-source``); ``design_2_0.json`` points that bench at rtl2/.
-Nothing in the testbench or the model changed, and ``tb/pending`` is empty.
+Nothing in the testbench or the model changed, and no bench item is
+pending.
 
 ==================================  =========================================
 Check (sign-off run 021)            Result
