@@ -41,18 +41,18 @@ and a gate of their own; the earliest are the step engine's and the output
 stage's ungated registers. Trials on the placement of commit 30df098 with
 4ccd810, each changing one setting of the tree stage (build/v2_trial_*):
 
-========================  =====  ==============  ==================  ====================
-Setting                   Cells  Skew at tree    Skew, slow / fast   Insertion, slow
+========================  =====  ================  ==================  ===============
+Setting                   Cells  Skew at tree      Skew, slow / fast   Insertion, slow
                                  (+ routing est.)  extracted           extracted
-========================  =====  ==============  ==================  ====================
-60 um, bound 0.20 ns      2,250  165 (+114) ps   0.303 / 0.094 ns    2.151 ns
-40 um, bound 0.20 ns      3,050  167 ps          0.312 / 0.102 ns    2.062 ns
-50 um, bound 0.20 ns      2,575  174 ps          0.288 / 0.109 ns    2.039 ns
-60 um, bound 0.16 ns      -      156 (+118) ps   0.278 / 0.110 ns    2.199 ns
-60 um, bound 0.15 ns      2,193  149 (+109) ps   0.213 / 0.075 ns    2.034 ns
-60 um, bound 0.14 ns      -      125 (+116) ps   0.233 / 0.079 ns    2.175 ns
-60 um, bound 0.12 ns      2,449  66 (+117) ps    0.183 / - ns        2.357 ns
-========================  =====  ==============  ==================  ====================
+========================  =====  ================  ==================  ===============
+60 um, bound 0.20 ns      2,250  165 (+114) ps     0.303 / 0.094 ns    2.151 ns
+40 um, bound 0.20 ns      3,050  167 ps            0.312 / 0.102 ns    2.062 ns
+50 um, bound 0.20 ns      2,575  174 ps            0.288 / 0.109 ns    2.039 ns
+60 um, bound 0.16 ns      -      156 (+118) ps     0.278 / 0.110 ns    2.199 ns
+60 um, bound 0.15 ns      2,193  149 (+109) ps     0.213 / 0.075 ns    2.034 ns
+60 um, bound 0.14 ns      -      125 (+116) ps     0.233 / 0.079 ns    2.175 ns
+60 um, bound 0.12 ns      2,449  66 (+117) ps      0.183 / - ns        2.357 ns
+========================  =====  ================  ==================  ===============
 
 The targets (0.30 and 2.20 ns slow, 0.12 and 0.90 ns fast) were not
 changed. A bound of 0.12 ns balanced the tree by delaying all of it past

@@ -29,12 +29,12 @@ before it had printed its last corner; it passed.
 Goals
 -----
 
-==================  =========  ===========  ===================
-Goal                Bound      Release 2.0  Release 1.3 (run 018)
-==================  =========  ===========  ===================
-power_mw            at most 16.0  13.18     31.95
-setup_slack_ns      at least 0.56  +0.880   +0.561
-==================  =========  ===========  ===================
+==================  ==============  ===========  =====================
+Goal                Bound           Release 2.0  Release 1.3 (run 018)
+==================  ==============  ===========  =====================
+power_mw            at most 16.0    13.18        31.95
+setup_slack_ns      at least 0.56   +0.880       +0.561
+==================  ==============  ===========  =====================
 
 Power, 1.3 beside 2.0
 ---------------------
