@@ -1032,7 +1032,11 @@ LEF                               the same size, pins, shapes and obstructions;
 Scan                              eight chains, stitched anew: chain 0 holds
                                   the 87 clk_cfg flops, chain 1 977 clk_core
                                   flops and chains 2 to 7 978 each (6,932);
-                                  the 298 spare flops are on none
+                                  the 298 spare flops are on none. A load
+                                  of the chains takes 978 shift cycles,
+                                  39.1 us at 25 MHz (1.3: 989, 39.6 us), with
+                                  shift-mode setup +7.447 ns and hold
+                                  +0.101 ns
 Netlist                           new: 46,685 synthesized cells, 6,932
                                   registers, 96 clock gates; 2,831 spare and
                                   tie cells in 149 groups
