@@ -11,8 +11,10 @@ core. Runs that checked one thing alone have dashes: the floorplan check
 (002) and the IR-drop estimate (003, 0.54 % on VDD and 0.65 % on VSS),
 and figures that the run did not keep. ECO rows are those of the ECO's
 layout: GR marks the estimate at its incremental global route. Spare rows
-(013 on) are those of the 1.1 layout with its spare groups, and rows from
-016 on those of the 1.2 layout with the metal-only change of release 1.3.
+(013 on) are those of the 1.1 layout with its spare groups, rows 016 to
+018 those of the 1.2 layout with the metal-only change of release 1.3, and
+rows from 020 on those of release 2.0, a new layout; run 019 made no
+layout.
 
 ===================================  =======  =========  ===========  =========  ===========  ========  ===  ==========================
 Run                                  Commit   Stage      WNS (ns)     TNS (ns)   Hold (ns)    Overflow  DRC  Area (um2)
@@ -41,4 +43,7 @@ Run                                  Commit   Stage      WNS (ns)     TNS (ns)  
 016-blank-first-layout               2b025aa  GDS        -            -          -            0         0    1,415,947 (61.8 %)
 017-blank-reviewed-layout            f12d8d7  sign-off   +0.561 s     0 s        +0.081 s     0         0    1,415,947 (61.8 %)
 018-release-1.3                      3f702b0  sign-off   +0.561 s     0 s        +0.081 s     0         0    1,415,947 (61.8 %)
+020-first-2.0-layouts, first         -        GDS        +0.864 s     -          -            -         0    -
+020-first-2.0-layouts, cap margin   4ccd810  GDS        +0.954 s     0 s        +0.076 s     -         0    -
+021-release-2.0-signoff              5d3859e  sign-off   +0.880 s     0 s        +0.070 s     0         0    1,416,774 (61.8 %)
 ===================================  =======  =========  ===========  =========  ===========  ========  ===  ==========================
