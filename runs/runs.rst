@@ -44,6 +44,6 @@ Run                                  Commit   Stage      WNS (ns)     TNS (ns)  
 017-blank-reviewed-layout            f12d8d7  sign-off   +0.561 s     0 s        +0.081 s     0         0    1,415,947 (61.8 %)
 018-release-1.3                      3f702b0  sign-off   +0.561 s     0 s        +0.081 s     0         0    1,415,947 (61.8 %)
 020-first-2.0-layouts, first         -        GDS        +0.864 s     -          -            -         0    -
-020-first-2.0-layouts, cap margin   4ccd810  GDS        +0.954 s     0 s        +0.076 s     -         0    -
+020-first-2.0-layouts, cap margin    4ccd810  GDS        +0.954 s     0 s        +0.076 s     -         0    -
 021-release-2.0-signoff              5d3859e  sign-off   +0.880 s     0 s        +0.070 s     0         0    1,416,774 (61.8 %)
 ===================================  =======  =========  ===========  =========  ===========  ========  ===  ==========================
