@@ -1,12 +1,14 @@
 Run 020: first layouts of release 2.0
 =====================================
 
-The 2.0 flow (make v2-layout) ran on rtl2/ as it grew, first at commit
-5f80dd1 with the 1.3 function as plain files and then with each change of
-the RTL, before the review of the change plan had ended. Each layout, from
-the netlist to GDS, takes about a minute. Those layouts served the flow's
-own development and gave the reviewer measured figures (design review,
-Release 2.0). The stages named below are those that decided something.
+The 2.0 flow (make v2-layout) ran on rtl2/ as it grew. The first layout,
+of rtl2/ with the 1.3 function as plain files (commit 3ee3b0d), ran in the
+same minute as the commits of the power plan (bd01278) and of the goals
+(eeaecac); every layout with a power fix came after them, and all of them
+before the review of the change plan had ended. Each layout, from the
+netlist to GDS, takes about a minute. They served the flow's own
+development and gave the reviewer measured figures (design review,
+Release 2.0). The layouts named below are those that decided something.
 
 Power and timing of the first layouts
 -------------------------------------
