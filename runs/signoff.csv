@@ -17,6 +17,24 @@ stroke_gen,setup_slack_ns,0.954812
 stroke_gen,synth_cells,47021
 stroke_gen,timed_endpoints,28106
 stroke_gen,wire_length_um,2.50341e+06
+stroke_gen_2_0,bench_full_load_end_ns,173213
+stroke_gen_2_0,bench_full_load_start_ns,32499
+stroke_gen_2_0,bench_idle_end_ns,209022
+stroke_gen_2_0,bench_idle_start_ns,174222
+stroke_gen_2_0,bench_steps_per_kcycle,1000
+stroke_gen_2_0,cell_area_um2,938455
+stroke_gen_2_0,core_area_um2,2.29136e+06
+stroke_gen_2_0,die_area_um2,2.35878e+06
+stroke_gen_2_0,excepted_endpoints,332
+stroke_gen_2_0,exceptions,34
+stroke_gen_2_0,hold_slack_ns,0.070386
+stroke_gen_2_0,max_delays_ns,28.7
+stroke_gen_2_0,period_ns,8.7
+stroke_gen_2_0,power_mw,13.1799
+stroke_gen_2_0,setup_slack_ns,0.880367
+stroke_gen_2_0,synth_cells,46685
+stroke_gen_2_0,timed_endpoints,28310
+stroke_gen_2_0,wire_length_um,2.5366e+06
 stroke_gen_blank,bench_full_load_end_ns,173213
 stroke_gen_blank,bench_full_load_start_ns,32499
 stroke_gen_blank,bench_idle_end_ns,209022
