@@ -46,4 +46,5 @@ Run                                  Commit   Stage      WNS (ns)     TNS (ns)  
 020-first-2.0-layouts, first         -        GDS        +0.864 s     -          -            -         0    -
 020-first-2.0-layouts, cap margin    4ccd810  GDS        +0.954 s     0 s        +0.076 s     -         0    -
 021-release-2.0-signoff              5d3859e  sign-off   +0.880 s     0 s        +0.070 s     0         0    1,416,774 (61.8 %)
+022-release-2.0                      3ba2c39  sign-off   +0.880 s     0 s        +0.070 s     0         0    1,416,774 (61.8 %)
 ===================================  =======  =========  ===========  =========  ===========  ========  ===  ==========================

@@ -9,70 +9,98 @@ bank, the font and the warp coefficients through a 32-bit request and
 acknowledge register port on its own 50 MHz clock. It is one flat hard
 macro on IHP SG13G2 with six 512x32 SRAMs.
 
-![Final layout of release 1.3, run 018](runs/018-release-1.3-layout.png)
+![Final layout of release 2.0, run 022](runs/022-release-2.0-layout.png)
 
-The picture is the final layout of release 1.3 (run 018): the four list
+The picture is the final layout of release 2.0 (run 022): the four list
 SRAMs (L0 to L3) along the south edge, the two font SRAMs (F0, F1) on the
-west edge, the standard cells coloured by unit, the signal wires as a
-faint texture and the power grid. The ten spares that the host blanking
-change uses (groups 40 and 43, drawn larger so that they show) and the
-wires of the 27 nets that it laid are magenta. Synthesis
-flattens the design, so only the registers keep their unit's name; each
-gate takes the unit of the named cells nearest to it in the netlist, and
-the unit borders are approximate.
+west edge, the standard cells coloured by unit, the spare groups and their
+ties in black, the signal wires as a faint texture and the power grid.
+Synthesis flattens the design, so only the registers keep their unit's
+name; each gate takes the unit of the named cells nearest to it in the
+netlist, and the unit borders are approximate.
 
 ## Status
 
-The block is released as 1.3. Release 1.3 adds host blanking (BLANK,
-CONTROL bit 1; the stroke generator interface, Host blanking) in metal
-alone, on ten spare cells of release 1.2: no cell was added, removed,
-moved or resized, the base layers and the top metals are those of 1.2,
-and the change costs the masks of Via1 to Via4 and Metal2 to Metal5. From
-a clean checkout with an empty build folder, `make -j3 signoff` gave
-SIGNOFF PASS for releases 1.0, 1.1, 1.2 and 1.3, with every own check
-passing on the four layouts and the equivalence jobs of 1.1, 1.2 and 1.3
-passing, and the sign-off command's release run of 1.3 gave SIGNOFF PASS
-(run 018). The pending lists (signoff/pending, tb/pending) are empty.
+The block is released as 2.0, a new layout of the base with the function,
+ports, pins and register map of release 1.3 and 59 % less power at full
+load: 13.18 mW against 31.95 mW at the typical corner. Banks that load
+rarely now stand behind clock gates of their own, the limit compare runs
+beside the dwell multiplier, the clock tree has wider clusters and a
+tighter skew bound, the scan chains are balanced again and the spares are
+placed with the cells. From a clean checkout with an empty build folder,
+`make -j3 signoff` gave SIGNOFF PASS for releases 1.0, 1.1, 1.2, 1.3 and
+2.0, with every own check passing on the five layouts and every
+equivalence job passing, and the sign-off command's release run of 2.0
+gave SIGNOFF PASS (run 022). The pending lists are empty.
 
-Release 1.1 added the host intensity limit (INTENSITY_LIMIT at 0x005;
-the interface, Intensity limit) as an ECO on the routed layout of release
-1.0. Release 1.2 added 110 groups of spare cells to the 1.1 layout, so that
-a later fix can be made in metal alone; its function, netlist, pins, clock
-trees and every released cell's place are those of 1.1.
+Releases 1.0 to 1.3 still build from their own sources: release 1.0 from
+rtl/, 1.1 and 1.3 from the patches in eco/ applied to copies, 1.2 on the
+1.1 layout. Release 2.0 builds from rtl2/, plain source files with the
+intensity limit and host blanking written in; the testbench and model of
+1.3 verify it as they stand.
 
 ## Targets and results
 
-Figures are those of release 1.3 from run 018, with release 1.2 (run 015)
-where they differ; runs/ holds the records and runs/signoff.csv the
-recorded figures of all four releases.
+Figures are those of release 2.0 from its release run (run 022, the same
+as run 021), beside release 1.3 (run 018); runs/ holds the records and
+runs/signoff.csv the recorded figures of all five releases.
 
-| Target (requirements) | Required | Release 1.3 (run 018) | Release 1.2 (run 015) |
+| Target (requirements) | Required | Release 2.0 (run 022) | Release 1.3 (run 018) |
 |---|---|---|---|
-| clk_core at the slow corner (1.08 V, 125 C) | 8.70 ns, 3 % setup uncertainty | setup slack +0.561 ns (through the limit into the dwell term) | +0.567 ns (1.0: +0.955 ns) |
+| clk_core at the slow corner (1.08 V, 125 C) | 8.70 ns, 3 % setup uncertainty | setup slack +0.880 ns (a list SRAM read) | +0.561 ns (through the limit into the dwell term) |
 | clk_cfg, register port | 20 ns, 3 % | met (within the setup slack above) | met |
-| Shift mode, both clocks | 25 MHz | setup +7.264 ns, hold +0.100 ns | same |
-| Hold, slow and fast corners | 50 ps uncertainty | +0.232 ns slow, +0.081 ns fast | same |
-| Port budgets | 10 ns register port, 3.9 ns frame_sync, 3.5 ns display | met; port skew 0.074 ns | same |
+| Shift mode, both clocks | 25 MHz | setup +7.447 ns, hold +0.101 ns | setup +7.264 ns, hold +0.100 ns |
+| Hold, slow and fast corners | 50 ps uncertainty | +0.234 ns slow, +0.070 ns fast | +0.232 ns slow, +0.081 ns fast |
+| Port budgets | 10 ns register port, 3.9 ns frame_sync, 3.5 ns display | met; port skew 0.099 ns | met; port skew 0.074 ns |
 | Throughput | one step per cycle | 1000 steps per 1000 cycles, every step checked | same |
 | Accumulated error, 256-step chord | under 0.5 LSB; the specification holds 0.15 LSB | at most 0.082 LSB (model self-test) | same |
 | Output alignment | X, Y, intensity in one cycle | one flop stage; asserted in the bench | same |
-| Outline | about 1.5:1, 52 % at start | core 1,853.76 x 1,236.06 um (1.500:1); 52.1 % at start, 61.8 % final with the spares | same (1.1: 60.4 % final) |
+| Outline | about 1.5:1, 52 % at start | core 1,853.76 x 1,236.06 um (1.500:1); 52.0 % at start, 61.8 % final with the spares | same outline; 52.1 % at start, 61.8 % final |
 | Layers | signals Metal1-5, grid Metal5 and TopMetal1, no TopMetal2 | signals on Metal2-5, no TopMetal2 shape | same |
-| Static IR drop | 3 % per rail | 0.073 % VDD, 0.045 % VSS at the chip's TopMetal2 landing points | same |
-| Idle power | at most 15 % of full load | 2.6 % typical, 2.7 % slow, extracted parasitics | same |
-| Clock gating | at least 90 % of flops gated | 99.3 % (6,873 of 6,920 synthesized flops) | 99.3 % (6,873 of 6,919) |
-| Size | about 31,000 cells (estimate) | 47,156 synthesized cells, the layout's cells those of 1.2 | 47,154 (1.0: 47,021) |
+| Static IR drop | 3 % per rail | 0.077 % VDD at the chip's TopMetal2 landing points | 0.073 % VDD, 0.045 % VSS |
+| Power at full load (goal of 2.0) | at most 16.0 mW, set from the power plan | 13.18 mW at the typical corner | 31.95 mW |
+| Idle power | at most 15 % of full load | 6.5 % typical, 6.7 % slow, extracted parasitics | 2.6 % typical, 2.7 % slow |
+| Clock gating | at least 90 % of flops gated | 99.3 % (6,885 of 6,932 synthesized flops) | 99.3 % (6,873 of 6,920) |
+| Size | about 31,000 cells (estimate) | 46,685 synthesized cells | 47,156 |
 | DRC, LVS | clean, no waiver | 0 markers; LVS clean | same |
 | Coverage, mutants | 90 % lines and branches; 85 % and 70 % | 99.6 %, 99.3 %; 100 %, 95 % | same |
-| Spare cells (release 1.2 targets) | a whole group within 150 um of every cell; no released cell removed, moved or resized; at most 2,090 cells added, 700 nets rerouted | 10 spares used in 2 groups; the rest as released | 110 groups, worst 149.6 um; 0, 0, 0; 2,090 added; 642 nets (422 released, none of them a clock net, and 220 tie nets) |
-| Metal-only change (release 1.3 targets) | base layers frozen; no cell added, removed, resized or moved; at most 100 nets rerouted; no clock net but the planned leaf | base layers and TopVia1 to TopMetal2 unchanged; 0, 0, 0, 0; 29 nets (16 released, 10 new, 3 tie nets); one clock net, clknet_leaf_20_clk_core | - |
+| Clock tree (floorplan notes) | clk_core skew 0.30 ns slow, 0.12 ns fast; insertion 2.20 ns slow | skew 0.239 and 0.083 ns; insertion at most 2.142 ns; 2,141 cells | skew 0.251 and 0.096 ns; at most 2.066 ns; 2,815 cells |
+| Scan (2.0) | balanced chains | 87 (clk_cfg), 977 and six of 978 flops | 87, 972 to 989 |
+| Spare cells (2.0) | a whole group within 150 um of every cell, 120 um planned | 149 groups placed with the cells, worst 114.6 um | 110 groups after routing, worst 149.6 um before 1.3 used ten spares |
 
-Power at full load is 31.9 mW at the typical corner in every release. The
-clock tree targets of the floorplan notes and its transition limit of
-0.23 ns are held by the own checks on extracted parasitics (clk_core skew
-0.251 ns slow, 0.096 ns fast in releases 1.1 to 1.3). Release 1.3 lost
-6.5 ps of setup slack on the worst path, whose a21o net runs beside the
-BLANK register's new scan enable wire (run 017).
+The clock tree targets of the floorplan notes and its transition limit of
+0.23 ns are held by the own checks on extracted parasitics at both
+corners. The power goal and the setup goal of +0.56 ns (the 1.3 figure)
+stand in the 2.0 sign-off configuration; both were set from the power plan
+before the first 2.0 run (floorplan notes, Power recovery).
+
+## What release 2.0 changed
+
+- Power: bank gates below the unit gates for every bank that was clocked
+  in each cycle of a list but loads rarely (the queues, stages and chord
+  registers of list_fetch, transform, intensity and the step engine, and
+  the SRAM request registers), and one gate for the setup multiplier's
+  pipeline, open from a chord's first issue to its last result. At full
+  load 605 flops take a clock edge in most cycles, against 3,770 in 1.3.
+  Registers fell from 18.9 to 7.1 mW and the clock network from 10.6 to
+  4.3 mW (run 021).
+- Timing: the product of the live limit and dwell is a register of its own,
+  so the 12-bit limit compare runs beside the dwell multiplier; that path
+  has +1.748 ns where 1.3 had +0.561 ns.
+- Clock tree: clusters within 60 um and a skew bound of 0.15 ns (2,141
+  cells against 2,815), with the targets of 1.0 (run 020).
+- Scan and spares: the chains are stitched anew and balanced; 149 spare
+  groups go in at placement, before the tree and routing, with a planned
+  reach of 120 um and groups at the register decode and the intensity
+  output (floorplan notes, Spares of release 2.0).
+- Pins: placed exactly where 1.0 to 1.3 have them, from a file written from
+  the 1.0 layout; the LEF keeps its size, pins, shapes and obstructions.
+- Hand-off: the SDCs restate the port delays against the late and early
+  clock arrivals and are never looser than the block's constraints (make
+  views-ports); the Liberty models still leave out the reset bounds
+  (integration notes).
+- Sources: rtl2/ beside rtl/; design_2_0.json, flow/v2.mk, flow/place_v2.tcl,
+  flow/cts_v2.tcl and signoff/stroke_gen_2_0.toml.
 
 ## What release 1.3 changed
 
@@ -136,12 +164,12 @@ committed files.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model self-test, sign-off of lock, design, bench, coverage and mutants, the patched model self-tests and sign-off benches of releases 1.1 and 1.3, synthesis and placement, strict equivalence of the placed netlist and its failing case, the early sign-off run, the floorplan check and its case, the own checks' bad inputs and the error-bound cases |
+| `make ci` | the test command: model self-test, sign-off of lock, design, bench, coverage and mutants for 1.0 and 2.0, the patched model self-tests and sign-off benches of releases 1.1 and 1.3, synthesis and placement of 1.0 and 2.0, strict equivalence of both placed netlists and the failing cases, the early sign-off runs, the floorplan checks and their case, the own checks' bad inputs and the error-bound cases |
 | `make synth` | synthesis at the slow corner into build/synth/ |
 | `make bench`, `make bench-sm2` | every testbench run in the simulator, at SETUP_MULTIPLIERS 1 and 2 |
 | `make layout` | floorplan, scan, power grid, placement, clock tree, routing, fill and GDS into build/layout/ |
 | `make views` | hand-off views into build/views/: GDS, LEF, netlists, functional and shift Liberty at the slow and fast corners, SPEF, self-contained SDC per mode and corner |
-| `make -j3 signoff` | everything above and below from a clean checkout: the whole sign-off runs of releases 1.0 to 1.3, the own checks and the known critical paths on the four layouts, the rerouted nets, mask layers and new paths of 1.3, and the equivalence jobs of 1.1 to 1.3 (plain `make signoff` runs the parts one after another) |
+| `make -j3 signoff` | everything above and below from a clean checkout: the whole sign-off runs of releases 1.0 to 1.3 and 2.0, the own checks and the known critical paths on the five layouts, the rerouted nets, mask layers and new paths of 1.3, the power reports of 1.3 and 2.0, and the equivalence jobs of 1.1 to 1.3 and 2.0 (plain `make signoff` runs the parts one after another) |
 | `make eco-layout`, `make eco-views` | release 1.1: the ECO's patched copy, synthesis, cones and stages on the base's final database, and its hand-off views, in build/eco/intensity_limit/ |
 | `make eco-equiv` | the equivalence job on the ECO's routed netlist against the patched RTL |
 | `make spares-layout`, `make spares-views` | release 1.2: the spare plan and stages on the 1.1 final database, and its hand-off views, in build/spares/ |
@@ -150,7 +178,10 @@ committed files.
 | `make blank-layout`, `make blank-views` | release 1.3: the patched copy, its synthesis, the metal-only stages on the 1.2 final database (flow/blank_edits.tcl holds every moved pin), and its hand-off views, in build/blank/ |
 | `make blank-equiv`, `make blank-equiv-case` | the equivalence job on the 1.3 netlist, and on that netlist with one gate changed, which must fail |
 | `make blank-reroutes`, `make blank-gds-compare`, `make blank-paths` | the nets that 1.3 rerouted against 1.2 (failing on an unplanned clock net), the mask layers that differ, and the new paths at both corners |
-| `make layout-picture-final`, `make eco-picture`, `make spares-picture`, `make blank-picture` | the final layout pictures of the four releases |
+| `make v2-layout`, `make v2-views`, `make v2-own-checks` | release 2.0: synthesis of rtl2/, the base's stages with the 2.0 placement (pins, spares) and tree scripts, the hand-off views and the own checks, in build/v2/ |
+| `make v2-signoff`, `make v2-equiv`, `make v2-equiv-case` | the 2.0 sign-off run with its own checks, port check, known paths and power report; the equivalence job on the synthesized and placed 2.0 netlists, and on a netlist with one gate changed, which must fail |
+| `make power-report`, `make blank-power-report`, `make v2-power-report` | power by group, unit, register bank and clock branch of a signed-off layout |
+| `make layout-picture-final`, `make eco-picture`, `make spares-picture`, `make blank-picture`, `make v2-picture` | the final layout pictures of the five releases |
 
 ## Documents
 
@@ -171,10 +202,49 @@ core 1,853.76 x 1,236.06 um (2.291 mm2), die 1,873.92 x 1,258.74 um
 (2.359 mm2). Since the freeze the RTL changed only where the strict
 equivalence job found open values (the segment queue read and five else-if
 chains), and the assertions were guarded to start at each unit's reset.
+Release 2.0 keeps that outline. Its sources, rtl2/, start from the 1.3
+function; each change from it has its reason from the 1.3 power report or
+the review (microarchitecture notes, Release 2.0).
 
 ## Open items
 
 Nothing is open against a target. These weaknesses are known and listed:
+
+- Release 2.0 passes the 1.3 testbench, whose runs have few arcs. While an
+  arc entry waits for a credit, its decode gate and the font and list
+  request gates stay open (about 290 flops, 1.3 mW for the wait), and the
+  power figure rests on the workload run alone (design review, M7).
+- The 2.0 spares keep 30 um of reach margin against movement, not against
+  use: a change that takes a group's single cells leaves the cells around
+  it to the next group, up to 191 um away (floorplan notes, Spares of
+  release 2.0).
+- The 2.0 clock tree's figures move by tens of picoseconds between
+  settings of the tree stage (run 020); the targets hold with 61 ps of
+  skew and 58 ps of insertion in hand at the slow corner.
+- The hand-off Liberty models leave out the reset inputs' set_max_delay
+  bounds, which the model writer cannot carry; the chip must bound the
+  reset nets itself or time the block flat (integration notes, Timing
+  models). The 2.0 hand-off SDCs' outputs are stricter than the block's
+  own constraints by up to 0.245 ns.
+- The multiplier's delay line in 2.0 keeps the last chord's values between
+  chords; only an assertion shows that no read sees them.
+- The random-start reset runs of 2.0 use the seeds chosen for the 1.0 RTL.
+- Mutant 98 of the 2.0 draw (99 of 1.0's, the setup interval reload)
+  survives: the step engine times each chord itself, so only the cycle at
+  which list_error is set and a font access's wait change, which the
+  specification leaves free (verification notes).
+- The sign-off rtl check alone rests 276 compare points of the multiplier
+  on random cycles in 2.0 (280 in 1.3); the equivalence job proves them.
+- With SETUP_MULTIPLIERS = 2 one bench run (review,blank_list) fails on
+  1.3 and 2.0 alike, since it places its write edges for one multiplier.
+- The block has 46,685 cells in 2.0 (47,156 in 1.3) against the estimate
+  of about 31,000. The exact 53 x 41 warp arithmetic makes each setup
+  multiplier about 10,000 cells, and the sine tables with the arc products
+  take 10,800; SETUP_MULTIPLIERS = 1 is the smallest setting
+  (runs/synthesis.rst).
+
+The weaknesses listed for releases 1.0 to 1.3 stand for those releases,
+which are built and signed off as before:
 
 - The release 1.1 change moved the worst setup path from an SRAM read
   (+0.955 ns) to the limit compare ahead of the dwell product (+0.567 ns):
@@ -245,6 +315,24 @@ Nothing is open against a target. These weaknesses are known and listed:
 - The hand-off Liberty models leave out the block's set_max_delay bounds,
   and the hand-off SDCs are 0.02 to 0.11 ns looser at the ports than the
   block's own constraints (integration notes).
+
+## Release 2.0
+
+Release 2.0 is the new base built from commit 3ba2c39, with its record,
+picture and notes committed after it (tag v2.0; runs/022-release-2.0.rst).
+From a clean clone of 3ba2c39 beside the locked limits, with `build/` an
+empty cache folder, `make -j3 signoff SIGNOFF_FLAGS=--record` took 94
+minutes and gave SIGNOFF PASS for release 1.0 (29 passed), 1.1 (30), 1.2
+(30), 1.3 (30) and 2.0 (29), every own check passing on the five layouts
+(59), the port check of the 2.0 hand-off SDCs passing, and the equivalence
+jobs of 1.1, 1.2, 1.3 and 2.0 passing. It wrote the 2.0 rows of
+runs/signoff.csv and left those of 1.0 to 1.3 unchanged. `signoff run signoff/stroke_gen_2_0.toml --release`
+in the same clone at commit b510ae8, which adds only those rows and
+documents, then gave SIGNOFF PASS (30 passed, the lock and the record
+among them) in 12 minutes.
+The power plan, the first layouts and the review are runs 019 to 021, the
+floorplan notes (Power recovery) and the design review (Release 2.0); the
+2.0 views come from `make v2-views`.
 
 ## Release 1.3
 
