@@ -527,7 +527,8 @@ idle-power check's window, against the 13.2 mW of the plan (run 020). The
 clock network recovered what the plan expected (6.2 mW), but the
 registers recovered about 2 mW less: about 1 uW of a busy flop's power
 follows its data and not its clock, and the gates cover 1,631 of the 1,787
-rarely loading flops. Restated on that basis, the plan expects about
+rarely loading flops. The RTL added 27 gates (96 in all), not the 100 that
+the plan allowed for. Restated on that basis, the plan expects about
 14.5 mW. The goal stays at 16.0 mW. The idle power is about 0.8 to 1.0 mW,
 since the tree's root grew with the new gate level, which is 6 to 7 % of
 full load.
