@@ -537,3 +537,194 @@ The first trees missed their targets (design review, M1). The skew bound
 of the tree builder is 0.15 ns in release 2.0, against 0.20 ns in 1.0, so
 that the SRAM wrappers' request registers, which stand behind a second
 gate, are balanced against the rest of the tree (run 020).
+
+Release 3.0: 150 MHz
+--------------------
+
+Release 3.0 is the 150 MHz grade of the block: clk_core at 6.667 ns with a
+setup uncertainty of 0.200 ns, and the function, pins, outline, SRAM
+places, grid and power feed of 2.0. This section is the timing plan. It was
+written before any RTL change of 3.0, from two readings at 6.667 ns with
+the 3.0 constraints, both read by scripts/endpoint_slack.tcl
+and scripts/path_classes.py:
+
+- The 2.0 sign-off database with its extracted slow-corner parasitics.
+- The 2.0 RTL synthesized and laid out again with the 3.0 constraints
+  (the trial of run 023), read with placement parasitics.
+
+Of 14,322 endpoints, 900 miss in the first reading and 256 in the second.
+
+Path classes
+~~~~~~~~~~~~
+
+==============================  ========  ========  =====================================  ===================================  ==========
+Class                           2.0 (ns)  Trial     Cause                                  Fix                                  Expected
+==============================  ========  ========  =====================================  ===================================  ==========
+List SRAM read                  -1.09     -0.77     A_CLK 1.99 ns deep in the unit         Capture flops at the A_DOUT pins,    +0.2
+                                                    subtree, 25 fF on A_DOUT, a max-cap    the macro on an early clock branch
+                                                    buffer with 0.33 ns slew at the flop
+Font SRAM read                  -0.94     -0.64     The same                               The same                             +0.2
+Setup multiplier                -1.01     -0.23     53 x 22 and 53 x 20 products in one    Four 53 x 11 slices in stage 2,      +1.5
+                                                    stage                                  their sums in stage 3
+Arc unit                        -0.93     +0.21     Synthesized for 8.70 ns                Synthesis and repair at 6.667 ns     +0.2
+Divider                         -0.90     -0.28     Four restoring steps a cycle, a        Two steps a cycle, 16 cycles         +1.5
+                                                    chain of 16-bit compares
+Gain index into chord_lit       -0.89     -0.25     Compare, choice, add, shift and        A length register and a gain         +1.0
+                                                    saturation in one stage                register, five cycles in all
+Chord switch                    -0.86     +0.59     Synthesized for 8.70 ns                Synthesis and repair                 +0.5
+Divider results                 -0.85     +0.06     Quotient negated into a 41-bit add     Synthesis and repair, watched        +0.1
+Steps into chord_setup          -0.83     +0.16     transform's read pointer into          Synthesis and repair, watched        +0.15
+                                                    steps_left
+Difference stage                -0.80     +0.14     Three 53-bit subtractions in turn      Synthesis and repair, watched        +0.15
+Transform decode                -0.60     +0.37     Synthesized for 8.70 ns                Synthesis and repair                 +0.35
+Register bridge                 -0.67     +1.25     The same                               The same                             +1.2
+==============================  ========  ========  =====================================  ===================================  ==========
+
+Every other class has at least +0.5 ns in the trial. The chord switch, the
+one-cycle loop of the requirements, closes by synthesis at 6.667 ns with
++0.59 ns, so it is not redesigned. The classes marked watched are within
+0.2 ns of zero at the placement estimate, which read 0.23 ns worse than
+sign-off in 2.0 (0.650 against 0.880 ns on the same path), so they get no
+RTL stage. If sign-off finds them short, a stage of their own is the next
+attempt.
+
+SRAM paths
+~~~~~~~~~~
+
+The figures are those of the kit's Liberty of the 512x32 macro, in ns.
+
+========================  =============  =============
+Arc                       Slow corner    Fast corner
+========================  =============  =============
+A_CLK to A_DOUT           6.27 to 6.69   2.30 to 2.46
+Setup of A_ADDR           -1.27 to -0.07 -0.54 to 0.12
+Setup of A_MEN, A_WEN     -0.22 to 0.97  -0.17 to 0.51
+Setup of A_DIN            -0.96 to -0.22 -0.32 to 0.06
+Hold of A_ADDR            0.17 to 1.38   -0.01 to 0.64
+Hold of A_MEN, A_WEN      -0.17 to 0.91  -0.14 to 0.48
+Hold of A_DIN             0.33 to 1.08   0.04 to 0.43
+========================  =============  =============
+
+The access grows with the slew at A_CLK and the load on A_DOUT: 6.41 ns
+rising at 0.1 ns and 10 fF, 6.52 ns at 0.35 ns and 64 fF. No logic change
+shortens it, so the read path is closed by the clock and by placement.
+
+The read path runs from A_CLK, at arrival T_m, through the access into the
+capture register read_data, at arrival T_c. With the 5 % late derate on
+the macro's clock and access and the early derate on the capture clock,
+its slack at the slow corner is
+
+  0.95 T_c + 6.667 - 0.200 - t_setup - 1.05 (T_m + t_access) - t_wire.
+
+With T_c = 2.0 ns, t_access = 6.41 ns, t_setup = 0.15 ns (a sharp slew at
+the flop) and t_wire = 0.02 ns this is 1.47 - 1.05 T_m. We plan:
+
+- The 32 capture flops of each SRAM stand at its A_DOUT pins, placed there
+  by script after global placement, so A_DOUT drives under 10 fF and needs
+  no buffer.
+- Each SRAM has a clock gate of its own on the free-running clk_core,
+  open only in an access cycle (microarchitecture notes, Release 3.0). The
+  gate stands at A_CLK and takes its clock from the ungated part of the
+  clk_core tree through a short chain of buffers, built by script after
+  the tree, so A_CLK arrives at 1.20 ns at the latest at the slow corner.
+  The read then has +0.21 ns, and +0.42 ns at T_m = 1.0 ns.
+
+The input side gains from the early clock. The request registers launch at
+about 2.0 ns, so A_ADDR, A_MEN, A_WEN and A_DIN have 6.667 - 0.2 - 0.97
+(the worst setup) - 1.05 (2.0 + 0.45 + 0.3) + 0.95 T_m, or about +3.6 ns.
+For hold the data leave their registers about 0.8 ns after the macro's
+edge at the slow corner and 0.4 ns at the fast one, against holds of at
+most 0.85 ns and 0.64 ns at the slews that the placement gives, so hold
+repair may add a few delay cells at the fast corner, as in 2.0. The
+capture register's hold has the fast access of 2.30 ns against it and
+holds by over 1 ns.
+
+Clock tree of release 3.0
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tree has two planned branches on clk_core: the register tree, built by
+the tree builder as in 2.0, and the six SRAM branches above. Their targets
+are derived from the 6.667 ns budget, not from what a layout gave.
+
+- Registers, slow corner. The cycle leaves 6.467 ns after the setup
+  uncertainty. We give the tree 0.47 ns of it: a skew of 0.25 ns and the
+  derate on an insertion L of at most 2.2 ns (0.1 L), so the logic keeps
+  6.0 ns. After the RTL changes above the longest logic paths take about
+  6.3 ns (the watched classes); a path's own skew is well under the global
+  figure, since the paths of one class stay within one unit's subtree.
+- Registers, fast corner. Hold as in 2.0: a skew of 0.10 ns and an
+  insertion under 0.90 ns.
+- SRAM branches. Latest A_CLK arrival 1.20 ns (slow) and 0.55 ns (fast),
+  from the read budget above. The six arrivals lie within 0.30 ns (slow)
+  and 0.15 ns (fast) of each other, since the SRAMs lie up to 1,800 um
+  apart along the south and west edges. The own clock-tree check judges
+  them apart from the registers and reports their lead on the registers.
+- clk_cfg keeps the targets of 2.0.
+
+============  ===========  =======  ==============  ===========================
+Clock         Branch       Corner   Skew at most    Latest insertion at most
+============  ===========  =======  ==============  ===========================
+clk_core      registers    slow     0.25 ns         2.20 ns
+clk_core      registers    fast     0.10 ns         0.90 ns
+clk_core      SRAMs        slow     0.30 ns         1.20 ns
+clk_core      SRAMs        fast     0.15 ns         0.55 ns
+clk_cfg       registers    slow     0.10 ns         1.50 ns
+clk_cfg       registers    fast     0.06 ns         0.70 ns
+============  ===========  =======  ==============  ===========================
+
+The clock-path transition limit stays 0.23 ns, and A_CLK's slew is kept
+under 0.15 ns, since the access grows with it.
+
+Port budgets of release 3.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The budgets are the specification's, counted from the mean clock arrival,
+so the tree's insertion does not enter them. The register port and the
+scan ports in shift mode are unchanged, since their clocks are.
+
+==========================  ==========  =================  =================
+Port                        Outside     Inside at 6.667    Inside at 8.70
+==========================  ==========  =================  =================
+frame_sync (input)          3.9 ns      2.57 ns            4.54 ns
+dac_* (outputs)             3.5 ns      2.97 ns            4.94 ns
+scan_in[1:7] (func)         1.0 ns      5.47 ns            7.44 ns
+scan_out[1:7] (func)        3.5 ns      2.97 ns            4.94 ns
+reg_* (clk_cfg)             10.0 ns     9.40 ns            9.40 ns
+==========================  ==========  =================  =================
+
+Inside is the period less the outside delay and the setup uncertainty. The
+port paths had +1.09 ns in the 2.0 database at 6.667 ns (a register
+straight at each port), so they need no change.
+
+Power at 150 MHz
+~~~~~~~~~~~~~~~~
+
+The energy per cycle of 2.0 (make v2-power-report, run 021) carries over,
+so the 13.18 mW of 2.0 at 115 MHz become 17.19 mW at 150 MHz before any
+change. The changes cost:
+
+==============================================  ==========  ==============================
+Change                                          mW          From
+==============================================  ==========  ==============================
+Multiplier stage 2: 253 flops for 124           +0.44       2.64 uW a flop of the bank at
+                                                            115 MHz, clocked 38 %
+Intensity: length and gain registers (+36)      +0.01       clocked 5 cycles a chord
+Divider: 16 cycles a segment for 8              +0.03       96 datapath flops
+SRAM gates open only for an access              -0.10       the SRAMs' 0.33 mW at 150 MHz,
+                                                            and a shorter branch
+Repair at 6.667 ns (larger cells, buffers)      +0.5        an estimate: 5 % of the cell
+                                                            power
+Total                                           about 18.1
+==============================================  ==========  ==============================
+
+The limit is 18.9 mW, which allows 10 % more energy per step than 2.0. The
+plan keeps 0.8 mW in hand. Idle power stays a matter of the unit gates and
+the clk_core root, so the idle ratio stays near 2.0's 6.5 %.
+
+Goals
+~~~~~
+
+signoff/stroke_gen_3_0.toml adds one goal to the limits of the 150 MHz
+grade, written before the first layout run of 3.0: setup slack of at least
++0.10 ns at the slow corner, the margin that the read budget keeps with
+T_m at 1.20 ns. The power goal is the limit itself.

@@ -281,3 +281,81 @@ against 4.38 ns for the sequence gate of chord_setup, which is unchanged),
 and 1.57 ns when the list SRAM gates took the request itself. The worst
 path into ``chord_dwell`` went from -1.41 ns through the limit compare to
 -0.48 ns through the dwell multiplier.
+
+Release 3.0: 150 MHz
+--------------------
+
+Release 3.0 runs clk_core at 6.667 ns with the function, ports, register
+map and cycle behaviour at the ports of 2.0: the chord switch stays a
+one-cycle loop with no gap step, the setup interval stays
+``(80 + SETUP_MULTIPLIERS - 1) / SETUP_MULTIPLIERS`` cycles, and the
+outputs stay bit-exact and aligned. Its sources are the modules of rtl3/,
+which replace their namesakes of rtl2/, and the rest of rtl2/. The timing
+plan in the floorplan notes (Release 3.0: 150 MHz) gives the path classes
+that placement cannot close, and each change below answers one of them.
+
+Setup multiplier
+~~~~~~~~~~~~~~~~
+
+The multiplier keeps its three stages and its latency, so the issue order,
+the delay line and every read position of chord_setup stay as they are.
+Stage 2 held a 53 x 22 and a 53 x 20 product. It now holds four products
+of the multiplicand with slices of the point: bits 10:0, 20:11 and 30:21
+unsigned, and bits 40:31 signed. Stage 3 forms the low product (the first
+two slices) and the high product (the other two) and adds them to the
+addend as before. The low product is complete before its bits below 21 are
+dropped, so the result is exactly that of 2.0. Stage 2 grows from 124 to
+253 flops.
+
+Divider
+~~~~~~~
+
+chord_setup sets the divider's ``BITS_PER_CYCLE`` to 2, so a division takes
+16 cycles. It starts in the cycle after a segment is taken and ends before
+the next launch for every setup interval from 20 cycles, so the interval
+is unchanged: the last launch of a segment starts the interval count, the
+next segment is taken one cycle later, and its first launch waits for
+both.
+
+Intensity in five cycles
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The step length and the gain lookup get a register each:
+
+=====  ==========================================  ===============================
+Cycle  Register                                    From
+=====  ==========================================  ===============================
+1      magnitude_x, magnitude_y                    D1, final
+2      length_high (bits 48:21 of the length)      the larger magnitude plus half
+                                                   the smaller
+3      gain                                        live_gain at the saturated
+                                                   index length_high >> step_shift
+4      chord_lit                                   the segment intensity times
+                                                   the gain
+5      chord_dwell, limit_dwell                    chord_lit and the live set
+=====  ==========================================  ===============================
+
+chord_setup therefore offers a chord in difference phase 7 instead of 6,
+and ``chord_forming`` covers phases 2 to 6. A chord reaches the step engine
+one cycle later than in 2.0. The launch of the next chord does not wait
+for it, because up to two chords are between launch and the chord stream,
+so the interval is unchanged. The assertion that no value is written while
+a chord waits checks this in every run of the testbench.
+
+SRAM clock gates
+~~~~~~~~~~~~~~~~
+
+Each SRAM wrapper takes ``clk_free``, the core clock ahead of the unit
+gates, and clocks the macro through a gate of its own, ``u_cg_macro``,
+with ``request_q`` as enable and scan_en as test enable. The macro sees a
+clock edge only in an access cycle. A_MEN is still ``request_q`` and not
+scan_en, so the macro behaves as in 2.0, and in shift mode it is clocked
+with A_MEN low. The layout gives this gate an early clock branch, so that
+the access fits the cycle.
+
+Since the gate runs on clk_core, an access must fall in a cycle in which
+the unit's gate is open too: the request register then clears behind it,
+and the macro never takes a held request twice. The unit gates of
+list_fetch and transform are open from a host request to its done and
+while the list runs, so this holds by design. Two assertions in stroke_gen
+check it for the list SRAMs and the font SRAMs.
