@@ -131,10 +131,17 @@ own-topmetal2:
 OWN_CLOCK_TARGETS ?= clk_core slow 0.30 2.20 clk_core fast 0.12 0.90 \
 	clk_cfg slow 0.10 1.50 clk_cfg fast 0.06 0.70
 
+# Skew and latest arrival of the SRAM clock pins, in ns, for a layout that
+# clocks its SRAMs on an early branch. Where a clock and corner is listed,
+# the SRAMs leave the register group and are judged apart. Colons may stand
+# for the spaces, so that a case run can give the list as one word.
+OWN_MACRO_TARGETS ?=
+
 own-clock-tree:
 	@mkdir -p $(OWN_DIR)/clock_tree
 	$(call own_check,clock_tree,$(OWN_ENV) DEF=$(OWN_FINAL_DEF) SDC_FILE=$(SDC_FUNC) \
-	  CLOCK_TARGETS="$(OWN_CLOCK_TARGETS)" FLOW_SETUP=flow/setup.tcl OUT_DIR=$(OWN_DIR)/clock_tree \
+	  CLOCK_TARGETS="$(OWN_CLOCK_TARGETS)" MACRO_TARGETS="$(subst :, ,$(OWN_MACRO_TARGETS))" \
+	  FLOW_SETUP=flow/setup.tcl OUT_DIR=$(OWN_DIR)/clock_tree \
 	  tclsh checks/layout/clock_tree_run.tcl)
 
 own-clock-slew:
@@ -179,6 +186,7 @@ OWN_CASE_RUNS = \
 	own-topmetal2:OWN_FINAL_GDS=$(OWN_CASES)/topmetal2_straps.gds.txt \
 	own-clock-slew:OWN_FINAL_DEF=$(OWN_CASES)/clock_gates_few.v,OWN_SDC_FILES=$(OWN_CASES)/clock_slew_limit.sdc,OWN_MODES=func=$(OWN_CASES)/clock_slew_limit.sdc,OWN_SPEF_SLOW=,OWN_SPEF_FAST= \
 	own-clock-tree:OWN_FINAL_DEF=$(OWN_CASES)/clock_skewed.v,SDC_FUNC=$(OWN_CASES)/clock_slew_limit.sdc,OWN_SPEF_SLOW=,OWN_SPEF_FAST= \
+	own-clock-tree:OWN_FINAL_DEF=$(OWN_CASES)/clock_sram_late.v,SDC_FUNC=$(OWN_CASES)/clock_slew_limit.sdc,OWN_SPEF_SLOW=,OWN_SPEF_FAST=,OWN_MACRO_TARGETS=clk_core:slow:0.30:1.20:clk_core:fast:0.15:0.55 \
 	own-spares:OWN_FINAL_DEF=$(OWN_CASES)/spares_group_short.def \
 	own-spares:OWN_FINAL_DEF=$(OWN_CASES)/spares_used_moved.def,OWN_SPARES_USED=$(OWN_CASES)/spares_used_moved.txt
 

@@ -23,6 +23,13 @@ proc sink_arrivals {clock scene} {
     return [lsort -real -index 0 $arrivals]
 }
 
+proc report_group {clock corner group wires arrivals} {
+    lassign [lindex $arrivals 0] least first
+    lassign [lindex $arrivals end] most last
+    puts [format "TREE %s %s %s %s %.4f %.4f %d %s %s" $clock $corner $group $wires $least $most \
+        [llength $arrivals] $first $last]
+}
+
 set corner [required_env CORNER]
 run_check $check {
     read_kit [list $corner]
@@ -42,10 +49,17 @@ run_check $check {
         foreach item $arrivals {
             puts $channel [format "%s %.4f %s" $name {*}$item]
         }
-        lassign [lindex $arrivals 0] least first
-        lassign [lindex $arrivals end] most last
-        puts [format "TREE %s %s %s %.4f %.4f %d %s %s" $name $corner $wires $least $most \
-            [llength $arrivals] $first $last]
+        report_group $name $corner all $wires $arrivals
+
+        # SRAMs and registers apart
+        set macros [lsearch -all -inline -glob -index 1 $arrivals */A_CLK]
+        set registers [lsearch -all -inline -not -glob -index 1 $arrivals */A_CLK]
+        if {[llength $macros] > 0} {
+            report_group $name $corner macros $wires $macros
+        }
+        if {[llength $registers] > 0} {
+            report_group $name $corner registers $wires $registers
+        }
     }
     close $channel
 }
