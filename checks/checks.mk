@@ -186,7 +186,7 @@ OWN_CASE_RUNS = \
 	own-topmetal2:OWN_FINAL_GDS=$(OWN_CASES)/topmetal2_straps.gds.txt \
 	own-clock-slew:OWN_FINAL_DEF=$(OWN_CASES)/clock_gates_few.v,OWN_SDC_FILES=$(OWN_CASES)/clock_slew_limit.sdc,OWN_MODES=func=$(OWN_CASES)/clock_slew_limit.sdc,OWN_SPEF_SLOW=,OWN_SPEF_FAST= \
 	own-clock-tree:OWN_FINAL_DEF=$(OWN_CASES)/clock_skewed.v,SDC_FUNC=$(OWN_CASES)/clock_slew_limit.sdc,OWN_SPEF_SLOW=,OWN_SPEF_FAST= \
-	own-clock-tree:OWN_FINAL_DEF=$(OWN_CASES)/clock_sram_late.v,SDC_FUNC=$(OWN_CASES)/clock_slew_limit.sdc,OWN_SPEF_SLOW=,OWN_SPEF_FAST=,OWN_MACRO_TARGETS=clk_core:slow:0.30:1.20:clk_core:fast:0.15:0.55 \
+	own-clock-tree:OWN_FINAL_DEF=$(OWN_CASES)/clock_sram_late.v,SDC_FUNC=$(OWN_CASES)/clock_slew_limit.sdc,OWN_SPEF_SLOW=,OWN_SPEF_FAST=,OWN_MACRO_TARGETS=clk_core:slow:0.30:1.05:clk_core:fast:0.15:0.50 \
 	own-spares:OWN_FINAL_DEF=$(OWN_CASES)/spares_group_short.def \
 	own-spares:OWN_FINAL_DEF=$(OWN_CASES)/spares_used_moved.def,OWN_SPARES_USED=$(OWN_CASES)/spares_used_moved.txt
 
