@@ -814,3 +814,99 @@ value of lit, limit and dwell. All of that was found sound.
        transform back to the six SRAM wrappers.
      - The microarchitecture notes give the layout figure.
      - Sign-off timing of 2.0.
+
+Release 3.0: 150 MHz
+--------------------
+
+The timing plan of release 3.0 (floorplan notes and microarchitecture
+notes, Release 3.0: 150 MHz; the RTL in rtl3/ against rtl2/; the 3.0
+constraints and sign-off goal) was read before the first layout run of the
+3.0 RTL by a reviewer who had no part in it and had the requirements, the
+plan and the RTL, but no run results. The reviewer recomputed the SRAM and
+port budgets from the kit's Liberty, compared the new multiplier with that
+of 2.0 on 200,180 operand pairs including the extremes and the slice
+boundaries, followed the divider, the five-cycle intensity unit and the
+SRAM gates through the shortest setup interval, resets, abort, host
+accesses and scan, and ran the 3.0 RTL at SETUP_MULTIPLIERS = 3 and 4. All
+of that was found sound. N1 and N2 (this review and planned clock
+branches) are what the plan was asked for. N3 and N4 carry M7 (the arc
+credit wait) and the bench's failures at SETUP_MULTIPLIERS = 2 from 2.0;
+neither is taken in 3.0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - No.
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - N5
+     - major
+     - The read budget took an access of 6.41 ns, the Liberty row for an
+       8 ps slew at A_CLK, and a setup of 0.15 ns, that of the plain
+       flop. At 0.10 ns of slew the access is 6.45 ns, and the scan flop
+       sg13g2_sdfrbpq_1 has 0.31 ns of setup. The slack is then
+       1.26 - 1.05 T_m, or +0.01 ns at the planned 1.20 ns.
+     - The SRAM branch target is 1.05 ns (slow) and 0.50 ns (fast), and
+       the capture registers stay among the latest sinks (T_c of at least
+       1.95 ns). The table and budget are restated.
+     - The own clock-tree check's SRAM branch; sign-off slack of the
+       read_data endpoints of 3.0.
+   * - N6
+     - major
+     - 15 of L0's A_DOUT pins open into the channel under the font column,
+       where no cell may stand, so their capture flops stand up to 190 um
+       away (about 40 fF, access 6.52 ns, setup 0.33 ns): -0.09 ns at
+       T_m of 1.20 ns.
+     - L0 is budgeted with its real loads and needs T_m of 0.95 ns; where
+       the layout cannot reach it, L0's capture gate gets a delay on its
+       output, taken from the fetch queue's margin.
+     - Sign-off slack of u_list_fetch.u_list0.read_data of 3.0.
+   * - N7
+     - minor
+     - Each SRAM gate stood at A_CLK on a free-running branch of up to
+       1,800 um from the clock pin: about 0.25 mW a branch in every cycle,
+       idle included, or 1.2 mW for six, which takes full load to 18.6 to
+       19.3 mW against the limit of 18.9 mW.
+     - The gate stands at the start of its branch, so the chain to A_CLK
+       toggles only for an access. Its enable, request_q, arrives at about
+       3.6 ns against 6.4 ns required. The branches join the power table.
+     - Sign-off power_mw of 3.0; the own idle-power check.
+   * - N8
+     - minor
+     - The plan's own budget gave the register tree 0.47 ns and the logic
+       6.0 ns, while it put the watched classes at about 6.3 ns, which
+       does not close; their expected slack did not follow from the
+       budget.
+     - The expected slack of each class is that of the relaid trial,
+       which timed it with its tree and derates. The divider results get
+       a stage now: the signed increments are registered, and the first
+       launch of a segment comes one cycle later, within the 20-cycle
+       interval.
+     - Sign-off slack of the path classes of 3.0 (runs).
+   * - N9
+     - major
+     - At +period_ns=6.667 six of the twelve runs fail on the 3.0 RTL, and
+       four on the 2.0 RTL, all in the bench's blank tracker. The bench
+       runs clk_core at 6.668 ns (its half period rounded to 1 ps), so for
+       several cycles a clk_core edge falls a few ps after a clk_cfg edge;
+       the tracker counts that edge as one before the clk_cfg edge and
+       expects reg_ack, or a write edge, one clock off. Worked case: the
+       review run, seed 1, clk_cfg edge 13931.
+     - None in this release, since the bench is locked: the six runs stay
+       in tb/pending with this reason. Every run passes at 6.660 ns and
+       at 8.70 ns on the same RTL, and coverage and mutants are measured
+       at 6.660 ns, since at 6.667 ns they cannot start.
+     - make v3-bench-stand-in; the bench rows of tb/pending.
+   * - N10
+     - minor
+     - The plan said that the cycle behaviour at the ports is that of 2.0,
+       but the longer division and the fifth intensity cycle delay a
+       segment's first chord by 9 cycles (10 with N8's increments), and
+       the reg_ack cadence of the interface was given at 115 MHz only.
+     - The specification's Latency section gives 28 + 9 ceil(8 / SM)
+       cycles for 3.0, and the interface the cadence at 150 MHz.
+     - Measured once in a simulation of the workload run: 100 cycles at
+       SM = 1 (not a committed test).

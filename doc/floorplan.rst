@@ -572,7 +572,8 @@ Divider                         -0.90     -0.28     Four restoring steps a cycle
 Gain index into chord_lit       -0.89     -0.25     Compare, choice, add, shift and        A length register and a gain         +1.0
                                                     saturation in one stage                register, five cycles in all
 Chord switch                    -0.86     +0.59     Synthesized for 8.70 ns                Synthesis and repair                 +0.5
-Divider results                 -0.85     +0.06     Quotient negated into a 41-bit add     Synthesis and repair, watched        +0.1
+Divider results                 -0.85     +0.06     Quotient negated into a 41-bit add     The signed increments registered     +0.8
+                                                                                           after the division (review N8)
 Steps into chord_setup          -0.83     +0.16     transform's read pointer into          Synthesis and repair, watched        +0.15
                                                     steps_left
 Difference stage                -0.80     +0.14     Three 53-bit subtractions in turn      Synthesis and repair, watched        +0.15
@@ -582,11 +583,15 @@ Register bridge                 -0.67     +1.25     The same                    
 
 Every other class has at least +0.5 ns in the trial. The chord switch, the
 one-cycle loop of the requirements, closes by synthesis at 6.667 ns with
-+0.59 ns, so it is not redesigned. The classes marked watched are within
-0.2 ns of zero at the placement estimate, which read 0.23 ns worse than
-sign-off in 2.0 (0.650 against 0.880 ns on the same path), so they get no
-RTL stage. If sign-off finds them short, a stage of their own is the next
-attempt.
++0.59 ns, so it is not redesigned. The trial timed every class with its
+built clock tree, the 5 % derates and the reconvergence credit, so its
+figures already carry the tree's share of each path. The two classes marked
+watched have +0.14 and +0.16 ns there. The placement estimate read 0.23 ns
+worse than sign-off in 2.0 (0.650 against 0.880 ns on the same path), so
+they get no RTL stage in the first attempt. If sign-off finds them under
+the goal, a stage of their own is the next attempt: a register slice on the
+segment stream for steps_left, and the rounding constant of the difference
+passes taken out of the subtraction.
 
 SRAM paths
 ~~~~~~~~~~
@@ -605,8 +610,8 @@ Hold of A_MEN, A_WEN      -0.17 to 0.91  -0.14 to 0.48
 Hold of A_DIN             0.33 to 1.08   0.04 to 0.43
 ========================  =============  =============
 
-The access grows with the slew at A_CLK and the load on A_DOUT: 6.41 ns
-rising at 0.1 ns and 10 fF, 6.52 ns at 0.35 ns and 64 fF. No logic change
+The access grows with the slew at A_CLK and the load on A_DOUT: 6.45 ns
+rising at 0.1 ns and 10 fF, 6.60 ns at 0.35 ns and 64 fF. No logic change
 shortens it, so the read path is closed by the clock and by placement.
 
 The read path runs from A_CLK, at arrival T_m, through the access into the
@@ -616,22 +621,37 @@ its slack at the slow corner is
 
   0.95 T_c + 6.667 - 0.200 - t_setup - 1.05 (T_m + t_access) - t_wire.
 
-With T_c = 2.0 ns, t_access = 6.41 ns, t_setup = 0.15 ns (a sharp slew at
-the flop) and t_wire = 0.02 ns this is 1.47 - 1.05 T_m. We plan:
+With T_c = 2.0 ns, t_access = 6.45 ns, t_setup = 0.31 ns (the D setup of
+the scan flop sg13g2_sdfrbpq_1 at a sharp slew) and t_wire = 0.02 ns this
+is 1.26 - 1.05 T_m. We plan:
 
 - The 32 capture flops of each SRAM stand at its A_DOUT pins, placed there
   by script after global placement, so A_DOUT drives under 10 fF and needs
   no buffer.
 - Each SRAM has a clock gate of its own on the free-running clk_core,
   open only in an access cycle (microarchitecture notes, Release 3.0). The
-  gate stands at A_CLK and takes its clock from the ungated part of the
-  clk_core tree through a short chain of buffers, built by script after
-  the tree, so A_CLK arrives at 1.20 ns at the latest at the slow corner.
-  The read then has +0.21 ns, and +0.42 ns at T_m = 1.0 ns.
+  gate takes its clock from the ungated part of the clk_core tree where
+  that is earliest and stands there, and a chain of buffers built by
+  script after the tree carries the gated clock to A_CLK, so the long wire
+  toggles only for an access (review N7). A_CLK arrives at 1.05 ns at the
+  latest at the slow corner, and the read has +0.16 ns.
+- The capture registers stay among the latest sinks of the register tree,
+  as in 2.0, behind the unit gate and the wrapper's capture gate; the
+  budget takes T_c of at least 1.95 ns, which still leaves +0.11 ns.
+- The list SRAM L0 lies under the font column, and 15 of its A_DOUT pins
+  open into the channel, where no cell stands. Their capture flops stand
+  east of the column, up to 190 um away: about 40 fF, an access of 6.52 ns
+  and a setup of 0.33 ns, so L0 needs T_m of 0.95 ns for the same margin
+  (review N6). Where the layout cannot reach it, L0's capture gate gets a
+  delay on its output, spent from the fetch queue's margin behind
+  read_data.
 
 The input side gains from the early clock. The request registers launch at
 about 2.0 ns, so A_ADDR, A_MEN, A_WEN and A_DIN have 6.667 - 0.2 - 0.97
-(the worst setup) - 1.05 (2.0 + 0.45 + 0.3) + 0.95 T_m, or about +3.6 ns.
+(the worst setup) - 1.05 (2.0 + 0.45 + 0.3) + 0.95 T_m, or about +3.5 ns.
+The macro gate's enable, request_q, runs from the wrapper to the gate at
+the start of the branch and arrives at about 3.6 ns against about 6.4 ns
+required.
 For hold the data leave their registers about 0.8 ns after the macro's
 edge at the slow corner and 0.4 ns at the fast one, against holds of at
 most 0.85 ns and 0.64 ns at the slews that the placement gives, so hold
@@ -648,13 +668,13 @@ are derived from the 6.667 ns budget, not from what a layout gave.
 
 - Registers, slow corner. The cycle leaves 6.467 ns after the setup
   uncertainty. We give the tree 0.47 ns of it: a skew of 0.25 ns and the
-  derate on an insertion L of at most 2.2 ns (0.1 L), so the logic keeps
-  6.0 ns. After the RTL changes above the longest logic paths take about
-  6.3 ns (the watched classes); a path's own skew is well under the global
-  figure, since the paths of one class stay within one unit's subtree.
+  derate on an insertion L of at most 2.2 ns (0.1 L), so a path between
+  the earliest and the latest register keeps 6.0 ns of logic. The paths
+  of one class lie within one unit's subtree, where the trial timed them
+  with the tree they had (Path classes).
 - Registers, fast corner. Hold as in 2.0: a skew of 0.10 ns and an
   insertion under 0.90 ns.
-- SRAM branches. Latest A_CLK arrival 1.20 ns (slow) and 0.55 ns (fast),
+- SRAM branches. Latest A_CLK arrival 1.05 ns (slow) and 0.50 ns (fast),
   from the read budget above. The six arrivals lie within 0.30 ns (slow)
   and 0.15 ns (fast) of each other, since the SRAMs lie up to 1,800 um
   apart along the south and west edges. The own clock-tree check judges
@@ -666,8 +686,8 @@ Clock         Branch       Corner   Skew at most    Latest insertion at most
 ============  ===========  =======  ==============  ===========================
 clk_core      registers    slow     0.25 ns         2.20 ns
 clk_core      registers    fast     0.10 ns         0.90 ns
-clk_core      SRAMs        slow     0.30 ns         1.20 ns
-clk_core      SRAMs        fast     0.15 ns         0.55 ns
+clk_core      SRAMs        slow     0.30 ns         1.05 ns
+clk_core      SRAMs        fast     0.15 ns         0.50 ns
 clk_cfg       registers    slow     0.10 ns         1.50 ns
 clk_cfg       registers    fast     0.06 ns         0.70 ns
 ============  ===========  =======  ==============  ===========================
@@ -710,16 +730,20 @@ Multiplier stage 2: 253 flops for 124           +0.44       2.64 uW a flop of th
                                                             115 MHz, clocked 38 %
 Intensity: length and gain registers (+36)      +0.01       clocked 5 cycles a chord
 Divider: 16 cycles a segment for 8              +0.03       96 datapath flops
-SRAM gates open only for an access              -0.10       the SRAMs' 0.33 mW at 150 MHz,
-                                                            and a shorter branch
+SRAM gates open only for an access              -0.10       the SRAMs' 0.33 mW at 150 MHz
+SRAM branches, gated at their start             +0.10       six chains of about 1,500 um,
+                                                            0.25 mW each when clocked in
+                                                            every cycle, clocked only for
+                                                            an access (review N7)
 Repair at 6.667 ns (larger cells, buffers)      +0.5        an estimate: 5 % of the cell
                                                             power
-Total                                           about 18.1
+Total                                           about 18.2
 ==============================================  ==========  ==============================
 
 The limit is 18.9 mW, which allows 10 % more energy per step than 2.0. The
 plan keeps 0.8 mW in hand. Idle power stays a matter of the unit gates and
-the clk_core root, so the idle ratio stays near 2.0's 6.5 %.
+the clk_core root, and the SRAM branches are gated at their start, so the
+idle ratio stays near 2.0's 6.5 %.
 
 Goals
 ~~~~~
@@ -727,4 +751,4 @@ Goals
 signoff/stroke_gen_3_0.toml adds one goal to the limits of the 150 MHz
 grade, written before the first layout run of 3.0: setup slack of at least
 +0.10 ns at the slow corner, the margin that the read budget keeps with
-T_m at 1.20 ns. The power goal is the limit itself.
+T_m at 1.05 ns and T_c at 1.95 ns. The power goal is the limit itself.

@@ -14,7 +14,7 @@ Ports
 =============  ===  =====  ==============  ======  ============================================
 Port           Dir  Width  Clock, timing   Edge    Function
 =============  ===  =====  ==============  ======  ============================================
-clk_core       in   1      115 MHz         north   core clock
+clk_core       in   1      115 MHz         north   core clock (150 MHz in release 3.0)
 rst_core_n     in   1      asynchronous    north   core domain reset, active low
 clk_cfg        in   1      50 MHz          north   register port clock, asynchronous to clk_core
 rst_cfg_n      in   1      asynchronous    north   register port reset, active low
@@ -81,7 +81,8 @@ The port is ready for the next request                 4th clk_cfg edge
 
 Font and fill bank accesses can take longer in the second step. At 115 MHz and 50 MHz a host that raises each
 request in the cycle after it dropped the last sees reg_ack every 8 to 10
-clk_cfg cycles.
+clk_cfg cycles, and at 150 MHz (release 3.0) every 8 or 9, since the
+clk_core steps then take fewer clk_cfg cycles.
 
 Register map
 ------------

@@ -285,11 +285,13 @@ path into ``chord_dwell`` went from -1.41 ns through the limit compare to
 Release 3.0: 150 MHz
 --------------------
 
-Release 3.0 runs clk_core at 6.667 ns with the function, ports, register
-map and cycle behaviour at the ports of 2.0: the chord switch stays a
-one-cycle loop with no gap step, the setup interval stays
-``(80 + SETUP_MULTIPLIERS - 1) / SETUP_MULTIPLIERS`` cycles, and the
-outputs stay bit-exact and aligned. Its sources are the modules of rtl3/,
+Release 3.0 runs clk_core at 6.667 ns with the function, ports and
+register map of 2.0: the chord switch stays a one-cycle loop with no gap
+step, the setup interval stays ``(80 + SETUP_MULTIPLIERS - 1) /
+SETUP_MULTIPLIERS`` cycles, and the outputs stay bit-exact and aligned.
+The stream of steps is that of 2.0 cycle for cycle once it has started;
+a segment's first chord comes 10 cycles later than in 2.0 (the
+specification, Latency). Its sources are the modules of rtl3/,
 which replace their namesakes of rtl2/, and the rest of rtl2/. The timing
 plan in the floorplan notes (Release 3.0: 150 MHz) gives the path classes
 that placement cannot close, and each change below answers one of them.
@@ -311,11 +313,14 @@ Divider
 ~~~~~~~
 
 chord_setup sets the divider's ``BITS_PER_CYCLE`` to 2, so a division takes
-16 cycles. It starts in the cycle after a segment is taken and ends before
-the next launch for every setup interval from 20 cycles, so the interval
-is unchanged: the last launch of a segment starts the interval count, the
-next segment is taken one cycle later, and its first launch waits for
-both.
+16 cycles. The signed increments are then registered (``increment_x``,
+``increment_y``, behind a gate of their own), so the origin and point adds
+start from a register, and ``increment_ready`` lets the segment launch. The
+last launch of a segment starts the interval count, the next segment is
+taken one cycle later, its division runs for 16 cycles and its increments
+load in the next, so its first launch can come 19 cycles after the last
+one. That is within the shortest setup interval, 20 cycles at
+SETUP_MULTIPLIERS = 4, so the interval is unchanged.
 
 Intensity in five cycles
 ~~~~~~~~~~~~~~~~~~~~~~~~

@@ -369,7 +369,10 @@ Latency
 The take follows the detected frame start by one cycle and the list start by
 three. A segment taken by chord_setup offers its first chord
 18 + 9 ceil(8 / SM) cycles later (90 cycles at SM = 1, 54 at 2, 45 at 3, 36
-at 4), and dac_valid rises four cycles after that. These times lie before
+at 4), and dac_valid rises four cycles after that. In release 3.0 the
+division takes 16 cycles, the increments one more and the intensity unit
+five, so the first chord comes 28 + 9 ceil(8 / SM) cycles after the take
+(100 cycles at SM = 1, 64 at 2, 55 at 3, 46 at 4). These times lie before
 the first step and are not part of the modelled stream.
 The staging and live sets hold the 20 coefficients, the gain table, the step
 shift, the dwell term and, from release 1.1, the intensity limit. Register behaviour is in the interface
@@ -455,6 +458,9 @@ Release  Change
 2.0      a new layout of the base with the function of 1.3; more
          register banks behind their own clock gates; no change at
          the ports or registers
+3.0      the 150 MHz grade of 2.0 (clk_core at 6.667 ns): the same
+         ports, registers and stream of steps; a segment's first
+         chord comes 10 cycles later (Latency)
 =======  ============================================================
 
 Release 1.3 is made in metal alone, on the spare cells of release 1.2, so
