@@ -66,6 +66,7 @@ include tools/tools.mk
 -include flow/spares.mk
 -include flow/blank.mk
 -include flow/v2.mk
+-include flow/v3.mk
 
 .PHONY: power-report all synth bench bench-sm2 model-test error-bound-cases equiv equiv-synth equiv-place equiv-case signoff signoff-base signoff-early known-paths ci ci-bench ci-early clean
 

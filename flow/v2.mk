@@ -33,10 +33,14 @@ $(V2_SYNTH_NETLIST): $(V2_SYNTH_DIR)/inputs.stamp
 
 # LAYOUT
 # The base's stages in their own folder. The plan script of the spares is
-# an input of the placement stage.
+# an input of the placement stage. A later release names its own placement
+# and tree scripts.
+V2_PLACE_SCRIPT ?= flow/place_v2.tcl
+V2_CTS_SCRIPT   ?= flow/cts_v2.tcl
+V2_PLACE_INPUTS ?= flow/spare_plan_v2.py flow/pin_places.tcl
 V2_LAYOUT_SETTINGS = LAYOUT_DIR=$(V2_LAYOUT_DIR) LAYOUT_NETLIST=$(V2_SYNTH_NETLIST) \
-	LAYOUT_PLACE_SCRIPT=flow/place_v2.tcl LAYOUT_CTS_SCRIPT=flow/cts_v2.tcl \
-	LAYOUT_PLACE_INPUTS="flow/spare_plan_v2.py flow/pin_places.tcl" LAYOUT_EXTRA_ENV=SPARE_PYTHON=$(LAYOUT_PYTHON)
+	LAYOUT_PLACE_SCRIPT=$(V2_PLACE_SCRIPT) LAYOUT_CTS_SCRIPT=$(V2_CTS_SCRIPT) \
+	LAYOUT_PLACE_INPUTS="$(V2_PLACE_INPUTS)" LAYOUT_EXTRA_ENV=SPARE_PYTHON=$(LAYOUT_PYTHON)
 
 v2-layout: $(V2_SYNTH_NETLIST)
 	@$(MAKE) --no-print-directory $(V2_LAYOUT_DIR)/6_final.gds $(V2_LAYOUT_SETTINGS)
