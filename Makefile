@@ -172,13 +172,20 @@ equiv-case: $(SYNTH_NETLIST)
 SIGNOFF_FLAGS =
 
 # Release 1.0 (the base), 1.1 (the ECO), 1.2 (the spares, on the ECO's
-# layout), 1.3 (host blanking, in metal on the spares) and 2.0 (the new
-# base, from rtl2/) each have their own configuration; make -j3 signoff runs
-# three of them side by side. The equivalence jobs of the routed releases
-# after 1.0 and of 2.0 join them, since each takes under a minute, with the
-# cases of 1.3 and 2.0 that must fail.
+# layout), 1.3 (host blanking, in metal on the spares), 2.0 (the new base,
+# from rtl2/) and 3.0 (the 150 MHz grade, from rtl3/ and rtl2/) each have
+# their own configuration; make -j3 signoff runs three of them side by side.
+# The equivalence jobs of the routed releases after 1.0 and of 2.0 and 3.0
+# join them, since each takes under a minute, with the cases of 1.3, 2.0
+# and 3.0 that must fail.
 signoff: signoff-base signoff-eco signoff-spares signoff-blank eco-equiv spares-equiv blank-equiv blank-equiv-case \
-	v2-signoff v2-equiv v2-equiv-case
+	v2-signoff v2-equiv v2-equiv-case v3-signoff v3-equiv v3-equiv-case v3-lef-check
+
+# The 3.0 LEF against 2.0's, once both releases have their views.
+.PHONY: v3-lef-check
+
+v3-lef-check: v2-signoff v3-signoff
+	@$(MAKE) --no-print-directory v3-lef-compare v3-lef-compare-case
 
 signoff-base: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS) views check-power-sources
 	@status=0; \
@@ -231,7 +238,8 @@ signoff-early: $(PLACED_DEF)
 # Every check runs even after another has failed, and make ends with an error
 # if any did.
 CI_CHECKS = model-test ci-bench eco-model-test eco-bench blank-model-test blank-bench equiv-place equiv-case ci-early check-floorplan check-floorplan-case own-checks-cases error-bound-cases \
-	v2-ci-bench v2-equiv-place v2-equiv-case v2-early v2-check-floorplan
+	v2-ci-bench v2-equiv-place v2-equiv-case v2-early v2-check-floorplan \
+	v3-ci-bench v3-bench-stand-in v3-equiv-place v3-equiv-case v3-early v3-check-floorplan
 
 # Each check runs even when one before it fails; the last line counts them.
 ci:

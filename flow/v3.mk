@@ -24,8 +24,8 @@ V3_SETTINGS = V2_DIR=$(V3_DIR) V2_DESIGN_JSON=design_3_0.json V2_CONFIG=$(V3_CON
 	OWN_SDC_FILES="$(V3_SDC_FUNC) $(V3_SDC_SHIFT)" \
 	OWN_CLOCK_TARGETS="$(V3_CLOCK_TARGETS)" OWN_MACRO_TARGETS="$(V3_MACRO_TARGETS)"
 
-V3_TARGETS = v3-synth v3-layout v3-picture v3-equiv v3-equiv-case v3-views v3-own-checks \
-	v3-early v3-ci-bench v3-check-floorplan v3-power-report
+V3_TARGETS = v3-synth v3-layout v3-picture v3-equiv v3-equiv-synth v3-equiv-place v3-equiv-case \
+	v3-views v3-own-checks v3-early v3-check-floorplan v3-power-report
 
 .PHONY: $(V3_TARGETS) v3-signoff
 
@@ -38,3 +38,50 @@ v3-signoff:
 	@grep -q '^def = "$(V3_DIR)/layout/6_final.def"' $(V3_CONFIG) \
 	  || { echo "v3: $(V3_CONFIG) does not read its layout from $(V3_DIR)"; exit 1; }
 	@$(MAKE) --no-print-directory v2-signoff $(V3_SETTINGS)
+
+# CONTINUOUS INTEGRATION
+# At 6.667 ns six bench runs fail in the bench's blank tracker (tb/pending),
+# and coverage and mutants cannot start while any run fails. CI runs the
+# bench at 6.667 ns, and coverage and mutants on the same RTL at 6.660 ns,
+# where every run passes (design review N9). The stand-in's design file is
+# design_3_0.json with that period, written here.
+V3_STAND_IN_DIR    = build/v3/stand_in
+V3_STAND_IN_CONFIG = signoff/stroke_gen_3_0_stand_in.toml
+
+.PHONY: v3-ci-bench v3-bench-stand-in
+
+v3-ci-bench: blank-source
+	$(SIGNOFF) run $(V3_CONFIG) $(SIGNOFF_JOBS) --only lock,design,bench --out $(V3_DIR)/ci_bench
+
+$(V3_STAND_IN_DIR)/design_3_0.json: design_3_0.json
+	@mkdir -p $(@D)
+	sed -e 's/"period_ns": 6.667,/"period_ns": 6.66,/' -e 's/"target_ns": 6.667$$/"target_ns": 6.66/' $< > $@
+	@test "$$(grep -c '6\.66[,]*$$' $@)" -eq 2 || { echo "v3: the stand-in's design file does not have the period 6.66 ns"; rm -f $@; exit 1; }
+
+v3-bench-stand-in: blank-source $(V3_STAND_IN_DIR)/design_3_0.json
+	$(SIGNOFF) run $(V3_STAND_IN_CONFIG) $(SIGNOFF_JOBS) --only design,bench,coverage,mutants --out $(V3_STAND_IN_DIR)/signoff
+
+# LEF AGAINST RELEASE 2.0
+# The 3.0 LEF must have the size, pins, shapes and obstructions of 2.0's.
+# The case moves one pin of 2.0's LEF and must fail.
+V3_LEF_CASE = tests/cases/views/lef_pin_moved.sed
+
+.PHONY: v3-lef-compare v3-lef-compare-case
+
+# Both read the views that make v2-views and make v3-views have built.
+V2_LEF = build/v2/views/stroke_gen.lef
+
+v3-lef-compare:
+	@test -f $(V2_LEF) -a -f $(V3_DIR)/views/stroke_gen.lef || { echo "v3: no LEF of 2.0 or 3.0 to compare"; exit 1; }
+	$(LAYOUT_PYTHON) flow/lef_compare.py $(V2_LEF) $(V3_DIR)/views/stroke_gen.lef
+
+v3-lef-compare-case:
+	@test -f $(V2_LEF) || { echo "v3: no LEF of 2.0"; exit 1; }
+	@mkdir -p $(V3_DIR)/cases
+	sed -f $(V3_LEF_CASE) $(V2_LEF) > $(V3_DIR)/cases/lef_pin_moved.lef
+	@if $(LAYOUT_PYTHON) flow/lef_compare.py $(V2_LEF) $(V3_DIR)/cases/lef_pin_moved.lef \
+	    > $(V3_DIR)/cases/lef_pin_moved.log 2>&1; then \
+	  echo "v3: the LEF compare passed a LEF with a pin moved"; exit 1; \
+	fi
+	@grep '^lef_compare: pin dac_x\[0\] differs' $(V3_DIR)/cases/lef_pin_moved.log \
+	  || { echo "v3: the LEF compare failed for another reason, see $(V3_DIR)/cases/lef_pin_moved.log"; exit 1; }
