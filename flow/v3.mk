@@ -85,3 +85,26 @@ v3-lef-compare-case:
 	fi
 	@grep '^lef_compare: pin dac_x\[0\] differs' $(V3_DIR)/cases/lef_pin_moved.log \
 	  || { echo "v3: the LEF compare failed for another reason, see $(V3_DIR)/cases/lef_pin_moved.log"; exit 1; }
+
+# PATH CLASSES
+# Setup slack of every endpoint at 6.667 ns by path class, read from the
+# sign-off databases of 2.0 and 3.0 with their extracted slow-corner
+# parasitics and the 3.0 constraints, as in the timing plan.
+V3_SLACK_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	$(KIT)/sg13g2_sram/lib/$(SRAM)_slow_1p08V_125C.lib
+
+.PHONY: v3-path-classes
+
+v3-path-classes:
+	@for release in v2 v3; do \
+	  folder=build/$$release/signoff_full; \
+	  test -f $$folder/layout/final.odb -a -f $$folder/parasitics/slow_1p08V_125C.spef \
+	    || { echo "v3: no sign-off database in $$folder"; exit 1; }; \
+	  SLACK_LIBS="$(V3_SLACK_LIBS)" SLACK_ODB=$$folder/layout/final.odb \
+	    SLACK_SPEF=$$folder/parasitics/slow_1p08V_125C.spef SLACK_SDC=$(V3_SDC_FUNC) \
+	    SLACK_OUT=$(V3_DIR)/endpoint_slack_$$release.tsv \
+	    $(OPENROAD) -threads 4 -no_init -exit scripts/endpoint_slack.tcl > $(V3_DIR)/endpoint_slack_$$release.log 2>&1 \
+	    || { tail -5 $(V3_DIR)/endpoint_slack_$$release.log; exit 1; }; \
+	done
+	@python3 scripts/path_classes.py "2.0 at 6.667 ns=$(V3_DIR)/endpoint_slack_v2.tsv" \
+	  "3.0=$(V3_DIR)/endpoint_slack_v3.tsv" | tee $(V3_DIR)/path_classes.txt

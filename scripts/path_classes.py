@@ -30,6 +30,7 @@ CLASSES = [
     ("transform decode", r"u_transform\.", r"u_transform\."),
     ("list fetch", r"u_list_fetch\.", r"u_list_fetch\."),
     ("fetch into transform", r"u_list_fetch\.", r"u_transform\."),
+    ("host read-back", r"", r"u_reg_bridge\.read_hold"),
     ("register bridge", r"u_reg_bridge\.", r""),
     ("configuration registers", r"u_config_regs\.", r""),
     ("frame control", r"u_frame_ctrl\.", r""),
