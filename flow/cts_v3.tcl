@@ -50,6 +50,40 @@ clock_tree_synthesis -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# TRUNK
+# Every register of clk_core takes its clock through the trunk, the tree's
+# buffers from the port to the first one that fans out. The tree builder
+# makes them buf_8, and the last one drove the unit gates' branches, about
+# 0.19 pF, in 0.33 ns at the slow corner; the six SRAM gates on the port net
+# add another 0.08 ns to every register (run 024). So every trunk buffer but
+# the first, which loads the port's weak driver, becomes a buf_16. All
+# registers move alike, so the skew stays; the SRAM branches do not pass
+# the trunk.
+set trunk {}
+set net $clock_net
+while {1} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} { lappend loads $iterm }
+    }
+    if {[llength $loads] != 1} break
+    set inst [[lindex $loads 0] getInst]
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} break
+    lappend trunk $inst
+    set net [[output_of $inst] getNet]
+}
+foreach inst [lrange $trunk 1 end] {
+    set before [[$inst getMaster] getName]
+    if {$before ne "sg13g2_buf_16"} {
+        replace_cell [$inst getName] sg13g2_buf_16
+    }
+    puts "TRUNK [$inst getName] $before -> [[$inst getMaster] getName]"
+}
+if {[llength $trunk] < 2} {
+    puts "TRUNK [llength $trunk] buffer(s) before the first fan-out, none resized"
+}
+estimate_parasitics -placement
+
 # MACRO CLOCK BRANCHES
 # Each macro gate moves to the net of the ungated tree that promises the
 # earliest arrival at A_CLK: the arrival at the net's driver and one stage
