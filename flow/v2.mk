@@ -169,7 +169,10 @@ check-v2-pin-places: v2-layout flow/pin_places.py
 		|| { echo "v2: the pins of the 2.0 final DEF differ from flow/pin_places.tcl"; exit 1; }
 	@echo "v2: the 2.0 final DEF has the pins of flow/pin_places.tcl"
 
-v2-signoff: $(V2_SYNTH_NETLIST) v2-layout v2-views check-v2-power-sources check-v2-pin-places
+# The bench and model are the 1.3 patched copies (make blank-source), which
+# the sign-off run reads; without this prerequisite only another target of
+# make signoff made them first.
+v2-signoff: $(V2_SYNTH_NETLIST) v2-layout v2-views check-v2-power-sources check-v2-pin-places blank-source
 	@status=0; \
 	$(SIGNOFF) run $(V2_CONFIG) $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(V2_DIR)/signoff_full || status=1; \
 	$(MAKE) --no-print-directory v2-own-checks || status=1; \
