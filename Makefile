@@ -220,13 +220,16 @@ POWER_REPORT_DEF     ?= $(FINAL_DEF)
 POWER_REPORT_SIGNOFF ?= build/signoff_full
 POWER_REPORT_CHECKS  ?= $(OWN_DIR)
 POWER_REPORT         ?= $(LAYOUT_DIR)/power_report.txt
+# The clk_core period that the shares of clocked cycles count in.
+POWER_REPORT_PERIOD  ?= $(call design_view,period)
 
 power-report:
 	$(OPENROAD) -python -no_init -no_splash scripts/power_report.py --def $(POWER_REPORT_DEF) \
 	  --signoff-power $(POWER_REPORT_SIGNOFF)/power/instances.tsv \
 	  --activity $(POWER_REPORT_SIGNOFF)/activity/activity.tcl \
 	  --full $(POWER_REPORT_CHECKS)/idle_power/instances_full_typ.json \
-	  --idle $(POWER_REPORT_CHECKS)/idle_power/instances_idle_typ.json > $(POWER_REPORT).new \
+	  --idle $(POWER_REPORT_CHECKS)/idle_power/instances_idle_typ.json \
+	  --period-ns $(POWER_REPORT_PERIOD) > $(POWER_REPORT).new \
 	  || { rm -f $(POWER_REPORT).new; exit 1; }
 	@mv $(POWER_REPORT).new $(POWER_REPORT)
 	@grep -v '^\[INFO' $(POWER_REPORT)

@@ -190,7 +190,8 @@ v2-signoff: $(V2_SYNTH_NETLIST) v2-layout v2-views check-v2-power-sources check-
 v2-power-report:
 	$(MAKE) --no-print-directory power-report POWER_REPORT_DEF=$(V2_FINAL_DEF) \
 	  POWER_REPORT_SIGNOFF=$(V2_DIR)/signoff_full POWER_REPORT_CHECKS=$(V2_CHECKS_DIR) \
-	  POWER_REPORT=$(V2_DIR)/power_report.txt
+	  POWER_REPORT=$(V2_DIR)/power_report.txt \
+	  POWER_REPORT_PERIOD=$(call design_view_of,period,$(V2_DESIGN_JSON))
 
 v2-early: $(V2_PLACED_DEF)
 	$(SIGNOFF) run $(V2_CONFIG) $(SIGNOFF_JOBS) --early $(V2_PLACED_DEF) --out $(V2_DIR)/signoff_early
