@@ -86,12 +86,14 @@ own-four-state-rtl:
 	@mkdir -p $(OWN_DIR)/four_state_rtl
 	@tclsh scripts/design_json.tcl rtl_list $(OWN_DESIGN_JSON) > $(OWN_DIR)/four_state_rtl/rtl.f
 	$(call own_check,four_state_reset_rtl,KIT=$(KIT) RTL_LIST=$(OWN_DIR)/four_state_rtl/rtl.f \
+	  CORE_PERIOD_NS=$(call design_view_of,period,$(OWN_DESIGN_JSON)) \
 	  OUT_DIR=$(OWN_DIR)/four_state_rtl \
 	  SIM_COMMAND="$(call sim_run,$(OWN_DIR)/four_state_rtl/sim.f,reset_x_tb,1ns/1ps,1,)" \
 	  tclsh checks/four_state/run.tcl four_state_reset_rtl)
 
 own-four-state-synth:
 	$(call own_check,four_state_reset_synth,KIT=$(KIT) NETLIST=$(OWN_RESET_NETLIST) \
+	  CORE_PERIOD_NS=$(call design_view_of,period,$(OWN_DESIGN_JSON)) \
 	  OUT_DIR=$(OWN_DIR)/four_state_synth \
 	  SIM_COMMAND="$(call sim_run,$(OWN_DIR)/four_state_synth/sim.f,reset_x_tb,1ns/1ps,1,$(OWN_SIM_NETLIST_OPTIONS))" \
 	  tclsh checks/four_state/run.tcl four_state_reset_synth)

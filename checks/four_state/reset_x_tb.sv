@@ -3,7 +3,9 @@
 
 module reset_x_tb;
 
-  localparam real CORE_PERIOD_NS = 8.70;
+  // The release's clk_core period, from its design file (run.tcl); a build
+  // without it does not compile, so the check fails.
+  localparam real CORE_PERIOD_NS = `CORE_PERIOD_NS;
   localparam real CFG_PERIOD_NS = 20.0;
   localparam real RESET_NS = 16 * CFG_PERIOD_NS;  // minimum length of either reset
   localparam int CORE_CYCLES = 400;

@@ -17,8 +17,12 @@ run_check $check {
         lappend design [required_file [required_env NETLIST]]
         set view [file tail $::env(NETLIST)]
     }
+    set period [required_env CORE_PERIOD_NS]
+    if {![string is double -strict $period] || $period <= 0} {
+        finish_check $check 0 "CORE_PERIOD_NS '$period' is not a period in ns"
+    }
     write_text $out_dir/sim.f [join [list \
-        +define+FUNCTIONAL {*}[kit_models] {*}$design $here/reset_x_tb.sv] \n]\n
+        +define+FUNCTIONAL +define+CORE_PERIOD_NS=$period {*}[kit_models] {*}$design $here/reset_x_tb.sv] \n]\n
 
     set log $out_dir/sim.log
     set status [run_logged $log [required_env SIM_COMMAND]]
@@ -32,7 +36,7 @@ if {$counts eq ""} {
 }
 regexp {samples (\d+) clk_core (\d+) clk_cfg, unknown (\d+) clk_core (\d+) clk_cfg, data while idle (\d+)} \
     $counts -> core_samples cfg_samples core_unknown cfg_unknown idle_data
-set window "over $core_samples clk_core and $cfg_samples clk_cfg cycles after both resets"
+set window "over $core_samples clk_core cycles of $period ns and $cfg_samples clk_cfg cycles after both resets"
 if {$passed} {
     finish_check $check 1 "$view: no unknown on dac_valid, dac_x, dac_y, dac_intensity, reg_ack, scan_out $window, and display data zero while dac_valid is low"
 }
