@@ -37,7 +37,7 @@ worst "shadow set through the select and the add" \
 # SRAM READS
 set srams [get_cells -filter "ref_name == $sram_master" *]
 worst "list and font SRAM reads" -from $srams
-worst "list SRAM read data into the fetch queue" \
+worst "list SRAM read data registers onward (fetch queue, read-back)" \
     -from [get_cells {u_list_fetch.u_list*.read_data*}]
 
 # INTENSITY LIMIT
