@@ -242,7 +242,7 @@ signoff-early: $(PLACED_DEF)
 # if any did.
 CI_CHECKS = model-test ci-bench eco-model-test eco-bench blank-model-test blank-bench equiv-place equiv-case ci-early check-floorplan check-floorplan-case own-checks-cases error-bound-cases \
 	v2-ci-bench v2-equiv-place v2-equiv-case v2-early v2-check-floorplan \
-	v3-ci-bench v3-bench-stand-in v3-equiv-place v3-equiv-case v3-early v3-check-floorplan
+	v3-ci-bench v3-bench-stand-in v3-multiplier-test v3-multiplier-test-case v3-equiv-place v3-equiv-case v3-early v3-check-floorplan
 
 # Each check runs even when one before it fails; the last line counts them.
 ci:

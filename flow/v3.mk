@@ -108,3 +108,38 @@ v3-path-classes:
 	done
 	@python3 scripts/path_classes.py "2.0 at 6.667 ns=$(V3_DIR)/endpoint_slack_v2.tsv" \
 	  "3.0=$(V3_DIR)/endpoint_slack_v3.tsv" | tee $(V3_DIR)/path_classes.txt
+
+# UNIT TEST OF THE SETUP MULTIPLIER
+# The bench sees the multiplier only through the warped steps, whose
+# rounding hides an error in the lowest bit of a warp value, so mutant 15
+# of the 3.0 draw (a bit of a slice product stuck at 1) survives it. This
+# test checks every result against c + floor(a * b / 2^39) over 20,000
+# operand sets, and the case applies that mutant, which must fail it.
+V3_UNIT_DIR = $(V3_DIR)/unit
+V3_MULTIPLIER_TB = tests/unit/setup_multiplier_tb.sv
+V3_MULTIPLIER_CASE = tests/cases/unit/multiplier_product_2_bit_11.sed
+
+.PHONY: v3-multiplier-test v3-multiplier-test-case
+
+v3-multiplier-test:
+	@mkdir -p $(V3_UNIT_DIR)/good
+	@printf '%s\n' rtl3/setup_multiplier.sv $(V3_MULTIPLIER_TB) > $(V3_UNIT_DIR)/good/sim.f
+	@$(call sim_run,$(V3_UNIT_DIR)/good/sim.f,setup_multiplier_tb,1ns/1ps,1,) > $(V3_UNIT_DIR)/good/sim.log 2>&1 \
+	  || { tail -5 $(V3_UNIT_DIR)/good/sim.log; echo "v3: the setup multiplier's unit test failed"; exit 1; }
+	@grep -q '^MULTIPLIER PASS' $(V3_UNIT_DIR)/good/sim.log \
+	  || { echo "v3: the unit test printed no verdict, see $(V3_UNIT_DIR)/good/sim.log"; exit 1; }
+	@grep '^MULTIPLIER checked' $(V3_UNIT_DIR)/good/sim.log
+
+v3-multiplier-test-case:
+	@mkdir -p $(V3_UNIT_DIR)/case
+	sed -f $(V3_MULTIPLIER_CASE) rtl3/setup_multiplier.sv > $(V3_UNIT_DIR)/case/setup_multiplier.sv
+	@! cmp -s rtl3/setup_multiplier.sv $(V3_UNIT_DIR)/case/setup_multiplier.sv \
+	  || { echo "v3: the case changed nothing in the multiplier"; exit 1; }
+	@printf '%s\n' $(V3_UNIT_DIR)/case/setup_multiplier.sv $(V3_MULTIPLIER_TB) > $(V3_UNIT_DIR)/case/sim.f
+	@if $(call sim_run,$(V3_UNIT_DIR)/case/sim.f,setup_multiplier_tb,1ns/1ps,1,) > $(V3_UNIT_DIR)/case/sim.log 2>&1; then \
+	  echo "v3: the unit test passed a multiplier with a product bit stuck at 1"; exit 1; \
+	fi
+	@grep -q 'results wrong' $(V3_UNIT_DIR)/case/sim.log \
+	  || { echo "v3: the unit test failed for another reason, see $(V3_UNIT_DIR)/case/sim.log"; exit 1; }
+	@grep '^MULTIPLIER checked' $(V3_UNIT_DIR)/case/sim.log
+	@echo "v3: the unit test fails on the mutated multiplier as it must"
