@@ -910,3 +910,40 @@ neither is taken in 3.0.
        cycles for 3.0, and the interface the cadence at 150 MHz.
      - Measured once in a simulation of the workload run: 100 cycles at
        SM = 1 (not a committed test).
+   * - N11
+     - major
+     - From a run (024, attempt 1): the latest register of clk_core was
+       clocked at 2.242 ns at the slow corner, against the target of
+       2.20 ns. The six SRAM gates on the port net loaded the port's weak
+       driver (0.076 ns on every register), and the trunk buffer that feeds
+       the unit gates drove 0.19 pF as a buf_8 (0.33 ns).
+     - The trunk's buffers but the first are buf_16 (flow/cts_v3.tcl); the
+       target was not raised. 1.955 to 2.171 ns after the change.
+     - The own clock-tree check of 3.0 (run 024, attempt 2).
+   * - N12
+     - minor
+     - From a run (024, attempt 1): the six bench runs that fail in the
+       blank tracker at 6.667 ns fail the same way on the synthesized and
+       final netlists, which the pending list did not name.
+     - The gatesim items are listed in tb/pending with the reason of N9.
+     - The gatesim check of 3.0.
+   * - N13
+     - minor
+     - From a run (024, attempt 2): a ``make v3-signoff`` alone failed the
+       design check, since the 1.3 bench copies it reads were made only by
+       another target of ``make signoff``; and the 3.0 design file named
+       the 1.3 flow file and the 2.0 SDC as its flow.
+     - make v2-signoff (and v3-signoff) builds the copies first; the design
+       file names flow/v3.mk and the two 3.0 SDCs.
+     - The design check of 3.0.
+   * - N14
+     - minor
+     - From a run (the stand-in at 6.660 ns): mutant 15, a bit of the
+       multiplier's third slice product stuck at 1, survives the bench,
+       since it moves a warp value by one lowest bit in about 1 result
+       of 400.
+     - A unit test of the multiplier against the exact product
+       (``make v3-multiplier-test``), in CI, with the mutant as its failing
+       case. Mutants 90, 94 and 98 stay listed (verification notes,
+       Release 3.0).
+     - make v3-multiplier-test and v3-multiplier-test-case.

@@ -598,17 +598,17 @@ SRAM paths
 
 The figures are those of the kit's Liberty of the 512x32 macro, in ns.
 
-========================  =============  =============
-Arc                       Slow corner    Fast corner
-========================  =============  =============
-A_CLK to A_DOUT           6.27 to 6.69   2.30 to 2.46
-Setup of A_ADDR           -1.27 to -0.07 -0.54 to 0.12
-Setup of A_MEN, A_WEN     -0.22 to 0.97  -0.17 to 0.51
-Setup of A_DIN            -0.96 to -0.22 -0.32 to 0.06
-Hold of A_ADDR            0.17 to 1.38   -0.01 to 0.64
-Hold of A_MEN, A_WEN      -0.17 to 0.91  -0.14 to 0.48
-Hold of A_DIN             0.33 to 1.08   0.04 to 0.43
-========================  =============  =============
+========================  ===============  ===============
+Arc                       Slow corner      Fast corner
+========================  ===============  ===============
+A_CLK to A_DOUT           6.27 to 6.69     2.30 to 2.46
+Setup of A_ADDR           -1.27 to -0.07   -0.54 to 0.12
+Setup of A_MEN, A_WEN     -0.22 to 0.97    -0.17 to 0.51
+Setup of A_DIN            -0.96 to -0.22   -0.32 to 0.06
+Hold of A_ADDR            0.17 to 1.38     -0.01 to 0.64
+Hold of A_MEN, A_WEN      -0.17 to 0.91    -0.14 to 0.48
+Hold of A_DIN             0.33 to 1.08     0.04 to 0.43
+========================  ===============  ===============
 
 The access grows with the slew at A_CLK and the load on A_DOUT: 6.45 ns
 rising at 0.1 ns and 10 fF, 6.60 ns at 0.35 ns and 64 fF. No logic change
@@ -752,3 +752,41 @@ signoff/stroke_gen_3_0.toml adds one goal to the limits of the 150 MHz
 grade, written before the first layout run of 3.0: setup slack of at least
 +0.10 ns at the slow corner, the margin that the read budget keeps with
 T_m at 1.05 ns and T_c at 1.95 ns. The power goal is the limit itself.
+
+Clock tree as built
+~~~~~~~~~~~~~~~~~~~
+
+The first sign-off layout missed the register insertion target by 42 ps
+(2.242 ns at the slow corner, run 024): the six SRAM gates on the port net
+load the port's weak driver, and the tree builder's trunk buffer drove the
+unit gates' branches, 0.19 pF, as a buf_8. The target stays 2.20 ns. The
+tree script now makes every buffer of the trunk, from the port to the first
+buffer that fans out, a buf_16, except the first, which loads the port.
+Every register moves alike, so the skew stays, and the SRAM branches do not
+pass the trunk:
+
+============  =======  ===================  ==============  ===============
+Branch        Corner   Arrival (ns)         Skew (ns)       Target (ns)
+============  =======  ===================  ==============  ===============
+Registers     slow     1.955 to 2.171       0.216           2.20, 0.25
+Registers     fast     0.711 to 0.790       0.079           0.90, 0.10
+SRAM clocks   slow     0.791 to 0.966       0.176           1.05, 0.30
+SRAM clocks   fast     0.290 to 0.361       0.071           0.50, 0.15
+============  =======  ===================  ==============  ===============
+
+The figures are the own clock-tree check's on extracted wires (run 024,
+attempt 2). The earliest register is clocked 0.989 ns after the latest
+SRAM at the slow corner. The latest clock-path transition is 201 ps against
+230. The clk_core tree has 2,287 buffers, 58 of them buf_16 (2,141 and 41
+in 2.0), 101 gates and 222,812 um of wire (197,063 um in 2.0).
+
+Scan and spares of release 3.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Scan and spares follow 2.0 (Scan of release 2.0, Spares of release 2.0):
+the chains are stitched by location after the first placement, clk_cfg's
+87 flops on chain 0 and the 7,065 clk_core flops on chains 1 to 7 (1,009
+or 1,010 each); the 149 spare groups, the five of them where changes are
+expected among them, are placed with the cells before the tree, and the
+worst reach to a whole group is 116.5 um against the planned 120 um
+(run 024). The 298 spare flops stay off the chains.

@@ -1094,3 +1094,116 @@ differences:
   stage's leaves are ungated.
 - A change plan times its new paths on the connected database, with
   global-route parasitics, before detailed routing (design review, K3).
+
+Release 3.0: 150 MHz
+--------------------
+
+Release 3.0 is a second grade of the block on the 2.0 base: clk_core at
+6.667 ns (150 MHz) with 0.200 ns of setup uncertainty, the function,
+register map, ports, pins, pin order, outline, SRAM places and grid of 2.0,
+and a layout of its own from rtl3/ beside rtl2/ (microarchitecture notes
+and floorplan notes, Release 3.0: 150 MHz). The chip can take either grade
+in the same place. Releases 1.0 to 2.0 still build from their own sources.
+
+What changed for the chip
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+================================  ===============================================
+Item                              Release 3.0 against 2.0
+================================  ===============================================
+clk_core                          6.667 ns, 0.200 ns setup and 0.05 ns hold
+                                  uncertainty; clk_cfg and shift mode as in 2.0
+Register map, function            the same; the step stream of a list is that of
+                                  2.0 step for step, but a segment's first chord
+                                  comes 10 cycles later after the divider, and
+                                  the register port's cycle counts per transfer
+                                  are those of 2.0 (specification, Latency;
+                                  interface, Register port handshake)
+Ports, pins, outline, grid        the same; pins at the places of 1.0 to 2.0,
+                                  checked on the final DEF by make v3-signoff
+LEF                               the size, pins, shapes and obstructions of
+                                  2.0's LEF (``make v3-lef-compare``, which
+                                  fails on a LEF with one pin moved); the
+                                  antenna areas of the pins are new
+Netlist                           new: 48,393 synthesized cells, 7,152
+                                  registers; 2,831 spare and tie cells in 149
+                                  groups
+Scan                              eight chains: chain 0 the 87 clk_cfg flops,
+                                  chains 1 to 7 1,009 or 1,010 clk_core flops
+                                  (7,152); the 298 spare flops on none. A load
+                                  takes 1,010 shift cycles, 40.4 us at 25 MHz
+SDC                               the 3.0 constraints: the 2.0 budgets at the
+                                  ports, the crossings and the core reset
+                                  bounded to 6.667 ns
+Liberty                           the same pins, new arcs
+Masks                             all
+================================  ===============================================
+
+The views come from ``make v3-views`` into ``build/v3/views``, with the
+names of those of 1.0, and the layout is ``build/v3/layout/6_final.*``.
+
+Timing at 150 MHz
+~~~~~~~~~~~~~~~~~
+
+Figures of the 3.0 sign-off layout (run 024, attempt 2, and the release
+run 025), against 2.0 (run 021):
+
+==================================  ====================  ====================
+Figure                              Release 3.0           Release 2.0
+==================================  ====================  ====================
+clk_core period                     6.667 ns              8.70 ns
+Setup, functional, slow corner      +0.257 ns             +0.880 ns
+Hold, functional, fast corner       +0.103 ns             +0.070 ns
+Setup and hold, shift mode          +5.305, +0.103 ns     +7.447, +0.101 ns
+clk_core registers, slow            1.955 to 2.171 ns     1.903 to 2.142 ns
+clk_core registers, fast            0.711 to 0.790 ns     0.692 to 0.775 ns
+SRAM clock pins, slow               0.791 to 0.966 ns     with the registers
+SRAM clock pins, fast               0.290 to 0.361 ns     with the registers
+Port skew (sign-off)                0.094 ns              0.099 ns
+==================================  ====================  ====================
+
+The SRAMs are clocked from gates at the clk_core port, about 1 ns ahead of
+the registers (floorplan notes, SRAM paths), so the timing models show
+their clock pins' early arrival inside the block only; nothing at the
+block's pins depends on it.
+
+The port budgets are those of 2.0, counted from the mean clock arrival at
+the registers, so a port has the period less its budget inside the block:
+
+==========================  ==========  =================  =================
+Port                        Outside     Inside at 6.667    Block's slack,
+                                        ns                 3.0, slow
+==========================  ==========  =================  =================
+frame_sync (input)          3.9 ns      2.57 ns            +1.258 ns
+dac_* (outputs)             3.5 ns      2.97 ns            +2.016 ns
+scan_out[1:7] (func)        3.5 ns      2.97 ns            +1.937 ns
+reg_wdata (clk_cfg)         10.0 ns     9.40 ns            +8.654 ns
+reg_rdata (clk_cfg)         10.0 ns     9.40 ns            +8.491 ns
+==========================  ==========  =================  =================
+
+The figures are the block's own constraints on the final layout (make
+views-ports, slow corner). The hand-off SDCs are stricter than the block's
+at the outputs by up to 0.265 ns (0.245 ns in 2.0), since they count from
+the late and early clock arrivals, and pass every port. The reset bounds
+of the Liberty models are as in 2.0 (Timing models): the models leave out
+the set_max_delay bounds, now 6.667 ns on rst_core_n and 20.0 ns on
+rst_cfg_n, which the chip must hold itself or time flat.
+
+Power at 150 MHz
+~~~~~~~~~~~~~~~~
+
+Sign-off's power at full load (typical corner, the workload run simulated
+at 6.667 ns) is 17.74 mW against the limit of 18.9 mW: 118.2 pJ a step,
+3.2 % more than 2.0's 114.6 pJ (13.18 mW at 115 MHz). The idle ratio is
+7.5 % (own check, typical corner; 6.5 % in 2.0), and 99.3 % of the flops
+are gated. Static IR drop is 0.079 % of VDD. The chip's supply for the
+block grows with the clock: plan on 17.7 mW at full load and 1.4 mW idle.
+The table by group and unit is in run 025.
+
+Metal-only changes on release 3.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The rules of 2.0 hold, with one more: a change that touches an SRAM's read
+data, request registers or clock gate must keep the SRAM's clock branch
+(its gate at the clk_core port and the buffer chain to A_CLK) as it is, and
+time the read path again, since it has +0.26 to +0.32 ns at 150 MHz.

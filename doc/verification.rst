@@ -834,6 +834,93 @@ layout (``make v2-own-checks``), with the spare check at the rule's 150 um
 and at the planned 120 um; the floorplan check of CI takes the spare
 flops off its chain count.
 
+Release 3.0: 150 MHz
+--------------------
+
+Release 3.0 is verified with the 1.3 testbench and model as they stand
+(``design_3_0.json`` points them at rtl3/ and rtl2/), at the bench's own
+``+period_ns=6.667`` in every run. Nothing in the testbench or the model
+changed.
+
+==================================  =============================================
+Check                               Result (run 024, attempt 2)
+==================================  =============================================
+bench at 6.667 ns                   10 of 16 items; the six runs that fail are
+                                    listed in tb/pending (below); 1,000 steps
+                                    per 1,000 cycles
+gatesim at 6.667 ns                 12 of 24 items, synthesized and final
+                                    netlists; the same six runs fail the same
+                                    way on both, listed in tb/pending
+bench at 6.660 ns (stand-in)        16 of 16 items
+coverage at 6.660 ns (stand-in)     99.60 % lines (986 of 990), 99.31 %
+                                    branches (429 of 432)
+mutants at 6.660 ns (stand-in)      29 of 30, and 17 of 20 in control logic
+equiv, rtl                          pass; 394 of 22,476 compare points of the
+                                    multiplier rest on random cycles in the
+                                    rtl check
+``make v3-equiv``                   the synthesized and placed netlists proved
+                                    against the RTL (1,323 compare points each);
+                                    ``make v3-equiv-case`` fails as it must
+``make v3-multiplier-test``         20,000 of 20,000 results exact; the case
+                                    with mutant 15 fails (50 wrong)
+Own checks                          all pass on the 3.0 layout, the four-state
+                                    reset check at 6.667 ns
+==================================  =============================================
+
+The six runs that fail at 6.667 ns
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+review,blank_list, regport,blank_commit, corners and the random-start runs
+reset_core (seed 4), reset_cfg,blank_resets (seed 13) and reset_both
+(seed 19) fail in the bench's blank tracker, which follows the register
+port's handshake by edge counts (Release 1.3, Finding the write edge). At
+``+period_ns=6.667`` the bench's clk_core period is 6.668 ns, its half
+period rounded to 1 ps, nearly three times clk_cfg's 20 ns, so for several
+cycles at a time a clk_core edge falls a few picoseconds after a clk_cfg
+edge. The tracker counts a clk_core edge at the time of a clk_cfg edge as
+before it, and then expects reg_ack or the write edge one clock off, for
+example "reg_ack rose at clk_cfg edge 12272, the handshake table gives
+12273" (design review N9). The 2.0 RTL fails four runs at the same period
+in the same way. Every run passes on the 3.0 RTL at 6.660 ns and at
+8.70 ns. The bench is locked, so the runs stay as listed misses; coverage
+and mutants, which cannot start while a bench run fails, were measured at
+6.660 ns by ``make v3-bench-stand-in``, which CI runs
+(``signoff/stroke_gen_3_0_stand_in.toml``, with the design file's period
+changed by make).
+
+Survivors at 6.660 ns
+~~~~~~~~~~~~~~~~~~~~~
+
+==========  =================================================  ==============================================
+Mutant      Change                                             Why it survives, and what stands
+==========  =================================================  ==============================================
+15 (all)    bit 11 of the multiplier's third slice product     the bit weighs 2^-7 of the result's lowest
+            stuck at 1 (setup_multiplier.sv line 37)           bit, so it changes a warp value by one LSB in
+                                                               about 1 result of 400, below what the steps
+                                                               show. ``make v3-multiplier-test`` catches it
+                                                               (50 of 20,000 results wrong)
+90          the macro's read enable held at 1 in write cycles  the capture register takes A_DOUT only after
+            (sram_512x32.sv line 65, list SRAM 2)              a read, so no register sees it; the sign-off
+                                                               draw set the same mutant aside by rule in 2.0
+94          the setup unit's gate closed in reset instead of   the unit's registers then keep their start
+            open (stroke_gen.sv line 217)                      values through a reset; only a random start
+                                                               shows it, and the random-start seeds of the
+                                                               design file were chosen for the 1.0 RTL. No
+                                                               test catches it in 3.0
+98          the setup interval reload 79 made 77               as in 1.0 and 2.0 (Survivor 99): the
+            (chord_setup.sv line 208)                          specification leaves the effects free
+==========  =================================================  ==============================================
+
+Assertions of 3.0
+~~~~~~~~~~~~~~~~~
+
+Each SRAM now has a clock gate of its own, open in the cycle after its
+request, so two new assertions in rtl3/stroke_gen.sv, list_access_clocked
+and font_access_clocked, require every access of a list or font SRAM to
+fall in a cycle in which its macro gate is open. Both were seen to fire on
+a copy of the RTL whose request register stayed set. The assertions of
+2.0 (the delay line, limit_dwell, the gate enables) stand in rtl3/.
+
 Not verified, or weak
 ---------------------
 
@@ -903,3 +990,13 @@ Not verified, or weak
   one multiplier; the other eleven runs pass. Sign-off runs one multiplier.
 - The multiplier's delay line keeps the last chord's values between
   chords. Only the assertion shows that no read sees them.
+- Release 3.0 fails six of its sixteen bench items at 6.667 ns in the
+  bench's blank tracker (tb/pending), so its coverage and mutants are
+  measured at 6.660 ns, where the same RTL passes every run.
+- Mutant 94 of the 3.0 draw (the setup unit's gate closed in reset)
+  survives: no run of the 3.0 bench starts from values that show it.
+- The 3.0 multiplier is checked exactly only by its unit test; the bench
+  sees it through the warped steps.
+- The latency of 3.0 (100 cycles from a segment's entry to its first step
+  at SETUP_MULTIPLIERS = 1) was measured once in a probe, not by a
+  committed test.
