@@ -179,12 +179,28 @@ SIGNOFF_FLAGS =
 # join them, since each takes under a minute, with the cases of 1.3, 2.0
 # and 3.0 that must fail.
 signoff: signoff-base signoff-eco signoff-spares signoff-blank eco-equiv spares-equiv blank-equiv blank-equiv-case \
-	v2-signoff v2-equiv v2-equiv-case v3-signoff v3-equiv v3-equiv-case v3-lef-check
+	signoff-v2-all signoff-v3-all v3-lef-check
+
+# Releases 2.0 and 3.0 run their targets through sub-makes, which share no
+# state: each release's equivalence jobs follow its sign-off, so that two
+# sub-makes never build its synthesis at once, and the 1.3 bench copies
+# that both read are made here first.
+.PHONY: signoff-v2-all signoff-v3-all v3-lef-check
+
+signoff-v2-all: blank-source
+	@status=0; \
+	$(MAKE) --no-print-directory v2-signoff || status=1; \
+	$(MAKE) --no-print-directory v2-equiv v2-equiv-case || status=1; \
+	exit $$status
+
+signoff-v3-all: blank-source
+	@status=0; \
+	$(MAKE) --no-print-directory v3-signoff || status=1; \
+	$(MAKE) --no-print-directory v3-equiv v3-equiv-case || status=1; \
+	exit $$status
 
 # The 3.0 LEF against 2.0's, once both releases have their views.
-.PHONY: v3-lef-check
-
-v3-lef-check: v2-signoff v3-signoff
+v3-lef-check: signoff-v2-all signoff-v3-all
 	@$(MAKE) --no-print-directory v3-lef-compare v3-lef-compare-case
 
 signoff-base: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS) views check-power-sources
