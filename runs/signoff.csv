@@ -35,6 +35,24 @@ stroke_gen_2_0,setup_slack_ns,0.880367
 stroke_gen_2_0,synth_cells,46685
 stroke_gen_2_0,timed_endpoints,28310
 stroke_gen_2_0,wire_length_um,2.5366e+06
+stroke_gen_3_0,bench_full_load_end_ns,134284
+stroke_gen_3_0,bench_full_load_start_ns,26435
+stroke_gen_3_0,bench_idle_end_ns,161749
+stroke_gen_3_0,bench_idle_start_ns,135077
+stroke_gen_3_0,bench_steps_per_kcycle,1000
+stroke_gen_3_0,cell_area_um2,969329
+stroke_gen_3_0,core_area_um2,2.29136e+06
+stroke_gen_3_0,die_area_um2,2.35878e+06
+stroke_gen_3_0,excepted_endpoints,332
+stroke_gen_3_0,exceptions,34
+stroke_gen_3_0,hold_slack_ns,0.102674
+stroke_gen_3_0,max_delays_ns,26.667
+stroke_gen_3_0,period_ns,6.667
+stroke_gen_3_0,power_mw,17.7354
+stroke_gen_3_0,setup_slack_ns,0.25674
+stroke_gen_3_0,synth_cells,48393
+stroke_gen_3_0,timed_endpoints,29204
+stroke_gen_3_0,wire_length_um,2.73562e+06
 stroke_gen_blank,bench_full_load_end_ns,173213
 stroke_gen_blank,bench_full_load_start_ns,32499
 stroke_gen_blank,bench_idle_end_ns,209022
