@@ -13,7 +13,9 @@ and figures that the run did not keep. ECO rows are those of the ECO's
 layout: GR marks the estimate at its incremental global route. Spare rows
 (013 on) are those of the 1.1 layout with its spare groups, rows 016 to
 018 those of the 1.2 layout with the metal-only change of release 1.3, and
-rows from 020 on those of release 2.0, a new layout; run 019 made no
+rows 020 to 022 those of release 2.0, a new layout, and rows from 023 on
+those of release 3.0, the 150 MHz grade, timed at 6.667 ns (the trial of
+023 is the 2.0 RTL laid out with the 3.0 constraints); run 019 made no
 layout.
 
 ===================================  =======  =========  ===========  =========  ===========  ========  ===  ==========================
@@ -47,4 +49,8 @@ Run                                  Commit   Stage      WNS (ns)     TNS (ns)  
 020-first-2.0-layouts, cap margin    4ccd810  GDS        +0.954 s     0 s        +0.076 s     -         0    -
 021-release-2.0-signoff              5d3859e  sign-off   +0.880 s     0 s        +0.070 s     0         0    1,416,774 (61.8 %)
 022-release-2.0                      3ba2c39  sign-off   +0.880 s     0 s        +0.070 s     0         0    1,416,774 (61.8 %)
+023-timing-plan-3.0, trial           -        GDS        -0.828       -          -            -         -    -
+024-first-3.0-signoff, attempt 1     170cc18  sign-off   +0.317 s     0 s        +0.106 s     2         0    1,448,081 (63.2 %)
+024-first-3.0-signoff, attempt 2     1545ccf  sign-off   +0.257 s     0 s        +0.103 s     2         0    1,447,648 (63.2 %)
+025-release-3.0                      7bb4376  sign-off   +0.257 s     0 s        +0.103 s     2         0    1,447,648 (63.2 %)
 ===================================  =======  =========  ===========  =========  ===========  ========  ===  ==========================

@@ -4,10 +4,19 @@ The stroke generator is the stroke symbol generator of a head-up display
 processor. It reads a display list of vectors, arcs and font characters from
 a pair of list SRAMs, warps every stroke through a bivariate cubic, and
 drives the deflection DAC formatter with one 16-bit X and Y step, a 12-bit
-intensity and a valid bit per 115 MHz clock. The host fills the other list
+intensity and a valid bit per 115 MHz clock, or per 150 MHz clock in the
+faster grade, release 3.0. The host fills the other list
 bank, the font and the warp coefficients through a 32-bit request and
 acknowledge register port on its own 50 MHz clock. It is one flat hard
 macro on IHP SG13G2 with six 512x32 SRAMs.
+
+![Final layout of release 3.0, run 025](runs/025-release-3.0-layout.png)
+
+The picture is the final layout of release 3.0, the 150 MHz grade (run
+025): the SRAMs, pins, outline and grid of 2.0, the capture registers of
+each SRAM in a strip along its data pins (blue along the list SRAMs,
+orange beside the font SRAMs), the units coloured as below and the spare
+groups in black. The 2.0 layout follows.
 
 ![Final layout of release 2.0, run 022](runs/022-release-2.0-layout.png)
 
@@ -21,7 +30,23 @@ netlist, and the unit borders are approximate.
 
 ## Status
 
-The block is released as 2.0, a new layout of the base with the function,
+Release 3.0 is the block's 150 MHz grade: clk_core at 6.667 ns on the 2.0
+base, with the same function, register map, pins, pin order and outline,
+so that the chip can take either grade in the same place. Its layout meets
+every timing target at 150 MHz (setup +0.257 ns, hold +0.103 ns), draws
+17.74 mW at full load against the limit of 18.9 mW (118.2 pJ a step, 3.2 %
+more than 2.0), and passes every own check of 2.0 with the clock targets
+planned for 6.667 ns, every equivalence job and the LEF compare against
+2.0. Its sign-off is SIGNOFF OPEN, not PASS: six of the sixteen runs of the
+locked bench fail at its own period of 6.667 ns in the bench's blank
+tracker, and coverage and mutants cannot start while they fail (Open
+items). From a clean checkout, `make -j3 signoff` gave SIGNOFF PASS for
+releases 1.0 to 2.0 as before, with their rows of runs/signoff.csv
+unchanged, and SIGNOFF OPEN for 3.0; the release run of 3.0, whose bars
+take no pending list, gave SIGNOFF FAIL on the same four checks (run
+025).
+
+Release 2.0 is the 115 MHz grade, a new layout of the base with the function,
 ports, pins and register map of release 1.3 and 59 % less power at full
 load: 13.18 mW against 31.95 mW at the typical corner. Banks that load
 rarely now stand behind clock gates of their own, the limit compare runs
@@ -31,48 +56,89 @@ placed with the cells. From a clean checkout with an empty build folder,
 `make -j3 signoff` gave SIGNOFF PASS for releases 1.0, 1.1, 1.2, 1.3 and
 2.0, with every own check passing on the five layouts and every
 equivalence job passing, and the sign-off command's release run of 2.0
-gave SIGNOFF PASS (run 022). The pending lists are empty.
+gave SIGNOFF PASS (run 022). Nothing of releases 1.0 to 2.0 is pending.
 
 Releases 1.0 to 1.3 still build from their own sources: release 1.0 from
 rtl/, 1.1 and 1.3 from the patches in eco/ applied to copies, 1.2 on the
 1.1 layout. Release 2.0 builds from rtl2/, plain source files with the
 intensity limit and host blanking written in; the testbench and model of
-1.3 verify it as they stand.
+1.3 verify it as they stand. Release 3.0 builds from rtl3/, which holds
+the six modules that it changes, and rtl2/ for the rest, with the same
+testbench and model.
 
 ## Targets and results
 
-Figures are those of release 2.0 from its release run (run 022, the same
-as run 021), beside release 1.3 (run 018); runs/ holds the records and
-runs/signoff.csv the recorded figures of all five releases.
+Figures are those of release 3.0, the 150 MHz grade, from the clean
+sign-off of run 025 (the same layout as run 024, attempt 2), of release
+2.0 from its release run (run 022, the same as run 021), and of release
+1.3 (run 018); runs/ holds the records and runs/signoff.csv the recorded
+figures of all six releases. The Required column gives the bars of 1.0 to
+2.0; where 3.0's bar differs, its column names it.
 
-| Target (requirements) | Required | Release 2.0 (run 022) | Release 1.3 (run 018) |
-|---|---|---|---|
-| clk_core at the slow corner (1.08 V, 125 C) | 8.70 ns, 3 % setup uncertainty | setup slack +0.880 ns (a list SRAM read) | +0.561 ns (through the limit into the dwell term) |
-| clk_cfg, register port | 20 ns, 3 % | met (within the setup slack above) | met |
-| Shift mode, both clocks | 25 MHz | setup +7.447 ns, hold +0.101 ns | setup +7.264 ns, hold +0.100 ns |
-| Hold, slow and fast corners | 50 ps uncertainty | +0.234 ns slow, +0.070 ns fast | +0.232 ns slow, +0.081 ns fast |
-| Port budgets | 10 ns register port, 3.9 ns frame_sync, 3.5 ns display | met; port skew 0.099 ns | met; port skew 0.074 ns |
-| Throughput | one step per cycle | 1000 steps per 1000 cycles, every step checked | same |
-| Accumulated error, 256-step chord | under 0.5 LSB; the specification holds 0.15 LSB | at most 0.082 LSB (model self-test) | same |
-| Output alignment | X, Y, intensity in one cycle | one flop stage; asserted in the bench | same |
-| Outline | about 1.5:1, 52 % at start | core 1,853.76 x 1,236.06 um (1.500:1); 52.0 % at start, 61.8 % final with the spares | same outline; 52.1 % at start, 61.8 % final |
-| Layers | signals Metal1-5, grid Metal5 and TopMetal1, no TopMetal2 | signals on Metal2-5, no TopMetal2 shape | same |
-| Static IR drop | 3 % per rail | 0.077 % VDD at the chip's TopMetal2 landing points | 0.073 % VDD, 0.045 % VSS |
-| Power at full load (goal of 2.0) | at most 16.0 mW, set from the power plan | 13.18 mW at the typical corner | 31.95 mW |
-| Idle power | at most 15 % of full load | 6.5 % typical, 6.7 % slow, extracted parasitics | 2.6 % typical, 2.7 % slow |
-| Clock gating | at least 90 % of flops gated | 99.3 % (6,885 of 6,932 synthesized flops) | 99.3 % (6,873 of 6,920) |
-| Size | about 31,000 cells (estimate) | 46,685 synthesized cells | 47,156 |
-| DRC, LVS | clean, no waiver | 0 markers; LVS clean | same |
-| Coverage, mutants | 90 % lines and branches; 85 % and 70 % | 99.6 %, 99.3 %; 100 %, 95 % | same |
-| Clock tree (floorplan notes) | clk_core skew 0.30 ns slow, 0.12 ns fast; insertion 2.20 ns slow | skew 0.239 and 0.083 ns; insertion at most 2.142 ns; 2,141 cells | skew 0.251 and 0.096 ns; at most 2.066 ns; 2,815 cells |
-| Scan (2.0) | balanced chains | 87 (clk_cfg), 977 and six of 978 flops | 87, 972 to 989 |
-| Spare cells (2.0) | a whole group within 150 um of every cell, 120 um planned | 149 groups placed with the cells, worst 114.6 um | 110 groups after routing, worst 149.6 um before 1.3 used ten spares |
+| Target (requirements) | Required | Release 3.0 (run 025) | Release 2.0 (run 022) | Release 1.3 (run 018) |
+|---|---|---|---|---|
+| clk_core at the slow corner (1.08 V, 125 C) | 8.70 ns, 3 % setup uncertainty | 6.667 ns, 0.200 ns uncertainty (150 MHz limits): setup slack +0.257 ns (a list SRAM word into the host read-back) | setup slack +0.880 ns (a list SRAM read) | +0.561 ns (through the limit into the dwell term) |
+| clk_cfg, register port | 20 ns, 3 % | met (within the setup slack above) | met (within the setup slack above) | met |
+| Shift mode, both clocks | 25 MHz | setup +5.305 ns, hold +0.103 ns | setup +7.447 ns, hold +0.101 ns | setup +7.264 ns, hold +0.100 ns |
+| Hold, slow and fast corners | 50 ps uncertainty | +0.297 ns slow, +0.103 ns fast | +0.234 ns slow, +0.070 ns fast | +0.232 ns slow, +0.081 ns fast |
+| Port budgets | 10 ns register port, 3.9 ns frame_sync, 3.5 ns display | the 2.0 budgets at 6.667 ns: met; port skew 0.094 ns | met; port skew 0.099 ns | met; port skew 0.074 ns |
+| Throughput | one step per cycle | 1000 steps per 1000 cycles at 6.667 ns; 10 of 16 bench runs pass, six fail in the bench's blank tracker (Open items) | 1000 steps per 1000 cycles, every step checked | same |
+| Accumulated error, 256-step chord | under 0.5 LSB; the specification holds 0.15 LSB | same (the same arithmetic) | at most 0.082 LSB (model self-test) | same |
+| Output alignment | X, Y, intensity in one cycle | same | one flop stage; asserted in the bench | same |
+| Outline | about 1.5:1, 52 % at start | the 2.0 outline; 53.1 % at start, 63.2 % final | core 1,853.76 x 1,236.06 um (1.500:1); 52.0 % at start, 61.8 % final with the spares | same outline; 52.1 % at start, 61.8 % final |
+| Layers | signals Metal1-5, grid Metal5 and TopMetal1, no TopMetal2 | same | signals on Metal2-5, no TopMetal2 shape | same |
+| Static IR drop | 3 % per rail | 0.079 % VDD | 0.077 % VDD at the chip's TopMetal2 landing points | 0.073 % VDD, 0.045 % VSS |
+| Power at full load (goal of 2.0) | at most 16.0 mW, set from the power plan | at most 18.9 mW at 6.667 ns (limit): 17.74 mW, 118.2 pJ a step against 114.6 in 2.0 | 13.18 mW at the typical corner | 31.95 mW |
+| Idle power | at most 15 % of full load | 7.5 % typical, 7.6 % slow | 6.5 % typical, 6.7 % slow, extracted parasitics | 2.6 % typical, 2.7 % slow |
+| Clock gating | at least 90 % of flops gated | 99.3 % (7,105 of 7,152 flops) | 99.3 % (6,885 of 6,932 synthesized flops) | 99.3 % (6,873 of 6,920) |
+| Size | about 31,000 cells (estimate) | at most 62,000 cells (limit): 48,393 | 46,685 synthesized cells | 47,156 |
+| DRC, LVS | clean, no waiver | 0 markers; LVS clean | 0 markers; LVS clean | same |
+| Coverage, mutants | 90 % lines and branches; 85 % and 70 % | cannot start at 6.667 ns (Open items); at 6.660 ns 99.6 %, 99.3 %; 96.7 %, 85 % | 99.6 %, 99.3 %; 100 %, 95 % | same |
+| Clock tree (floorplan notes) | clk_core skew 0.30 ns slow, 0.12 ns fast; insertion 2.20 ns slow | registers 0.25 and 0.10 ns skew, 2.20 and 0.90 ns insertion; SRAM clocks at most 1.05 and 0.50 ns: skew 0.216 and 0.079 ns, insertion at most 2.171 ns, SRAM clocks 0.791 to 0.966 ns; 2,287 cells | skew 0.239 and 0.083 ns; insertion at most 2.142 ns; 2,141 cells | skew 0.251 and 0.096 ns; at most 2.066 ns; 2,815 cells |
+| Scan (2.0) | balanced chains | 87 (clk_cfg), five of 1,009 and two of 1,010 flops | 87 (clk_cfg), 977 and six of 978 flops | 87, 972 to 989 |
+| Spare cells (2.0) | a whole group within 150 um of every cell, 120 um planned | 149 groups placed with the cells, worst 116.5 um | 149 groups placed with the cells, worst 114.6 um | 110 groups after routing, worst 149.6 um before 1.3 used ten spares |
 
 The clock tree targets of the floorplan notes and its transition limit of
 0.23 ns are held by the own checks on extracted parasitics at both
 corners. The power goal and the setup goal of +0.56 ns (the 1.3 figure)
 stand in the 2.0 sign-off configuration; both were set from the power plan
-before the first 2.0 run (floorplan notes, Power recovery).
+before the first 2.0 run (floorplan notes, Power recovery). The 3.0
+configuration includes the locked 150 MHz limits and adds a setup goal of
++0.10 ns, written before the first 3.0 layout run (floorplan notes,
+Release 3.0: 150 MHz, Goals); its clock targets are planned branches for
+the registers and the SRAM clocks (Clock tree of release 3.0).
+
+## What release 3.0 changed
+
+Release 3.0 is a second grade of the 2.0 base: clk_core at 6.667 ns
+(150 MHz, 0.200 ns of setup uncertainty), with the function, register map,
+pins, pin order, outline, SRAM places and grid of 2.0. Its timing plan,
+written before any RTL change, and the review of it are in the floorplan
+and microarchitecture notes and the design review (Release 3.0: 150 MHz).
+
+- RTL (rtl3/, beside rtl/ and rtl2/; the units not named here are those of
+  rtl2/): the setup multiplier's stage 2 in four 53 x 11 slices with the
+  same latency; the divider at two bits a cycle, its signed increments
+  registered after it; intensity in five cycles with the chord offered in
+  phase 7; each SRAM clocked through a gate of its own on the free-running
+  clk_core, open only in an access cycle. The chord switch is unchanged
+  and closes in one cycle with +0.56 ns. A segment's first chord comes 10
+  cycles later; the step stream is bit-exact to the model as before
+  (specification, Latency).
+- Clock tree: the register tree as in 2.0 with a buf_16 trunk, and six SRAM
+  branches, each a gate at the clk_core port with a buffer chain to A_CLK,
+  so each SRAM is clocked about 1 ns ahead of its registers (0.79 to
+  0.97 ns against 1.96 to 2.17 ns at the slow corner; floorplan notes,
+  Clock tree of release 3.0).
+- Placement: each SRAM's 32 capture registers stand at its data pins.
+- Checks: the own clock-tree check judges the SRAM clocks as a branch of
+  their own; the LEF is compared with 2.0's (make v3-lef-compare); a unit
+  test checks the multiplier exactly; the four-state check runs at each
+  release's own period.
+- Sources and files: design_3_0.json, flow/v3.mk, flow/place_v3.tcl,
+  flow/cts_v3.tcl, constraints/stroke_gen_3_0_*.sdc and
+  signoff/stroke_gen_3_0.toml, which includes the locked 150 MHz limits
+  and adds a setup goal of +0.10 ns.
 
 ## What release 2.0 changed
 
@@ -164,12 +230,12 @@ committed files.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model self-test, sign-off of lock, design, bench, coverage and mutants for 1.0 and 2.0, the patched model self-tests and sign-off benches of releases 1.1 and 1.3, synthesis and placement of 1.0 and 2.0, strict equivalence of both placed netlists and the failing cases, the early sign-off runs, the floorplan checks and their case, the own checks' bad inputs and the error-bound cases |
+| `make ci` | the test command: model self-test, sign-off of lock, design, bench, coverage and mutants for 1.0 and 2.0, the patched model self-tests and sign-off benches of releases 1.1 and 1.3, the 3.0 bench at 6.667 ns with its coverage and mutants at 6.660 ns (make v3-bench-stand-in) and the multiplier's unit test with its case, synthesis and placement of 1.0, 2.0 and 3.0, strict equivalence of the three placed netlists and the failing cases, the early sign-off runs, the floorplan checks and their case, the own checks' bad inputs and the error-bound cases |
 | `make synth` | synthesis at the slow corner into build/synth/ |
 | `make bench`, `make bench-sm2` | every testbench run in the simulator, at SETUP_MULTIPLIERS 1 and 2 |
 | `make layout` | floorplan, scan, power grid, placement, clock tree, routing, fill and GDS into build/layout/ |
 | `make views` | hand-off views into build/views/: GDS, LEF, netlists, functional and shift Liberty at the slow and fast corners, SPEF, self-contained SDC per mode and corner |
-| `make -j3 signoff` | everything above and below from a clean checkout: the whole sign-off runs of releases 1.0 to 1.3 and 2.0, the own checks and the known critical paths on the five layouts, the rerouted nets, mask layers and new paths of 1.3, the power reports of 1.3 and 2.0, and the equivalence jobs of 1.1 to 1.3 and 2.0 (plain `make signoff` runs the parts one after another) |
+| `make -j3 signoff` | everything above and below from a clean checkout: the whole sign-off runs of releases 1.0 to 1.3, 2.0 and 3.0, the own checks and the known critical paths on the six layouts, the rerouted nets, mask layers and new paths of 1.3, the power reports of 1.3, 2.0 and 3.0, the equivalence jobs of 1.1 to 1.3, 2.0 and 3.0, and the LEF compare of 3.0 against 2.0 (plain `make signoff` runs the parts one after another) |
 | `make eco-layout`, `make eco-views` | release 1.1: the ECO's patched copy, synthesis, cones and stages on the base's final database, and its hand-off views, in build/eco/intensity_limit/ |
 | `make eco-equiv` | the equivalence job on the ECO's routed netlist against the patched RTL |
 | `make spares-layout`, `make spares-views` | release 1.2: the spare plan and stages on the 1.1 final database, and its hand-off views, in build/spares/ |
@@ -180,8 +246,13 @@ committed files.
 | `make blank-reroutes`, `make blank-gds-compare`, `make blank-paths` | the nets that 1.3 rerouted against 1.2 (failing on an unplanned clock net), the mask layers that differ, and the new paths at both corners |
 | `make v2-layout`, `make v2-views`, `make v2-own-checks` | release 2.0: synthesis of rtl2/, the base's stages with the 2.0 placement (pins, spares) and tree scripts, the hand-off views and the own checks, in build/v2/ |
 | `make v2-signoff`, `make v2-equiv`, `make v2-equiv-case` | the 2.0 sign-off run with its own checks, port check, known paths and power report; the equivalence job on the synthesized and placed 2.0 netlists, and on a netlist with one gate changed, which must fail |
-| `make power-report`, `make blank-power-report`, `make v2-power-report` | power by group, unit, register bank and clock branch of a signed-off layout |
-| `make layout-picture-final`, `make eco-picture`, `make spares-picture`, `make blank-picture`, `make v2-picture` | the final layout pictures of the five releases |
+| `make power-report`, `make blank-power-report`, `make v2-power-report`, `make v3-power-report` | power by group, unit, register bank and clock branch of a signed-off layout |
+| `make v3-layout`, `make v3-views`, `make v3-own-checks` | release 3.0: synthesis of rtl3/ and rtl2/ at 6.667 ns, the 2.0 stages with the 3.0 placement and tree scripts, the hand-off views and the own checks, in build/v3/ |
+| `make v3-signoff`, `make v3-equiv`, `make v3-equiv-case` | the 3.0 sign-off run with its own checks, port check, known paths and power report; the equivalence jobs of 3.0 and their failing case |
+| `make v3-lef-compare`, `make v3-lef-compare-case` | the 3.0 LEF against 2.0's (size, pins, shapes, obstructions), and a 2.0 LEF with one pin moved, which must fail |
+| `make v3-path-classes` | setup slack by path class at 6.667 ns on the 2.0 and 3.0 sign-off databases |
+| `make v3-bench-stand-in`, `make v3-multiplier-test` | the 3.0 bench, coverage and mutants at 6.660 ns; the unit test of the 3.0 multiplier |
+| `make layout-picture-final`, `make eco-picture`, `make spares-picture`, `make blank-picture`, `make v2-picture`, `make v3-picture` | the final layout pictures of the six releases |
 
 ## Documents
 
@@ -204,11 +275,56 @@ equivalence job found open values (the segment queue read and five else-if
 chains), and the assertions were guarded to start at each unit's reset.
 Release 2.0 keeps that outline. Its sources, rtl2/, start from the 1.3
 function; each change from it has its reason from the 1.3 power report or
-the review (microarchitecture notes, Release 2.0).
+the review (microarchitecture notes, Release 2.0). Release 3.0 keeps the
+outline too. Its sources are rtl3/ for the six units that it changes and
+rtl2/ for the rest; each change has its reason from the timing plan's
+readings (microarchitecture notes, Release 3.0: 150 MHz).
 
 ## Open items
 
-Nothing is open against a target. These weaknesses are known and listed:
+Release 3.0 is open against one target, and its sign-off verdict is
+therefore SIGNOFF OPEN, not PASS (tb/pending):
+
+- Six of the sixteen bench runs fail at the bench's own
+  `+period_ns=6.667`, on the RTL and on the synthesized and final netlists:
+  review,blank_list, regport,blank_commit, corners, and the random-start
+  runs reset_core (seed 4), reset_cfg,blank_resets (seed 13) and
+  reset_both (seed 19). The bench's blank tracker counts a clk_core edge
+  that falls a few picoseconds after a clk_cfg edge as one before it,
+  which at 6.668 ns (the bench's period, rounded to 1 ps) happens for
+  several cycles at a time, and then expects reg_ack one clock off. The
+  2.0 RTL fails four runs at that period the same way; every run passes on
+  the 3.0 RTL at 6.660 ns and at 8.70 ns (design review N9). The bench is
+  locked and stays as it is.
+- Coverage and mutants cannot start while a bench run fails. At 6.660 ns
+  (`make v3-bench-stand-in`, in CI) they pass: 99.60 % of lines and
+  99.31 % of branches, 29 of 30 mutants and 17 of 20 in control logic.
+
+Releases 1.0 to 2.0 have nothing open against a target. These weaknesses
+of 3.0 are known and listed:
+
+- Mutant 94 of the 3.0 draw (the setup unit's clock gate closed in reset)
+  survives, since no run of the 3.0 bench starts from values that show it;
+  the random-start seeds were chosen for the 1.0 RTL. Mutants 90 (the
+  macro's read enable in write cycles, which no register sees) and 98 (the
+  setup interval reload) survive as well. Mutant 15 (a multiplier product
+  bit) survives the bench and is caught by the multiplier's unit test
+  (verification notes, Release 3.0).
+- The worst setup path of 3.0, +0.257 ns, is the host's read-back of a list
+  SRAM word from its capture register; the SRAM reads themselves have
+  +0.29 to +0.32 ns. A metal-only change near an SRAM must time them again
+  (integration notes, Release 3.0).
+- The SRAM clock branches are built by the tree script after the tree;
+  a later change of the tree stage must keep them (floorplan notes, Clock
+  tree as built).
+- The latency of 3.0 (100 cycles from a segment's entry to its first step)
+  was measured once in a probe, not by a committed test.
+- Release 3.0 has 48,393 synthesized cells (46,685 in 2.0) against the
+  estimate of about 31,000.
+- M7 (the arc credit wait) and N4 (the bench at SETUP_MULTIPLIERS = 2) stand
+  for 3.0 as for 2.0.
+
+These weaknesses of 2.0 are known and listed:
 
 - Release 2.0 passes the 1.3 testbench, whose runs have few arcs. While an
   arc entry waits for a credit, its decode gate and the font and list
@@ -315,6 +431,29 @@ which are built and signed off as before:
 - The hand-off Liberty models leave out the block's set_max_delay bounds,
   and the hand-off SDCs are 0.02 to 0.11 ns looser at the ports than the
   block's own constraints (integration notes).
+
+## Release 3.0
+
+Release 3.0 is the 150 MHz grade built from commit 7bb4376, with its
+record, picture and notes committed after it (tag v3.0;
+runs/025-release-3.0.rst). From a clean clone of 7bb4376 beside the
+locked limits, with `build/` an empty cache folder,
+`make -j3 signoff SIGNOFF_FLAGS=--record` took 129 minutes and gave
+SIGNOFF PASS for release 1.0 (29 passed), 1.1 (30), 1.2 (30), 1.3 (30)
+and 2.0 (29), and SIGNOFF OPEN for 3.0 (25 passed; bench, gatesim,
+coverage and mutants open, each on the pending list), every own check
+passing on the six layouts (72), the port checks of the 2.0 and 3.0
+hand-off SDCs and the 3.0 LEF compare passing, and every equivalence job
+passing. It wrote the 3.0 rows of runs/signoff.csv (commit 7e9fb5e) and
+left those of 1.0 to 2.0 unchanged. `signoff run signoff/stroke_gen_3_0.toml --release` in the same
+clone at commit 7e9fb5e then gave SIGNOFF FAIL in 24 minutes: 26 passed,
+the record among them, and bench, gatesim, coverage and mutants failed,
+since the release bars take no pending list; they fail on the six bench
+runs of Open items alone.
+The timing plan, its review and the first sign-off runs are runs 023 and
+024, the floorplan and microarchitecture notes and the design review
+(Release 3.0: 150 MHz); the 3.0 views come from `make v3-views` and the
+integration notes (Release 3.0) say what the chip sees differently.
 
 ## Release 2.0
 
