@@ -39,8 +39,8 @@ more than 2.0), and passes every own check of 2.0 with the clock targets
 planned for 6.667 ns, every equivalence job and the LEF compare against
 2.0. Its sign-off is SIGNOFF OPEN, not PASS: six of the sixteen runs of the
 locked bench fail at its own period of 6.667 ns in the bench's blank
-tracker, and coverage and mutants cannot start while they fail (Open
-items). From a clean checkout, `make -j3 signoff` gave SIGNOFF PASS for
+tracker, on the RTL and on both netlists (bench and gatesim), and coverage
+and mutants cannot start while they fail (Open items). From a clean checkout, `make -j3 signoff` gave SIGNOFF PASS for
 releases 1.0 to 2.0 as before, with their rows of runs/signoff.csv
 unchanged, and SIGNOFF OPEN for 3.0; the release run of 3.0, whose bars
 take no pending list, gave SIGNOFF FAIL on the same four checks (run
