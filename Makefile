@@ -67,6 +67,9 @@ include tools/tools.mk
 -include flow/blank.mk
 -include flow/v2.mk
 -include flow/v3.mk
+include flow/blank_tracker.mk
+include flow/latency.mk
+include flow/setup_reset.mk
 
 .PHONY: power-report all synth bench bench-sm2 model-test error-bound-cases equiv equiv-synth equiv-place equiv-case signoff signoff-base signoff-early known-paths ci ci-bench ci-early clean
 
@@ -177,7 +180,8 @@ SIGNOFF_FLAGS =
 # their own configuration; make -j3 signoff runs three of them side by side.
 # The equivalence jobs of the routed releases after 1.0 and of 2.0 and 3.0
 # join them, since each takes under a minute, with the cases of 1.3, 2.0
-# and 3.0 that must fail.
+# and 3.0 that must fail. The 3.0 release run comes last, once the 3.0
+# record is written.
 signoff: signoff-base signoff-eco signoff-spares signoff-blank eco-equiv spares-equiv blank-equiv blank-equiv-case \
 	signoff-v2-all signoff-v3-all v3-lef-check
 
@@ -197,6 +201,7 @@ signoff-v3-all: blank-source
 	@status=0; \
 	$(MAKE) --no-print-directory v3-signoff || status=1; \
 	$(MAKE) --no-print-directory v3-equiv v3-equiv-case || status=1; \
+	$(MAKE) --no-print-directory v3-release-run || status=1; \
 	exit $$status
 
 # The 3.0 LEF against 2.0's, once both releases have their views.
@@ -258,7 +263,9 @@ signoff-early: $(PLACED_DEF)
 # if any did.
 CI_CHECKS = model-test ci-bench eco-model-test eco-bench blank-model-test blank-bench equiv-place equiv-case ci-early check-floorplan check-floorplan-case own-checks-cases error-bound-cases \
 	v2-ci-bench v2-equiv-place v2-equiv-case v2-early v2-check-floorplan \
-	v3-ci-bench v3-bench-stand-in v3-multiplier-test v3-multiplier-test-case v3-equiv-place v3-equiv-case v3-early v3-check-floorplan
+	v3-ci-bench v3-multiplier-test v3-multiplier-test-case v3-equiv-place v3-equiv-case v3-early v3-check-floorplan \
+	blank-edge-order blank-tracker-cases v2-bench-sm2 v3-bench-sm2 latency-test latency-test-case \
+	v2-setup-reset-test v2-setup-reset-test-case v3-setup-reset-test v3-setup-reset-test-case
 
 # Each check runs even when one before it fails; the last line counts them.
 ci:

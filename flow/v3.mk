@@ -27,7 +27,7 @@ V3_SETTINGS = V2_DIR=$(V3_DIR) V2_DESIGN_JSON=design_3_0.json V2_CONFIG=$(V3_CON
 V3_TARGETS = v3-synth v3-layout v3-picture v3-equiv v3-equiv-synth v3-equiv-place v3-equiv-case \
 	v3-views v3-own-checks v3-early v3-check-floorplan v3-power-report
 
-.PHONY: $(V3_TARGETS) v3-signoff
+.PHONY: $(V3_TARGETS) v3-signoff v3-ci-bench
 
 $(V3_TARGETS): v3-%:
 	@$(MAKE) --no-print-directory v2-$* $(V3_SETTINGS)
@@ -40,26 +40,28 @@ v3-signoff:
 	@$(MAKE) --no-print-directory v2-signoff $(V3_SETTINGS)
 
 # CONTINUOUS INTEGRATION
-# At 6.667 ns six bench runs fail in the bench's blank tracker (tb/pending),
-# and coverage and mutants cannot start while any run fails. CI runs the
-# bench at 6.667 ns, and coverage and mutants on the same RTL at 6.660 ns,
-# where every run passes (design review N9). The stand-in's design file is
-# design_3_0.json with that period, written here.
-V3_STAND_IN_DIR    = build/v3/stand_in
-V3_STAND_IN_CONFIG = signoff/stroke_gen_3_0_stand_in.toml
-
-.PHONY: v3-ci-bench v3-bench-stand-in
-
 v3-ci-bench: blank-source
-	$(SIGNOFF) run $(V3_CONFIG) $(SIGNOFF_JOBS) --only lock,design,bench --out $(V3_DIR)/ci_bench
+	$(SIGNOFF) run $(V3_CONFIG) $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(V3_DIR)/ci_bench
 
-$(V3_STAND_IN_DIR)/design_3_0.json: design_3_0.json
-	@mkdir -p $(@D)
-	sed -e 's/"period_ns": 6.667,/"period_ns": 6.66,/' -e 's/"target_ns": 6.667$$/"target_ns": 6.66/' $< > $@
-	@test "$$(grep -c '6\.66[,]*$$' $@)" -eq 2 || { echo "v3: the stand-in's design file does not have the period 6.66 ns"; rm -f $@; exit 1; }
+# The bench runs of 2.0 and 3.0 at two setup multipliers (interval 40), each
+# at its release's clock.
+.PHONY: v2-bench-sm2 v3-bench-sm2
 
-v3-bench-stand-in: blank-source $(V3_STAND_IN_DIR)/design_3_0.json
-	$(SIGNOFF) run $(V3_STAND_IN_CONFIG) $(SIGNOFF_JOBS) --only design,bench,coverage,mutants --out $(V3_STAND_IN_DIR)/signoff
+v2-bench-sm2: blank-source
+	@$(MAKE) --no-print-directory bench DESIGN_JSON=design_2_0.json BENCH_DIR=build/v2/sim_sm2 \
+	  BENCH_EXTRA_FILES=tests/cases/setup_multipliers_2.sv BENCH_EXTRA_TOPS="--top setup_multipliers_2"
+
+v3-bench-sm2: blank-source
+	@$(MAKE) --no-print-directory bench DESIGN_JSON=design_3_0.json BENCH_DIR=$(V3_DIR)/sim_sm2 \
+	  BENCH_EXTRA_FILES=tests/cases/setup_multipliers_2.sv BENCH_EXTRA_TOPS="--top setup_multipliers_2"
+
+# RELEASE RUN
+# The release bars on the layout that make v3-signoff has judged, after its
+# record is written. Nothing may be open.
+.PHONY: v3-release-run
+
+v3-release-run:
+	$(SIGNOFF) run $(V3_CONFIG) $(SIGNOFF_JOBS) --release --out $(V3_DIR)/signoff_release
 
 # LEF AGAINST RELEASE 2.0
 # The 3.0 LEF must have the size, pins, shapes and obstructions of 2.0's.
