@@ -180,8 +180,8 @@ SIGNOFF_FLAGS =
 # their own configuration; make -j3 signoff runs three of them side by side.
 # The equivalence jobs of the routed releases after 1.0 and of 2.0 and 3.0
 # join them, since each takes under a minute, with the cases of 1.3, 2.0
-# and 3.0 that must fail. The 3.0 release run comes last, once the 3.0
-# record is written.
+# and 3.0 that must fail. The 3.0 views are compared with those of run 025,
+# and the 3.0 release run comes last, once the 3.0 record is written.
 signoff: signoff-base signoff-eco signoff-spares signoff-blank eco-equiv spares-equiv blank-equiv blank-equiv-case \
 	signoff-v2-all signoff-v3-all v3-lef-check
 
@@ -201,6 +201,7 @@ signoff-v3-all: blank-source
 	@status=0; \
 	$(MAKE) --no-print-directory v3-signoff || status=1; \
 	$(MAKE) --no-print-directory v3-equiv v3-equiv-case || status=1; \
+	$(MAKE) --no-print-directory v3-release-compare v3-release-compare-case || status=1; \
 	$(MAKE) --no-print-directory v3-release-run || status=1; \
 	exit $$status
 

@@ -145,3 +145,31 @@ v3-multiplier-test-case:
 	  || { echo "v3: the unit test failed for another reason, see $(V3_UNIT_DIR)/case/sim.log"; exit 1; }
 	@grep '^MULTIPLIER checked' $(V3_UNIT_DIR)/case/sim.log
 	@echo "v3: the unit test fails on the mutated multiplier as it must"
+
+# RELEASE 3.0.1 AGAINST RUN 025
+# Release 3.0.1 is the layout of 3.0 signed off with the corrected bench, so
+# every hand-off view must equal the one of run 025, whose digests are kept
+# in runs/ (GDS dates left out). The case moves one point of the GDS and
+# must fail on that file alone.
+V3_VIEW_DIGESTS = runs/025-release-3.0-views.sha256
+V3_GDS_CASE = tests/cases/views/gds_shape_moved.py
+
+.PHONY: v3-release-compare v3-release-compare-case
+
+v3-release-compare:
+	$(LAYOUT_PYTHON) flow/view_digests.py $(V3_DIR)/views --check $(V3_VIEW_DIGESTS)
+
+v3-release-compare-case:
+	@test -f $(V3_DIR)/views/stroke_gen.gds || { echo "v3: no 3.0 views to compare"; exit 1; }
+	@rm -rf $(V3_DIR)/cases/views_moved && mkdir -p $(V3_DIR)/cases/views_moved
+	@for view in $(V3_DIR)/views/*.*; do ln -s $$(realpath $$view) $(V3_DIR)/cases/views_moved/; done
+	@rm $(V3_DIR)/cases/views_moved/stroke_gen.gds
+	$(LAYOUT_PYTHON) $(V3_GDS_CASE) $(V3_DIR)/views/stroke_gen.gds $(V3_DIR)/cases/views_moved/stroke_gen.gds
+	@if $(LAYOUT_PYTHON) flow/view_digests.py $(V3_DIR)/cases/views_moved --check $(V3_VIEW_DIGESTS) \
+	    > $(V3_DIR)/cases/views_moved.log 2>&1; then \
+	  echo "v3: the view compare passed a GDS with a point moved"; exit 1; \
+	fi
+	@grep -qx 'view_digests: stroke_gen.gds differs' $(V3_DIR)/cases/views_moved.log \
+	  && grep -q ', 1 misses$$' $(V3_DIR)/cases/views_moved.log \
+	  || { echo "v3: the view compare failed for another reason, see $(V3_DIR)/cases/views_moved.log"; exit 1; }
+	@echo "v3: the view compare fails on the GDS with a point moved, as it must"
