@@ -895,11 +895,10 @@ neither is taken in 3.0.
        the tracker counts that edge as one before the clk_cfg edge and
        expects reg_ack, or a write edge, one clock off. Worked case: the
        review run, seed 1, clk_cfg edge 13931.
-     - None in this release, since the bench is locked: the six runs stay
-       in tb/pending with this reason. Every run passes at 6.660 ns and
-       at 8.70 ns on the same RTL, and coverage and mutants are measured
-       at 6.660 ns, since at 6.667 ns they cannot start.
-     - make v3-bench-stand-in; the bench rows of tb/pending.
+     - None in release 3.0, whose bench was locked: the six runs stood
+       in tb/pending with this reason, and coverage and mutants were
+       measured at 6.660 ns. Closed in release 3.0.1 (P1).
+     - The 3.0.1 sign-off and release run at 6.667 ns.
    * - N10
      - minor
      - The plan said that the cycle behaviour at the ports is that of 2.0,
@@ -909,7 +908,7 @@ neither is taken in 3.0.
      - The specification's Latency section gives 28 + 9 ceil(8 / SM)
        cycles for 3.0, and the interface the cadence at 150 MHz.
      - Measured once in a simulation of the workload run: 100 cycles at
-       SM = 1 (not a committed test).
+       SM = 1; a committed test from release 3.0.1 (P4).
    * - N11
      - major
      - From a run (024, attempt 1): the latest register of clk_core was
@@ -947,3 +946,85 @@ neither is taken in 3.0.
        case. Mutants 90, 94 and 98 stay listed (verification notes,
        Release 3.0).
      - make v3-multiplier-test and v3-multiplier-test-case.
+
+Release 3.0, as received
+------------------------
+
+A reading of release 3.0 (the timing plan and rows N5 to N14, the order of
+the plan, review and first-layout commits, the rtl3/ changes, the 3.0
+constraints and sign-off configuration, the tree script and its branch
+targets, runs 023 to 025, the README and the bench's blank tracker) gave
+six findings. No flow was run for it. N1 and N2 stand closed. The layout
+met 150 MHz; what kept it from SIGNOFF PASS was a fault of the bench. P1
+to P5 are closed in release 3.0.1, which signs off the same layout; P1
+also closes N4, the bench's misses at SETUP_MULTIPLIERS = 2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - No.
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - P1
+     - major
+     - At ``+period_ns=6.667`` (a 6.668 ns clock) six runs fail on 3.0 and
+       four on 2.0, on the RTL and both netlists, so the 3.0 release run
+       is SIGNOFF FAIL on bench, gatesim, coverage and mutants. After its
+       10 ps settle wait the tracker counts a clk_core edge 1 to 10 ps
+       after a clk_cfg edge among the edges before it, since only an equal
+       time is taken as coincident; the RTL samples it after.
+     - The tracker takes the edges of both clocks in time order, with the
+       handshake table and every check kept (verification notes, Release
+       3.0.1, Edge order). The stand-in at 6.660 ns is retired. Review,
+       blank_list aims its writes from the setup interval in use, so every
+       run passes at two multipliers (N4).
+     - The 3.0.1 sign-off and release run at 6.667 ns (run 026);
+       make blank-edge-order, blank-tracker-cases, v2-bench-sm2 and
+       v3-bench-sm2, in CI.
+   * - P2
+     - major
+     - Mutant 94 of the 3.0 draw (the setup unit's gate closed in reset)
+       survives with no test; in 2.0 its kill rested on random-start seeds
+       chosen for the 1.0 RTL.
+     - A directed test forces every reset register of chord setup and its
+       divider off its reset value at idle and requires a core reset alone
+       to clear each; the mutant is its failing case. Mutants 90 and 98
+       keep their reasons.
+     - make v3-setup-reset-test and v2-setup-reset-test with their cases,
+       in CI.
+   * - P3
+     - minor
+     - Release 3.0 carries a release tag although its release run is
+       SIGNOFF FAIL, so an integrator taking the tag takes a block that is
+       not signed off.
+     - The signed-off layout is released as 3.0.1; the README and the
+       integration notes name the release to take and say that 3.0 as
+       first tagged is not signed off. Its views are shown equal to those
+       of run 025.
+     - The README status; make v3-release-compare; the release run.
+   * - P4
+     - minor
+     - The 3.0 first-chord latency (28 + 9 ceil(8 / SM) cycles, 100 at
+       SM = 1), on which the chip's frame timing depends, was measured
+       once in a probe; no committed test holds it.
+     - A monitor beside a bench run checks the specification's latency of
+       2.0 and 3.0 at one and two multipliers; 3.0's figure on the 2.0 RTL
+       is its failing case.
+     - make latency-test and latency-test-case, in CI.
+   * - P5
+     - note
+     - The bench runs ``+period_ns=6.667`` at 6.668 ns, so the 3.0 power,
+       idle and bench figures are from 149.98 MHz.
+     - The verification notes state the period simulated; the 0.015 % is
+       below the figures' precision.
+     - Reading (verification notes, Release 3.0.1).
+   * - P6
+     - note
+     - Idle power grew from 0.88 to 1.40 mW (7.5 % of full load against
+       6.5 %): the buf_16 trunk and six SRAM gates on the port net clock in
+       every cycle. Within the 15 % target.
+     - None now; a later power job on the 150 MHz grade starts there.
+     - None yet.
