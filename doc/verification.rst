@@ -606,6 +606,8 @@ the interface's handshake table:
 Every region 0 and region 3 transfer between resets must show reg_ack at
 that clk_cfg edge, in every run, so the image is held to the ports all the
 time. A clk_core edge at the time of a clk_cfg edge counts as before it.
+From release 3.0.1 every other clk_core edge is ordered against the
+clk_cfg edges by its time (Release 3.0.1, Edge order).
 
 The table gives no take edge for the first request after a reset. That
 write edge is placed in a window bounded below by the request and above by
@@ -840,7 +842,9 @@ Release 3.0: 150 MHz
 Release 3.0 is verified with the 1.3 testbench and model as they stand
 (``design_3_0.json`` points them at rtl3/ and rtl2/), at the bench's own
 ``+period_ns=6.667`` in every run. Nothing in the testbench or the model
-changed.
+changed. This section keeps the state of 3.0 as first tagged; the bench
+was corrected for release 3.0.1, which signs off the same layout
+(Release 3.0.1, below).
 
 ==================================  =============================================
 Check                               Result (run 024, attempt 2)
@@ -882,11 +886,10 @@ before it, and then expects reg_ack or the write edge one clock off, for
 example "reg_ack rose at clk_cfg edge 12272, the handshake table gives
 12273" (design review N9). The 2.0 RTL fails four runs at the same period
 in the same way. Every run passes on the 3.0 RTL at 6.660 ns and at
-8.70 ns. The bench is locked, so the runs stay as listed misses; coverage
-and mutants, which cannot start while a bench run fails, were measured at
-6.660 ns by ``make v3-bench-stand-in``, which CI runs
-(``signoff/stroke_gen_3_0_stand_in.toml``, with the design file's period
-changed by make).
+8.70 ns. The bench was locked, so the runs stood as listed misses;
+coverage and mutants, which cannot start while a bench run fails, were
+measured at 6.660 ns by a stand-in configuration with the design file's
+period changed, which release 3.0.1 retired.
 
 Survivors at 6.660 ns
 ~~~~~~~~~~~~~~~~~~~~~
@@ -921,12 +924,190 @@ fall in a cycle in which its macro gate is open. Both were seen to fire on
 a copy of the RTL whose request register stayed set. The assertions of
 2.0 (the delay line, limit_dwell, the gate enables) stand in rtl3/.
 
+Release 3.0.1: the corrected bench
+----------------------------------
+
+Release 3.0.1 is the layout of 3.0 signed off with the blank tracker
+corrected (design review P1 to P5). The RTL, constraints, flow and layout
+are those of 3.0, and every hand-off view equals that of run 025
+(``make v3-release-compare``). The model and the bench files other than
+the tracker and the blank tests are unchanged.
+
+The period simulated
+~~~~~~~~~~~~~~~~~~~~
+
+The bench makes clk_core from half periods of ``+period_ns`` / 2, rounded
+to the simulation's 1 ps. At ``+period_ns=6.667`` the half period is
+3.334 ns, so clk_core runs at 6.668 ns (149.98 MHz) in every 3.0 run:
+bench, gatesim, coverage, mutants, the power and idle activity, and the
+own tests below. Three clk_core periods are then 20.004 ns, so against
+clk_cfg the clk_core edges move 4 ps in each clk_cfg period and pass
+through every offset in turn. The 0.015 % to 150 MHz is below the
+precision of every 3.0 figure. At 8.70 ns the half period is exact.
+
+Edge order
+~~~~~~~~~~
+
+The tracker of 3.0 took a clk_cfg edge's counts after a 10 ps settle wait,
+and took only a clk_core edge at exactly the same time as coincident. A
+clk_core edge 1 to 10 ps after the clk_cfg edge was therefore counted
+among the edges before it, while the RTL samples it after the clk_cfg
+edge, and the tracker expected reg_ack or a write edge one clock off. At
+6.668 ns that happens for a few clk_cfg cycles in every 1,667, which six
+runs met. The correction takes the edges of both clocks in time order:
+
+- At a clk_cfg edge the tracker samples the ports as before and holds the
+  sample as a pending edge (``sample_cfg``).
+- The pending edge is counted (``cfg_edge``) at the first clk_core edge
+  later than it, before that edge is counted, or at the end of the settle
+  wait if that comes first. Its counts are thus those of the clk_core
+  edges at or before its time, whatever the wait.
+- A clk_core edge at the same time as a clk_cfg edge is ordered as before:
+  it is not among the edges before the clk_cfg edge (what the clk_cfg side
+  has seen) and is among those at it (what the clk_core side counts from
+  the take). This is the order in which the RTL's registers see them, since
+  at one time step each side samples the other's registers as they were
+  before it.
+- A port reset compares the write edge with the clk_core count at its
+  clk_cfg edge, and the core reset edges are those up to that edge.
+- ``core_at_time``, which predicts the count at a coming clk_cfg edge for
+  the frame-start offsets, takes clk_core edges up to 0.5 ps after it (the
+  simulation's precision) where it took 5 ps.
+- Unchanged: the handshake table, the windows of the first request after
+  a reset, the reset rules and every check and message.
+- The clk_cfg edges from the acknowledge level to reg_ack (3) and the
+  settle wait (10 ps) are defines, ``BLANK_ACK_EDGES`` and
+  ``BLANK_SETTLE_NS``, for the failing case and the runs with another
+  wait. Each run prints the clk_core edges that fell within 10 ps before,
+  at, within 10 ps after and exactly 10 ps after a clk_cfg edge.
+
+``make blank-edge-order`` runs regport,blank_commit (138 CONTROL writes,
+each held to the table) where the clk_cfg phase of the seed puts the edges
+close together. Each run must pass with edges of its kind:
+
+=========================  ============================================  ==========
+Run                        clk_core edges near a clk_cfg edge            Result
+                           (before, at, after, exactly 10 ps after)
+=========================  ============================================  ==========
+3.0 at 6.667 ns, seed 1    102, 51, 102, 0 (drifting 4 ps a period)      pass
+3.0 at 6.650 ns, seed 4    636, 0, 0, 0 (always 5 ps before)             pass
+2.0 at 8.70 ns, seed 2     0, 0, 1,197, 1,197 (exactly 10 ps after)      pass
+the first, wait 1 ns       the same log as the first                     pass
+the third, wait 1 ps       the same log as the third                     pass
+=========================  ============================================  ==========
+
+With the tracker of 3.0 the first run fails ("reg_ack rose at clk_cfg edge
+35609, the handshake table gives 35608"), and the third fails with a
+settle wait of 11 ps instead of 10 (306 errors, the first "reg_ack rose
+at clk_cfg edge 162, the handshake table gives 163"): the old counts
+followed the wait, the new ones do not. Both were run on a scratch copy
+of the old tracker and are not in make.
+
+``make blank-tracker-cases`` builds the tracker wrong on purpose, and each
+build must fail for its own reason:
+
+=====================================  =======================================================
+Build and run                          First failure
+=====================================  =======================================================
+write edge on the 5th clk_core edge,   a lit step drawn dark: step (101, 0, 0), model
+2.0 RTL at 8.70 ns, review,blank_list  (101, 0, 3000)
+the same, 3.0 RTL at 6.667 ns          step (102, 0, 0), model (102, 0, 3000)
+reg_ack at the 4th clk_cfg edge after  "reg_ack rose at clk_cfg edge 32, the handshake table
+the level, 3.0 RTL at 6.667 ns         gives 33"
+=====================================  =======================================================
+
+Two setup multipliers
+~~~~~~~~~~~~~~~~~~~~~
+
+review,blank_list aimed its CONTROL writes at list cycles chosen for the
+80-cycle interval of one multiplier (100 and 318, 375 and 520 in the first
+list, 1000, 1200 and 1450 in the second), so at two multipliers, where the
+list is 1,360 cycles with other lit and dwell runs, four writes missed
+their kind of cycle and one the list (design review N4). The targets now
+follow the interval in use: each is scaled from interval 80 and moved on
+to the first cycle with three cycles of the wanted kind on either side,
+at least 50 cycles after the target before it. At one multiplier every
+target stays where it was, so those runs are unchanged. At two the
+targets are 50, 309, 649 and 699, and 500, 649 and 725, and each write
+edge landed within one cycle of them.
+
+``make v2-bench-sm2`` and ``make v3-bench-sm2`` (in CI) pass all twelve
+runs on the 2.0 RTL at 8.70 ns and the 3.0 RTL at 6.667 ns. The 1.3 RTL
+passes them too (``make bench-sm2 DESIGN_JSON=eco/blank/design.json``,
+run by hand). Sign-off still runs one multiplier.
+
+Setup unit reset (mutant 94)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The setup unit's clock gate is opened by the core reset, so that its
+synchronous resets act while run is low. Mutant 94 inverts that reset in
+the enable, so a reset that meets run low keeps the unit's registers. The
+bench's resets never show it by construction: a reset in a list meets run
+high at its first edge, which resets the unit anyway, and at idle the
+drain cycles have already cleared the registers. A four-state simulation
+does not show it either, since the unknown run of the first reset cycles
+gives an unknown enable whose clock edges still reset the unit.
+
+``make v3-setup-reset-test`` (and ``v2-setup-reset-test``) starts from
+idle with run low, forces every register that chord setup and its divider
+clear in reset away from its reset value (39 registers in 3.0, 38 in 2.0),
+applies a core reset alone at its minimum length and requires each to
+hold its reset value. It rests on no random start. Its case applies mutant
+94 to a copy of the top and fails with 31 registers kept in 3.0 (32 in
+2.0). The sign-off mutants check runs the bench alone, so it still lists
+94 as a survivor.
+
+First-chord latency
+~~~~~~~~~~~~~~~~~~~
+
+``make latency-test`` runs a monitor beside one bench run (random, seed 2)
+of each release. For the first segment that an empty chord setup takes,
+it counts the clk_core edges from the edge that samples segment_take to
+the first that samples chord_valid, and on to dac_valid, against the
+specification (Latency). The case, 3.0's figure on the 2.0 RTL, must fail
+on 90 cycles against 100.
+
+=====================  ==========================  ===============  ==========
+Release and SM         Take to first chord         Chord to         Chords
+                       (specification)             dac_valid        checked
+=====================  ==========================  ===============  ==========
+2.0, SM = 1, 8.70 ns   90 (18 + 9 ceil(8 / 1))     4                5
+2.0, SM = 2            54                          4                5
+3.0, SM = 1, 6.667 ns  100 (28 + 9 ceil(8 / 1))    4                5
+3.0, SM = 2            64                          4                5
+=====================  ==========================  ===============  ==========
+
+Results of 3.0.1
+~~~~~~~~~~~~~~~~
+
+==================================  =============================================
+Check                               Result (run 026)
+==================================  =============================================
+bench at 6.667 ns                   16 of 16 items; 1,000 steps per 1,000 cycles
+gatesim at 6.667 ns                 24 of 24 items, synthesized and final
+                                    netlists
+coverage at 6.667 ns                99.60 % lines (986 of 990), 99.31 %
+                                    branches (429 of 432)
+mutants at 6.667 ns                 29 of 30, and 17 of 20 in control logic;
+                                    survivors 15, 90, 94 and 98
+release run                         SIGNOFF PASS, 30 passed, the record among
+                                    them
+==================================  =============================================
+
+The survivors are those of 3.0 at 6.660 ns. Mutant 15 is caught by the
+multiplier's unit test and mutant 94 by the setup reset test; 90 and 98
+keep their reasons (Survivors at 6.660 ns, above). The bench, gatesim,
+coverage and mutants of 1.3 and 2.0 pass with the corrected bench, with
+the same coverage and mutant figures as before.
+
 Not verified, or weak
 ---------------------
 
-- The kill of the unreset setup unit rests on random start values, so an
-  RTL change can leave it uncaught until the seeds are chosen again. Each
-  of the five seeds was last seen to catch it at commit c378ea4.
+- In the bench, the kill of the unreset setup unit rests on random start
+  values, so an RTL change can leave it uncaught until the seeds are
+  chosen again. The setup reset test of 2.0 and 3.0 catches it by
+  construction, but for chord setup and its divider alone and on the RTL
+  alone.
 - Mutant 99 (setup interval reload 77) survives. The only port effects
   that we know of are the cycle at which list_error is set, seen in a
   probe, and the wait of a host font access. The specification leaves
@@ -985,18 +1166,18 @@ Not verified, or weak
   alone.
 - The random-start reset runs of 2.0 use the seeds chosen for the 1.0 RTL;
   whether they still catch the unreset setup gate on rtl2/ was not probed.
-- With SETUP_MULTIPLIERS = 2 the run review,blank_list fails on 1.3 and 2.0
-  alike, with the same errors, since the bench places its write edges for
-  one multiplier; the other eleven runs pass. Sign-off runs one multiplier.
+- Sign-off runs one setup multiplier. Two are run by ``make v2-bench-sm2``
+  and ``make v3-bench-sm2`` on the RTL only, with no netlist, coverage or
+  mutants.
 - The multiplier's delay line keeps the last chord's values between
   chords. Only the assertion shows that no read sees them.
-- Release 3.0 fails six of its sixteen bench items at 6.667 ns in the
-  bench's blank tracker (tb/pending), so its coverage and mutants are
-  measured at 6.660 ns, where the same RTL passes every run.
 - Mutant 94 of the 3.0 draw (the setup unit's gate closed in reset)
-  survives: no run of the 3.0 bench starts from values that show it.
+  survives the bench; only the setup reset test, outside sign-off,
+  catches it.
+- The edge-order runs place clk_core edges close to clk_cfg edges only
+  where a period and seed give that offset; no run sweeps every offset
+  against every step of a transfer.
 - The 3.0 multiplier is checked exactly only by its unit test; the bench
   sees it through the warped steps.
-- The latency of 3.0 (100 cycles from a segment's entry to its first step
-  at SETUP_MULTIPLIERS = 1) was measured once in a probe, not by a
-  committed test.
+- The latency test reads chord setup's take and chord_valid inside the
+  design, on the RTL; the netlists are not timed.

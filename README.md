@@ -5,7 +5,7 @@ processor. It reads a display list of vectors, arcs and font characters from
 a pair of list SRAMs, warps every stroke through a bivariate cubic, and
 drives the deflection DAC formatter with one 16-bit X and Y step, a 12-bit
 intensity and a valid bit per 115 MHz clock, or per 150 MHz clock in the
-faster grade, release 3.0. The host fills the other list
+faster grade, release 3.0.1. The host fills the other list
 bank, the font and the warp coefficients through a 32-bit request and
 acknowledge register port on its own 50 MHz clock. It is one flat hard
 macro on IHP SG13G2 with six 512x32 SRAMs.
@@ -13,10 +13,11 @@ macro on IHP SG13G2 with six 512x32 SRAMs.
 ![Final layout of release 3.0, run 025](runs/025-release-3.0-layout.png)
 
 The picture is the final layout of release 3.0, the 150 MHz grade (run
-025): the SRAMs, pins, outline and grid of 2.0, the capture registers of
-each SRAM in a strip along its data pins (blue along the list SRAMs,
-orange beside the font SRAMs), the units coloured as below and the spare
-groups in black. The 2.0 layout follows.
+025), which release 3.0.1 signs off unchanged: the SRAMs, pins, outline
+and grid of 2.0, the capture registers of each SRAM in a strip along its
+data pins (blue along the list SRAMs, orange beside the font SRAMs), the
+units coloured as below and the spare groups in black. The 2.0 layout
+follows.
 
 ![Final layout of release 2.0, run 022](runs/022-release-2.0-layout.png)
 
@@ -30,21 +31,24 @@ netlist, and the unit borders are approximate.
 
 ## Status
 
-Release 3.0 is the block's 150 MHz grade: clk_core at 6.667 ns on the 2.0
-base, with the same function, register map, pins, pin order and outline,
-so that the chip can take either grade in the same place. Its layout meets
-every timing target at 150 MHz (setup +0.257 ns, hold +0.103 ns), draws
-17.74 mW at full load against the limit of 18.9 mW (118.2 pJ a step, 3.2 %
-more than 2.0), and passes every own check of 2.0 with the clock targets
-planned for 6.667 ns, every equivalence job and the LEF compare against
-2.0. Its sign-off is SIGNOFF OPEN, not PASS: six of the sixteen runs of the
-locked bench fail at its own period of 6.667 ns in the bench's blank
-tracker, on the RTL and on both netlists (bench and gatesim), and coverage
-and mutants cannot start while they fail (Open items). From a clean checkout, `make -j3 signoff` gave SIGNOFF PASS for
-releases 1.0 to 2.0 as before, with their rows of runs/signoff.csv
-unchanged, and SIGNOFF OPEN for 3.0; the release run of 3.0, whose bars
-take no pending list, gave SIGNOFF FAIL on the same four checks (run
-025).
+Release 3.0.1 is the block's 150 MHz grade and the release to take for
+it: clk_core at 6.667 ns on the 2.0 base, with the same function, register
+map, pins, pin order and outline, so that the chip can take either grade in
+the same place. It is the layout of release 3.0, signed off with the
+testbench's blank tracker corrected. From a clean checkout of 2b24e1b,
+`make -j3 signoff` gave SIGNOFF PASS for releases 1.0 to 2.0 with their
+rows of runs/signoff.csv unchanged and SIGNOFF PASS for 3.0.1, and the
+release run of 3.0.1 passed (run 026). Its views equal those of run 025.
+It meets every timing target at 150 MHz (setup +0.257 ns, hold
++0.103 ns), draws 17.74 mW at full load against the limit of 18.9 mW
+(118.2 pJ a step, 3.2 % more than 2.0), and passes every bench run at its
+own clock, every own check of 2.0 with the clock targets planned for
+6.667 ns, every equivalence job and the LEF compare against 2.0.
+
+Release 3.0 as first tagged (v3.0) is not signed off: its release run
+failed on the bench, gatesim, coverage and mutants, since six bench runs
+failed at 6.667 ns in the bench's blank tracker, a fault of the bench that
+3.0.1 corrects (run 025; design review P1).
 
 Release 2.0 is the 115 MHz grade, a new layout of the base with the function,
 ports, pins and register map of release 1.3 and 59 % less power at full
@@ -68,21 +72,21 @@ testbench and model.
 
 ## Targets and results
 
-Figures are those of release 3.0, the 150 MHz grade, from the clean
-sign-off of run 025 (the same layout as run 024, attempt 2), of release
+Figures are those of release 3.0.1, the 150 MHz grade, from the clean
+sign-off of run 026 (the layout of runs 024, attempt 2, and 025), of release
 2.0 from its release run (run 022, the same as run 021), and of release
 1.3 (run 018); runs/ holds the records and runs/signoff.csv the recorded
 figures of all six releases. The Required column gives the bars of 1.0 to
 2.0; where 3.0's bar differs, its column names it.
 
-| Target (requirements) | Required | Release 3.0 (run 025) | Release 2.0 (run 022) | Release 1.3 (run 018) |
+| Target (requirements) | Required | Release 3.0.1 (run 026) | Release 2.0 (run 022) | Release 1.3 (run 018) |
 |---|---|---|---|---|
 | clk_core at the slow corner (1.08 V, 125 C) | 8.70 ns, 3 % setup uncertainty | 6.667 ns, 0.200 ns uncertainty (150 MHz limits): setup slack +0.257 ns (a list SRAM word into the host read-back) | setup slack +0.880 ns (a list SRAM read) | +0.561 ns (through the limit into the dwell term) |
 | clk_cfg, register port | 20 ns, 3 % | met (within the setup slack above) | met (within the setup slack above) | met |
 | Shift mode, both clocks | 25 MHz | setup +5.305 ns, hold +0.103 ns | setup +7.447 ns, hold +0.101 ns | setup +7.264 ns, hold +0.100 ns |
 | Hold, slow and fast corners | 50 ps uncertainty | +0.297 ns slow, +0.103 ns fast | +0.234 ns slow, +0.070 ns fast | +0.232 ns slow, +0.081 ns fast |
 | Port budgets | 10 ns register port, 3.9 ns frame_sync, 3.5 ns display | the 2.0 budgets at 6.667 ns: met; port skew 0.094 ns | met; port skew 0.099 ns | met; port skew 0.074 ns |
-| Throughput | one step per cycle | 1000 steps per 1000 cycles at 6.667 ns; 10 of 16 bench runs pass, six fail in the bench's blank tracker (Open items) | 1000 steps per 1000 cycles, every step checked | same |
+| Throughput | one step per cycle | 1000 steps per 1000 cycles at 6.667 ns (6.668 ns simulated), every step checked | 1000 steps per 1000 cycles, every step checked | same |
 | Accumulated error, 256-step chord | under 0.5 LSB; the specification holds 0.15 LSB | same (the same arithmetic) | at most 0.082 LSB (model self-test) | same |
 | Output alignment | X, Y, intensity in one cycle | same | one flop stage; asserted in the bench | same |
 | Outline | about 1.5:1, 52 % at start | the 2.0 outline; 53.1 % at start, 63.2 % final | core 1,853.76 x 1,236.06 um (1.500:1); 52.0 % at start, 61.8 % final with the spares | same outline; 52.1 % at start, 61.8 % final |
@@ -93,7 +97,7 @@ figures of all six releases. The Required column gives the bars of 1.0 to
 | Clock gating | at least 90 % of flops gated | 99.3 % (7,105 of 7,152 flops) | 99.3 % (6,885 of 6,932 synthesized flops) | 99.3 % (6,873 of 6,920) |
 | Size | about 31,000 cells (estimate) | at most 62,000 cells (limit): 48,393 | 46,685 synthesized cells | 47,156 |
 | DRC, LVS | clean, no waiver | 0 markers; LVS clean | 0 markers; LVS clean | same |
-| Coverage, mutants | 90 % lines and branches; 85 % and 70 % | cannot start at 6.667 ns (Open items); at 6.660 ns 99.6 %, 99.3 %; 96.7 %, 85 % | 99.6 %, 99.3 %; 100 %, 95 % | same |
+| Coverage, mutants | 90 % lines and branches; 85 % and 70 % | 99.6 %, 99.3 %; 96.7 %, 85 % | 99.6 %, 99.3 %; 100 %, 95 % | same |
 | Clock tree (floorplan notes) | clk_core skew 0.30 ns slow, 0.12 ns fast; insertion 2.20 ns slow | registers 0.25 and 0.10 ns skew, 2.20 and 0.90 ns insertion; SRAM clocks at most 1.05 and 0.50 ns: skew 0.216 and 0.079 ns, insertion at most 2.171 ns, SRAM clocks 0.791 to 0.966 ns; 2,287 cells | skew 0.239 and 0.083 ns; insertion at most 2.142 ns; 2,141 cells | skew 0.251 and 0.096 ns; at most 2.066 ns; 2,815 cells |
 | Scan (2.0) | balanced chains | 87 (clk_cfg), five of 1,009 and two of 1,010 flops | 87 (clk_cfg), 977 and six of 978 flops | 87, 972 to 989 |
 | Spare cells (2.0) | a whole group within 150 um of every cell, 120 um planned | 149 groups placed with the cells, worst 116.5 um | 149 groups placed with the cells, worst 114.6 um | 110 groups after routing, worst 149.6 um before 1.3 used ten spares |
@@ -107,6 +111,33 @@ configuration includes the locked 150 MHz limits and adds a setup goal of
 +0.10 ns, written before the first 3.0 layout run (floorplan notes,
 Release 3.0: 150 MHz, Goals); its clock targets are planned branches for
 the registers and the SRAM clocks (Clock tree of release 3.0).
+
+## What release 3.0.1 changed
+
+Release 3.0.1 changes no design file: the RTL, constraints, flow and
+layout are those of 3.0, and `make v3-release-compare` shows its GDS, LEF,
+netlists, Liberty models, SDCs and SPEF equal to those of run 025. What
+changed is the testbench and its tests (verification notes, Release 3.0.1):
+
+- Blank tracker: clk_core and clk_cfg edges are taken in time order, so a
+  clk_core edge a few picoseconds after a clk_cfg edge no longer counts
+  among the edges before it; the handshake table and every check stand.
+  Short runs with edges just before, just after and exactly 10 ps after
+  (`make blank-edge-order`) pass and give the same log with another
+  settle wait, and builds with the write edge or reg_ack one clock late
+  fail (`make blank-tracker-cases`).
+- Release 3.0 is verified at its own 6.667 ns throughout; the 6.660 ns
+  stand-in and its configuration are gone, and tb/pending with them.
+- review,blank_list aims its writes from the setup interval in use, so
+  every bench run passes at two setup multipliers on 1.3, 2.0 and 3.0
+  (`make v2-bench-sm2`, `make v3-bench-sm2`).
+- A setup reset test forces chord setup's registers off their reset values
+  and requires a core reset alone to clear them, which catches mutant 94
+  by construction (`make v3-setup-reset-test`, and for 2.0).
+- A latency test checks the specification's first-chord latency of 2.0
+  and 3.0 at one and two multipliers (`make latency-test`).
+- `make -j3 signoff` now ends with the view compare and the 3.0.1 release
+  run.
 
 ## What release 3.0 changed
 
@@ -230,12 +261,12 @@ committed files.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model self-test, sign-off of lock, design, bench, coverage and mutants for 1.0 and 2.0, the patched model self-tests and sign-off benches of releases 1.1 and 1.3, the 3.0 bench at 6.667 ns with its coverage and mutants at 6.660 ns (make v3-bench-stand-in) and the multiplier's unit test with its case, synthesis and placement of 1.0, 2.0 and 3.0, strict equivalence of the three placed netlists and the failing cases, the early sign-off runs, the floorplan checks and their case, the own checks' bad inputs and the error-bound cases |
+| `make ci` | the test command: model self-test, sign-off of lock, design, bench, coverage and mutants for 1.0, 2.0 and 3.0, the patched model self-tests and sign-off benches of releases 1.1 and 1.3, the 3.0 multiplier's unit test, the setup reset tests of 2.0 and 3.0, the latency test and the tracker's edge-order runs, each with its case, the benches of 2.0 and 3.0 at two multipliers, synthesis and placement of 1.0, 2.0 and 3.0, strict equivalence of the three placed netlists and the failing cases, the early sign-off runs, the floorplan checks and their case, the own checks' bad inputs and the error-bound cases |
 | `make synth` | synthesis at the slow corner into build/synth/ |
 | `make bench`, `make bench-sm2` | every testbench run in the simulator, at SETUP_MULTIPLIERS 1 and 2 |
 | `make layout` | floorplan, scan, power grid, placement, clock tree, routing, fill and GDS into build/layout/ |
 | `make views` | hand-off views into build/views/: GDS, LEF, netlists, functional and shift Liberty at the slow and fast corners, SPEF, self-contained SDC per mode and corner |
-| `make -j3 signoff` | everything above and below from a clean checkout: the whole sign-off runs of releases 1.0 to 1.3, 2.0 and 3.0, the own checks and the known critical paths on the six layouts, the rerouted nets, mask layers and new paths of 1.3, the power reports of 1.3, 2.0 and 3.0, the equivalence jobs of 1.1 to 1.3, 2.0 and 3.0, and the LEF compare of 3.0 against 2.0 (plain `make signoff` runs the parts one after another) |
+| `make -j3 signoff` | everything above and below from a clean checkout: the whole sign-off runs of releases 1.0 to 1.3, 2.0 and 3.0, the own checks and the known critical paths on the six layouts, the rerouted nets, mask layers and new paths of 1.3, the power reports of 1.3, 2.0 and 3.0, the equivalence jobs of 1.1 to 1.3, 2.0 and 3.0, the LEF compare of 3.0 against 2.0, the 3.0 views against run 025's and, last, the 3.0.1 release run (plain `make signoff` runs the parts one after another) |
 | `make eco-layout`, `make eco-views` | release 1.1: the ECO's patched copy, synthesis, cones and stages on the base's final database, and its hand-off views, in build/eco/intensity_limit/ |
 | `make eco-equiv` | the equivalence job on the ECO's routed netlist against the patched RTL |
 | `make spares-layout`, `make spares-views` | release 1.2: the spare plan and stages on the 1.1 final database, and its hand-off views, in build/spares/ |
@@ -251,7 +282,11 @@ committed files.
 | `make v3-signoff`, `make v3-equiv`, `make v3-equiv-case` | the 3.0 sign-off run with its own checks, port check, known paths and power report; the equivalence jobs of 3.0 and their failing case |
 | `make v3-lef-compare`, `make v3-lef-compare-case` | the 3.0 LEF against 2.0's (size, pins, shapes, obstructions), and a 2.0 LEF with one pin moved, which must fail |
 | `make v3-path-classes` | setup slack by path class at 6.667 ns on the 2.0 and 3.0 sign-off databases |
-| `make v3-bench-stand-in`, `make v3-multiplier-test` | the 3.0 bench, coverage and mutants at 6.660 ns; the unit test of the 3.0 multiplier |
+| `make v3-multiplier-test`, `make v3-setup-reset-test`, `make v2-setup-reset-test` | the unit test of the 3.0 multiplier; the setup unit's registers through a core reset at idle |
+| `make latency-test` | the first-chord latency of 2.0 and 3.0 at one and two setup multipliers |
+| `make blank-edge-order`, `make blank-tracker-cases` | the blank tracker with clk_core edges close to clk_cfg edges and with another settle wait; its builds that must fail |
+| `make v2-bench-sm2`, `make v3-bench-sm2` | the 2.0 and 3.0 bench runs at two setup multipliers |
+| `make v3-release-compare`, `make v3-release-compare-case`, `make v3-release-run` | the 3.0 views against the digests of run 025's (runs/), a GDS with a point moved, which must fail; the 3.0.1 release run |
 | `make layout-picture-final`, `make eco-picture`, `make spares-picture`, `make blank-picture`, `make v2-picture`, `make v3-picture` | the final layout pictures of the six releases |
 
 ## Documents
@@ -282,34 +317,22 @@ readings (microarchitecture notes, Release 3.0: 150 MHz).
 
 ## Open items
 
-Release 3.0 is open against one target, and its sign-off verdict is
-therefore SIGNOFF OPEN, not PASS (tb/pending):
-
-- Six of the sixteen bench runs fail at the bench's own
-  `+period_ns=6.667`, on the RTL and on the synthesized and final netlists:
-  review,blank_list, regport,blank_commit, corners, and the random-start
-  runs reset_core (seed 4), reset_cfg,blank_resets (seed 13) and
-  reset_both (seed 19). The bench's blank tracker counts a clk_core edge
-  that falls a few picoseconds after a clk_cfg edge as one before it,
-  which at 6.668 ns (the bench's period, rounded to 1 ps) happens for
-  several cycles at a time, and then expects reg_ack one clock off. The
-  2.0 RTL fails four runs at that period the same way; every run passes on
-  the 3.0 RTL at 6.660 ns and at 8.70 ns (design review N9). The bench is
-  locked and stays as it is.
-- Coverage and mutants cannot start while a bench run fails. At 6.660 ns
-  (`make v3-bench-stand-in`, in CI) they pass: 99.60 % of lines and
-  99.31 % of branches, 29 of 30 mutants and 17 of 20 in control logic.
-
-Releases 1.0 to 2.0 have nothing open against a target. These weaknesses
-of 3.0 are known and listed:
+Releases 1.0 to 2.0 and 3.0.1 have nothing open against a target, and no
+bench item is pending. These weaknesses of 3.0.1 are known and listed:
 
 - Mutant 94 of the 3.0 draw (the setup unit's clock gate closed in reset)
-  survives, since no run of the 3.0 bench starts from values that show it;
-  the random-start seeds were chosen for the 1.0 RTL. Mutants 90 (the
-  macro's read enable in write cycles, which no register sees) and 98 (the
-  setup interval reload) survive as well. Mutant 15 (a multiplier product
-  bit) survives the bench and is caught by the multiplier's unit test
-  (verification notes, Release 3.0).
+  survives the bench, since no bench run reaches a core reset with run low
+  and the unit's registers away from their reset values; the setup reset
+  test catches it. Mutants 90 (the macro's read enable in write cycles,
+  which no register sees) and 98 (the setup interval reload) survive.
+  Mutant 15 (a multiplier product bit) survives the bench and is caught by
+  the multiplier's unit test (verification notes, Release 3.0).
+- The bench simulates `+period_ns=6.667` at 6.668 ns (its half period
+  rounded to 1 ps), so the bench, power and idle figures of 3.0.1 are from
+  149.98 MHz (verification notes, Release 3.0.1).
+- The tracker's edge-order runs reach clk_core edges close to clk_cfg
+  edges only where a period and seed give that offset; no run sweeps every
+  offset against every step of a transfer.
 - The worst setup path of 3.0, +0.257 ns, is the host's read-back of a list
   SRAM word from its capture register; the SRAM reads themselves have
   +0.29 to +0.32 ns. A metal-only change near an SRAM must time them again
@@ -317,12 +340,13 @@ of 3.0 are known and listed:
 - The SRAM clock branches are built by the tree script after the tree;
   a later change of the tree stage must keep them (floorplan notes, Clock
   tree as built).
-- The latency of 3.0 (100 cycles from a segment's entry to its first step)
-  was measured once in a probe, not by a committed test.
+- Idle power of 3.0 is 7.5 % of full load against 6.5 % in 2.0: the buf_16
+  trunk and the six SRAM gates on the port net are clocked in every cycle
+  (design review P6). It is within the 15 % target.
 - Release 3.0 has 48,393 synthesized cells (46,685 in 2.0) against the
   estimate of about 31,000.
-- M7 (the arc credit wait) and N4 (the bench at SETUP_MULTIPLIERS = 2) stand
-  for 3.0 as for 2.0.
+- M7 (the arc credit wait) stands for 3.0 as for 2.0, and K1 and K3 for the
+  next metal-only change.
 
 These weaknesses of 2.0 are known and listed:
 
@@ -344,15 +368,14 @@ These weaknesses of 2.0 are known and listed:
   own constraints by up to 0.245 ns.
 - The multiplier's delay line in 2.0 keeps the last chord's values between
   chords; only an assertion shows that no read sees them.
-- The random-start reset runs of 2.0 use the seeds chosen for the 1.0 RTL.
+- The random-start reset runs of 2.0 use the seeds chosen for the 1.0 RTL;
+  the setup reset test checks the setup unit's reset by construction.
 - Mutant 98 of the 2.0 draw (99 of 1.0's, the setup interval reload)
   survives: the step engine times each chord itself, so only the cycle at
   which list_error is set and a font access's wait change, which the
   specification leaves free (verification notes).
 - The sign-off rtl check alone rests 276 compare points of the multiplier
   on random cycles in 2.0 (280 in 1.3); the equivalence job proves them.
-- With SETUP_MULTIPLIERS = 2 one bench run (review,blank_list) fails on
-  1.3 and 2.0 alike, since it places its write edges for one multiplier.
 - The block has 46,685 cells in 2.0 (47,156 in 1.3) against the estimate
   of about 31,000. The exact 53 x 41 warp arithmetic makes each setup
   multiplier about 10,000 cells, and the sine tables with the arc products
@@ -432,9 +455,26 @@ which are built and signed off as before:
   and the hand-off SDCs are 0.02 to 0.11 ns looser at the ports than the
   block's own constraints (integration notes).
 
+## Release 3.0.1
+
+Release 3.0.1 is the 150 MHz grade to take: the layout of 3.0 (commit
+7bb4376, run 025), signed off from commit 2b24e1b with the corrected bench
+and tagged v3.0.1 with its record and notes (runs/026-release-3.0.1.rst).
+From a clean clone of 2b24e1b beside the locked limits, with `build/` an
+empty cache folder, `make -j3 signoff SIGNOFF_FLAGS=--record` took 167
+minutes and ended with exit status 0. It gave SIGNOFF PASS for release
+1.0 (29 passed), 1.1 (30), 1.2 (30), 1.3 (30), 2.0 (29) and 3.0.1 (29),
+every own check passing on the six layouts (72), every equivalence job
+passing with its changed-gate case failing, the 3.0 LEF equal to 2.0's
+and all 15 views of 3.0.1 equal to those of run 025. Its last step,
+`signoff run signoff/stroke_gen_3_0.toml --release`, gave SIGNOFF PASS in
+28 minutes (30 passed, the record of 20 figures among them). The record
+left runs/signoff.csv unchanged. `.ci/run` in a fresh clone of 2b24e1b
+with an empty HOME gave 35 passed, 0 failed.
+
 ## Release 3.0
 
-Release 3.0 is the 150 MHz grade built from commit 7bb4376, with its
+Release 3.0, not signed off, is the 150 MHz grade built from commit 7bb4376, with its
 record, picture and notes committed after it (tag v3.0;
 runs/025-release-3.0.rst). From a clean clone of 7bb4376 beside the
 locked limits, with `build/` an empty cache folder,
