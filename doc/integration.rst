@@ -1105,14 +1105,15 @@ and a layout of its own from rtl3/ beside rtl2/ (microarchitecture notes
 and floorplan notes, Release 3.0: 150 MHz). The chip can take either grade
 in the same place. Releases 1.0 to 2.0 still build from their own sources.
 
-Take release 3.0.1 (tag v3.0.1) for the 150 MHz grade. Release 3.0 as
-first tagged (v3.0) is not signed off: its release run failed on the
-bench, gatesim, coverage and mutants, because of a fault in the bench's
-blank tracker. Release 3.0.1 is the same layout signed off with the
+Take release 3.0.1 (commit 2b24e1b) for the 150 MHz grade. Release 3.0
+as first tagged (commit 7bb4376) is not signed off: its release run failed
+on the bench, gatesim, coverage and mutants, because of a fault in the
+bench's blank tracker. Release 3.0.1 is the same layout signed off with the
 corrected bench (run 026); its GDS, LEF, netlists, Liberty models, SDCs
-and SPEF equal those of v3.0 (``make v3-release-compare``), so a chip that
-has taken v3.0 changes nothing but the release it names. For 115 MHz take
-release 2.0.
+and SPEF equal those of release 3.0 (``make v3-release-compare``), so a
+chip that has taken release 3.0 changes nothing but the release it names.
+For 115 MHz take release 2.0 (commit 3ba2c39). The release notes name
+every release by its commit.
 
 What changed for the chip
 ~~~~~~~~~~~~~~~~~~~~~~~~~
