@@ -22,6 +22,7 @@ LAYOUT_CTS_SCRIPT       ?= flow/cts.tcl
 LAYOUT_ROUTE_SCRIPT     ?= flow/route.tcl
 LAYOUT_FINISH_SCRIPT    ?= flow/finish.tcl
 LAYOUT_PLACE_INPUTS     ?=
+LAYOUT_FLOORPLAN_INPUTS ?=
 LAYOUT_EXTRA_ENV        ?=
 
 LAYOUT_ENV = LAYOUT_DIR=$(LAYOUT_DIR) NETLIST=$(LAYOUT_NETLIST) SDC_FILE=$(LAYOUT_SDC) \
@@ -60,7 +61,7 @@ endef
 
 # STAGES
 $(LAYOUT_DIR)/1_floorplan.inputs: layout-force $(LAYOUT_NETLIST) $(LAYOUT_COMMON) \
-		$(LAYOUT_FLOORPLAN_SCRIPT) flow/outline.tcl flow/pins.tcl flow/scan.tcl
+		$(LAYOUT_FLOORPLAN_SCRIPT) flow/outline.tcl flow/pins.tcl flow/scan.tcl $(LAYOUT_FLOORPLAN_INPUTS)
 	$(layout_inputs)
 $(LAYOUT_DIR)/1_floorplan.odb: $(LAYOUT_DIR)/1_floorplan.inputs
 	$(call layout_stage,1_floorplan,$(LAYOUT_FLOORPLAN_SCRIPT))

@@ -5,22 +5,28 @@ set kit_dir      $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set cell_dir     $kit_dir/sg13g2_stdcell
 set sram_dir     $kit_dir/sg13g2_sram
 set sram_master  RM_IHPSG13_1P_512x32_c2_bm_bist
+set sram_masters [expr {[info exists ::env(SRAM_MASTERS)] ? $::env(SRAM_MASTERS) : $sram_master}]
 set layout_dir   $::env(LAYOUT_DIR)
 set flow_dir     [file dirname [file normalize [info script]]]
 
 set tech_lef     $cell_dir/lef/sg13g2_tech.lef
 set cell_lef     $cell_dir/lef/sg13g2_stdcell.lef
 set sram_lef     $sram_dir/lef/$sram_master.lef
+set sram_lefs    [lmap master $sram_masters { file join $sram_dir lef $master.lef }]
 
 # Both corners stay loaded in every stage, so that repairs see setup at the
 # slow corner and hold at the fast one.
 proc read_libraries {} {
-    global cell_dir sram_dir sram_master
+    global cell_dir sram_dir sram_masters
     define_corners slow fast
     read_liberty -corner slow $cell_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-    read_liberty -corner slow $sram_dir/lib/${sram_master}_slow_1p08V_125C.lib
+    foreach master $sram_masters {
+        read_liberty -corner slow $sram_dir/lib/${master}_slow_1p08V_125C.lib
+    }
     read_liberty -corner fast $cell_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
-    read_liberty -corner fast $sram_dir/lib/${sram_master}_fast_1p32V_m55C.lib
+    foreach master $sram_masters {
+        read_liberty -corner fast $sram_dir/lib/${master}_fast_1p32V_m55C.lib
+    }
 }
 
 # WIRES
@@ -101,16 +107,18 @@ proc dbu {value} {
 # clock pins of the flops and of the SRAMs, so that the SRAMs can be seen
 # against the flops of their clock.
 proc report_clock_arrivals {} {
-    global sram_master
+    global sram_masters
     foreach clock [all_clocks] {
         set name [get_name $clock]
         set groups [dict create flops {} srams {}]
         foreach pin [all_registers -clock $name -edge_triggered -clock_pins] {
             dict lappend groups flops $pin
         }
-        foreach pin [get_pins -of_objects [get_cells -filter "ref_name == $sram_master" *] -filter "name == A_CLK"] {
-            if {$name in [lmap found [get_property $pin clocks] { get_name $found }]} {
-                dict lappend groups srams $pin
+        foreach master $sram_masters {
+            foreach pin [get_pins -of_objects [get_cells -filter "ref_name == $master" *] -filter "name == A_CLK"] {
+                if {$name in [lmap found [get_property $pin clocks] { get_name $found }]} {
+                    dict lappend groups srams $pin
+                }
             }
         }
         dict for {kind pins} $groups {

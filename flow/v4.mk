@@ -1,0 +1,47 @@
+# RELEASE 4.0
+# The long-list derivative at 115 MHz: the 2.0 targets run again through a
+# sub-make with the 4.0 RTL, both SRAM masters, and layout scripts that
+# compute the outline from the netlist and take each SRAM master by query.
+
+V4_DIR    ?= build/v4
+V4_CONFIG  = signoff/stroke_gen_4_0.toml
+LIST_SRAM  = RM_IHPSG13_1P_1024x32_c2_bm_bist
+
+V4_SLOW_LIBS = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	$(KIT)/sg13g2_sram/lib/$(LIST_SRAM)_slow_1p08V_125C.lib \
+	$(KIT)/sg13g2_sram/lib/$(SRAM)_slow_1p08V_125C.lib
+V4_FAST_LIBS = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+	$(KIT)/sg13g2_sram/lib/$(LIST_SRAM)_fast_1p32V_m55C.lib \
+	$(KIT)/sg13g2_sram/lib/$(SRAM)_fast_1p32V_m55C.lib
+V4_SIM_MODELS = $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+	$(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+	$(KIT)/sg13g2_sram/verilog/$(LIST_SRAM).v \
+	$(KIT)/sg13g2_sram/verilog/$(SRAM).v \
+	$(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+
+# The stage scripts read the SRAM masters from the environment.
+V4_SETTINGS = V2_DIR=$(V4_DIR) V2_DESIGN_JSON=design_4_0.json V2_CONFIG=$(V4_CONFIG) \
+	SLOW_LIBS="$(V4_SLOW_LIBS)" FAST_LIBS="$(V4_FAST_LIBS)" SIM_MODELS="$(V4_SIM_MODELS)" \
+	SRAM_MASTERS="$(LIST_SRAM) $(SRAM)" \
+	LAYOUT_FLOORPLAN_SCRIPT=flow/floorplan_v4.tcl LAYOUT_PDN_SCRIPT=flow/pdn_v4.tcl \
+	LAYOUT_FLOORPLAN_INPUTS="flow/outline_v4.tcl flow/pin_places.tcl" \
+	V2_PLACE_SCRIPT=flow/place_v4.tcl V2_CTS_SCRIPT=flow/cts_v2.tcl V2_PLACE_INPUTS=flow/spare_plan_v2.py
+
+V4_TARGETS = v4-synth v4-layout
+
+.PHONY: $(V4_TARGETS)
+
+$(V4_TARGETS): v4-%:
+	@$(MAKE) --no-print-directory v2-$* $(V4_SETTINGS)
+
+# LAYOUT STAGES
+# One stage and those before it, for judging a change early.
+V4_STAGES = 1_floorplan 2_pdn 3_place 4_cts 5_route 6_final
+
+.PHONY: $(addprefix v4-,$(V4_STAGES))
+
+$(addprefix v4-,$(V4_STAGES)): v4-%: v4-synth
+	@$(MAKE) --no-print-directory $(V4_DIR)/layout/$*.odb $(V4_SETTINGS) \
+	  LAYOUT_DIR=$(V4_DIR)/layout LAYOUT_NETLIST=$(V4_DIR)/synth/stroke_gen.v \
+	  LAYOUT_PLACE_SCRIPT=flow/place_v4.tcl LAYOUT_CTS_SCRIPT=flow/cts_v2.tcl \
+	  LAYOUT_PLACE_INPUTS=flow/spare_plan_v2.py LAYOUT_EXTRA_ENV=SPARE_PYTHON=$(LAYOUT_PYTHON)
