@@ -790,3 +790,355 @@ or 1,010 each); the 149 spare groups, the five of them where changes are
 expected among them, are placed with the cells before the tree, and the
 worst reach to a whole group is 116.5 um against the planned 120 um
 (run 024). The 298 spare flops stay off the chains.
+
+Release 4.0: 1024-entry lists
+-----------------------------
+
+Release 4.0 is a new layout of the 2.0 base at 115 MHz with four
+RM_IHPSG13_1P_1024x32_c2_bm_bist list SRAMs in place of the 512x32 ones,
+and the font SRAMs, clocks, modes, pins by edge and order, layers and IR
+target of 2.0. The list SRAMs are 145 um taller, and their access is
+0.87 ns longer, so the outline, the south row, the grid over it and the
+SRAM read budget are derived again here. This section is the plan of 4.0,
+written from the kit's views and the 2.0 records before the first layout
+run.
+
+SRAMs and outline of release 4.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 1024x32 is 416.64 um wide and 336.46 um high (140,183 um2). Its signal
+pins lie on one long edge at the places of the 512x32's, with one more
+address pin.
+
+- South row: the four list SRAMs, mirrored (MX) so that the pin edge faces
+  north, flush with the core's south edge. Bank A (L0, L1) in the west
+  half and bank B (L2, L3) in the east half. The row holds 1,666.56 um of
+  macros, and with three gaps of at least 40 um the core must be at least
+  1,786.56 um wide.
+- Font column: the two 512x32 font SRAMs of 2.0, rotated (R90), on the
+  west edge above the row. The column starts at the row's height plus
+  40 um rounded up to whole rows, 378.00 um (100 rows) above the core's
+  south edge, so the channel under it is 41.54 um. The pins of L0 that lie
+  under the column (DOUT, DIN and BM bits 15 to 0) escape east through the
+  channel, which stays free of cells.
+- The row and the column now hold different masters. The floorplan and
+  grid scripts take the row's master from the four list SRAM instances and
+  the column's from the two font instances, by query, and stop if either
+  set holds two masters (design review, Release 4.0 plan, T6).
+
+The height floor is the column's start, the column (833.28 um) and 20 um
+of clearance for the scan pins' wires above it, 1,231.28 um.
+
+The outline follows the rule of 2.0. Utilization counts standard cells and
+macros over the core, and the core is sized for 52 % at 1.5:1, in whole
+sites (0.48 um) and rows (3.78 um), never below the floors. The die adds
+10.08 um east and west and 11.34 um north and south. The estimate:
+
+=======================================  ===============================
+Item                                     Estimate
+=======================================  ===============================
+SRAMs (four 1024x32, two 512x32)         720,171 um2
+Standard cells (2.0 at RTL freeze, the   712,551 um2
+five flops of 4.0 left out)
+Core at 52 %                             2,033.28 x 1,357.02 um,
+                                         2.759 mm2, 1.498:1
+Die                                      2,053.44 x 1,379.70 um,
+                                         2.833 mm2
+Gaps in the south row                    121.92 um, 122.88 um between
+                                         the banks
+Core above the font column               145.74 um
+=======================================  ===============================
+
+The outline is computed from the frozen 4.0 netlist at RTL freeze and then
+fixed. Its die area is written as the die_area_um2 goal of
+signoff/stroke_gen_4_0.toml and in Frozen outline of release 4.0 below.
+
+Pins of release 4.0
+~~~~~~~~~~~~~~~~~~~
+
+Every signal pin stays on its 2.0 edge and in 2.0's order, on its 2.0
+layer. Its position along the edge scales with the edge's length, so each
+pin keeps the fraction of the edge that the integration notes give
+(Outline and pins), snapped to its layer's track. The floorplan stops on a
+port without a 2.0 place.
+
+Power grid of release 4.0
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grid has the layers and parts of 2.0 (Power grid above). TopMetal1
+straps 4 um wide run north to south with a VSS and a VDD strap in every
+100 um at the 2.0 offsets, and are the block's supply pins. Metal5 stripes
+cross them over the standard cells every 26 rows. Nothing lies on
+TopMetal2. The font column keeps its 2.0 grid, since its master, its place
+against the west edge and the strap offsets are unchanged, so a VDD strap
+still lies over both supply bands of each font SRAM.
+
+The stripes over the south row are derived again (design review, Release
+4.0 plan, T5). The 1024x32's supply pins are Metal4 bars running north to
+south. As placed (MX) they form these bands, measured from the macro's
+south edge:
+
+=========  =====================  ===================================================
+Net        Band (um)              Pins
+=========  =====================  ===================================================
+VDDARRAY!  0 to 291.00            32 bars, 2.81 um wide, across the width
+VDD!       297.64 to 336.46       32 bars along the pin edge, and four bars over the
+                                  whole height at 194.04 to 222.60 um from the west
+                                  side
+VSS!       0 to 336.46            36 bars over the whole height
+=========  =====================  ===================================================
+
+The 2.0 pattern (4 um stripes, one every 25 um, VSS first at 8 um) was
+made for the 191.34 um macro. On the 336.46 um macro it puts its top VDD
+stripe at 333 to 337 um, 3.46 um on the VDD! band and 0.54 um off the
+macro. The 4.0 row grid keeps the 4 um stripes 25 um apart, VDD and VSS
+alternating, but starts with VDD at 15 um:
+
+- VDD stripes at 15, 65, 115, 165, 215, 265 and 315 um (lower edges). The
+  one at 315 to 319 um lies in the middle of the VDD! band, 17.4 um from
+  its lower end and 17.5 um from the macro's edge. The other six lie on the
+  VDDARRAY! band.
+- VSS stripes at 40, 90, 140, 190, 240 and 290 um, each crossing every
+  VSS! bar.
+
+That is 13 stripes a macro, against 8 on the 512x32. The grid script takes
+the bands from the row master's pin shapes and stops if a band lacks a
+whole stripe of its net. The TopMetal1 straps cross the stripes as in 2.0.
+
+The chip's TopMetal2 grid lands as in 2.0, each net at a pitch of 200 um,
+VDD at 150 um and VSS at 50 um above the die's south edge, so 7 lines of
+each net cross a die 1,379.70 um high. With about 20 VDD and 21 VSS straps
+across the core this gives about 140 VDD and 147 VSS landing points,
+against 110 and 134 in 2.0. The IR target is 3 % per rail, and 2.0 read
+0.077 % on VDD.
+
+Timing plan of release 4.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Everything but the list SRAM reads keeps the 2.0 budget, since the clocks,
+port delays and logic of 2.0 stand. The reads lose the longer access. The
+figures are those of the kit's Liberty of the two macros, in ns:
+
+===================================  ==============  ==============  ==============  ==============
+Arc                                  1024x32, slow   512x32, slow    1024x32, fast   512x32, fast
+===================================  ==============  ==============  ==============  ==============
+A_CLK to A_DOUT, whole table         7.14 to 7.55    6.27 to 6.69    2.63 to 2.79    2.30 to 2.46
+Rising, sharpest A_CLK, 1 to 64 fF   7.25 to 7.39    6.38 to 6.52    2.66 to 2.72    2.34 to 2.39
+At 0.10 ns and 10 fF                 7.32            6.44            2.70            2.37
+At 0.10 ns and 40 fF                 7.38            6.51            2.72            2.40
+===================================  ==============  ==============  ==============  ==============
+
+The sharpest slew at A_CLK is 8 ps in the slow tables and 4 ps in the
+fast ones. The access is 0.87 ns longer at the slow corner. The setup,
+hold and pulse-width tables of the two macros are the same, to 4 ps in one
+entry.
+
+The read runs from A_CLK at T_m through the access into the capture
+register read_data, clocked at T_c. With the 5 % late derate on the
+macro's clock and access and the early derate on the capture clock, its
+slack at the slow corner is
+
+  0.95 T_c + 8.70 - 0.261 - t_setup - 1.05 (T_m + t_access) - t_wire.
+
+We take t_access at 0.10 ns of slew at A_CLK, t_setup of 0.32 ns (the
+scan flop sg13g2_sdfrbpq_1 at a sharp slew) and t_wire of 0.02 ns. The
+capture registers of every SRAM stand at its A_DOUT pins, moved there by
+script after global placement as in 3.0 (SRAM paths), so A_DOUT drives
+about 10 fF. L0's bits 15 to 0 open into the channel, so their registers
+stand east of the column, up to 190 um away, where A_DOUT drives about
+40 fF and the setup is 0.33 ns. Without the move, the 2.0 read of +0.880 ns
+(a buffer and 25 fF on A_DOUT) would lose 0.92 ns with the 1024x32, so
+the move is part of the plan and not a repair.
+
+Two ways to clock the list SRAMs were weighed (design review, Release
+4.0 plan, T4):
+
+- Case a, the 2.0 tree. A_CLK stays on the fetch unit's clock, balanced
+  with the registers by the tree builder, with no early branch and no
+  macro gate.
+- Case b, an early branch of its own, as in 3.0. A_CLK arrives at 1.05 ns
+  at the latest. This needs the macro gate of the 3.0 wrapper on the
+  free-running clock, an RTL change, and loads the clk_core port net with
+  the gates. In 3.0 that load put the latest register at 2.242 ns against
+  2.20 until the trunk was made of buf_16. The trunk and gates, which
+  clock in every cycle, took the clocked root's idle power from 0.52 mW
+  in 2.0 to 0.96 mW in 3.0 (at 150 MHz).
+
+======================================  =====  =====  ===========  ==========
+Case (ns)                               T_m    T_c    L1 to L3     L0
+======================================  =====  =====  ===========  ==========
+Case a, SRAM at register insertion      2.20   2.20   +0.19        +0.12
+Case a, at the clock targets below      2.00   1.95   +0.17        +0.09
+Case b, early branch                    1.05   1.95   +1.16        +1.09
+======================================  =====  =====  ===========  ==========
+
+The font reads keep +1.12 ns in case a. T_c of at least 1.95 ns holds
+when the capture registers stay among the latest sinks, behind the unit
+gate and the wrapper's capture gate, as in 2.0 and 3.0. At the clock-path
+transition limit of 0.23 ns instead of 0.10 ns the access grows by 0.03 ns.
+
+We take case a. It closes the read by about 0.1 ns at L0 and 0.2 ns at the
+others, with no RTL change, no clock power and no new load on the port
+net. We take case b as the second attempt only if the first layout's read
+misses at sign-off (slow corner, extracted parasitics) or its SRAM clock
+pins miss the targets below.
+
+Clock tree of release 4.0
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tree is that of 2.0 (Clock tree of release 2.0): one tree per clock,
+the unit gates near the clk_core root, drives of sg13g2_buf_4, _8 and _16,
+and the 2.0 budget of 0.52 ns of the clk_core cycle. The own clock-tree
+check judges the six SRAM clock pins apart from the registers, with targets
+from the read budget above, so the read's margin does not rest on where
+the tree builder happens to put them.
+
+============  ================  =======  ==============  ===========================
+Clock         Sinks             Corner   Skew at most    Latest insertion at most
+============  ================  =======  ==============  ===========================
+clk_core      registers         slow     0.30 ns         2.20 ns
+clk_core      registers         fast     0.12 ns         0.90 ns
+clk_core      SRAM clock pins   slow     0.30 ns         2.00 ns
+clk_core      SRAM clock pins   fast     0.12 ns         0.90 ns
+clk_cfg       registers         slow     0.10 ns         1.50 ns
+clk_cfg       registers         fast     0.06 ns         0.70 ns
+============  ================  =======  ==============  ===========================
+
+The SRAM pins' latest 2.00 ns at the slow corner is the T_m of the budget.
+The tree builder has put them among the earliest sinks before (Clock tree
+targets), since the request and capture registers stand behind a second
+gate. At the fast corner they take the register figures, on which the hold
+budget below rests.
+If case b is taken, the SRAM targets become those of 3.0 (0.30 and 1.05 ns
+slow, 0.15 and 0.50 ns fast).
+
+The 2.0 tree reached 2.142 ns at the slow corner, and the 4.0 core is
+180 um wider and 121 um taller, so the latest register is the target most
+at risk. If the first tree misses 2.20 ns, the first mend is the buf_16
+trunk of 3.0 (Clock tree as built), with the target kept.
+
+Hold into the SRAMs
+~~~~~~~~~~~~~~~~~~~
+
+In case a the request registers and A_CLK are clocked within 0.12 ns of
+each other at the fast corner, and the data leave the registers about
+0.16 ns after their clock. At clock and data slews of 0.03 to 0.11 ns the
+kit's fast-corner holds are up to 0.42 ns at A_ADDR, 0.37 ns at A_DIN and
+0.27 ns at A_MEN, A_WEN and A_REN. With the hold uncertainty of 0.05 ns
+and the repair's hold margin of 0.1 ns, an input needs up to 0.53 ns of
+delay, one or two delay cells of about 0.27 ns. The four list SRAMs have
+180 such inputs, one address bit each more than in 2.0, so hold repair
+adds up to about 360 cells (6,000 um2), which the cell estimate absorbs.
+The capture registers hold by over 2 ns against the fast access. The slow
+corner is repaired and checked as in 2.0.
+
+Scan shift at 40 ns has no path near its period. A_MEN is low while
+scan_en is high, so the SRAMs take no access in shift. The chain hops are
+stitched by location and repaired for hold with the same margin, and the
+scan_en tree, which reached its last pin 1.79 ns after the port in 2.0,
+grows with the core by about a tenth.
+
+Power plan of release 4.0
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The list SRAMs cost more for each access. From the kit's typical Liberty
+of both macros:
+
+==========================================  ==========  ==========
+Figure (typical corner)                     512x32      1024x32
+==========================================  ==========  ==========
+Read (A_MEN and A_REN high)                 36.01 pJ    48.27 pJ
+Write (A_MEN and A_WEN high)                42.32 pJ    58.92 pJ
+Clock edge with A_MEN low                   0.32 pJ     0.36 pJ
+Leakage                                     0.198 uW    0.396 uW
+==========================================  ==========  ==========
+
+The workload list of the testbench is unchanged, so 4.0 draws the same
+steps and reads the same entries as 2.0. Starting from sign-off's 2.0
+figure:
+
+==============================================  ==========  =============================================
+Item                                            mW          From
+==============================================  ==========  =============================================
+Release 2.0 at full load                        13.18       sign-off, run 022 (typical corner)
+List SRAMs                                      +0.09       2.0's whole SRAM group (0.253 mW, run 021)
+                                                            scaled by the read ratio 1.34, an upper bound
+SRAM leakage                                    +0.001      four macros, 0.198 uW each
+Longer wires                                    +0.35       the clock network (4.28 mW) and the
+                                                            combinational cells (1.54 mW) of 2.0 grown
+                                                            by 6 %, the square root of the area the
+                                                            cells spread over (1.81 to 2.04 mm2)
+Expected at full load                           about 13.6
+==============================================  ==========  =============================================
+
+We set the goal at 15.0 mW, 1.4 mW (about 10 %) above the estimate, to
+cover the spread between layouts and the repair that the longer wires
+bring. The wire term is an upper bound, since only part of the clock and
+net power is wire.
+
+Idle power was 0.88 mW in 2.0 (6.5 % of full load), from the clk_core root
+and the config_regs gates. The root's wire grows with the core, so we
+expect about 0.95 mW, 7 % of the expected full load, under the limit of
+15 %. The five new flops are gated, so 99.3 % of the flops stay behind
+gates against the target of 90 %.
+
+Scan and spares of release 4.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Scan follows 2.0 (Scan of release 2.0). The chains are stitched by
+location after the first placement, the 87 clk_cfg flops on chain 0 and the
+6,850 clk_core flops on chains 1 to 7 with 978 or 979 each. A load takes
+979 shift cycles, 39.2 us at 25 MHz, and the spare flops stay off the
+chains.
+
+Spares follow 2.0 (Spares of release 2.0). The group mix, names and ties
+are those of 1.2, and the groups are placed with the cells after the timed
+placement and the stitching, before the tree. Every standard cell must have
+a whole group within 120 um, with the grid radius of 85 um. The cells
+spread over 2.04 mm2 against 1.81 mm2 in 2.0, so we expect about 160 grid
+groups against 144, and the plan script sets the count on the 4.0
+placement. The five groups where changes are expected (register decode,
+register bridge, clk_cfg, intensity unit, intensity output) stand at the
+centres of their registers on that placement.
+
+Goals of release 4.0
+~~~~~~~~~~~~~~~~~~~~
+
+signoff/stroke_gen_4_0.toml adds these goals to the locked limits of the
+derivative:
+
+==============  ============================  =======================================
+Figure          Bound                         From
+==============  ============================  =======================================
+power_mw        at most 15.0                  Power plan of release 4.0
+die_area_um2    at most the frozen die area   the outline at RTL freeze
+==============  ============================  =======================================
+
+There is no setup goal above the limit of zero. The read's own margin is
+about 0.1 ns, so the 2.0 goal of +0.56 ns cannot hold with a 0.87 ns
+longer access.
+
+Frozen outline of release 4.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 4.0 RTL was frozen with 46,931 cells and 6,937 registers after
+synthesis at the slow corner. From that netlist the floorplan computes:
+
+=======================================  ===============================
+Item                                     At RTL freeze
+=======================================  ===============================
+Standard cells                           717,425 um2
+SRAMs                                    720,171 um2
+Core at 52 %                             2,036.64 x 1,360.80 um,
+                                         2.771 mm2, 1.497:1, 51.9 %
+Die                                      2,056.80 x 1,383.48 um,
+                                         2,845,543 um2
+Gaps in the south row                    122.88 um, 124.32 um between
+                                         the banks
+Channel under the font column            41.54 um
+=======================================  ===============================
+
+The core is frozen in flow/outline_v4.tcl, and the die area, rounded up to
+2,845,600 um2, is the die_area_um2 goal of signoff/stroke_gen_4_0.toml.
+The computed core is 3.36 um wider and 3.78 um taller than the estimate
+above, since the synthesized cells are 4,874 um2 more than 2.0's.

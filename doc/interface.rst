@@ -303,3 +303,144 @@ reset is held and served after the reset. After its own reset the bridge
 waits for the request level to fall before it takes a new one, so a
 transfer caught by the reset is never performed twice. The first request
 after either reset ends is served normally.
+
+Release 4.0: 1024-entry lists
+-----------------------------
+
+Release 4.0 has the ports, clocks, port timing and handshake of release
+2.0, and the port table above holds for it unchanged. Its outline is larger
+(floorplan notes, Release 4.0), with every pin on its 2.0 edge in 2.0's
+order. The register map changes in three places, all of them for the list
+bank of 1024 entries:
+
+- Region 3, reserved in 2.0, becomes the upper half of the fill bank.
+- PARAMS reports the list depth in bits 19:16.
+- list_error and write_refused cover the new entries.
+
+Every other register, bit, reset value and rule of this document holds for
+4.0.
+
+Register map of 4.0
+~~~~~~~~~~~~~~~~~~~
+
+=========  ===============  ==============================================
+Region     Addresses        Contents
+=========  ===============  ==============================================
+0          0x000 - 0x3FF    registers, as in 2.0
+1          0x400 - 0x7FF    font memory, word w = reg_addr[9:0]
+2          0x800 - 0xBFF    fill bank entries 0 to 511
+3          0xC00 - 0xFFF    fill bank entries 512 to 1023
+=========  ===============  ==============================================
+
+Over regions 2 and 3 the fill bank is decoded as one: entry reg_addr[10:1],
+the high word if reg_addr[0] = 1. Entry e (0 to 1023) therefore has its low
+word at 0x800 + 2e and its high word at 0x801 + 2e. reg_addr[10] is 0
+throughout region 2, so every address of 2.0 keeps its meaning.
+
+=======  ===============  ====  =====  ============================================
+Address  Name             Bits  Reset  Access
+=======  ===============  ====  =====  ============================================
+0x004    PARAMS           see   const  R: bits 2:0 SETUP_MULTIPLIERS, 15:8 the
+                                       setup interval I, 19:16 log2(LIST_DEPTH)
+                                       minus 9 (1 in 4.0, 0 in every earlier
+                                       release)
+=======  ===============  ====  =====  ============================================
+
+===  ==============  =====  ==================================================
+Bit  Name            Reset  Meaning in 4.0
+===  ==============  =====  ==================================================
+10   list_error      0      sticky: a list ended at an illegal entry, an
+                            illegal CHAR or ARC, or after entry 1023
+11   write_refused   0      sticky: a write to the fill bank (region 2 or 3)
+                            or the staging set was dropped while a commit
+                            was pending
+===  ==============  =====  ==================================================
+
+A host tells 4.0 from earlier releases by PARAMS bits 19:16. A read of
+region 3 is no test, since a list word may be zero.
+
+Every 4.0 list must end with END (specification, Release 4.0). A 2.0 host
+that fills 512 entries without END would have 4.0 draw on into stale
+entries 512 to 1023.
+
+Fill bank timing
+~~~~~~~~~~~~~~~~
+
+A region 3 access takes the fill bank's timing, the same as a region 2
+access, and no longer the one-cycle completion of a reserved region. The
+table counts clk_core edges from the 4th clk_core edge of the handshake
+table (the edge at which the bridge presents the access) to the edge at
+which the bridge captures read data and raises the acknowledge level:
+
+===============================================  ==============
+Access                                           Edge
+===============================================  ==============
+Register, or unlisted address in region 0        1st
+Fill bank write (region 2 or 3)                  2nd
+Fill bank read (region 2 or 3)                   4th
+Fill bank write refused, a commit pending        1st
+===============================================  ==============
+
+A fill bank write therefore takes at most one clk_cfg cycle more than a
+register write, and a read one or two more. Font accesses are timed as in
+2.0.
+
+Commit and the fill bank in 4.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+While commit_pending is set, writes to regions 2 and 3 alike are dropped,
+acknowledged and flagged in write_refused, together with writes to the
+staging set. Reads of both regions are always served and return the fill
+bank's word.
+
+=============================================  ======================================================
+Case in 4.0                                    Outcome
+=============================================  ======================================================
+Write to region 3 while a commit is pending    dropped, acknowledged, write_refused set
+Region 3 write in the cycle of the swap        cannot meet it, since a swap needs a pending commit
+                                               and fill bank writes are then dropped
+Region 3 read at the swap                      returns the word of the bank that was the fill bank
+                                               when the request reached list_fetch
+Fill bank access while the active list is      no collision: the fetcher reads only the active bank
+drawn, any entry                               and the host reaches only the fill bank
+List without END through entry 1023            the list ends after entry 1023, which is executed,
+                                               and list_error is set
+=============================================  ======================================================
+
+Resets in 4.0
+~~~~~~~~~~~~~
+
+The resets of 4.0 are those of 2.0 (Resets above). The table restates each
+reset rule of the requirements for the addresses that 4.0 adds.
+
+==========================================  ====================================================
+Rule                                        How it holds for the fill bank of 4.0
+==========================================  ====================================================
+A reset of one domain alone                 rst_core_n stops the list, returns the fetch address
+                                            to entry 0, makes bank A active (bank B is then the
+                                            fill bank) and clears commit_pending and list_valid.
+                                            The four list SRAMs keep all 1024 entries of both
+                                            banks. rst_cfg_n leaves the core drawing and the
+                                            banks as they are.
+No transfer while the logic behind the      a region 3 request raised while the core domain is
+port is in reset                            in reset is held by the port and served after it,
+                                            as every other request
+A transfer caught by a reset                a region 3 transfer follows the phase table above,
+                                            as a region 2 transfer does. A fill bank access in
+                                            flight (at most four clk_core cycles from its
+                                            presentation) is the row "access started by the
+                                            bridge, not finished"
+Minimum reset length                        16 clk_cfg cycles, as in 2.0. Every control flop of
+                                            the fill bank path (the host request and busy
+                                            flags of config_regs, the read pending flags of
+                                            list_fetch, the request flag of each list SRAM
+                                            wrapper) resets synchronously with its
+                                            clock gate open, so one cycle of internal reset
+                                            clears it
+Access in the first cycle after a reset     a region 2 or 3 access is served normally, with the
+                                            fill bank timing above
+==========================================  ====================================================
+
+After a core reset the host must clear core_reset, reload the fill bank
+with a list that ends with END, reload the staging set and commit, as in
+2.0.

@@ -364,3 +364,86 @@ and the macro never takes a held request twice. The unit gates of
 list_fetch and transform are open from a host request to its done and
 while the list runs, so this holds by design. Two assertions in stroke_gen
 check it for the list SRAMs and the font SRAMs.
+
+Release 4.0: 1024-entry lists
+-----------------------------
+
+Release 4.0 holds lists of 1024 entries with the units, pipeline, clock
+gates and function of release 2.0. Its sources are the modules of rtl4/
+that the list depth reaches and the rest of rtl2/, as 3.0 did with rtl3/.
+``LIST_DEPTH`` (1024) is a parameter of the top, which passes it to
+config_regs, list_fetch and the list SRAM wrapper, so no module keeps a
+depth of its own. The region decode, the refusal and the host address lie
+in config_regs, so config_regs takes the parameter first (design review,
+Release 4.0 plan, T1).
+
+==============  ============================================  ==========================================
+Module          Change                                        Reason
+==============  ============================================  ==========================================
+stroke_gen      ``LIST_DEPTH``; an 11-bit host address to     the list host port widens, the font keeps
+                list_fetch, its bits 9:0 to transform         1024 words
+config_regs     fill bank decode over regions 2 and 3,        entries 512 to 1023 are reached through
+                refusal on both, region 3 completion through  region 3, and PARAMS tells the host the
+                the list host port, 11-bit host address,      depth
+                PARAMS bits 19:16
+list_fetch      fetch address of log2(LIST_DEPTH) bits, last  the bank holds 1024 entries
+                entry LIST_DEPTH - 1, fill bank SRAM address
+                host_address[10:1]
+sram_1024x32    new wrapper of the 1024x32 macro with a       the list SRAMs are 1024x32
+                10-bit address
+==============  ============================================  ==========================================
+
+reg_port and reg_bridge already carry the 12-bit reg_addr, and frame_ctrl,
+transform, chord_setup, intensity, step_engine, dac_output, clock_gate,
+synchronizer and sram_512x32 (the font SRAMs) do not count list entries.
+They come unchanged from rtl2/.
+
+config_regs
+~~~~~~~~~~~
+
+The fill bank decode is reg_addr[11] = 1 with the word offset reg_addr[10:0]
+below 2 x ``LIST_DEPTH``, which at 1024 is all of regions 2 and 3. Region 3
+therefore no longer decodes as reserved. A fill bank access, region 3
+included, raises ``list_host_request`` and ``list_host_busy`` and completes
+with ``list_host_done``, so it opens the fetch unit's gate and takes the
+fill bank's timing.
+
+A write to the fill bank while ``commit_pending`` is set is refused, sets
+write_refused and completes on the register path in the next cycle,
+without a request to list_fetch. This covers both regions with one term.
+
+``host_address`` is ``access_address[$clog2(LIST_DEPTH):0]``, 11 bits. The
+list host port takes all of them and transform bits 9:0, as before. PARAMS
+returns ``$clog2(LIST_DEPTH) - 9`` in bits 19:16.
+
+list_fetch
+~~~~~~~~~~
+
+``fetch_address`` has ``$clog2(LIST_DEPTH)`` bits, 10 in 4.0. Fetching
+stops after entry ``LIST_DEPTH - 1``, and ``entry_last`` marks that entry,
+so the transform ends a list there with list_error unless the entry is END.
+The fill bank SRAMs take ``host_address[10:1]`` as their address and
+``host_address[0]`` selects the word. The host path is that of 2.0: done
+one cycle after a write request and three after a read request, with the
+SRAM of a read remembered across a bank swap.
+
+sram_1024x32
+~~~~~~~~~~~~
+
+The wrapper has the ports of ``sram_512x32`` with ``address[9:0]`` and a
+``LIST_DEPTH`` parameter, and elaboration stops with an error for any depth
+but 1024, since the macro is fixed. Its structure is that of the 2.0
+wrapper. The request registers stand behind ``u_cg_request`` with the 2.0
+enable, the capture register takes A_DOUT with nothing ahead of it behind
+``u_cg_capture``, and A_CLK is the wrapper's clock, the fetch unit's gated
+clock. The macro gate of 3.0 (``u_cg_macro``) is not taken, because the read
+closes with the SRAM clocked with the registers (floorplan notes, Release
+4.0).
+
+Registers and gates
+~~~~~~~~~~~~~~~~~~~
+
+The depth adds five flops to the 6,932 of 2.0: one address bit in each of
+the four list SRAM wrappers' request registers and one in
+``fetch_address``. All five stand behind gates, so 6,890 of 6,937 flops are
+gated. No clock gate is added or removed.

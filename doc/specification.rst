@@ -478,3 +478,60 @@ CONTROL bit 1.
 Release 2.0 draws the same outputs from the same inputs, cycle for cycle,
 as release 1.3: the 1.3 testbench passes unchanged. Its changes are inside
 the units, for power and timing (floorplan notes, Power recovery).
+
+Release 4.0: 1024-entry lists
+-----------------------------
+
+Release 4.0 is a derivative of release 2.0 at 115 MHz whose list banks
+hold 1024 entries, for frames whose lists do not fit in 512. Function,
+number formats, the step stream, ports, clocks, modes, resets, scan and the
+font memory are those of 2.0. Only the list depth and what follows from it
+change, so a list that ends with END within its first 512 entries is drawn
+by 4.0 step for step as 2.0 draws it. The register map of 4.0 is in the
+stroke generator interface, Release 4.0.
+
+List depth
+~~~~~~~~~~
+
+``LIST_DEPTH`` is the number of entries in a bank, 1024 in release 4.0.
+It is a parameter of every module that decodes or counts list entries, and
+PARAMS reports it to the host.
+
+A bank is a pair of RM_IHPSG13_1P_1024x32_c2_bm_bist SRAMs, the low word
+in L0 (bank A) or L2 (bank B) and the high word in L1 or L3, each behind
+the ``sram_1024x32`` wrapper. The wrapper follows the rules of Memories
+above: A_DLY tied to 1, BIST inputs tied off, byte mask all ones, A_MEN low
+while scan_en is high, requests registered beside the SRAM and read data
+captured at the SRAM with no logic before it. A read presented at the
+wrapper in cycle t is available from the capture register from cycle t + 3,
+as in 2.0. The font keeps its two 512x32 SRAMs and its 1024 words.
+
+End of a list
+~~~~~~~~~~~~~
+
+A 4.0 list ends at END, at an illegal entry, at a CHAR with code bit 7
+set, at an ARC whose sweep lies outside -1024 to +1024, or after entry 1023
+if that entry is not END. The last case sets list-error, and entry 1023
+itself is executed. Entry 511 is an ordinary entry in 4.0.
+
+Every 4.0 list must end with END. A host written for 2.0 may fill 512
+entries and rely on the end after entry 511. On 4.0 the fetcher then reads
+on into entries 512 to 1023, which hold whatever an earlier list or the
+power-up state left there, and can draw stale lit vectors (design review,
+Release 4.0 plan, T3). The block cannot tell a stale entry from a new one, so
+the rule is the host's. A host reads the depth from PARAMS before it
+builds a list.
+
+Frame budget
+~~~~~~~~~~~~
+
+An entry that draws a segment gives at least one chord, and at SM = 1 a
+chord takes at least 80 cycles, so a list of 1024 such entries takes at
+least 81,920 cycles (0.71 ms at 115 MHz) of a 16.7 ms frame. The host
+fills a whole bank with 2,048 word writes, which take 0.33 to 0.45 ms at
+8 to 11 clk_cfg cycles a write. A list still drawn at the next frame start is aborted as
+in every release.
+
+The reference model of 4.0 is that of 2.0 with three changes: the list
+holds 1024 entries, the list ends after entry 1023, and PARAMS reads 1 in
+bits 19:16.
