@@ -175,7 +175,7 @@ odb::dbBlockage_create $block [dbu $core_left] [dbu $row_top] \
 set base_die_width  [expr {$base_core_width + 2 * $margin_x}]
 set base_die_height [expr {$base_core_height + 2 * $margin_y}]
 set pin_file [open $flow_dir/pin_places.tcl]
-set scaled [open $layout_dir/pin_places.tcl w]
+set scaled [open $layout_dir/pin_places_scaled.tcl w]
 puts $scaled "# Written by the floorplan of release 4.0 from the 2.0 pins, scaled to the 4.0 edges."
 foreach line [split [read $pin_file] "\n"] {
     if {![regexp {^place_pin -pin_name \{(\S+)\} -layer (\S+) -location \{(\S+) (\S+)\} -pin_size \{(\S+) (\S+)\}$} \
@@ -195,8 +195,8 @@ foreach line [split [read $pin_file] "\n"] {
 }
 close $pin_file
 close $scaled
-source $layout_dir/pin_places.tcl
-set scaled_names [regexp -all -inline {pin_name \{[^\}]+\}} [exec cat $layout_dir/pin_places.tcl]]
+source $layout_dir/pin_places_scaled.tcl
+set scaled_names [regexp -all -inline {pin_name \{[^\}]+\}} [exec cat $layout_dir/pin_places_scaled.tcl]]
 foreach bterm [$block getBTerms] {
     if {[$bterm getSigType] in {POWER GROUND}} continue
     if {"pin_name \{[$bterm getName]\}" ni $scaled_names} {

@@ -160,14 +160,17 @@ check-v2-power-sources: v2-layout flow/power_sources.py
 	@cmp -s $(V2_LAYOUT_DIR)/power_sources.toml $(POWER_SOURCES) \
 		|| { echo "v2: $(POWER_SOURCES) does not match the 2.0 final DEF"; exit 1; }
 
-# The pins must be those of 1.0 to 1.3, which flow/pin_places.tcl holds.
+# The pins must be those of 1.0 to 1.3, which flow/pin_places.tcl holds. A
+# release on another outline names the pins that its floorplan placed.
+V2_PIN_PLACES ?= flow/pin_places.tcl
+
 .PHONY: check-v2-pin-places
 
 check-v2-pin-places: v2-layout flow/pin_places.py
 	@$(LAYOUT_PYTHON) flow/pin_places.py $(V2_FINAL_DEF) $(V2_LAYOUT_DIR)/pin_places.tcl > /dev/null
-	@cmp -s $(V2_LAYOUT_DIR)/pin_places.tcl flow/pin_places.tcl \
-		|| { echo "v2: the pins of the 2.0 final DEF differ from flow/pin_places.tcl"; exit 1; }
-	@echo "v2: the 2.0 final DEF has the pins of flow/pin_places.tcl"
+	@cmp -s <(grep -v '^#' $(V2_LAYOUT_DIR)/pin_places.tcl) <(grep -v '^#' $(V2_PIN_PLACES)) \
+		|| { echo "v2: the pins of the final DEF differ from $(V2_PIN_PLACES)"; exit 1; }
+	@echo "v2: the final DEF has the pins of $(V2_PIN_PLACES)"
 
 # The bench and model are the 1.3 patched copies (make blank-source), which
 # the sign-off run reads; without this prerequisite only another target of

@@ -19,20 +19,53 @@ V4_SIM_MODELS = $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
 	$(KIT)/sg13g2_sram/verilog/$(SRAM).v \
 	$(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 
-# The stage scripts read the SRAM masters from the environment.
+V4_SDC_FUNC  = constraints/stroke_gen_func.sdc
+V4_SDC_SHIFT = constraints/stroke_gen_shift.sdc
+
+# Skew and latest arrival of the SRAM clock pins, in ns, judged apart from
+# the registers (floorplan notes, Clock tree of release 4.0). The registers
+# keep the 2.0 targets.
+V4_MACRO_TARGETS = clk_core slow 0.30 2.00 clk_core fast 0.12 0.90
+
+# The stage scripts read the SRAM masters from the environment. The grid,
+# and so the chip's landing points, and the pins are the 4.0 floorplan's.
 V4_SETTINGS = V2_DIR=$(V4_DIR) V2_DESIGN_JSON=design_4_0.json V2_CONFIG=$(V4_CONFIG) \
 	SLOW_LIBS="$(V4_SLOW_LIBS)" FAST_LIBS="$(V4_FAST_LIBS)" SIM_MODELS="$(V4_SIM_MODELS)" \
 	SRAM_MASTERS="$(LIST_SRAM) $(SRAM)" \
 	LAYOUT_FLOORPLAN_SCRIPT=flow/floorplan_v4.tcl LAYOUT_PDN_SCRIPT=flow/pdn_v4.tcl \
 	LAYOUT_FLOORPLAN_INPUTS="flow/outline_v4.tcl flow/pin_places.tcl" \
-	V2_PLACE_SCRIPT=flow/place_v4.tcl V2_CTS_SCRIPT=flow/cts_v2.tcl V2_PLACE_INPUTS=flow/spare_plan_v2.py
+	V2_PLACE_SCRIPT=flow/place_v4.tcl V2_CTS_SCRIPT=flow/cts_v2.tcl V2_PLACE_INPUTS=flow/spare_plan_v2.py \
+	POWER_SOURCES=signoff/stroke_gen_4_0.sources.toml \
+	V2_PIN_PLACES=$(V4_DIR)/layout/pin_places_scaled.tcl \
+	OWN_SDC_FILES="$(V4_SDC_FUNC) $(V4_SDC_SHIFT)" OWN_MACRO_TARGETS="$(V4_MACRO_TARGETS)"
 
-V4_TARGETS = v4-synth v4-layout
+V4_TARGETS = v4-synth v4-layout v4-picture v4-equiv v4-equiv-synth v4-equiv-place v4-equiv-case \
+	v4-views v4-own-checks v4-early v4-check-floorplan v4-power-report
 
 .PHONY: $(V4_TARGETS)
 
 $(V4_TARGETS): v4-%:
 	@$(MAKE) --no-print-directory v2-$* $(V4_SETTINGS)
+
+# The sign-off configuration reads its files from build/v4.
+.PHONY: v4-signoff v4-release-run
+
+v4-signoff: list1024-source
+	@grep -q '^def = "$(V4_DIR)/layout/6_final.def"' $(V4_CONFIG) \
+	  || { echo "v4: $(V4_CONFIG) does not read its layout from $(V4_DIR)"; exit 1; }
+	@$(MAKE) --no-print-directory v2-signoff $(V4_SETTINGS)
+
+# The release bars on the layout that make v4-signoff has judged, after its
+# record is written.
+v4-release-run:
+	$(SIGNOFF) run $(V4_CONFIG) $(SIGNOFF_JOBS) --release --out $(V4_DIR)/signoff_release
+
+# The chip's landing points follow the 4.0 grid. The file in signoff/ is
+# written from the final DEF and checked against it at sign-off.
+.PHONY: v4-power-sources
+
+v4-power-sources: v4-layout
+	$(LAYOUT_PYTHON) flow/power_sources.py $(V4_DIR)/layout/6_final.def signoff/stroke_gen_4_0.sources.toml
 
 # LAYOUT STAGES
 # One stage and those before it, for judging a change early.
@@ -45,3 +78,9 @@ $(addprefix v4-,$(V4_STAGES)): v4-%: v4-synth
 	  LAYOUT_DIR=$(V4_DIR)/layout LAYOUT_NETLIST=$(V4_DIR)/synth/stroke_gen.v \
 	  LAYOUT_PLACE_SCRIPT=flow/place_v4.tcl LAYOUT_CTS_SCRIPT=flow/cts_v2.tcl \
 	  LAYOUT_PLACE_INPUTS=flow/spare_plan_v2.py LAYOUT_EXTRA_ENV=SPARE_PYTHON=$(LAYOUT_PYTHON)
+
+# CONTINUOUS INTEGRATION
+.PHONY: v4-ci-bench
+
+v4-ci-bench: list1024-source
+	$(SIGNOFF) run $(V4_CONFIG) $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(V4_DIR)/ci_bench

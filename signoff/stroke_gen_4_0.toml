@@ -13,3 +13,9 @@ gds = "build/v4/layout/6_final.gds"
 [[goal]]
 figure = "die_area_um2"
 max = 2845600
+
+# Set from the power plan in the floorplan notes (Release 4.0) before the
+# first layout run: the plan expects about 13.6 mW at full load.
+[[goal]]
+figure = "power_mw"
+max = 15.0
