@@ -9,16 +9,24 @@ PDK_ROOT ?= /opt/pdk
 export PDK_ROOT
 KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 SRAM = RM_IHPSG13_1P_512x32_c2_bm_bist
-SLOW_LIBS = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-	$(KIT)/sg13g2_sram/lib/$(SRAM)_slow_1p08V_125C.lib
-FAST_LIBS = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
-	$(KIT)/sg13g2_sram/lib/$(SRAM)_fast_1p32V_m55C.lib
+
+# Every SRAM master of the design, as the scripts outside the layout stages
+# read it from the environment. Each view of the kit follows the names.
+SRAM_MASTERS ?= $(SRAM)
+export SRAM_MASTERS
+SRAM_SLOW_LIBS = $(SRAM_MASTERS:%=$(KIT)/sg13g2_sram/lib/%_slow_1p08V_125C.lib)
+SRAM_FAST_LIBS = $(SRAM_MASTERS:%=$(KIT)/sg13g2_sram/lib/%_fast_1p32V_m55C.lib)
+SRAM_TYP_LIBS  = $(SRAM_MASTERS:%=$(KIT)/sg13g2_sram/lib/%_typ_1p20V_25C.lib)
+SRAM_MODELS    = $(SRAM_MASTERS:%=$(KIT)/sg13g2_sram/verilog/%.v)
+
+SLOW_LIBS = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_SLOW_LIBS)
+FAST_LIBS = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(SRAM_FAST_LIBS)
 TECH_LEF = $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef
 CELL_LEF = $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
-SRAM_LEF = $(KIT)/sg13g2_sram/lef/$(SRAM).lef
+SRAM_LEF = $(SRAM_MASTERS:%=$(KIT)/sg13g2_sram/lef/%.lef)
 SIM_MODELS = $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
 	$(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
-	$(KIT)/sg13g2_sram/verilog/$(SRAM).v \
+	$(SRAM_MODELS) \
 	$(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 
 # CONSTRAINTS

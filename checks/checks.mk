@@ -4,8 +4,7 @@ OWN_RESULTS    = $(OWN_DIR)/results
 OWN_CASES      = tests/cases/checks
 OWN_OPENROAD  ?= openroad -threads 4 -no_init -no_splash -exit
 OWN_PYTHON    ?= $(or $(PYTHON_EXE),python3)
-OWN_TYP_LIBS   = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
-	$(KIT)/sg13g2_sram/lib/$(SRAM)_typ_1p20V_25C.lib
+OWN_TYP_LIBS   = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(SRAM_TYP_LIBS)
 
 # Netlists run in the simulator without their specify blocks.
 OWN_SIM_NETLIST_OPTIONS = +nospecify
@@ -171,7 +170,7 @@ OWN_SPARES_USED ?=
 
 own-spares:
 	$(call own_check,spare_cells,$(OWN_PYTHON) checks/layout/spares.py --def $(OWN_FINAL_DEF) \
-	  --lef $(CELL_LEF) --lef $(SRAM_LEF) --plan flow/spare_plan.py --reach $(SPARES_REACH_UM) \
+	  --lef $(CELL_LEF) $(addprefix --lef ,$(SRAM_LEF)) --plan flow/spare_plan.py --reach $(SPARES_REACH_UM) \
 	  $(if $(OWN_SPARES_USED),--used $(OWN_SPARES_USED)))
 
 # BAD INPUTS

@@ -69,11 +69,21 @@ proc check_line_of {log} {
 }
 
 # KIT MODELS
+proc sram_masters {} {
+    if {[info exists ::env(SRAM_MASTERS)] && [string trim $::env(SRAM_MASTERS)] ne ""} {
+        return $::env(SRAM_MASTERS)
+    }
+    return RM_IHPSG13_1P_512x32_c2_bm_bist
+}
+
 proc kit_models {} {
     set kit [required_env KIT]
-    list \
+    set models [list \
         $kit/sg13g2_stdcell/verilog/sg13g2_udp.v \
         $kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
-        $kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
-        $kit/sg13g2_sram/verilog/RM_IHPSG13_1P_512x32_c2_bm_bist.v
+        $kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v]
+    foreach master [sram_masters] {
+        lappend models $kit/sg13g2_sram/verilog/$master.v
+    }
+    return $models
 }

@@ -1,13 +1,20 @@
 set kit_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-set sram_master RM_IHPSG13_1P_512x32_c2_bm_bist
+set sram_masters RM_IHPSG13_1P_512x32_c2_bm_bist
+if {[info exists ::env(SRAM_MASTERS)] && [string trim $::env(SRAM_MASTERS)] ne ""} {
+    set sram_masters $::env(SRAM_MASTERS)
+}
 set flow_dir [file dirname [file normalize [info script]]]
 
 read_lef $kit_dir/sg13g2_stdcell/lef/sg13g2_tech.lef
 read_lef $kit_dir/sg13g2_stdcell/lef/sg13g2_stdcell.lef
-read_lef $kit_dir/sg13g2_sram/lef/$sram_master.lef
+foreach master $sram_masters {
+    read_lef $kit_dir/sg13g2_sram/lef/$master.lef
+}
 read_def $::env(CHECK_DEF)
 read_liberty $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty $kit_dir/sg13g2_sram/lib/${sram_master}_slow_1p08V_125C.lib
+foreach master $sram_masters {
+    read_liberty $kit_dir/sg13g2_sram/lib/${master}_slow_1p08V_125C.lib
+}
 read_sdc $::env(SDC_FILE)
 
 set db    [ord::get_db]
@@ -33,7 +40,7 @@ set target_utilization 0.52
 set utilization_band   0.02
 set halo               7.56
 set channel            40.0
-set least_width        1700.0
+set clearance          20.0
 
 # A DEF carries no core box, and the rows are cut around the SRAMs along
 # the south and west edges. Rows still reach the north and east edges, and
@@ -53,6 +60,39 @@ set core_top    [um $rows_top]
 set core_width  [expr {$core_right - $core_left}]
 set core_height [expr {$core_top - $core_bottom}]
 set middle      [expr {($core_left + $core_right) / 2}]
+set row_height  [um [[[lindex [$block getRows] 0] getSite] getHeight]]
+
+# SRAM MASTERS
+# The south row and the font column may hold different masters, so each is
+# taken from its instances.
+proc masters_of {pattern} {
+    set names {}
+    foreach inst [$::block getInsts] {
+        if {[[$inst getMaster] isBlock] && [string match $pattern [$inst getName]]} {
+            lappend names [[$inst getMaster] getName]
+        }
+    }
+    lsort -unique $names
+}
+
+set row_masters    [masters_of *u_list_fetch*u_list*]
+set column_masters [masters_of *u_transform*u_font*]
+check {[llength $row_masters] == 1} "the south row holds one SRAM master ($row_masters)"
+check {[llength $column_masters] == 1} "the font column holds one SRAM master ($column_masters)"
+if {$failures} {
+    puts "floorplan check: $failures failures"
+    exit 1
+}
+set row_master    [$db findMaster $row_masters]
+set column_master [$db findMaster $column_masters]
+
+# The south row with a channel between neighbours sets the least width. The
+# least height holds the row, the channel over it in whole rows, the font
+# column and a clearance above it for the wires of the scan pins.
+set row_width     [um [$row_master getWidth]]
+set column_offset [expr {ceil(([um [$row_master getHeight]] + $channel) / $row_height) * $row_height}]
+set least_width   [expr {4 * $row_width + 3 * $channel}]
+set least_height  [expr {$column_offset + 2 * [um [$column_master getWidth]] + $clearance}]
 
 # OUTLINE AND UTILIZATION
 # The starting utilization counts the synthesized netlist, before scan, tree
@@ -81,16 +121,29 @@ check {$aspect >= 1.45 && $aspect <= 1.6} "core aspect [format %.3f $aspect] wit
 check {$core_width >= $least_width} "core width [format %.2f $core_width] um holds the south row"
 check {$utilization <= $target_utilization + $utilization_band} \
     "starting utilization [format %.1f [expr {100 * $utilization}]] % not above [expr {100 * ($target_utilization + $utilization_band)}] %"
-# Below the band the outline must be at its least width, where the south row
-# and not the netlist sets it.
-check {$utilization >= $target_utilization - $utilization_band || $core_width < $least_width + 1.0} \
+# Below the band the outline must be at its least width or height, where the
+# SRAMs and not the netlist set it.
+set at_floor [expr {$core_width < $least_width + 1.0 || $core_height < $least_height + $row_height}]
+check {$utilization >= $target_utilization - $utilization_band || $at_floor} \
     "starting utilization [format %.1f [expr {100 * $utilization}]] % near 52 %, or the outline at the SRAM floor"
+
+# Core and margins in whole sites and rows, counted in database units
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set row_step   [[[lindex [$block getRows] 0] getSite] getHeight]
+set spans [list [expr {2 * $rows_right - [$die xMax] - [$die xMin]}] [expr {[$die xMax] - $rows_right}] \
+    [expr {2 * $rows_top - [$die yMax] - [$die yMin]}] [expr {[$die yMax] - $rows_top}]]
+lassign $spans width_units margin_x_units height_units margin_y_units
+check {$width_units % $site_width == 0 && $margin_x_units % $site_width == 0 \
+        && $height_units % $row_step == 0 && $margin_y_units % $row_step == 0} \
+    [format "core of whole sites and rows (%.2f x %.2f), margins of %.2f sites and %.2f rows" \
+        [expr {double($width_units) / $site_width}] [expr {double($height_units) / $row_step}] \
+        [expr {double($margin_x_units) / $site_width}] [expr {double($margin_y_units) / $row_step}]]
 
 # SRAMS
 proc sram {pattern} {
     set found {}
     foreach inst [$::block getInsts] {
-        if {[[$inst getMaster] getName] eq $::sram_master && [string match $pattern [$inst getName]]} {
+        if {[[$inst getMaster] isBlock] && [string match $pattern [$inst getName]]} {
             lappend found $inst
         }
     }
@@ -344,7 +397,14 @@ set text [read $settings]
 close $settings
 check {[regexp {set_routing_layers -signal Metal\d-Metal5 -clock Metal\d-Metal5} $text]} \
     "the flow routes signals and clocks up to Metal5"
-set settings [open $flow_dir/pdn.tcl]
+# The grid script is the one that the layout ran. A release that names
+# another in LAYOUT_PDN_SCRIPT on the make command line finds it in the
+# environment here.
+set pdn_script $flow_dir/pdn.tcl
+if {[info exists ::env(LAYOUT_PDN_SCRIPT)] && $::env(LAYOUT_PDN_SCRIPT) ne ""} {
+    set pdn_script $::env(LAYOUT_PDN_SCRIPT)
+}
+set settings [open $pdn_script]
 set text [read $settings]
 close $settings
 check {[regexp {define_pdn_grid -name core -pins TopMetal1 } $text] && ![string match *TopMetal2* $text]} \
@@ -353,10 +413,10 @@ check {[regexp {define_pdn_grid -name core -pins TopMetal1 } $text] && ![string 
 # GRID
 # Metal5 stripes of both supplies cross the standard-cell area east to west,
 # one pair every 26 rows, each crossing the TopMetal1 straps of its net.
-set row_height [um [[[lindex [$block getRows] 0] getSite] getHeight]]
 set stripe_pitch [expr {26 * $row_height}]
 set straps {}
 set stripes {}
+set macro_stripes {}
 foreach net_name {VDD VSS} {
     set net [$block findNet $net_name]
     if {$net eq "NULL"} {
@@ -371,8 +431,13 @@ foreach net_name {VDD VSS} {
             set height [um [expr {[$sbox yMax] - [$sbox yMin]}]]
             if {$layer eq "TopMetal1" && $height > $width} {
                 dict lappend straps $net_name [list [um [$sbox xMin]] [um [$sbox xMax]]]
-            } elseif {$layer eq "Metal5" && $width > 10 * $height && [um [$sbox yMin]] > $row_top} {
-                dict lappend stripes $net_name [list [um [$sbox yMin]] [um [$sbox yMax]] [um [$sbox xMin]] [um [$sbox xMax]]]
+            } elseif {$layer eq "Metal5" && $width > 10 * $height} {
+                set stripe [list [um [$sbox yMin]] [um [$sbox yMax]] [um [$sbox xMin]] [um [$sbox xMax]]]
+                if {[lindex $stripe 0] > $row_top} {
+                    dict lappend stripes $net_name $stripe
+                } else {
+                    lappend macro_stripes [list $net_name {*}$stripe]
+                }
             }
         }
     }
@@ -406,6 +471,67 @@ foreach net_name {VDD VSS} {
     }
     check {$uncrossed == 0 && [llength $found] > 0} "$net_name Metal5 stripes each cross a TopMetal1 strap ($uncrossed do not)"
 }
+
+# SOUTH ROW GRID
+# The Metal4 supply pins of one name span one band of the macro's height.
+# Each band of every row SRAM carries a whole Metal5 stripe of its net, and
+# no stripe over a row SRAM runs off its edge.
+set bands {}
+foreach mterm [$row_master getMTerms] {
+    set type [$mterm getSigType]
+    if {$type ni {POWER GROUND}} continue
+    set low -Inf
+    set high Inf
+    set pins 0
+    foreach mpin [$mterm getMPins] {
+        foreach box [$mpin getGeometry] {
+            if {[[$box getTechLayer] getName] ne "Metal4"} continue
+            set low [expr {max($low, [um [$box yMin]])}]
+            set high [expr {min($high, [um [$box yMax]])}]
+            incr pins
+        }
+    }
+    if {$pins > 0 && $low < $high} {
+        lappend bands [list [$mterm getName] [expr {$type eq "POWER" ? "VDD" : "VSS"}] $low $high]
+    }
+}
+check {[llength $bands] >= 2} "[llength $bands] Metal4 supply bands on [$row_master getName]"
+
+foreach band $bands {
+    lassign $band pin net_name low high
+    set carried 0
+    foreach inst [list $list0 $list1 $list2 $list3] {
+        lassign [box $inst] left bottom right top
+        if {[$inst getOrient] in {MX R180}} {
+            lassign [list [expr {$top - $high}] [expr {$top - $low}]] band_low band_high
+        } else {
+            lassign [list [expr {$bottom + $low}] [expr {$bottom + $high}]] band_low band_high
+        }
+        set whole 0
+        foreach stripe $macro_stripes {
+            lassign $stripe name y1 y2 x1 x2
+            if {$name eq $net_name && $y1 >= $band_low - 0.001 && $y2 <= $band_high + 0.001 \
+                    && $x1 >= $left - $halo && $x2 <= $right + $halo} {
+                set whole 1
+            }
+        }
+        incr carried $whole
+    }
+    check {$carried == 4} "a whole $net_name Metal5 stripe on the $pin band of every row SRAM ($carried of 4)"
+}
+
+set off_macro 0
+foreach inst [list $list0 $list1 $list2 $list3] {
+    lassign [box $inst] left bottom right top
+    foreach stripe $macro_stripes {
+        lassign $stripe name y1 y2 x1 x2
+        if {$x1 >= $left - $halo && $x2 <= $right + $halo && $y1 < $top && $y2 > $bottom \
+                && ($y1 < $bottom - 0.001 || $y2 > $top + 0.001)} {
+            incr off_macro
+        }
+    }
+}
+check {$off_macro == 0} "Metal5 stripes over the row SRAMs stay on them ($off_macro run off)"
 
 puts "floorplan check: $failures failures"
 if {$failures} {

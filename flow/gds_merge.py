@@ -3,24 +3,23 @@ import sys
 
 import klayout.db as db
 
-SRAM = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+DEFAULT_SRAM_MASTERS = ["RM_IHPSG13_1P_512x32_c2_bm_bist"]
 
 
 def main():
     if len(sys.argv) != 3:
         sys.exit("usage: gds_merge.py DEF GDS")
     def_file, gds_file = sys.argv[1:3]
+    srams = os.environ.get("SRAM_MASTERS", "").split() or DEFAULT_SRAM_MASTERS
     kit = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2")
     refs = os.path.join(kit, "libs.ref")
     lef_files = [
         os.path.join(refs, "sg13g2_stdcell", "lef", "sg13g2_tech.lef"),
         os.path.join(refs, "sg13g2_stdcell", "lef", "sg13g2_stdcell.lef"),
-        os.path.join(refs, "sg13g2_sram", "lef", SRAM + ".lef"),
-    ]
+    ] + [os.path.join(refs, "sg13g2_sram", "lef", sram + ".lef") for sram in srams]
     cell_layouts = [
         os.path.join(refs, "sg13g2_stdcell", "gds", "sg13g2_stdcell.gds"),
-        os.path.join(refs, "sg13g2_sram", "gds", SRAM + ".gds"),
-    ]
+    ] + [os.path.join(refs, "sg13g2_sram", "gds", sram + ".gds") for sram in srams]
 
     options = db.LoadLayoutOptions()
     lefdef = options.lefdef_config

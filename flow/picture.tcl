@@ -1,10 +1,15 @@
 # The open-source OpenROAD draws the picture, from the DEF, since it cannot
 # read the layout tool's database.
 set kit_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-set sram_master RM_IHPSG13_1P_512x32_c2_bm_bist
+set sram_masters RM_IHPSG13_1P_512x32_c2_bm_bist
+if {[info exists ::env(SRAM_MASTERS)] && [string trim $::env(SRAM_MASTERS)] ne ""} {
+    set sram_masters $::env(SRAM_MASTERS)
+}
 read_lef $kit_dir/sg13g2_stdcell/lef/sg13g2_tech.lef
 read_lef $kit_dir/sg13g2_stdcell/lef/sg13g2_stdcell.lef
-read_lef $kit_dir/sg13g2_sram/lef/$sram_master.lef
+foreach master $sram_masters {
+    read_lef $kit_dir/sg13g2_sram/lef/$master.lef
+}
 read_def $::env(PICTURE_DEF)
 
 # Cells, SRAMs, pins and supply straps. Rows, tracks and signal wires would

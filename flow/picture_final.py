@@ -37,6 +37,7 @@ FILL_MASTER = re.compile(r"sg13g2_(fill|decap|antenna)")
 GATE_NAME = re.compile(r"_\d+_")
 
 SRAM_LABELS = [(re.compile(r"u_list(\d+)\."), "L"), (re.compile(r"u_font(\d+)\."), "F")]
+DEFAULT_SRAM_MASTERS = ["RM_IHPSG13_1P_512x32_c2_bm_bist"]
 
 # WIRES
 # Drawn by their metal coverage of each pixel, so dense routing shows as a
@@ -300,10 +301,9 @@ def main():
             marked = set(line.strip() for line in channel if line.strip())
 
     refs = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref")
-    sizes = read_sizes([
-        os.path.join(refs, "sg13g2_stdcell", "lef", "sg13g2_stdcell.lef"),
-        os.path.join(refs, "sg13g2_sram", "lef", "RM_IHPSG13_1P_512x32_c2_bm_bist.lef"),
-    ])
+    srams = os.environ.get("SRAM_MASTERS", "").split() or DEFAULT_SRAM_MASTERS
+    sizes = read_sizes([os.path.join(refs, "sg13g2_stdcell", "lef", "sg13g2_stdcell.lef")]
+                       + [os.path.join(refs, "sg13g2_sram", "lef", sram + ".lef") for sram in srams])
     die, cells, nets = read_def(arguments.def_file)
     kinds = classify(cells, sizes)
     units = search_units(cells, kinds, nets)
@@ -327,6 +327,8 @@ def main():
     srams = []
     for (name, master, x, y, orient), kind in zip(cells, units):
         if master not in sizes:
+            if master.startswith("RM_"):
+                raise SystemExit("no LEF for the SRAM master %s (SRAM_MASTERS: %s)" % (master, " ".join(srams)))
             continue
         width, height = sizes[master]
         if orient in ("W", "E", "FW", "FE"):

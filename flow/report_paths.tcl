@@ -1,9 +1,14 @@
 set kit_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-set sram_master RM_IHPSG13_1P_512x32_c2_bm_bist
+set sram_masters RM_IHPSG13_1P_512x32_c2_bm_bist
+if {[info exists ::env(SRAM_MASTERS)] && [string trim $::env(SRAM_MASTERS)] ne ""} {
+    set sram_masters $::env(SRAM_MASTERS)
+}
 
 read_lef $kit_dir/sg13g2_stdcell/lef/sg13g2_tech.lef
 read_lef $kit_dir/sg13g2_stdcell/lef/sg13g2_stdcell.lef
-read_lef $kit_dir/sg13g2_sram/lef/$sram_master.lef
+foreach master $sram_masters {
+    read_lef $kit_dir/sg13g2_sram/lef/$master.lef
+}
 foreach library $::env(PATHS_LIBS) {
     read_liberty $library
 }
@@ -35,7 +40,10 @@ worst "shadow set through the select and the add" \
     -from [get_cells {u_step_engine.shadow*}] -to [get_pins {u_step_engine.difference*/D}]
 
 # SRAM READS
-set srams [get_cells -filter "ref_name == $sram_master" *]
+set srams {}
+foreach master $sram_masters {
+    lappend srams {*}[get_cells -filter "ref_name == $master" *]
+}
 worst "list and font SRAM reads" -from $srams
 worst "list SRAM read data registers onward (fetch queue, read-back)" \
     -from [get_cells {u_list_fetch.u_list*.read_data*}]
