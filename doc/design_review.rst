@@ -1028,3 +1028,202 @@ also closes N4, the bench's misses at SETUP_MULTIPLIERS = 2.
        every cycle. Within the 15 % target.
      - None now; a later power job on the 150 MHz grade starts there.
      - None yet.
+
+Release 4.0: long lists
+-----------------------
+
+The plan of release 4.0 (the sections Release 4.0: 1024-entry lists of the
+specification, interface, microarchitecture and floorplan notes: timing
+plan, clock tree, hold, power plan, outline, grid, scan, spares, goals and
+frozen outline) was read on its own before the first layout run, for about
+25 minutes, together with the rtl4/ modules against their rtl2/ versions,
+the 4.0 sign-off configuration and locked limits, and the kit's Liberty
+and LEF of both SRAMs. The flow scripts were only glanced at, the
+derivative's model and bench patch was not read, and neither the
+testbench nor the layout flow was run.
+
+These were recomputed from the kit's views and found sound:
+
+- The outline: 720,171 um2 of SRAMs and 717,425 um2 of cells give a core
+  of 4,243 sites by 360 rows (2,036.64 x 1,360.80 um, 1.497:1, 51.9 %) and
+  a die of 2,845,543 um2 under the goal of 2,845,600 um2. The height floor
+  (1,231.28 um), the row gaps (122.88 and 124.32 um) and the channel of
+  41.54 um also hold.
+- The pins of the 1024x32 stand where the 512x32's do. A_ADDR[9] lies
+  within the address group, and 16 bits each of A_DOUT, A_DIN and A_BM lie
+  under the font column, as planned.
+- The supply bands as placed (MX) match the plan's table: VDDARRAY! 0 to
+  291.00 um, VDD! 297.63 to 336.46 um, VSS! over the whole height. The
+  new row stripes put a whole VDD stripe on each VDD band and every VSS
+  stripe across the VSS! bars.
+- The access figures (7.32 ns at 0.10 ns and 10 fF, 7.38 ns at 40 fF), the
+  equal setup, hold and pulse-width tables, and the 180 SRAM inputs that
+  may need hold delay.
+- The power figures (48.27 and 36.01 pJ a read, 0.396 and 0.198 uW of
+  leakage, about 13.6 mW expected), the 140 VDD and 147 VSS landing
+  points, the chains of 978 or 979 flops, 6,890 of 6,937 flops gated, and
+  a bank filled in 0.33 to 0.45 ms.
+- In the RTL: the fill bank decode over regions 2 and 3, the refusal on
+  both, the 11-bit host address with the font's 10 bits, the end after
+  entry 1023 with list_error, the SRAM of a read remembered across a swap,
+  and PARAMS bits 19:16.
+
+T1 to T6 are the rows of the architecture's review of this plan, as the
+plan took them. T7 to T12 are new. The setup figures of T8 and T9 are
+taken from the Liberty of sg13g2_sdfrbpq_1 at the SRAM's own output slew
+and with the plan's derates and uncertainty.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - No.
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - T1
+     - major
+     - The host fills a 700-entry list. Writes to 0xC00 to 0xD77 are
+       acknowledged, dropped and read back as zero, so the fetcher draws
+       entries 512 to 699 from stale data. A region 3 write while a commit
+       is pending is dropped without write_refused. The region decode, the
+       refusal and the host address lie in config_regs, which the first
+       plan left at depth 512.
+     - ``LIST_DEPTH`` on config_regs, list_fetch and the list SRAM
+       wrapper. The fill bank decodes over regions 2 and 3 with an 11-bit
+       host address, the refusal covers both regions, and region 3 takes
+       the fill bank's timing. The changed modules stand in rtl4/ with
+       rtl2/ untouched.
+     - 4.0 bench runs fill_read_back (entries 0, 511, 512 and 1023, both
+       words), region3_refused and region3_swap.
+   * - T2
+     - major
+     - The locked model holds 512 entries and the bench treats region 3 as
+       reserved. On 4.0 the register run expects zero from 0xC00, 0xDEF
+       and 0xFFF at the fast timing, the errors run expects list_error
+       after entry 511, and the PARAMS read expects zero, so no list past
+       entry 511 can be predicted.
+     - The derivative's model and bench are the locked files with a patch
+       applied to copies (eco/list1024/), changing only what the depth
+       changes and adding runs for it, each seen to fail on the 2.0 RTL.
+     - The 4.0 bench, gatesim, coverage and mutants; the new runs'
+       failures on the 2.0 RTL.
+   * - T3
+     - minor
+     - A 2.0 host list of 512 entries without END runs on into entries 512
+       to 1023 on 4.0 and can draw stale lit vectors.
+     - The interface and integration notes require END on every 4.0 list,
+       and PARAMS bits 19:16 give the depth (0 before, 1 in 4.0).
+     - Reading of the interface; the params and list_unended runs.
+   * - T4
+     - minor
+     - The first plan said the read cannot close with the SRAM clock at
+       register insertion. With the capture registers at the pins it
+       closes by about 0.1 ns, and an early branch costs insertion on the
+       port net, as in 3.0 (2.242 ns against 2.20 ns before the buf_16
+       trunk).
+     - The timing plan sets the branch from the budget, carries both
+       cases and takes case a first.
+     - The own clock-tree check's SRAM targets; sign-off slack of the
+       read_data endpoints.
+   * - T5
+     - minor
+     - The row stripes made for the 191.34 um macro put the top VDD stripe
+       at 333 to 337 um on the 336.46 um macro, 3.46 um on the VDD! band
+       and 0.54 um off the macro.
+     - VDD stripes from 15 um and VSS from 40 um, 25 um apart, so a whole
+       stripe lies on each band, derived from the row master's pins.
+     - The grid script's stop on a band without a whole stripe; sign-off
+       grid and IR.
+   * - T6
+     - minor
+     - The floorplan and grid scripts took one SRAM master for the row and
+       the column, so the channel offset and the column's grid would use
+       the wrong one.
+     - The row's and the column's masters are taken apart by query, with
+       a stop if either set holds two masters.
+     - The 4.0 floorplan check.
+   * - T7
+     - minor
+     - The own clock-tree check judges the SRAM clock pins and the
+       registers as two groups, while the read and the hold budgets rest on
+       each SRAM against its own registers. At the slow corner the targets
+       pass with A_CLK at 2.00 ns, the latest register at 2.10 ns and a
+       skew of 0.30 ns, and L0's capture registers may then be clocked at
+       1.80 ns. L0's read is then -0.07 to -0.09 ns, and L1 to L3 keep
+       +0.01 to +0.02 ns. At the fast corner A_CLK at 0.90 ns and request registers
+       at 0.60 ns pass too, an offset of 0.30 ns against the 0.12 ns of the
+       hold budget, so each of the 180 inputs needs about 0.18 ns more
+       delay.
+     - The check also judges every list SRAM against its own wrapper: the
+       capture registers at 1.95 ns or later at the slow corner (T_c of the
+       budget), and A_CLK no more than 0.12 ns after its request registers
+       at the fast corner. A bad input with one capture register on an
+       early leaf must fail it.
+     - The own clock-tree check of 4.0 and its failing case; sign-off
+       slack of the read_data endpoints and hold slack at the SRAM pins.
+   * - T8
+     - minor
+     - The budget takes the capture flop's setup at a sharp data slew
+       (0.32 ns, 0.33 ns for L0). A_DOUT drives it with its own slew,
+       0.08 ns at 10 fF and 0.17 ns at 40 fF (rising), where
+       sg13g2_sdfrbpq_1 needs 0.32 to 0.34 ns and 0.35 to 0.37 ns. L0's
+       read at the clock targets is then +0.05 to +0.07 ns, not +0.09 ns,
+       and +0.08 to +0.10 ns at register insertion, not +0.12 ns. L1 to
+       L3 keep +0.15 to +0.17 ns at the clock targets.
+     - The budget table takes the setup at the SRAM's output slew and
+       load. L0's far capture flops are held to about 40 fF on A_DOUT by
+       their placement at the channel's east end, and the plan states
+       L0's margin of about 0.05 ns as the figure that decides the second
+       attempt.
+     - Sign-off slack of u_list_fetch.u_list0.read_data at the slow
+       corner with extracted parasitics.
+   * - T9
+     - minor
+     - The second attempt, case b, needs the macro gate of 3.0 in the
+       wrapper, an RTL change after the RTL freeze from which the outline
+       and the goals were computed, with a new synthesis and equivalence
+       run. The plan does not say how that change is made, although an
+       early branch needs no RTL change. A_CLK of the list SRAMs is on the
+       fetch unit gate's output, one level above the wrappers' request and
+       capture gates. A branch of its own from that gate to the four
+       A_CLK pins at 1.50 ns, with T_c at 1.95 ns, gives +0.58 to
+       +0.59 ns at L0 and +0.67 to +0.69 ns at L1 to L3. It adds no load
+       on the port net and no clocking at idle, and an earlier A_CLK eases
+       the hold at the SRAM inputs.
+     - The second attempt is the tree-only early branch, with its target
+       in the clock-tree table. Case b comes only after it, as a new RTL
+       freeze that keeps the frozen outline.
+     - The own clock-tree check's SRAM targets; sign-off read slack.
+   * - T10
+     - note
+     - The frame budget gives a lower bound (81,920 cycles for 1,024
+       segment entries), which bounds nothing that the host needs. The
+       limit is the frame: 1,916,667 cycles at 115 MHz and 60 Hz, about
+       1,870 cycles per entry over a full bank against about 3,740 over
+       512 entries in 2.0. A 1024-entry list whose entries are as long
+       as those of a 2.0 list that just fits is therefore aborted with
+       overrun.
+     - The specification states the upper bound, the first-chord latency
+       plus the sum of max(n, I) over the list's chords within one frame,
+       and that a longer list is aborted with overrun.
+     - Reading; the list_full run drawn within one frame.
+   * - T11
+     - note
+     - ``LIST_DEPTH`` has one legal value, though the notes call it a
+       parameter of every module. At 2048, ``12'(2 * LIST_DEPTH)`` in
+       config_regs is 0, so the whole fill bank decodes as reserved with
+       no error there. At 512, list_fetch passes a 9-bit address to the
+       10-bit port of sram_1024x32, which stops elaboration.
+     - The microarchitecture notes state 1024 as the only value of 4.0,
+       and config_regs stops elaboration at any other depth, as the
+       wrapper does.
+     - The elaboration error seen once at another depth.
+   * - T12
+     - note
+     - The 4.0 design file names build/blank/src/model/stroke_model.sv,
+       the 2.0 model of depth 512, as the design's model, while its bench
+       reads the derivative's model.
+     - The design file names the derivative's model.
+     - The 4.0 design check.

@@ -824,7 +824,7 @@ address pin.
 - The row and the column now hold different masters. The floorplan and
   grid scripts take the row's master from the four list SRAM instances and
   the column's from the two font instances, by query, and stop if either
-  set holds two masters (design review, Release 4.0 plan, T6).
+  set holds two masters (design review, Release 4.0: long lists, T6).
 
 The height floor is the column's start, the column (833.28 um) and 20 um
 of clearance for the scan pins' wires above it, 1,231.28 um.
@@ -874,7 +874,7 @@ against the west edge and the strap offsets are unchanged, so a VDD strap
 still lies over both supply bands of each font SRAM.
 
 The stripes over the south row are derived again (design review, Release
-4.0 plan, T5). The 1024x32's supply pins are Metal4 bars running north to
+4.0: long lists, T5). The 1024x32's supply pins are Metal4 bars running north to
 south. As placed (MX) they form these bands, measured from the macro's
 south edge:
 
@@ -951,7 +951,7 @@ stand east of the column, up to 190 um away, where A_DOUT drives about
 the move is part of the plan and not a repair.
 
 Two ways to clock the list SRAMs were weighed (design review, Release
-4.0 plan, T4):
+4.0: long lists, T4):
 
 - Case a, the 2.0 tree. A_CLK stays on the fetch unit's clock, balanced
   with the registers by the tree builder, with no early branch and no
@@ -979,9 +979,21 @@ transition limit of 0.23 ns instead of 0.10 ns the access grows by 0.03 ns.
 
 We take case a. It closes the read by about 0.1 ns at L0 and 0.2 ns at the
 others, with no RTL change, no clock power and no new load on the port
-net. We take case b as the second attempt only if the first layout's read
-misses at sign-off (slow corner, extracted parasitics) or its SRAM clock
-pins miss the targets below.
+net. If the first layout's read misses at sign-off (slow corner, extracted
+parasitics) or its SRAM clock pins miss the targets below, the second
+attempt is an early branch that the tree stage builds alone from the fetch
+unit's clock gate, with A_CLK near 1.50 ns. It gives about +0.58 ns at L0
+and +0.67 ns at L1 to L3 with no RTL change (design review, Release 4.0:
+long lists, T9). Case b, which needs the macro gate of the 3.0 wrapper,
+comes only after that.
+
+The capture flop's setup above is taken at a sharp data slew. At the
+1024x32's own output slew sg13g2_sdfrbpq_1 needs 0.32 to 0.34 ns at 10 fF
+and 0.35 to 0.37 ns at 40 fF, so L0's margin at the clock targets is
++0.05 to +0.07 ns rather than +0.09 ns (T8). Sign-off judges each
+read_data endpoint against its own SRAM's clock and each SRAM input
+against its request register, at both corners, which the group targets
+of the own clock-tree check below do not (T7).
 
 Clock tree of release 4.0
 ~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -375,7 +375,7 @@ that the list depth reaches and the rest of rtl2/, as 3.0 did with rtl3/.
 config_regs, list_fetch and the list SRAM wrapper, so no module keeps a
 depth of its own. The region decode, the refusal and the host address lie
 in config_regs, so config_regs takes the parameter first (design review,
-Release 4.0 plan, T1).
+Release 4.0: long lists, T1).
 
 ==============  ============================================  ==========================================
 Module          Change                                        Reason

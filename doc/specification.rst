@@ -518,7 +518,7 @@ Every 4.0 list must end with END. A host written for 2.0 may fill 512
 entries and rely on the end after entry 511. On 4.0 the fetcher then reads
 on into entries 512 to 1023, which hold whatever an earlier list or the
 power-up state left there, and can draw stale lit vectors (design review,
-Release 4.0 plan, T3). The block cannot tell a stale entry from a new one, so
+Release 4.0: long lists, T3). The block cannot tell a stale entry from a new one, so
 the rule is the host's. A host reads the depth from PARAMS before it
 builds a list.
 
@@ -529,8 +529,11 @@ An entry that draws a segment gives at least one chord, and at SM = 1 a
 chord takes at least 80 cycles, so a list of 1024 such entries takes at
 least 81,920 cycles (0.71 ms at 115 MHz) of a 16.7 ms frame. The host
 fills a whole bank with 2,048 word writes, which take 0.33 to 0.45 ms at
-8 to 11 clk_cfg cycles a write. A list still drawn at the next frame start is aborted as
-in every release.
+8 to 11 clk_cfg cycles a write. That is a lower bound. A frame has
+1,916,667 cycles, so a list of 1024 entries drawn within one frame may
+average about 1,870 cycles an entry, half of what a 512-entry list may
+take in 2.0 (design review, Release 4.0: long lists, T10). A list still
+drawn at the next frame start is aborted as in every release.
 
 The reference model of 4.0 is that of 2.0 with three changes: the list
 holds 1024 entries, the list ends after entry 1023, and PARAMS reads 1 in
