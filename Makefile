@@ -73,6 +73,7 @@ include tools/tools.mk
 -include flow/eco.mk
 -include flow/spares.mk
 -include flow/blank.mk
+-include flow/list1024.mk
 -include flow/v2.mk
 -include flow/v3.mk
 -include flow/v4.mk

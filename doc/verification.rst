@@ -1100,6 +1100,307 @@ keep their reasons (Survivors at 6.660 ns, above). The bench, gatesim,
 coverage and mutants of 1.3 and 2.0 pass with the corrected bench, with
 the same coverage and mutant figures as before.
 
+Release 4.0: long lists
+-----------------------
+
+Release 4.0 is the 2.0 RTL with list banks of 1024 entries (stroke
+generator specification, Release 4.0: 1024-entry lists). Its model and
+testbench are those of 2.0, the 1.3 copies that ``make blank-source``
+builds, with two more patches in ``eco/list1024/``. ``make
+list1024-source`` applies them to copies under ``build/list1024/src``,
+and ``design_4_0.json`` points the bench, the model and the 4.0 sign-off
+configuration at those copies. The locked model and testbench and the 1.1
+and 1.3 patches stay as they are. The patches change what the depth
+changes and nothing else, so every check of the 2.0 bench still runs, and
+the new tests join the twelve runs as further tests of a run.
+
+Model
+~~~~~
+
+===================  ==============================================  ==========================================
+File                 Change                                          Reason
+===================  ==============================================  ==========================================
+stroke_model.sv      ``LIST_ENTRIES`` from 512 to 1024               the bank depth. Loading a list and the
+                                                                     end after the last entry follow it
+stroke_model.sv      the comment on the end after entry 511 names    the end is no longer at entry 511
+                     the last entry
+model_selftest.sv    the list without END has 1023 attribute         the end moves to entry 1023
+                     entries and a vector at entry 1023, which is
+                     drawn before list_error, and END is moved to
+                     entry 1023
+model_selftest.sv    a new check draws vectors at entries 511 and    entry 511 is an ordinary entry in 4.0
+                     512 of a list ended by END at entry 1023
+model_selftest.sv    a new task, blank_limit: 520 circles of         the saturation of the blank count can
+                     radius 0 (128 blank cycles each) between two    now be reached, which 512 entries could
+                     vectors give a blank count of 65535 and         not
+                     exactly 65535 dark cycles between the chords
+===================  ==============================================  ==========================================
+
+``make list1024-model-test`` gives 69 passed, 0 failed (66 in 1.3).
+
+Testbench
+~~~~~~~~~
+
+=====================  ==============================================  ======================================
+File                   Change                                          Reason
+=====================  ==============================================  ======================================
+tb_stroke_pkg.sv       ``ADDR_REGION3`` (0xC00) and                    names for the new region and for
+                       ``LIST_DEPTH_CODE`` (log2 of the depth minus    PARAMS bits 19:16
+                       9, so 1)
+tb_stroke_pkg.sv       the image decodes the fill bank over regions    region 3 holds entries 512 to 1023
+                       2 and 3 (entry address[10:1]) for writes,       of the fill bank (stroke generator
+                       reads and known words, and refuses writes to    interface, Release 4.0)
+                       both while a commit is pending. Region 3 read
+                       0 and dropped writes before
+tb_stroke_pkg.sv       the image's PARAMS reads 1 in bits 19:16        the same
+tb_stroke_bench.svh    the PARAMS check at the start of every run      every run checks the depth
+                       requires bits 19:16 at 1 and 31:20 at 0
+                       (31:16 at 0 before)
+tb_stroke_bench.svh    six new tests in the test list                  the new runs below
+tb_blank_tracker.svh   only region 0 transfers are held to the         a region 3 access takes the fill
+                       reg_ack edge of the handshake table, where      bank's timing, not the one-cycle
+                       region 3 transfers were held as well            completion of a reserved region
+tb_test_errors.svh     the list without END has 1024 entries and       the end after entry 1023
+                       entry 1023 is drawn
+tb_test_regport.svh    the transfer timing writes to unlisted region   these writes needed an address that
+                       0 addresses instead of 0xC00 to 0xFFF           completes in one cycle, which region
+                                                                       3 no longer is
+tb_test_regport.svh    the fill bank read-back takes words from all    the same
+                       2048, and the reserved region check becomes
+                       one of region 3: each word is written beside
+                       its region 2 alias and both are read back
+tb_test_regport.svh    the write sweep takes its fill bank word as     so that region3_refused sweeps a region
+                       an argument (0x8C8 by default, as before)       3 word
+tb_test_resets.svh     region 3 writes and reads among the cut         the reset items on the new addresses
+                       transfers, region 3 words in the first access   (below)
+                       and in requests raised during a core reset,
+                       the vector cut by a core reset at entry 640,
+                       and region 3 traffic before each reset in a
+                       list
+tb_test_lists.svh      new: the tests list_full, list_unended,         the new runs below
+                       fill_read_back, region3_refused, region3_swap
+                       and params
+=====================  ==============================================  ======================================
+
+New tests
+~~~~~~~~~
+
+Each new test runs as part of one of the twelve runs, and can run alone
+(``+test=list_full``). ``make list1024-cases`` runs each alone with the 4.0
+bench on the 2.0 RTL (``design_2_0.json``) and passes when the run fails
+with its own message, from ``build/list1024/cases``:
+
+===================  ==============================================  ============================================
+Test (run)           What it checks                                  Message on the 2.0 RTL
+===================  ==============================================  ============================================
+list_full            a list of 1024 entries ending in END at entry   full list in bank B: 2858 of 4774 cycles
+(random, seed 1)     1023 in each bank. Vectors at entries 1 to 3,   drawn
+                     255, 256, 510 to 513, 767, 768 and 1020 to
+                     1022 each go to a point of their own, so an
+                     entry read twice, skipped or taken from the
+                     other half moves a step. In the second list
+                     520 circles of radius 0 saturate the blank
+                     count before the next vector
+list_unended         a list of 1024 entries without END in each      list without END in bank B, an arc at
+(random, seed 2)     bank, with an arc or a character at entry       entry 1023: 2858 of 5734 cycles drawn
+                     1023. It is drawn, and list_error is set
+fill_read_back       both words of entries 0, 511, 512 and 1023      fill read-back, bank B: entry 512 low word
+(reset_core,         written and read back in each bank, and again   (0xc00) read 0x00000000, expected
+seed 4)              after that bank was drawn and became the fill   0x3e087cc5
+                     bank again. Then 64 fill bank transfers, a
+                     quarter each of region 2 and region 3 reads
+                     and writes, whose clk_core edges from the take
+                     to the acknowledge level must match between
+                     the regions
+region3_refused      region 3 writes while a commit is pending are   region 3 writes while a commit is pending:
+(reset_core,         dropped, acknowledged and flag write_refused,   STATUS 0x0000000b, expected 0x0000080b in
+seed 11)             reads are served, and writes land after the     bits 0x00003f0f
+                     take. Then a region 3 write (0xE11) at every
+                     offset from -12 to 24 clk_core cycles from the
+                     frame start that takes a commit
+region3_swap         a read at each of the same offsets,             region 3 read at the swap -12: read
+(reset_both,         alternately of 0xE11 and its region 2 alias     0x00000000, neither the old fill bank's
+seed 19)             0xA11, returns the old or the new fill bank's   0x33000002 nor the new one's 0x33000001
+                     word as the interface allows, and both
+                     outcomes occur in both regions
+params               PARAMS bits 19:16 read 1, with the setup        PARAMS: PARAMS 0x00005001, bits 19:16 give
+(review)             multipliers and interval, after writes of all   0, expected 1 for 1024 entries
+                     ones and of zero and after each reset alone
+===================  ==============================================  ============================================
+
+Every one of these runs also fails at its start on the PARAMS check that
+every run makes (``PARAMS 0x00005001 is not a setup multiplier count, its
+interval and the list depth``). The case requires its own message as well.
+The three reset tests are cases too, and each fails on its region 3
+traffic. Their first region 3 messages are ``core reset in the middle of
+a list: first access after the reset read 0x00000000 from 0xfff``
+(reset_core, seed 4), ``both resets in the middle of a list`` with the
+same read (reset_both, seed 19) and ``cfg reset in the middle of a list:
+first access after the reset read 0x00000000 from 0xc9f`` (reset_cfg,
+seed 13). The case rule matches the read of 0xFFF, which all three give.
+
+In the sign-off bench the full lists took 4,774 and 69,544 cycles, the
+second with one chord after 65,535 dark cycles, and the lists without END
+5,734 and 5,188 cycles. Fill bank writes of both regions took 6 clk_core
+edges from the take to the acknowledge level, and reads 8 or 9, which the
+transfers at the nominal clocks do not tell apart. At the swap, 11 region 3
+reads returned the old fill bank's word and 8 the new one's (region 2: 11
+and 7). These cover design review rows T1, T2 and T3 of Release 4.0. The
+longest list (69,544 cycles) lies far inside a frame of 1,916,667 cycles,
+but the bench raises frame_sync when a list has ended, so it does not show
+an overrun of a full frame (row T10).
+
+Resets on the new addresses
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The reset runs are reset_core (seeds 4 and 11), reset_cfg (seed 13) and
+reset_both (seeds 19 and 24), each from a random start in the sign-off
+simulator and each reset at its minimum length of 16 clk_cfg cycles
+(320 ns).
+
+==================================  ================================================================
+Reset item                          Where the runs meet region 3 and entries 512 to 1023
+==================================  ================================================================
+each reset alone, in mid-traffic    a core reset, alone and with the port reset, cuts a list whose
+                                    vector of 118 chords stands at entry 640 with eight short
+                                    vectors behind it, after six region 3 writes and a write of
+                                    0xFFF to the fill bank while the list is fetched. The list
+                                    after the reset is drawn from entry 0. A port reset alone
+                                    comes four times while lists are drawn, each after a region 3
+                                    write. In each run, region 3 writes and reads are among the
+                                    transfers cut at 30 positions
+an access in the first cycle        after every cut region 3 transfer the first access reads 0xFFF
+after each reset                    (entry 1023, high word), as it does after the core reset in a
+                                    list and after the 2nd and 4th port reset in a list, which
+                                    read the region 3 word written before them. In reset_core,
+                                    ten region 3 requests (five reads, five writes) raised 4 to 13
+                                    clk_cfg cycles into the reset wait for its end and are then
+                                    served, and the reads return the words kept through it
+the minimum length, alone and       all five runs, from a random start, alone (core, port) and
+together, from a random start       together (both)
+in each cycle of a transfer         region 3 writes and reads cut at 30 positions from 0.1 to
+between clocks                      194.4 ns after the request, 6.7 ns apart, which is shorter than
+                                    either period, so a reset falls in every clk_cfg and clk_core
+                                    cycle from the request to reg_ack. Each run cuts 210 transfers,
+                                    60 of them in region 3
+==================================  ================================================================
+
+Before this change the vector that a core reset cuts stood at entry 1, and
+a probe of list_fetch found the fetch address at 0 when the reset came,
+since the transform had already taken END. With short vectors behind the
+cut vector, the same probe (reset_core, seed 4, simulator of ``make
+bench``) saw the fetch address at entry 651 with a full queue of four
+entries. That is not seen at the ports, and no run checks it.
+
+Results of 4.0
+~~~~~~~~~~~~~~
+
+Coverage and mutants come from ``make v4-ci-bench`` (lock, design, bench,
+coverage and mutants of the 4.0 sign-off configuration), run folder
+``build/v4/ci_bench``.
+
+==================================  =============================================
+Check                               Result
+==================================  =============================================
+``make list1024-model-test``        69 passed, 0 failed
+``make list1024-cases``             9 of 9 cases fail as they must on the 2.0
+                                    RTL
+lock and design stages              2 of 2 and 14 of 14 items
+sign-off bench, twelve runs         16 of 16 items; 1,000 steps per 1,000
+                                    cycles, 30.4 s of simulation
+coverage                            99.59 % lines (981 of 985), 99.53 %
+                                    branches (425 of 427), limit 90 %
+mutants, all                        30 of 30 (100 %), 1 proved equivalent,
+                                    limit 85 %
+mutants, control                    19 of 20 (95 %), 1 equivalent, 1 set
+                                    aside, limit 70 %; survivor 98
+``make v4-bench-sm2``               12 of 12 runs at two setup multipliers
+``make latency-test-v4``            pass at SM = 1 and SM = 2
+``make v4-setup-reset-test``        pass, 38 registers checked
+``make v4-setup-reset-test-case``   fails as it must, 32 registers kept their
+                                    forced values
+==================================  =============================================
+
+The four lines and two branches not reached are in step_engine.sv (lines
+165 to 168, and the branches at 165 and 169), the lines that 1.3 left
+unreached as well. They are taken only when the end of a list reaches the
+engine in its blank cycles, which sets underrun, or when a wait for the
+next chord outlasts 65,535 blank cycles. No run gives either.
+
+=========  ==================================================  ==============================================
+Mutant     Change                                              Why it is not caught
+=========  ==================================================  ==============================================
+1 (all)    the start of the next chord never taken in the      proved equivalent by the sign-off command
+           default phase (step_engine.sv line 162)
+97         the case match for IDLE inverted in the logic of    proved equivalent by the sign-off command
+           finish (step_engine.sv line 142)
+90         the read enable of list SRAM 2 held at 1 in write   set aside by the command's rule: it changes
+           cycles (sram_1024x32.sv line 53)                    only idle pins of a RAM. The capture register
+                                                               takes A_DOUT only after a read, as in 3.0
+98         the setup interval reload 79 made 77                survives, as in 1.0 and 2.0 (Survivor 99): the
+           (chord_setup.sv line 174)                           specification leaves its effects free
+=========  ==================================================  ==============================================
+
+Mutant 94 of the control draw (the setup unit's gate closed in reset,
+stroke_gen.sv line 219) is caught in 4.0 by reset_core,fill_read_back
+(seed 4) from its random start. The setup reset test catches it by
+construction (``make v4-setup-reset-test-case``).
+
+The default draw puts mutants in rtl4/ (fetch address at the list start,
+the 1024x32 wrapper's read_done, gates and reads of config_regs), and all
+are caught, but none on the lines that the depth changed. We made nine
+mutants by hand on those lines, in copies of rtl4/, and ran the twelve
+runs on each with the simulator of ``make bench``:
+
+=================================================  ==================================================
+Mutant                                             Runs that fail
+=================================================  ==================================================
+region 3 writes not refused while a commit is      reset_core,region3_refused
+pending (config_regs.sv line 101)
+host address bit 10 dropped, so region 3 writes    random (both), regport,blank_commit, errors and
+entries 0 to 511 (config_regs.sv line 309)         every reset run
+region 3 outside the fill bank, the 2.0 decode     random (both), regport,blank_commit, errors and
+(config_regs.sv line 79)                           every reset run
+PARAMS bits 19:16 read 0 (config_regs.sv           all twelve
+line 375)
+last entry 511 (list_fetch.sv line 34)             random (both), errors, reset_core (both),
+                                                   reset_both (both)
+entry 511 marked last, fetching goes on            random (both), errors, reset_core (both),
+(list_fetch.sv line 148)                           reset_both (both)
+host entry from address bits 9:0                   all twelve
+(list_fetch.sv line 76)
+SRAM address bit 9 tied low                        random (both), regport,blank_commit, errors and
+(sram_1024x32.sv line 54)                          every reset run
+fetching never stops after entry 1023              none
+(list_fetch.sv line 53)
+=================================================  ==================================================
+
+The last one survives. The fetcher then reads on from entry 0 of the
+active bank after entry 1023 (eight reads in random,list_unended, seed 2,
+seen in a probe), but read_last still marks entry 1023 as the end, and
+the transform's stop flushes the queue with the extra entries in it. Only
+the active bank's SRAMs see the reads, and the host reaches only the fill
+bank, so nothing at the ports changes. It costs SRAM reads at the end of
+a list without END, and the bench does not measure power.
+
+``make latency-test-v4`` runs the first-chord monitor beside random,
+seed 2, with 2.0's figures, since 4.0 fetches and sets up chords as 2.0
+does:
+
+=====================  ==========================  ===============  ==========
+Release and SM         Take to first chord         Chord to         Chords
+                       (specification)             dac_valid        checked
+=====================  ==========================  ===============  ==========
+4.0, SM = 1, 8.70 ns   90 (18 + 9 ceil(8 / 1))     4                5
+4.0, SM = 2            54                          4                5
+=====================  ==========================  ===============  ==========
+
+The sign-off gate-level runs (gatesim) of 4.0 were not run with these
+patches, and no netlist was simulated at two setup multipliers. ``make
+v4-bench-sm2`` runs on the RTL with the simulator of ``make bench``, in
+which the random-start plusargs have no effect, so its reset runs start
+from unknown values.
+
 Not verified, or weak
 ---------------------
 
@@ -1119,15 +1420,19 @@ Not verified, or weak
   unknown values, not from a random two-state start.
 - The transfer timing is checked for region 0 and region 3 accesses at the
   nominal clocks, outside resets. Font and fill bank accesses are checked
-  for their outcome only.
+  for their outcome only. In 4.0 region 3 is part of the fill bank, whose
+  reads and writes are only required to take the same count of clk_core
+  edges in both regions, and reads fit 8 as well as 9.
 - The blank count saturates at 65535, but a list holds 512 entries and one
   entry adds at most 71 blank cycles (a CHAR of 63 dropped strokes), so
-  the saturation cannot be reached and is not tested.
+  the saturation cannot be reached and is not tested before 4.0, whose
+  list_full reaches it.
 - No run has an underrun, so the engine's blanked hold and the underrun
   bit are seen only to stay clear.
 - A STATUS write that clears a sticky bit in the cycle in which the core
   sets it cannot be placed from the pins, so the rule that setting wins is
-  not tested. No read of the fill bank is raised across a bank swap either.
+  not tested. No read of the fill bank is raised across a bank swap either,
+  before the region3_swap test of 4.0.
 - The sign-off gate-level runs (synthesized and final netlists) have no
   run record.
 - The error bound is checked only for warps inside the analysed slope
@@ -1181,3 +1486,14 @@ Not verified, or weak
   sees it through the warped steps.
 - The latency test reads chord setup's take and chord_valid inside the
   design, on the RTL; the netlists are not timed.
+- The 4.0 bench has not run on the 4.0 netlists (gatesim), and the RTL runs
+  at two setup multipliers start from unknown values, not from a random
+  start.
+- In 4.0, a fetcher that reads on past entry 1023 survives the bench (hand
+  mutant, Results of 4.0), since only SRAM reads of the active bank
+  change.
+- The fetch address in the upper half of the bank at the core reset in a
+  list was seen in a probe for one seed. No check of the bench holds it
+  there.
+- No 4.0 run draws a list that outlasts a frame, so the abort of a full
+  bank at the next frame start is not tested with 1024 entries.
