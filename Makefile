@@ -148,7 +148,7 @@ $(EQ_DIR)/synth/passed: $(SYNTH_NETLIST) $(EQ_DIR)/synth/inputs.stamp
 # The placed design is read back from its DEF, as the sign-off run reads it.
 $(EQ_DIR)/place/netlist.v: $(PLACED_DEF)
 	@mkdir -p $(@D)
-	TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) SRAM_LEF=$(SRAM_LEF) DEF=$< NETLIST=$@ \
+	TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) SRAM_LEF="$(SRAM_LEF)" DEF=$< NETLIST=$@ \
 	  $(PNR) scripts/def_to_verilog.tcl > $(@D)/def_to_verilog.log 2>&1 \
 	  || { tail -n 20 $(@D)/def_to_verilog.log; exit 1; }
 
@@ -235,8 +235,7 @@ FLOW_HOME ?= /opt/orfs/flow
 KNOWN_PATHS ?= $(LAYOUT_DIR)/known_paths.rpt
 KNOWN_PATHS_DEF ?= $(FINAL_DEF)
 KNOWN_PATHS_SPEF ?= build/signoff_full/parasitics/slow_1p08V_125C.spef
-KNOWN_PATHS_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-	$(KIT)/sg13g2_sram/lib/$(SRAM)_slow_1p08V_125C.lib
+KNOWN_PATHS_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_SLOW_LIBS)
 
 known-paths: $(KNOWN_PATHS_DEF)
 	PATHS_DEF=$(KNOWN_PATHS_DEF) PATHS_SPEF=$(KNOWN_PATHS_SPEF) \

@@ -3,7 +3,9 @@ source [file join [file dirname [info script]] support.tcl]
 # KIT
 proc read_kit {corners} {
     foreach variable {TECH_LEF CELL_LEF SRAM_LEF} {
-        read_lef [required_file [required_env $variable]]
+        foreach lef [required_env $variable] {
+            read_lef [required_file $lef]
+        }
     }
     if {[llength $corners] > 1} {
         define_corners {*}$corners

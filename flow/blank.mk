@@ -122,7 +122,7 @@ BLANK_EQUIV_CASE = tests/cases/equiv/routed_and_gate_to_or.sed
 
 $(BLANK_EQ_DIR)/netlist.v: $(BLANK_LAYOUT_DIR)/6_final.def
 	@mkdir -p $(@D)
-	TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) SRAM_LEF=$(SRAM_LEF) DEF=$< NETLIST=$@ \
+	TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) SRAM_LEF="$(SRAM_LEF)" DEF=$< NETLIST=$@ \
 	  $(PNR) scripts/def_to_verilog.tcl > $(@D)/def_to_verilog.log 2>&1 \
 	  || { tail -n 20 $(@D)/def_to_verilog.log; exit 1; }
 

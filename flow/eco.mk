@@ -217,7 +217,7 @@ ECO_EQ_DIR = $(ECO_DIR)/eq
 
 $(ECO_EQ_DIR)/netlist.v: $(ECO_LAYOUT_DIR)/6_final.def
 	@mkdir -p $(@D)
-	TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) SRAM_LEF=$(SRAM_LEF) DEF=$< NETLIST=$@ \
+	TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) SRAM_LEF="$(SRAM_LEF)" DEF=$< NETLIST=$@ \
 	  $(PNR) scripts/def_to_verilog.tcl > $(@D)/def_to_verilog.log 2>&1 \
 	  || { tail -n 20 $(@D)/def_to_verilog.log; exit 1; }
 

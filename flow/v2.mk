@@ -83,7 +83,7 @@ $(V2_EQ_DIR)/synth/passed: $(V2_SYNTH_NETLIST) $(V2_EQ_DIR)/synth/inputs.stamp
 
 $(V2_EQ_DIR)/place/netlist.v: $(V2_PLACED_DEF)
 	@mkdir -p $(@D)
-	TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) SRAM_LEF=$(SRAM_LEF) DEF=$< NETLIST=$@ \
+	TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) SRAM_LEF="$(SRAM_LEF)" DEF=$< NETLIST=$@ \
 	  $(PNR) scripts/def_to_verilog.tcl > $(@D)/def_to_verilog.log 2>&1 \
 	  || { tail -n 20 $(@D)/def_to_verilog.log; exit 1; }
 
