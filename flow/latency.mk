@@ -43,6 +43,17 @@ latency-test: blank-source
 	$(call latency_check,3_0_sm2,design_3_0.json,28,2)
 	@test ! -e $(LATENCY_DIR)/failed
 
+# Release 4.0 fetches and sets up chords as 2.0 does, so it takes 2.0's
+# figure. Both SRAM masters' models are read.
+.PHONY: latency-test-v4
+
+latency-test-v4: SRAM_MASTERS = RM_IHPSG13_1P_1024x32_c2_bm_bist $(SRAM)
+latency-test-v4: list1024-source
+	@rm -f $(LATENCY_DIR)/failed
+	$(call latency_check,4_0_sm1,design_4_0.json,18,1)
+	$(call latency_check,4_0_sm2,design_4_0.json,18,2)
+	@test ! -e $(LATENCY_DIR)/failed
+
 # The 3.0 expectation on the 2.0 RTL must fail on the count from take to
 # chord alone (90 cycles against 100), with dac_valid still four cycles after
 # the chord.

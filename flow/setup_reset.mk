@@ -74,3 +74,18 @@ v2-setup-reset-test-case:
 	$(call setup_reset_case,$(SETUP_RESET_DIR)/v2/case,v2,rtl2/stroke_gen.sv)
 	$(call setup_reset_files,$(SETUP_RESET_DIR)/v2/case,design_2_0.json,$(SETUP_RESET_DIR)/v2/case/stroke_gen.sv,+define+RELEASE_2_0)
 	$(call setup_reset_fail,$(SETUP_RESET_DIR)/v2/case,v2)
+
+# Release 4.0 takes chord setup and its divider from 2.0, in its own top.
+# Both SRAM masters' models are read.
+.PHONY: v4-setup-reset-test v4-setup-reset-test-case
+
+v4-setup-reset-test v4-setup-reset-test-case: SRAM_MASTERS = RM_IHPSG13_1P_1024x32_c2_bm_bist $(SRAM)
+
+v4-setup-reset-test:
+	$(call setup_reset_files,$(SETUP_RESET_DIR)/v4/good,design_4_0.json,rtl4/stroke_gen.sv,+define+RELEASE_2_0)
+	$(call setup_reset_pass,$(SETUP_RESET_DIR)/v4/good,v4)
+
+v4-setup-reset-test-case:
+	$(call setup_reset_case,$(SETUP_RESET_DIR)/v4/case,v4,rtl4/stroke_gen.sv)
+	$(call setup_reset_files,$(SETUP_RESET_DIR)/v4/case,design_4_0.json,$(SETUP_RESET_DIR)/v4/case/stroke_gen.sv,+define+RELEASE_2_0)
+	$(call setup_reset_fail,$(SETUP_RESET_DIR)/v4/case,v4)

@@ -33,8 +33,9 @@ V4_SETTINGS = V2_DIR=$(V4_DIR) V2_DESIGN_JSON=design_4_0.json V2_CONFIG=$(V4_CON
 	SLOW_LIBS="$(V4_SLOW_LIBS)" FAST_LIBS="$(V4_FAST_LIBS)" SIM_MODELS="$(V4_SIM_MODELS)" \
 	SRAM_MASTERS="$(LIST_SRAM) $(SRAM)" \
 	LAYOUT_FLOORPLAN_SCRIPT=flow/floorplan_v4.tcl LAYOUT_PDN_SCRIPT=flow/pdn_v4.tcl \
+	LAYOUT_ROUTE_SCRIPT=flow/route_v4.tcl \
 	LAYOUT_FLOORPLAN_INPUTS="flow/outline_v4.tcl flow/pin_places.tcl" \
-	V2_PLACE_SCRIPT=flow/place_v4.tcl V2_CTS_SCRIPT=flow/cts_v2.tcl V2_PLACE_INPUTS=flow/spare_plan_v2.py \
+	V2_PLACE_SCRIPT=flow/place_v4.tcl V2_CTS_SCRIPT=flow/cts_v4.tcl V2_PLACE_INPUTS=flow/spare_plan_v2.py \
 	POWER_SOURCES=signoff/stroke_gen_4_0.sources.toml \
 	V2_PIN_PLACES=$(V4_DIR)/layout/pin_places_scaled.tcl \
 	OWN_SDC_FILES="$(V4_SDC_FUNC) $(V4_SDC_SHIFT)" OWN_MACRO_TARGETS="$(V4_MACRO_TARGETS)"
@@ -76,7 +77,7 @@ V4_STAGES = 1_floorplan 2_pdn 3_place 4_cts 5_route 6_final
 $(addprefix v4-,$(V4_STAGES)): v4-%: v4-synth
 	@$(MAKE) --no-print-directory $(V4_DIR)/layout/$*.odb $(V4_SETTINGS) \
 	  LAYOUT_DIR=$(V4_DIR)/layout LAYOUT_NETLIST=$(V4_DIR)/synth/stroke_gen.v \
-	  LAYOUT_PLACE_SCRIPT=flow/place_v4.tcl LAYOUT_CTS_SCRIPT=flow/cts_v2.tcl \
+	  LAYOUT_PLACE_SCRIPT=flow/place_v4.tcl LAYOUT_CTS_SCRIPT=flow/cts_v4.tcl \
 	  LAYOUT_PLACE_INPUTS=flow/spare_plan_v2.py LAYOUT_EXTRA_ENV=SPARE_PYTHON=$(LAYOUT_PYTHON)
 
 # CONTINUOUS INTEGRATION
@@ -84,3 +85,11 @@ $(addprefix v4-,$(V4_STAGES)): v4-%: v4-synth
 
 v4-ci-bench: list1024-source
 	$(SIGNOFF) run $(V4_CONFIG) $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(V4_DIR)/ci_bench
+
+# The bench at two setup multipliers (interval 40).
+.PHONY: v4-bench-sm2
+
+v4-bench-sm2: list1024-source
+	@$(MAKE) --no-print-directory bench DESIGN_JSON=design_4_0.json BENCH_DIR=$(V4_DIR)/sim_sm2 \
+	  SRAM_MASTERS="$(LIST_SRAM) $(SRAM)" \
+	  BENCH_EXTRA_FILES=tests/cases/setup_multipliers_2.sv BENCH_EXTRA_TOPS="--top setup_multipliers_2"
