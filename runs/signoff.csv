@@ -53,6 +53,24 @@ stroke_gen_3_0,setup_slack_ns,0.25674
 stroke_gen_3_0,synth_cells,48393
 stroke_gen_3_0,timed_endpoints,29204
 stroke_gen_3_0,wire_length_um,2.73562e+06
+stroke_gen_4_0,bench_full_load_end_ns,173213
+stroke_gen_4_0,bench_full_load_start_ns,32499
+stroke_gen_4_0,bench_idle_end_ns,209022
+stroke_gen_4_0,bench_idle_start_ns,174222
+stroke_gen_4_0,bench_steps_per_kcycle,1000
+stroke_gen_4_0,cell_area_um2,949891
+stroke_gen_4_0,core_area_um2,2.77146e+06
+stroke_gen_4_0,die_area_um2,2.84554e+06
+stroke_gen_4_0,excepted_endpoints,332
+stroke_gen_4_0,exceptions,34
+stroke_gen_4_0,hold_slack_ns,0.086787
+stroke_gen_4_0,max_delays_ns,28.7
+stroke_gen_4_0,period_ns,8.7
+stroke_gen_4_0,power_mw,14.5414
+stroke_gen_4_0,setup_slack_ns,0.409546
+stroke_gen_4_0,synth_cells,46925
+stroke_gen_4_0,timed_endpoints,28334
+stroke_gen_4_0,wire_length_um,2.60352e+06
 stroke_gen_blank,bench_full_load_end_ns,173213
 stroke_gen_blank,bench_full_load_start_ns,32499
 stroke_gen_blank,bench_idle_end_ns,209022
