@@ -10,13 +10,14 @@ import argparse
 import collections
 import csv
 import json
+import os
 import re
 import sys
 
 import odb
 
 KIT = "/opt/pdk/ihp-sg13g2/libs.ref"
-SRAM = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+SRAMS = os.environ.get("SRAM_MASTERS", "").split() or ["RM_IHPSG13_1P_512x32_c2_bm_bist"]
 GATE_MASTERS = {"sg13g2_slgcp_1", "sg13g2_lgcp_1"}
 CLOCK_PINS = {"CLK", "A_CLK", "B_CLK", "GATE_N"}
 
@@ -25,7 +26,8 @@ def read_layout(def_path):
     db = odb.dbDatabase.create()
     odb.read_lef(db, KIT + "/sg13g2_stdcell/lef/sg13g2_tech.lef")
     odb.read_lef(db, KIT + "/sg13g2_stdcell/lef/sg13g2_stdcell.lef")
-    odb.read_lef(db, KIT + f"/sg13g2_sram/lef/{SRAM}.lef")
+    for sram in SRAMS:
+        odb.read_lef(db, KIT + f"/sg13g2_sram/lef/{sram}.lef")
     odb.read_def(db.getTech(), def_path)
     block = db.getChip().getBlock()
     if block is None:
@@ -159,7 +161,7 @@ def main():
 
     def group_of(name):
         master = masters[name]
-        if master == SRAM:
+        if master in SRAMS:
             return "SRAMs"
         if master in GATE_MASTERS or name in cell_branch:
             return "clock network"
