@@ -32,8 +32,9 @@ set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
 
-# Sign-off holds every output to the kit's fanout limit of 8. Without the
-# limit set here the setup repair left a net of 9 loads.
+# Sign-off holds every output to the kit's fanout limit of 8. The repairs
+# get the limit here, but the setup repair's remapping still left a net of
+# 9 loads, which the route stage splits (route_v4).
 set_max_fanout 8 [current_design]
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0.2
