@@ -1154,3 +1154,67 @@ The core is frozen in flow/outline_v4.tcl, and the die area, rounded up to
 2,845,600 um2, is the die_area_um2 goal of signoff/stroke_gen_4_0.toml.
 The computed core is 3.36 um wider and 3.78 um taller than the estimate
 above, since the synthesized cells are 4,874 um2 more than 2.0's.
+
+Release 4.0 as built
+~~~~~~~~~~~~~~~~~~~~
+
+The first 4.0 layout routed clean with setup +0.27 ns, but its clock tree
+missed every insertion target. The tree builder had put two levels of gates
+behind the port with its own choice of buffers and reached 18 levels, and
+the registers of clk_core arrived at 2.55 to 2.67 ns at the slow corner
+(placement estimate). The latest branch ran from the port through the step
+engine's unit gate, across the 1,200 um that the step engine and the chord
+setup spread over, and through a second gate. Every other branch was
+padded to it with chains of single buffers, up to seven stacked in one
+place. The plan's first mend, the buf_16 trunk of 3.0, did not apply,
+because the buffer at the port already fans out.
+
+The tree stage of 4.0 (flow/cts_v4.tcl) gives the tree builder sg13g2_buf_16
+for every buffer above the leaf clusters, with the clusters and skew bound
+of 2.0. That takes longer stages and leaves 11 levels. The same buffers
+left the 87-register clk_cfg tree with 0.18 ns of skew, so the stage then
+evens out both trees, which moves only clk_cfg. A stronger root buffer
+alone, a copy of the clock gates where they help, longer buffer distances
+and tighter skew bounds were tried at the tree stage and gave nothing or
+less.
+
+The own clock-tree check on the final layout, with extracted wires:
+
+============  ================  =======  ================  ====================
+Clock         Sinks             Corner   Skew (target)     Insertion (target)
+============  ================  =======  ================  ====================
+clk_core      registers         slow     0.219 (0.30) ns   1.776 to 1.995 ns
+                                                           (2.20)
+clk_core      registers         fast     0.091 (0.12) ns   0.674 to 0.765 ns
+                                                           (0.90)
+clk_core      SRAM clock pins   slow     0.079 (0.30) ns   1.816 to 1.896 ns
+                                                           (2.00)
+clk_core      SRAM clock pins   fast     0.038 (0.12) ns   0.684 to 0.722 ns
+                                                           (0.90)
+clk_cfg       registers         slow     0.032 (0.10) ns   1.048 to 1.080 ns
+                                                           (1.50)
+clk_cfg       registers         fast     0.017 (0.06) ns   0.366 to 0.384 ns
+                                                           (0.70)
+============  ================  =======  ================  ====================
+
+The clk_core tree has 2,222 buffers (2,141 in 2.0). The SRAM clock pins
+stay among the earliest sinks, as planned for case a, so case a stands and
+neither the early branch nor case b was needed. The read closes with
++0.410 ns at L1, the worst setup path of the block, more than the plan's
++0.05 to +0.12 ns, which took the clock targets as the arrivals. Hold into the SRAMs is +0.087 ns at the fast corner (A_DIN of L0),
+the worst hold path, within the repair's margin of 0.1 ns less the
+extraction's spread.
+
+The setup repair of the tree stage left one net with 9 loads against the
+kit's fanout limit of 8, which sign-off checks in both modes. The route
+stage of 4.0 (flow/route_v4.tcl) moves the loads beyond the limit farthest
+from the driver behind a buffer before detailed routing. The limit set with
+set_max_fanout before the repair did not stop it, and repair_design added
+892 buffers where one was needed.
+
+Scan, spares and power came out as planned: eight chains of 87 (clk_cfg)
+and 978 or 979 clk_core flops, 160 spare groups with the worst cell
+116.0 um from a whole group (planned reach 120 um), 99.3 % of the flops
+gated, 14.54 mW at full load against the goal of 15.0 mW and the estimate
+of 13.6 mW, and an idle ratio of 7.9 %. Static IR drop is 0.097 % on VDD
+and 0.049 % on VSS. The figures are those of run 027.

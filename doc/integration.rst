@@ -1217,3 +1217,97 @@ The rules of 2.0 hold, with one more: a change that touches an SRAM's read
 data, request registers or clock gate must keep the SRAM's clock branch
 (its gate at the clk_core port and the buffer chain to A_CLK) as it is, and
 time the read path again, since it has +0.26 to +0.32 ns at 150 MHz.
+
+Release 4.0: long lists
+-----------------------
+
+Release 4.0 is a derivative of release 2.0 at 115 MHz whose list banks hold
+1024 entries each, in four RM_IHPSG13_1P_1024x32_c2_bm_bist SRAMs (L0 to
+L3). The font SRAMs, ports, clocks, port budgets and handshake are those of
+2.0 (stroke generator interface, Release 4.0). It is built from rtl4/ for
+the modules that the depth reaches and rtl2/ for the rest, on an outline of
+its own (floorplan notes, Release 4.0). Releases 1.0 to 3.0.1 still build
+from their own sources, and a chip that needs no list over 512 entries can
+keep 2.0.
+
+What changed for the chip
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+================================  ===============================================
+Item                              Release 4.0 against 2.0
+================================  ===============================================
+Outline                           die 2,056.80 x 1,383.48 um (2,845,540 um2),
+                                  core 2,036.64 x 1,360.80 um; 2.0's die is
+                                  1,873.92 x 1,258.74 um
+Pins                              the 2.0 pins on the same edges in the same
+                                  order, their places scaled with the edge
+                                  (clk_core at x 1,027.20 um on the north
+                                  edge, 936.00 um in 2.0); the LEF gives every
+                                  place
+Register map                      region 3 (0xC00 to 0xFFF) is the upper half
+                                  of the fill bank, at the fill bank's
+                                  handshake timing; every 2.0 address keeps its
+                                  meaning
+PARAMS                            bits 19:16 read 1 (log2 of the depth less 9);
+                                  0 in every earlier release
+Lists                             up to 1024 entries a bank, ending after entry
+                                  1023; every 4.0 list must end with END, since
+                                  a 2.0 list without END draws on into stale
+                                  entries
+Scan                              eight chains: chain 0 the 87 clk_cfg flops,
+                                  chains 1 to 7 978 or 979 clk_core flops
+                                  (6,937); the 320 spare flops on none. A load
+                                  takes 979 shift cycles, 39.2 us at 25 MHz
+Netlist                           new: 46,925 synthesized cells, 6,937
+                                  registers; 3,040 spare and tie cells in 160
+                                  groups
+SDC                               the 2.0 constraints, port delays against the
+                                  late and early clock arrivals
+Liberty                           the same pins, new arcs
+Masks                             all
+================================  ===============================================
+
+The views come from ``make v4-views`` into ``build/v4/views``, with the
+names of those of 1.0, and the layout is ``build/v4/layout/6_final.*``.
+
+Timing, power and idle
+~~~~~~~~~~~~~~~~~~~~~~
+
+Figures of the 4.0 sign-off (run 027, the layout of commit a593e0b),
+against 2.0 (run 021):
+
+==================================  ====================  ====================
+Figure                              Release 4.0           Release 2.0
+==================================  ====================  ====================
+Setup, functional, slow corner      +0.410 ns             +0.880 ns
+Hold, functional, fast corner       +0.087 ns             +0.070 ns
+Setup and hold, shift mode          +7.049, +0.095 ns     +7.447, +0.101 ns
+clk_core registers, slow            1.776 to 1.995 ns     1.903 to 2.142 ns
+clk_core registers, fast            0.674 to 0.765 ns     0.692 to 0.775 ns
+Port skew, clk_core (sign-off)      0.105 ns              0.099 ns
+Power at full load, typical         14.54 mW              13.18 mW
+Idle ratio, typical                 7.9 %                 6.5 %
+IR drop, VDD                        0.097 %               0.077 %
+Cell area, utilization              949,891 um2, 60.3 %   938,455 um2, 61.8 %
+==================================  ====================  ====================
+
+The worst setup path is a read of L1 into its capture register (+0.410 ns),
+since the 1024x32's clock to A_DOUT is 7.25 to 7.39 ns at the slow corner,
+0.87 ns more than the 512x32's. The worst hold path is a write data input
+of L0 (+0.087 ns). The port budgets and the block's slacks at the ports are
+those of 2.0 within a few picoseconds (make views-ports), and the hand-off
+SDCs are stricter than the block's at the outputs by up to 0.233 ns.
+
+The chip's supply for the block should plan on 14.5 mW at full load and
+1.2 mW idle (own check, typical corner). The larger SRAMs take 0.28 mW of
+it, and the rest of the rise over 2.0 is the longer clock and signal wires
+of the larger outline. make v4-power-report gives the table by group, unit
+and clock branch.
+
+Metal-only changes on release 4.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The rules of 2.0 hold. The spare groups follow the 2.0 pattern on the 4.0
+placement, 160 of them with every cell within 116.0 um of a whole group
+(own check, run 027). A change near a list SRAM's read data must time the
+read again, since the worst of them has +0.410 ns.

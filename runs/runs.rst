@@ -16,7 +16,8 @@ layout: GR marks the estimate at its incremental global route. Spare rows
 rows 020 to 022 those of release 2.0, a new layout, and rows from 023 on
 those of release 3.0, the 150 MHz grade, timed at 6.667 ns (the trial of
 023 is the 2.0 RTL laid out with the 3.0 constraints; 026 signs off the
-layout of 025 again as release 3.0.1); run 019 made no layout.
+layout of 025 again as release 3.0.1), and rows from 027 on those of
+release 4.0 on its own outline; run 019 made no layout.
 
 ===================================  =======  =========  ===========  =========  ===========  ========  ===  ==========================
 Run                                  Commit   Stage      WNS (ns)     TNS (ns)   Hold (ns)    Overflow  DRC  Area (um2)
@@ -54,4 +55,6 @@ Run                                  Commit   Stage      WNS (ns)     TNS (ns)  
 024-first-3.0-signoff, attempt 2     1545ccf  sign-off   +0.257 s     0 s        +0.103 s     2         0    1,447,648 (63.2 %)
 025-release-3.0                      7bb4376  sign-off   +0.257 s     0 s        +0.103 s     2         0    1,447,648 (63.2 %)
 026-release-3.0.1                    2b24e1b  sign-off   +0.257 s     0 s        +0.103 s     2         0    1,447,648 (63.2 %)
+027-first-4.0-layouts, first        -        GDS        +0.27        0          +0.098       -         0    -
+027-first-4.0-layouts                a593e0b  sign-off   +0.410 s     0 s        +0.087 s     4         0    1,670,062 (60.3 %)
 ===================================  =======  =========  ===========  =========  ===========  ========  ===  ==========================
