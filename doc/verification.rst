@@ -1297,7 +1297,10 @@ Results of 4.0
 
 Coverage and mutants come from ``make v4-ci-bench`` (lock, design, bench,
 coverage and mutants of the 4.0 sign-off configuration), run folder
-``build/v4/ci_bench``.
+``build/v4/ci_bench``. The whole 4.0 sign-off run of run 027 gave the same
+coverage and mutant figures, and its gate-level runs (gatesim) passed 24 of
+24 items, each bench run on the synthesized and the final netlist from
+three random starts and from all ones.
 
 ==================================  =============================================
 Check                               Result
@@ -1395,8 +1398,7 @@ Release and SM         Take to first chord         Chord to         Chords
 4.0, SM = 2            54                          4                5
 =====================  ==========================  ===============  ==========
 
-The sign-off gate-level runs (gatesim) of 4.0 were not run with these
-patches, and no netlist was simulated at two setup multipliers. ``make
+No netlist was simulated at two setup multipliers. ``make
 v4-bench-sm2`` runs on the RTL with the simulator of ``make bench``, in
 which the random-start plusargs have no effect, so its reset runs start
 from unknown values.
@@ -1486,9 +1488,8 @@ Not verified, or weak
   sees it through the warped steps.
 - The latency test reads chord setup's take and chord_valid inside the
   design, on the RTL; the netlists are not timed.
-- The 4.0 bench has not run on the 4.0 netlists (gatesim), and the RTL runs
-  at two setup multipliers start from unknown values, not from a random
-  start.
+- The 4.0 RTL runs at two setup multipliers start from unknown values, not
+  from a random start, and no 4.0 netlist runs at two multipliers.
 - In 4.0, a fetcher that reads on past entry 1023 survives the bench (hand
   mutant, Results of 4.0), since only SRAM reads of the active bank
   change.
