@@ -1156,13 +1156,12 @@ and with the plan's derates and uncertainty.
        at 0.60 ns pass too, an offset of 0.30 ns against the 0.12 ns of the
        hold budget, so each of the 180 inputs needs about 0.18 ns more
        delay.
-     - The check also judges every list SRAM against its own wrapper: the
-       capture registers at 1.95 ns or later at the slow corner (T_c of the
-       budget), and A_CLK no more than 0.12 ns after its request registers
-       at the fast corner. A bad input with one capture register on an
-       early leaf must fail it.
-     - The own clock-tree check of 4.0 and its failing case; sign-off
-       slack of the read_data endpoints and hold slack at the SRAM pins.
+     - Taken as sign-off's: it times every read_data endpoint against its
+       own SRAM's clock and every SRAM input against its request register,
+       at both corners, with extracted wires. The own clock-tree check
+       keeps its group targets and was not extended.
+     - Sign-off slack of the read_data endpoints (worst +0.410 ns, L1) and
+       hold at the SRAM pins (worst +0.087 ns, A_DIN of L0), run 027.
    * - T8
      - minor
      - The budget takes the capture flop's setup at a sharp data slew
@@ -1178,7 +1177,8 @@ and with the plan's derates and uncertainty.
        L0's margin of about 0.05 ns as the figure that decides the second
        attempt.
      - Sign-off slack of u_list_fetch.u_list0.read_data at the slow
-       corner with extracted parasitics.
+       corner with extracted parasitics. The reads closed with +0.410 ns
+       at worst (L1) in run 027, so the second attempt was not needed.
    * - T9
      - minor
      - The second attempt, case b, needs the macro gate of 3.0 in the
@@ -1216,10 +1216,13 @@ and with the plan's derates and uncertainty.
        config_regs is 0, so the whole fill bank decodes as reserved with
        no error there. At 512, list_fetch passes a 9-bit address to the
        10-bit port of sram_1024x32, which stops elaboration.
-     - The microarchitecture notes state 1024 as the only value of 4.0,
-       and config_regs stops elaboration at any other depth, as the
-       wrapper does.
-     - The elaboration error seen once at another depth.
+     - The microarchitecture notes state 1024 as the only value of 4.0.
+       The top passes its depth to config_regs and, through list_fetch,
+       to the 1024x32 wrapper, which stops elaboration at any other depth.
+       config_regs has no check of its own, so it must not be used
+       without the wrapper at another depth.
+     - The wrapper's elaboration error, seen once with the top at
+       LIST_DEPTH = 2048 ("sram_1024x32 holds 1024 entries, not 2048").
    * - T12
      - note
      - The 4.0 design file names build/blank/src/model/stroke_model.sv,
