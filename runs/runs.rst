@@ -57,4 +57,5 @@ Run                                  Commit   Stage      WNS (ns)     TNS (ns)  
 026-release-3.0.1                    2b24e1b  sign-off   +0.257 s     0 s        +0.103 s     2         0    1,447,648 (63.2 %)
 027-first-4.0-layouts, first        -        GDS        +0.27        0          +0.098       -         0    -
 027-first-4.0-layouts                a593e0b  sign-off   +0.410 s     0 s        +0.087 s     4         0    1,670,062 (60.3 %)
+028-release-4.0                      b953826  sign-off   +0.410 s     0 s        +0.087 s     4         0    1,670,062 (60.3 %)
 ===================================  =======  =========  ===========  =========  ===========  ========  ===  ==========================
