@@ -56,6 +56,12 @@ run was built from.
      - e5fd34a
      - 026
      - SIGNOFF PASS, release run PASS (run 026)
+   * - 4.0
+     - none
+     - b953826
+     - 1e2a8d4
+     - 027, 028
+     - SIGNOFF PASS, release run PASS (run 028)
 
 The commit built from is the one that a clean clone ran
 ``make -j3 signoff SIGNOFF_FLAGS=--record`` from (plain ``make signoff``
@@ -72,8 +78,8 @@ recorded figures were committed, its record section names that commit.
 Release 3.0 as first tagged is not signed off: run 025 was SIGNOFF OPEN and
 its release run SIGNOFF FAIL. Release 3.0.1 is the same layout signed off
 with the corrected bench, and it is the 150 MHz grade to take. Release 2.0
-is the 115 MHz grade to take. Release 4.0 (1024-entry list banks,
-115 MHz) is in development and has no figures yet.
+is the 115 MHz grade to take. Release 4.0 is the 115 MHz derivative with
+1024-entry list banks, on an outline of its own.
 
 Releases 1.0 to 1.3 still build from their own sources: release 1.0 from
 rtl/, 1.1 and 1.3 from the patches in eco/ applied to copies, 1.2 on the
@@ -82,6 +88,68 @@ intensity limit and host blanking written in, and the testbench and model
 of 1.3 verify it as they stand. Release 3.0 builds from rtl3/, which holds
 the six modules that it changes, and rtl2/ for the rest, with the same
 testbench and model.
+Release 4.0 builds from rtl4/, which holds the three modules that the list
+depth reaches and the 1024x32 wrapper, and rtl2/ for the rest, with the
+1.3 testbench and model patched for the depth (eco/list1024/).
+
+Release 4.0
+-----------
+
+Release 4.0 is the derivative of 2.0 with list banks of 1024 entries, for
+frames whose lists do not fit 512. It runs at 115 MHz with the ports,
+clocks, port budgets, handshake, font SRAMs and scan of 2.0, four
+RM_IHPSG13_1P_1024x32_c2_bm_bist list SRAMs and an outline computed from
+its own frozen netlist by the 52 % rule (2,056.80 x 1,383.48 um). It meets
+every timing target (setup +0.410 ns, hold +0.087 ns) and draws 14.54 mW
+at full load against its goal of 15.0 mW. These are the figures of run
+027, which run 028 repeated from a clean clone.
+
+What changed
+~~~~~~~~~~~~
+
+- RTL: ``LIST_DEPTH`` (1024) on config_regs, list_fetch and the new list
+  SRAM wrapper. The fill bank is decoded over regions 2 and 3, both
+  regions are refused while a commit is pending, the host address to the
+  fetcher has 11 bits, the list ends after entry 1023, and PARAMS bits
+  19:16 read 1 (microarchitecture notes, Release 4.0).
+- Interface: region 3 is the upper half of the fill bank, at the fill
+  bank's handshake timing. Every 4.0 list must end with END (stroke
+  generator interface and specification, Release 4.0).
+- Floorplan: the outline by the 52 % rule at RTL freeze, the south row of
+  four 1024x32 SRAMs, the font column over a 41.54 um channel, the 2.0
+  pins scaled along their edges, and the row's Metal5 stripes derived
+  again from the 1024x32's supply bands. The floorplan, grid and
+  placement scripts take each SRAM master by query.
+- Clock tree: sg13g2_buf_16 above the leaf clusters, and the trees evened
+  out after building (floorplan notes, Release 4.0 as built).
+- Route: loads beyond the fanout limit of 8 move behind a buffer before
+  detailed routing.
+- Testbench and model: eco/list1024/ patches the 1.3 copies for the depth
+  and adds six tests, each seen to fail on the 2.0 RTL, and the reset runs
+  on the new addresses (verification notes, Release 4.0).
+- The scripts outside the layout stages (own checks, GDS merge, pictures,
+  path and power reports) read every SRAM master from SRAM_MASTERS, with
+  the 512x32 alone by default, and the 3.0.1 views still equal run 025's.
+
+Sign-off record
+~~~~~~~~~~~~~~~
+
+Release 4.0 was laid out and signed off first from the working tree (run
+027): the layout of the flow of commit a593e0b gave SIGNOFF PASS, and its
+figures were recorded in 1039af2. From a clean clone of b953826 beside the
+locked limits, with ``build/`` an empty cache folder,
+``make -j3 signoff SIGNOFF_FLAGS=--record`` took 155 minutes and ended
+with exit status 0 (run 028, recorded in 1e2a8d4). It gave SIGNOFF PASS
+for release 1.0 (29 passed), 1.1 (30), 1.2 (30), 1.3 (30), 2.0 (29), 3.0.1
+(29) and 4.0 (29). Every own check passed on the seven layouts (85), every
+equivalence job passed with its changed-gate case failing, the 3.0 LEF
+equalled 2.0's, and the 3.0.1 views equalled run 025's. The record left
+runs/signoff.csv unchanged, so the 4.0 figures of run 027 were built again
+exactly, and the 15 views of 4.0 equalled run 027's. The 3.0.1 and 4.0
+release runs (``signoff run signoff/stroke_gen_4_0.toml --release`` for
+4.0) gave SIGNOFF PASS with 30 passed, the record of 20 figures among
+them. ``.ci/run`` in a fresh clone of 0966069 with an empty HOME gave 46
+passed, 0 failed.
 
 Release 3.0.1
 -------------
@@ -524,8 +592,40 @@ plan's readings (microarchitecture notes, Release 3.0: 150 MHz).
 Open items
 ----------
 
-Releases 1.0 to 2.0 and 3.0.1 have nothing open against a target, and no
-bench item is pending. The weaknesses below are known and listed.
+Releases 1.0 to 2.0, 3.0.1 and 4.0 have nothing open against a target, and
+no bench item is pending. The weaknesses below are known and listed.
+
+Release 4.0
+~~~~~~~~~~~
+
+- Sign-off's DRC notes that it does not check metal density, in 4.0 as in
+  every release, and the block has no metal fill of its own. The chip's
+  fill and density check must cover the block.
+- Hold into the list SRAMs is +0.087 ns at the fast corner with extracted
+  wires, less than the repair's margin of 0.1 ns on estimated wires.
+- The clock tree stage's buffers were chosen by trials at the tree stage
+  against the 2.20 ns target (floorplan notes, Release 4.0 as built). The
+  targets hold with 0.205 ns of insertion and 0.081 ns of skew in hand at
+  the slow corner.
+- The full-load power of 14.54 mW leaves 3 % of the 15.0 mW goal, and it
+  rests on the workload run alone, whose arcs are few (review N3 of 2.0).
+- No run draws a 1024-entry list that lasts longer than a frame (design
+  review, Release 4.0: long lists, T10).
+- The bench cannot tell fill bank reads that take 8 clk_cfg edges from
+  those that take 9, since both fit the handshake.
+- That the fetch address stands above entry 511 when the core reset cuts
+  a list rests on one probe. No check in the bench holds it there.
+- A hand mutant with the fetcher reading on past entry 1023 survives: it
+  makes 8 reads that are flushed, and nothing changes at the ports. Mutant
+  98 (the setup interval reload) survives as in 2.0, and 90 was set aside
+  by sign-off's rule.
+- The bench at two multipliers runs on the RTL only, from unknown values
+  and not from a random start.
+- The block has 46,925 synthesized cells in 4.0 against the estimate of
+  about 31,000.
+- K1 and K3 stand for the next metal-only change, N3 (the arc credit wait)
+  and P6 (idle power of the 150 MHz grade) stay listed, and the setup reset
+  test still lists its registers by hand (Q3 of 3.0.1).
 
 Release 3.0.1
 ~~~~~~~~~~~~~
@@ -684,12 +784,13 @@ few that build and sign off the grades to take.
      - What it does
    * - ``make ci``
      - The test command: model self-test, sign-off of lock, design, bench,
-       coverage and mutants for 1.0, 2.0 and 3.0, the patched model
-       self-tests and sign-off benches of releases 1.1 and 1.3, the 3.0
-       multiplier's unit test, the setup reset tests of 2.0 and 3.0, the
-       latency test and the tracker's edge-order runs, each with its case,
-       the benches of 2.0 and 3.0 at two multipliers, synthesis and
-       placement of 1.0, 2.0 and 3.0, strict equivalence of the three
+       coverage and mutants for 1.0, 2.0, 3.0 and 4.0, the patched model
+       self-tests and sign-off benches of releases 1.1 and 1.3, the 4.0
+       model self-test and its cases on the 2.0 RTL, the 3.0 multiplier's
+       unit test, the setup reset tests of 2.0, 3.0 and 4.0, the latency
+       tests and the tracker's edge-order runs, each with its case, the
+       benches of 2.0, 3.0 and 4.0 at two multipliers, synthesis and
+       placement of 1.0, 2.0, 3.0 and 4.0, strict equivalence of the four
        placed netlists and the failing cases, the early sign-off runs, the
        floorplan checks and their case, the own checks' bad inputs and the
        error-bound cases.
@@ -710,9 +811,25 @@ few that build and sign off the grades to take.
        known critical paths on the six layouts, the rerouted nets, mask
        layers and new paths of 1.3, the power reports of 1.3, 2.0 and 3.0,
        the equivalence jobs of 1.1 to 1.3, 2.0 and 3.0, the LEF compare of
-       3.0 against 2.0, the 3.0 views against run 025's and, last, the
-       3.0.1 release run. Plain ``make signoff`` runs the parts one after
+       3.0 against 2.0, the 3.0 views against run 025's, the 3.0.1 release
+       run, and the sign-off, equivalence jobs and release run of 4.0. Plain ``make signoff`` runs the parts one after
        another.
+   * - ``make v4-layout``, ``make v4-views``
+     - Release 4.0: synthesis of rtl4/ and rtl2/, the layout stages with
+       the 4.0 floorplan, grid, placement, tree and route scripts, and the
+       hand-off views, in build/v4/.
+   * - ``make v4-signoff``, ``make v4-release-run``
+     - The 4.0 sign-off run with its own checks, port check, known paths
+       and power report, and its release run.
+   * - ``make v4-equiv``, ``make v4-equiv-case``
+     - The 4.0 equivalence jobs, and the case with one gate changed.
+   * - ``make list1024-model-test``, ``make list1024-cases``
+     - The 4.0 model self-test, and each new test on the 2.0 RTL, which
+       must fail with its own message.
+   * - ``make v4-bench-sm2``, ``make latency-test-v4``,
+       ``make v4-setup-reset-test``
+     - The 4.0 bench at two multipliers, the first-chord latency test and
+       the setup reset test with its case.
    * - ``make eco-layout``, ``make eco-views``
      - Release 1.1: the ECO's patched copy, synthesis, cones and stages on
        the base's final database, and its hand-off views, in

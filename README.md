@@ -8,7 +8,9 @@ intensity and a valid bit per clock. The host fills the other list bank,
 the font and the warp coefficients through a 32-bit request and acknowledge
 register port on its own 50 MHz clock. It is one flat hard macro on IHP
 SG13G2 with six 512x32 SRAMs, in a 115 MHz grade (release 2.0) and a
-150 MHz grade (release 3.0.1) with the same pins and outline.
+150 MHz grade (release 3.0.1) with the same pins and outline. Release 4.0
+is a 115 MHz derivative whose list banks hold 1024 entries, in four 1024x32
+list SRAMs on a larger outline with the same pins in the same order.
 
 ![Final layout of release 2.0, run 022, commit 3ba2c39](runs/022-release-2.0-layout.png)
 
@@ -36,9 +38,13 @@ not signed off.
 - Release 3.0 as first tagged is not signed off. Run 025 (7bb4376) was
   SIGNOFF OPEN and its release run SIGNOFF FAIL, on six bench runs that
   failed in the bench's blank tracker. Take 3.0.1 instead.
-- Releases 1.0 to 1.3 still build from their own sources and gave SIGNOFF
-  PASS again in run 026 (2b24e1b) with their recorded figures unchanged.
-- Release 4.0 (1024-entry list banks, 115 MHz) is in development.
+- Releases 1.0 to 1.3, 2.0 and 3.0.1 still build from their own sources
+  and gave SIGNOFF PASS again in run 028 (b953826) with their recorded
+  figures unchanged and the 3.0.1 views equal to run 025's.
+- Release 4.0 is the 115 MHz derivative with 1024-entry list banks, for
+  lists that do not fit 512 entries. A clean clone of b953826 gave SIGNOFF
+  PASS and a passing release run (run 028). Every 4.0 list must
+  end with END, and PARAMS bits 19:16 tell 4.0 from earlier releases.
 
 The release notes in doc/ name each release by its commit and give what it
 changed, its sign-off record and the full list of open items.
@@ -46,34 +52,36 @@ changed, its sign-off record and the full list of open items.
 ## Targets and results
 
 Figures of release 2.0 come from its release run (run 022, commit 3ba2c39),
-and those of 3.0.1 from the clean sign-off of run 026 (commit 2b24e1b, the
-layout of run 024, attempt 2, and run 025). The Required column gives the
-bars of 2.0, and where 3.0.1's bar differs, its column names it.
+those of 3.0.1 from the clean sign-off of run 026 (commit 2b24e1b, the
+layout of run 024, attempt 2, and run 025), and those of 4.0 from the
+clean sign-off and release run of run 028 (commit b953826). The Required
+column gives the bars of 2.0, and where a release's bar differs, its
+column names it.
 runs/signoff.csv holds the recorded figures of every release, and the
 release notes give those of 1.3.
 
-| Target (requirements) | Required | Release 2.0 (run 022, 3ba2c39) | Release 3.0.1 (run 026, 2b24e1b) |
-|---|---|---|---|
-| clk_core at the slow corner (1.08 V, 125 C) | 8.70 ns, 3 % setup uncertainty | setup slack +0.880 ns (a list SRAM read) | 6.667 ns, 0.200 ns uncertainty (150 MHz limits): setup slack +0.257 ns (a list SRAM word into the host read-back) |
-| clk_cfg, register port | 20 ns, 3 % | met (within the setup slack above) | met (within the setup slack above) |
-| Shift mode, both clocks | 25 MHz | setup +7.447 ns, hold +0.101 ns | setup +5.305 ns, hold +0.103 ns |
-| Hold, slow and fast corners | 50 ps uncertainty | +0.234 ns slow, +0.070 ns fast | +0.297 ns slow, +0.103 ns fast |
-| Port budgets | 10 ns register port, 3.9 ns frame_sync, 3.5 ns display | met, port skew 0.099 ns | the 2.0 budgets at 6.667 ns: met, port skew 0.094 ns |
-| Throughput | one step per cycle | 1000 steps per 1000 cycles, every step checked | 1000 steps per 1000 cycles at 6.667 ns (6.668 ns simulated), every step checked |
-| Accumulated error, 256-step chord | under 0.5 LSB (the specification holds 0.15 LSB) | at most 0.082 LSB (model self-test) | the same arithmetic as 2.0 |
-| Output alignment | X, Y, intensity in one cycle | one flop stage, asserted in the bench | one flop stage, asserted in the bench |
-| Outline | about 1.5:1, 52 % at start | core 1,853.76 x 1,236.06 um (1.500:1), 52.0 % at start, 61.8 % final with the spares | the 2.0 outline, 53.1 % at start, 63.2 % final |
-| Layers | signals Metal1-5, grid Metal5 and TopMetal1, no TopMetal2 | signals on Metal2-5, no TopMetal2 shape | signals on Metal2-5, no TopMetal2 shape |
-| Static IR drop | 3 % per rail | 0.077 % VDD at the chip's TopMetal2 landing points | 0.079 % VDD |
-| Power at full load (goal of 2.0) | at most 16.0 mW, set from the power plan | 13.18 mW at the typical corner | at most 18.9 mW at 6.667 ns (limit): 17.74 mW, 118.2 pJ a step against 114.6 in 2.0 |
-| Idle power | at most 15 % of full load | 6.5 % typical, 6.7 % slow, extracted parasitics | 7.5 % typical, 7.6 % slow |
-| Clock gating | at least 90 % of flops gated | 99.3 % (6,885 of 6,932 synthesized flops) | 99.3 % (7,105 of 7,152 flops) |
-| Size | about 31,000 cells (estimate) | 46,685 synthesized cells | at most 62,000 cells (limit): 48,393 |
-| DRC, LVS | clean, no waiver | 0 markers, LVS clean | 0 markers, LVS clean |
-| Coverage, mutants | 90 % lines and branches, 85 % and 70 % | 99.6 %, 99.3 %, 100 %, 95 % | 99.6 %, 99.3 %, 96.7 %, 85 % |
-| Clock tree (floorplan notes) | clk_core skew 0.30 ns slow, 0.12 ns fast, insertion 2.20 ns slow | skew 0.239 and 0.083 ns, insertion at most 2.142 ns, 2,141 cells | registers 0.25 and 0.10 ns skew, 2.20 and 0.90 ns insertion, SRAM clocks at most 1.05 and 0.50 ns: skew 0.216 and 0.079 ns, insertion at most 2.171 ns, SRAM clocks 0.791 to 0.966 ns, 2,287 cells |
-| Scan (2.0) | balanced chains | 87 (clk_cfg), 977 and six of 978 flops | 87 (clk_cfg), five of 1,009 and two of 1,010 flops |
-| Spare cells (2.0) | a whole group within 150 um of every cell, 120 um planned | 149 groups placed with the cells, worst 114.6 um | 149 groups placed with the cells, worst 116.5 um |
+| Target (requirements) | Required | Release 2.0 (run 022, 3ba2c39) | Release 3.0.1 (run 026, 2b24e1b) | Release 4.0 (run 028, b953826) |
+|---|---|---|---|---|
+| clk_core at the slow corner (1.08 V, 125 C) | 8.70 ns, 3 % setup uncertainty | setup slack +0.880 ns (a list SRAM read) | 6.667 ns, 0.200 ns uncertainty (150 MHz limits): setup slack +0.257 ns (a list SRAM word into the host read-back) | setup slack +0.410 ns (a read of list SRAM L1) |
+| clk_cfg, register port | 20 ns, 3 % | met (within the setup slack above) | met (within the setup slack above) | met (within the setup slack above) |
+| Shift mode, both clocks | 25 MHz | setup +7.447 ns, hold +0.101 ns | setup +5.305 ns, hold +0.103 ns | setup +7.049 ns, hold +0.095 ns |
+| Hold, slow and fast corners | 50 ps uncertainty | +0.234 ns slow, +0.070 ns fast | +0.297 ns slow, +0.103 ns fast | +0.251 ns slow, +0.087 ns fast |
+| Port budgets | 10 ns register port, 3.9 ns frame_sync, 3.5 ns display | met, port skew 0.099 ns | the 2.0 budgets at 6.667 ns: met, port skew 0.094 ns | met, port skew 0.105 ns |
+| Throughput | one step per cycle | 1000 steps per 1000 cycles, every step checked | 1000 steps per 1000 cycles at 6.667 ns (6.668 ns simulated), every step checked | 1000 steps per 1000 cycles, every step checked |
+| Accumulated error, 256-step chord | under 0.5 LSB (the specification holds 0.15 LSB) | at most 0.082 LSB (model self-test) | the same arithmetic as 2.0 | the same arithmetic as 2.0 |
+| Output alignment | X, Y, intensity in one cycle | one flop stage, asserted in the bench | one flop stage, asserted in the bench | one flop stage, asserted in the bench |
+| Outline | about 1.5:1, 52 % at start | core 1,853.76 x 1,236.06 um (1.500:1), 52.0 % at start, 61.8 % final with the spares | the 2.0 outline, 53.1 % at start, 63.2 % final | by the rule at RTL freeze: core 2,036.64 x 1,360.80 um (1.497:1), 51.9 % at start, 60.3 % final with the spares |
+| Layers | signals Metal1-5, grid Metal5 and TopMetal1, no TopMetal2 | signals on Metal2-5, no TopMetal2 shape | signals on Metal2-5, no TopMetal2 shape | signals on Metal2-5, no TopMetal2 shape |
+| Static IR drop | 3 % per rail | 0.077 % VDD at the chip's TopMetal2 landing points | 0.079 % VDD | 0.097 % VDD |
+| Power at full load (goal of 2.0) | at most 16.0 mW, set from the power plan | 13.18 mW at the typical corner | at most 18.9 mW at 6.667 ns (limit): 17.74 mW, 118.2 pJ a step against 114.6 in 2.0 | at most 15.0 mW (goal of 4.0): 14.54 mW |
+| Idle power | at most 15 % of full load | 6.5 % typical, 6.7 % slow, extracted parasitics | 7.5 % typical, 7.6 % slow | 7.9 % typical, 8.1 % slow |
+| Clock gating | at least 90 % of flops gated | 99.3 % (6,885 of 6,932 synthesized flops) | 99.3 % (7,105 of 7,152 flops) | 99.3 % (6,890 of 6,937 flops) |
+| Size | about 31,000 cells (estimate) | 46,685 synthesized cells | at most 62,000 cells (limit): 48,393 | at most 62,000 cells (limit): 46,925 |
+| DRC, LVS | clean, no waiver | 0 markers, LVS clean | 0 markers, LVS clean | 0 markers, LVS clean |
+| Coverage, mutants | 90 % lines and branches, 85 % and 70 % | 99.6 %, 99.3 %, 100 %, 95 % | 99.6 %, 99.3 %, 96.7 %, 85 % | 99.6 %, 99.5 %, 100 %, 95 % |
+| Clock tree (floorplan notes) | clk_core skew 0.30 ns slow, 0.12 ns fast, insertion 2.20 ns slow | skew 0.239 and 0.083 ns, insertion at most 2.142 ns, 2,141 cells | registers 0.25 and 0.10 ns skew, 2.20 and 0.90 ns insertion, SRAM clocks at most 1.05 and 0.50 ns: skew 0.216 and 0.079 ns, insertion at most 2.171 ns, SRAM clocks 0.791 to 0.966 ns, 2,287 cells | the 2.0 register targets, SRAM clocks at most 2.00 and 0.90 ns: skew 0.219 and 0.091 ns, insertion at most 1.995 ns, SRAM clocks 1.816 to 1.896 ns, 2,222 cells |
+| Scan (2.0) | balanced chains | 87 (clk_cfg), 977 and six of 978 flops | 87 (clk_cfg), five of 1,009 and two of 1,010 flops | 87 (clk_cfg), four of 979 and three of 978 flops |
+| Spare cells (2.0) | a whole group within 150 um of every cell, 120 um planned | 149 groups placed with the cells, worst 114.6 um | 149 groups placed with the cells, worst 116.5 um | 160 groups placed with the cells, worst 116.0 um |
 
 The own checks hold the clock tree targets of the floorplan notes and its
 transition limit of 0.23 ns on extracted parasitics at both corners. The
@@ -95,11 +103,12 @@ from the committed files.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: lock, design, bench, coverage and mutants of 1.0, 2.0 and 3.0 with the release tests and their failing cases, synthesis, placement, equivalence, early sign-off and floorplan checks |
+| `make ci` | the test command: lock, design, bench, coverage and mutants of 1.0, 2.0, 3.0 and 4.0 with the release tests and their failing cases, synthesis, placement, equivalence, early sign-off and floorplan checks |
 | `make v2-layout`, `make v2-views` | release 2.0: layout and hand-off views in build/v2/ |
 | `make v3-layout`, `make v3-views` | release 3.0.1: layout at 6.667 ns and hand-off views in build/v3/ |
-| `make v2-signoff`, `make v3-signoff` | the sign-off run of one grade with its own checks, port check, known paths and power report |
-| `make -j3 signoff` | every release from a clean checkout, ending with the 3.0 view compare against run 025 and the 3.0.1 release run |
+| `make v4-layout`, `make v4-views` | release 4.0: layout and hand-off views in build/v4/ |
+| `make v2-signoff`, `make v3-signoff`, `make v4-signoff` | the sign-off run of one release with its own checks, port check, known paths and power report |
+| `make -j3 signoff` | every release from a clean checkout, with the 3.0 view compare against run 025, and the 3.0.1 and 4.0 release runs |
 
 The hand-off views are GDS, LEF, the netlists, functional and shift
 Liberty at the slow and fast corners, SPEF, and self-contained SDC per mode
@@ -107,9 +116,15 @@ and corner. The release notes list the make targets of every release.
 
 ## Open items
 
-Releases 2.0 and 3.0.1 have nothing open against a target, and no bench
-item is pending. Their known weaknesses are listed below in a line each,
-and in full, with those of 1.0 to 1.3, in the release notes (Open items).
+Releases 2.0, 3.0.1 and 4.0 have nothing open against a target, and no
+bench item is pending. Their known weaknesses are listed below in a line
+each, and in full, with those of 1.0 to 1.3, in the release notes (Open
+items).
+
+- Sign-off's DRC does not check metal density in any release, and the block has no metal fill of its own.
+- 4.0 holds into the list SRAMs by +0.087 ns at the fast corner, and its full-load power leaves 3 % of the 15.0 mW goal (run 028, b953826).
+- The 4.0 tree stage's buffers were chosen by trials at the tree stage, with 0.205 ns of insertion in hand.
+- No 4.0 run draws a list that lasts longer than a frame, and the reset cut above entry 511 rests on one probe.
 
 - Mutants 90 and 98 of the 3.0 draw survive. 94 is caught only by the setup reset test, 15 only by the multiplier's unit test.
 - The bench runs 6.667 ns as 6.668 ns, so the 3.0.1 bench, power and idle figures are from 149.98 MHz (run 026, 2b24e1b).
