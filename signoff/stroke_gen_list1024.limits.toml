@@ -2,8 +2,7 @@
 # entries in four 1024x32 SRAMs, with the specification's limits at 115 MHz.
 # The clocks, port delays, shift clocks, layers, IR drop, size and throughput
 # are those of the 115 MHz grade. The outline follows from the derivative's
-# own frozen netlist by the rule of 52 % starting utilization at 1.5:1, so
-# its die area is not fixed here until that freeze.
+# own frozen netlist by the rule of 52 % starting utilization at 1.5:1.
 kind = "block"
 kit = "ihp-sg13g2"
 cells = 62000
@@ -58,3 +57,10 @@ load_ff = 10
 [[goal]]
 figure = "bench_steps_per_kcycle"
 min = 1000
+
+# Outline frozen at the derivative's RTL freeze: 52 % starting utilization at
+# 1.5:1 gives a core of 2,036.64 x 1,360.80 um and a die of
+# 2,056.80 x 1,383.48 um.
+[[goal]]
+figure = "die_area_um2"
+max = 2845600
