@@ -1094,6 +1094,55 @@ expect about 0.95 mW, 7 % of the expected full load, under the limit of
 15 %. The five new flops are gated, so 99.3 % of the flops stay behind
 gates against the target of 90 %.
 
+The signed-off layout drew 14.54 mW at full load (run 027, the same in the
+clean rebuild of run 028), 0.94 mW over the estimate, and 1.18 mW idle.
+Set beside 2.0's layout of run 022 by group, unit and clock branch (run
+029), the registers, combinational cells and SRAMs drew within 0.03 mW of
+2.0's, and the clock network drew 1.36 mW more (4.28 to 5.64 mW). That
+rise is the tree's drive and not its wire. The 4.0 tree stage uses
+sg13g2_buf_16 for every buffer above the leaf clusters (Release 4.0 as
+built), so the block has 401 buf_16 against 46 in 2.0, while the clk_core
+wire grew by 4.4 % (197,063 to 205,673 um). The estimate had taken 2.0's
+tree.
+
+=============================  ==========  ==========
+Item (mW)                      Plan        Measured
+=============================  ==========  ==========
+Release 2.0 at full load       13.18       13.18
+List SRAMs and their leakage   +0.09       +0.03
+Longer wires                   +0.35       +0.03
+Clock tree drive               none        +1.30
+Other cell power               none        0.00
+Full load                      about 13.6  14.54
+=============================  ==========  ==========
+
+The wire term of the plan scaled the whole clock and combinational power
+of 2.0 by the growth of the outline. Most of that power is the cells' own
+and the load of their input pins, which do not grow with the outline. We
+split each driver's switching power by the ratio of its nets' wire
+capacitance (sign-off's typical SPEF) to wire and pin capacitance, which
+gives the wire's own power (run 029):
+
+- 2.0 (run 022): 1.39 mW of the 13.18 mW, 0.87 mW on the clock nets and
+  0.52 mW on signal nets.
+- 4.0 (runs 027 and 028): 1.42 mW, 0.93 mW on the clock nets and
+  0.49 mW on signal nets.
+
+The corrected wire term is therefore +0.03 mW: the clock nets' wire power
+grew by 7 % (0.06 mW), a little more than their wire, and the signal nets'
+wire power fell by 0.03 mW, although their capacitance grew by 4.3 %. For
+the next outline the wire term is 2.0's clock wire power (0.87 mW) grown
+with the clock wire, and the signal nets count only where units move apart.
+The tree's drive is a term of its own, taken from the tree that the plan
+sets. On 4.0 it is 1.30 mW: 1.10 mW more internal power in the clock cells
+and 0.20 mW more pin load, since a buf_16 input (17.0 fF) loads its driver
+like four and a half buf_4 inputs.
+
+The clk_core root, which is never gated, accounts for 0.30 mW of the tree
+term, at full load and at idle alike (28 of its 40 buffers are buf_16).
+That takes the idle power to 1.18 mW (own check) against the expected
+0.95 mW, 7.9 % of full load, still well under the limit of 15 %.
+
 Scan and spares of release 4.0
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -1212,7 +1261,7 @@ from the driver behind a buffer before detailed routing. The limit set with
 set_max_fanout before the repair did not stop it, and repair_design added
 892 buffers where one was needed.
 
-Scan, spares and power came out as planned: eight chains of 87 (clk_cfg)
+Scan and spares came out as planned, and power rose over the plan (run 029 finds the cause in the tree stage's buffers): eight chains of 87 (clk_cfg)
 and 978 or 979 clk_core flops, 160 spare groups with the worst cell
 116.0 um from a whole group (planned reach 120 um), 99.3 % of the flops
 gated, 14.54 mW at full load against the goal of 15.0 mW and the estimate
