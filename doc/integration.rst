@@ -334,6 +334,80 @@ These are the figures of the release run 010; the worst points lie near
 the east edge, between landing points. Before, each strap was fed along
 its whole length (0.07 %, run 006), which no chip grid does.
 
+Metal fill
+----------
+
+The block carries no fill. The flow inserts none, so no layer of the 2.0
+or 4.0 GDS has a shape on the filler datatype, and sign-off's DRC runs no
+density rule (its DRC notes say that density was not checked). The kit
+requires fill on every layer that has a density rule before tape-out
+(SG13G2 Layout Rules, Rev. 0.4, sections 5.6, 5.9, 5.18, 5.23 and 5.26),
+so the chip's fill must cover the block.
+
+The block draws on Activ and GatPoly (standard cells and SRAMs), Metal1 to
+Metal5 and TopMetal1. Nothing lies on TopVia2 or TopMetal2, which the chip
+owns over the block. The block's LEF obstructs Metal1 to TopMetal1 over
+the whole outline, so a fill step that reads the LEF view leaves the block
+empty. The chip's fill must run on the merged GDS and cover the block's
+whole die area on Activ, GatPoly, Metal1 to Metal5, TopMetal1 and
+TopMetal2. That area includes the SRAMs, the channels between the banks of
+the south row and under the font column, and the margin between core and
+die edge. Fill inside the block keeps the kit's filler spacings to the
+block's shapes (for example 0.42 um to Metal1 to Metal5 and 3 um to
+TopMetal1).
+
+The kit's limits (SG13G2 Layout Rules, sections 5.6, 5.9, 5.16 to 5.18,
+5.22 and 5.25), with the block's own density. The global figures are
+merged layer area over die area, and the 4.0 windows come from the kit's
+KLayout density deck run on the 4.0 GDS of runs 027 and 028 (run 029, 15
+windows of 800 x 800 um, stepped by 400 um):
+
+==========  ===================  ========================  ==========  ==========  ================
+Layer       Global (rule)        Any 800 x 800 um (rule)   2.0 global  4.0 global  4.0 windows
+==========  ===================  ========================  ==========  ==========  ================
+Activ       35 to 55 %           25 to 65 %                34.2 %      33.5 %      within limits
+            (AFil.g, AFil.g1)    (AFil.g2, AFil.g3)
+GatPoly     at least 15 %        no nofill area over       22.6 %      23.3 %      -
+            (GFil.g)             400 x 400 um (GFil.i)
+Metal1      35 to 60 %           25 to 75 % with fill      28.5 %      27.9 %      within limits
+            (M1.j, M1.k)         (MFil.h, MFil.k)
+Metal2      35 to 60 %           25 to 75 % with fill      13.5 %      14.7 %      7.0 to 21.6 %
+            (Mn.j, Mn.k)         (MFil.h, MFil.k)
+Metal3      as Metal2            as Metal2                 15.8 %      16.8 %      7.8 to 24.5 %
+Metal4      as Metal2            as Metal2                 15.5 %      16.9 %      5.0 to 20.0 %
+Metal5      as Metal2            as Metal2                 9.6 %       9.7 %       7.2 to 12.5 %
+TopMetal1   25 to 70 %           none                      8.0 %       8.0 %       -
+            (TM1.c, TM1.d)
+TopMetal2   25 to 70 %           none                      0           0           -
+            (TM2.c, TM2.d)
+==========  ===================  ========================  ==========  ==========  ================
+
+Every 800 um window on the 4.0 block misses the 25 % of MFil.h on Metal2,
+Metal3 and Metal5, and 14 of the 15 do on Metal4. The densest windows hold
+the SRAMs (the south row and the font column). The windows of the north
+half, over the standard cells, reach only 5 to 10 % on Metal2 to Metal5,
+so that area needs the most fill.
+
+Over the SRAMs the kit sets no rule of its own. Its layout rules leave
+section 8.3 (SRAM Layer) as work in progress, the SRAM layouts carry no
+nofill or NoMetFiller shapes, and the kit's KLayout filler macros read the
+SRAM layer but exclude nothing by it. The general filler rules therefore
+hold over the macros:
+
+- The SRAM LEF (1024x32 and 512x32 alike) obstructs Metal1, Metal2 and
+  Metal3 over the whole macro and Metal4 over 43 % of it (supply bars and
+  pins). The pins lie on Metal2 to Metal4, and the kit's SRAM datasheet
+  (section Physical Layout) gives metal use up to Metal4.
+- Inside, the macro draws about 35 % Activ, 20 % GatPoly, 38 % Metal1,
+  38 % Metal2, 41 % Metal3 and 48 % Metal4. Fill can go there only where
+  the filler spacings to those shapes leave room.
+- Metal5, TopMetal1 and TopMetal2 are free above the macros except for the
+  block's own Metal5 stripes and TopMetal1 straps, and take fill as over
+  the standard cells.
+
+The hand-off SPEF and the sign-off timing have no fill in them. The chip's
+timing must be extracted again with its fill in place.
+
 Clocks
 ------
 
@@ -1300,8 +1374,9 @@ SDCs are stricter than the block's at the outputs by up to 0.233 ns.
 
 The chip's supply for the block should plan on 14.5 mW at full load and
 1.2 mW idle (own check, typical corner). The larger SRAMs take 0.28 mW of
-it, and the rest of the rise over 2.0 is the longer clock and signal wires
-of the larger outline. make v4-power-report gives the table by group, unit
+it, and the rest of the rise over 2.0 is the clock tree's drive, the
+buf_16 tree buffers above the leaf clusters (run 029), while the longer
+wires of the larger outline add only about 0.03 mW. make v4-power-report gives the table by group, unit
 and clock branch.
 
 Metal-only changes on release 4.0
