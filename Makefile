@@ -77,6 +77,7 @@ include tools/tools.mk
 -include flow/v2.mk
 -include flow/v3.mk
 -include flow/v4.mk
+-include flow/v5.mk
 include flow/blank_tracker.mk
 include flow/latency.mk
 include flow/setup_reset.mk

@@ -93,7 +93,11 @@ set computed_height [expr {ceil($computed_height / $row_height) * $row_height}]
 source $flow_dir/outline.tcl
 set base_core_width  $core_width
 set base_core_height $core_height
-source $flow_dir/outline_v4.tcl
+if {[info exists ::env(LAYOUT_OUTLINE)]} {
+    source $::env(LAYOUT_OUTLINE)
+} else {
+    source $flow_dir/outline_v4.tcl
+}
 if {$core_width ne "" && $core_height ne ""} {
     set outline_source "frozen"
 } else {
