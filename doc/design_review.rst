@@ -1230,3 +1230,120 @@ and with the plan's derates and uncertainty.
        reads the derivative's model.
      - The design file names the derivative's model.
      - The 4.0 design check.
+
+Release 5.0: area recovery
+--------------------------
+
+The plan of release 5.0 (the sections Release 5.0: area recovery of the
+specification and microarchitecture notes, the area map and measured
+candidates of run 030, the 5.0 sign-off configuration with its goals and
+flow/v5.mk) was read on its own before the first layout run, for about
+fifteen minutes, together with the floorplan, grid and route scripts of
+4.0, the 2.0 and 4.0 clock tree and power notes and the 512x32 LEF. No 5.0
+RTL was read and no flow was run but the configuration check.
+
+These were recomputed and found sound: the sum of the measured candidates
+(42,345 um2 and 3,631 cells, 5.94 % of 713,148 um2), the goals that
+followed from it, the outline of 670,802 um2 of cells by the rule (a core
+of 1,821.12 x 1,217.16 um), the south row's top VDD stripe on the 512x32's
+VDD! band (169.93 to 173.93 um on 152.5 to 191.3 um), and an arc of
+radius 1 dropping its one chord (120 of a full circle's 128 chords drop).
+
+The architecture's rows V1 to V7 were taken by the plan as written: V1 by
+the one-chord-a-cycle arc path and the arc lists at one and four
+multipliers, V2 by the display stream compare and the timing that moves in
+the specification, V3 and V5 by leaving product sharing and repair cells
+out, V4 by run 030, V6 by the abort and reset cuts in each cycle of an
+arc's first chords, V7 in the plan's text. W1 to W9 are new.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - No.
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - W1
+     - serious
+     - A 20-step vector, then k arcs of radius 1, start 0, sweep 8, then a
+       vector: each arc drops its one chord, so it adds one blank cycle
+       but takes two transform cycles, its start cycle and the chord. The
+       next vector is late, the step engine runs dry and the steps differ
+       from 2.0's, from about k = 20 at four multipliers.
+     - Not taken as asked (drop the candidate or keep two angles for the
+       first chord). A narrow start path for radii under 256, the one way
+       found to keep such arcs at 2.0's pace, cost 39,000 um2 of the
+       one-angle path's saving (run 031, attempt 2). The specification's
+       5.0 section states the start cycle, the radius 0 rule and this
+       change of function with its thresholds, and the release lists it
+       as an open item.
+     - The listed miss v5-dropped-arcs-miss, which shows 5.0 underrunning
+       on the list and 2.0's transform passing it.
+   * - W2
+     - serious
+     - The list fetch's saving (bits 59:48, 48 flops, 2,901 um2) exists
+       only with module borders kept: the flat 2.0 netlist already lacks
+       those flops (6,932 against 6,980), so the goal of 43,054 cells
+       counted a saving that the flat netlist does not give.
+     - list_fetch stays as in 2.0, and the goals are set from the flat
+       synthesis of the frozen 5.0 RTL before the first layout.
+     - Run 031; the 5.0 goals.
+   * - W3
+     - minor
+     - The cell area bound scaled all of 2.0's layout cell area by the
+       synthesis share, while the cells that synthesis does not count
+       (scan, tree, repair, spares, taps; 225,307 um2 in 2.0) shrink with
+       the flops and the core, not with the logic.
+     - The bound adds 2.0's layout cells beyond synthesis scaled by the
+       flops to the 5.0 synthesis area.
+     - The cell area of the first 5.0 layout against its goal.
+   * - W4
+     - minor
+     - The specification and microarchitecture disagreed on arcs of
+       radius 0, and the timing that moves was incomplete: a list that
+       opens with radius 0 circles reaches its first step and its end up
+       to 127 cycles an arc earlier, and one that opens with three arcs
+       three cycles later. The new gate u_cg_arc_start was in no table.
+     - One radius 0 rule in both notes. The specification gives each time
+       that moves with its direction and size, and the microarchitecture's
+       gate table lists u_cg_arc_start.
+     - Reading. No test reads STATUS busy or overrun with radius 0 arcs at
+       a list's end.
+   * - W5
+     - minor
+     - No 5.0 layout plan: no tree plan with expected insertion for the
+       new spans, and no power estimate behind the 13.18 mW goal, whose
+       margin is small.
+     - The floorplan notes' Release 5.0 gives the frozen outline, the tree
+       plan (2.0's tree, expected insertion 1.90 to 2.14 ns slow) and a
+       power estimate of 12.97 mW by term.
+     - The first 5.0 tree and power against the plan.
+   * - W6
+     - minor
+     - The 4.0 route script goes on to detailed routing whatever global
+       routing leaves over capacity (4.0: four edges).
+     - The route stage of 5.0 stops on any gcell edge over capacity.
+     - The global route of the first 5.0 layout, which stopped on four
+       Metal2 edges before the reduction on Metal2 went from 0.65 to 0.60.
+   * - W7
+     - minor
+     - The 5.0 configuration includes its power landing points, which come
+       from a final DEF, so no sign-off run can read it before a layout.
+     - The landing points are written from the first 5.0 layout's grid
+       and committed with it.
+     - ``signoff validate`` on the 5.0 configuration.
+   * - W8
+     - note
+     - The multiplier's one 53 x 41 product sits in one stage, and its only
+       timing figure was the unit alone.
+     - The flat synthesis and the layout report it.
+     - Run 031: no multiplier path among the 20 worst of the estimate.
+   * - W9
+     - note
+     - The plan's sum misses the 10 % target with no entry for the miss,
+       and no die area goal held the frozen outline.
+     - The miss is listed with its best figure in the release's open
+       items, and die_area_um2 is a goal from the freeze.
+     - The 5.0 configuration; the README's open items.

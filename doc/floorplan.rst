@@ -1267,3 +1267,84 @@ and 978 or 979 clk_core flops, 160 spare groups with the worst cell
 gated, 14.54 mW at full load against the goal of 15.0 mW and the estimate
 of 13.6 mW, and an idle ratio of 7.9 %. Static IR drop is 0.097 % on VDD
 and 0.049 % on VSS. The figures are those of run 027.
+
+Release 5.0: area recovery
+--------------------------
+
+Release 5.0 lays out the 2.0 function with less standard-cell area, on
+the outline that the rule of 4.0 gives for its netlist. The six 512x32
+SRAMs, the pins by edge and order, the grid's layers and landing pitch,
+scan, spares and the targets are those of 2.0.
+
+Outline of release 5.0
+~~~~~~~~~~~~~~~~~~~~~~
+
+The floorplan script of 4.0 computed the outline from the frozen 5.0
+netlist (663,218 um2 of cells and 478,319 um2 of SRAMs at 52 %, 1.5:1, in
+whole sites and rows), and flow/outline_v5.tcl freezes it:
+
+==============  ==============================  ==============================
+Figure          2.0                             5.0
+==============  ==============================  ==============================
+core            1,853.76 x 1,236.06 um          1,814.88 x 1,209.60 um
+die             2,358,780 um2                   1,835.04 x 1,232.28 um,
+                                                2,261,283 um2
+==============  ==============================  ==============================
+
+The die is 4.1 % smaller than 2.0's, less than the 6 % that the
+architecture expected at 10 % less cell area, because the cell area fell by
+7.0 %. The least core that the south row and the font column allow is
+1,786.56 x 1,087.64 um, so the rule sets both sides. The die area is the
+die_area_um2 goal of the 5.0 configuration. The pins keep 2.0's edges and
+order, scaled to the new edges by the floorplan script of 4.0. The south
+row's Metal5 stripes fall on the 512x32's VDD! band as in 2.0 (169.93 to
+173.93 um on the 152.5 to 191.3 um band).
+
+Clock tree plan of release 5.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both spans of the 5.0 core are 2.1 % shorter than 2.0's, the units keep
+their places relative to the SRAMs, and the flops are 149 fewer, so the
+tree is planned as 2.0's (Clock tree of release 2.0): the 2.0 tree script
+with clusters of at most 8 sinks, the 0.15 ns skew bound, drives of
+sg13g2_buf_4, _8 and _16 chosen by the tree builder, the unit gates near
+the clk_core root and no buf_16 trunk. The 4.0 tree stage, whose buf_16
+tree buffers cost 1.30 mW (run 029), is not taken. The expected insertion
+at the slow corner is that of 2.0, 1.90 to 2.14 ns routed against the 2.20
+ns target, a little less for the shorter spans, and the SRAM clock pins
+are judged with the registers as in 2.0. The placement script is 4.0's,
+which places the pins that the floorplan scaled and stands each SRAM's
+capture registers at its A_DOUT pins. If the first tree misses 2.20 ns,
+the first mend is 2.0's own, the buf_16 trunk of 3.0, with the target kept.
+
+Power plan of release 5.0
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The plan starts from 2.0's 13.18 mW at full load (run 022, typical corner)
+with the wire term of run 029, which is small.
+
+====================================  ========  ======================================
+Term                                  mW        Basis
+====================================  ========  ======================================
+2.0 at full load                      13.18     sign-off, run 022
+multiplier stage registers            -0.15     71 flops fewer, clocked 38 % of cycles
+arc path                              -0.05     78 flops and two products fewer, arcs
+                                                are few in the workload
+held start offsets                    +0.01     34 flops behind their own gate
+wires of the smaller core             -0.02     2 % shorter spans, run 029's term
+estimate                              12.97
+====================================  ========  ======================================
+
+The goal is 2.0's 13.18 mW, so the margin is about 1.6 %, smaller than the
+spread between layouts seen before (4.0 came in 0.94 mW over its plan, in
+the tree's drive). The tree of 2.0 is kept for that reason.
+
+Routing plan of release 5.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Global routing must end with no gcell edge over its adjusted capacity
+before detailed routing starts (review of release 4.0, U3). The route
+stage of 5.0 stops otherwise (ROUTE_NO_OVERFLOW), so the cause is read
+from the congestion report and mended in placement before the stage runs
+again. 2.0 ended with one such edge and 4.0 with four beside the font
+column.

@@ -447,3 +447,105 @@ The depth adds five flops to the 6,932 of 2.0: one address bit in each of
 the four list SRAM wrappers' request registers and one in
 ``fetch_address``. All five stand behind gates, so 6,890 of 6,937 flops are
 gated. No clock gate is added or removed.
+
+Release 5.0: area recovery
+--------------------------
+
+Release 5.0 has the function, ports, register map and pipeline of 2.0 in
+less standard-cell area, with one clock gate more. Its sources are the modules of
+rtl5/ that change and the rest of rtl2/. The cell map of 2.0 at one setup
+multiplier with module borders kept (run 030) showed where the area is,
+and each change below was measured on its unit alone before its RTL was
+taken. Flop and area figures are those of synthesis at the slow corner.
+
+================  ===============================================  ========================
+Module            Change                                           Unit alone, um2
+================  ===============================================  ========================
+arc_offsets       one angle a cycle, two table lookups and two     see Arc path below
+                  17 x 17 products in place of four
+transform         an arc's start item, the held start offsets,     see Arc path below
+                  a radius 0 arc charged as one null item
+setup_multiplier  one 53 x 41 product, 53 bits registered after    97,078 to 95,136
+                  it in place of 124
+step_engine       no reset on the difference and shadow step and   71,128 to 68,247
+                  blank registers
+================  ===============================================  ========================
+
+Every reset statement of the specification and the interface
+specification stands. A register loses its reset only where, after a reset
+or an abort, it is written before it is read: the step engine's eight
+difference registers are loaded from the shadow set by the first chord
+switch, before which dac_output shows zero, and the shadow step and blank
+counts are read only while ``shadow_full`` is set, which keeps its reset.
+The list fetch's queue bits 59:48, which no entry uses, were a candidate
+too (2,902 um2 alone), but the flat synthesis of 2.0 already drops them, so
+list_fetch stays as in 2.0.
+
+Arc path
+~~~~~~~~
+
+arc_offsets takes ``angle[9:0]`` and gives ``cosine`` and ``sine``
+(signed, 17 bits) three cycles later through the angle, table and product
+stages of 2.0, clocked as before by the transform's decode, item2 and item3
+gates. For every angle and radius the outputs equal 2.0's chord and start
+outputs for that angle bit for bit, since the table and rounding are the
+same.
+
+An ARC entry with a nonzero radius and a legal, nonzero sweep is taken in
+the cycles below. The chord angle is the start angle plus or minus the
+chord's travel, and the travel is zero in the entry state, so the start
+angle enters the arc offsets without a multiplexer of its own.
+
+=====  ===============================================  =======================================
+Cycle  Decode                                           Arc offsets and operand stage
+=====  ===============================================  =======================================
+d      start item (ITEM_NULL with ``first`` set, no     start angle into the angle stage
+       blank) issued without a credit; arc_advance
+       set to 8; the entry stays; DECODE_ARC next
+d+1    first chord (``first`` set) with a credit,       first chord angle into the angle stage
+       then one chord a cycle with a credit; the
+       entry is taken with the last chord
+d+3                                                     start item in item3: ``u_cg_arc_start``
+                                                        loads arc_start_x and arc_start_y from
+                                                        the products
+d+4                                                     first chord in item3: delta is its
+                                                        offset less the held start offset
+=====  ===============================================  =======================================
+
+The start item needs no place in the segment queue and adds no blank
+cycle. An arc that waits for a place waits at its first chord in the arc
+state, where ``item_load`` is the credit, so no gate is held open while it
+waits (design review rows M7 and N3). The held start offsets need no reset,
+because every arc's start item loads them before its first chord reads
+them, and an abort or reset that cuts an arc leaves them to the next arc's
+start item.
+
+An arc of radius 0 drops every chord, so the transform charges it at once
+as one null item whose payload carries ceil(|sweep| / 8) blank cycles,
+without a start item. It takes one decode cycle where 2.0 took one a
+chord, and the step stream is the same.
+
+Each other arc takes one decode cycle more than in 2.0. Where the chords
+draw steps, chord setup sets the pace and the cycle is hidden. Where every
+chord of a run of arcs is dropped, the run costs one cycle an arc more
+than the blank cycles it adds to the stream, and the step engine can run
+dry (the specification, Release 5.0, Arc start).
+
+Registers and gates
+~~~~~~~~~~~~~~~~~~~
+
+The flat synthesis of 5.0 holds 6,783 flops against 2.0's 6,932: 78 fewer
+in the transform and 71 fewer in the setup multiplier. Every one of them
+stands behind a gate as in 2.0. The held start offsets (34 flops) have a
+gate of their own, ``u_cg_arc_start``, whose enable is a valid start item
+in item3.
+
+=========  ==============  =========  =========
+Unit       Gate            2.0 flops  5.0 flops
+=========  ==============  =========  =========
+transform  u_cg_decode     120        110
+transform  u_cg_item2      138        104
+transform  u_cg_item3      122        88
+transform  u_cg_operand    75         41
+transform  u_cg_arc_start  none       34
+=========  ==============  =========  =========

@@ -461,6 +461,9 @@ Release  Change
 3.0      the 150 MHz grade of 2.0 (clk_core at 6.667 ns): the same
          ports, registers and stream of steps; a segment's first
          chord comes 10 cycles later (Latency)
+4.0      list banks of 1024 entries (Release 4.0 below)
+5.0      the function of 2.0 in less area; an arc takes one more
+         cycle at its start (Release 5.0 below)
 =======  ============================================================
 
 Release 1.3 is made in metal alone, on the spare cells of release 1.2, so
@@ -538,3 +541,66 @@ drawn at the next frame start is aborted as in every release.
 The reference model of 4.0 is that of 2.0 with three changes: the list
 holds 1024 entries, the list ends after entry 1023, and PARAMS reads 1 in
 bits 19:16.
+
+Release 5.0: area recovery
+--------------------------
+
+Release 5.0 is release 2.0 at 115 MHz with less standard-cell area.
+Function, number formats, the register map (PARAMS included), ports,
+clocks, modes, resets, scan and the six 512x32 SRAMs are those of 2.0, and
+every list draws the same steps as on 2.0. Every reset statement of this
+specification and of the interface specification holds for 5.0 as written.
+The reference model and testbench of 5.0 are those of 2.0.
+
+Arc start
+~~~~~~~~~
+
+The transform of 5.0 forms the offsets of one arc angle a cycle. An ARC
+entry with a nonzero radius and a legal, nonzero sweep therefore takes one
+cycle of its own, in which the offsets of its start angle are formed,
+before its first chord. The chords then leave at one a cycle as in 2.0, and
+a dropped chord still costs one blank cycle. The start cycle needs no place
+in the segment queue and adds no blank cycle.
+
+An arc of radius 0 drops every chord. The transform takes it in one cycle
+as ceil(|sweep| / 8) blank cycles, the blank cycles that 2.0 charges for
+its chords, so the stream of steps is the same. The longest run of dropped
+chords in one entry (radius 0, sweep 1024, after a vector of 20 steps)
+therefore reaches chord setup sooner than on 2.0.
+
+A run of arcs of nonzero radius whose chords are all dropped costs one
+cycle an arc more than the blank cycles it adds to the stream. Such arcs
+have a radius of a few units, or lie wholly beyond the edge of the field.
+A list that holds enough of them in a row, after a short vector, can
+therefore make the step engine run dry where 2.0 does not, and sets the
+underrun bit. At one setup multiplier this takes between 60 and 100 such
+arcs in a row after a vector of 20 steps, at two multipliers 40 and at four
+20. That is the one change of function in 5.0 (design review, Release 5.0
+plan, W1), and it is listed among the release's open items.
+
+Timing that moves
+~~~~~~~~~~~~~~~~~
+
+These times are left free by the sections above. In 5.0 they differ from
+2.0 by the arcs' start cycles and by the cycles that radius 0 arcs no
+longer take, while the stream of steps does not.
+
+=======================  =================================================
+Time                     In 5.0 against 2.0
+=======================  =================================================
+first step of a list     one cycle later for each arc of nonzero radius
+                         ahead of the first drawn chord; for each arc of
+                         radius 0 ahead of it, ceil(|sweep| / 8) - 1
+                         cycles earlier
+list_error, list end     one cycle later for each arc of nonzero radius
+                         ahead of the ending entry, less where the
+                         transform already waited for queue places;
+                         ceil(|sweep| / 8) - 1 cycles earlier for each arc
+                         of radius 0, less where it waited
+busy and overrun         follow the list end, as above
+font access wait         the wait rule of 2.0; the cycles in which the
+                         transform reads the font move with the list
+=======================  =================================================
+
+The Latency section counts from a segment's take by chord_setup, and its
+figures hold unchanged.
