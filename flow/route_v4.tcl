@@ -8,14 +8,37 @@ set_propagated_clock [all_clocks]
 
 # GLOBAL ROUTE
 # Metal2 carries most pin access and is kept the least crowded, which
-# shortens detailed routing more than a flat reduction does.
-set_global_routing_layer_adjustment Metal2 0.65
+# shortens detailed routing more than a flat reduction does. At 0.65 a gcell
+# edge keeps 5 of its 15 vertical Metal2 tracks, and the densest gcells of
+# 5.0 need 6, so a release can give a smaller reduction.
+set metal2_adjustment 0.65
+if {[info exists ::env(ROUTE_METAL2_ADJUSTMENT)]} {
+    set metal2_adjustment $::env(ROUTE_METAL2_ADJUSTMENT)
+}
+set_global_routing_layer_adjustment Metal2 $metal2_adjustment
 set_global_routing_layer_adjustment Metal3 0.50
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
+file delete -force $layout_dir/5_congestion.rpt
 global_route -congestion_iterations 50 -verbose \
     -congestion_report_file $layout_dir/5_congestion.rpt
 estimate_parasitics -global_routing
+
+# A release whose plan asks global routing to end with no gcell edge over
+# its adjusted capacity stops here otherwise, before detailed routing. The
+# router writes the report only when some edge is over capacity.
+if {[info exists ::env(ROUTE_NO_OVERFLOW)]} {
+    set over_edges 0
+    if {[file exists $layout_dir/5_congestion.rpt]} {
+        set report [open $layout_dir/5_congestion.rpt]
+        set over_edges [regexp -all -line {^violation type:} [read $report]]
+        close $report
+    }
+    puts "GLOBAL ROUTE $over_edges gcell edges over capacity"
+    if {$over_edges > 0} {
+        error "global routing left $over_edges gcell edges over capacity"
+    }
+}
 
 report_worst_slack -max -digits 3
 report_tns -max -digits 3

@@ -17,7 +17,7 @@ rows 020 to 022 those of release 2.0, a new layout, and rows from 023 on
 those of release 3.0, the 150 MHz grade, timed at 6.667 ns (the trial of
 023 is the 2.0 RTL laid out with the 3.0 constraints; 026 signs off the
 layout of 025 again as release 3.0.1), and rows from 027 on those of
-release 4.0 on its own outline; runs 019, 029 and 030 made no layout.
+release 4.0 on its own outline; runs 019, 029, 030 and 031 made no layout.
 
 ===================================  =======  =========  ===========  =========  ===========  ========  ===  ==========================
 Run                                  Commit   Stage      WNS (ns)     TNS (ns)   Hold (ns)    Overflow  DRC  Area (um2)

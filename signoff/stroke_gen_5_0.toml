@@ -1,0 +1,39 @@
+include = ["signoff/stroke_gen.limits.toml", "signoff/stroke_gen_5_0.sources.toml", "signoff/stroke_gen.common.toml"]
+design = "design_5_0.json"
+
+[files]
+synth = "build/v5/synth/stroke_gen.v"
+def = "build/v5/layout/6_final.def"
+gds = "build/v5/layout/6_final.gds"
+
+# TARGETS
+# Set before the first layout run. The candidates measured on their units
+# alone saved 42,346 um2 (run 030); the flat synthesis of the frozen 5.0
+# netlist gives 41,749 cells and 663,059 um2, 7.0 % under 2.0's 713,148
+# (run 031), short of the release's 10 %. The cell area bound adds 2.0's
+# layout cells beyond synthesis (scan, tree, repair, spares and taps,
+# 225,307 um2) scaled by the flops, 6,783 against 6,932.
+[[goal]]
+figure = "synth_cells"
+max = 41749
+
+[[goal]]
+figure = "cell_area_um2"
+max = 885000
+
+# The outline of the frozen netlist by the rule of 52 % starting
+# utilization at 1.5:1: a core of 1,814.88 x 1,209.60 um and a die of
+# 1,835.04 x 1,232.28 um (floorplan notes, Release 5.0).
+[[goal]]
+figure = "die_area_um2"
+max = 2261300
+
+# Full-load power no higher than 2.0's (run 022), and 2.0's setup margin,
+# which a later metal-only change spends.
+[[goal]]
+figure = "power_mw"
+max = 13.18
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.56
