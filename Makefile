@@ -78,6 +78,7 @@ include tools/tools.mk
 -include flow/v3.mk
 -include flow/v4.mk
 -include flow/v5.mk
+include tests/v5/tests.mk
 include flow/blank_tracker.mk
 include flow/latency.mk
 include flow/setup_reset.mk
@@ -187,21 +188,22 @@ SIGNOFF_FLAGS =
 
 # Release 1.0 (the base), 1.1 (the ECO), 1.2 (the spares, on the ECO's
 # layout), 1.3 (host blanking, in metal on the spares), 2.0 (the new base,
-# from rtl2/), 3.0 (the 150 MHz grade, from rtl3/ and rtl2/) and 4.0 (the
-# long lists, from rtl4/ and rtl2/) each have their own configuration;
-# make -j3 signoff runs three of them side by side. The equivalence jobs of
-# the routed releases after 1.0 and of 2.0, 3.0 and 4.0 join them, since
-# each takes under a minute, with the cases of 1.3, 2.0, 3.0 and 4.0 that
-# must fail. The 3.0 views are compared with those of run 025, and the 3.0
-# and 4.0 release runs come last, once each record is written.
+# from rtl2/), 3.0 (the 150 MHz grade, from rtl3/ and rtl2/), 4.0 (the
+# long lists, from rtl4/ and rtl2/) and 5.0 (the area recovery, from rtl5/
+# and rtl2/) each have their own configuration; make -j3 signoff runs three
+# of them side by side. The equivalence jobs of the routed releases after
+# 1.0 and of 2.0 to 5.0 join them, since each takes under a minute, with
+# the cases of 1.3 and 2.0 to 5.0 that must fail. The 3.0 views are
+# compared with those of run 025, and the 3.0, 4.0 and 5.0 release runs
+# come last, once each record is written.
 signoff: signoff-base signoff-eco signoff-spares signoff-blank eco-equiv spares-equiv blank-equiv blank-equiv-case \
-	signoff-v2-all signoff-v3-all v3-lef-check signoff-v4-all
+	signoff-v2-all signoff-v3-all v3-lef-check signoff-v4-all signoff-v5-all
 
 # Releases 2.0, 3.0 and 4.0 run their targets through sub-makes, which share no
 # state: each release's equivalence jobs follow its sign-off, so that two
 # sub-makes never build its synthesis at once, and the 1.3 bench copies
 # that both read are made here first.
-.PHONY: signoff-v2-all signoff-v3-all v3-lef-check signoff-v4-all
+.PHONY: signoff-v2-all signoff-v3-all v3-lef-check signoff-v4-all signoff-v5-all
 
 signoff-v2-all: blank-source
 	@status=0; \
@@ -222,6 +224,13 @@ signoff-v4-all: blank-source
 	$(MAKE) --no-print-directory v4-signoff || status=1; \
 	$(MAKE) --no-print-directory v4-equiv v4-equiv-case || status=1; \
 	$(MAKE) --no-print-directory v4-release-run || status=1; \
+	exit $$status
+
+signoff-v5-all: blank-source
+	@status=0; \
+	$(MAKE) --no-print-directory v5-signoff || status=1; \
+	$(MAKE) --no-print-directory v5-equiv v5-equiv-case || status=1; \
+	$(MAKE) --no-print-directory v5-release-run || status=1; \
 	exit $$status
 
 # The 3.0 LEF against 2.0's, once both releases have their views.
@@ -286,7 +295,9 @@ CI_CHECKS = model-test ci-bench eco-model-test eco-bench blank-model-test blank-
 	blank-edge-order blank-tracker-cases v2-bench-sm2 v3-bench-sm2 latency-test latency-test-case \
 	v2-setup-reset-test v2-setup-reset-test-case v3-setup-reset-test v3-setup-reset-test-case \
 	list1024-model-test list1024-cases v4-ci-bench v4-equiv-place v4-equiv-case v4-early v4-check-floorplan \
-	v4-bench-sm2 latency-test-v4 v4-setup-reset-test v4-setup-reset-test-case
+	v4-bench-sm2 latency-test-v4 v4-setup-reset-test v4-setup-reset-test-case \
+	v5-ci-bench v5-equiv-place v5-equiv-case v5-early v5-check-floorplan v5-bench-sm2 v5-area-case \
+	v5-tests v5-test-cases
 
 # Each check runs even when one before it fails; the last line counts them.
 ci:

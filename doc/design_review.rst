@@ -1271,7 +1271,7 @@ arc's first chords, V7 in the plan's text. W1 to W9 are new.
        vector: each arc drops its one chord, so it adds one blank cycle
        but takes two transform cycles, its start cycle and the chord. The
        next vector is late, the step engine runs dry and the steps differ
-       from 2.0's, from about k = 20 at four multipliers.
+       from 2.0's, from k = 20 at four multipliers (80 at one).
      - Not taken as asked (drop the candidate or keep two angles for the
        first chord). A narrow start path for radii under 256, the one way
        found to keep such arcs at 2.0's pace, cost 39,000 um2 of the

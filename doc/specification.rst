@@ -573,9 +573,8 @@ cycle an arc more than the blank cycles it adds to the stream. Such arcs
 have a radius of a few units, or lie wholly beyond the edge of the field.
 A list that holds enough of them in a row, after a short vector, can
 therefore make the step engine run dry where 2.0 does not, and sets the
-underrun bit. At one setup multiplier this takes between 60 and 100 such
-arcs in a row after a vector of 20 steps, at two multipliers 40 and at four
-20. That is the one change of function in 5.0 (design review, Release 5.0
+underrun bit. After a vector of 20 steps this takes 80 such arcs in a row
+at one setup multiplier, 40 at two and 20 at four, the setup interval. That is the one change of function in 5.0 (design review, Release 5.0
 plan, W1), and it is listed among the release's open items.
 
 Timing that moves

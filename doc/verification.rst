@@ -1403,6 +1403,198 @@ v4-bench-sm2`` runs on the RTL with the simulator of ``make bench``, in
 which the random-start plusargs have no effect, so its reset runs start
 from unknown values.
 
+Release 5.0: area recovery
+--------------------------
+
+Release 5.0 is the 2.0 function in less standard-cell area (stroke
+generator specification, Release 5.0: area recovery). ``design_5_0.json``
+takes the arc offsets, transform, setup multiplier and step engine from
+rtl5/ and every other module from rtl2/. The model and testbench are those
+of 2.0 (the 1.3 copies that ``make blank-source`` builds), unchanged,
+because every list draws the same steps as on 2.0. The one change of
+function, a run of arcs whose chords all drop, is held as a listed miss
+(below).
+
+Beside the bench, directed tests aim at what the changed units can break:
+the arc path at one angle a cycle with its start item, the one-product
+multiplier, and the resets that the step engine's registers no longer
+have. They stand in ``tests/v5/tests.mk``, which also includes the display
+stream compare of ``tests/stream/stream.mk``. ``make -f Makefile -f
+tests/v5/tests.mk v5-tests`` runs every test (2 min 31 s), and
+``v5-test-cases`` runs every failing case and passes when each fails for
+its own reason (1 min 41 s). Figures below come from these runs on the
+frozen RTL of commit 8ae5077.
+
+Tests
+~~~~~
+
+==================================  ====================================  ==============================  ====================================
+Test (make target)                  What it checks                        Result                          Failing case
+==================================  ====================================  ==============================  ====================================
+``make bench`` with                 the twelve runs of the 2.0 bench at   12 of 12 at each count, and     the changed arc chord of
+``DESIGN_JSON=design_5_0.json``     one setup multiplier, and at two      1,000 steps per 1,000 cycles    ``stream-test-case`` also fails the
+and ``make v5-bench-sm2``           through a second top                  in workload                     bench's errors run
+``stream-test``                     every bench run at one and two        24 of 24 runs pass their bench  ``stream-test-case``: a second 2.0
+                                    multipliers with a monitor that       and equal 2.0's stream, with 2  run equals the first, and a
+                                    records the display stream, frame     to 143 lists a run              transform that adds one unit to the
+                                    starts and core resets. Each list's                                   X end of every arc chord ending at
+                                    stream must equal 2.0's from its                                      angle 0 fails the compare in 1 of 12
+                                    first step                                                            runs (errors, two lists with 78 of
+                                                                                                          10,320 cycles different)
+``v5-arc-offsets-test``             the one-angle unit, as chord and as   160,962 results, none wrong     one sine table entry one LSB high
+                                    start unit, against the two-angle                                     (angle 77): 155 results wrong at 4
+                                    unit of 2.0, over every angle for 64                                  angles
+                                    radii (0, 1, 0x7FFF, 0x8000, 0xFFFF
+                                    and 59 random) and 20,000
+                                    vectors with gaps between the stage
+                                    clocks
+``v5-multiplier-test``              the one-product multiplier against    20,252 results, none wrong or   the product divided by 2^39, which
+                                    the two-slice multiplier of 2.0,      unknown                         rounds toward zero, in place of its
+                                    over 252 pairs of operand extremes                                    upper bits: 9,111 results wrong
+                                    and slice boundaries and 20,000
+                                    random sets, one issued every cycle
+``v5-arc-stream-test``              14 lists at one and four multipliers  14 of 14 at each count          each arc chord after an arc's first
+                                    (below), each against the model,                                      issued a cycle late: on 5.0 the list
+                                    with STATUS underrun read clear                                       of 12 arcs of radius 1 underruns at
+                                    after every list                                                      both counts. On the arc path of 2.0
+                                                                                                          slowed the same way, it and the four
+                                                                                                          lists with radius 0 arcs underrun
+``v5-dropped-arcs-miss``            the listed miss (below)               5.0 underruns as specified,     the arc path of 2.0 in place of
+                                                                          and the arc path of 2.0 draws   5.0's fails it at both counts
+                                                                          the list
+``v5-dropped-arcs-threshold``       the least count of dropped arcs that  80, 40 and 20 (below)           the arc path of 2.0, held to 20 at
+                                    underruns, at one, two and four                                       four multipliers, fails with no
+                                    multipliers                                                           count that underruns
+``v5-arc-cut-test``                 an abort and a core reset of minimum  48 lists at each count, none    item stages that keep their items
+                                    length (320 ns) in each of the first  failed, and every cycle 0 to    across an abort: 17 of 48 lists fail
+                                    12 cycles after an arc reaches the    11 hit in all four sweeps       at each count, all after aborts
+                                    transform, the arc first in its list
+                                    or behind a vector, each followed by
+                                    a list that opens with an arc of
+                                    another radius and start angle, at
+                                    one and four multipliers
+``v5-latency-test``                 the first-chord monitor beside        take to chord 90, 54 and 36     3.0's base of 28: 90 cycles against
+                                    random, seed 2, with 2.0's base of    cycles, chord to dac_valid 4,   the expected 100 (54 against 64, 36
+                                    18 cycles, at one, two and four       5 chords each                   against 46)
+                                    multipliers
+``v5-setup-reset-test``             the setup reset test with its         39 registers reset              the setup unit's gate closed in a
+                                    register table read from the design                                   core reset (mutant 94): 37 of 39 not
+                                    (below)                                                               reset, 33 kept their forced values
+==================================  ====================================  ==============================  ====================================
+
+The arc stream test draws full circles of radius 0 in both directions, full
+circles of radius 1, 2, 3 and 6, twelve arcs of radius 1 that drop ten
+chords each, two arcs of radius 0 in a row, an arc of radius 0 and one of
+radius 1, two full circles of radius 2 and 1, arcs of radius 900 and 4000,
+and two circles of radius 1 at the corner of the field behind a long move.
+Each of these opens with a 20-step vector, which leaves the transform no
+lead. Two more lists open with an arc, of radius 0 and of radius 700. The
+lists of full circles of radius 1 to 6 and of large radius fail on neither
+slowed transform, because their chords draw steps and chord setup sets the
+pace. They check the steps alone. The radius 0 lists fail only on the
+slowed 2.0 path, since 5.0 charges a radius 0 arc in one cycle whatever
+pace its chords would have.
+
+The cut test places each cut from the measured cycle in which the arc
+reaches the transform, and corrects its aim by the latency that each hit
+shows (3 cycles for both). The lists after the cuts pass at both counts.
+The bench's reset runs start from unknown values in the simulator of
+``make bench``, so the step engine's difference, shadow step and blank
+registers, which have no reset in 5.0, start unknown. No output is unknown
+after a reset in any of them.
+
+The listed miss
+~~~~~~~~~~~~~~~
+
+An arc of nonzero radius takes one start cycle in 5.0 before its first
+chord. When every chord of such an arc drops, the arc adds one blank cycle
+to the stream and costs two transform cycles. After a short vector, a run
+of such arcs therefore brings the next vector to chord setup later than
+the blank cycles allow, and the step engine runs dry and sets the underrun
+bit. The specification states this as the one change of function of 5.0
+(Release 5.0, Arc start), and design review row W1 of Release 5.0 keeps it
+open.
+
+``v5-dropped-arcs-miss`` draws a 20-step vector, 100 ARC entries of radius
+1, start angle 944 and sweep 8 (one dropped chord each), and a vector. It
+passes while the miss stands as stated: 5.0 must fail the list with the
+underrun bit set at one and four multipliers (87 and 126 errors), and the
+same design with the transform and arc offsets of 2.0 must draw it. The
+list is the one that the arc stream test drew before, unchanged.
+
+``v5-dropped-arcs-threshold`` draws lists of 1 to 160 such arcs after the
+same vector, each from idle, and finds the least count that underruns:
+
+=================  ==============  ==========================  ==========  ===================
+Setup multipliers  Interval (I)    Specification               Measured    Arc path of 2.0
+=================  ==============  ==========================  ==========  ===================
+1                  80              80                          80          none of 1 to 160
+2                  40              40                          40          none of 1 to 160
+4                  20              20                          20          none of 1 to 160
+=================  ==============  ==========================  ==========  ===================
+
+The least count equals the setup interval at each count, and every longer
+list up to 160 underruns as well. No list failed without the underrun bit.
+The target fails if a least count moves either way.
+
+Setup reset test
+~~~~~~~~~~~~~~~~
+
+The setup reset test listed its registers by hand, so a register that a
+later release added to chord setup would have fallen outside it with
+nothing failing (review row Q3 of release 3.0.1). For 5.0 the table
+is read from the design. ``tests/v5/setup_reset_table.py`` takes chord
+setup and every module below it from the design file, expands the
+generate loops at one multiplier, and lists each register that a ``rst``
+or ``rst || abort`` branch sets, with the value that the branch gives it.
+It writes a copy of the test with that table in place of its own and
+names the differences. It stops on a reset branch of any other form, a
+reset inside an expression, or an instance with parameters, which it does
+not read, so no register is left out in silence.
+
+The 5.0 multiplier registers its product in ``product_part`` where 2.0 had
+``low_part`` and ``high_part``, and none of them has a reset, as before.
+The table read from 5.0 is therefore 2.0's 38 registers and
+``reset_seen``, the assertions' flag, which a reset sets. All 39 reach
+their reset values. Besides mutant 94, the case runs the reader on a copy
+of chord setup that also resets ``tag1_parity``, and requires that register
+in the table, and on a copy whose reset condition reads ``rst || abort ||
+scan_en``, which the reader must refuse.
+
+Gate level, coverage and mutants
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Gate-level runs, coverage and mutants of 5.0 are given by the sign-off run
+of 5.0, and their figures belong here.
+
+Not covered in 5.0
+~~~~~~~~~~~~~~~~~~
+
+- No test reads STATUS busy or overrun, or list_error, with arcs of radius
+  0 at a list's end, where 5.0 ends the list up to ``ceil(|sweep| / 8) - 1``
+  cycles an arc earlier than 2.0 (specification, Timing that moves). The
+  stream compare starts each list at its first step and does not see
+  these times.
+- The arc testbench, the stream monitor and the unit test tops run only in
+  the simulator of ``make bench``, not in the sign-off simulator, and no
+  5.0 test runs on a netlist.
+- The threshold is measured for lists that start from idle with the
+  20-step vector at their head, with one dropped chord per arc. A run of
+  such arcs later in a list, after a longer vector or behind a full queue,
+  is not measured.
+- The listed miss shows that the underrun bit is set. What the outputs do
+  during the underrun is not checked against the specification, only that
+  the list fails against the model.
+- The arc offsets are compared over every angle for 64 of the 65,536 radii,
+  and the multiplier over 20,252 operand sets. Neither unit is proved equal
+  to its 2.0 module.
+- The setup reset test runs at one setup multiplier, since its top fixes
+  the count. The reader expands two multipliers too (45 registers), but no
+  run uses that table.
+- The cut test runs at one seed in the simulator of ``make bench``. Its
+  cuts reach 12 cycles from an arc's head, which covers the start item and
+  the first chords of an arc but not a later chord of a long arc.
+
 Not verified, or weak
 ---------------------
 
