@@ -143,24 +143,32 @@ foreach inst [$block getInsts] {
         lappend srams $inst
     }
 }
-foreach sram $srams {
-    set clock_pin [$sram findITerm A_CLK]
-    set side [pin_side $sram $clock_pin]
-    set axis [expr {$side in {N S} ? 0 : 1}]
-    set capture_gate {}
-    for {set bit 0} {$bit < 32} {incr bit} {
-        set pin [$sram findITerm "A_DOUT\[$bit\]"]
-        set flop [capture_register $sram $bit]
-        set row_depth [expr {$side in {N S} ? ($bit % 2) * [microns [[$flop getMaster] getHeight]] : 0}]
-        place_in_front $flop $sram $side [lindex [pin_center $pin] $axis] $row_depth
-        set gate [driver_of [[$flop findITerm CLK] getNet]]
-        if {$capture_gate ne "" && $gate ne $capture_gate} {
-            error "[$sram getName] has read_data registers behind two gates"
+
+# A release whose SRAM reads close without it keeps the capture registers
+# where the timed placement put them, as 2.0 did (PLACE_CAPTURE_AT_SRAMS=0).
+set capture_at_srams [expr {[info exists ::env(PLACE_CAPTURE_AT_SRAMS)] ? $::env(PLACE_CAPTURE_AT_SRAMS) : 1}]
+if {$capture_at_srams} {
+    foreach sram $srams {
+        set clock_pin [$sram findITerm A_CLK]
+        set side [pin_side $sram $clock_pin]
+        set axis [expr {$side in {N S} ? 0 : 1}]
+        set capture_gate {}
+        for {set bit 0} {$bit < 32} {incr bit} {
+            set pin [$sram findITerm "A_DOUT\[$bit\]"]
+            set flop [capture_register $sram $bit]
+            set row_depth [expr {$side in {N S} ? ($bit % 2) * [microns [[$flop getMaster] getHeight]] : 0}]
+            place_in_front $flop $sram $side [lindex [pin_center $pin] $axis] $row_depth
+            set gate [driver_of [[$flop findITerm CLK] getNet]]
+            if {$capture_gate ne "" && $gate ne $capture_gate} {
+                error "[$sram getName] has read_data registers behind two gates"
+            }
+            set capture_gate $gate
         }
-        set capture_gate $gate
+        place_in_front $capture_gate $sram $side [lindex [pin_center $clock_pin] $axis] 0
+        puts "CAPTURE [$sram getName] side $side: read_data and [$capture_gate getName] in front"
     }
-    place_in_front $capture_gate $sram $side [lindex [pin_center $clock_pin] $axis] 0
-    puts "CAPTURE [$sram getName] side $side: read_data and [$capture_gate getName] in front"
+} else {
+    puts "CAPTURE left to the timed placement"
 }
 estimate_parasitics -placement
 
