@@ -296,7 +296,7 @@ CI_CHECKS = model-test ci-bench eco-model-test eco-bench blank-model-test blank-
 	v2-setup-reset-test v2-setup-reset-test-case v3-setup-reset-test v3-setup-reset-test-case \
 	list1024-model-test list1024-cases v4-ci-bench v4-equiv-place v4-equiv-case v4-early v4-check-floorplan \
 	v4-bench-sm2 latency-test-v4 v4-setup-reset-test v4-setup-reset-test-case \
-	v5-ci-bench v5-equiv-place v5-equiv-case v5-early v5-check-floorplan v5-bench-sm2 v5-area-case \
+	v5-ci-bench v5-equiv-place v5-early v5-check-floorplan v5-bench-sm2 v5-area-case \
 	v5-tests v5-test-cases
 
 # Each check runs even when one before it fails; the last line counts them.

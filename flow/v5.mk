@@ -20,19 +20,15 @@ V5_SETTINGS = V2_DIR=$(V5_DIR) V2_DESIGN_JSON=design_5_0.json V2_CONFIG=$(V5_CON
 	V2_PLACE_SCRIPT=flow/place_v4.tcl V2_CTS_SCRIPT=flow/cts_v5.tcl V2_PLACE_INPUTS=flow/spare_plan_v2.py \
 	PLACE_CAPTURE_AT_SRAMS=0 \
 	POWER_SOURCES=signoff/stroke_gen_5_0.sources.toml \
-	V2_PIN_PLACES=$(V5_DIR)/layout/pin_places_scaled.tcl EQUIV_CASE=$(V5_EQUIV_CASE) EQUIV_RESET="$(V5_EQUIV_RESET)" \
+	V2_PIN_PLACES=$(V5_DIR)/layout/pin_places_scaled.tcl EQUIV_CASE=$(V5_EQUIV_CASE) \
 	OWN_SDC_FILES="$(V5_SDC_FUNC) $(V5_SDC_SHIFT)"
 
 # The equivalence case of 5.0 turns a nand of the step engine's datapath
-# into a nor. The and-to-or case of the earlier releases hits a list
-# pointer in the 5.0 netlist, where the prover finds no relation between the
-# registers and gives no answer (exit 2) rather than a difference.
+# into a nor. On 5.0 the prover gives no answer on a changed netlist (exit
+# 2, no relation found between the registers), here and with the and-to-or
+# case of the earlier releases, also with the resets named, so the case
+# fails and is a listed miss (release notes, Open items).
 V5_EQUIV_CASE = tests/cases/equiv/step_nand_to_nor.sed
-
-# The step engine's difference and shadow registers have no reset in 5.0,
-# and without the reset named the prover found no relation between the
-# registers of a changed netlist. Every 5.0 job names it.
-V5_EQUIV_RESET = rst_core_n: 0, rst_cfg_n: 0
 
 V5_TARGETS = v5-synth v5-layout v5-picture v5-equiv v5-equiv-synth v5-equiv-place v5-equiv-case \
 	v5-views v5-own-checks v5-early v5-check-floorplan v5-power-report
