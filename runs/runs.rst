@@ -17,7 +17,8 @@ rows 020 to 022 those of release 2.0, a new layout, and rows from 023 on
 those of release 3.0, the 150 MHz grade, timed at 6.667 ns (the trial of
 023 is the 2.0 RTL laid out with the 3.0 constraints; 026 signs off the
 layout of 025 again as release 3.0.1), and rows from 027 on those of
-release 4.0 on its own outline; runs 019, 029, 030 and 031 made no layout.
+release 4.0 on its own outline, and rows from 032 on those of release
+5.0; runs 019, 029, 030 and 031 made no layout.
 
 ===================================  =======  =========  ===========  =========  ===========  ========  ===  ==========================
 Run                                  Commit   Stage      WNS (ns)     TNS (ns)   Hold (ns)    Overflow  DRC  Area (um2)
@@ -58,4 +59,8 @@ Run                                  Commit   Stage      WNS (ns)     TNS (ns)  
 027-first-4.0-layouts, first        -        GDS        +0.27        0          +0.098       -         0    -
 027-first-4.0-layouts                a593e0b  sign-off   +0.410 s     0 s        +0.087 s     4         0    1,670,062 (60.3 %)
 028-release-4.0                      b953826  sign-off   +0.410 s     0 s        +0.087 s     4         0    1,670,062 (60.3 %)
+032-first-5.0-layouts, 1             -        GR         -            -          -            4         -    -
+032-first-5.0-layouts, 1b            8ae5077  sign-off   +0.889 s     0 s        +0.067 s     0         0    1,366,344 (62.2 %)
+032-first-5.0-layouts, 2             -        GDS        +0.679 s     0 s        +0.072 s     0         0    1,372,379 (62.5 %)
+032-first-5.0-layouts, 3             a836bbf  sign-off   +0.775 s     0 s        +0.083 s     0         0    1,370,058 (62.4 %)
 ===================================  =======  =========  ===========  =========  ===========  ========  ===  ==========================
