@@ -1347,3 +1347,12 @@ arc's first chords, V7 in the plan's text. W1 to W9 are new.
      - The miss is listed with its best figure in the release's open
        items, and die_area_um2 is a goal from the freeze.
      - The 5.0 configuration; the README's open items.
+
+Against the rows, the first 5.0 layouts (run 032) gave: W3, cell area
+891,739 um2 against the goal of 885,000, a miss; W5, power 13.331 mW
+against the plan's 12.97 mW and the goal of 13.18 mW, a miss, and a tree
+of 12 to 15 levels once the capture registers stayed with the logic,
+brought to 9 to 11 levels by placing the unit gates at their loads'
+centre; W6, the route stage stopped once on four Metal2 edges and ended
+clean at a reduction of 0.60; W7, the landing points came from the first
+layout's grid and are committed. W1, W3, W5 (power) and W9 stay open.

@@ -1386,3 +1386,68 @@ The rules of 2.0 hold. The spare groups follow the 2.0 pattern on the 4.0
 placement, 160 of them with every cell within 116.0 um of a whole group
 (own check, run 027). A change near a list SRAM's read data must time the
 read again, since the worst of them has +0.410 ns.
+
+Release 5.0: area recovery
+--------------------------
+
+Release 5.0 has the function, ports, register map, clocks, port budgets,
+handshake, SRAMs and scan of 2.0 in less standard-cell area, on an outline
+of its own. It is not signed off (release notes, Release 5.0), and a chip
+should take 2.0 until it is. What follows is what the chip would see.
+
+What changes for the chip
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+================================  ===============================================
+Item                              Release 5.0 against 2.0
+================================  ===============================================
+Outline                           die 1,835.04 x 1,232.28 um (2,261,283 um2),
+                                  core 1,814.88 x 1,209.60 um; 2.0's die is
+                                  1,873.92 x 1,258.74 um
+Pins                              the 2.0 pins on the same edges in the same
+                                  order, their places scaled with the edge
+                                  (clk_core at x 916.80 um on the north edge,
+                                  936.00 um in 2.0); the LEF gives every place
+Function                          that of 2.0, but for a run of 80 or more
+                                  arcs whose chords all drop after a short
+                                  vector, which sets the underrun bit
+                                  (specification, Release 5.0)
+Timing left free                  a list's first step, list_error and list end
+                                  move by the arcs' start cycles and by radius
+                                  0 arcs, which take one cycle
+Scan                              eight chains: chain 0 the 87 clk_cfg flops,
+                                  chains 1 to 7 956 or 957 clk_core flops
+                                  (6,783); the 300 spare flops on none
+Netlist                           new: 41,749 synthesized cells, 6,783
+                                  registers; 2,850 spare and tie cells in 150
+                                  groups
+Masks                             all
+================================  ===============================================
+
+The views come from ``make v5-views`` into ``build/v5/views``, with the
+names of those of 1.0.
+
+Timing, power and idle
+~~~~~~~~~~~~~~~~~~~~~~
+
+Figures of the 5.0 sign-off (run 032, layout 3), against 2.0 (run 022):
+
+==================================  ====================  ====================
+Figure                              Release 5.0           Release 2.0
+==================================  ====================  ====================
+Setup, functional, slow corner      +0.775 ns             +0.880 ns
+Hold, functional, fast corner       +0.083 ns             +0.070 ns
+Setup and hold, shift mode          +7.275, +0.092 ns     +7.447, +0.101 ns
+clk_core registers, slow            1.905 to 2.095 ns     1.903 to 2.142 ns
+clk_core registers, fast            0.670 to 0.769 ns     0.692 to 0.775 ns
+Port skew, clk_core (sign-off)      0.052 ns              0.099 ns
+Power at full load, typical         13.33 mW              13.18 mW
+Idle ratio, typical                 6.9 %                 6.5 %
+IR drop, VDD                        0.046 %               0.077 %
+==================================  ====================  ====================
+
+The port budgets hold as in 2.0 (make views-ports), and the hand-off SDCs
+are stricter than the block's at the outputs by up to 0.233 ns. The
+chip's supply should plan on 13.4 mW at full load and 0.95 mW idle (own
+check, typical corner), which is 2.0's and a little over. The block
+carries no metal fill, as in every release (Metal fill above).

@@ -62,6 +62,13 @@ run was built from.
      - 1e2a8d4
      - 027, 028
      - SIGNOFF PASS, release run PASS (run 028)
+   * - 5.0
+     - none
+     - none (laid out from the working tree of a836bbf)
+     - a7e356a
+     - 030 to 032
+     - not signed off: SIGNOFF FAIL on two goals in run 032, no clean run
+       or release run
 
 The commit built from is the one that a clean clone ran
 ``make -j3 signoff SIGNOFF_FLAGS=--record`` from (plain ``make signoff``
@@ -91,6 +98,57 @@ testbench and model.
 Release 4.0 builds from rtl4/, which holds the three modules that the list
 depth reaches and the 1024x32 wrapper, and rtl2/ for the rest, with the
 1.3 testbench and model patched for the depth (eco/list1024/).
+Release 5.0 builds from rtl5/, which holds the four modules that it
+changes, and rtl2/ for the rest, with the 1.3 testbench and model as they
+stand.
+
+Release 5.0
+-----------
+
+Release 5.0 is the area recovery of 2.0: the 2.0 function, register map,
+ports, pins, clocks, modes, resets, scan and SRAMs in less standard-cell
+area, on the outline that the 52 % rule gives for its frozen netlist
+(1,835.04 x 1,232.28 um, 4.1 % under 2.0's die). It is not signed off. Its
+sign-off from the working tree (run 032) passed 28 of 29 checks and failed
+the goals of full-load power (13.331 mW against 2.0's 13.18 mW) and cell
+area (891,739 um2 against 885,000 um2). Its synthesized area is 7.0 %
+under 2.0's, against a target of 10 %.
+
+What changed
+~~~~~~~~~~~~
+
+- RTL: the arc offsets evaluate one angle a cycle, and an arc of nonzero
+  radius takes a start cycle of its own, with the start offsets held behind
+  a new gate; an arc of radius 0 goes as one null item. The setup
+  multiplier forms one 53 x 41 product and registers 53 bits of it. The
+  step engine's difference and shadow step and blank registers have no
+  reset (microarchitecture notes, Release 5.0).
+- Function: a run of 80 or more arcs of nonzero radius whose chords all
+  drop, after a short vector, makes the step engine run dry and sets the
+  underrun bit, where 2.0 draws it (specification, Release 5.0, Arc start).
+  The times that the specification leaves free move with the arcs.
+- Floorplan: the outline by the rule at RTL freeze, the 2.0 pins scaled
+  along their edges, the 2.0 tree with the unit gates at their loads'
+  centre (flow/cts_v5.tcl), the capture registers left as in 2.0, and
+  global routing that must end with no edge over capacity, at a Metal2
+  reduction of 0.60.
+- Verification: the display stream compare against 2.0, unit tests of the
+  two changed arithmetic units, arc lists, cuts in an arc's first cycles,
+  the latency and setup reset tests, each with a failing case (verification
+  notes, Release 5.0).
+
+Sign-off record
+~~~~~~~~~~~~~~~
+
+Run 030 measured the area map of 2.0 and the candidates, and run 031 the
+RTL freeze after three attempts. Run 032 laid out the frozen netlist four
+times and signed off the last layout with ``make v5-signoff
+SIGNOFF_FLAGS=--record`` (recorded in a7e356a): SIGNOFF FAIL with 28
+passed and the goals failed on power and cell area, setup +0.775 ns, hold
++0.083 ns, every own check and the port check passed. Its figures are in
+runs/signoff.csv. The 4.0 views built again with the changed floorplan,
+placement and route scripts of this work equalled run 028's (15 of 15).
+No clean clone of 5.0 was run and no release run was made.
 
 Release 4.0
 -----------
@@ -593,7 +651,32 @@ Open items
 ----------
 
 Releases 1.0 to 2.0, 3.0.1 and 4.0 have nothing open against a target, and
-no bench item is pending. The weaknesses below are known and listed.
+no bench item is pending. Release 5.0 is open. The weaknesses below are
+known and listed.
+
+Release 5.0
+~~~~~~~~~~~
+
+- Not signed off: full-load power is 13.331 mW against the goal of 2.0's
+  13.18 mW, 0.15 mW over, mostly in the clock tree's upper levels and the
+  setup repair's buffers (run 032). Four layouts drew 13.33 to 14.37 mW,
+  so the tree and repair move with the placement by more than the gap.
+- Cell area is 891,739 um2 against its goal of 885,000 um2: the layout
+  cells beyond synthesis did not shrink with the flops as the goal
+  assumed.
+- The synthesized area is 7.0 % under 2.0's (663,059 um2) against the
+  target of 10 %, after three measured attempts (run 031). Flops are half
+  the cell area, and most of them hold what the specification names.
+- A run of 80 or more arcs whose chords all drop after a short vector
+  underruns (40 at two multipliers, 20 at four), where 2.0 does not
+  (design review W1). ``make v5-dropped-arcs-miss`` holds it.
+- The equivalence case of 5.0 gives no answer, so no changed 5.0 netlist
+  has been seen to fail the 5.0 equivalence jobs with a difference.
+- ``make v5-area`` fails, as the target is missed.
+- No clean run, release run or CI run of 5.0 on a fresh machine is
+  recorded yet.
+- K1, K3, P6 and U5 stand as listed for 4.0, and N3 and Q3 where their
+  units do not change.
 
 Release 4.0
 ~~~~~~~~~~~
@@ -830,6 +913,15 @@ few that build and sign off the grades to take.
        ``make v4-setup-reset-test``
      - The 4.0 bench at two multipliers, the first-chord latency test and
        the setup reset test with its case.
+   * - ``make v5-layout``, ``make v5-views``, ``make v5-signoff``
+     - Release 5.0: synthesis of rtl5/ and rtl2/, the layout stages with
+       the 4.0 floorplan, grid, placement and route scripts and the 5.0
+       tree script, the hand-off views and the sign-off run, in build/v5/.
+   * - ``make v2-unit-map``, ``make v5-unit-map``, ``make v5-area``
+     - The cell map by unit with module borders kept, and the 5.0
+       synthesized area against 2.0's (which fails, as listed).
+   * - ``make v5-tests``, ``make v5-test-cases``
+     - The 5.0 tests beside the bench and their failing cases.
    * - ``make eco-layout``, ``make eco-views``
      - Release 1.1: the ECO's patched copy, synthesis, cones and stages on
        the base's final database, and its hand-off views, in

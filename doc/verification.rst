@@ -1564,8 +1564,16 @@ scan_en``, which the reader must refuse.
 Gate level, coverage and mutants
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Gate-level runs, coverage and mutants of 5.0 are given by the sign-off run
-of 5.0, and their figures belong here.
+The sign-off run of 5.0 (run 032, the layout of commit a836bbf's flow)
+ran the 24 gate-level runs on the synthesized and final netlists and
+passed all of them. Line and branch coverage were 99.6 % and 99.3 %, and
+the mutants 100 % and 95 % of the control mutants, the figures of 2.0.
+The equivalence jobs of the synthesized and placed 5.0 netlists passed.
+Their failing case gives no answer on 5.0 (exit 2, no relation found
+between the registers), both with the and-to-or case of the earlier
+releases and with a nand of the step engine's datapath turned into a nor,
+and also with the resets named in the job. So no changed netlist has been
+seen to fail the 5.0 jobs with a difference, which the release notes list.
 
 Not covered in 5.0
 ~~~~~~~~~~~~~~~~~~
