@@ -42,7 +42,10 @@ detailed_placement
 # a second gate, and with 0.20 ns they ended 0.30 ns after the step
 # engine's ungated registers once routed. A bound of 0.12 ns delayed the
 # whole tree past its insertion target.
-clock_tree_synthesis -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
+# A cluster may span 150 um. At 2.0's 60 um the 6,702 sinks of 5.0 took
+# 1,707 leaf buffers, 3.9 sinks each, and the leaf level drew most of the
+# clock power; at 150 um they took 1,055 and the layout 0.18 mW less.
+clock_tree_synthesis -sink_clustering_size 8 -sink_clustering_max_diameter 150 \
     -max_skew 0.15 -may_skew 0 -useful_skew 0 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement

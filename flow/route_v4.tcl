@@ -10,7 +10,7 @@ set_propagated_clock [all_clocks]
 # Metal2 carries most pin access and is kept the least crowded, which
 # shortens detailed routing more than a flat reduction does. At 0.65 a gcell
 # edge keeps 5 of its 15 vertical Metal2 tracks, and the densest gcells of
-# 5.0 need 6, so a release can give a smaller reduction.
+# 5.0 need 6 or 7, so a release can give a smaller reduction.
 set metal2_adjustment 0.65
 if {[info exists ::env(ROUTE_METAL2_ADJUSTMENT)]} {
     set metal2_adjustment $::env(ROUTE_METAL2_ADJUSTMENT)

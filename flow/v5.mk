@@ -15,7 +15,7 @@ V5_SDC_SHIFT = constraints/stroke_gen_shift.sdc
 V5_SETTINGS = V2_DIR=$(V5_DIR) V2_DESIGN_JSON=design_5_0.json V2_CONFIG=$(V5_CONFIG) \
 	SRAM_MASTERS="$(SRAM)" \
 	LAYOUT_FLOORPLAN_SCRIPT=flow/floorplan_v4.tcl LAYOUT_PDN_SCRIPT=flow/pdn_v4.tcl \
-	LAYOUT_ROUTE_SCRIPT=flow/route_v4.tcl LAYOUT_OUTLINE=flow/outline_v5.tcl ROUTE_NO_OVERFLOW=1 ROUTE_METAL2_ADJUSTMENT=0.60 \
+	LAYOUT_ROUTE_SCRIPT=flow/route_v4.tcl LAYOUT_OUTLINE=flow/outline_v5.tcl ROUTE_NO_OVERFLOW=1 ROUTE_METAL2_ADJUSTMENT=0.50 \
 	LAYOUT_FLOORPLAN_INPUTS="flow/outline_v5.tcl flow/pin_places.tcl" \
 	V2_PLACE_SCRIPT=flow/place_v4.tcl V2_CTS_SCRIPT=flow/cts_v5.tcl V2_PLACE_INPUTS=flow/spare_plan_v2.py \
 	PLACE_CAPTURE_AT_SRAMS=0 \
