@@ -76,19 +76,19 @@ stroke_gen_5_0,bench_full_load_start_ns,32508
 stroke_gen_5_0,bench_idle_end_ns,209022
 stroke_gen_5_0,bench_idle_start_ns,174222
 stroke_gen_5_0,bench_steps_per_kcycle,1000
-stroke_gen_5_0,cell_area_um2,891739
+stroke_gen_5_0,cell_area_um2,882629
 stroke_gen_5_0,core_area_um2,2.19528e+06
 stroke_gen_5_0,die_area_um2,2.26128e+06
 stroke_gen_5_0,excepted_endpoints,332
 stroke_gen_5_0,exceptions,34
-stroke_gen_5_0,hold_slack_ns,0.082955
+stroke_gen_5_0,hold_slack_ns,0.090046
 stroke_gen_5_0,max_delays_ns,28.7
 stroke_gen_5_0,period_ns,8.7
-stroke_gen_5_0,power_mw,13.331
-stroke_gen_5_0,setup_slack_ns,0.775112
+stroke_gen_5_0,power_mw,13.156
+stroke_gen_5_0,setup_slack_ns,0.73331
 stroke_gen_5_0,synth_cells,41749
 stroke_gen_5_0,timed_endpoints,27716
-stroke_gen_5_0,wire_length_um,2.38202e+06
+stroke_gen_5_0,wire_length_um,2.37986e+06
 stroke_gen_blank,bench_full_load_end_ns,173213
 stroke_gen_blank,bench_full_load_start_ns,32499
 stroke_gen_blank,bench_idle_end_ns,209022
