@@ -1348,11 +1348,12 @@ arc's first chords, V7 in the plan's text. W1 to W9 are new.
        items, and die_area_um2 is a goal from the freeze.
      - The 5.0 configuration; the README's open items.
 
-Against the rows, the first 5.0 layouts (run 032) gave: W3, cell area
-891,739 um2 against the goal of 885,000, a miss; W5, power 13.331 mW
-against the plan's 12.97 mW and the goal of 13.18 mW, a miss, and a tree
-of 12 to 15 levels once the capture registers stayed with the logic,
-brought to 9 to 11 levels by placing the unit gates at their loads'
-centre; W6, the route stage stopped once on four Metal2 edges and ended
-clean at a reduction of 0.60; W7, the landing points came from the first
-layout's grid and are committed. W1, W3, W5 (power) and W9 stay open.
+Against the rows, the 5.0 layouts of run 032 gave: W3, cell area 891,739
+um2 in layout 3, a miss, and 882,629 um2 in layout 4, under the goal of
+885,000; W5, power 13.331 mW in layout 3 against the plan's 12.97 mW, and
+13.156 mW in layout 4 once the leaf clusters were widened, under the goal
+of 13.18 mW, with the slow-corner tree at 2.311 ns against its 2.20 ns
+target; W6, the route stage stopped twice on Metal2 edges over capacity
+and ended clean at reductions of 0.60 and then 0.50; W7, the landing
+points came from the first layout's grid and are committed. W1, W5 (the
+tree's insertion) and W9 stay open.

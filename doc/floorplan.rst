@@ -1348,3 +1348,25 @@ stage of 5.0 stops otherwise (ROUTE_NO_OVERFLOW), so the cause is read
 from the congestion report and mended in placement before the stage runs
 again. 2.0 ended with one such edge and 4.0 with four beside the font
 column.
+
+Release 5.0 as built
+~~~~~~~~~~~~~~~~~~~~
+
+Run 032 gives the layouts. The first tree, 2.0's script on 4.0's
+placement, drew 4.58 mW in the clock network against 2.0's 4.28 mW, with
+143 more buffers above the leaves, and 13.52 mW in all. With the capture
+registers left to the timed placement the tree took 15 levels, with the
+step engine's unit gate about 560 um from its loads. The tree stage of 5.0
+(flow/cts_v5.tcl) therefore places each unit gate at the centre of its
+gated clock's loads first, which gave 9 to 11 levels, and lets a leaf
+cluster span 150 um, since at 60 um the leaf buffers drove 3.9 sinks each
+of the 8 allowed and drew most of the clock power. The tree then has 1,055
+leaf buffers and 1,478 cells in all, and the clock network draws 4.24 mW,
+2.0's figure, for 13.156 mW at full load against the plan's 12.97 mW. The
+wider clusters lengthen the leaf stage: the slow-corner insertion is
+2.118 to 2.311 ns, over the 2.20 ns target, while the fast corner (0.881
+of 0.90 ns), the skew and every sign-off timing check hold. The trunk of
+3.0 was no mend here, since the tree fans out after its first buffer.
+Global routing ends with no edge over capacity at a Metal2 reduction of
+0.50.
+

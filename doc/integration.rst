@@ -1392,8 +1392,9 @@ Release 5.0: area recovery
 
 Release 5.0 has the function, ports, register map, clocks, port budgets,
 handshake, SRAMs and scan of 2.0 in less standard-cell area, on an outline
-of its own. It is not signed off (release notes, Release 5.0), and a chip
-should take 2.0 until it is. What follows is what the chip would see.
+of its own. It has SIGNOFF PASS from the working tree but one own check
+open (release notes, Release 5.0), and a chip should take 2.0 until 5.0 is
+released. What follows is what the chip would see.
 
 What changes for the chip
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1430,24 +1431,26 @@ names of those of 1.0.
 Timing, power and idle
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Figures of the 5.0 sign-off (run 032, layout 3), against 2.0 (run 022):
+Figures of the 5.0 sign-off (run 032, layout 4), against 2.0 (run 022):
 
 ==================================  ====================  ====================
 Figure                              Release 5.0           Release 2.0
 ==================================  ====================  ====================
-Setup, functional, slow corner      +0.775 ns             +0.880 ns
-Hold, functional, fast corner       +0.083 ns             +0.070 ns
-Setup and hold, shift mode          +7.275, +0.092 ns     +7.447, +0.101 ns
-clk_core registers, slow            1.905 to 2.095 ns     1.903 to 2.142 ns
-clk_core registers, fast            0.670 to 0.769 ns     0.692 to 0.775 ns
-Port skew, clk_core (sign-off)      0.052 ns              0.099 ns
-Power at full load, typical         13.33 mW              13.18 mW
-Idle ratio, typical                 6.9 %                 6.5 %
-IR drop, VDD                        0.046 %               0.077 %
+Setup, functional, slow corner      +0.733 ns             +0.880 ns
+Hold, functional, fast corner       +0.090 ns             +0.070 ns
+Setup and hold, shift mode          +7.508, +0.092 ns     +7.447, +0.101 ns
+clk_core registers, slow            2.118 to 2.311 ns     1.903 to 2.142 ns
+clk_core registers, fast            0.810 to 0.881 ns     0.692 to 0.775 ns
+Port skew, clk_core (sign-off)      0.036 ns              0.099 ns
+Power at full load, typical         13.16 mW              13.18 mW
+Idle ratio, typical                 9.0 %                 6.5 %
+IR drop, VDD                        0.043 %               0.077 %
 ==================================  ====================  ====================
 
 The port budgets hold as in 2.0 (make views-ports), and the hand-off SDCs
 are stricter than the block's at the outputs by up to 0.233 ns. The
-chip's supply should plan on 13.4 mW at full load and 0.95 mW idle (own
-check, typical corner), which is 2.0's and a little over. The block
+chip's supply should plan on 13.5 mW at full load and 1.2 mW idle (own
+check, typical corner). The clock tree's latest register arrives 0.17 ns
+later than in 2.0 at the slow corner, which the port budgets already
+count, since they are timed from the built tree. The block
 carries no metal fill, as in every release (Metal fill above).

@@ -64,11 +64,11 @@ run was built from.
      - SIGNOFF PASS, release run PASS (run 028)
    * - 5.0
      - none
-     - none (laid out from the working tree of a836bbf)
-     - a7e356a
+     - none (laid out from the working tree of 39ae4ba)
+     - 5d07f0e
      - 030 to 032
-     - not signed off: SIGNOFF FAIL on two goals in run 032, no clean run
-       or release run
+     - SIGNOFF PASS from the working tree (run 032, layout 4); no clean
+       run; one own check missed
 
 The commit built from is the one that a clean clone ran
 ``make -j3 signoff SIGNOFF_FLAGS=--record`` from (plain ``make signoff``
@@ -108,11 +108,13 @@ Release 5.0
 Release 5.0 is the area recovery of 2.0: the 2.0 function, register map,
 ports, pins, clocks, modes, resets, scan and SRAMs in less standard-cell
 area, on the outline that the 52 % rule gives for its frozen netlist
-(1,835.04 x 1,232.28 um, 4.1 % under 2.0's die). It is not signed off. Its
-sign-off from the working tree (run 032) passed 28 of 29 checks and failed
-the goals of full-load power (13.331 mW against 2.0's 13.18 mW) and cell
-area (891,739 um2 against 885,000 um2). Its synthesized area is 7.0 %
-under 2.0's, against a target of 10 %.
+(1,835.04 x 1,232.28 um, 4.1 % under 2.0's die). Its sign-off from the
+working tree (run 032, layout 4) gave SIGNOFF PASS: setup +0.733 ns, hold
++0.090 ns, 13.156 mW at full load against 2.0's 13.18 mW. It is not yet a
+release to take: the own clock tree check misses its slow-corner
+insertion target (2.311 ns against 2.20 ns), and no clean clone of it has
+been run. Its synthesized area is 7.0 % under 2.0's, against a target of
+10 %.
 
 What changed
 ~~~~~~~~~~~~
@@ -129,9 +131,9 @@ What changed
   The times that the specification leaves free move with the arcs.
 - Floorplan: the outline by the rule at RTL freeze, the 2.0 pins scaled
   along their edges, the 2.0 tree with the unit gates at their loads'
-  centre (flow/cts_v5.tcl), the capture registers left as in 2.0, and
-  global routing that must end with no edge over capacity, at a Metal2
-  reduction of 0.60.
+  centre and leaf clusters of up to 150 um (flow/cts_v5.tcl), the capture
+  registers left as in 2.0, and global routing that must end with no edge
+  over capacity, at a Metal2 reduction of 0.50.
 - Verification: the display stream compare against 2.0, unit tests of the
   two changed arithmetic units, arc lists, cuts in an arc's first cycles,
   the latency and setup reset tests, each with a failing case (verification
@@ -141,14 +143,15 @@ Sign-off record
 ~~~~~~~~~~~~~~~
 
 Run 030 measured the area map of 2.0 and the candidates, and run 031 the
-RTL freeze after three attempts. Run 032 laid out the frozen netlist four
-times and signed off the last layout with ``make v5-signoff
-SIGNOFF_FLAGS=--record`` (recorded in a7e356a): SIGNOFF FAIL with 28
-passed and the goals failed on power and cell area, setup +0.775 ns, hold
-+0.083 ns, every own check and the port check passed. Its figures are in
-runs/signoff.csv. The 4.0 views built again with the changed floorplan,
+RTL freeze after three attempts. Run 032 laid out the frozen netlist and
+signed off two layouts with ``make v5-signoff SIGNOFF_FLAGS=--record``.
+Layout 3 (a836bbf) was SIGNOFF FAIL on the power and cell area goals.
+Layout 4 (39ae4ba, recorded in 5d07f0e) gave SIGNOFF PASS with 29 passed,
+and 12 of its 13 own checks passed, the clock tree's slow-corner
+insertion failing. The 4.0 views built again with the changed floorplan,
 placement and route scripts of this work equalled run 028's (15 of 15).
-No clean clone of 5.0 was run and no release run was made.
+``.ci/run`` in a fresh clone of a836bbf with an empty HOME gave 54 passed,
+0 failed. No clean clone of 5.0 has been run.
 
 Release 4.0
 -----------
@@ -657,13 +660,14 @@ known and listed.
 Release 5.0
 ~~~~~~~~~~~
 
-- Not signed off: full-load power is 13.331 mW against the goal of 2.0's
-  13.18 mW, 0.15 mW over, mostly in the clock tree's upper levels and the
-  setup repair's buffers (run 032). Four layouts drew 13.33 to 14.37 mW,
-  so the tree and repair move with the placement by more than the gap.
-- Cell area is 891,739 um2 against its goal of 885,000 um2: the layout
-  cells beyond synthesis did not shrink with the flops as the goal
-  assumed.
+- The own clock tree check fails at the slow corner: insertion 2.118 to
+  2.311 ns against 2.20 ns, since the leaf clusters of 150 um that brought
+  the power under its goal lengthen the leaf stage. The fast corner and
+  every timing check of sign-off pass.
+- Full-load power is 13.156 mW against the goal of 13.18 mW, 0.2 % in
+  hand, and the layouts of run 032 drew 13.16 to 14.37 mW, so the tree and
+  repair move with the placement by more than the margin. Idle is 9.0 % of
+  full load, against 6.5 % in 2.0.
 - The synthesized area is 7.0 % under 2.0's (663,059 um2) against the
   target of 10 %, after three measured attempts (run 031). Flops are half
   the cell area, and most of them hold what the specification names.
@@ -673,8 +677,8 @@ Release 5.0
 - The equivalence case of 5.0 gives no answer, so no changed 5.0 netlist
   has been seen to fail the 5.0 equivalence jobs with a difference.
 - ``make v5-area`` fails, as the target is missed.
-- No clean run, release run or CI run of 5.0 on a fresh machine is
-  recorded yet.
+- No clean clone of 5.0 has been run, so its rebuild from the committed
+  files is not yet recorded.
 - K1, K3, P6 and U5 stand as listed for 4.0, and N3 and Q3 where their
   units do not change.
 

@@ -1564,8 +1564,8 @@ scan_en``, which the reader must refuse.
 Gate level, coverage and mutants
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The sign-off run of 5.0 (run 032, the layout of commit a836bbf's flow)
-ran the 24 gate-level runs on the synthesized and final netlists and
+The sign-off runs of 5.0 (run 032, layouts 3 and 4, the flows of commits
+a836bbf and 39ae4ba) each ran the 24 gate-level runs on the synthesized and final netlists and
 passed all of them. Line and branch coverage were 99.6 % and 99.3 %, and
 the mutants 100 % and 95 % of the control mutants, the figures of 2.0.
 The equivalence jobs of the synthesized and placed 5.0 netlists passed.

@@ -63,4 +63,5 @@ Run                                  Commit   Stage      WNS (ns)     TNS (ns)  
 032-first-5.0-layouts, 1b            8ae5077  sign-off   +0.889 s     0 s        +0.067 s     0         0    1,366,344 (62.2 %)
 032-first-5.0-layouts, 2             -        GDS        +0.679 s     0 s        +0.072 s     0         0    1,372,379 (62.5 %)
 032-first-5.0-layouts, 3             a836bbf  sign-off   +0.775 s     0 s        +0.083 s     0         0    1,370,058 (62.4 %)
+032-first-5.0-layouts, 4             39ae4ba  sign-off   +0.733 s     0 s        +0.090 s     0         0    1,360,948 (62.0 %)
 ===================================  =======  =========  ===========  =========  ===========  ========  ===  ==========================

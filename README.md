@@ -11,8 +11,9 @@ SG13G2 with six 512x32 SRAMs, in a 115 MHz grade (release 2.0) and a
 150 MHz grade (release 3.0.1) with the same pins and outline. Release 4.0
 is a 115 MHz derivative whose list banks hold 1024 entries, in four 1024x32
 list SRAMs on a larger outline with the same pins in the same order.
-Release 5.0, the 2.0 function in less cell area on a smaller outline, is
-laid out and not yet signed off.
+Release 5.0, the 2.0 function in less cell area on a smaller outline, has
+SIGNOFF PASS from its working tree, with one own check and the record of a
+clean run still open.
 
 ![Final layout of release 2.0, run 022, commit 3ba2c39](runs/022-release-2.0-layout.png)
 
@@ -49,12 +50,12 @@ not signed off.
   end with END, and PARAMS bits 19:16 tell 4.0 from earlier releases.
 - Release 5.0 is the area recovery of 2.0: 41,749 synthesized cells and
   7.0 % less standard-cell area against a target of 10 %, on a die 4.1 %
-  smaller. Its sign-off from the working tree (run 032, layout of commit
-  a836bbf) passed every check but its goals: full-load power is 13.331 mW
-  against 2.0's 13.18 mW, and cell area 891,739 um2 against a goal of
-  885,000 um2. It is SIGNOFF FAIL, so it is not signed off, and no clean
-  run or release run of it has been made. A run of 80 or more arcs whose
-  chords all drop makes its step engine run dry where 2.0's does not.
+  smaller. Its sign-off from the working tree (run 032, layout 4, commit
+  39ae4ba) gave SIGNOFF PASS with 13.156 mW at full load. Its own clock
+  tree check misses the slow-corner insertion target (2.311 ns against
+  2.20 ns), and no clean clone of it has been run, so it is not yet a
+  release to take. A run of 80 or more arcs whose chords all drop makes
+  its step engine run dry where 2.0's does not.
 
 The release notes in doc/ name each release by its commit and give what it
 changed, its sign-off record and the full list of open items.
@@ -70,28 +71,28 @@ column names it.
 runs/signoff.csv holds the recorded figures of every release, and the
 release notes give those of 1.3.
 
-| Target (requirements) | Required | Release 2.0 (run 022, 3ba2c39) | Release 3.0.1 (run 026, 2b24e1b) | Release 4.0 (run 028, b953826) | Release 5.0 (run 032, a836bbf, not signed off) |
+| Target (requirements) | Required | Release 2.0 (run 022, 3ba2c39) | Release 3.0.1 (run 026, 2b24e1b) | Release 4.0 (run 028, b953826) | Release 5.0 (run 032, 39ae4ba, working tree) |
 |---|---|---|---|---|---|
-| clk_core at the slow corner (1.08 V, 125 C) | 8.70 ns, 3 % setup uncertainty | setup slack +0.880 ns (a list SRAM read) | 6.667 ns, 0.200 ns uncertainty (150 MHz limits): setup slack +0.257 ns (a list SRAM word into the host read-back) | setup slack +0.410 ns (a read of list SRAM L1) | setup slack +0.775 ns (goal +0.56) |
+| clk_core at the slow corner (1.08 V, 125 C) | 8.70 ns, 3 % setup uncertainty | setup slack +0.880 ns (a list SRAM read) | 6.667 ns, 0.200 ns uncertainty (150 MHz limits): setup slack +0.257 ns (a list SRAM word into the host read-back) | setup slack +0.410 ns (a read of list SRAM L1) | setup slack +0.733 ns (goal +0.56) |
 | clk_cfg, register port | 20 ns, 3 % | met (within the setup slack above) | met (within the setup slack above) | met (within the setup slack above) | met (within the setup slack above) |
-| Shift mode, both clocks | 25 MHz | setup +7.447 ns, hold +0.101 ns | setup +5.305 ns, hold +0.103 ns | setup +7.049 ns, hold +0.095 ns | setup +7.275 ns, hold +0.092 ns |
-| Hold, slow and fast corners | 50 ps uncertainty | +0.234 ns slow, +0.070 ns fast | +0.297 ns slow, +0.103 ns fast | +0.251 ns slow, +0.087 ns fast | +0.221 ns slow, +0.083 ns fast |
-| Port budgets | 10 ns register port, 3.9 ns frame_sync, 3.5 ns display | met, port skew 0.099 ns | the 2.0 budgets at 6.667 ns: met, port skew 0.094 ns | met, port skew 0.105 ns | met, port skew 0.052 ns |
+| Shift mode, both clocks | 25 MHz | setup +7.447 ns, hold +0.101 ns | setup +5.305 ns, hold +0.103 ns | setup +7.049 ns, hold +0.095 ns | setup +7.508 ns, hold +0.092 ns |
+| Hold, slow and fast corners | 50 ps uncertainty | +0.234 ns slow, +0.070 ns fast | +0.297 ns slow, +0.103 ns fast | +0.251 ns slow, +0.087 ns fast | +0.247 ns slow, +0.090 ns fast |
+| Port budgets | 10 ns register port, 3.9 ns frame_sync, 3.5 ns display | met, port skew 0.099 ns | the 2.0 budgets at 6.667 ns: met, port skew 0.094 ns | met, port skew 0.105 ns | met, port skew 0.036 ns |
 | Throughput | one step per cycle | 1000 steps per 1000 cycles, every step checked | 1000 steps per 1000 cycles at 6.667 ns (6.668 ns simulated), every step checked | 1000 steps per 1000 cycles, every step checked | 1000 steps per 1000 cycles, every step checked; a run of 80 or more fully dropped arcs underruns (listed) |
 | Accumulated error, 256-step chord | under 0.5 LSB (the specification holds 0.15 LSB) | at most 0.082 LSB (model self-test) | the same arithmetic as 2.0 | the same arithmetic as 2.0 | the same arithmetic as 2.0 |
 | Output alignment | X, Y, intensity in one cycle | one flop stage, asserted in the bench | one flop stage, asserted in the bench | one flop stage, asserted in the bench | one flop stage, asserted in the bench |
-| Outline | about 1.5:1, 52 % at start | core 1,853.76 x 1,236.06 um (1.500:1), 52.0 % at start, 61.8 % final with the spares | the 2.0 outline, 53.1 % at start, 63.2 % final | by the rule at RTL freeze: core 2,036.64 x 1,360.80 um (1.497:1), 51.9 % at start, 60.3 % final with the spares | by the rule at RTL freeze: core 1,814.88 x 1,209.60 um (1.500:1), 52.0 % at start, 62.4 % final with the spares |
+| Outline | about 1.5:1, 52 % at start | core 1,853.76 x 1,236.06 um (1.500:1), 52.0 % at start, 61.8 % final with the spares | the 2.0 outline, 53.1 % at start, 63.2 % final | by the rule at RTL freeze: core 2,036.64 x 1,360.80 um (1.497:1), 51.9 % at start, 60.3 % final with the spares | by the rule at RTL freeze: core 1,814.88 x 1,209.60 um (1.500:1), 52.0 % at start, 62.0 % final with the spares |
 | Layers | signals Metal1-5, grid Metal5 and TopMetal1, no TopMetal2 | signals on Metal2-5, no TopMetal2 shape | signals on Metal2-5, no TopMetal2 shape | signals on Metal2-5, no TopMetal2 shape | signals on Metal2-5, no TopMetal2 shape |
-| Static IR drop | 3 % per rail | 0.077 % VDD at the chip's TopMetal2 landing points | 0.079 % VDD | 0.097 % VDD | 0.046 % VDD |
-| Power at full load (goal of 2.0) | at most 16.0 mW, set from the power plan | 13.18 mW at the typical corner | at most 18.9 mW at 6.667 ns (limit): 17.74 mW, 118.2 pJ a step against 114.6 in 2.0 | at most 15.0 mW (goal of 4.0): 14.54 mW | at most 13.18 mW (goal of 5.0): 13.331 mW, missed |
-| Idle power | at most 15 % of full load | 6.5 % typical, 6.7 % slow, extracted parasitics | 7.5 % typical, 7.6 % slow | 7.9 % typical, 8.1 % slow | 6.9 % typical, 7.1 % slow |
+| Static IR drop | 3 % per rail | 0.077 % VDD at the chip's TopMetal2 landing points | 0.079 % VDD | 0.097 % VDD | 0.043 % VDD |
+| Power at full load (goal of 2.0) | at most 16.0 mW, set from the power plan | 13.18 mW at the typical corner | at most 18.9 mW at 6.667 ns (limit): 17.74 mW, 118.2 pJ a step against 114.6 in 2.0 | at most 15.0 mW (goal of 4.0): 14.54 mW | at most 13.18 mW (goal of 5.0): 13.156 mW |
+| Idle power | at most 15 % of full load | 6.5 % typical, 6.7 % slow, extracted parasitics | 7.5 % typical, 7.6 % slow | 7.9 % typical, 8.1 % slow | 9.0 % typical, 9.1 % slow |
 | Clock gating | at least 90 % of flops gated | 99.3 % (6,885 of 6,932 synthesized flops) | 99.3 % (7,105 of 7,152 flops) | 99.3 % (6,890 of 6,937 flops) | 99.3 % (6,736 of 6,783 flops) |
-| Size | about 31,000 cells (estimate) | 46,685 synthesized cells | at most 62,000 cells (limit): 48,393 | at most 62,000 cells (limit): 46,925 | 41,749 cells, 663,059 um2, 7.0 % under 2.0 against the 10 % target (missed); cell area 891,739 um2 against its goal of 885,000 (missed) |
+| Size | about 31,000 cells (estimate) | 46,685 synthesized cells | at most 62,000 cells (limit): 48,393 | at most 62,000 cells (limit): 46,925 | 41,749 cells, 663,059 um2, 7.0 % under 2.0 against the 10 % target (missed); cell area 882,629 um2 (goal 885,000) |
 | DRC, LVS | clean, no waiver | 0 markers, LVS clean | 0 markers, LVS clean | 0 markers, LVS clean | 0 markers, LVS clean |
 | Coverage, mutants | 90 % lines and branches, 85 % and 70 % | 99.6 %, 99.3 %, 100 %, 95 % | 99.6 %, 99.3 %, 96.7 %, 85 % | 99.6 %, 99.5 %, 100 %, 95 % | 99.6 %, 99.3 %, 100 %, 95 % |
-| Clock tree (floorplan notes) | clk_core skew 0.30 ns slow, 0.12 ns fast, insertion 2.20 ns slow | skew 0.239 and 0.083 ns, insertion at most 2.142 ns, 2,141 cells | registers 0.25 and 0.10 ns skew, 2.20 and 0.90 ns insertion, SRAM clocks at most 1.05 and 0.50 ns: skew 0.216 and 0.079 ns, insertion at most 2.171 ns, SRAM clocks 0.791 to 0.966 ns, 2,287 cells | the 2.0 register targets, SRAM clocks at most 2.00 and 0.90 ns: skew 0.219 and 0.091 ns, insertion at most 1.995 ns, SRAM clocks 1.816 to 1.896 ns, 2,222 cells | the 2.0 targets: skew 0.189 and 0.099 ns, insertion at most 2.095 ns, 2,272 cells |
+| Clock tree (floorplan notes) | clk_core skew 0.30 ns slow, 0.12 ns fast, insertion 2.20 ns slow | skew 0.239 and 0.083 ns, insertion at most 2.142 ns, 2,141 cells | registers 0.25 and 0.10 ns skew, 2.20 and 0.90 ns insertion, SRAM clocks at most 1.05 and 0.50 ns: skew 0.216 and 0.079 ns, insertion at most 2.171 ns, SRAM clocks 0.791 to 0.966 ns, 2,287 cells | the 2.0 register targets, SRAM clocks at most 2.00 and 0.90 ns: skew 0.219 and 0.091 ns, insertion at most 1.995 ns, SRAM clocks 1.816 to 1.896 ns, 2,222 cells | the 2.0 targets: skew 0.193 and 0.071 ns, insertion at most 2.311 ns slow (target 2.20 ns, missed) and 0.881 ns fast, 1,478 cells |
 | Scan (2.0) | balanced chains | 87 (clk_cfg), 977 and six of 978 flops | 87 (clk_cfg), five of 1,009 and two of 1,010 flops | 87 (clk_cfg), four of 979 and three of 978 flops | 87 (clk_cfg), three of 956 and four of 957 flops |
-| Spare cells (2.0) | a whole group within 150 um of every cell, 120 um planned | 149 groups placed with the cells, worst 114.6 um | 149 groups placed with the cells, worst 116.5 um | 160 groups placed with the cells, worst 116.0 um | 150 groups placed with the cells, worst 114.4 um |
+| Spare cells (2.0) | a whole group within 150 um of every cell, 120 um planned | 149 groups placed with the cells, worst 114.6 um | 149 groups placed with the cells, worst 116.5 um | 160 groups placed with the cells, worst 116.0 um | 150 groups placed with the cells, worst 114.3 um |
 
 The own checks hold the clock tree targets of the floorplan notes and its
 transition limit of 0.23 ns on extracted parasitics at both corners. The
@@ -120,7 +121,7 @@ from the committed files.
 | `make v5-layout`, `make v5-views` | release 5.0: layout and hand-off views in build/v5/ |
 | `make v2-signoff` to `make v5-signoff` | the sign-off run of one release with its own checks, port check, known paths and power report |
 | `make v5-tests`, `make v5-test-cases` | the 5.0 tests beside the bench (display stream against 2.0, unit tests, arc lists, cuts, latency, setup reset) and their failing cases |
-| `make -j3 signoff` | every release from a clean checkout, with the 3.0 view compare against run 025, and the 3.0.1, 4.0 and 5.0 release runs; it ends with an error while 5.0 misses its goals |
+| `make -j3 signoff` | every release from a clean checkout, with the 3.0 view compare against run 025, and the 3.0.1, 4.0 and 5.0 release runs; it ends with an error, since the 5.0 equivalence case gives no answer |
 
 The hand-off views are GDS, LEF, the netlists, functional and shift
 Liberty at the slow and fast corners, SPEF, and self-contained SDC per mode
@@ -133,9 +134,9 @@ bench item is pending. Release 5.0 is open. The known weaknesses are
 listed below in a line each, and in full, with those of 1.0 to 1.3, in the
 release notes (Open items).
 
-- 5.0 misses its power goal (13.331 mW against 13.18 mW) and its cell area goal (891,739 against 885,000 um2), and its area target (7.0 % under 2.0 against 10 %), in run 032 (a836bbf).
+- 5.0 misses its area target (7.0 % under 2.0 against 10 %, run 031) and its slow-corner tree insertion target (2.311 against 2.20 ns, run 032, 39ae4ba); its power (13.156 mW) leaves 0.2 % of the 13.18 mW goal.
 - 5.0 underruns on a run of 80 or more arcs whose chords all drop (make v5-dropped-arcs-miss), and its equivalence case gives no answer.
-- No clean run or release run of 5.0 is recorded.
+- No clean run of 5.0 is recorded.
 
 - Sign-off's DRC does not check metal density in any release, and the block has no metal fill of its own.
 - 4.0 holds into the list SRAMs by +0.087 ns at the fast corner, and its full-load power leaves 3 % of the 15.0 mW goal (run 028, b953826).
