@@ -67,8 +67,8 @@ run was built from.
      - none (laid out from the working tree of 39ae4ba)
      - 5d07f0e
      - 030 to 032
-     - SIGNOFF PASS from the working tree (run 032, layout 4); no clean
-       run; one own check missed
+     - SIGNOFF PASS and release run PASS from the working tree (run 032,
+       layout 4); no clean run; one own check missed
 
 The commit built from is the one that a clean clone ran
 ``make -j3 signoff SIGNOFF_FLAGS=--record`` from (plain ``make signoff``
@@ -109,7 +109,8 @@ Release 5.0 is the area recovery of 2.0: the 2.0 function, register map,
 ports, pins, clocks, modes, resets, scan and SRAMs in less standard-cell
 area, on the outline that the 52 % rule gives for its frozen netlist
 (1,835.04 x 1,232.28 um, 4.1 % under 2.0's die). Its sign-off from the
-working tree (run 032, layout 4) gave SIGNOFF PASS: setup +0.733 ns, hold
+working tree (run 032, layout 4) gave SIGNOFF PASS and a passing release
+run: setup +0.733 ns, hold
 +0.090 ns, 13.156 mW at full load against 2.0's 13.18 mW. It is not yet a
 release to take: the own clock tree check misses its slow-corner
 insertion target (2.311 ns against 2.20 ns), and no clean clone of it has
@@ -147,8 +148,9 @@ RTL freeze after three attempts. Run 032 laid out the frozen netlist and
 signed off two layouts with ``make v5-signoff SIGNOFF_FLAGS=--record``.
 Layout 3 (a836bbf) was SIGNOFF FAIL on the power and cell area goals.
 Layout 4 (39ae4ba, recorded in 5d07f0e) gave SIGNOFF PASS with 29 passed,
-and 12 of its 13 own checks passed, the clock tree's slow-corner
-insertion failing. The 4.0 views built again with the changed floorplan,
+its release run SIGNOFF PASS with 30 passed (record 20 of 20), and 12 of
+its 13 own checks passed, the clock tree's slow-corner insertion
+failing. The 4.0 views built again with the changed floorplan,
 placement and route scripts of this work equalled run 028's (15 of 15).
 ``.ci/run`` in a fresh clone of a836bbf with an empty HOME gave 54 passed,
 0 failed. No clean clone of 5.0 has been run.

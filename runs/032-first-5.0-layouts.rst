@@ -154,6 +154,10 @@ the port budgets. The idle ratio rose from 6.9 % to 9.0 % of full load,
 since the root's clock cells run while the gates are shut, within the 15 %
 limit.
 
+The release run of layout 4 (``make v5-release-run``, ``signoff run
+signoff/stroke_gen_5_0.toml --release``) gave SIGNOFF PASS with 30 passed,
+the record of 20 figures against runs/signoff.csv among them.
+
 The 15 hand-off views of layout 4 are digested in
 runs/032-release-5.0-views.sha256. The picture
 (runs/032-first-5.0-layouts.png) is layout 4: the list SRAMs along the

@@ -51,7 +51,8 @@ not signed off.
 - Release 5.0 is the area recovery of 2.0: 41,749 synthesized cells and
   7.0 % less standard-cell area against a target of 10 %, on a die 4.1 %
   smaller. Its sign-off from the working tree (run 032, layout 4, commit
-  39ae4ba) gave SIGNOFF PASS with 13.156 mW at full load. Its own clock
+  39ae4ba) gave SIGNOFF PASS and a passing release run, with 13.156 mW at
+  full load. Its own clock
   tree check misses the slow-corner insertion target (2.311 ns against
   2.20 ns), and no clean clone of it has been run, so it is not yet a
   release to take. A run of 80 or more arcs whose chords all drop makes
