@@ -66,9 +66,10 @@ run was built from.
      - none
      - none (laid out from the working tree of 39ae4ba)
      - 5d07f0e
-     - 030 to 032
+     - 030 to 033
      - SIGNOFF PASS and release run PASS from the working tree (run 032,
-       layout 4); no clean run; one own check missed
+       layout 4); SIGNOFF PASS from a clean clone of 1b53bef (run 033);
+       one own check missed
 
 The commit built from is the one that a clean clone ran
 ``make -j3 signoff SIGNOFF_FLAGS=--record`` from (plain ``make signoff``
@@ -152,8 +153,11 @@ its release run SIGNOFF PASS with 30 passed (record 20 of 20), and 12 of
 its 13 own checks passed, the clock tree's slow-corner insertion
 failing. The 4.0 views built again with the changed floorplan,
 placement and route scripts of this work equalled run 028's (15 of 15).
-``.ci/run`` in a fresh clone of a836bbf with an empty HOME gave 54 passed,
-0 failed. No clean clone of 5.0 has been run.
+A clean clone of 1b53bef built 5.0 again (run 033): SIGNOFF PASS,
+runs/signoff.csv unchanged, the 15 views equal to run 032's, the same own
+check results and equivalence jobs passed. ``.ci/run`` in fresh clones of
+a836bbf and 1b53bef with an empty HOME gave 54 passed, 0 failed each. A
+clean ``make -j3 signoff`` of all releases with 5.0 has not been run.
 
 Release 4.0
 -----------
@@ -679,8 +683,9 @@ Release 5.0
 - The equivalence case of 5.0 gives no answer, so no changed 5.0 netlist
   has been seen to fail the 5.0 equivalence jobs with a difference.
 - ``make v5-area`` fails, as the target is missed.
-- No clean clone of 5.0 has been run, so its rebuild from the committed
-  files is not yet recorded.
+- A clean ``make -j3 signoff`` of releases 1.0 to 5.0 together, with the
+  5.0 release run in the clone, is not yet recorded. Run 033 rebuilt 5.0
+  alone from a clean clone.
 - K1, K3, P6 and U5 stand as listed for 4.0, and N3 and Q3 where their
   units do not change.
 

@@ -18,7 +18,8 @@ those of release 3.0, the 150 MHz grade, timed at 6.667 ns (the trial of
 023 is the 2.0 RTL laid out with the 3.0 constraints; 026 signs off the
 layout of 025 again as release 3.0.1), and rows from 027 on those of
 release 4.0 on its own outline, and rows from 032 on those of release
-5.0; runs 019, 029, 030 and 031 made no layout.
+5.0 (033 rebuilds the layout of 032's layout 4 from a clean clone); runs
+019, 029, 030 and 031 made no layout.
 
 ===================================  =======  =========  ===========  =========  ===========  ========  ===  ==========================
 Run                                  Commit   Stage      WNS (ns)     TNS (ns)   Hold (ns)    Overflow  DRC  Area (um2)
@@ -64,4 +65,5 @@ Run                                  Commit   Stage      WNS (ns)     TNS (ns)  
 032-first-5.0-layouts, 2             -        GDS        +0.679 s     0 s        +0.072 s     0         0    1,372,379 (62.5 %)
 032-first-5.0-layouts, 3             a836bbf  sign-off   +0.775 s     0 s        +0.083 s     0         0    1,370,058 (62.4 %)
 032-first-5.0-layouts, 4             39ae4ba  sign-off   +0.733 s     0 s        +0.090 s     0         0    1,360,948 (62.0 %)
+033-clean-5.0                        1b53bef  sign-off   +0.733 s     0 s        +0.090 s     0         0    1,360,948 (62.0 %)
 ===================================  =======  =========  ===========  =========  ===========  ========  ===  ==========================

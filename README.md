@@ -54,8 +54,8 @@ not signed off.
   39ae4ba) gave SIGNOFF PASS and a passing release run, with 13.156 mW at
   full load. Its own clock
   tree check misses the slow-corner insertion target (2.311 ns against
-  2.20 ns), and no clean clone of it has been run, so it is not yet a
-  release to take. A run of 80 or more arcs whose chords all drop makes
+  2.20 ns), so it is not yet a release to take. A clean clone of 1b53bef
+  built it again with the same figures (run 033). A run of 80 or more arcs whose chords all drop makes
   its step engine run dry where 2.0's does not.
 
 The release notes in doc/ name each release by its commit and give what it
@@ -137,7 +137,7 @@ release notes (Open items).
 
 - 5.0 misses its area target (7.0 % under 2.0 against 10 %, run 031) and its slow-corner tree insertion target (2.311 against 2.20 ns, run 032, 39ae4ba); its power (13.156 mW) leaves 0.2 % of the 13.18 mW goal.
 - 5.0 underruns on a run of 80 or more arcs whose chords all drop (make v5-dropped-arcs-miss), and its equivalence case gives no answer.
-- No clean run of 5.0 is recorded.
+- No clean `make -j3 signoff` of 1.0 to 5.0 together is recorded; run 033 rebuilt 5.0 alone from a clean clone.
 
 - Sign-off's DRC does not check metal density in any release, and the block has no metal fill of its own.
 - 4.0 holds into the list SRAMs by +0.087 ns at the fast corner, and its full-load power leaves 3 % of the 15.0 mW goal (run 028, b953826).
