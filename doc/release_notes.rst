@@ -68,8 +68,8 @@ run was built from.
      - 5d07f0e
      - 030 to 033
      - SIGNOFF PASS and release run PASS from the working tree (run 032,
-       layout 4); SIGNOFF PASS from a clean clone of 1b53bef (run 033);
-       one own check missed
+       layout 4) and from a clean clone of 1b53bef (run 033); one own
+       check missed
 
 The commit built from is the one that a clean clone ran
 ``make -j3 signoff SIGNOFF_FLAGS=--record`` from (plain ``make signoff``
@@ -153,9 +153,10 @@ its release run SIGNOFF PASS with 30 passed (record 20 of 20), and 12 of
 its 13 own checks passed, the clock tree's slow-corner insertion
 failing. The 4.0 views built again with the changed floorplan,
 placement and route scripts of this work equalled run 028's (15 of 15).
-A clean clone of 1b53bef built 5.0 again (run 033): SIGNOFF PASS,
-runs/signoff.csv unchanged, the 15 views equal to run 032's, the same own
-check results and equivalence jobs passed. ``.ci/run`` in fresh clones of
+A clean clone of 1b53bef built 5.0 again (run 033): SIGNOFF PASS and a
+passing release run (record 20 of 20), runs/signoff.csv unchanged, the 15
+views equal to run 032's, the same own check results, and the equivalence
+jobs passed with their case giving no answer. ``.ci/run`` in fresh clones of
 a836bbf and 1b53bef with an empty HOME gave 54 passed, 0 failed each. A
 clean ``make -j3 signoff`` of all releases with 5.0 has not been run.
 

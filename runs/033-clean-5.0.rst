@@ -18,11 +18,17 @@ Results, in the order they came:
 - The 13 own checks gave the results of run 032: 12 passed, and the clock
   tree check failed at the slow corner (insertion 2.118 to 2.311 ns against
   2.20 ns), as listed.
-- The equivalence jobs of the synthesized and placed netlists passed.
+- The equivalence jobs of the synthesized and placed netlists passed, and
+  their changed-gate case gave no answer (exit 2), as listed.
+- The release run (``signoff run signoff/stroke_gen_5_0.toml --release``)
+  gave SIGNOFF PASS with 29 passed, the record of 20 figures among them,
+  the lock check N/A.
+
+The make ended with exit status 2 after 56 minutes, on the own clock tree
+check and the equivalence case, the two listed misses.
 
 ``.ci/run`` in a fresh clone of 1b53bef with an empty HOME gave 54 passed,
 0 failed, in 1,793 s.
 
-Not recorded here: the equivalence case and the release run of the clone,
-which were still running when this record was written, and a clean
-``make -j3 signoff`` of releases 1.0 to 4.0 together with 5.0.
+Not run here: a clean ``make -j3 signoff`` of releases 1.0 to 4.0
+together with 5.0.
