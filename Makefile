@@ -186,18 +186,16 @@ equiv-case: $(SYNTH_NETLIST)
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from a whole run.
 SIGNOFF_FLAGS =
 
-# Release 1.0 (the base), 1.1 (the ECO), 1.2 (the spares, on the ECO's
-# layout), 1.3 (host blanking, in metal on the spares), 2.0 (the new base,
-# from rtl2/), 3.0 (the 150 MHz grade, from rtl3/ and rtl2/), 4.0 (the
-# long lists, from rtl4/ and rtl2/) and 5.0 (the area recovery, from rtl5/
-# and rtl2/) each have their own configuration; make -j3 signoff runs three
-# of them side by side. The equivalence jobs of the routed releases after
-# 1.0 and of 2.0 to 5.0 join them, since each takes under a minute, with
-# the cases of 1.3 and 2.0 to 5.0 that must fail. The 3.0 views are
-# compared with those of run 025, and the 3.0, 4.0 and 5.0 release runs
-# come last, once each record is written.
-signoff: signoff-base signoff-eco signoff-spares signoff-blank eco-equiv spares-equiv blank-equiv blank-equiv-case \
-	signoff-v2-all signoff-v3-all v3-lef-check signoff-v4-all signoff-v5-all
+# Releases 2.0, 3.0, 4.0 and 5.0 each have their own configuration; make
+# -j3 signoff runs three of them side by side, each with its equivalence
+# jobs and the case that must fail, the 3.0 LEF compared with 2.0's, and
+# the 3.0, 4.0 and 5.0 release runs last, once each record is written.
+# The flows of 1.0 to 1.3 (signoff-base, signoff-eco, signoff-spares,
+# signoff-blank and their equivalence jobs) and the 3.0 view compare
+# against run 025 (v3-release-compare) stay in the tree outside this
+# target: they judge layouts made before the register port's reset mend,
+# and the README names the commit at which they run.
+signoff: signoff-v3-all signoff-v5-all signoff-v2-all signoff-v4-all v3-lef-check
 
 # Releases 2.0, 3.0 and 4.0 run their targets through sub-makes, which share no
 # state: each release's equivalence jobs follow its sign-off, so that two
@@ -215,7 +213,6 @@ signoff-v3-all: blank-source
 	@status=0; \
 	$(MAKE) --no-print-directory v3-signoff || status=1; \
 	$(MAKE) --no-print-directory v3-equiv v3-equiv-case || status=1; \
-	$(MAKE) --no-print-directory v3-release-compare v3-release-compare-case || status=1; \
 	$(MAKE) --no-print-directory v3-release-run || status=1; \
 	exit $$status
 

@@ -46,7 +46,7 @@ module reg_port (
 
   // HANDSHAKE
   logic ack_low_before;   // ack_seen was low in the previous cycle
-  logic request_released; // reg_req seen low since the last reg_ack
+  logic request_released; // reg_req seen low since the port last took a request
   logic accept;
   logic finish;
 
@@ -61,7 +61,6 @@ module reg_port (
       request_level <= 1'b0;
       reg_ack <= 1'b0;
       ack_low_before <= 1'b0;
-      request_released <= 1'b1;
     end else begin
       ack_low_before <= !ack_seen;
       reg_ack <= finish;
@@ -71,12 +70,19 @@ module reg_port (
       if (accept || finish) begin
         request_level <= accept;
       end
+    end
+  end
 
-      if (finish) begin
-        request_released <= 1'b0;
-      end else if (!reg_req) begin
-        request_released <= 1'b1;
-      end
+  // Outside the reset, so that a request that the port took before a reset
+  // of its own and that the host still holds is not taken again after it,
+  // while a request raised during the reset is. It clears when the port
+  // takes a request and sets whenever reg_req is sampled low, the reset's
+  // cycles included, in which accept is low.
+  always_ff @(posedge clk) begin
+    if (accept) begin
+      request_released <= 1'b0;
+    end else if (!reg_req) begin
+      request_released <= 1'b1;
     end
   end
 
