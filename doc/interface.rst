@@ -79,9 +79,11 @@ The bridge drops the acknowledge level                 3rd clk_core edge
 The port is ready for the next request                 4th clk_cfg edge
 =====================================================  =========================
 
-Font and fill bank accesses can take longer in the second step. At 115 MHz and 50 MHz a host that raises each
-request in the cycle after it dropped the last sees reg_ack every 8 to 10
-clk_cfg cycles, and at 150 MHz (release 3.0) every 8 or 9, since the
+A fill bank write is captured at the 2nd clk_core edge after the write edge
+(the 1st when refused) and a read at the 4th, in every release; a font
+access waits for a free cycle of its SRAM. At 115 MHz and 50 MHz a host
+that raises each request in the cycle after it dropped the last sees
+reg_ack every 8 to 10 clk_cfg cycles, and at 150 MHz (release 3.0) every 8 or 9, since the
 clk_core steps then take fewer clk_cfg cycles.
 
 Register map
@@ -140,6 +142,8 @@ Bit  Name            Reset  Meaning
 3    active_bank     0      0: bank A (L0, L1) is drawn and bank B filled
 8    core_reset      1      sticky: the clk_core domain was reset
 9    overrun         0      sticky: a frame start came while a list was drawn
+                            or two cycles after a frame start; set at edge
+                            F + 2 of that frame start
 10   list_error      0      sticky: a list ended at an illegal entry, an
                             illegal CHAR or ARC, or after entry 511
 11   write_refused   0      sticky: a write to the fill bank or the staging
@@ -183,9 +187,10 @@ drawn with the limit that was live when the list started, and a new limit
 applies from the first chord of the first list started after its take (a
 second frame start in the cycles between a take and its list start keeps the
 take but starts no list). The specification lets an aborted list drive
-dac_valid for up to 8 cycles after the aborting frame start. This design
-drives dac_intensity to zero from the third cycle, and the earliest take
-after the abort changes the live limit in the fourth, so in this design
+dac_valid in outputs registered up to edge F + 7 of the aborting frame
+start (specification, Frames and commits). This design drives
+dac_intensity to zero in every output registered at F + 3 or later, and the
+earliest take after the abort acts at F + 4, so in this design
 dac_intensity never exceeds the live limit, which the testbench asserts in
 every cycle. With the limit at 0xFFF the step stream is that of release 1.0,
 bit for bit.
@@ -232,7 +237,7 @@ Where requests meet
 =============================================  ======================================================
 Case                                           Outcome
 =============================================  ======================================================
-Commit in the cycle of a frame start           taken at the next frame start
+Commit whose write edge is F + 1 or later      taken at the next frame start
 CONTROL write of BLANK in the cycle of a       BLANK takes effect at the next edge; the frame
 frame start, list start or list end            start, list start or list end is not changed
 CONTROL write of BLANK while a commit is       BLANK loaded, no flag set; the commit on bit 0
@@ -298,7 +303,9 @@ The request fields and read data sit in holding registers with no reset,
 whose clock gates are not forced open by reset, so a reset of either domain
 never changes them under a transfer. After its own reset the port takes a
 request only once it has seen the acknowledge level low for two cycles and
-the core domain out of reset. A request raised while the core domain is in
+the core domain out of reset. It takes a waiting request at the 4th clk_cfg
+edge after rst_cfg_n rises, and at the 3rd clk_cfg edge after the 2nd
+clk_core edge after rst_core_n rises. A request raised while the core domain is in
 reset is held and served after the reset. After its own reset the bridge
 waits for the request level to fall before it takes a new one, so a
 transfer caught by the reset is never performed twice. The first request

@@ -180,8 +180,10 @@ stream, charged before the next chord:
 
 Blank cycles before the first chord of a list, and after its last, are not
 drawn (valid is low then). The blank count is carried with the next segment,
-only its first chord charges it, and it saturates at 65535. An entry that
-ends the list charges nothing.
+only its first chord charges it, and it saturates at 65535. After a count
+of 65535 the chord comes when chord setup offers it, which in release 4.0
+can be later; the position is held blanked until then, and this is not an
+underrun. An entry that ends the list charges nothing.
 
 Chord setup
 -----------
@@ -290,9 +292,9 @@ While valid is low, dac_x, dac_y and dac_intensity are zero. The model
 predicts this stream exactly; the time from frame start to the first step is
 not part of it.
 
-If a chord is not ready when its turn comes (an underrun, which the design
-is built never to have), the engine holds the position blanked until it is,
-and sets the sticky underrun bit. The testbench checks that it stays clear.
+If a chord is not ready when its turn comes after a blank count below 65535
+(an underrun, which the design is built never to have), the engine holds
+the position blanked until it is, and sets the sticky underrun bit. The testbench checks that it stays clear.
 
 Output
 ------
@@ -348,27 +350,30 @@ to each step as above.
 Frames and commits
 ------------------
 
-A frame start is a rising edge of frame_sync, sampled in clk_core. At a
-frame start:
+A frame start is a rising edge of frame_sync, sampled in clk_core; F is
+the first clk_core edge that samples frame_sync high, and F + k the k-th
+edge after it. At a frame start:
 
-1. If a list is being drawn, it is aborted (overrun bit set). dac_valid
-   falls within 8 cycles. Nothing else happens at this frame start.
+1. If a list is being drawn, it is aborted (overrun bit set). dac_valid is
+   low in every output registered at edge F + 8 or later. Nothing else
+   happens at this frame start.
 2. Otherwise, if a commit is pending, the banks swap, the staging set is
    copied into the live set, commit-pending clears and list-valid is set.
 3. Then, if list-valid is set, the active list is drawn.
 
-A commit written in the cycle of a frame start is taken at the next one.
-A frame start in the cycles between a frame start and its list start counts
-as one during a list: it aborts, and a take already made stays. list_error
-is set when the transform reaches the ending entry, which can be before the
-list has finished drawing.
+A commit whose write edge is F + 1 or later is taken at the next frame
+start. A frame start two cycles after a frame start that was not itself
+during a list counts as one during a list, whether or not a list would
+start: it sets overrun, starts no list, and a take already made stays.
+list_error is set when the transform reaches the ending entry, which can be
+before the list has finished drawing.
 
 Latency
 -------
 
-The take follows the detected frame start by one cycle and the list start by
-three. A segment taken by chord_setup offers its first chord
-18 + 9 ceil(8 / SM) cycles later (90 cycles at SM = 1, 54 at 2, 45 at 3, 36
+The take acts at edge F + 2, where the banks swap, the live set loads and
+commit_pending clears, and the list starts at F + 3. A segment taken by
+chord_setup offers its first chord 18 + 9 ceil(8 / SM) cycles later (90 cycles at SM = 1, 54 at 2, 45 at 3, 36
 at 4), and dac_valid rises four cycles after that. In release 3.0 the
 division takes 16 cycles, the increments one more and the intensity unit
 five, so the first chord comes 28 + 9 ceil(8 / SM) cycles after the take

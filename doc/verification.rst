@@ -609,9 +609,11 @@ time. A clk_core edge at the time of a clk_cfg edge counts as before it.
 From release 3.0.1 every other clk_core edge is ordered against the
 clk_cfg edges by its time (Release 3.0.1, Edge order).
 
-The table gives no take edge for the first request after a reset. That
-write edge is placed in a window bounded below by the request and above by
-reg_ack, one edge earlier than the acknowledge level (up to 3 edges wide).
+The handshake table does not cover the first request after a reset, and
+the image does not use the take edge that the interface gives for it
+(Resets). That write edge is placed in a window bounded below by the
+request and above by reg_ack, one edge earlier than the acknowledge level
+(up to 3 edges wide).
 The steps in the window may be lit or dark, and once reg_ack bounds it, one
 write edge in the window must explain every step drawn meanwhile.
 
@@ -1649,8 +1651,8 @@ Not verified, or weak
   reset value is checked.
 - The survivors of the probe draws (seeds 2 and 3) lie outside the change
   and have no better tests yet; the default draw's survivor is mutant 99.
-- The first request after a reset is placed in a window and not at one
-  edge, since the interface gives no edge count for it.
+- The first request after a reset is placed in a window and not at the
+  take edge that the interface gives for it (Resets).
 - The list start is not seen at the ports. The offsets around it are
   counted from the edge that samples frame_sync, and each check is that the
   whole list has the new value and the take is unchanged, which holds for
