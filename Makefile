@@ -79,6 +79,7 @@ include tools/tools.mk
 -include flow/v4.mk
 -include flow/v5.mk
 include tests/v5/tests.mk
+include tests/reg_reset/reg_reset.mk
 include flow/blank_tracker.mk
 include flow/latency.mk
 include flow/setup_reset.mk
@@ -294,7 +295,7 @@ CI_CHECKS = model-test ci-bench eco-model-test eco-bench blank-model-test blank-
 	list1024-model-test list1024-cases v4-ci-bench v4-equiv-place v4-equiv-case v4-early v4-check-floorplan \
 	v4-bench-sm2 latency-test-v4 v4-setup-reset-test v4-setup-reset-test-case \
 	v5-ci-bench v5-equiv-place v5-early v5-check-floorplan v5-bench-sm2 v5-area-case \
-	v5-tests v5-test-cases
+	v5-tests v5-test-cases reg-reset-test reg-reset-test-case
 
 # Each check runs even when one before it fails; the last line counts them.
 ci:

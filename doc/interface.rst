@@ -68,7 +68,8 @@ The port takes the request and raises the request      first clk_cfg edge that
 level                                                  samples reg_req high,
                                                        with the port ready and
                                                        reg_req sampled low
-                                                       since the last reg_ack
+                                                       since the port took
+                                                       the last request
 The bridge presents a region 0 or region 3 access,     4th clk_core edge
 and a register written takes its value (the write
 edge)
@@ -305,7 +306,10 @@ never changes them under a transfer. After its own reset the port takes a
 request only once it has seen the acknowledge level low for two cycles and
 the core domain out of reset. It takes a waiting request at the 4th clk_cfg
 edge after rst_cfg_n rises, and at the 3rd clk_cfg edge after the 2nd
-clk_core edge after rst_core_n rises. A request raised while the core domain is in
+clk_core edge after rst_core_n rises. A request that the port had taken
+when rst_cfg_n fell, and that the host holds through the reset, is not
+taken again and gets no reg_ack, so the host drops reg_req before it raises
+the next one. A request raised while the core domain is in
 reset is held and served after the reset. After its own reset the bridge
 waits for the request level to fall before it takes a new one, so a
 transfer caught by the reset is never performed twice. The first request

@@ -1605,6 +1605,136 @@ Not covered in 5.0
   cuts reach 12 cycles from an arc's head, which covers the start item and
   the first chords of an arc but not a later chord of a long arc.
 
+Requests held through a port reset
+----------------------------------
+
+A request that the port had taken when rst_cfg_n fell, and that the host
+holds through the reset, must not be taken again after it (interface,
+Resets). A port that takes it again makes the bridge perform it twice: a
+held commit then reads STATUS 0x0000000B where 0x0000000A is right. The
+bench host drops reg_req as rst_cfg_n falls, so no bench run holds a
+request through the reset. The directed test in ``tests/reg_reset/`` does,
+with a testbench of its own around ``stroke_gen``.
+
+Each run restarts both clocks with clk_core at a set offset from clk_cfg,
+resets both domains for 16 clk_cfg cycles and sets up one transfer. A
+first run without a reset gives the edge of its reg_ack. The runs after it
+cut the same transfer with rst_cfg_n alone at every clk_cfg edge from three
+before the request to three after that reg_ack, hold it low for 16 to 21
+cycles and raise frame_sync 20 clk_core cycles after the fall. rst_core_n
+stays high. Six offsets are swept, from 0.05 to 0.88 of the clk_core
+period. At each cut the host behaves in one of three ways:
+
+- it holds reg_req through the reset and for 24 cycles after it, whatever
+  reg_ack it saw, and then raises a read
+- it drops reg_req after a reg_ack seen before rst_cfg_n fell, for the cuts
+  at and after reg_ack
+- it drops reg_req as rst_cfg_n rises, or three cycles before, and raises
+  a read in the first clk_cfg cycle after the rise, while the port's
+  synchronized reset still acts
+
+The transfers are chosen so that a second performance shows at the ports:
+
+=============================  ==========================================  ==================================
+Transfer                       Set up before it                            Read after the run
+=============================  ==========================================  ==================================
+commit (CONTROL = 1)           END in fill bank entry 0                    STATUS: 0x0A once, 0x0B twice
+STATUS write of 0xC00          list_error and write_refused set, and a     STATUS: 0x402 once, 0x002 twice
+                               pending commit of a list that sets
+                               list_error again at the frame start
+fill bank write, refused       a commit pending                            write_refused, and the word in
+                                                                           bank A, which is written only by
+                                                                           a second performance after the swap
+fill bank write                none                                        the word
+font write                     four characters of 24 null strokes drawn,   the word
+                               so that the access waits for the font
+font read                      the same                                    reg_ack and its data alone
+=============================  ==========================================  ==================================
+
+The phase of each cut is taken at the first clk_cfg edge at which the
+port's synchronized reset acts, from the request level, the bridge's
+access_valid and access_done, and reg_ack. That is all the test reads
+inside the design. Everything it checks is seen at the ports:
+
+- The transfer is performed once or not at all, as the phase table of the
+  stroke generator interface (Resets) gives for that phase. A request not
+  yet taken counts as one raised during the reset, which is served once
+  after it when held and never when dropped in it.
+- No reg_ack answers a held request after the reset, except one raised
+  during the reset, and no request gets two.
+- A read answered by reg_ack returns the word.
+- The read after the drop, in the first cycle after the reset or later, is
+  answered with the value that the run wrote into COEF_X[3].
+- A request waiting when rst_cfg_n rises is taken at the 4th clk_cfg edge
+  after the rise (interface, Resets).
+
+``make -f Makefile -f tests/reg_reset/reg_reset.mk reg-reset-test`` runs
+every release's file list at its own clk_core period and passes when each
+prints ``REG RESET PASS`` and no failure. Results of run 034:
+
+=====================  ========  =====  ============================  =======  ======  ====
+Release (design file)  clk_core  Runs   Runs by phase: not taken,     Font     Result  Time
+                       (ns)             taken, started, performed,    access
+                                        acknowledged                  waiting
+=====================  ========  =====  ============================  =======  ======  ====
+1.x (design.json)      8.70      1,362  144, 72, 282, 216, 648        216      pass    4 s
+2.0 (design_2_0.json)  8.70      1,362  144, 72, 282, 216, 648        216      pass    6 s
+3.0 (design_3_0.json)  6.667     1,226  144, 72, 146, 216, 648        124      pass    5 s
+4.0 (design_4_0.json)  8.70      1,362  144, 72, 282, 216, 648        216      pass    5 s
+5.0 (design_5_0.json)  8.70      1,362  144, 72, 282, 216, 648        216      pass    6 s
+=====================  ========  =====  ============================  =======  ======  ====
+
+The whole target took 27 s. Every waiting request was taken at the 4th
+edge (681 runs a release, 613 in 3.0). We found no behaviour of the
+mended RTL that disagrees with the phase table or the handshake rules, and
+three points are worth knowing:
+
+- In the taken phase the bridge never performed the request. The request
+  level and the port's synchronized reset rise at the same clk_cfg edge
+  there, and the bridge samples both through synchronizers of equal depth,
+  so it sees the reset no later than the level. A synchronizer that
+  resolves a cycle late in silicon would let the access through once,
+  which the table allows.
+- In 3.0 no register access was still in flight at the port's reset edge
+  in any run, so its started phase is reached by font accesses alone.
+- The bridge's synchronizer passes rst_cfg on within two clk_core cycles,
+  which can be before the next clk_cfg edge, at which the port's flops act
+  on it, and the bridge raises its acknowledge level at once during a
+  waiting font access. At the port's reset edge that level was already high in 68 of
+  the 216 runs with a font access waiting at 8.70 ns, and in all 124 at
+  6.667 ns. The port is in reset before the level has crossed back, so no
+  reg_ack results. The test therefore takes an access as performed at
+  access_done, not at the acknowledge level.
+
+``reg-reset-test-case`` makes a copy of ``rtl2/reg_port.sv`` in which
+request_released is set in the port's reset and cleared at reg_ack
+(``tests/reg_reset/request_released_at_finish.sed``), checks that the copy
+changed, and runs the 2.0 file list with it. It passes when that run fails with
+transfers performed twice and with no failure that a held request taken
+again does not explain. In run 034 it took 6 s and gave 759 failure lines in 537
+runs. All are held runs, and the other 72 held runs are those whose
+request was not yet taken, which the old port also serves once:
+
+================================  =====  ===========================================================
+Failure                           Lines  Where
+================================  =====  ===========================================================
+performed twice                   192    commit (STATUS 0x0B), STATUS clear and refused fill bank
+                                         write, in the started, performed and acknowledged phases
+second reg_ack                    252    held requests answered before the reset and again after it
+reg_ack after the reset           285    held requests taken again and answered after the reset
+performed after the reset         30     the taken phase, where the bridge never saw the request
+================================  =====  ===========================================================
+
+In a probe, a port that loads request_released from !reg_req during its
+reset, and clears it at reg_ack, failed the test at its first read, which
+is raised in the first cycle after the start reset and was never answered.
+That was a probe and does not stand as a case.
+
+The test runs on the RTL alone, in the simulator of ``make bench`` and from
+the reset of both domains, not from a random start. The reset edges fall
+2 ns after a clk_cfg edge, so only the clk_core offset is swept. A held
+request across a core reset, or across both resets, is not part of it.
+
 Not verified, or weak
 ---------------------
 
@@ -1652,7 +1782,9 @@ Not verified, or weak
 - The survivors of the probe draws (seeds 2 and 3) lie outside the change
   and have no better tests yet; the default draw's survivor is mutant 99.
 - The first request after a reset is placed in a window and not at the
-  take edge that the interface gives for it (Resets).
+  take edge that the interface gives for it (Resets). The register port
+  reset test checks that edge after rst_cfg_n alone, and no test after
+  rst_core_n.
 - The list start is not seen at the ports. The offsets around it are
   counted from the edge that samples frame_sync, and each check is that the
   whole list has the new value and the take is unchanged, which holds for
