@@ -77,12 +77,11 @@ module reg_port (
   // of its own and that the host still holds is not taken again after it,
   // while a request raised during the reset is. It clears when the port
   // takes a request and sets whenever reg_req is sampled low, the reset's
-  // cycles included, in which accept is low.
+  // cycles included, in which accept is low. accept implies reg_req, so one
+  // enable and a choice serve, as for request_level.
   always_ff @(posedge clk) begin
-    if (accept) begin
-      request_released <= 1'b0;
-    end else if (!reg_req) begin
-      request_released <= 1'b1;
+    if (accept || !reg_req) begin
+      request_released <= !reg_req;
     end
   end
 
