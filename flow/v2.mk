@@ -12,21 +12,48 @@ V2_SYNTH_NETLIST = $(V2_SYNTH_DIR)/stroke_gen.v
 V2_RTL_LIST      = $(V2_SYNTH_DIR)/rtl.f
 V2_LAYOUT_DIR    = $(V2_DIR)/layout
 V2_PLACED_DEF    = $(V2_LAYOUT_DIR)/3_place.def
-V2_FINAL_DEF     = $(V2_LAYOUT_DIR)/6_final.def
-V2_FINAL_GDS     = $(V2_LAYOUT_DIR)/6_final.gds
+V2_MEND_DIR      = $(V2_DIR)/mend
+V2_MEND_NETLIST  = $(V2_MEND_DIR)/stroke_gen.v
+V2_FINAL_DEF     = $(V2_MEND_DIR)/6_final.def
+V2_FINAL_GDS     = $(V2_MEND_DIR)/6_final.gds
 V2_CONFIG        = signoff/stroke_gen_2_0.toml
 
-.PHONY: v2-synth v2-layout v2-picture v2-equiv v2-equiv-synth v2-equiv-place v2-equiv-case \
+# RELEASED REGISTER PORT
+# Each release is laid out from the register port as released and mended
+# in metal afterwards (MEND below), so that its layout stays the one signed
+# off. The patch turns rtl2/reg_port.sv back into the released port, and
+# synthesis reads a copy of the design file that names it.
+PORT_BASE_DIR   = build/port_base
+PORT_BASE_PATCH = eco/reg_port/released.patch
+PORT_BASE_PORT  = $(PORT_BASE_DIR)/rtl2/reg_port.sv
+V2_SYNTH_JSON   = $(PORT_BASE_DIR)/$(notdir $(V2_DESIGN_JSON))
+
+$(PORT_BASE_DIR)/inputs.stamp: FORCE
+	$(call content_stamp,$@,rtl2/reg_port.sv $(PORT_BASE_PATCH),)
+
+$(PORT_BASE_PORT): $(PORT_BASE_DIR)/inputs.stamp
+	@mkdir -p $(@D)
+	@cp rtl2/reg_port.sv $@.new
+	@patch --batch --no-backup-if-mismatch -s $@.new $(PORT_BASE_PATCH) \
+	  || { rm -f $@.new; echo "v2: $(PORT_BASE_PATCH) does not apply to rtl2/reg_port.sv"; exit 1; }
+	@mv $@.new $@
+
+$(PORT_BASE_DIR)/%.json: %.json $(PORT_BASE_PORT)
+	@sed 's#"rtl2/reg_port.sv"#"$(PORT_BASE_PORT)"#' $< > $@.new
+	@grep -q '"$(PORT_BASE_PORT)"' $@.new || { rm -f $@.new; echo "v2: $< names no rtl2/reg_port.sv"; exit 1; }
+	@mv $@.new $@
+
+.PHONY: v2-synth v2-layout v2-mend v2-picture v2-equiv v2-equiv-mend v2-equiv-synth v2-equiv-place v2-equiv-case \
 	v2-views v2-own-checks v2-signoff v2-early check-v2-power-sources
 
 # SYNTHESIS
 v2-synth: $(V2_SYNTH_NETLIST)
 
-$(V2_SYNTH_DIR)/inputs.stamp: FORCE
+$(V2_SYNTH_DIR)/inputs.stamp: $(V2_SYNTH_JSON) FORCE
 	@test -f $(V2_DESIGN_JSON) || { echo "v2: no $(V2_DESIGN_JSON)"; exit 1; }
 	@mkdir -p $(V2_SYNTH_DIR)
-	@tclsh scripts/design_json.tcl rtl_list $(V2_DESIGN_JSON) > $(V2_RTL_LIST)
-	$(call content_stamp,$@,$(V2_RTL_LIST) $(call design_view_of,files,$(V2_DESIGN_JSON)) $(SDC_FUNC) $(TOOL_FILES) $(SLOW_LIBS) $(TECH_LEF),SETUP_MULTIPLIERS=$(SETUP_MULTIPLIERS))
+	@tclsh scripts/design_json.tcl rtl_list $(V2_SYNTH_JSON) > $(V2_RTL_LIST)
+	$(call content_stamp,$@,$(V2_RTL_LIST) $(call design_view_of,files,$(V2_SYNTH_JSON)) $(SDC_FUNC) $(TOOL_FILES) $(SLOW_LIBS) $(TECH_LEF),SETUP_MULTIPLIERS=$(SETUP_MULTIPLIERS))
 
 $(V2_SYNTH_NETLIST): $(V2_SYNTH_DIR)/inputs.stamp
 	$(call synth_run,$(V2_RTL_LIST),$(V2_SYNTH_DIR))
@@ -51,12 +78,78 @@ $(V2_PLACED_DEF): $(V2_SYNTH_NETLIST)
 	@$(MAKE) --no-print-directory $@ $(V2_LAYOUT_SETTINGS)
 endif
 
+# MEND
+# The register port's mend on the released layout, in metal alone: the
+# stage wires the inverter and a21oi of the spare group nearest
+# request_released so that the flag loads !accept & (!reg_req |
+# request_released), and the released gate that drove its old next value is
+# left with no load. Each stage starts from the one before, the first from
+# the released final database. The synthesized netlist gets the same two
+# gates, as the reference of the sign-off checks. Views, own checks and
+# sign-off judge the mended layout.
+V2_MEND_ENV = LAYOUT_DIR=$(V2_MEND_DIR) NETLIST=$(V2_SYNTH_NETLIST) SDC_FILE=$(LAYOUT_SDC) \
+	PNR_SETTINGS=$(PNR_SETTINGS) MEND_START_DB=$(V2_LAYOUT_DIR)/6_final.odb
+V2_MEND_COMMON = flow/setup.tcl flow/eco_setup.tcl $(LAYOUT_SDC) $(PNR_SETTINGS)
+
+define v2_mend_stage
+	@test -n "$(PNR)" || { echo "mend: PNR names no layout tool (see tools/)"; exit 1; }
+	@echo "mend: $(1) ..."
+	@rm -f $(V2_MEND_DIR)/$(1).odb
+	@start=$$(date +%s); \
+	if $(V2_MEND_ENV) $(PNR) $(2) > $(V2_MEND_DIR)/$(1).log 2>&1; then \
+		echo "mend: $(1) done in $$(( $$(date +%s) - start )) s"; \
+	else \
+		tail -40 $(V2_MEND_DIR)/$(1).log; \
+		echo "mend: $(1) failed, see $(V2_MEND_DIR)/$(1).log"; \
+		rm -f $(V2_MEND_DIR)/$(1).odb; exit 1; \
+	fi
+endef
+
+define v2_mend_inputs
+	@mkdir -p $(V2_MEND_DIR)
+	@new=$@.new.$$$$; sha256sum $(filter-out layout-force,$^) > $$new; \
+	  if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
+endef
+
+.PHONY: v2-mend
+
+# The stages run in a sub-make once the released layout stands, since
+# this make has no rule for the released database.
+v2-mend: v2-layout $(V2_MEND_NETLIST)
+	@$(MAKE) --no-print-directory $(V2_MEND_DIR)/6_final.gds
+
+$(V2_MEND_NETLIST): $(V2_SYNTH_NETLIST) flow/mend_netlist.py
+	@mkdir -p $(@D)
+	$(LAYOUT_PYTHON) flow/mend_netlist.py $< $@.new && mv $@.new $@
+
+$(V2_MEND_DIR)/mend_1_connect.inputs: layout-force $(V2_LAYOUT_DIR)/6_final.odb $(V2_MEND_COMMON) flow/mend_connect.tcl
+	$(v2_mend_inputs)
+$(V2_MEND_DIR)/mend_1_connect.odb: $(V2_MEND_DIR)/mend_1_connect.inputs
+	$(call v2_mend_stage,mend_1_connect,flow/mend_connect.tcl)
+
+$(V2_MEND_DIR)/mend_2_route.inputs: layout-force $(V2_MEND_DIR)/mend_1_connect.odb $(V2_MEND_COMMON) flow/mend_route.tcl
+	$(v2_mend_inputs)
+$(V2_MEND_DIR)/mend_2_route.odb: $(V2_MEND_DIR)/mend_2_route.inputs
+	$(call v2_mend_stage,mend_2_route,flow/mend_route.tcl)
+
+$(V2_MEND_DIR)/6_final.inputs: layout-force $(V2_MEND_DIR)/mend_2_route.odb $(V2_MEND_COMMON) flow/mend_finish.tcl
+	$(v2_mend_inputs)
+$(V2_MEND_DIR)/6_final.odb $(V2_MEND_DIR)/6_final.def $(V2_MEND_DIR)/6_final.v &: $(V2_MEND_DIR)/6_final.inputs
+	$(call v2_mend_stage,6_final,flow/mend_finish.tcl)
+
+$(V2_MEND_DIR)/6_final.gds.inputs: layout-force $(V2_MEND_DIR)/6_final.def flow/gds_merge.py
+	$(v2_mend_inputs)
+$(V2_MEND_DIR)/6_final.gds: $(V2_MEND_DIR)/6_final.gds.inputs
+	@echo "mend: GDS merge ..."
+	@$(LAYOUT_PYTHON) flow/gds_merge.py $(V2_MEND_DIR)/6_final.def $@ > $@.log 2>&1 \
+		|| { cat $@.log; rm -f $@; exit 1; }
+
 # PICTURES
 # The placement, and the final layout with the spares and their ties in
 # black.
 V2_PICTURE = $(V2_LAYOUT_DIR)/6_final.png
 
-v2-picture: v2-layout
+v2-picture: v2-mend
 	@$(MAKE) --no-print-directory layout-picture $(V2_LAYOUT_SETTINGS)
 	@$(LAYOUT_PYTHON) flow/picture_final.py --width $(FINAL_PICTURE_WIDTH) \
 		--mark $(V2_LAYOUT_DIR)/spares_added.txt --mark-color 000000 --mark-caption "spare cells and their ties" \
@@ -95,6 +188,19 @@ $(V2_EQ_DIR)/place/passed: $(V2_EQ_DIR)/place/netlist.v $(V2_SYNTH_NETLIST) $(V2
 	$(call equiv_run_of,$(V2_EQ_DIR)/place/netlist.v,$(V2_EQ_DIR)/place/run,$(V2_RTL_LIST),$(V2_SYNTH_DIR))
 	touch $@
 
+# The mended layout against the mended RTL: the mended synthesized netlist,
+# with the hints of the released synthesis, then the routed netlist against
+# it register by register.
+.PHONY: v2-equiv-mend
+
+v2-equiv-mend: v2-mend $(V2_MEND_NETLIST)
+	@mkdir -p $(V2_EQ_DIR)/mend
+	@tclsh scripts/design_json.tcl rtl_list $(V2_DESIGN_JSON) > $(V2_EQ_DIR)/mend/rtl.f
+	TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) SRAM_LEF="$(SRAM_LEF)" DEF=$(V2_FINAL_DEF) NETLIST=$(V2_EQ_DIR)/mend/netlist.v \
+	  $(PNR) scripts/def_to_verilog.tcl > $(V2_EQ_DIR)/mend/def_to_verilog.log 2>&1 \
+	  || { tail -n 20 $(V2_EQ_DIR)/mend/def_to_verilog.log; exit 1; }
+	$(call equiv_run_of,$(V2_EQ_DIR)/mend/netlist.v,$(V2_EQ_DIR)/mend/run,$(V2_EQ_DIR)/mend/rtl.f,$(V2_SYNTH_DIR),$(V2_MEND_NETLIST))
+
 # The synthesized netlist with one gate changed must be found to differ.
 # Only a difference counts, never a pass, a refusal or no answer.
 v2-equiv-case: $(V2_SYNTH_NETLIST)
@@ -119,19 +225,19 @@ V2_VIEWS_DIR  = $(V2_DIR)/views
 V2_CHECKS_DIR = $(V2_DIR)/checks
 # The hand-off SDCs of 2.0 restate the port delays against the late and
 # early clock arrivals, so that they are never looser than the block's own.
-V2_VIEW_SETTINGS = VIEWS_DIR=$(V2_VIEWS_DIR) VIEWS_LAYOUT_DIR=$(V2_LAYOUT_DIR) VIEWS_GDS=$(V2_FINAL_GDS) \
+V2_VIEW_SETTINGS = VIEWS_DIR=$(V2_VIEWS_DIR) VIEWS_LAYOUT_DIR=$(V2_MEND_DIR) VIEWS_GDS=$(V2_FINAL_GDS) \
 	VIEW_PORT_ARRIVAL=early_late
 V2_CHECK_SETTINGS = $(V2_VIEW_SETTINGS) OWN_DIR=$(V2_CHECKS_DIR) OWN_DESIGN_JSON=$(V2_DESIGN_JSON) \
-	OWN_RESET_NETLIST=$(V2_SYNTH_NETLIST) OWN_GATE_NETLIST=$(V2_SYNTH_NETLIST) \
+	OWN_RESET_NETLIST=$(V2_MEND_NETLIST) OWN_GATE_NETLIST=$(V2_MEND_NETLIST) \
 	OWN_UTIL_NETLIST=$(V2_SYNTH_NETLIST) OWN_SCAN_DEF=$(V2_FINAL_DEF) \
 	OWN_POWER_DEF=$(V2_FINAL_DEF) OWN_PLACED_DEF=$(V2_PLACED_DEF) \
 	OWN_FINAL_DEF=$(V2_FINAL_DEF) OWN_FINAL_GDS=$(V2_FINAL_GDS) \
-	OWN_SCAN_OFF_CHAIN='spare_g*'
+	OWN_SCAN_OFF_CHAIN='spare_g*' OWN_SPARES_USED=$(V2_MEND_DIR)/mend_spares_used.txt
 
-v2-views: v2-layout
+v2-views: v2-mend
 	$(MAKE) --no-print-directory views $(V2_VIEW_SETTINGS)
 
-v2-own-checks: $(V2_SYNTH_NETLIST) v2-views
+v2-own-checks: $(V2_MEND_NETLIST) v2-views
 	@rm -f $(V2_CHECKS_DIR)/results/spare_cells.txt
 	@status=0; \
 	$(MAKE) --no-print-directory own-checks $(V2_CHECK_SETTINGS) || status=1; \
@@ -148,14 +254,14 @@ V2_SPARE_REACH_UM = 120
 
 v2-spare-reach:
 	@$(MAKE) --no-print-directory own-spares OWN_FINAL_DEF=$(V2_FINAL_DEF) SPARES_REACH_UM=$(V2_SPARE_REACH_UM) \
-	  OWN_DIR=$(V2_DIR)/spare_reach > /dev/null 2>&1; \
+	  OWN_SPARES_USED=$(V2_MEND_DIR)/mend_spares_used.txt OWN_DIR=$(V2_DIR)/spare_reach > /dev/null 2>&1; \
 	  status=$$?; sed 's/^CHECK spare_cells/CHECK spare_cells_planned_reach/' $(V2_DIR)/spare_reach/results/spare_cells.txt 2> /dev/null \
 	  || { echo "CHECK spare_cells_planned_reach FAIL no result"; exit 1; }; exit $$status
 
 # SIGN-OFF
 # The grid is that of 1.0, so the same feed points must follow from the
 # final DEF.
-check-v2-power-sources: v2-layout flow/power_sources.py
+check-v2-power-sources: v2-mend flow/power_sources.py
 	@$(LAYOUT_PYTHON) flow/power_sources.py $(V2_FINAL_DEF) $(V2_LAYOUT_DIR)/power_sources.toml > /dev/null
 	@cmp -s $(V2_LAYOUT_DIR)/power_sources.toml $(POWER_SOURCES) \
 		|| { echo "v2: $(POWER_SOURCES) does not match the 2.0 final DEF"; exit 1; }
@@ -166,16 +272,27 @@ V2_PIN_PLACES ?= flow/pin_places.tcl
 
 .PHONY: check-v2-pin-places
 
-check-v2-pin-places: v2-layout flow/pin_places.py
+check-v2-pin-places: v2-mend flow/pin_places.py
 	@$(LAYOUT_PYTHON) flow/pin_places.py $(V2_FINAL_DEF) $(V2_LAYOUT_DIR)/pin_places.tcl > /dev/null
 	@cmp -s <(grep -v '^#' $(V2_LAYOUT_DIR)/pin_places.tcl) <(grep -v '^#' $(V2_PIN_PLACES)) \
 		|| { echo "v2: the pins of the final DEF differ from $(V2_PIN_PLACES)"; exit 1; }
 	@echo "v2: the final DEF has the pins of $(V2_PIN_PLACES)"
 
+# The sign-off configuration excepts from its frozen netlist the spares
+# that the mend uses, by name, so a mend that took others fails here.
+.PHONY: check-v2-mend-frozen
+
+check-v2-mend-frozen: v2-mend
+	@for name in $$(cat $(V2_MEND_DIR)/mend_spares_used.txt); do \
+	  grep -q "\"$$name\"" $(V2_CONFIG) \
+	    || { echo "v2: $(V2_CONFIG) does not except $$name, which the mend uses"; exit 1; }; \
+	done
+	@echo "v2: $(V2_CONFIG) excepts the spares that the mend uses"
+
 # The bench and model are the 1.3 patched copies (make blank-source), which
 # the sign-off run reads; without this prerequisite only another target of
 # make signoff made them first.
-v2-signoff: $(V2_SYNTH_NETLIST) v2-layout v2-views check-v2-power-sources check-v2-pin-places blank-source
+v2-signoff: $(V2_MEND_NETLIST) v2-mend v2-views check-v2-power-sources check-v2-pin-places check-v2-mend-frozen blank-source
 	@status=0; \
 	$(SIGNOFF) run $(V2_CONFIG) $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(V2_DIR)/signoff_full || status=1; \
 	$(MAKE) --no-print-directory v2-own-checks || status=1; \

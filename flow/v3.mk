@@ -24,7 +24,7 @@ V3_SETTINGS = V2_DIR=$(V3_DIR) V2_DESIGN_JSON=design_3_0.json V2_CONFIG=$(V3_CON
 	OWN_SDC_FILES="$(V3_SDC_FUNC) $(V3_SDC_SHIFT)" \
 	OWN_CLOCK_TARGETS="$(V3_CLOCK_TARGETS)" OWN_MACRO_TARGETS="$(V3_MACRO_TARGETS)"
 
-V3_TARGETS = v3-synth v3-layout v3-picture v3-equiv v3-equiv-synth v3-equiv-place v3-equiv-case \
+V3_TARGETS = v3-synth v3-layout v3-mend v3-picture v3-equiv v3-equiv-mend v3-equiv-synth v3-equiv-place v3-equiv-case \
 	v3-views v3-own-checks v3-early v3-check-floorplan v3-power-report
 
 .PHONY: $(V3_TARGETS) v3-signoff v3-ci-bench
@@ -35,7 +35,7 @@ $(V3_TARGETS): v3-%:
 # The sign-off configuration reads its files from build/v3, so a run in
 # another folder would judge another layout.
 v3-signoff:
-	@grep -q '^def = "$(V3_DIR)/layout/6_final.def"' $(V3_CONFIG) \
+	@grep -q '^def = "$(V3_DIR)/mend/6_final.def"' $(V3_CONFIG) \
 	  || { echo "v3: $(V3_CONFIG) does not read its layout from $(V3_DIR)"; exit 1; }
 	@$(MAKE) --no-print-directory v2-signoff $(V3_SETTINGS)
 

@@ -2,9 +2,42 @@ include = ["signoff/stroke_gen_150mhz.limits.toml", "signoff/stroke_gen.sources.
 design = "design_3_0.json"
 
 [files]
-synth = "build/v3/synth/stroke_gen.v"
-def = "build/v3/layout/6_final.def"
-gds = "build/v3/layout/6_final.gds"
+synth = "build/v3/mend/stroke_gen.v"
+def = "build/v3/mend/6_final.def"
+gds = "build/v3/mend/6_final.gds"
+
+# The released layout, changed in metal alone by the register port's mend
+# (flow/mend_connect.tcl).
+[frozen]
+start = "build/v3/layout/6_final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree", "netlist"]
+layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+except = ["u_reg_port.request_released$_DFFE_PP_", "spare_g089_08_a21oi_1", "spare_g089_16_inv_1"]
+reason = "netlist: the cells whose pins the mend moves, the D pin of request_released from the released gate to the a21oi, and the inverter and a21oi of the spare group nearest it, off its ties. Every other cell and connection is as released"
+
+# MEND TARGETS
+# Set from the mend's plan before its first whole run: no cell added,
+# removed, resized or moved, and seven planned nets with room for released
+# nets moved aside.
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 40
 
 # TARGETS
 # Set from the timing plan in the floorplan notes (Release 3.0: 150 MHz)

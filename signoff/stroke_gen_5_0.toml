@@ -2,9 +2,42 @@ include = ["signoff/stroke_gen.limits.toml", "signoff/stroke_gen_5_0.sources.tom
 design = "design_5_0.json"
 
 [files]
-synth = "build/v5/synth/stroke_gen.v"
-def = "build/v5/layout/6_final.def"
-gds = "build/v5/layout/6_final.gds"
+synth = "build/v5/mend/stroke_gen.v"
+def = "build/v5/mend/6_final.def"
+gds = "build/v5/mend/6_final.gds"
+
+# The released layout, changed in metal alone by the register port's mend
+# (flow/mend_connect.tcl).
+[frozen]
+start = "build/v5/layout/6_final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree", "netlist"]
+layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+except = ["u_reg_port.request_released$_DFFE_PP_", "spare_g089_08_a21oi_1", "spare_g089_16_inv_1"]
+reason = "netlist: the cells whose pins the mend moves, the D pin of request_released from the released gate to the a21oi, and the inverter and a21oi of the spare group nearest it, off its ties. Every other cell and connection is as released"
+
+# MEND TARGETS
+# Set from the mend's plan before its first whole run: no cell added,
+# removed, resized or moved, and seven planned nets with room for released
+# nets moved aside.
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 40
 
 # TARGETS
 # Set before the first layout run. The candidates measured on their units
@@ -12,10 +45,11 @@ gds = "build/v5/layout/6_final.gds"
 # netlist gives 41,749 cells and 663,059 um2, 7.0 % under 2.0's 713,148
 # (run 031), short of the release's 10 %. The cell area bound adds 2.0's
 # layout cells beyond synthesis (scan, tree, repair, spares and taps,
-# 225,307 um2) scaled by the flops, 6,783 against 6,932.
+# 225,307 um2) scaled by the flops, 6,783 against 6,932. The netlist that
+# sign-off reads holds the register port's mend too, two gates more.
 [[goal]]
 figure = "synth_cells"
-max = 41749
+max = 41751
 
 [[goal]]
 figure = "cell_area_um2"
