@@ -189,7 +189,8 @@ SIGNOFF_FLAGS =
 
 # Releases 2.0, 3.0, 4.0 and 5.0 each have their own configuration; make
 # -j3 signoff runs three of them side by side, each with its equivalence
-# jobs and the case that must fail, the 3.0 LEF compared with 2.0's, and
+# jobs (of the released netlists and of the mended layout) and the case
+# that must fail, the 3.0 LEF compared with 2.0's, and
 # the 3.0, 4.0 and 5.0 release runs last, once each record is written.
 # The flows of 1.0 to 1.3 (signoff-base, signoff-eco, signoff-spares,
 # signoff-blank and their equivalence jobs) and the 3.0 view compare
@@ -207,27 +208,27 @@ signoff: signoff-v3-all signoff-v5-all signoff-v2-all signoff-v4-all v3-lef-chec
 signoff-v2-all: blank-source
 	@status=0; \
 	$(MAKE) --no-print-directory v2-signoff || status=1; \
-	$(MAKE) --no-print-directory v2-equiv v2-equiv-case || status=1; \
+	$(MAKE) --no-print-directory v2-equiv v2-equiv-mend v2-equiv-mend-case v2-equiv-case || status=1; \
 	exit $$status
 
 signoff-v3-all: blank-source
 	@status=0; \
 	$(MAKE) --no-print-directory v3-signoff || status=1; \
-	$(MAKE) --no-print-directory v3-equiv v3-equiv-case || status=1; \
+	$(MAKE) --no-print-directory v3-equiv v3-equiv-mend v3-equiv-mend-case v3-equiv-case || status=1; \
 	$(MAKE) --no-print-directory v3-release-run || status=1; \
 	exit $$status
 
 signoff-v4-all: blank-source
 	@status=0; \
 	$(MAKE) --no-print-directory v4-signoff || status=1; \
-	$(MAKE) --no-print-directory v4-equiv v4-equiv-case || status=1; \
+	$(MAKE) --no-print-directory v4-equiv v4-equiv-mend v4-equiv-mend-case v4-equiv-case || status=1; \
 	$(MAKE) --no-print-directory v4-release-run || status=1; \
 	exit $$status
 
 signoff-v5-all: blank-source
 	@status=0; \
 	$(MAKE) --no-print-directory v5-signoff || status=1; \
-	$(MAKE) --no-print-directory v5-equiv v5-equiv-case || status=1; \
+	$(MAKE) --no-print-directory v5-equiv v5-equiv-mend v5-equiv-mend-case v5-equiv-case || status=1; \
 	$(MAKE) --no-print-directory v5-release-run || status=1; \
 	exit $$status
 

@@ -43,7 +43,7 @@ $(PORT_BASE_DIR)/%.json: %.json $(PORT_BASE_PORT)
 	@grep -q '"$(PORT_BASE_PORT)"' $@.new || { rm -f $@.new; echo "v2: $< names no rtl2/reg_port.sv"; exit 1; }
 	@mv $@.new $@
 
-.PHONY: v2-synth v2-layout v2-mend v2-picture v2-equiv v2-equiv-mend v2-equiv-synth v2-equiv-place v2-equiv-case \
+.PHONY: v2-synth v2-layout v2-mend v2-picture v2-equiv v2-equiv-mend v2-equiv-mend-case v2-equiv-synth v2-equiv-place v2-equiv-case \
 	v2-views v2-own-checks v2-signoff v2-early check-v2-power-sources
 
 # SYNTHESIS
@@ -188,18 +188,50 @@ $(V2_EQ_DIR)/place/passed: $(V2_EQ_DIR)/place/netlist.v $(V2_SYNTH_NETLIST) $(V2
 	$(call equiv_run_of,$(V2_EQ_DIR)/place/netlist.v,$(V2_EQ_DIR)/place/run,$(V2_RTL_LIST),$(V2_SYNTH_DIR))
 	touch $@
 
-# The mended layout against the mended RTL: the mended synthesized netlist,
-# with the hints of the released synthesis, then the routed netlist against
-# it register by register.
+# The mended layout against the mended RTL, as for the ECOs of 1.1 to 1.3:
+# a synthesis of the mended RTL, which the layout does not use, is proved
+# against it with its own hints, and the routed netlist against that
+# netlist register by register. The released synthesis's hints no longer
+# describe the flag's cone, and a job with them had not answered after
+# 300 s.
+V2_MEND_EQ_DIR    = $(V2_EQ_DIR)/mend
+V2_MEND_SYNTH_DIR = $(V2_MEND_EQ_DIR)/synth
+
 .PHONY: v2-equiv-mend
 
-v2-equiv-mend: v2-mend $(V2_MEND_NETLIST)
-	@mkdir -p $(V2_EQ_DIR)/mend
-	@tclsh scripts/design_json.tcl rtl_list $(V2_DESIGN_JSON) > $(V2_EQ_DIR)/mend/rtl.f
-	TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) SRAM_LEF="$(SRAM_LEF)" DEF=$(V2_FINAL_DEF) NETLIST=$(V2_EQ_DIR)/mend/netlist.v \
-	  $(PNR) scripts/def_to_verilog.tcl > $(V2_EQ_DIR)/mend/def_to_verilog.log 2>&1 \
-	  || { tail -n 20 $(V2_EQ_DIR)/mend/def_to_verilog.log; exit 1; }
-	$(call equiv_run_of,$(V2_EQ_DIR)/mend/netlist.v,$(V2_EQ_DIR)/mend/run,$(V2_EQ_DIR)/mend/rtl.f,$(V2_SYNTH_DIR),$(V2_MEND_NETLIST))
+$(V2_MEND_SYNTH_DIR)/inputs.stamp: FORCE
+	@mkdir -p $(V2_MEND_SYNTH_DIR)
+	@tclsh scripts/design_json.tcl rtl_list $(V2_DESIGN_JSON) > $(V2_MEND_SYNTH_DIR)/rtl.f
+	$(call content_stamp,$@,$(V2_MEND_SYNTH_DIR)/rtl.f $(call design_view_of,files,$(V2_DESIGN_JSON)) $(SDC_FUNC) $(TOOL_FILES) $(SLOW_LIBS) $(TECH_LEF),SETUP_MULTIPLIERS=$(SETUP_MULTIPLIERS))
+
+$(V2_MEND_SYNTH_DIR)/stroke_gen.v: $(V2_MEND_SYNTH_DIR)/inputs.stamp
+	$(call synth_run,$(V2_MEND_SYNTH_DIR)/rtl.f,$(V2_MEND_SYNTH_DIR))
+
+v2-equiv-mend: v2-mend $(V2_MEND_SYNTH_DIR)/stroke_gen.v
+	TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) SRAM_LEF="$(SRAM_LEF)" DEF=$(V2_FINAL_DEF) NETLIST=$(V2_MEND_EQ_DIR)/netlist.v \
+	  $(PNR) scripts/def_to_verilog.tcl > $(V2_MEND_EQ_DIR)/def_to_verilog.log 2>&1 \
+	  || { tail -n 20 $(V2_MEND_EQ_DIR)/def_to_verilog.log; exit 1; }
+	$(call equiv_run_through,$(V2_MEND_EQ_DIR)/netlist.v,$(V2_MEND_EQ_DIR)/run,$(V2_MEND_SYNTH_DIR)/rtl.f,$(V2_MEND_SYNTH_DIR))
+
+# The routed netlist with the mend's a21oi made an o21ai must be found to
+# differ from the synthesis of the mended RTL.
+.PHONY: v2-equiv-mend-case
+
+v2-equiv-mend-case: v2-equiv-mend
+	@mkdir -p $(V2_MEND_EQ_DIR)/case
+	@used=$$(grep '_a21oi_1$$' $(V2_MEND_DIR)/mend_spares_used.txt); \
+	sed "s/^\( *\)sg13g2_a21oi_1 $$used (/\1sg13g2_o21ai_1 $$used (/" $(V2_MEND_EQ_DIR)/netlist.v > $(V2_MEND_EQ_DIR)/case/netlist.v
+	@test "$$(diff $(V2_MEND_EQ_DIR)/netlist.v $(V2_MEND_EQ_DIR)/case/netlist.v | grep -c '^>')" -eq 1 \
+	  || { echo "v2-equiv-mend-case: the case must change exactly the mend's a21oi"; exit 1; }
+	@status=0; \
+	$(call equiv_run_through,$(V2_MEND_EQ_DIR)/case/netlist.v,$(V2_MEND_EQ_DIR)/case/run,$(V2_MEND_SYNTH_DIR)/rtl.f,$(V2_MEND_SYNTH_DIR)) \
+	  > $(V2_MEND_EQ_DIR)/case/equiv.log 2>&1 || status=$$?; \
+	cat $(V2_MEND_EQ_DIR)/case/equiv.log; \
+	if [ $$status -eq 1 ] && grep -qx 'equivalence: FAIL, the netlist differs from the synthesized netlist' $(V2_MEND_EQ_DIR)/case/equiv.log; then \
+	  echo "v2-equiv-mend-case: the changed netlist fails as it must"; \
+	else \
+	  echo "v2-equiv-mend-case: the changed netlist did not fail with a difference (exit $$status)"; exit 1; \
+	fi
 
 # The synthesized netlist with one gate changed must be found to differ.
 # Only a difference counts, never a pass, a refusal or no answer.
