@@ -43,7 +43,7 @@ $(PORT_BASE_DIR)/%.json: %.json $(PORT_BASE_PORT)
 	@grep -q '"$(PORT_BASE_PORT)"' $@.new || { rm -f $@.new; echo "v2: $< names no rtl2/reg_port.sv"; exit 1; }
 	@mv $@.new $@
 
-.PHONY: v2-synth v2-layout v2-mend v2-picture v2-equiv v2-equiv-mend v2-equiv-mend-case v2-equiv-synth v2-equiv-place v2-equiv-case \
+.PHONY: v2-synth v2-layout v2-mend v2-mend-compare v2-picture v2-equiv v2-equiv-mend v2-equiv-mend-case v2-equiv-synth v2-equiv-place v2-equiv-case \
 	v2-views v2-own-checks v2-signoff v2-early check-v2-power-sources
 
 # SYNTHESIS
@@ -143,6 +143,23 @@ $(V2_MEND_DIR)/6_final.gds: $(V2_MEND_DIR)/6_final.gds.inputs
 	@echo "mend: GDS merge ..."
 	@$(LAYOUT_PYTHON) flow/gds_merge.py $(V2_MEND_DIR)/6_final.def $@ > $@.log 2>&1 \
 		|| { cat $@.log; rm -f $@; exit 1; }
+
+# The nets whose wires the mend moved, with the distance from their old
+# wires, and the mask layers whose shapes differ, against the released
+# layout. Neither is judged here: sign-off's frozen check counts the
+# rerouted nets against the configuration's goal.
+.PHONY: v2-mend-compare
+
+v2-mend-compare: v2-mend flow/spare_reroutes.py flow/gds_compare.py
+	$(LAYOUT_PYTHON) flow/spare_reroutes.py $(V2_LAYOUT_DIR)/6_final.def $(V2_FINAL_DEF) --skip '^(spare_|mend_)' \
+	  --lef $(CELL_LEF) $(addprefix --lef ,$(SRAM_LEF)) $(addprefix --clock-port ,$(SPARES_CLOCK_PORTS)) \
+	  --list $(V2_MEND_DIR)/rerouted_nets.txt > $(V2_MEND_DIR)/rerouted_nets.log \
+	  || { cat $(V2_MEND_DIR)/rerouted_nets.log; exit 1; }
+	@grep -v '^  ' $(V2_MEND_DIR)/rerouted_nets.log
+	$(LAYOUT_PYTHON) flow/gds_compare.py $(V2_LAYOUT_DIR)/6_final.gds $(V2_FINAL_GDS) --layers $(KIT_LAYERS) \
+	  $(addprefix --unnamed ,$(GDS_COMPARE_UNNAMED)) --threads 4 > $(V2_MEND_DIR)/gds_compare.txt \
+	  || { cat $(V2_MEND_DIR)/gds_compare.txt; exit 1; }
+	@cat $(V2_MEND_DIR)/gds_compare.txt
 
 # PICTURES
 # The placement, and the final layout with the spares and their ties in

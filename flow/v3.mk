@@ -24,7 +24,7 @@ V3_SETTINGS = V2_DIR=$(V3_DIR) V2_DESIGN_JSON=design_3_0.json V2_CONFIG=$(V3_CON
 	OWN_SDC_FILES="$(V3_SDC_FUNC) $(V3_SDC_SHIFT)" \
 	OWN_CLOCK_TARGETS="$(V3_CLOCK_TARGETS)" OWN_MACRO_TARGETS="$(V3_MACRO_TARGETS)"
 
-V3_TARGETS = v3-synth v3-layout v3-mend v3-picture v3-equiv v3-equiv-mend v3-equiv-mend-case v3-equiv-synth v3-equiv-place v3-equiv-case \
+V3_TARGETS = v3-synth v3-layout v3-mend v3-mend-compare v3-picture v3-equiv v3-equiv-mend v3-equiv-mend-case v3-equiv-synth v3-equiv-place v3-equiv-case \
 	v3-views v3-own-checks v3-early v3-check-floorplan v3-power-report
 
 .PHONY: $(V3_TARGETS) v3-signoff v3-ci-bench

@@ -40,7 +40,7 @@ V4_SETTINGS = V2_DIR=$(V4_DIR) V2_DESIGN_JSON=design_4_0.json V2_CONFIG=$(V4_CON
 	V2_PIN_PLACES=$(V4_DIR)/layout/pin_places_scaled.tcl \
 	OWN_SDC_FILES="$(V4_SDC_FUNC) $(V4_SDC_SHIFT)" OWN_MACRO_TARGETS="$(V4_MACRO_TARGETS)"
 
-V4_TARGETS = v4-synth v4-layout v4-mend v4-picture v4-equiv v4-equiv-mend v4-equiv-mend-case v4-equiv-synth v4-equiv-place v4-equiv-case \
+V4_TARGETS = v4-synth v4-layout v4-mend v4-mend-compare v4-picture v4-equiv v4-equiv-mend v4-equiv-mend-case v4-equiv-synth v4-equiv-place v4-equiv-case \
 	v4-views v4-own-checks v4-early v4-check-floorplan v4-power-report
 
 .PHONY: $(V4_TARGETS)

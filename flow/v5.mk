@@ -30,7 +30,7 @@ V5_SETTINGS = V2_DIR=$(V5_DIR) V2_DESIGN_JSON=design_5_0.json V2_CONFIG=$(V5_CON
 # fails and is a listed miss (release notes, Open items).
 V5_EQUIV_CASE = tests/cases/equiv/step_nand_to_nor.sed
 
-V5_TARGETS = v5-synth v5-layout v5-mend v5-picture v5-equiv v5-equiv-mend v5-equiv-mend-case v5-equiv-synth v5-equiv-place v5-equiv-case \
+V5_TARGETS = v5-synth v5-layout v5-mend v5-mend-compare v5-picture v5-equiv v5-equiv-mend v5-equiv-mend-case v5-equiv-synth v5-equiv-place v5-equiv-case \
 	v5-views v5-own-checks v5-early v5-check-floorplan v5-power-report
 
 .PHONY: $(V5_TARGETS)
