@@ -149,12 +149,30 @@ foreach row $mend_connections {
     lappend touched_insts [$inst getName]
     puts "MEND connect: $inst_name/$pin from '$from' to $to"
 }
+
+# The released gate that drove the old next value is left in place with
+# its output open, as a spare's is, and its net goes. A net with a driver
+# and no load would have no wire and so no parasitics.
+set old_name [$old_next_net getName]
+if {[llength [signal_loads $old_next_net]] || [llength [$old_next_net getBTerms]]} {
+    error "mend: $old_name still has loads"
+}
+set old_driver [driver_of $old_next_net]
+if {$old_driver eq "NULL"} {
+    error "mend: $old_name has no driver"
+}
+set old_gate [$old_driver getInst]
+$old_gate setDoNotTouch 0
+$old_driver disconnect
+odb::dbNet_destroy $old_next_net
+lappend touched_insts [$old_gate getName]
+set touched_nets [lsearch -all -inline -not -exact $touched_nets $old_name]
+puts "MEND open: [$old_gate getName]/[[$old_driver getMTerm] getName], net $old_name removed"
 set touched_nets [lsort -unique $touched_nets]
 
 # CHECKS
 # Every cell stands as it stood, and every touched net has one driver and
-# no more loads than the fanout limit of eight. The released gate that
-# drove the old next value is left with no load.
+# no more loads than the fanout limit of eight.
 dict for {name record} $base_cells {
     set inst [$block findInst $name]
     if {[list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]] ne $record} {
@@ -181,7 +199,7 @@ foreach name $touched_nets {
         }
     }
     puts "MEND net $name: $drivers driver, $loads loads"
-    if {$drivers != 1 && $name ne [$old_next_net getName]} {
+    if {$drivers != 1} {
         error "mend: $name has $drivers drivers"
     }
     if {$loads > 8 && ![string match spare_g*_t*_net $name]} {
@@ -200,6 +218,7 @@ foreach name [lsort -unique $touched_insts] {
 }
 write_list $layout_dir/mend_nets.txt $touched_nets
 write_list $layout_dir/mend_spares_used.txt [list [$inverter getName] [$a21oi getName]]
+write_list $layout_dir/mend_cells.txt [lsort -unique $touched_insts]
 
 # TIMING OF THE NEW PATHS
 estimate_parasitics -global_routing

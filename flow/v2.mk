@@ -327,16 +327,16 @@ check-v2-pin-places: v2-mend flow/pin_places.py
 		|| { echo "v2: the pins of the final DEF differ from $(V2_PIN_PLACES)"; exit 1; }
 	@echo "v2: the final DEF has the pins of $(V2_PIN_PLACES)"
 
-# The sign-off configuration excepts from its frozen netlist the spares
-# that the mend uses, by name, so a mend that took others fails here.
+# The sign-off configuration excepts from its frozen netlist the cells
+# whose pins the mend moves, by name, so a mend that took others fails here.
 .PHONY: check-v2-mend-frozen
 
 check-v2-mend-frozen: v2-mend
-	@for name in $$(cat $(V2_MEND_DIR)/mend_spares_used.txt); do \
+	@for name in $$(cat $(V2_MEND_DIR)/mend_cells.txt); do \
 	  grep -q "\"$$name\"" $(V2_CONFIG) \
-	    || { echo "v2: $(V2_CONFIG) does not except $$name, which the mend uses"; exit 1; }; \
+	    || { echo "v2: $(V2_CONFIG) does not except $$name, whose pins the mend moves"; exit 1; }; \
 	done
-	@echo "v2: $(V2_CONFIG) excepts the spares that the mend uses"
+	@echo "v2: $(V2_CONFIG) excepts the cells whose pins the mend moves"
 
 # The bench and model are the 1.3 patched copies (make blank-source), which
 # the sign-off run reads; without this prerequisite only another target of
