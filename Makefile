@@ -190,8 +190,8 @@ SIGNOFF_FLAGS =
 # Releases 2.0, 3.0, 4.0 and 5.0 each have their own configuration; make
 # -j3 signoff runs three of them side by side, each with its equivalence
 # jobs (of the released netlists and of the mended layout) and the case
-# that must fail, the 3.0 LEF compared with 2.0's, and
-# the 3.0, 4.0 and 5.0 release runs last, once each record is written.
+# that must fail, the 3.0 LEF compared with 2.0's, and each release run
+# last, once its record is written.
 # The flows of 1.0 to 1.3 (signoff-base, signoff-eco, signoff-spares,
 # signoff-blank and their equivalence jobs) and the 3.0 view compare
 # against run 025 (v3-release-compare) stay in the tree outside this
@@ -209,6 +209,7 @@ signoff-v2-all: blank-source
 	@status=0; \
 	$(MAKE) --no-print-directory v2-signoff || status=1; \
 	$(MAKE) --no-print-directory v2-equiv v2-equiv-mend v2-equiv-mend-case v2-equiv-case || status=1; \
+	$(MAKE) --no-print-directory v2-release-run || status=1; \
 	exit $$status
 
 signoff-v3-all: blank-source

@@ -352,6 +352,12 @@ v2-signoff: $(V2_MEND_NETLIST) v2-mend v2-views check-v2-power-sources check-v2-
 	$(MAKE) --no-print-directory v2-power-report || status=1; \
 	exit $$status
 
+# The release bars on the signed-off files, once the record is written.
+.PHONY: v2-release-run
+
+v2-release-run:
+	$(SIGNOFF) run $(V2_CONFIG) $(SIGNOFF_JOBS) --release --out $(V2_DIR)/signoff_release
+
 # Power by group, unit, bank and clock branch of the 2.0 layout, to set
 # beside that of 1.3.
 .PHONY: v2-power-report
