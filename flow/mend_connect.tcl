@@ -218,7 +218,8 @@ foreach name [lsort -unique $touched_insts] {
 }
 write_list $layout_dir/mend_nets.txt $touched_nets
 write_list $layout_dir/mend_spares_used.txt [list [$inverter getName] [$a21oi getName]]
-write_list $layout_dir/mend_cells.txt [lsort -unique $touched_insts]
+write_list $layout_dir/mend_cells.txt [lsearch -all -inline -not -exact [lsort -unique $touched_insts] [$old_gate getName]]
+write_list $layout_dir/mend_opened.txt [list [$old_gate getName]]
 
 # TIMING OF THE NEW PATHS
 estimate_parasitics -global_routing

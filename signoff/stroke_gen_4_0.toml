@@ -12,8 +12,8 @@ gds = "build/v4/mend/6_final.gds"
 start = "build/v4/layout/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree", "netlist"]
 layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-except = ["u_reg_port.request_released$_DFFE_PP_", "_079988_", "spare_g088_08_a21oi_1", "spare_g088_16_inv_1"]
-reason = "netlist: the cells whose pins the mend moves: the D pin of request_released, from the released gate _079988_ to the a21oi, the output of _079988_, left open with its net removed, and the inverter and a21oi of the spare group nearest the flag, off its ties. Every other cell and connection is as released"
+except = ["u_reg_port.request_released$_DFFE_PP_", "spare_g088_08_a21oi_1", "spare_g088_16_inv_1"]
+reason = "netlist: the cells whose pins the mend moves onto other nets: the D pin of request_released, from the released gate _079988_ to the a21oi, and the inverter and a21oi of the spare group nearest the flag, off its ties. The output of _079988_ is left open and its net removed, which the check does not count as a change. Every other cell and connection is as released"
 
 # MEND TARGETS
 # Set from the mend's plan before its first whole run: no cell added,
