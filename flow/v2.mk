@@ -146,12 +146,16 @@ $(V2_MEND_DIR)/6_final.gds: $(V2_MEND_DIR)/6_final.gds.inputs
 
 # The nets whose wires the mend moved, with the distance from their old
 # wires, and the mask layers whose shapes differ, against the released
-# layout. Neither is judged here: sign-off's frozen check counts the
-# rerouted nets against the configuration's goal.
+# layout. The net that the mend removes is left out of the first. Neither
+# is judged here: sign-off's frozen check counts the rerouted nets against
+# the configuration's goal.
 .PHONY: v2-mend-compare
 
 v2-mend-compare: v2-mend flow/spare_reroutes.py flow/gds_compare.py
-	$(LAYOUT_PYTHON) flow/spare_reroutes.py $(V2_LAYOUT_DIR)/6_final.def $(V2_FINAL_DEF) --skip '^(spare_|mend_)' \
+	@removed=$$(sed -n 's/^MEND open: .*, net \(.*\) removed$$/\1/p' $(V2_MEND_DIR)/mend_1_connect.log); \
+	test -n "$$removed" || { echo "v2: the mend stage names no removed net"; exit 1; }; \
+	$(LAYOUT_PYTHON) flow/spare_reroutes.py $(V2_LAYOUT_DIR)/6_final.def $(V2_FINAL_DEF) \
+	  --skip "^(spare_|mend_|$$removed$$)" \
 	  --lef $(CELL_LEF) $(addprefix --lef ,$(SRAM_LEF)) $(addprefix --clock-port ,$(SPARES_CLOCK_PORTS)) \
 	  --list $(V2_MEND_DIR)/rerouted_nets.txt > $(V2_MEND_DIR)/rerouted_nets.log \
 	  || { cat $(V2_MEND_DIR)/rerouted_nets.log; exit 1; }
