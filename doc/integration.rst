@@ -1393,8 +1393,8 @@ Release 5.0: area recovery
 Release 5.0 has the function, ports, register map, clocks, port budgets,
 handshake, SRAMs and scan of 2.0 in less standard-cell area, on an outline
 of its own. It has SIGNOFF PASS from the working tree but one own check
-open (release notes, Release 5.0), and a chip should take 2.0 until 5.0 is
-released. What follows is what the chip would see.
+open (release notes, Release 5.0), and a chip should take 2.0.1 until 5.0
+is released. What follows is what the chip would see.
 
 What changes for the chip
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1454,3 +1454,42 @@ check, typical corner). The clock tree's latest register arrives 0.17 ns
 later than in 2.0 at the slow corner, which the port budgets already
 count, since they are timed from the built tree. The block
 carries no metal fill, as in every release (Metal fill above).
+
+Register port mend: 2.0.1, 3.0.2 and 4.0.1
+------------------------------------------
+
+Releases 2.0.1, 3.0.2 and 4.0.1 replace 2.0, 3.0.1 and 4.0 in the same
+place. The mend is in metal on the released layouts (release notes,
+Releases 2.0.1, 3.0.2 and 4.0.1), and 5.0 carries it too. A chip that took
+a release before it changes its views, and its floorplan, supply
+connections and pin routing stand.
+
+What changed for the chip
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+================================  ===============================================
+Item                              Releases 2.0.1, 3.0.2 and 4.0.1 against 2.0,
+                                  3.0.1 and 4.0
+================================  ===============================================
+Register port                     a request that the port had taken when
+                                  rst_cfg_n fell, and that the host holds
+                                  through the reset, is not taken again and
+                                  gets no reg_ack (interface, Resets)
+Ports, pins, outline, grid        the same
+LEF, hand-off SDCs                byte for byte the same
+Scan                              the same chains
+Netlist                           the release's, with seven pins moved onto
+                                  other nets (six of two spares of one group,
+                                  and the flag's D pin), and the output of the
+                                  released gate of the flag's old next value
+                                  left open
+Liberty                           the same pins and arcs, with new numbers
+Masks                             Via1 to Via4 and Metal2 to Metal5
+Spares left                       all groups but one whole; that group keeps
+                                  15 of its 17 spares
+================================  ===============================================
+
+Host software that holds reg_req through a reset of the port alone must
+drop it, when no reg_ack comes, before it raises the next request. A host
+reset together with the port meets that by itself.
+

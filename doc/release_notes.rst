@@ -62,19 +62,37 @@ run was built from.
      - 1e2a8d4
      - 027, 028
      - SIGNOFF PASS, release run PASS (run 028)
+   * - 2.0.1
+     - none
+     - 84df50e
+     - RECORD
+     - 034
+     - SIGNOFF PASS, release run PASS (run 034)
+   * - 3.0.2
+     - none
+     - 84df50e
+     - RECORD
+     - 034
+     - SIGNOFF PASS, release run PASS (run 034)
+   * - 4.0.1
+     - none
+     - 84df50e
+     - RECORD
+     - 034
+     - SIGNOFF PASS, release run PASS (run 034)
    * - 5.0
      - none
-     - none (laid out from the working tree of 39ae4ba)
-     - 5d07f0e
-     - 030 to 033
-     - SIGNOFF PASS and release run PASS from the working tree (run 032,
-       layout 4) and from a clean clone of 1b53bef (run 033); one own
-       check missed
+     - 84df50e (layout 4 of run 032, 39ae4ba, with the mend)
+     - RECORD
+     - 030 to 034
+     - SIGNOFF PASS and release run PASS (run 034); one own check missed
 
 The commit built from is the one that a clean clone ran
 ``make -j3 signoff SIGNOFF_FLAGS=--record`` from (plain ``make signoff``
-for 1.0). The record commit is the one that added the run's record to
-runs/, and the last run of each row is the clean sign-off run. The tags are
+for 1.0). Run 034 ran it in a working tree at 84df50e with ``build/`` an
+empty cache folder, and no clean clone of its commit has been run. The
+record commit is the one that added the run's record to runs/, and the
+last run of each row is the clean sign-off run. The tags are
 not in the repository as delivered, so a release is taken by its commit.
 
 Release 1.1 was first run clean from fdbcbfb, and its release run was made
@@ -85,13 +103,20 @@ recorded figures were committed, its record section names that commit.
 
 Release 3.0 as first tagged is not signed off: run 025 was SIGNOFF OPEN and
 its release run SIGNOFF FAIL. Release 3.0.1 is the same layout signed off
-with the corrected bench, and it is the 150 MHz grade to take. Release 2.0
-is the 115 MHz grade to take. Release 4.0 is the 115 MHz derivative with
-1024-entry list banks, on an outline of its own.
+with the corrected bench. Releases 2.0.1, 3.0.2 and 4.0.1 are the layouts
+of 2.0, 3.0.1 and 4.0 with the register port mended in metal, and they are
+the releases to take: 2.0.1 the 115 MHz grade, 3.0.2 the 150 MHz grade and
+4.0.1 the 115 MHz derivative with 1024-entry list banks. Releases 1.0 to
+1.3, 2.0, 3.0.1 and 4.0 perform a register request twice when the host
+holds it through a clk_cfg reset, and are not to be taken.
 
-Releases 1.0 to 1.3 still build from their own sources: release 1.0 from
-rtl/, 1.1 and 1.3 from the patches in eco/ applied to copies, 1.2 on the
-1.1 layout. Release 2.0 builds from rtl2/, plain source files with the
+Releases 1.0 to 1.3 build from their own sources at commit 7543bd2:
+release 1.0 from rtl/, 1.1 and 1.3 from the patches in eco/ applied to
+copies, 1.2 on the 1.1 layout. rtl/ now holds the mended port, and their
+flows stand outside ``make signoff``. Releases 2.0 to 5.0 are laid out
+from a copy of rtl2/ whose register port eco/reg_port/released.patch
+turns back into the released one, and mended in metal afterwards.
+Release 2.0 builds from rtl2/, plain source files with the
 intensity limit and host blanking written in, and the testbench and model
 of 1.3 verify it as they stand. Release 3.0 builds from rtl3/, which holds
 the six modules that it changes, and rtl2/ for the rest, with the same
@@ -103,20 +128,69 @@ Release 5.0 builds from rtl5/, which holds the four modules that it
 changes, and rtl2/ for the rest, with the 1.3 testbench and model as they
 stand.
 
+Releases 2.0.1, 3.0.2 and 4.0.1: register port mend
+---------------------------------------------------
+
+Releases 2.0.1, 3.0.2 and 4.0.1 are the layouts of 2.0, 3.0.1 and 4.0
+with the register port mended in metal. The port no longer takes a
+request again after a clk_cfg reset when the host holds it through the
+reset (stroke generator interface, Resets). Release 5.0 takes the same
+mend (Release 5.0 below). The function, register map, pins, outline,
+grid, clock trees, scan chains and every cell's place are those of the
+release before, and so are the sign-off figures, but for two synthesized
+cells more and a few micrometres of wire.
+
+What changed
+~~~~~~~~~~~~
+
+- RTL: request_released clears when the port takes a request and sets
+  whenever reg_req is sampled low, also during the port's reset, in rtl/
+  and rtl2/ (interface, Resets, and Register port handshake).
+- Layout: the inverter and a21oi of the spare group nearest
+  request_released form its next value, !accept & (!reg_req |
+  request_released), and the released gate of the old next value keeps
+  its output open. No cell is added, removed, resized or moved
+  (``flow/mend_connect.tcl``, ``make v2-mend`` to ``make v5-mend``).
+- Views: the GDS, both netlists, the SPEF and the Liberty models are new.
+  The LEF and the hand-off SDCs are byte for byte those of the release
+  before, and the Liberty models have its pins and arcs with new numbers.
+- Verification: the register port reset test (verification notes, Requests
+  held through a port reset), the mended layout proved against the
+  mended RTL with a case that must fail, and sign-off's frozen check of
+  the released layout.
+
+Sign-off record
+~~~~~~~~~~~~~~~
+
+Run 034 built the four releases as released and mended from commit
+84df50e, in a working tree with ``build/`` an empty cache folder, with
+``make -j3 signoff SIGNOFF_FLAGS=--record`` (the 4.0 line started by
+hand). Each sign-off run gave SIGNOFF PASS with 30 passed, sign-off's
+frozen check among them: no cell added, removed, resized or moved against
+the released layout, and 7 to 9 nets rerouted against the goal of 40. Each
+release run gave SIGNOFF PASS with 31 passed and the record of 20 figures.
+The recorded figures are those of the releases before but for two
+synthesized cells and up to 180 um of wire. Every own check passed on
+2.0.1, 3.0.2 and 4.0.1. The equivalence jobs of the released netlists and
+of the mended layouts passed, and their cases failed as they must. The
+LEF and SDCs equal those of the releases before, and the 3.0 LEF equals
+2.0's. The first two attempts, which laid the releases out again from the
+mended RTL, are in the run's record. ``.ci/run`` in a fresh clone of
+39496d8 with an empty HOME gave 56 passed, 0 failed.
+
 Release 5.0
 -----------
 
 Release 5.0 is the area recovery of 2.0: the 2.0 function, register map,
 ports, pins, clocks, modes, resets, scan and SRAMs in less standard-cell
 area, on the outline that the 52 % rule gives for its frozen netlist
-(1,835.04 x 1,232.28 um, 4.1 % under 2.0's die). Its sign-off from the
-working tree (run 032, layout 4) gave SIGNOFF PASS and a passing release
-run: setup +0.733 ns, hold
-+0.090 ns, 13.156 mW at full load against 2.0's 13.18 mW. It is not yet a
-release to take: the own clock tree check misses its slow-corner
-insertion target (2.311 ns against 2.20 ns), and no clean clone of it has
-been run. Its synthesized area is 7.0 % under 2.0's, against a target of
-10 %.
+(1,835.04 x 1,232.28 um, 4.1 % under 2.0's die). Its layout is layout 4
+of run 032 with the register port mend of 2.0.1 (run 034), which gave
+SIGNOFF PASS and a passing release run: setup +0.733 ns, hold +0.090 ns,
+13.156 mW at full load against 2.0's 13.18 mW. It is not yet a release to
+take: the own clock tree check misses its slow-corner insertion target
+(2.311 ns against 2.20 ns). Its synthesized area is 7.0 % under 2.0's,
+against a target of 10 %.
 
 What changed
 ~~~~~~~~~~~~
@@ -159,6 +233,8 @@ views equal to run 032's, the same own check results, and the equivalence
 jobs passed with their case giving no answer. ``.ci/run`` in fresh clones of
 a836bbf and 1b53bef with an empty HOME gave 54 passed, 0 failed each. A
 clean ``make -j3 signoff`` of all releases with 5.0 has not been run.
+Run 034 mended layout 4 in metal and signed it off again (Releases 2.0.1,
+3.0.2 and 4.0.1 above).
 
 Release 4.0
 -----------
@@ -660,9 +736,34 @@ plan's readings (microarchitecture notes, Release 3.0: 150 MHz).
 Open items
 ----------
 
-Releases 1.0 to 2.0, 3.0.1 and 4.0 have nothing open against a target, and
-no bench item is pending. Release 5.0 is open. The weaknesses below are
-known and listed.
+Releases 2.0.1, 3.0.2 and 4.0.1 have nothing open against a target, and
+no bench item is pending. Release 5.0 is open. Releases 1.0 to 1.3, 2.0,
+3.0.1 and 4.0 are withdrawn: they perform a register request twice when
+the host holds it through a clk_cfg reset. The weaknesses below are known
+and listed.
+
+Releases 2.0.1, 3.0.2 and 4.0.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The mend uses the inverter and a21oi of one spare group, which is then
+  not whole. The spare check reports the reach without judging it: the
+  worst distance to a whole group is 171.6 um in 2.0.1, 180.0 um in 3.0.2
+  and 182.2 um in 4.0.1 (and 177.7 um in 5.0), against the 150 um of the
+  spare rule as released, and the nearest unused a21oi or inverter lies
+  more than 150 um from up to 47 cells (4.0.1).
+- Sign-off's frozen check does not count the released gate whose output
+  the mend leaves open. The stage checks every cell's place, and the
+  equivalence jobs cover the function.
+- The register port reset test runs on the RTL of every release, not on
+  the mended netlists, which are proved equal to the mended RTL. It covers
+  a reset of the port alone: a request held through a core reset, or both
+  resets, is not tested, and the reset edges stand 2 ns after a clk_cfg
+  edge.
+- Run 034 ran in a working tree with an empty cache, not in a clean clone
+  of 84df50e.
+- No 1.x layout carries the mend. The 1.x flows and the view compare of
+  3.0.1 against run 025 run at 7543bd2 and stand outside ``make signoff``
+  and CI.
 
 Release 5.0
 ~~~~~~~~~~~
@@ -684,9 +785,8 @@ Release 5.0
 - The equivalence case of 5.0 gives no answer, so no changed 5.0 netlist
   has been seen to fail the 5.0 equivalence jobs with a difference.
 - ``make v5-area`` fails, as the target is missed.
-- A clean ``make -j3 signoff`` of releases 1.0 to 5.0 together, with the
-  5.0 release run in the clone, is not yet recorded. Run 033 rebuilt 5.0
-  alone from a clean clone.
+- No clean clone has run ``make -j3 signoff`` with 5.0. Run 034 ran it
+  in a working tree with an empty cache, for 2.0.1 to 5.0.
 - K1, K3, P6 and U5 stand as listed for 4.0, and N3 and Q3 where their
   units do not change.
 

@@ -1730,6 +1730,15 @@ reset, and clears it at reg_ack, failed the test at its first read, which
 is raised in the first cycle after the start reset and was never answered.
 That was a probe and does not stand as a case.
 
+The releases take the mend in metal on their released layouts (release
+notes, Releases 2.0.1, 3.0.2 and 4.0.1), so the test does not run on
+their netlists. ``make v2-equiv-mend`` to ``make v5-equiv-mend`` prove
+each mended layout against the mended RTL, through a synthesis of that
+RTL, and ``make v2-equiv-mend-case`` (and for 3.0 to 5.0) must find the
+routed netlist with the mend's a21oi made an o21ai different, at
+request_released. In run 034 all four jobs passed and all four cases
+failed as they must.
+
 The test runs on the RTL alone, in the simulator of ``make bench`` and from
 the reset of both domains, not from a random start. The reset edges fall
 2 ns after a clk_cfg edge, so only the clk_core offset is swept. A held

@@ -18,8 +18,12 @@ those of release 3.0, the 150 MHz grade, timed at 6.667 ns (the trial of
 023 is the 2.0 RTL laid out with the 3.0 constraints; 026 signs off the
 layout of 025 again as release 3.0.1), and rows from 027 on those of
 release 4.0 on its own outline, and rows from 032 on those of release
-5.0 (033 rebuilds the layout of 032's layout 4 from a clean clone); runs
-019, 029, 030 and 031 made no layout.
+5.0 (033 rebuilds the layout of 032's layout 4 from a clean clone), and
+rows of 034 those of the register port mend: the first attempts laid 2.0
+and 5.0 out again from the mended RTL (new), and the last four are the
+layouts of 022, 026, 028 and 032 with the mend in metal, whose overflow
+and area are those of the layout before; runs 019, 029, 030 and 031 made
+no layout.
 
 ===================================  =======  =========  ===========  =========  ===========  ========  ===  ==========================
 Run                                  Commit   Stage      WNS (ns)     TNS (ns)   Hold (ns)    Overflow  DRC  Area (um2)
@@ -57,7 +61,7 @@ Run                                  Commit   Stage      WNS (ns)     TNS (ns)  
 024-first-3.0-signoff, attempt 2     1545ccf  sign-off   +0.257 s     0 s        +0.103 s     2         0    1,447,648 (63.2 %)
 025-release-3.0                      7bb4376  sign-off   +0.257 s     0 s        +0.103 s     2         0    1,447,648 (63.2 %)
 026-release-3.0.1                    2b24e1b  sign-off   +0.257 s     0 s        +0.103 s     2         0    1,447,648 (63.2 %)
-027-first-4.0-layouts, first        -        GDS        +0.27        0          +0.098       -         0    -
+027-first-4.0-layouts, first         -        GDS        +0.27        0          +0.098       -         0    -
 027-first-4.0-layouts                a593e0b  sign-off   +0.410 s     0 s        +0.087 s     4         0    1,670,062 (60.3 %)
 028-release-4.0                      b953826  sign-off   +0.410 s     0 s        +0.087 s     4         0    1,670,062 (60.3 %)
 032-first-5.0-layouts, 1             -        GR         -            -          -            4         -    -
@@ -66,4 +70,11 @@ Run                                  Commit   Stage      WNS (ns)     TNS (ns)  
 032-first-5.0-layouts, 3             a836bbf  sign-off   +0.775 s     0 s        +0.083 s     0         0    1,370,058 (62.4 %)
 032-first-5.0-layouts, 4             39ae4ba  sign-off   +0.733 s     0 s        +0.090 s     0         0    1,360,948 (62.0 %)
 033-clean-5.0                        1b53bef  sign-off   +0.733 s     0 s        +0.090 s     0         0    1,360,948 (62.0 %)
+034-register-port-mend, 2.0 new      306e79c  sign-off   +0.890 s     0 s        +0.075 s     0         0    -
+034-register-port-mend, 5.0 new      306e79c  sign-off   +0.783 s     0 s        +0.064 s     0         0    -
+034-register-port-mend, 5.0 new 2    1a77e00  GR         -            -          -            2         -    -
+034-register-port-mend, 2.0.1        84df50e  sign-off   +0.880 s     0 s        +0.070 s     0         0    1,416,774 (61.8 %)
+034-register-port-mend, 3.0.2        84df50e  sign-off   +0.257 s     0 s        +0.103 s     2         0    1,447,648 (63.2 %)
+034-register-port-mend, 4.0.1        84df50e  sign-off   +0.410 s      0 s        +0.087 s     4         0    1,670,062 (60.3 %)
+034-register-port-mend, 5.0          84df50e  sign-off   +0.733 s     0 s        +0.090 s     0         0    1,360,948 (62.0 %)
 ===================================  =======  =========  ===========  =========  ===========  ========  ===  ==========================

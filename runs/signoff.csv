@@ -27,14 +27,14 @@ stroke_gen_2_0,core_area_um2,2.29136e+06
 stroke_gen_2_0,die_area_um2,2.35878e+06
 stroke_gen_2_0,excepted_endpoints,332
 stroke_gen_2_0,exceptions,34
-stroke_gen_2_0,hold_slack_ns,0.070386
+stroke_gen_2_0,hold_slack_ns,0.070387
 stroke_gen_2_0,max_delays_ns,28.7
 stroke_gen_2_0,period_ns,8.7
 stroke_gen_2_0,power_mw,13.1799
 stroke_gen_2_0,setup_slack_ns,0.880367
-stroke_gen_2_0,synth_cells,46685
+stroke_gen_2_0,synth_cells,46687
 stroke_gen_2_0,timed_endpoints,28310
-stroke_gen_2_0,wire_length_um,2.5366e+06
+stroke_gen_2_0,wire_length_um,2.53673e+06
 stroke_gen_3_0,bench_full_load_end_ns,134284
 stroke_gen_3_0,bench_full_load_start_ns,26435
 stroke_gen_3_0,bench_idle_end_ns,161749
@@ -48,11 +48,11 @@ stroke_gen_3_0,exceptions,34
 stroke_gen_3_0,hold_slack_ns,0.102674
 stroke_gen_3_0,max_delays_ns,26.667
 stroke_gen_3_0,period_ns,6.667
-stroke_gen_3_0,power_mw,17.7354
-stroke_gen_3_0,setup_slack_ns,0.25674
-stroke_gen_3_0,synth_cells,48393
+stroke_gen_3_0,power_mw,17.7352
+stroke_gen_3_0,setup_slack_ns,0.256748
+stroke_gen_3_0,synth_cells,48395
 stroke_gen_3_0,timed_endpoints,29204
-stroke_gen_3_0,wire_length_um,2.73562e+06
+stroke_gen_3_0,wire_length_um,2.7358e+06
 stroke_gen_4_0,bench_full_load_end_ns,173213
 stroke_gen_4_0,bench_full_load_start_ns,32499
 stroke_gen_4_0,bench_idle_end_ns,209022
@@ -68,9 +68,9 @@ stroke_gen_4_0,max_delays_ns,28.7
 stroke_gen_4_0,period_ns,8.7
 stroke_gen_4_0,power_mw,14.5414
 stroke_gen_4_0,setup_slack_ns,0.409546
-stroke_gen_4_0,synth_cells,46925
+stroke_gen_4_0,synth_cells,46927
 stroke_gen_4_0,timed_endpoints,28334
-stroke_gen_4_0,wire_length_um,2.60352e+06
+stroke_gen_4_0,wire_length_um,2.60366e+06
 stroke_gen_5_0,bench_full_load_end_ns,173221
 stroke_gen_5_0,bench_full_load_start_ns,32508
 stroke_gen_5_0,bench_idle_end_ns,209022
@@ -86,9 +86,9 @@ stroke_gen_5_0,max_delays_ns,28.7
 stroke_gen_5_0,period_ns,8.7
 stroke_gen_5_0,power_mw,13.156
 stroke_gen_5_0,setup_slack_ns,0.73331
-stroke_gen_5_0,synth_cells,41749
+stroke_gen_5_0,synth_cells,41751
 stroke_gen_5_0,timed_endpoints,27716
-stroke_gen_5_0,wire_length_um,2.37986e+06
+stroke_gen_5_0,wire_length_um,2.38003e+06
 stroke_gen_blank,bench_full_load_end_ns,173213
 stroke_gen_blank,bench_full_load_start_ns,32499
 stroke_gen_blank,bench_idle_end_ns,209022
