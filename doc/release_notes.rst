@@ -65,25 +65,25 @@ run was built from.
    * - 2.0.1
      - none
      - 84df50e
-     - RECORD
+     - f656d3e
      - 034
      - SIGNOFF PASS, release run PASS (run 034)
    * - 3.0.2
      - none
      - 84df50e
-     - RECORD
+     - f656d3e
      - 034
      - SIGNOFF PASS, release run PASS (run 034)
    * - 4.0.1
      - none
      - 84df50e
-     - RECORD
+     - f656d3e
      - 034
      - SIGNOFF PASS, release run PASS (run 034)
    * - 5.0
      - none
      - 84df50e (layout 4 of run 032, 39ae4ba, with the mend)
-     - RECORD
+     - f656d3e
      - 030 to 034
      - SIGNOFF PASS and release run PASS (run 034); one own check missed
 
