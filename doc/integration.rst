@@ -1471,7 +1471,8 @@ What changed for the chip
 Item                              Releases 2.0.1, 3.0.2 and 4.0.1 against 2.0,
                                   3.0.1 and 4.0
 ================================  ===============================================
-Register port                     a request that the port had taken when
+Register port                     a request that the port took at or
+                                  before the 2nd clk_cfg edge after
                                   rst_cfg_n fell, and that the host holds
                                   through the reset, is not taken again and
                                   gets no reg_ack (interface, Resets)
@@ -1491,5 +1492,8 @@ Spares left                       all groups but one whole; that group keeps
 
 Host software that holds reg_req through a reset of the port alone must
 drop it, when no reg_ack comes, before it raises the next request. A host
-reset together with the port meets that by itself.
+reset together with the port meets that by itself. After power-up the port
+takes no request until it has sampled reg_req low at a clk_cfg edge from
+the 3rd after rst_cfg_n falls (interface, Resets), which a host held in
+reset with the block meets too.
 

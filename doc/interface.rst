@@ -269,7 +269,9 @@ Each reset must be held low for at least 16 clk_cfg cycles (320 ns in
 function, 640 ns in shift mode). That covers both synchronizers and the
 other domain's view of the reset (two more flops). Every clock gate of the
 domain is open during its reset and every control flop resets
-synchronously, so one cycle of internal reset clears every pipeline.
+synchronously, but for the port's request_released, which reg_req sampled
+low sets and a take clears, so one cycle of internal reset clears every
+pipeline.
 
 A reset of one domain alone:
 
@@ -306,10 +308,13 @@ never changes them under a transfer. After its own reset the port takes a
 request only once it has seen the acknowledge level low for two cycles and
 the core domain out of reset. It takes a waiting request at the 4th clk_cfg
 edge after rst_cfg_n rises, and at the 3rd clk_cfg edge after the 2nd
-clk_core edge after rst_core_n rises. A request that the port had taken
-when rst_cfg_n fell, and that the host holds through the reset, is not
-taken again and gets no reg_ack, so the host drops reg_req before it raises
-the next one. A request raised while the core domain is in
+clk_core edge after rst_core_n rises. After power-up or scan shift the
+port takes a request only once it has sampled reg_req low at a clk_cfg
+edge from the 3rd after rst_cfg_n falls; a host held in reset with the
+block meets this. A request that the port took at or before the 2nd
+clk_cfg edge after rst_cfg_n fell, and that the host holds through the
+reset, is not taken again and gets no reg_ack, so the host drops reg_req
+before it raises the next one. A request raised while the core domain is in
 reset is held and served after the reset. After its own reset the bridge
 waits for the request level to fall before it takes a new one, so a
 transfer caught by the reset is never performed twice. The first request

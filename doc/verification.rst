@@ -1608,10 +1608,11 @@ Not covered in 5.0
 Requests held through a port reset
 ----------------------------------
 
-A request that the port had taken when rst_cfg_n fell, and that the host
-holds through the reset, must not be taken again after it (interface,
-Resets). A port that takes it again makes the bridge perform it twice: a
-held commit then reads STATUS 0x0000000B where 0x0000000A is right. The
+A request that the port took at or before the 2nd clk_cfg edge after
+rst_cfg_n fell, and that the host holds through the reset, must not be
+taken again after it (interface, Resets). A port that takes it again
+makes the bridge perform it twice: a held commit then reads STATUS
+0x0000000B where 0x0000000A is right. The
 bench host drops reg_req as rst_cfg_n falls, so no bench run holds a
 request through the reset. The directed test in ``tests/reg_reset/`` does,
 with a testbench of its own around ``stroke_gen``.
