@@ -190,52 +190,75 @@ SIGNOFF_FLAGS =
 # Releases 2.0, 3.0, 4.0 and 5.0 each have their own configuration; make
 # -j3 signoff runs three of them side by side, each with its equivalence
 # jobs (of the released netlists and of the mended layout) and the case
-# that must fail, the 3.0 LEF compared with 2.0's, and each release run
-# last, once its record is written.
+# that must fail, and each release run last, once its record is written.
+# The 3.0 LEF is compared with 2.0's once every release has run. Every step
+# runs whatever failed before it, and keeps its output and exit status in
+# build/vN/signoff_steps/ (the LEF compare in build/signoff_steps/). The
+# summary then judges each step: a failed step counts as OPEN only where a
+# row of signoff/pending names it with its figure, and a row whose step passed
+# or whose figure was not printed fails.
 # The flows of 1.0 to 1.3 (signoff-base, signoff-eco, signoff-spares,
 # signoff-blank and their equivalence jobs) and the 3.0 view compare
 # against run 025 (v3-release-compare) stay in the tree outside this
 # target: they judge layouts made before the register port's reset mend,
 # and the README names the commit at which they run.
-signoff: signoff-v3-all signoff-v5-all signoff-v2-all signoff-v4-all v3-lef-check
+SIGNOFF_PARTS = signoff-v3-all signoff-v5-all signoff-v2-all signoff-v4-all
+SIGNOFF_STEPS = build/signoff_steps
+SIGNOFF_PENDING = signoff/pending
 
-# Releases 2.0, 3.0 and 4.0 run their targets through sub-makes, which share no
-# state: each release's equivalence jobs follow its sign-off, so that two
-# sub-makes never build its synthesis at once, and the 1.3 bench copies
-# that both read are made here first.
-.PHONY: signoff-v2-all signoff-v3-all v3-lef-check signoff-v4-all signoff-v5-all
+signoff: blank-source
+	@rm -rf $(SIGNOFF_STEPS) $(foreach folder,$(V2_DIR) $(V3_DIR) $(V4_DIR) $(V5_DIR),$(folder)/signoff_steps)
+	@$(MAKE) --no-print-directory --keep-going $(SIGNOFF_PARTS) || echo "signoff: a release failed a step; the summary below judges it"
+	@$(call record_step,$(SIGNOFF_STEPS),lef_compare,$(MAKE) --no-print-directory v3-lef-compare v3-lef-compare-case) || true
+	@python3 scripts/signoff_summary.py --pending $(SIGNOFF_PENDING) \
+	  --release 2.0.1 stroke_gen_2_0 $(V2_DIR)/signoff_steps --release 3.0.2 stroke_gen_3_0 $(V3_DIR)/signoff_steps \
+	  --release 4.0.1 stroke_gen_4_0 $(V4_DIR)/signoff_steps --release 5.0 stroke_gen_5_0 $(V5_DIR)/signoff_steps \
+	  --block stroke_gen $(SIGNOFF_STEPS)
+
+# $(call record_step,FOLDER,STEP,COMMAND) runs the command with its output
+# shown and kept in FOLDER/STEP.log, writes its exit status to
+# FOLDER/STEP.status, and fails as the command does.
+record_step = { mkdir -p $(1); rm -f $(1)/$(2).status; \
+	{ $(3); } 2>&1 | tee $(1)/$(2).log; step_status=$${PIPESTATUS[0]}; \
+	echo $$step_status > $(1)/$(2).status; test $$step_status -eq 0; }
+
+# $(call signoff_part,PREFIX,FOLDER) runs the steps of one release. Each
+# release runs its targets through sub-makes, which share no state: its
+# equivalence jobs follow its sign-off, so that two sub-makes never build
+# its synthesis at once, and the 1.3 bench copies that all read are made
+# first.
+define signoff_part
+	@status=0; \
+	$(call record_step,$(2)/signoff_steps,signoff,$(MAKE) --no-print-directory $(1)-signoff) || status=1; \
+	$(call record_step,$(2)/signoff_steps,equiv,$(MAKE) --no-print-directory $(1)-equiv) || status=1; \
+	$(call record_step,$(2)/signoff_steps,equiv_mend,$(MAKE) --no-print-directory $(1)-equiv-mend-case) || status=1; \
+	$(call record_step,$(2)/signoff_steps,equiv_case,$(MAKE) --no-print-directory $(1)-equiv-case) || status=1; \
+	$(call record_step,$(2)/signoff_steps,release_run,$(MAKE) --no-print-directory $(1)-release-run) || status=1; \
+	exit $$status
+endef
+
+.PHONY: $(SIGNOFF_PARTS)
 
 signoff-v2-all: blank-source
-	@status=0; \
-	$(MAKE) --no-print-directory v2-signoff || status=1; \
-	$(MAKE) --no-print-directory v2-equiv v2-equiv-mend v2-equiv-mend-case v2-equiv-case || status=1; \
-	$(MAKE) --no-print-directory v2-release-run || status=1; \
-	exit $$status
+	$(call signoff_part,v2,$(V2_DIR))
 
 signoff-v3-all: blank-source
-	@status=0; \
-	$(MAKE) --no-print-directory v3-signoff || status=1; \
-	$(MAKE) --no-print-directory v3-equiv v3-equiv-mend v3-equiv-mend-case v3-equiv-case || status=1; \
-	$(MAKE) --no-print-directory v3-release-run || status=1; \
-	exit $$status
+	$(call signoff_part,v3,$(V3_DIR))
 
 signoff-v4-all: blank-source
-	@status=0; \
-	$(MAKE) --no-print-directory v4-signoff || status=1; \
-	$(MAKE) --no-print-directory v4-equiv v4-equiv-mend v4-equiv-mend-case v4-equiv-case || status=1; \
-	$(MAKE) --no-print-directory v4-release-run || status=1; \
-	exit $$status
+	$(call signoff_part,v4,$(V4_DIR))
 
 signoff-v5-all: blank-source
-	@status=0; \
-	$(MAKE) --no-print-directory v5-signoff || status=1; \
-	$(MAKE) --no-print-directory v5-equiv v5-equiv-mend v5-equiv-mend-case v5-equiv-case || status=1; \
-	$(MAKE) --no-print-directory v5-release-run || status=1; \
-	exit $$status
+	$(call signoff_part,v5,$(V5_DIR))
 
-# The 3.0 LEF against 2.0's, once both releases have their views.
-v3-lef-check: signoff-v2-all signoff-v3-all
-	@$(MAKE) --no-print-directory v3-lef-compare v3-lef-compare-case
+# The summary on made-up step folders: a release with one pending miss must
+# give OPEN, and a miss with no row, a row whose step passed, a changed
+# figure, a step that did not run, a failed step with no row, a failure
+# outside the recorded steps and a row for no release must each fail.
+.PHONY: signoff-summary-cases
+
+signoff-summary-cases:
+	tests/cases/summary/cases.sh build/summary_cases
 
 signoff-base: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS) views check-power-sources
 	@status=0; \
@@ -297,7 +320,7 @@ CI_CHECKS = model-test ci-bench eco-model-test eco-bench blank-model-test blank-
 	list1024-model-test list1024-cases v4-ci-bench v4-equiv-place v4-equiv-case v4-early v4-check-floorplan \
 	v4-bench-sm2 latency-test-v4 v4-setup-reset-test v4-setup-reset-test-case \
 	v5-ci-bench v5-equiv-place v5-early v5-check-floorplan v5-bench-sm2 v5-area-case \
-	v5-tests v5-test-cases reg-reset-test reg-reset-test-case
+	v5-tests v5-test-cases reg-reset-test reg-reset-test-case signoff-summary-cases
 
 # Each check runs even when one before it fails; the last line counts them.
 ci:

@@ -783,7 +783,8 @@ Release 5.0
   underruns (40 at two multipliers, 20 at four), where 2.0 does not
   (design review W1). ``make v5-dropped-arcs-miss`` holds it.
 - The equivalence case of 5.0 gives no answer, so no changed 5.0 netlist
-  has been seen to fail the 5.0 equivalence jobs with a difference.
+  has been seen to fail the 5.0 equivalence jobs with a difference. This
+  and the tree insertion above are the two rows of signoff/pending.
 - ``make v5-area`` fails, as the target is missed.
 - No clean clone has run ``make -j3 signoff`` with 5.0. Run 034 ran it
   in a working tree with an empty cache, for 2.0.1 to 5.0.
@@ -978,17 +979,15 @@ few that build and sign off the grades to take.
    * - Command
      - What it does
    * - ``make ci``
-     - The test command: model self-test, sign-off of lock, design, bench,
-       coverage and mutants for 1.0, 2.0, 3.0 and 4.0, the patched model
-       self-tests and sign-off benches of releases 1.1 and 1.3, the 4.0
-       model self-test and its cases on the 2.0 RTL, the 3.0 multiplier's
-       unit test, the setup reset tests of 2.0, 3.0 and 4.0, the latency
-       tests and the tracker's edge-order runs, each with its case, the
-       benches of 2.0, 3.0 and 4.0 at two multipliers, synthesis and
-       placement of 1.0, 2.0, 3.0 and 4.0, strict equivalence of the four
-       placed netlists and the failing cases, the early sign-off runs, the
-       floorplan checks and their case, the own checks' bad inputs and the
-       error-bound cases.
+     - The test command: the model self-test, lock, design, bench, coverage
+       and mutants of 1.0, 2.0, 3.0, 4.0 and 5.0, the patched model self-tests and benches of
+       1.1 and 1.3, the 4.0 model self-test and its cases, the release
+       tests of 3.0, 4.0 and 5.0 (unit tests, setup reset, latency, the
+       tracker's edge-order runs, the register port reset test) with their
+       cases, the benches at two multipliers, synthesis and placement with
+       the equivalence jobs and their cases, the early sign-off runs, the
+       floorplan checks, the own checks' bad inputs, the error-bound cases
+       and the sign-off summary's cases.
    * - ``make synth``
      - Synthesis at the slow corner into build/synth/.
    * - ``make bench``, ``make bench-sm2``
@@ -1001,14 +1000,21 @@ few that build and sign off the grades to take.
        and shift Liberty at the slow and fast corners, SPEF, self-contained
        SDC per mode and corner.
    * - ``make -j3 signoff``
-     - Everything above and below from a clean checkout: the whole sign-off
-       runs of releases 1.0 to 1.3, 2.0 and 3.0, the own checks and the
-       known critical paths on the six layouts, the rerouted nets, mask
-       layers and new paths of 1.3, the power reports of 1.3, 2.0 and 3.0,
-       the equivalence jobs of 1.1 to 1.3, 2.0 and 3.0, the LEF compare of
-       3.0 against 2.0, the 3.0 views against run 025's, the 3.0.1 release
-       run, and the sign-off, equivalence jobs and release run of 4.0. Plain ``make signoff`` runs the parts one after
-       another.
+     - Releases 2.0.1, 3.0.2, 4.0.1 and 5.0 from a clean checkout, three
+       side by side: each release's sign-off run, own checks, port check,
+       known paths and power report, its equivalence jobs (released
+       netlists, mended layout) with their cases, and its release run; then
+       the 3.0 LEF against 2.0's. Every step runs whatever failed before it
+       and keeps its output and exit status in build/vN/signoff_steps/.
+       The summary gives each release PASS, OPEN (only steps that
+       signoff/pending names, with the figure that they printed) or FAIL,
+       and the make fails on a FAIL. Plain ``make signoff`` runs the
+       releases one after another.
+   * - ``make signoff-summary-cases``
+     - The summary on made-up step folders: a pending miss must give OPEN,
+       and a miss with no row, a row whose step passed, a changed figure, a
+       step that did not run, a failure outside the recorded steps and a
+       row for no release must each fail.
    * - ``make v4-layout``, ``make v4-views``
      - Release 4.0: synthesis of rtl4/ and rtl2/, the layout stages with
        the 4.0 floorplan, grid, placement, tree and route scripts, and the

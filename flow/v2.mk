@@ -312,6 +312,10 @@ v2-spare-reach:
 	  || { echo "CHECK spare_cells_planned_reach FAIL no result"; exit 1; }; exit $$status
 
 # SIGN-OFF
+# Each step keeps its output and exit status here, for the summary of make
+# signoff.
+V2_STEPS_DIR = $(V2_DIR)/signoff_steps
+
 # The grid is that of 1.0, so the same feed points must follow from the
 # final DEF.
 check-v2-power-sources: v2-mend flow/power_sources.py
@@ -347,13 +351,13 @@ check-v2-mend-frozen: v2-mend
 # make signoff made them first.
 v2-signoff: $(V2_MEND_NETLIST) v2-mend v2-views check-v2-power-sources check-v2-pin-places check-v2-mend-frozen blank-source
 	@status=0; \
-	$(SIGNOFF) run $(V2_CONFIG) $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(V2_DIR)/signoff_full || status=1; \
-	$(MAKE) --no-print-directory v2-own-checks || status=1; \
-	$(MAKE) --no-print-directory views-ports $(V2_VIEW_SETTINGS) || status=1; \
-	$(MAKE) --no-print-directory known-paths KNOWN_PATHS=$(V2_LAYOUT_DIR)/known_paths.rpt \
+	$(call record_step,$(V2_STEPS_DIR),signoff_run,$(SIGNOFF) run $(V2_CONFIG) $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(V2_DIR)/signoff_full) || status=1; \
+	$(call record_step,$(V2_STEPS_DIR),own_checks,$(MAKE) --no-print-directory v2-own-checks) || status=1; \
+	$(call record_step,$(V2_STEPS_DIR),views_ports,$(MAKE) --no-print-directory views-ports $(V2_VIEW_SETTINGS)) || status=1; \
+	$(call record_step,$(V2_STEPS_DIR),known_paths,$(MAKE) --no-print-directory known-paths KNOWN_PATHS=$(V2_LAYOUT_DIR)/known_paths.rpt \
 	  KNOWN_PATHS_DEF=$(V2_FINAL_DEF) \
-	  KNOWN_PATHS_SPEF=$(V2_DIR)/signoff_full/parasitics/slow_1p08V_125C.spef || status=1; \
-	$(MAKE) --no-print-directory v2-power-report || status=1; \
+	  KNOWN_PATHS_SPEF=$(V2_DIR)/signoff_full/parasitics/slow_1p08V_125C.spef) || status=1; \
+	$(call record_step,$(V2_STEPS_DIR),power_report,$(MAKE) --no-print-directory v2-power-report) || status=1; \
 	exit $$status
 
 # The release bars on the signed-off files, once the record is written.

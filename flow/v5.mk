@@ -24,10 +24,9 @@ V5_SETTINGS = V2_DIR=$(V5_DIR) V2_DESIGN_JSON=design_5_0.json V2_CONFIG=$(V5_CON
 	OWN_SDC_FILES="$(V5_SDC_FUNC) $(V5_SDC_SHIFT)"
 
 # The equivalence case of 5.0 turns a nand of the step engine's datapath
-# into a nor. On 5.0 the prover gives no answer on a changed netlist (exit
-# 2, no relation found between the registers), here and with the and-to-or
-# case of the earlier releases, also with the resets named, so the case
-# fails and is a listed miss (release notes, Open items).
+# into a nor. The prover gives no answer on it (exit 2, no relation found
+# between the registers), as on the and-to-or case of the earlier releases
+# and with the resets named, so the case fails and stands in signoff/pending.
 V5_EQUIV_CASE = tests/cases/equiv/step_nand_to_nor.sed
 
 V5_TARGETS = v5-synth v5-layout v5-mend v5-mend-compare v5-picture v5-equiv v5-equiv-mend v5-equiv-mend-case v5-equiv-synth v5-equiv-place v5-equiv-case \

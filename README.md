@@ -121,7 +121,7 @@ from the committed files.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: lock, design, bench, coverage and mutants of 1.0, 2.0, 3.0, 4.0 and 5.0 with the release tests and their failing cases, synthesis, placement, equivalence, early sign-off and floorplan checks |
+| `make ci` | the test command: lock, design, bench, coverage and mutants of 1.0, 2.0, 3.0, 4.0 and 5.0 with the release tests and their failing cases, synthesis, placement, equivalence, early sign-off and floorplan checks, and the sign-off summary's cases |
 | `make v2-layout` to `make v5-layout` | the released layout of 2.0, 3.0.1 (at 6.667 ns), 4.0 or 5.0 in build/vN/layout/, from the register port as released |
 | `make v2-mend` to `make v5-mend` | the register port mend in metal on that layout, in build/vN/mend/: release 2.0.1, 3.0.2, 4.0.1 or 5.0 |
 | `make v2-views` to `make v5-views` | the hand-off views of the mended layout in build/vN/views/ |
@@ -130,7 +130,15 @@ from the committed files.
 | `make v2-mend-compare` (and v3 to v5) | the nets rerouted and the mask layers changed by the mend |
 | `make reg-reset-test`, `make reg-reset-test-case` | a register request held through a clk_cfg reset, on the RTL of every release, and its failing case |
 | `make v5-tests`, `make v5-test-cases` | the 5.0 tests beside the bench (display stream against 2.0, unit tests, arc lists, cuts, latency, setup reset) and their failing cases |
-| `make -j3 signoff` | 2.0.1, 3.0.2, 4.0.1 and 5.0 from a clean checkout, with their equivalence jobs and cases, the 3.0 LEF compare against 2.0 and every release run; it ends with an error, since the 5.0 own clock tree check fails and the 5.0 equivalence case gives no answer |
+| `make -j3 signoff` | 2.0.1, 3.0.2, 4.0.1 and 5.0 from a clean checkout, with their equivalence jobs and cases and every release run, then the 3.0 LEF compare against 2.0, and a summary of every step |
+
+Every step of `make signoff` runs whatever failed before it, and keeps its
+output and exit status in build/vN/signoff_steps/. The summary at the end
+gives each release PASS, OPEN or FAIL. A failed step counts as OPEN only
+where a row of signoff/pending names it and the step printed the row's
+quoted figure, and a row whose step passed or whose figure was not printed
+fails. The make ends with an error on any FAIL. signoff/pending holds the
+two misses of 5.0, so 5.0 is OPEN and the other releases PASS.
 
 The hand-off views are GDS, LEF, the netlists, functional and shift
 Liberty at the slow and fast corners, SPEF, and self-contained SDC per mode
@@ -144,8 +152,8 @@ no bench item is pending. Release 5.0 is open. Releases 1.0 to 1.3, 2.0,
 listed below in a line each, and in full, with those of 1.0 to 1.3, in the
 release notes (Open items).
 
-- 5.0 misses its area target (7.0 % under 2.0 against 10 %, run 031) and its slow-corner tree insertion target (2.311 against 2.20 ns, run 032, 39ae4ba); its power (13.156 mW) leaves 0.2 % of the 13.18 mW goal.
-- 5.0 underruns on a run of 80 or more arcs whose chords all drop (make v5-dropped-arcs-miss), and its equivalence case gives no answer.
+- 5.0 misses its area target (7.0 % under 2.0 against 10 %, run 031) and its slow-corner tree insertion target (2.311 against 2.20 ns, run 032, 39ae4ba, a row of signoff/pending); its power (13.156 mW) leaves 0.2 % of the 13.18 mW goal.
+- 5.0 underruns on a run of 80 or more arcs whose chords all drop (make v5-dropped-arcs-miss), and its equivalence case gives no answer (exit 2, a row of signoff/pending).
 - Run 034 ran `make -j3 signoff` in a working tree with an empty cache, not in a clean clone, and no 1.x layout carries the mend.
 - The mend's frozen check does not count the released gate whose output it leaves open; the stage's own checks and the equivalence jobs cover it.
 - The register port reset test runs on the RTL; the mended netlists are proved equal to the mended RTL, not simulated with the test.
