@@ -1392,9 +1392,9 @@ Release 5.0: area recovery
 
 Release 5.0 has the function, ports, register map, clocks, port budgets,
 handshake, SRAMs and scan of 2.0 in less standard-cell area, on an outline
-of its own. It has SIGNOFF PASS from the working tree but one own check
-open (release notes, Release 5.0), and a chip should take 2.0.1 until 5.0
-is released. What follows is what the chip would see.
+of its own. It has SIGNOFF PASS, but its own clock tree check and its
+equivalence case stay open (release notes, Release 5.0), and a chip should
+take 2.0.1 until 5.0 is released. What follows is what the chip would see.
 
 What changes for the chip
 ~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -66,31 +66,34 @@ run was built from.
      - none
      - 84df50e
      - f656d3e
-     - 034
-     - SIGNOFF PASS, release run PASS (run 034)
+     - 034, 035
+     - SIGNOFF PASS, release run PASS (runs 034 and 035)
    * - 3.0.2
      - none
      - 84df50e
      - f656d3e
-     - 034
-     - SIGNOFF PASS, release run PASS (run 034)
+     - 034, 035
+     - SIGNOFF PASS, release run PASS (runs 034 and 035)
    * - 4.0.1
      - none
      - 84df50e
      - f656d3e
-     - 034
-     - SIGNOFF PASS, release run PASS (run 034)
+     - 034, 035
+     - SIGNOFF PASS, release run PASS (runs 034 and 035)
    * - 5.0
      - none
      - 84df50e (layout 4 of run 032, 39ae4ba, with the mend)
      - f656d3e
-     - 030 to 034
-     - SIGNOFF PASS and release run PASS (run 034); one own check missed
+     - 030 to 035
+     - SIGNOFF PASS and release run PASS (runs 034 and 035); one own check
+       missed and the equivalence case without an answer, OPEN in the summary
 
 The commit built from is the one that a clean clone ran
 ``make -j3 signoff SIGNOFF_FLAGS=--record`` from (plain ``make signoff``
 for 1.0). Run 034 ran it in a working tree at 84df50e with ``build/`` an
-empty cache folder, and no clean clone of its commit has been run. The
+empty cache folder. Run 035, a clean clone of c9e64fe with an empty
+``build/``, built every view of 2.0.1, 3.0.2, 4.0.1 and 5.0 equal to run
+034's and ran ``make -j3 signoff`` to its end with exit 0. The
 record commit is the one that added the run's record to runs/, and the
 last run of each row is the clean sign-off run. The tags are
 not in the repository as delivered, so a release is taken by its commit.
@@ -177,6 +180,16 @@ LEF and SDCs equal those of the releases before, and the 3.0 LEF equals
 2.0's. The first two attempts, which laid the releases out again from the
 mended RTL, are in the run's record. ``.ci/run`` in a fresh clone of
 39496d8 with an empty HOME gave 56 passed, 0 failed.
+
+Run 035 ran plain ``make -j3 signoff`` in a clean clone of c9e64fe, whose
+make runs every step whatever failed before it and ends with a summary
+against signoff/pending. It took 140 minutes and exited 0: 2.0.1, 3.0.2
+and 4.0.1 PASS, 5.0 OPEN on its two pending rows (the tree insertion and
+the equivalence case), and the 3.0 LEF compare and its case as they must.
+Every view equals run 034's digests, so the figures above stand. The
+clone stood outside the project's folder, so its sign-off runs marked the
+lock not applicable, and a lock run of each configuration passed beside
+the project.
 
 Release 5.0
 -----------
@@ -759,8 +772,9 @@ Releases 2.0.1, 3.0.2 and 4.0.1
   a reset of the port alone: a request held through a core reset, or both
   resets, is not tested, and the reset edges stand 2 ns after a clk_cfg
   edge.
-- Run 034 ran in a working tree with an empty cache, not in a clean clone
-  of 84df50e.
+- The sign-off runs of run 035 did not compare the lock, since its clone
+  stood outside the project's folder. A separate lock run of each
+  configuration passed.
 - No 1.x layout carries the mend. The 1.x flows and the view compare of
   3.0.1 against run 025 run at 7543bd2 and stand outside ``make signoff``
   and CI.
@@ -786,8 +800,8 @@ Release 5.0
   has been seen to fail the 5.0 equivalence jobs with a difference. This
   and the tree insertion above are the two rows of signoff/pending.
 - ``make v5-area`` fails, as the target is missed.
-- No clean clone has run ``make -j3 signoff`` with 5.0. Run 034 ran it
-  in a working tree with an empty cache, for 2.0.1 to 5.0.
+- In ``make signoff`` the two misses above stand in signoff/pending, so
+  the summary gives 5.0 OPEN (run 035).
 - K1, K3, P6 and U5 stand as listed for 4.0, and N3 and Q3 where their
   units do not change.
 

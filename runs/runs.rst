@@ -22,8 +22,9 @@ release 4.0 on its own outline, and rows from 032 on those of release
 rows of 034 those of the register port mend: the first attempts laid 2.0
 and 5.0 out again from the mended RTL (new), and the last four are the
 layouts of 022, 026, 028 and 032 with the mend in metal, whose overflow
-and area are those of the layout before; runs 019, 029, 030 and 031 made
-no layout.
+and area are those of the layout before. Rows of 035 are the same four
+layouts rebuilt by a clean clone, with every view equal to 034's; runs
+019, 029, 030 and 031 made no layout.
 
 ===================================  =======  =========  ===========  =========  ===========  ========  ===  ==========================
 Run                                  Commit   Stage      WNS (ns)     TNS (ns)   Hold (ns)    Overflow  DRC  Area (um2)
@@ -77,4 +78,8 @@ Run                                  Commit   Stage      WNS (ns)     TNS (ns)  
 034-register-port-mend, 3.0.2        84df50e  sign-off   +0.257 s     0 s        +0.103 s     2         0    1,447,648 (63.2 %)
 034-register-port-mend, 4.0.1        84df50e  sign-off   +0.410 s      0 s        +0.087 s     4         0    1,670,062 (60.3 %)
 034-register-port-mend, 5.0          84df50e  sign-off   +0.733 s     0 s        +0.090 s     0         0    1,360,948 (62.0 %)
+035-clean-signoff, 2.0.1             c9e64fe  sign-off   +0.880 s     0 s        +0.070 s     0         0    1,416,774 (61.8 %)
+035-clean-signoff, 3.0.2             c9e64fe  sign-off   +0.257 s     0 s        +0.103 s     2         0    1,447,648 (63.2 %)
+035-clean-signoff, 4.0.1             c9e64fe  sign-off   +0.410 s     0 s        +0.087 s     4         0    1,670,062 (60.3 %)
+035-clean-signoff, 5.0               c9e64fe  sign-off   +0.733 s     0 s        +0.090 s     0         0    1,360,948 (62.0 %)
 ===================================  =======  =========  ===========  =========  ===========  ========  ===  ==========================

@@ -138,7 +138,9 @@ gives each release PASS, OPEN or FAIL. A failed step counts as OPEN only
 where a row of signoff/pending names it and the step printed the row's
 quoted figure, and a row whose step passed or whose figure was not printed
 fails. The make ends with an error on any FAIL. signoff/pending holds the
-two misses of 5.0, so 5.0 is OPEN and the other releases PASS.
+two misses of 5.0. Run 035, a clean clone of c9e64fe, gave 2.0.1, 3.0.2
+and 4.0.1 PASS and 5.0 OPEN, with every view equal to run 034's, and make
+exited 0 after 140 minutes.
 
 The hand-off views are GDS, LEF, the netlists, functional and shift
 Liberty at the slow and fast corners, SPEF, and self-contained SDC per mode
@@ -154,7 +156,7 @@ release notes (Open items).
 
 - 5.0 misses its area target (7.0 % under 2.0 against 10 %, run 031) and its slow-corner tree insertion target (2.311 against 2.20 ns, run 032, 39ae4ba, a row of signoff/pending); its power (13.156 mW) leaves 0.2 % of the 13.18 mW goal.
 - 5.0 underruns on a run of 80 or more arcs whose chords all drop (make v5-dropped-arcs-miss), and its equivalence case gives no answer (exit 2, a row of signoff/pending).
-- Run 034 ran `make -j3 signoff` in a working tree with an empty cache, not in a clean clone, and no 1.x layout carries the mend.
+- No 1.x layout carries the mend, and the sign-off runs of run 035 did not compare the lock, since its clone stood outside the project's folder (a separate lock run passed).
 - The mend's frozen check does not count the released gate whose output it leaves open; the stage's own checks and the equivalence jobs cover it.
 - The register port reset test runs on the RTL; the mended netlists are proved equal to the mended RTL, not simulated with the test.
 - After the mend, one spare group in each release is not whole, and the spare check then reports the reach without judging it.
