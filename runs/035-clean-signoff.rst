@@ -50,6 +50,11 @@ failed on ``dac_x[0]``. Every view of each release has the digest that run
 the figures of run 034 stand for this run and runs/signoff.csv is
 unchanged.
 
+``.ci/run`` in a fresh clone of c9e64fe beside the project, with an empty
+HOME, gave 57 passed and 0 failed in 2,105 s, the summary's cases among
+them (the pending miss gave OPEN, and each of the seven bad inputs failed
+with its own message).
+
 What was not checked
 --------------------
 

@@ -134,7 +134,7 @@ from the committed files.
 
 Every step of `make signoff` runs whatever failed before it, and keeps its
 output and exit status in build/vN/signoff_steps/. The summary at the end
-gives each release PASS, OPEN or FAIL. A failed step counts as OPEN only
+gives each release PASS, OPEN or FAIL, and only PASS is signed off. A failed step counts as OPEN only
 where a row of signoff/pending names it and the step printed the row's
 quoted figure, and a row whose step passed or whose figure was not printed
 fails. The make ends with an error on any FAIL. signoff/pending holds the
